@@ -130,7 +130,7 @@ from the first to the last beat of the search.
 5.1 Comparators
 ---------------
 
-Each engine has ``COMPARATORS`` comparators (12). Comparator c matches sample x,
+Each engine has ``COMPARATORS`` comparators (16). Comparator c matches sample x,
 with the preceding sample p, when all four terms below are true.
 
 =========== ==============================================================
