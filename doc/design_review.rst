@@ -1,0 +1,136 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst      Review findings, fixes and covering tests
+.. ----------------------------------------------------------------------
+
+============================
+Wapiti-TSE design review
+============================
+
+1 Result
+========
+
+The architecture was reviewed before design work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the boundary and the corners, the clock and power structure, and the design's
+own hazards. Eight faults were shown, each with a failing case, and each is fixed in
+the Wapiti-TSE design specification. A later change to the architecture is
+reviewed in the same way and added here.
+
+The findings are listed below with their severity, their fix and the test or
+run that covers each. A row stays open until its test or run
+passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 20 5
+
+   * - Row
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Segment halves were reused without flow control. With replays of
+       segments s and s + 1 at full link rate, s + 9 is written into the half
+       of s + 1 from cycle 64 s + 576 while the replay reads it up to cycle
+       64 s + 775. Samples 75 to 255 are then evaluated from the wrong segment,
+       and one address is read and written on both ports in one cycle.
+     - high
+     - A half stays busy from its first beat until its segment is confirmed and
+       its last pass has issued its last read. The writer holds ``trace_ready``
+       low rather than write into a busy half.
+     - ``test=replay`` with chained replays and replays on one engine, checked
+       against the reference model, and an assertion that no busy half is
+       written.
+     - open
+   * - R2
+     - Segment s always went to engine s mod 4. Engines and link run at the
+       same rate, so an engine that has replayed once has no slack left, and a
+       second replay on it stalls the link for 256 cycles instead of about 64.
+     - high
+     - Each new segment takes the free half that was released first, and the
+       dispatcher records the engine and half of every segment. Chained
+       replays stay serial, as the Wapiti-TSE design
+       specification, section 3.3, states.
+     - The dispatcher models (``make model``). The stall figure per replay of
+       ``test=replay``.
+     - open
+   * - R3
+     - The hit queue reserve of 8 (read depth plus 4) left out the pause loop
+       through the two boundary registers and the group of four. With every
+       sample a hit and commits stopped by two full index banks, 10 to 12 hits
+       arrive into 7 free entries. Entries already across the boundary could
+       not be dropped on a replay.
+     - high
+     - The reserve covers the whole loop (16 with both repeaters) in a
+       32-entry queue. Every entry carries a pass tag, by which the dispatcher
+       drops an abandoned pass wherever its entries are.
+     - ``test=full`` with every sample a hit, both index banks full and a
+       replay in flight, and an assertion that no queue overflows.
+     - open
+   * - R4
+     - The engine's clock enable, reset stage and test inputs were registered
+       behind its own root clock gate. The gate is closed after reset, so the
+       enable register never captures a 1, the first configuration write is
+       lost and no engine chain can shift.
+     - high
+     - ``engine_clock_enable`` drives the gate's latch directly, the reset
+       stage runs on the ungated clock, and the enable is held until a write
+       has passed the configuration register. ``test_mode``,
+       ``test_scan_enable`` and the scan ports are not registered at the
+       boundary.
+     - ``test=registers`` with a configuration write in the first cycle after
+       reset. The scan shift simulation through all 40 chains
+       (``tests/scan_shift``). ``signoff run --early`` on the engine in shift
+       mode.
+     - open
+   * - R5
+     - The reset synchronizers and the engine reset tree became scan flops
+       with no bypass. In shift, a 0 passing through a tree register clears
+       about 3,000 engine flops in mid-shift.
+     - high
+     - With ``test_mode`` at 1, every synchronizer output and every leaf of the
+       reset tree selects the raw reset pin. No chain ends on the first stage
+       of a synchronizer.
+     - The scan shift simulation with random data (``tests/scan_shift``). The
+       crossings entries for the resets in each mode.
+     - open
+   * - R6
+     - Each side of the register handshake was reset by its own reset only. A
+       done already in the first host stage still raises ``reg_acknowledge`` up
+       to 40 ns into ``rst_n``, and a request already in the first ``clk`` stage
+       still performs a write after ``host_rst_n`` has cleared its address and
+       data.
+     - high
+     - A handshake reset, asserted by either reset and released on each side
+       through that side's synchronizer, clears the request, done and
+       acknowledge stages. A transfer cut by a reset is never acknowledged, and
+       each reset lasts at least 100 ns.
+     - ``test=resets`` with each reset alone and both together at minimum
+       length, in each cycle of a register transfer.
+     - open
+   * - R7
+     - The trace request was addressed in segments, so a search that starts at
+       segment 1000 could not fetch the beat before it, and a rising edge on
+       sample 256,000 was missed.
+     - medium
+     - The request is addressed in beats and begins at beat 64 s - 1. The writer
+       keeps only the last sample of that beat, as the preceding sample.
+     - ``test=resume`` starting at s > 0 with an edge on the first sample, and
+       starting at 0.
+     - open
+   * - R8
+     - The floorplan did not fit its die. A 2x2 block of segment banks, a 2x2
+       block of engines and a south row of index banks and table need at least
+       2.67 mm x 1.78 mm, where the top would be about 12% utilized. Both macros
+       have used pins on all four faces, so placing them flush blocks pins.
+     - high
+     - The outline is derived from the LEF sizes. Macro rows along the north
+       and south edges hold the engine row between them, faces with pins keep a
+       routing gap, north to south wiring is counted against channel tracks,
+       and the 45% top utilization is measured on the real outline.
+     - The floorplan run, which fails on an illegal macro, and the floorplan
+       check (``tests/check_floorplan``) on the placed utilization of both
+       levels.
+     - open

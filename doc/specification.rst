@@ -1,0 +1,584 @@
+.. ----------------------------------------------------------------------
+.. specification.rst      Design, floorplan and budgets of Wapiti-TSE
+.. ----------------------------------------------------------------------
+
+==================================
+Wapiti-TSE design specification
+==================================
+
+1 Design
+========
+
+Wapiti-TSE searches trace that the protocol analyzer has already captured for
+trigger patterns. The host arms a search over the register port. The memory
+controller then returns the stored trace, 32 channels per sample and four
+samples per 12 ns cycle, over a 128-bit valid/ready link. The top level writes
+the samples into four segment banks, and a rotating crossbar gives each of four
+engines one sample per cycle from a segment of its own. Each engine evaluates
+twelve pattern comparators and a four-level trigger sequencer and queues its
+hits.
+
+Every engine starts a segment from the idle state without waiting for the
+segment before it. The dispatcher checks that start against the end state of the
+preceding segment, replays the segment when the two differ, and commits hits in
+sample order to two index banks that the host reads. The end state of every
+segment is kept in a checkpoint table, so a search can resume at any of the last
+256 segments.
+
+The design has two levels. The top level ``tse_top`` contains the trace link,
+the seven SRAMs, the crossbar, the dispatcher, the register block and the memory
+BIST. The engine ``tse_engine`` contains no SRAM. It is hardened once and placed
+four times as ``u_engine0`` to ``u_engine3``. The design is built in sky130 with
+the ``sky130_fd_sc_hd`` library at 83.33 MHz. Ports, registers and the behaviour
+seen at them are specified in the Wapiti-TSE interface specification and are not
+repeated here.
+
+2 Units
+=======
+
+The units and their first size estimates are listed below. Every cell count in
+this section is an estimate made before synthesis.
+
+====================== ====== ================================================== ==========
+Unit                   Level  Function                                           Cells
+====================== ====== ================================================== ==========
+``tse_comparator``     engine value and mask, rise and fall, range on a field    600 each
+``tse_engine_config``  engine configuration registers, written by broadcast      3,500
+``tse_sequencer``      engine four levels, occurrence counter, timer             900
+``tse_hit_queue``      engine 32 entries with end markers and pass tags          1,400
+``tse_trace_writer``   top    beats to bank port 0, half allocation, boundary    2,000
+                              samples
+``tse_bank_control``   top    read address rotation, port 1 capture, bank clock  1,400
+                              gate
+``tse_crossbar``       top    rotating 4x4 selection of bank outputs             900
+``tse_dispatcher``     top    start check, replay, ordered commit, checkpoints   2,500
+``tse_register_block`` top    host port, clock crossing, control and status      2,200
+``tse_bist``           top    march controller and comparators for seven macros  2,000
+wrappers               both   SRAM, clock gate, synchronizer                     as used
+====================== ====== ================================================== ==========
+
+The engine target is 16,000 cells and the top target 12,000, about 76,000 cells
+in all. With twelve comparators the engine units add up to 13,000 cells, which
+leaves about 3,000 for the boundary registers, the sample path and the wrappers.
+The top units add up to 11,000, which leaves about 1,000 for its boundary
+registers and wrappers.
+
+The comparator count is the parameter ``COMPARATORS``. It is 12 at first and is
+set between 8 and 16 after the first synthesis to bring the engine nearest
+16,000 cells. It changes the area only, because an engine evaluates one sample
+per cycle whatever the count. The locked limits allow 32,000 cells per engine and
+24,000 at the top.
+
+3 Segment storage and crossbar
+==============================
+
+3.1 Bank mapping
+----------------
+
+Trace is cut into segments of 256 samples, and segment s holds samples 256 s to
+256 s + 255. Each engine e owns two halves h of a ping-pong buffer, eight halves
+in all. Sample j of a segment held by engine e in half h is stored in bank
+(j + e) mod 4 at the 9-bit address {h, e, j[7:2]}, so each bank holds 512 words.
+A link beat carries samples 4n to 4n + 3 of one segment and writes one word into
+each of the four banks through port 0, at the same address in all four.
+
+The example below follows beat 3 of a segment held by engine 2 in half 1. All
+four words are written at address {1, 2, 3}, which is 256 + 128 + 3 = 387.
+
+========== ================== ====================
+Sample j   Bits of the beat   Bank (j + 2) mod 4
+========== ================== ====================
+12         31:0               2
+13         63:32              3
+14         95:64              0
+15         127:96             1
+========== ================== ====================
+
+An engine reads sample j only in a cycle t with j mod 4 = t mod 4. Engine e then
+reads bank (t + e) mod 4, so in every cycle the four engines read four different
+banks and no port 1 is asked twice. The banks read in a cycle with t mod 4 = 1
+are listed below.
+
+======== ============ ===========================================================
+Engine   Bank read    Example
+======== ============ ===========================================================
+0        1
+1        2
+2        3            sample 13 of the segment above, at address 387
+3        0
+======== ============ ===========================================================
+
+The crossbar registers the four bank outputs and routes bank (t + e) mod 4 to
+engine e, with t mod 4 delayed along with the data. Because of this rule an
+engine starts, pauses and replays only in whole groups of four cycles.
+
+3.2 Halves and boundary samples
+-------------------------------
+
+The trace writer gives each new segment the free half that was released first,
+and the dispatcher records which engine and half hold each segment. A half is
+busy from the first beat of its segment until the segment is confirmed and its
+last pass has issued its last read. When no half is free at the first beat of a
+segment, the writer holds ``trace_ready`` low. This stall is the only way in
+which a slow or replaying engine slows the link, and trace is never overwritten
+before it is read. No half is read before its 64 beats are written, so a bank
+never sees a read and a write of one address in the same cycle.
+
+The writer keeps the sample written just before each segment in a boundary
+register beside its half (eight registers of 32 bits). The engine receives it
+with the start of a pass as the preceding sample for the edge terms. A search
+that starts at segment s > 0 requests one beat early, from beat 64 s - 1, and
+only the last sample of that beat is kept. A search that starts at sample 0 has
+no preceding sample.
+
+3.3 Throughput and stagger
+--------------------------
+
+The link carries 16 bytes per cycle at 83.33 MHz, which is 1,333 MB/s. This is
+the peak of the DDR3-667 memory behind the controller (667 MT/s on 16 bits),
+whose quarter-rate user clock is the main clock. The four engines take four
+samples per cycle together, which is the same rate, so without replays the link
+never waits for them. The bench goal of 1,320 MB/s is 99% of the peak and allows
+41 idle cycles in the 4,096 beats of a 64-segment workload.
+
+A segment is 64 beats, so at full rate a segment is complete every 64 cycles,
+and an engine needs 256 cycles to evaluate one. Each engine starts a segment as
+soon as its 64 beats are written. The engines therefore run staggered by 64
+cycles, and each finishes a segment just as its next one is complete. The
+timeline of segment s at full rate, counted from its first beat, is shown below.
+
+=========== =======================================================================
+Cycle       Event
+=========== =======================================================================
+0 to 63     beats of segment s written into a half of engine e
+64          first read of segment s
+255         last read of segment s - 1 on the engine before
+319         last read of segment s, after which its half is free
+320         first read of segment s + 4 on engine e
+512         first beat of segment s + 8, which takes the half of segment s
+=========== =======================================================================
+
+The half of segment s is thus free 192 cycles before it is needed again, and at
+full rate three of the eight halves are free at any time. The confirmation of
+segment s needs the end state of segment s - 1, whose last read comes 64 cycles
+before the last read of s. The end marker reaches the dispatcher through the
+read path, the comparator and sequencer stages, the queue and the two boundary
+registers in about a dozen cycles when no hits are queued ahead of it
+(estimate), so the engine never waits for confirmation at full rate.
+
+A replay costs its engine one segment time of 256 cycles. The other engines
+already run at the link's rate and cannot take up that work, so the free-half
+rule passes it to the link as a stall of about 64 cycles. Replays of consecutive
+segments are serial, because each needs the final end state of the segment
+before it.
+
+4 Engine
+========
+
+4.1 Comparators and sequencer
+-----------------------------
+
+Each comparator evaluates the value, rise, fall and range terms given in the
+Wapiti-TSE interface specification, section 5.1, on the current and the
+preceding sample. Its result is registered before the sequencer. The sequencer
+follows section 5.2 of that specification and updates its level and occurrence
+count once per sample, in one cycle. Its 32-bit state (level 2 bits, count 14
+bits, timer 16 bits) is the checkpoint and fits one word of the checkpoint
+table. The idle state is all zeros.
+
+4.2 Hit queue and reserve
+-------------------------
+
+The hit queue holds 32 entries of 34 bits. A hit entry carries the sample
+offset, an end marker carries the end state after sample 255, and every entry
+carries a one-bit pass tag. The engine raises ``engine_pause`` while fewer than
+16 entries are free, and the top then stops issuing reads after the current
+group of four.
+
+The reserve of 16 follows from the entries that can still arrive once the free
+count has fallen below it. The count below assumes both repeater stages of
+section 6, and each stage holds at most one sample.
+
+=============================================================== =========
+Stage of the pause loop                                         Entries
+=============================================================== =========
+``engine_pause`` register at the engine's pins                  1
+``engine_pause`` register at the top                            1
+bank read address register                                      1
+SRAM, bank output, two repeaters, crossbar output, engine input 6
+comparator result register                                      1
+sequencer stage                                                 1
+rest of the group of four                                       3
+end marker                                                      1
+Total                                                           15
+=============================================================== =========
+
+Entries are written at most one per sample, apart from the end marker that can
+come with a hit on sample 255. In the first cycle with fewer than 16 free
+entries, 15 are therefore still free, or 14 when that marker has just been
+written and has left the loop. The rest of the loop fits in either case,
+because a pass is 256 samples long and only one end marker falls in the loop.
+Without repeaters the loop holds 13 entries.
+
+5 Dispatcher
+============
+
+5.1 Confirmation and replay
+---------------------------
+
+The dispatcher confirms segments in order. The first segment of a search runs
+from ``START_STATE`` and needs no check. Every later segment starts from the
+idle state. Segment s is confirmed when segment s - 1 is confirmed and its end
+state is idle. When segment s - 1 is confirmed with an end state that is not
+idle, segment s is replayed on the engine that holds it, from that end state,
+and its speculative pass is abandoned. The replay starts from the final state,
+so it needs no further check, and segment s + 1 is then checked against the
+end state of the replay. The entries of an abandoned pass are dropped by their pass tag,
+whether they are still in the engine's queue or already across the boundary. An
+engine starts its next segment only when its current one is confirmed or
+replayed, so each queue holds its segments in commit order.
+
+5.2 Commit
+----------
+
+Hits of confirmed segments are committed as 32-bit sample numbers
+``{segment[23:0], offset[7:0]}`` at up to one per cycle. The 24-bit segment
+number covers 2\ :sup:`32` samples (16 GiB of trace), which matches the 30-bit
+beat address of the link request. The link delivers four samples per cycle, so a
+search keeps the full link rate only while hits average fewer than one per four
+samples (estimate, before the queues' depth is counted).
+
+The two index banks are a ping-pong of 512 entries each. When the filling bank
+is full and the host has not released the other, commits stop, the queues fill,
+the engines pause and the free-half rule throttles the link. An interrupt is
+raised when a bank fills and when the search ends.
+
+The end state of every committed segment is written to the checkpoint table at
+address s mod 256. A search resumes at segment s from a start state that the
+host writes. A host read of a table or index bank word in the cycle that the
+dispatcher writes it is held for one cycle.
+
+6 Read pipeline
+===============
+
+The path from bank read address to comparator input is registered in each
+cycle, as listed below.
+
+======= ========================================================= ===================
+Cycle   Register                                                  Placed
+======= ========================================================= ===================
+0       bank read address, after the BIST multiplexer             beside the bank
+1       SRAM input latch, data valid after the falling edge       in the macro
+2       bank output register, half a cycle from the macro         beside the bank
+3       crossbar output register                                  crossbar channel
+4       engine sample input register, feeding the comparators     engine pins
+======= ========================================================= ===================
+
+The replay schedule and the hit queue reserve assume six cycles from address to
+comparator input. The path uses four, so one repeater register can be added on
+each side of the crossbar where the floorplan needs it.
+
+The macros give read data after the falling edge of their clock, so the path
+from the macro to the bank output register has half a cycle. The BIST
+multiplexers on address, data and enables lie between the address register and
+the macro pins, inside the wrapper, so they sit in the full-cycle input paths
+and the wrapper keeps them next to the macro. The budget of the half-cycle read
+at 12 ns is derived below.
+
+================================================================ ==========
+Item                                                             ns
+================================================================ ==========
+half period, falling edge to the next rising edge                6.00
+setup uncertainty                                                -0.30
+macro output delay after the falling edge, typical view          -0.53
+remainder                                                        5.17
+================================================================ ==========
+
+The remainder must cover the wire to the bank output register, its setup and
+the slower macro at ss. The macro's clock pins are behind the bank clock gate,
+while the bank output register runs on the ungated clock, so the gate's
+insertion delay adds to this path unless the clock tree balances the macro pins
+against the register. The macro timing views are typical only (1.8 V, 25 C), so
+this budget and every figure based on an SRAM view in this document is an
+estimate.
+
+7 Memories
+==========
+
+The seven macros are sky130 OpenRAM memories with one read-write and one read
+port. Each stands behind a wrapper that holds its BIST multiplexers and the
+clock gate on its clock pins. They are listed below with their LEF sizes and
+the active power taken for the IR drop analysis.
+
+================================ ===================================== ================ =================== =============== =======
+Instance                         Macro                                 Size (um)        Port 0              Port 1          Power
+================================ ===================================== ================ =================== =============== =======
+``u_segment_bank0`` to ``3``     ``sky130_sram_2kbyte_1rw1r_32x512_8`` 683.1 x 416.54   trace writes        engine reads    4 mW
+``u_index_bank0``, ``1``         ``sky130_sram_2kbyte_1rw1r_32x512_8`` 683.1 x 416.54   hit writes          host reads      4 mW
+``u_checkpoint_table``           ``sky130_sram_1kbyte_1rw1r_32x256_8`` 479.78 x 397.5   checkpoint writes   host reads      3 mW
+================================ ===================================== ================ =================== =============== =======
+
+A read and a write of one address on the two ports in one cycle return
+undefined data, so no function issues them. The busy halves keep them apart in
+the segment banks, the dispatcher holds a colliding host read for one cycle,
+and the BIST schedules its reads away from its writes.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks
+----------
+
+The clocks are listed below. Their names are those of the constraints, the
+sign-off configuration and the locked limits.
+
+============== ============== ============ ========= =================== ===================
+Clock          Port           func, bist   shift     Setup uncertainty   Hold uncertainty
+============== ============== ============ ========= =================== ===================
+``clk``        ``clk``        12.0 ns      40.0 ns   0.3 ns              0.05 ns
+``host_clk``   ``host_clk``   20.0 ns      40.0 ns   0.5 ns              0.05 ns
+============== ============== ============ ========= =================== ===================
+
+Setup and hold are met at ss, 1.60 V, 100 C, and hold also at the fast corner,
+with extracted parasitics and 5% OCV. The two clocks are asynchronous. Every
+crossing goes through a two-flop synchronizer and is bounded by
+``set_max_delay`` with ``set_false_path -hold``, never by clock groups. The
+register port is captured on ``host_clk`` and crosses to ``clk`` by a four-phase
+request and done handshake, with address, write data and read data held stable
+while they cross.
+
+8.2 Resets
+----------
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-stage synchronizer of that domain. The resets are listed below. Their
+effect at the ports is given in the Wapiti-TSE interface specification,
+section 2.
+
+================= ======================================== =========================================
+Reset             Clears                                   Released by
+================= ======================================== =========================================
+``rst_n``         the ``clk`` domain                       the ``clk`` synchronizer, then a timed
+                                                           registered tree that releases all four
+                                                           engines in the same cycle
+``host_rst_n``    the host side of the register port       the ``host_clk`` synchronizer
+handshake reset   request, done and acknowledge stages     the synchronizer of each side
+                  on both sides, asserted by either reset
+================= ======================================== =========================================
+
+The handshake reset keeps a stale synchronizer stage from completing a transfer
+into a domain in reset. Clearing the handshake stages takes 2 ``host_clk`` plus
+3 ``clk`` cycles, which is 40 + 36 = 76 ns. The minimum length of each reset is
+set at 100 ns, which spans 5 ``host_clk`` and 8 ``clk`` cycles and leaves 24 ns
+of margin. Reset tests use exactly this length.
+
+When ``test_mode`` is 1, every synchronizer output and every leaf of the engine
+reset tree selects the raw reset pin, so shift data never resets a flop. The
+minimum length therefore does not depend on the 40 ns shift clocks.
+
+8.3 Modes
+---------
+
+The three modes are listed below. The engine level has ``func`` and ``shift``
+only.
+
+========== ============== ==================== ================== =============
+Mode       ``test_mode``  ``test_scan_enable`` ``test_bist_mode`` Levels
+========== ============== ==================== ================== =============
+``func``   0              0                    0                  top, engine
+``shift``  1              1                    0                  top, engine
+``bist``   0              0                    1                  top
+========== ============== ==================== ================== =============
+
+``test_mode`` and ``test_scan_enable`` are static in each mode and are held by
+case analysis.
+
+9 Boundaries and port budgets
+=============================
+
+9.1 Engine boundary
+-------------------
+
+The engine's ports are grouped as the Wapiti-TSE interface specification,
+section 7, lists them. The ports of the ``sample_``, ``segment_``, ``config_``
+and ``hit_`` groups, ``engine_pause`` and ``engine_busy`` are registered on both
+sides of the boundary. A path between the two registers has one cycle, 11.7 ns
+after setup uncertainty, for the launch, the wire, the buffers and the setup.
+The engine's constraints give the
+outside 50% of the period, 6.0 ns, as input and output delay, and the inside
+keeps the other 5.7 ns for the wire from the pin to its register. The inside
+needs far less, so the split is moved toward the outside once the top's placed
+wire delays are known.
+
+The other ports are not registered at the boundary. ``engine_clock_enable``
+drives the latch of the root clock gate at the engine's clock port directly,
+and the engine's reset stage runs on the ungated port clock, so both work while
+the gate is closed. The top raises the enable ahead of a configuration write
+and holds it as section 7.3 of the interface specification states, and keeps
+it high while a search is armed. ``test_mode`` and ``test_scan_enable`` are held
+by case analysis, and the scan inputs and outputs run straight to the chains.
+
+9.2 Top ports
+-------------
+
+The budgets of the top's ports are listed below, with the share left inside the
+die after setup uncertainty.
+
+=================== ====== ============ ============ ==========
+Ports               Edge   Clock        Outside      Inside
+=================== ====== ============ ============ ==========
+``trace_`` inputs   west   ``clk``      5.0 ns       6.7 ns
+``trace_`` outputs  west   ``clk``      5.4 ns       6.3 ns
+``reg_`` both ways  south  ``host_clk`` 8.0 ns       11.5 ns
+``test_``           south  ``clk``      by the flow  by the flow
+=================== ====== ============ ============ ==========
+
+Clocks and resets enter on the south edge near its centre.
+
+10 Floorplan
+============
+
+10.1 Arrangement
+----------------
+
+The die is a 1.5:1 rectangle. Three 512x32 macros stand along the north edge and
+three along the south edge, with the four engines (about 460 um x 740 um each)
+in one row between them and the checkpoint table at the east end of that row.
+The segment banks take the three northern places and the south-west one, so the
+trace writer and the crossbar sit at the west end beside the link pins. The
+index banks take the other two southern places, next to the dispatcher and the
+register block. Every macro turns port 1 toward the engine row, and every engine
+turns its ``sample_`` pins toward the crossbar and its ``hit_`` pins toward the
+dispatcher.
+
+Both macros have used pins on all four faces. A face with used pins keeps a
+routing gap to the core edge, and a face placed flush with it must carry no used
+pins. Macros stand 60 um apart and engines at most 30 um apart. The engine
+routes on met1 to met4, and the top on met1 to met5. The macros block met1 to
+met4, so the top crosses macros and engines on met5 only and runs its north to
+south wiring in the channels. The sample and hit buses are counted against the
+channel tracks before the outline is fixed.
+
+10.2 Area budget
+----------------
+
+The area budget below gives the first outline. Macro areas come from their LEF
+sizes, and cell areas are estimates at about 10.6 um2 per cell.
+
+========================================================== =============
+Item                                                       Area (mm2)
+========================================================== =============
+six 512x32 macros, 6 x 683.1 um x 416.54 um                1.707
+one 256x32 macro, 479.78 um x 397.5 um                     0.191
+four engines, 170,000 um2 of cells each at 50%             1.360
+top cells, 130,000 um2 at 45%                              0.289
+macro channels and halos, engine channels                  0.35
+sum, the smallest outline that the targets allow           3.90
+die of the arrangement, 2.45 mm x 1.63 mm                  3.99
+========================================================== =============
+
+The top's utilization is its cell area over its placeable area, which is the
+core less the macros, the engines and their halos. This die leaves about
+0.43 mm2 placeable, so the estimated top cells fill only about 30% of it, and
+the floorplan is tightened toward 45% and measured on the real outline. The
+final outline is derived from synthesis at RTL freeze, and the project's
+floorplan check measures the utilization of both levels.
+
+The rows of the arrangement are checked against the die below, with a 30 um
+channel between the last engine and the table.
+
+========================================== ================================== ========== =========
+Dimension                                  Made up of                         Used (um)  Left (um)
+========================================== ================================== ========== =========
+width of a macro row                       3 x 683.1 + 2 x 60                 2,169.3    280.7
+width of the engine row, table as drawn    4 x 460 + 4 x 30 + 479.78          2,439.8    10.2
+width of the engine row, table turned      4 x 460 + 4 x 30 + 397.5           2,357.5    92.5
+height                                     2 x 416.54 + 740                   1,573.1    56.9
+========================================== ================================== ========== =========
+
+The engine row and the height are the tight dimensions. With the table as
+drawn, 10 um remain for the core margins at both ends of the engine row. The
+57 um of height must hold the routing gaps on both sides of the engine row and
+at the north and south core edges. The floorplan run settles both before the
+outline is fixed, by turning the table, narrowing the engines or enlarging the
+die at the same ratio.
+
+11 Power
+========
+
+The engine's grid has met1 rails and met4 straps, with its supply pins on met4.
+The top adds met4 and met5 straps. Its met5 straps cross the macros' met4
+supply pins and the engines' met4 straps, and its supply is fed at their ends.
+
+The static IR drop is limited to 3% per rail. The drops of the two levels add,
+so the limit is split into 1.5% inside the engine and 1.5% at the top. The
+analysis takes each 512x32 macro at 4 mW and the 256x32 at 3 mW, 27 mW for all
+seven (estimate).
+
+With no search armed, the engine clock gates, the bank clock gates and the
+dispatcher's gate are closed. Standard-cell power in that state must stay at
+15% of full load or below. The sign-off command does not measure this target,
+so the project's own checks do.
+
+12 Test
+=======
+
+12.1 Scan
+---------
+
+Flops are replaced by scan flops after the floorplan and stitched by location
+after global placement. The chains are listed below. The test port map gives
+each chain's ports, clock and length, and section 8 of the interface
+specification gives the numbering.
+
+====================== ============ ============== ===========================
+Chains                 Level        Clock          Flops at most
+====================== ============ ============== ===========================
+0 to 6                 top          ``clk``        600 each, 4,200 in all
+7                      top          ``host_clk``   600
+8 e + 8 to 8 e + 15    engine e     ``clk``        600 each, 4,800 per engine
+====================== ============ ============== ===========================
+
+An engine holds about 3,000 flops (estimate), about 375 per chain. The
+``host_clk`` flops have a chain of their own, so no chain crosses clocks, and no
+chain ends on the first stage of a synchronizer. Clock gates are sky130
+``sdlclkp`` cells with ``test_scan_enable`` on their scan enable, so every gate
+is open during shift.
+
+12.2 Memory BIST
+----------------
+
+The BIST controller runs after reset when ``test_bist_mode`` is 1, on the main
+clock. It tests all seven macros in parallel with a march that writes through
+port 0 and reads through port 1, and never reads and writes one address on both
+ports in the same cycle. It reports ``test_bist_done`` and ``test_bist_fail``
+within 20,000 cycles. The 512-word macros set the time, so the march may spend
+up to 39 cycles per word, read latency included. Every functional path to or
+from a macro must close with the BIST multiplexers in place.
+
+13 Verification
+===============
+
+A reference model of the search (comparators, sequencer, segment replay and
+ordered hits) is written before the RTL. The dispatcher protocol is
+model-checked before its RTL with two Murphi models, run by ``make model``. One
+covers the messages between the dispatcher and the engines, and a message that
+a state does not expect is an error in it. The other follows the dispatcher
+pipeline cycle by cycle with all its tables. Both check ownership of the
+halves, data, commit order and deadlock at the smallest size at which requests
+collide.
+
+The top testbench checks itself against the reference model. The figures that
+it prints and their goals are listed below.
+
+========================== ================================================== ================
+Figure                     Run                                                Goal
+========================== ================================================== ================
+``link_mbytes_per_s``      workload of at least 64 segments without replays   1,320 or more
+``bist_cycles``            BIST run                                           20,000 or less
+========================== ================================================== ================
+
+Sign-off uses the level names ``tse_top`` and ``tse_engine``, the modes of
+section 8.3 and the limits in ``signoff/tse_top.limits.toml`` and
+``signoff/tse_engine.limits.toml``. The findings of the design review and the
+tests that cover them are listed in the Wapiti-TSE design review.
