@@ -1,0 +1,267 @@
+# ----------------------------------------------------------------------
+# Makefile              Wapiti-TSE from RTL to hand-off views
+# ----------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+BUILD       ?= build
+BLOCKS      := tse_engine tse_top
+CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+include tools/tools.mk
+
+.PHONY: all lint bench views ci-flow signoff clean FORCE
+.PHONY: $(BLOCKS) $(foreach step,synth equiv early signoff,$(addprefix $(step)-,$(BLOCKS)))
+
+all: views
+
+# ----------------------------------------------------------------------
+# Design descriptions
+# ----------------------------------------------------------------------
+
+# Each level's RTL, bench and constraints are listed once, in its design
+# description, which sign-off reads as well.
+DESIGN_tse_engine ?= designs/tse_engine.json
+DESIGN_tse_top    ?= designs/tse_top.json
+
+design_field = $(shell python3 -c 'import json, sys; \
+    d = json.load(open(sys.argv[1])); \
+    [d := d.get(key) or {} for key in sys.argv[2].split(".")]; \
+    print(" ".join(d) if isinstance(d, list) else d)' $(1) $(2) 2>/dev/null)
+
+rtl_files   = $(call design_field,$(DESIGN_$(1)),files)
+sdc_files   = $(call design_field,$(DESIGN_$(1)),flow.sdc)
+
+# Hardened blocks that a level places, and the views it reads of them
+SUBBLOCKS_tse_top    := tse_engine
+SUBBLOCKS_tse_engine :=
+block_views = $(foreach sub,$(SUBBLOCKS_$(1)),$(BUILD)/$(sub)/views/$(sub).lef \
+                $(BUILD)/$(sub)/views/$(sub).gds $(foreach corner,$(CORNERS),$(BUILD)/$(sub)/views/$(sub)_$(corner).lib))
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stage runs again only when the content of its inputs or a tool
+# version changes. Its stamp holds the hash of the inputs it was run on.
+# $(1) stamp, $(2) inputs, $(3) recipe
+define hashed
+	@mkdir -p $(dir $(1)) && \
+	hash=$$({ echo "$(TOOL_VERSIONS) $(THREADS)"; sha256sum $(sort $(2)); } | sha256sum | cut -c1-64); \
+	if [[ -f $(1) && "$$(cat $(1))" == "$$hash" ]]; then \
+	    echo "$(notdir $(basename $(1))): inputs unchanged"; \
+	else \
+	    echo "$(notdir $(basename $(1))): running"; rm -f $(1); \
+	    $(3); \
+	    echo "$$hash" > $(1); \
+	fi
+endef
+
+FORCE:
+
+# ----------------------------------------------------------------------
+# Lint and bench
+# ----------------------------------------------------------------------
+
+# Kit cells in the RTL (the clock gate) come from the kit's models, whose
+# own warnings are not the project's.
+KIT_VERILOG    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+VERILATOR_LINT := verilator --lint-only --quiet -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+                  --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= $(BUILD)/lint/kit.vlt \
+                  -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v -y tb/models
+
+lint:
+	@mkdir -p $(BUILD)/lint
+	@printf '`verilator_config\nlint_off -file "$(PDK_ROOT)/*"\n' > $(BUILD)/lint/kit.vlt
+	@$(foreach block,$(BLOCKS),\
+	    echo "lint $(block)"; \
+	    printf '%s\n' $(call rtl_files,$(block)) > $(BUILD)/lint/$(block).f; \
+	    $(VERILATOR_LINT) --top-module $(block) $(call rtl_files,$(block)) && \
+	    $(call lint_synth,$(block),$(BUILD)/lint/$(block).f,$(wildcard tb/models/*.sv)) > $(BUILD)/lint/$(block).log 2>&1 || \
+	    { cat $(BUILD)/lint/$(block).log; exit 1; };)
+
+BENCH_DESIGN := $(DESIGN_tse_top)
+
+bench:
+	@mkdir -p $(BUILD)/bench
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	    $(call design_field,$(BENCH_DESIGN),files) $(call design_field,$(BENCH_DESIGN),bench.files) \
+	    > $(BUILD)/bench/files.f
+	@python3 -c 'import json, sys; \
+	    [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(BENCH_DESIGN) \
+	    > $(BUILD)/bench/runs.txt
+	@failed=0; index=0; \
+	while read -r plusargs; do \
+	    index=$$((index + 1)); log=$(BUILD)/bench/run$$index.log; \
+	    if $(call sim_run,$(BUILD)/bench/files.f,$(call design_field,$(BENCH_DESIGN),bench.top),1,$$plusargs,$$log) \
+	        && $(call sim_passed,$$log); then \
+	        echo "pass  $$plusargs"; \
+	    else \
+	        echo "FAIL  $$plusargs  ($$log)"; failed=$$((failed + 1)); \
+	    fi; \
+	done < $(BUILD)/bench/runs.txt; \
+	echo "$$((index - failed)) passed, $$failed failed"; \
+	[[ $$failed -eq 0 ]]
+
+# ----------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------
+
+# Stage scripts, and the scripts that each sources beside the setup
+STAGES := floorplan place cts groute droute eco finish
+
+script_floorplan = flow/$(1)/floorplan.tcl
+script_place     = flow/lib/place.tcl
+script_cts       = flow/lib/cts.tcl
+script_groute    = flow/lib/route.tcl
+script_droute    = flow/lib/route.tcl
+script_eco       = flow/$(1)/eco.tcl
+script_finish    = flow/lib/finish.tcl
+
+sourced_floorplan = flow/lib/floorplan.tcl flow/lib/scan.tcl
+sourced_place     = flow/lib/scan.tcl
+sourced_cts       = flow/$(1)/clock.tcl
+sourced_finish    = flow/lib/stream.py
+
+# Stage order: each reads the database of the one before
+index_floorplan  := 1
+index_place      := 2
+index_cts        := 3
+index_groute     := 4
+index_droute     := 5
+index_eco        := 6
+index_finish     := 7
+
+previous_place   := floorplan
+previous_cts     := place
+previous_groute  := cts
+previous_droute  := groute
+previous_eco     := droute
+previous_finish  := eco
+
+stage_file   = $(BUILD)/$(1)/$(index_$(2))_$(2)
+
+# The floorplan starts from the synthesized netlist
+stage_input  = $(if $(previous_$(2)),$(call stage_file,$(1),$(previous_$(2))).odb,$(BUILD)/$(1)/synth/$(1).v)
+stage_before = $(if $(previous_$(2)),$(call stage_file,$(1),$(previous_$(2))).stamp,$(BUILD)/$(1)/synth/synth.stamp)
+
+block_setup = flow/$(1)/setup.tcl $(call sdc_files,$(1)) $(call block_views,$(1))
+setup_files = flow/lib/setup.tcl $(call block_setup,$(1))
+
+# $(1) block, $(2) stage
+define stage_rule
+$(call stage_file,$(1),$(2)).stamp: $(call stage_before,$(1),$(2)) FORCE
+	$$(call hashed,$$@,$(call setup_files,$(1)) $(call script_$(2),$(1)) $(call sourced_$(2),$(1)) \
+	    $(call stage_input,$(1),$(2)),\
+	    mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
+	    $(call pnr_run,$(1),$(2),$(call script_$(2),$(1))))
+endef
+
+$(foreach block,$(BLOCKS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(block),$(stage)))))
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+define synth_rule
+$(BUILD)/$(1)/synth/synth.stamp: $(foreach sub,$(SUBBLOCKS_$(1)),$(BUILD)/$(sub)/views.stamp) FORCE
+	$$(call hashed,$$@,$(call rtl_files,$(1)) tools/synth.tcl $(call block_setup,$(1)),\
+	    rm -rf $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/synth/hints && \
+	    printf '%s\n' $(call rtl_files,$(1)) > $(BUILD)/$(1)/synth/files.f && \
+	    $(call synth_run,$(1),$(BUILD)/$(1)/synth/files.f,$(BUILD)/$(1)/synth) || \
+	    { tail -n 30 $(BUILD)/$(1)/synth/synth.log; false; }; \
+	    grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log)
+
+synth-$(1): $(BUILD)/$(1)/synth/synth.stamp
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call synth_rule,$(block))))
+
+# ----------------------------------------------------------------------
+# Views and hand-off
+# ----------------------------------------------------------------------
+
+# Each corner's timing view is written in a session of its own.
+define views_rule
+$(BUILD)/$(1)/views.stamp: $(call stage_file,$(1),finish).stamp FORCE
+	$$(call hashed,$$@,$(call setup_files,$(1)) flow/lib/views.tcl $(call stage_file,$(1),finish).odb \
+	    $(call stage_file,$(1),finish).gds,\
+	    mkdir -p $(BUILD)/$(1)/views && \
+	    $(foreach corner,abstract $(CORNERS),$(call pnr_run,$(1),views_$(corner),flow/lib/views.tcl,VIEW=$(corner)) && ) \
+	    cp $(call stage_file,$(1),finish).gds $(BUILD)/$(1)/views/$(1).gds)
+
+$(1): $(BUILD)/$(1)/views.stamp
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call views_rule,$(block))))
+
+views: $(BLOCKS)
+
+# ----------------------------------------------------------------------
+# Equivalence and early sign-off
+# ----------------------------------------------------------------------
+
+SCAN_OUTPUTS_tse_engine := test_scan_out
+SCAN_OUTPUTS_tse_top    := test_scan_out
+
+# Liberty of the cells, the hardened blocks and the SRAMs, whose run-time
+# views hold only the typical corner
+SRAMS       := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+EQUIV_LIBS_tse_engine := $(call CELL_LIB,ss_100C_1v60)
+EQUIV_LIBS_tse_top    := $(call CELL_LIB,ss_100C_1v60) $(BUILD)/tse_engine/views/tse_engine_ss_100C_1v60.lib \
+                         $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram)_TT_1p8V_25C.lib)
+
+# The last netlist of the placed flow against the RTL
+define equiv_rule
+equiv-$(1): $(call stage_file,$(1),place).stamp
+	@printf '%s\n' $(call rtl_files,$(1)) > $(BUILD)/$(1)/synth/files.f
+	@$$(call equiv_run,$(1),$(BUILD)/$(1)/synth/files.f,$(call stage_file,$(1),place).v,$(BUILD)/$(1)/equiv,\
+	    $(EQUIV_LIBS_$(1)),$(SUBBLOCKS_$(1)),$(SCAN_OUTPUTS_$(1)))
+
+early-$(1): $(call stage_file,$(1),place).stamp
+	signoff run signoff/$(1).toml --early $(call stage_file,$(1),place).def --out $(BUILD)/signoff-$(1)-early
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call equiv_rule,$(block))))
+
+# CI: the engine through global placement, proved, held to its SDC and
+# to the floorplan and scan targets
+ci-flow: equiv-tse_engine early-tse_engine check-floorplan-tse_engine
+
+# ----------------------------------------------------------------------
+# Level fragments
+# ----------------------------------------------------------------------
+
+# Each level may add targets of its own (views of its macros, checks),
+# which can name the stages above.
+include $(wildcard flow/*/*.mk)
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# A hardened block signs off before the level that places it. The levels'
+# own checks join SIGNOFF_CHECKS in their make fragments.
+define signoff_rule
+signoff-$(1): $(1) $(foreach sub,$(SUBBLOCKS_$(1)),signoff-$(sub))
+	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1)
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call signoff_rule,$(block))))
+
+signoff: $(addprefix signoff-,$(BLOCKS)) $(SIGNOFF_CHECKS)
+
+# ----------------------------------------------------------------------
+# Models
+# ----------------------------------------------------------------------
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+.PHONY: model
+model:
+	@echo "model/model.mk is missing"; false
+endif
+
+clean:
+	rm -rf $(foreach block,$(BLOCKS),$(BUILD)/$(block)) $(BUILD)/lint $(BUILD)/bench

@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------
+# place.tcl             Global placement, scan chains, repair
+# ----------------------------------------------------------------------
+
+source flow/lib/setup.tcl
+source flow/lib/scan.tcl
+
+load_previous_stage
+
+# Tie cells beside some cells break npc.2, so they keep a site clear.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ----------------------------------------------------------------------
+# First placement and scan chains
+# ----------------------------------------------------------------------
+
+global_placement -density $place_density -pad_left 1 -pad_right 1
+
+scan_stitch $scan_chain_domains test_scan_in test_scan_out $scan_max_length $scan_not_last \
+    sky130_fd_sc_hd__buf_2
+
+# ----------------------------------------------------------------------
+# Timing-driven placement with the chains in place
+# ----------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# Ports under case analysis, scan enable among them, are buffered too,
+# so each gets a tree like any other net.
+buffer_ports
+repair_design -slew_margin 20 -cap_margin 20 -case_ports
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Checks and results
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+check_constrained
+check_supplies
+
+save_stage
+write_verilog [stage_path $stage].v
+report_stage

@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------
+# clock.tcl             Engine root clock gate and tree settings
+# ----------------------------------------------------------------------
+
+# The root clock gate stands at the clk pin, so the ungated stretch of
+# the tree is short and every register lies behind the gate but the
+# reset stage.
+set clock_pin  [[ord::get_db_block] findBTerm clk]
+set clock_net  [$clock_pin getNet]
+set root_gates {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend root_gates $inst
+    }
+}
+if {[llength $root_gates] != 1} {
+    error "clock: [llength $root_gates] clock gates on the clk port, one expected"
+}
+
+set pin_box [$clock_pin getBBox]
+set root_x  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core    [[ord::get_db_block] getCoreArea]
+set row     [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+set root_y  [expr {[$core yMin] + 2 * $row}]
+
+set gate [lindex $root_gates 0]
+$gate setLocation $root_x $root_y
+$gate setPlacementStatus PLACED
+puts "clock: root gate [$gate getName] at [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}] um"

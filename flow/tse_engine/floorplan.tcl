@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------
+# floorplan.tcl         Engine outline, pins, grid and scan swap
+# ----------------------------------------------------------------------
+
+source flow/lib/setup.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+
+read_libraries [list $slow_corner $fast_corner]
+read_verilog $build_dir/synth/$block.v
+link_design $block
+read_constraints
+set_wire_values
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# The engines stand in one row between the SRAM rows of the top, so the
+# row sets the height and the cell area the width. The area counts the
+# scan flops that replace the plain ones below.
+set die_height 740.0
+set margin     4.6
+set area       [expr {[lindex [placed_area] 1] + [scan_area_increase]}]
+set core       [core_outline $area $utilization $die_height $margin]
+set die        [make_rows $core $margin]
+
+puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" $area \
+    [expr {[lindex $core 2] - [lindex $core 0]}] [expr {[lindex $core 3] - [lindex $core 1]}] \
+    [lindex $die 2] [lindex $die 3]]
+
+make_tracks_and_taps
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+# Samples, segment context and configuration come from the crossbar and
+# the register block on the north side, hits and handshakes leave south
+# toward the dispatcher. Clock and reset enter at the middle of the south
+# edge, next to the root clock gate.
+set middle [expr {[lindex $die 2] / 2}]
+
+pin_group top    {sample_*}
+pin_group top    {segment_*}
+pin_group top    {config_*}
+pin_group bottom {clk rst_n} [format %.1f-%.1f [expr {$middle - 8}] [expr {$middle + 8}]]
+pin_group bottom {hit_*}
+pin_group bottom {engine_*}
+pin_group bottom {test_*}
+
+place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+partition_grid 1.6 50.0
+
+# ----------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------
+
+scan_swap test_scan_enable
+
+save_stage
+report_stage

@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------
+# setup.tcl             Engine partition flow settings
+# ----------------------------------------------------------------------
+
+# The free mode leaves the test inputs free for repair, func and shift
+# are the modes of sign-off.
+set sdc_file constraints/tse_engine.sdc
+set modes    {free func shift}
+
+# The engine holds no macro and places no hardened block.
+set macros   {}
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+set synth_blackboxes {}
+set keep_cells       {}
+
+# Probe cells carry metal on every layer, and the lpflow cells belong to
+# other power domains.
+set dont_use {
+    sky130_fd_sc_hd__probe_p_*
+    sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+}
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+set utilization      0.50
+set aspect_ratio     1.61
+set min_route_layer  met1
+set max_route_layer  met4
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_density    0.60
+
+# Eight chains on clk, none over 600 flops. The reset stage samples the
+# top's reset tree, so it never ends a chain, as the first stage of a
+# synchronizer would not.
+set scan_chain_domains {clk clk clk clk clk clk clk clk}
+set scan_max_length    600
+set scan_not_last      {*stage_q*}
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer  sky130_fd_sc_hd__clkbuf_16
+set cts_max_skew     0.15
+set setup_margin     0.10
+set hold_margin      0.10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set route_adjustment {met1 0.45 met2 0.35 met3 0.20 met4 0.15}

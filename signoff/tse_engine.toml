@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------
+# tse_engine.toml       Sign-off of the engine partition
+# ----------------------------------------------------------------------
+
+include = "signoff/tse_engine.limits.toml"
+design  = "designs/tse_engine.json"
+
+[files]
+synth = "build/tse_engine/synth/tse_engine.v"
+def   = "build/tse_engine/7_finish.def"
+gds   = "build/tse_engine/7_finish.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tse_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tse_engine.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# Half of each period is the outside's, counted from the mean clock
+# arrival at the engine's registers.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "sky130_fd_sc_hd__buf_2"
+load_ff   = 20
+against   = "mean"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sky130_fd_sc_hd__buf_2"
+load_ff   = 20
+against   = "mean"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { test_scan_enable = 0 }
+ports  = ["test_scan_in", "test_scan_out"]
+stage  = "layout"
+reason = "the flops become scan flops after the floorplan and are stitched into eight chains after placement"
