@@ -229,6 +229,50 @@ $(foreach block,$(BLOCKS),$(eval $(call equiv_rule,$(block))))
 ci-flow: equiv-tse_engine early-tse_engine check-floorplan-tse_engine
 
 # ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+# Each level's chains are traced in its routed database, then shifted
+# through its routed netlist. A top chain that runs through an engine
+# takes that engine chain's length from the engine's report.
+SCAN_BUILD               := $(BUILD)/scan
+SCAN_KIT_MODELS          := -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v
+SCAN_NETLISTS_tse_engine := $(call stage_file,tse_engine,finish).v
+SCAN_NETLISTS_tse_top    := $(call stage_file,tse_engine,finish).v $(call stage_file,tse_top,finish).v \
+                            $(wildcard tb/models/*.sv)
+SCAN_DEFINES_tse_top     := -DSCAN_TOP
+
+.PHONY: scan scan-map $(addprefix scan-,$(BLOCKS)) $(addprefix scan-chains-,$(BLOCKS))
+
+define scan_rule
+scan-chains-$(1): $(call stage_file,$(1),finish).stamp $(addprefix scan-chains-,$(SUBBLOCKS_$(1)))
+	@mkdir -p $(SCAN_BUILD)/$(1)/logs
+	@$$(call pnr_run,scan/$(1),chains,tests/scan_shift/chains.tcl,CHAIN_DB=$(call stage_file,$(1),finish).odb \
+	    CHAIN_REPORT=$(SCAN_BUILD)/$(1)/chains.rpt \
+	    CHAIN_BLOCKS="$(foreach sub,$(SUBBLOCKS_$(1)),$(sub)=$(SCAN_BUILD)/$(sub)/chains.rpt)")
+	@grep -E '^(# [0-9]+ flops|result)' $(SCAN_BUILD)/$(1)/chains.rpt
+
+scan-$(1): scan-chains-$(1)
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(SCAN_DEFINES_$(1)) $(SCAN_KIT_MODELS) $(SCAN_NETLISTS_$(1)) \
+	    tests/scan_shift/scan_shift_tb.sv > $(SCAN_BUILD)/$(1)/files.f
+	@if $$(call sim_run,$(SCAN_BUILD)/$(1)/files.f,scan_shift_tb,1,+chains=$(SCAN_BUILD)/$(1)/chains.rpt,$(SCAN_BUILD)/$(1)/shift.log) \
+	    && $$(call sim_passed,$(SCAN_BUILD)/$(1)/shift.log); then status=0; else status=1; fi; \
+	grep -E '^(chain |[0-9]+ passed)' $(SCAN_BUILD)/$(1)/shift.log || tail -n 20 $(SCAN_BUILD)/$(1)/shift.log; \
+	exit $$$$status
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call scan_rule,$(block))))
+
+scan: $(addprefix scan-,$(BLOCKS))
+
+# The port map is generated from both levels' reports and committed.
+scan-map: scan-chains-tse_top
+	python3 tests/scan_shift/port_map.py --top $(SCAN_BUILD)/tse_top/chains.rpt \
+	    --engine $(SCAN_BUILD)/tse_engine/chains.rpt --out doc/test_port_map.rst
+
+SIGNOFF_CHECKS += scan
+
+# ----------------------------------------------------------------------
 # Level fragments
 # ----------------------------------------------------------------------
 

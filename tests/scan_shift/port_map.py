@@ -1,0 +1,198 @@
+# ----------------------------------------------------------------------
+# port_map.py           Test port map from the chain reports
+# ----------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+import textwrap
+
+ENGINES = 4
+ENGINE_CHAINS = 8
+TOP_CHAINS = ENGINE_CHAINS * (ENGINES + 1)
+MAX_LENGTH = 600
+
+ROW = re.compile(r"^(\d+)\s+(\S+)\s+(\S+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$")
+
+
+class ReportError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------
+# Chain reports
+# ----------------------------------------------------------------------
+
+def read_report(path, count):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise ReportError(f"cannot read {path}: {error.strerror}")
+
+    chains = {}
+    verdict = None
+    for line in lines:
+        if not line.strip() or line.startswith("#"):
+            continue
+        if line.startswith("result "):
+            verdict = line.split()[1]
+            continue
+        if line.startswith("error "):
+            continue
+        match = ROW.match(line)
+        if not match:
+            raise ReportError(f"line not understood in {path}: {line}")
+        index, scan_in, scan_out, length, domain, result, first, last = match.groups()
+        index = int(index)
+        if index in chains:
+            raise ReportError(f"chain {index} listed twice in {path}")
+        chains[index] = dict(scan_in=scan_in, scan_out=scan_out, length=int(length), domain=domain,
+                             result=result, first=first, last=last)
+
+    if verdict != "pass":
+        raise ReportError(f"{path} has not passed its trace")
+    if sorted(chains) != list(range(count)):
+        raise ReportError(f"{path} lists chains {sorted(chains)}, expected 0 to {count - 1}")
+    for index, chain in chains.items():
+        if chain["result"] != "pass" or not 0 < chain["length"] <= MAX_LENGTH:
+            raise ReportError(f"chain {index} of {path} is not a passing chain of 1 to {MAX_LENGTH} flops")
+    return chains
+
+
+# The level that holds a top chain's flops, and the engine chain it is
+def chain_owner(chain, engine_chains):
+    owners = {name.split("/")[0] for name in (chain["first"], chain["last"]) if "/" in name}
+    if not owners:
+        return "top", None
+    if len(owners) > 1:
+        raise ReportError(f"{chain['scan_in']} runs through {', '.join(sorted(owners))}")
+    instance = owners.pop()
+    match = re.fullmatch(r"u_engine(\d)", instance)
+    bit = int(re.search(r"\[(\d+)\]$", chain["scan_in"]).group(1))
+    if not match or bit != 8 * int(match.group(1)) + 8 + bit % 8:
+        raise ReportError(f"{chain['scan_in']} runs through {instance}, not the engine of that port")
+    engine_chain = engine_chains[bit % 8]
+    if chain["length"] != engine_chain["length"]:
+        raise ReportError(f"{chain['scan_in']} has {chain['length']} flops and engine chain {bit % 8} "
+                          f"{engine_chain['length']}")
+    return instance, bit % 8
+
+
+# ----------------------------------------------------------------------
+# Document
+# ----------------------------------------------------------------------
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = " ".join("=" * width for width in widths)
+    text = [rule, " ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        text.append(" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    text.append(rule)
+    return "\n".join(text)
+
+
+def paragraph(text):
+    return textwrap.fill(text, width=88, break_on_hyphens=False)
+
+
+def literal(name):
+    return f"``{name}``"
+
+
+def document(top, engine):
+    top_rows = []
+    top_flops = 0
+    for index in range(TOP_CHAINS):
+        chain = top[index]
+        owner, engine_chain = chain_owner(chain, engine)
+        if (owner == "top") != (index < ENGINE_CHAINS):
+            raise ReportError(f"chain {index} is in the wrong level ({owner})")
+        if owner == "top":
+            top_flops += chain["length"]
+            place = "top level"
+        else:
+            place = f"{literal(owner)} chain {engine_chain}"
+        top_rows.append([str(index), literal(chain["scan_in"]), literal(chain["scan_out"]),
+                         literal(chain["domain"]), str(chain["length"]), place])
+
+    engine_rows = [[str(index), literal(chain["scan_in"]), literal(chain["scan_out"]),
+                    literal(chain["domain"]), str(chain["length"])] for index, chain in sorted(engine.items())]
+    engine_flops = sum(chain["length"] for chain in engine.values())
+    longest = max(chain["length"] for chain in top.values())
+    domains = sorted({chain["domain"] for chain in top.values()})
+
+    banner = "\n".join([
+        ".. " + "-" * 70,
+        ".. test_port_map.rst  Test port map, generated by tests/scan_shift/port_map.py",
+        ".. " + "-" * 70,
+    ])
+    title = "Wapiti-TSE test port map"
+    parts = [
+        banner,
+        "",
+        "=" * len(title),
+        title,
+        "=" * len(title),
+        "",
+        "1 Scan chains",
+        "=============",
+        "",
+        paragraph(f"Wapiti-TSE has {TOP_CHAINS} scan chains. Chains 0 to 7 hold the {top_flops:,} flops of the "
+                  f"top level, and chains 8e + 8 to 8e + 15 run through engine e, which holds {engine_flops:,} "
+                  f"flops in eight chains of its own. The longest chain has {longest} flops. Every chain stays "
+                  f"in one clock domain ({', '.join(literal(domain) for domain in domains)}) and is shifted "
+                  "from its ``test_scan_in`` bit to the ``test_scan_out`` bit of the same index."),
+        "",
+        paragraph("In shift mode ``test_mode`` and ``test_scan_enable`` are 1, ``test_bist_mode`` is 0, both "
+                  "resets are released and both clocks run at 40 ns. A bit applied at ``test_scan_in[k]`` "
+                  "before a rising edge appears at ``test_scan_out[k]`` after as many rising edges as the "
+                  "chain has flops. No chain inverts its data."),
+        "",
+        "The chains of the top level are listed below.",
+        "",
+        table(["Chain", "Scan in", "Scan out", "Domain", "Length", "Flops in"], top_rows),
+        "",
+        "2 Engine chains",
+        "===============",
+        "",
+        paragraph("Every engine instance has the same eight chains, listed below at the engine's own ports. "
+                  "Engine chain k of ``u_engine<e>`` is top chain 8e + 8 + k."),
+        "",
+        table(["Chain", "Scan in", "Scan out", "Domain", "Length"], engine_rows),
+        "",
+        "3 Source",
+        "========",
+        "",
+        paragraph("The lengths and domains are traced in the routed layouts of both levels, from each scan "
+                  "input port through the scan data pins of the flops to the scan output port. This file is "
+                  "generated from those traces and is not edited by hand."),
+        "",
+    ]
+    return "\n".join(parts)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the test port map from the chain reports.")
+    parser.add_argument("--top", required=True, help="chain report of tse_top")
+    parser.add_argument("--engine", required=True, help="chain report of tse_engine")
+    parser.add_argument("--out", required=True, help="document to write")
+    arguments = parser.parse_args()
+
+    try:
+        engine = read_report(arguments.engine, ENGINE_CHAINS)
+        top = read_report(arguments.top, TOP_CHAINS)
+        text = document(top, engine)
+    except ReportError as error:
+        print(f"port map: {error}", file=sys.stderr)
+        return 1
+
+    with open(arguments.out, "w") as handle:
+        handle.write(text)
+    print(f"port map: {arguments.out} written, {TOP_CHAINS} chains")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
