@@ -16,10 +16,11 @@ set_wire_values
 # Outline
 # ----------------------------------------------------------------------
 
-# The engines stand in one row between the SRAM rows of the top, so the
-# row sets the height and the cell area the width. The area counts the
+# The engines stand in one row between the SRAM rows of the top. A height
+# of 845 um sets the engine near the 1.6:1 shape that lets the top's die
+# keep 1.5:1 around the engine row, and the cell area sets the width. The area counts the
 # scan flops that replace the plain ones below.
-set die_height 740.0
+set die_height 845.0
 set margin     4.6
 set area       [expr {[lindex [placed_area] 1] + [scan_area_increase]}]
 set core       [core_outline $area $utilization $die_height $margin]
@@ -35,15 +36,15 @@ make_tracks_and_taps
 # Pins
 # ----------------------------------------------------------------------
 
-# Samples, segment context and configuration come from the crossbar and
-# the register block on the north side, hits and handshakes leave south
-# toward the dispatcher. Clock and reset enter at the middle of the south
+# Samples come from the crossbar on the north side. Segment context,
+# configuration, hits and handshakes face the dispatcher and the register
+# block on the south side, so no bus crosses the engine row. Clock and reset enter at the middle of the south
 # edge, next to the root clock gate.
 set middle [expr {[lindex $die 2] / 2}]
 
 pin_group top    {sample_*}
-pin_group top    {segment_*}
-pin_group top    {config_*}
+pin_group bottom {segment_*}
+pin_group bottom {config_*}
 pin_group bottom {clk rst_n} [format %.1f-%.1f [expr {$middle - 8}] [expr {$middle + 8}]]
 pin_group bottom {hit_*}
 pin_group bottom {engine_*}
