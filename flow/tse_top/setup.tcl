@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------
+# setup.tcl             Top level flow settings
+# ----------------------------------------------------------------------
+
+# The flow times the mode flow in place of func: the same constraints with
+# the test inputs free, so that the scan enable and the reset bypass get
+# buffer trees. func, shift and bist are the modes of sign-off.
+set sdc_file constraints/tse_top.sdc
+set modes    {flow shift bist}
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# The SRAM views are the run-time copies of flow/views/sram_views.tcl. The
+# engine views are those of the engine flow, unless ENGINE_VIEWS names an
+# earlier abstract to start the top from.
+set sram_views   build/views
+set sram_gds     $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+set engine_views build/tse_engine/views
+if {[info exists ::env(ENGINE_VIEWS)]} {
+    set engine_views $::env(ENGINE_VIEWS)
+}
+
+set macros {}
+foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+    dict set macros $sram [dict create \
+        lef $sram_views/$sram.lef \
+        lib [dict create tt_025C_1v80 $sram_views/${sram}_TT_1p8V_25C.lib] \
+        gds $sram_gds/$sram.gds]
+}
+dict set macros tse_engine [dict create \
+    lef $engine_views/tse_engine.lef \
+    lib [dict create \
+        ss_100C_1v60 $engine_views/tse_engine_ss_100C_1v60.lib \
+        tt_025C_1v80 $engine_views/tse_engine_tt_025C_1v80.lib \
+        ff_n40C_1v95 $engine_views/tse_engine_ff_n40C_1v95.lib] \
+    gds $engine_views/tse_engine.gds]
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+# The engine is hardened on its own and stays a black box here.
+set synth_blackboxes {tse_engine}
+set keep_cells       {*.u_gate}
+
+# Probe cells carry metal on every layer, and the lpflow cells belong to
+# other power domains.
+set dont_use {
+    sky130_fd_sc_hd__probe_p_*
+    sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+}
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# The outline follows from the macro and engine sizes in floorplan.tcl.
+set min_route_layer  met1
+set max_route_layer  met5
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_density    0.60
+
+# Seven chains on clk and chain 7 on host_clk, so no chain crosses clocks.
+# No chain ends on the first stage of a synchronizer.
+set scan_chain_domains {clk clk clk clk clk clk clk host_clk}
+set scan_max_length    600
+set scan_not_last      {*stage1_q*}
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer  sky130_fd_sc_hd__clkbuf_16
+set cts_max_skew     0.15
+set setup_margin     0.10
+set hold_margin      0.15
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Channels between macros fill first, so the lower layers keep more room.
+set route_adjustment {met1 0.45 met2 0.35 met3 0.20 met4 0.15 met5 0.10}

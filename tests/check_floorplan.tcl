@@ -1,0 +1,503 @@
+# ----------------------------------------------------------------------
+# check_floorplan.tcl   Placed layout against floorplan and scan targets
+# ----------------------------------------------------------------------
+# Usage: LEVEL=tse_top DEF=build/tse_top/2_place.def openroad -exit -no_splash tests/check_floorplan.tcl
+#
+# A miss listed in signoff/pending under check_floorplan.LEVEL.ITEM is
+# reported as pending and does not fail the run.
+
+set level $::env(LEVEL)
+set def   $::env(DEF)
+
+source flow/$level/setup.tcl
+
+set passed  0
+set failed  0
+set pending {}
+if {[file exists signoff/pending]} {
+    foreach line [split [read [set channel [open signoff/pending]]] "\n"] {
+        if {[regexp {^(check_floorplan\.\S+)} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $channel
+}
+
+proc result {item ok detail} {
+    global level passed failed pending
+    set key check_floorplan.$level.$item
+    if {$ok} {
+        puts [format "PASS     %-28s %s" $item $detail]
+        incr passed
+    } elseif {$key in $pending} {
+        puts [format "PENDING  %-28s %s" $item $detail]
+        incr passed
+    } else {
+        puts [format "FAIL     %-28s %s" $item $detail]
+        incr failed
+    }
+}
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+foreach {name views} $macros {
+    read_lef [dict get $views lef]
+}
+read_def $def
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc microns {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+# Box of a rectangle, an instance, a row or a port, in microns
+proc rect_of {box} {
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}
+}
+proc box_of {object} {
+    rect_of [$object getBBox]
+}
+
+proc area_of {box} {
+    lassign $box left bottom right top
+    expr {($right - $left) * ($top - $bottom)}
+}
+
+proc overlap {a b} {
+    lassign $a al ab ar at
+    lassign $b bl bb br bt
+    expr {$al < $br && $bl < $ar && $ab < $bt && $bb < $at}
+}
+
+set core [rect_of [$block getCoreArea]]
+set die  [rect_of [$block getDieArea]]
+lassign $core core_left core_bottom core_right core_top
+lassign $die die_left die_bottom die_right die_top
+
+set blocks {}
+set cells  {}
+set logic_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend blocks $inst
+    } elseif {[$master isCore]} {
+        lappend cells $inst
+        if {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+            set logic_area [expr {$logic_area + [area_of [box_of $inst]]}]
+        }
+    }
+}
+
+# Face of a box that a point lies on, or the nearest one
+proc face_of {box x y} {
+    lassign $box left bottom right top
+    set distances [list [expr {abs($y - $top)}] north [expr {abs($y - $bottom)}] south \
+        [expr {abs($x - $left)}] west [expr {abs($x - $right)}] east]
+    lindex [lsort -real -stride 2 -index 0 $distances] 1
+}
+
+# Faces of an instance that carry its pins whose names match the pattern
+proc pin_faces {inst pattern {connected 0}} {
+    set faces {}
+    foreach iterm [$inst getITerms] {
+        if {![string match $pattern [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        if {$connected && [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend faces [face_of [box_of $inst] $x $y]
+    }
+    lsort -unique $faces
+}
+
+# Faces of the die that carry the ports whose names match the pattern
+proc port_faces {pattern} {
+    global die block
+    set faces {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [[$bterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lassign [box_of $bterm] left bottom right top
+        lappend faces [face_of $die [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+    }
+    lsort -unique $faces
+}
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+# What a net reaches through cells of one input, which are buffers,
+# inverters and delay cells: flops
+# by their scan input (SCD), and output ports
+proc scan_loads {net} {
+    set loads {flops {} ports {}}
+    set nets  [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                dict lappend loads ports [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                dict lappend loads flops $inst
+                continue
+            }
+            set inputs  [lmap other [$inst getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+            set outputs [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
+            if {[llength $inputs] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+                lappend nets [[lindex $outputs 0] getNet]
+            }
+        }
+    }
+    return $loads
+}
+
+# The chain from a scan input port, flop by flop through SCD and Q, to
+# the port it ends on
+proc trace_chain {port} {
+    global block
+    set net   [[$block findBTerm $port] getNet]
+    set flops {}
+    while {$net ne "NULL" && [llength $flops] < 5000} {
+        set loads [scan_loads $net]
+        set scan  [dict get $loads flops]
+        set ports [lsearch -all -inline -glob [dict get $loads ports] test_scan_out*]
+        if {[llength $scan] == 0 && [llength $ports] == 1} {
+            return [list $flops [lindex $ports 0]]
+        }
+        if {[llength $scan] != 1} {
+            return [list $flops ""]
+        }
+        lappend flops [lindex $scan 0]
+        set net [[[lindex $scan 0] findITerm Q] getNet]
+    }
+    list $flops ""
+}
+
+# The clock port behind a flop, through buffers, inverters and clock gates
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set input "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                foreach name {CLK A} {
+                    if {[set found [[$iterm getInst] findITerm $name]] ne "NULL"} {
+                        set input $found
+                        break
+                    }
+                }
+            }
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc check_chains {domains max_length not_last} {
+    set lengths {}
+    set count 0
+    foreach domain $domains {
+        set index [llength $lengths]
+        lassign [trace_chain test_scan_in\[$index\]] flops end
+        set clocks [lsort -unique [lmap flop $flops {clock_port $flop}]]
+        set last   [expr {[llength $flops] ? [[lindex $flops end] getName] : ""}]
+        set barred 0
+        foreach pattern $not_last {
+            if {[string match $pattern $last]} {
+                set barred 1
+            }
+        }
+        set ok [expr {[llength $flops] > 0 && [llength $flops] <= $max_length && $end eq "test_scan_out\[$index\]"
+            && $clocks eq [list $domain] && !$barred}]
+        result chain_$index $ok [format "%d flops on %s, ends at %s, last flop %s" \
+            [llength $flops] [join $clocks ,] [expr {$end eq "" ? "no port" : $end}] $last]
+        lappend lengths [llength $flops]
+        incr count $ok
+    }
+    result chain_count [expr {$count == 8 && [llength $domains] == 8}] \
+        "[llength $domains] chains planned, $count complete, lengths [join $lengths { }]"
+}
+
+# ----------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------
+
+set limits [read [set channel [open signoff/$level.limits.toml]]]
+close $channel
+regexp {top_layer\s*=\s*"(\w+)"} $limits -> limit_layer
+result route_layers [expr {$min_route_layer eq "met1" && $max_route_layer eq $limit_layer}] \
+    "signals on $min_route_layer to $max_route_layer, limit $limit_layer"
+
+set highest 0
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+                set highest [expr {max($highest, [$layer getRoutingLevel])}]
+            }
+        }
+    }
+}
+set allowed [[[ord::get_db_tech] findLayer $max_route_layer] getRoutingLevel]
+result pin_layers [expr {$highest > 0 && $highest <= $allowed}] "signal pins up to routing level $highest"
+
+result scan_settings [expr {[llength $scan_chain_domains] == 8 && $scan_max_length <= 600}] \
+    "[llength $scan_chain_domains] chains of at most $scan_max_length flops"
+
+# ----------------------------------------------------------------------
+# Engine partition
+# ----------------------------------------------------------------------
+
+if {$level eq "tse_engine"} {
+    set core_area [area_of $core]
+    set utilization [expr {100.0 * $logic_area / $core_area}]
+    result utilization [expr {abs($utilization - 50.0) <= 5.0}] \
+        [format "%.1f%% of the core, target 50%%" $utilization]
+    result die_ratio [expr {$die_top > $die_right}] \
+        [format "%.1f x %.1f um, taller than wide for the engine row" $die_right $die_top]
+
+    result sample_pins [expr {[port_faces sample_*] eq "north"}] "sample_ on [port_faces sample_*]"
+    result hit_pins    [expr {[port_faces hit_*] eq "south"}]    "hit_ on [port_faces hit_*]"
+    result clock_pin   [expr {[port_faces clk] eq "south"}]      "clk on [port_faces clk]"
+
+    set supply_layers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            foreach bterm [$net getBTerms] {
+                foreach bpin [$bterm getBPins] {
+                    foreach box [$bpin getBoxes] {
+                        lappend supply_layers [[$box getTechLayer] getName]
+                    }
+                }
+            }
+        }
+    }
+    set supply_layers [lsort -unique $supply_layers]
+    result supply_pins [expr {$supply_layers eq $max_route_layer}] "supply pins on [join $supply_layers ,]"
+
+    check_chains $scan_chain_domains $scan_max_length $scan_not_last
+}
+
+# ----------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------
+
+if {$level eq "tse_top"} {
+    set width  [expr {$die_right - $die_left}]
+    set height [expr {$die_top - $die_bottom}]
+    result die_ratio [expr {abs($width / $height - 1.5) < 0.01}] \
+        [format "%.2f x %.2f um, %.3f:1" $width $height [expr {$width / $height}]]
+
+    # Macros by role
+    set srams   {}
+    set engines {}
+    foreach inst $blocks {
+        set name [$inst getName]
+        if {[string match u_engine* $name]} {
+            lappend engines $inst
+        } elseif {[string match {u_*bank*} $name] || [string match u_checkpoint_table* $name]} {
+            lappend srams $inst
+        }
+    }
+    set engines [lsort -command {apply {{a b} {expr {[lindex [box_of $a] 0] < [lindex [box_of $b] 0] ? -1 : 1}}}} $engines]
+    result macro_count [expr {[llength $srams] == 7 && [llength $engines] == 4 && [llength $blocks] == 11}] \
+        "[llength $srams] SRAMs, [llength $engines] engines"
+
+    set outside {}
+    set overlapping {}
+    foreach inst $blocks {
+        lassign [box_of $inst] left bottom right top
+        if {$left < $core_left || $bottom < $core_bottom || $right > $core_right || $top > $core_top
+            || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend outside [$inst getName]
+        }
+        foreach other $blocks {
+            if {$other ne $inst && [overlap [box_of $inst] [box_of $other]]} {
+                lappend overlapping [$inst getName]
+            }
+        }
+    }
+    result macros_legal [expr {![llength $outside] && ![llength $overlapping]}] \
+        "outside or unfixed: [llength $outside], overlapping: [llength $overlapping]"
+
+    # Engine row and the channels around it
+    set row_bottom [lindex [box_of [lindex $engines 0]] 1]
+    set row_top    [lindex [box_of [lindex $engines 0]] 3]
+    set gaps {}
+    foreach left [lrange $engines 0 end-1] right [lrange $engines 1 end] {
+        lappend gaps [format %.2f [expr {[lindex [box_of $right] 0] - [lindex [box_of $left] 2]}]]
+    }
+    result engine_channels [expr {[tcl::mathfunc::max {*}$gaps] <= 30.0 && [tcl::mathfunc::min {*}$gaps] > 0.0}] \
+        "channels [join $gaps { }] um, at most 30"
+
+    # SRAM spacing: 60 um between any two
+    set closest 1e9
+    foreach inst $srams {
+        foreach other $srams {
+            if {$other eq $inst} {
+                continue
+            }
+            lassign [box_of $inst] al ab ar at
+            lassign [box_of $other] bl bb br bt
+            set dx [expr {max($bl - $ar, $al - $br, 0.0)}]
+            set dy [expr {max($bb - $at, $ab - $bt, 0.0)}]
+            set closest [expr {min($closest, max($dx, $dy))}]
+        }
+    }
+    result sram_spacing [expr {$closest >= 60.0 - 0.005}] [format "closest pair %.2f um apart, at least 60" $closest]
+
+    # Port 1 of every SRAM faces the engine row: down from the north row and
+    # up from the south row. The table, which stands in the row, turns its
+    # port 1 address to the engines and its read data to the channel below.
+    set wrong {}
+    foreach inst $srams {
+        lassign [box_of $inst] left bottom right top
+        if {$bottom >= $row_top} {
+            set toward south
+        } elseif {$top <= $row_bottom} {
+            set toward north
+        } elseif {[pin_faces $inst csb1] ne "west"} {
+            lappend wrong "[$inst getName] csb1 [pin_faces $inst csb1]"
+        } else {
+            set toward south
+        }
+        if {[pin_faces $inst dout1*] ne $toward} {
+            lappend wrong "[$inst getName] dout1 [pin_faces $inst dout1*]"
+        }
+    }
+    result sram_orientation [expr {![llength $wrong]}] \
+        [expr {[llength $wrong] ? "port 1 misplaced: [join $wrong {, }]" : "port 1 of every SRAM toward the engine row"}]
+
+    # Engines: samples toward the crossbar channel, hits toward the dispatcher
+    set wrong {}
+    foreach inst $engines {
+        if {[pin_faces $inst sample_*] ne "north" || [pin_faces $inst hit_*] ne "south"} {
+            lappend wrong "[$inst getName] sample_ [pin_faces $inst sample_*] hit_ [pin_faces $inst hit_*]"
+        }
+    }
+    result engine_orientation [expr {![llength $wrong]}] \
+        [expr {[llength $wrong] ? [join $wrong {, }] : "sample_ north, hit_ south on every engine"}]
+
+    # A face with used pins keeps a routing gap free of cells to the core
+    # edge, and a face flush with the edge has no used pins.
+    set wrong {}
+    foreach inst $srams {
+        lassign [box_of $inst] left bottom right top
+        set used [pin_faces $inst * 1]
+        foreach face {north south west east} gap [list [expr {$core_top - $top}] [expr {$bottom - $core_bottom}] \
+                [expr {$left - $core_left}] [expr {$core_right - $right}]] {
+            if {$face ni $used} {
+                continue
+            }
+            if {$gap < 15.0} {
+                lappend wrong "[$inst getName] $face [format %.1f $gap] um"
+            }
+        }
+    }
+    result edge_gaps [expr {![llength $wrong]}] \
+        [expr {[llength $wrong] ? "used faces too near the edge: [join $wrong {, }]" : "every used face at least 15 um from the core edge"}]
+
+    # Keep-outs: no cell within 10 um of an SRAM, within 5 um of an engine,
+    # in a channel between engines or in an SRAM's gap to the core edge.
+    set keep_outs {}
+    foreach inst $srams {
+        lassign [box_of $inst] left bottom right top
+        set keep [list [expr {$left - 10}] [expr {$bottom - 10}] [expr {$right + 10}] [expr {$top + 10}]]
+        if {$core_top - $top < 30.0} {
+            lset keep 3 $core_top
+        }
+        if {$bottom - $core_bottom < 30.0} {
+            lset keep 1 $core_bottom
+        }
+        if {$core_right - $right < 30.0} {
+            lset keep 2 $core_right
+        }
+        lappend keep_outs $keep
+    }
+    foreach inst $engines {
+        lassign [box_of $inst] left bottom right top
+        lappend keep_outs [list [expr {$left - 5}] [expr {$bottom - 5}] [expr {$right + 5}] [expr {$top + 5}]]
+    }
+    foreach left [lrange $engines 0 end-1] right [lrange $engines 1 end] {
+        lappend keep_outs [list [lindex [box_of $left] 2] $row_bottom [lindex [box_of $right] 0] $row_top]
+    }
+    set intruders {}
+    foreach inst $cells {
+        if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
+            continue
+        }
+        set box [box_of $inst]
+        foreach keep $keep_outs {
+            if {[overlap $box $keep]} {
+                lappend intruders [format "%s at %.1f %.1f" [$inst getName] {*}[lrange $box 0 1]]
+                break
+            }
+        }
+    }
+    result keep_outs [expr {![llength $intruders]}] \
+        "[llength $intruders] cells inside halos, gaps or engine channels [lrange $intruders 0 2]"
+
+    # Placeable area: the rows left after the keep-outs are cut out
+    set placeable 0.0
+    foreach row [$block getRows] {
+        set placeable [expr {$placeable + [area_of [box_of $row]]}]
+    }
+    set utilization [expr {100.0 * $logic_area / $placeable}]
+    result utilization [expr {abs($utilization - 45.0) <= 5.0}] \
+        [format "%.1f%% of %.0f um2 placeable, target 45%%" $utilization $placeable]
+
+    # Ports: link west, register port and test south, clocks and resets
+    # south within 200 um of the middle
+    result trace_pins [expr {[port_faces trace_*] eq "west"}] "trace_ on [port_faces trace_*]"
+    result reg_pins   [expr {[port_faces reg_*] eq "south"}]  "reg_ on [port_faces reg_*]"
+    result test_pins  [expr {[port_faces test_*] eq "south"}] "test_ on [port_faces test_*]"
+    set middle [expr {($die_left + $die_right) / 2}]
+    set far 0.0
+    foreach port {clk host_clk rst_n host_rst_n} {
+        lassign [box_of [$block findBTerm $port]] left bottom right top
+        set far [expr {max($far, abs(($left + $right) / 2 - $middle))}]
+    }
+    result clock_pins [expr {[port_faces clk] eq "south" && [port_faces host_clk] eq "south" && $far <= 200.0}] \
+        [format "clocks and resets on the south edge, at most %.0f um from the middle" $far]
+
+    check_chains $scan_chain_domains $scan_max_length $scan_not_last
+}
+
+puts "$passed passed, $failed failed"
+if {$failed} {
+    exit 1
+}
