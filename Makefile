@@ -273,6 +273,58 @@ scan-map: scan-chains-tse_top
 SIGNOFF_CHECKS += scan
 
 # ----------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------
+
+# Each level's routed netlist runs its activity bench twice, once for the
+# window with no search armed and once at full load. Both windows are then
+# priced at the typical corner with the extracted parasitics, and every
+# hardened block from its own netlist and SPEF.
+IDLE_BUILD := $(BUILD)/idle
+
+typical_spef = $(BUILD)/$(1)/views/$(1)_tt_025C_1v80.spef
+
+IDLE_NETLISTS_tse_engine := $(call stage_file,tse_engine,finish).v
+IDLE_NETLISTS_tse_top    := $(call stage_file,tse_engine,finish).v $(call stage_file,tse_top,finish).v
+
+IDLE_BENCH_tse_engine    := tests/idle_power/idle_power_engine_tb.sv
+IDLE_BENCH_tse_top       := $(call design_field,$(DESIGN_tse_top),bench.files) tests/idle_power/idle_power_top_tb.sv
+
+IDLE_TOP_tse_engine      := idle_power_engine_tb
+IDLE_TOP_tse_top         := idle_power_top_tb
+IDLE_PLUSARGS_tse_top    := +test=workload
+IDLE_SCOPE_tse_engine    := idle_power_engine_tb/dut
+IDLE_SCOPE_tse_top       := idle_power_top_tb/bench/dut
+
+.PHONY: idle-power $(addprefix idle-power-,$(BLOCKS))
+
+define idle_rule
+idle-power-$(1): $(BUILD)/$(1)/views.stamp $(foreach sub,$(SUBBLOCKS_$(1)),$(BUILD)/$(sub)/views.stamp)
+	@mkdir -p $(IDLE_BUILD)/$(1)/logs
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	    $(IDLE_NETLISTS_$(1)) $(IDLE_BENCH_$(1)) > $(IDLE_BUILD)/$(1)/files.f
+	@for window in idle load; do \
+	    log=$(IDLE_BUILD)/$(1)/$$$$window.log; rm -f $(IDLE_BUILD)/$(1)/$$$$window.vcd; \
+	    if ! { $$(call sim_run,$(IDLE_BUILD)/$(1)/files.f,$(IDLE_TOP_$(1)),1,$(IDLE_PLUSARGS_$(1)) +window=$$$$window \
+	        +vcd=$(IDLE_BUILD)/$(1)/$$$$window.vcd,$$$$log) && grep "^WINDOW $$$$window " $$$$log; }; then \
+	        tail -n 20 $$$$log; exit 1; \
+	    fi; \
+	done
+	@$$(call pnr_run,idle/$(1),power,tests/idle_power/idle_power.tcl,POWER_LEVEL=$(1) \
+	    POWER_REPORT=$(IDLE_BUILD)/$(1)/idle_power.rpt POWER_SCOPE=$(IDLE_SCOPE_$(1)) \
+	    POWER_NETLISTS="$(IDLE_NETLISTS_$(1))" POWER_SPEF=$(call typical_spef,$(1)) \
+	    POWER_BLOCK_SPEFS="$(foreach sub,$(SUBBLOCKS_$(1)),$(sub)=$(call typical_spef,$(sub)))" \
+	    POWER_IDLE_VCD=$(IDLE_BUILD)/$(1)/idle.vcd POWER_LOAD_VCD=$(IDLE_BUILD)/$(1)/load.vcd)
+	@cat $(IDLE_BUILD)/$(1)/idle_power.rpt
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call idle_rule,$(block))))
+
+idle-power: $(addprefix idle-power-,$(BLOCKS))
+
+SIGNOFF_CHECKS += idle-power
+
+# ----------------------------------------------------------------------
 # Level fragments
 # ----------------------------------------------------------------------
 
@@ -294,6 +346,30 @@ endef
 $(foreach block,$(BLOCKS),$(eval $(call signoff_rule,$(block))))
 
 signoff: $(addprefix signoff-,$(BLOCKS)) $(SIGNOFF_CHECKS)
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# The sources' checks at both levels, the engine through global placement
+# with its proof, early sign-off and floorplan check, and the top's early
+# sign-off on its synthesized netlist.
+CI_CHECKS ?= lock,design,bench
+
+define ci_rule
+ci-signoff-$(1):
+	signoff run signoff/$(1).toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-$(1)-ci
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call ci_rule,$(block))))
+
+early-synth-tse_top: synth-tse_top
+	signoff run signoff/tse_top.toml --early $(BUILD)/tse_top/synth/tse_top.v -j $(THREADS) \
+	    --out $(BUILD)/signoff-tse_top-early-synth
+
+ci: lint $(addprefix ci-signoff-,$(BLOCKS)) ci-flow early-synth-tse_top
+
+.PHONY: ci early-synth-tse_top $(addprefix ci-signoff-,$(BLOCKS))
 
 # ----------------------------------------------------------------------
 # Models
