@@ -333,6 +333,50 @@ SIGNOFF_CHECKS += idle-power
 include $(wildcard flow/*/*.mk)
 
 # ----------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------
+
+# Both levels timed as one design, each engine as the module of its routed
+# netlist with its own parasitics, in every top mode at the slow and the
+# fast corner. Sign-off's netlists and parasitics are timed unless
+# FLAT_FROM=flow names the flows' finish stages.
+FLAT_BUILD   := $(BUILD)/flat
+FLAT_MODES   := func shift bist
+FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+FLAT_FROM    ?= signoff
+
+# Sign-off's files are read as its last run left them, which make signoff
+# ensures by timing them after both levels' runs.
+ifeq ($(FLAT_FROM),flow)
+FLAT_NETLIST = $(call stage_file,$(1),finish).v
+FLAT_SPEF    = $(BUILD)/$(1)/reports/finish.$(2).spef
+FLAT_INPUTS  = $(foreach block,$(BLOCKS),$(call stage_file,$(block),finish).stamp)
+else
+FLAT_NETLIST = $(BUILD)/signoff/$(1)/layout/final.v
+FLAT_SPEF    = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+FLAT_INPUTS  =
+endif
+
+# $(1) mode, $(2) corner
+flat_run = $(call pnr_run,flat,$(1)_$(2),tests/flat_timing/flat_timing.tcl,SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) \
+    FLAT_TOP_NETLIST=$(call FLAT_NETLIST,tse_top) FLAT_TOP_SPEF=$(call FLAT_SPEF,tse_top,$(2)) \
+    FLAT_ENGINE_NETLIST=$(call FLAT_NETLIST,tse_engine) FLAT_ENGINE_SPEF=$(call FLAT_SPEF,tse_engine,$(2)) \
+    FLAT_SRAM_VIEWS=$(SRAM_VIEWS) FLAT_REPORTS=$(FLAT_BUILD)/$(1)/$(2))
+
+.PHONY: flat-timing
+
+flat-timing: $(SRAM_VIEWS)/views.stamp $(FLAT_INPUTS)
+	@rm -rf $(foreach mode,$(FLAT_MODES),$(FLAT_BUILD)/$(mode)) && mkdir -p $(FLAT_BUILD)/logs
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	    $(call flat_run,$(mode),$(corner)) || failed=1;)) \
+	cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(mode)/$(corner)/summary.txt)) \
+	    2>/dev/null | grep ' setup .* tns ' || true; \
+	exit $$failed
+
+SIGNOFF_CHECKS += flat-timing
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
