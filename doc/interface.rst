@@ -332,6 +332,12 @@ ignores every sample until the next ``sample_first`` and queues no end marker
 for it. Entries of the abandoned pass that are already queued stay in the queue
 and are dropped by the top by their tag.
 
+The top makes its start check in every cycle on the registered commit point,
+not only when an end marker commits. A segment whose pass starts in the cycle
+its predecessor's end marker commits is therefore still checked and, if needed,
+replayed. A segment that reaches the commit point before its pass has started
+is started once from the known end state, with no replay.
+
 7.2 Hit queue and handshake
 ---------------------------
 
@@ -341,8 +347,8 @@ pass tag. ``engine_pause`` is high while fewer than 16 entries are free.
 
 ``hit_valid`` is high for one cycle per entry, with no per-entry acknowledge. The
 engine registers ``hit_ready`` and sends an entry only in a cycle after it saw
-``hit_ready`` high. The top holds ``hit_ready`` low unless its receive buffer can
-take four more entries.
+``hit_ready`` high. The top holds ``hit_ready`` low unless its receive buffer,
+counting the entry in its input register as taken, can take four more entries.
 
 7.3 Configuration and clock enable
 ----------------------------------
