@@ -225,7 +225,8 @@ Address         Name                    Access Fields
 0x0009          ``INTERRUPT_ENABLE``    RW     bits 2:0, as ``INTERRUPT_STATUS``
 0x000A          ``HIT_COUNT``           RO     hits committed in this search
 0x000B          ``SEGMENT_DONE``        RO     segments committed in this search
-0x000C          ``REPLAY_COUNT``        RO     replays in this search
+0x000C          ``REPLAY_COUNT``        RO     segments of this search whose predecessor ended
+                                               away from idle, so that it ran from that state
 0x0100-0x0190   engine configuration    W      section 6.3, written to all engines; reads 0
 0x1000-0x11FF   index bank 0            RO     entry at offset 0 to 511
 0x1200-0x13FF   index bank 1            RO     entry at offset 0 to 511
