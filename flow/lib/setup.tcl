@@ -72,6 +72,10 @@ proc read_libraries {corners} {
 # that matches nothing stops the flow.
 set object_queries {get_ports get_pins get_cells get_nets get_clocks}
 
+# Scenes are defined at the first reading of the constraints only, since
+# the clock tree stage reads them a second time in its session.
+set defined_scenes {}
+
 proc read_constraints {{corners {}}} {
     global modes sdc_file slow_corner fast_corner object_queries
     if {$corners eq {}} {
@@ -112,7 +116,10 @@ proc read_constraints {{corners {}}} {
     }
     foreach mode $modes {
         foreach corner $corners {
-            define_scene ${mode}_$corner -mode $mode -liberty [scene_libraries $corner]
+            if {"${mode}_$corner" ni $::defined_scenes} {
+                define_scene ${mode}_$corner -mode $mode -liberty [scene_libraries $corner]
+                lappend ::defined_scenes ${mode}_$corner
+            }
         }
     }
     set_mode [lindex $modes 0]
@@ -163,13 +170,18 @@ proc previous_stage {} {
     return [lindex $stage_order [expr {[lsearch -exact $stage_order $stage] - 1}]]
 }
 
-# Every stage starts from the database of the one before it.
+# Every stage starts from the database of the one before it. Behind the
+# clock tree the constraints are read with the tree built, so clocks are
+# propagated and port budgets count from the registers' mean arrival.
 proc load_previous_stage {} {
-    global slow_corner fast_corner
+    global slow_corner fast_corner stage_order
     read_libraries [list $slow_corner $fast_corner]
     read_db [stage_path [previous_stage]].odb
-    read_constraints
+    if {[lsearch -exact $stage_order [previous_stage]] >= [lsearch -exact $stage_order cts]} {
+        set ::clock_tree_built 1
+    }
     set_wire_values
+    read_constraints
 }
 
 # Each stage leaves a database for the flow, a DEF for OpenROAD and

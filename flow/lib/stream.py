@@ -2,6 +2,7 @@
 # stream.py             DEF to GDS merge with pin drawing shapes
 # ----------------------------------------------------------------------
 
+import os
 import sys
 
 import pya
@@ -14,7 +15,10 @@ PIN, DRAWING = 16, 20
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split(",")
+# The reader takes relative LEF paths from the DEF's folder and puts a
+# dummy in place of a macro it can't find, which mirrored and rotated
+# instances then miss by their size, so every path is made absolute.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split(",")]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()

@@ -51,6 +51,20 @@ if {$view eq "abstract"} {
     read_libraries [list $slow_corner]
     read_db $finished.odb
     write_abstract_lef -bloat_occupied_layers $views/$block.lef
+
+    # The abstract states an input's gate area from the layer on which the
+    # block's own wire reaches the gate, and the level above repairs only
+    # nets that break the rule there. Sign-off counts the gate on every
+    # layer, so the layer is dropped and the top repairs the same nets.
+    set channel [open $views/$block.lef]
+    set lef     [read $channel]
+    close $channel
+    set moved [regsub -all {ANTENNAGATEAREA (\S+) LAYER \S+ ;} $lef {ANTENNAGATEAREA \1 ;} lef]
+    set channel [open $views/$block.lef w]
+    puts -nonewline $channel $lef
+    close $channel
+    puts "views: gate area of $moved pins stated for every layer"
+
     write_verilog $views/$block.v
     write_verilog -include_pwr_gnd $views/${block}_powered.v
     file copy -force $sdc_file $views/$block.sdc

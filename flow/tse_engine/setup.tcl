@@ -30,7 +30,6 @@ set dont_use {
 # ----------------------------------------------------------------------
 
 set utilization      0.50
-set aspect_ratio     1.61
 set min_route_layer  met1
 set max_route_layer  met4
 

@@ -71,25 +71,82 @@ lassign [master_size [[[dict get $found table] getMaster] getName]] table_width 
 lassign [master_size tse_engine] engine_width engine_height
 
 # ----------------------------------------------------------------------
+# Channel widths
+# ----------------------------------------------------------------------
+
+# East-west tracks in a micron of channel: the horizontal routing layers,
+# less the router's adjustment on each
+set tracks_per_um 0.0
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"} {
+        continue
+    }
+    set level [$layer getRoutingLevel]
+    if {$level < [[[ord::get_db_tech] findLayer $min_route_layer] getRoutingLevel] ||
+        $level > [[[ord::get_db_tech] findLayer $max_route_layer] getRoutingLevel]} {
+        continue
+    }
+    set adjustment [expr {[dict exists $route_adjustment [$layer getName]] ? [dict get $route_adjustment [$layer getName]] : 0.0}]
+    set tracks_per_um [expr {$tracks_per_um + (1.0 - $adjustment) / [microns [$layer getPitch]]}]
+}
+
+# Signal nets on the pins of the instances whose pins match the pattern
+# and lie on the given face of their master. Clock, reset and the static
+# test inputs run in trees of their own and are left out.
+proc face_nets {insts face pattern} {
+    set nets {}
+    foreach inst $insts {
+        set height [[$inst getMaster] getHeight]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            set net   [$iterm getNet]
+            if {$net eq "NULL" || [$mterm getSigType] in {POWER GROUND} ||
+                [$mterm getName] in {clk rst_n test_mode test_scan_enable} ||
+                ![string match $pattern [$mterm getName]]} {
+                continue
+            }
+            set box [$mterm getBBox]
+            set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {($face eq "north") == ($y > $height / 2)} {
+                lappend nets [$net getName]
+            }
+        }
+    }
+    lsort -unique $nets
+}
+
+# A channel carries past the middle of the engine row the nets of the two
+# eastern engines on its face, a shared net once, and the port 1 buses of
+# the SRAMs that open onto it: the segment banks' read data, which every
+# engine takes through the crossbar, in the north, and the index banks'
+# and the table's read data, which go to the register block, in the south.
+# Each channel is sized to fill 60% of its tracks, which leaves the rest
+# to the cells placed in it and to the router's detours.
+set east_engines  [lrange [dict get $found engine] 2 3]
+set north_nets    [expr {[llength [face_nets $east_engines north *]] +
+    [llength [face_nets [dict get $found segment_bank] north dout1*]]}]
+set south_nets    [expr {[llength [face_nets $east_engines south *]] +
+    [llength [face_nets [concat [dict get $found index_bank] [dict get $found table]] north dout1*]]}]
+set channel_fill  0.6
+set north_channel [expr {ceil($north_nets / $tracks_per_um / $channel_fill)}]
+set south_channel [expr {ceil($south_nets / $tracks_per_um / $channel_fill)}]
+
+puts [format "floorplan: %.2f east-west tracks per um, crossbar channel %d nets, %.0f um, dispatcher channel %d nets, %.0f um" \
+    $tracks_per_um $north_nets $north_channel $south_nets $south_channel]
+
+# ----------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------
 
 # From south to north: a routing gap under the port 0 faces of the south
 # SRAMs, the south SRAM row, the dispatcher channel, the engine row, the
 # crossbar channel, the north SRAM row and the gap over its port 0 faces.
-#
-# The crossbar channel carries the four 32-bit bank buses along the engine
-# row (128 tracks) and the bank control, about 160 east-west nets. The
-# dispatcher channel carries the hit buses of two engines (72), the
-# broadcast configuration (41), start states and preceding samples (64)
-# and control, about 200. A placed channel gives about 2.5 usable east-west
-# tracks per micron on met1 and met3, and met5 over the macros takes the
-# rest, so 60 um and 70 um. Each edge gap carries the 38 port 0 nets of
-# one SRAM in its 10 um halo, and keeps rows beyond it for the buffers at
-# those pins, 35 um.
+# Each edge gap carries the 40 port 0 nets of each SRAM in its 10 um halo,
+# and keeps rows beyond the halo for the buffers at those pins, 35 um.
+# Each SRAM row is snapped to a 6.9 um grid below, which can take up to
+# that much from its channel.
 set edge_gap       35.0
-set north_channel  60.0
-set south_channel  70.0
+set sram_snap      6.9
 set sram_gap       60.0
 set engine_gap     30.0
 set table_gap      30.0
@@ -102,7 +159,7 @@ set aspect         1.5
 # the core edge and the first engine, keeps the trace writer and the north
 # to south buses of the west end: about 160 nets on met2 and met4, 100 um.
 set west_column  100.0
-set stack_height [expr {2 * $edge_gap + 2 * $sram_height + $south_channel + $engine_height + $north_channel}]
+set stack_height [expr {2 * $edge_gap + 2 * $sram_height + 2 * $sram_snap + $south_channel + $engine_height + $north_channel}]
 set row_width    [expr {$west_column + 4 * $engine_width + 3 * $engine_gap + $table_gap + $table_width + $edge_gap}]
 set core_height  [expr {max($stack_height, ($row_width + 2 * $margin_x) / $aspect - 2 * $margin_y)}]
 set core_height  [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
@@ -188,7 +245,7 @@ place_block [dict get $found table] $table_x $table_y R180
 set north_space [expr {$north_y - $engine_y - $engine_height}]
 set south_space [expr {$engine_y - $south_y - $sram_height}]
 puts [format "floorplan: crossbar channel %.1f um, dispatcher channel %.1f um" $north_space $south_space]
-if {$north_space < $north_channel - 7.0 || $south_space < $south_channel - 7.0} {
+if {$north_space < $north_channel || $south_space < $south_channel} {
     error "floorplan: a channel is narrower than planned"
 }
 
@@ -355,26 +412,6 @@ add_pdn_connect -grid blocks -layers {met4 met5}
 
 pdngen
 
-# Feed points for the drop analysis of sign-off: both ends of every met5
-# strap, written as the [power] table of its configuration.
-set sources [open $build_dir/reports/power_sources.toml w]
-puts $sources "\[power\]"
-foreach net_name {VPWR VGND} {
-    set points {}
-    foreach swire [[$db_block findNet $net_name] getSWires] {
-        foreach wire [$swire getWires] {
-            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "met5" || [$wire getDX] < [$wire getDY]} {
-                continue
-            }
-            set y [format %.2f [microns [expr {([$wire yMin] + [$wire yMax]) / 2}]]]
-            lappend points "\[\"met5\", [format %.2f [expr {[microns [$wire xMin]] + 1.0}]], $y\]" \
-                "\[\"met5\", [format %.2f [expr {[microns [$wire xMax]] - 1.0}]], $y\]"
-        }
-    }
-    puts $sources "sources.$net_name = \[\n    [join $points ",\n    "]\n\]"
-}
-close $sources
-
 # ----------------------------------------------------------------------
 # SRAM input buffers
 # ----------------------------------------------------------------------
@@ -383,7 +420,66 @@ close $sources
 # antenna ratio of the pin's small gate, and no diode fits inside the
 # halo. Each input but the clocks therefore gets a buffer just outside the
 # halo, level with its pin, so the last stretch of every such net is short
-# and stays below met5. The clock pins hang on their own gates.
+# and stays below met5. The clock pins hang on their own gates. Placement
+# and repair would move the buffers and buffer the short nets again, so
+# each buffer is put on a free legal site and fixed there, and its net is
+# left untouched.
+
+# Occupied stretches of each row, by the row's bottom, in database units
+set occupied [dict create]
+foreach inst [$db_block getInsts] {
+    if {[$inst getPlacementStatus] ne "NONE" && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+# The free site nearest to a point for a cell of the given width, all in
+# database units
+proc free_site {x y width} {
+    global db_block occupied
+    set best {}
+    foreach row [$db_block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] - [$box xMin] < $width} {
+            continue
+        }
+        set dy    [expr {abs([$box yMin] - $y)}]
+        set step  [$row getSpacing]
+        set taken [expr {[dict exists $occupied [$box yMin]] ? [dict get $occupied [$box yMin]] : {}}]
+        set near  [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set start [expr {[$box xMin] + round(double($near - [$box xMin]) / $step) * $step}]
+        if {$best ne {} && abs($start - $x) + $dy > [lindex $best 0]} {
+            continue
+        }
+        for {set offset 0} {$offset < 60} {incr offset} {
+            foreach left [list [expr {$start + $offset * $step}] [expr {$start - $offset * $step}]] {
+                if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+                    continue
+                }
+                set free 1
+                foreach span $taken {
+                    if {$left < [lindex $span 1] && [lindex $span 0] < $left + $width} {
+                        set free 0
+                        break
+                    }
+                }
+                set cost [expr {abs($left - $x) + $dy}]
+                if {$free && ($best eq {} || $cost < [lindex $best 0])} {
+                    set best [list $cost $left [$box yMin] [$row getOrient]]
+                }
+            }
+            if {$best ne {}} {
+                break
+            }
+        }
+    }
+    if {$best eq {}} {
+        error "floorplan: no free site near [microns $x] [microns $y] um"
+    }
+    lrange $best 1 end
+}
+
 set pin_buffers 0
 foreach inst [concat [dict get $found segment_bank] [dict get $found index_bank] [dict get $found table]] {
     set macro [box_of_inst $inst]
@@ -395,7 +491,17 @@ foreach inst [concat [dict get $found segment_bank] [dict get $found index_bank]
         lassign [outside_pin $macro [$iterm getBBox] [expr {$sram_halo + 2.0}]] x y
         set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [list [get_pins [$inst getName]/$pin]] \
             -location [list $x $y] -buffer_name sram_input -net_name sram_input]
+        set cell  [$db_block findInst [get_full_name $buffer]]
+        set width [[$cell getMaster] getWidth]
+        set x     [expr {round($x * $dbu) - ($x < [lindex $macro 0] ? $width : 0)}]
+        set y     [expr {round($y * $dbu) - ($y < [lindex $macro 1] ? [[$cell getMaster] getHeight] : 0)}]
+        lassign [free_site $x $y $width] left bottom orient
+        $cell setOrient $orient
+        $cell setLocation $left $bottom
+        $cell setPlacementStatus FIRM
+        dict lappend occupied $bottom [list $left [expr {$left + $width}]]
         set_dont_touch $buffer
+        set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
         incr pin_buffers
     }
 }

@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------
-# top.mk                Top level views, floorplan checks and picture
+# top.mk                Top level views, floorplan checks and pictures
 # ----------------------------------------------------------------------
 
-.PHONY: sram-views check-floorplan-tse_top check-floorplan-tse_engine picture-tse_top
+.PHONY: sram-views check-floorplan-tse_top check-floorplan-tse_engine picture-tse_top picture-tse_engine
+.PHONY: power-sources check-power-sources
 
 # ----------------------------------------------------------------------
 # SRAM views
@@ -36,21 +37,55 @@ check-floorplan-tse_engine: $(call stage_file,tse_engine,place).stamp
 	$(call CHECK_FLOORPLAN,tse_engine)
 
 # ----------------------------------------------------------------------
-# Picture
+# Supply feed points
 # ----------------------------------------------------------------------
 
-# OpenROAD draws the routed top from its DEF, without a display.
-PICTURE_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-                $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-                $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
-                $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
-                $(BUILD)/tse_engine/views/tse_engine.lef
+# The drop analysis of sign-off feeds the supply at the ends of the top's
+# met5 straps. Their places follow the floorplan, so the table is written
+# from it into signoff/ and committed, and the check fails when the table
+# no longer matches the floorplan of the build.
+POWER_SOURCES = DEF=$(call stage_file,tse_top,floorplan).def OUT=$(1) \
+    openroad -exit -no_splash flow/tse_top/power_sources.tcl > $(BUILD)/tse_top/logs/power_sources.log 2>&1 || \
+    { tail -n 20 $(BUILD)/tse_top/logs/power_sources.log; false; }
 
-$(BUILD)/tse_top/layout.png: $(call stage_file,tse_top,finish).stamp
-	printf '%s\n' $(foreach lef,$(PICTURE_LEFS),'read_lef $(lef)') \
-	    'read_def $(call stage_file,tse_top,finish).def' 'save_image -resolution 2.0 $@' \
-	    > $(BUILD)/tse_top/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(BUILD)/tse_top/picture.tcl \
-	    > $(BUILD)/tse_top/logs/picture.log 2>&1
+power-sources: $(call stage_file,tse_top,floorplan).stamp
+	$(call POWER_SOURCES,signoff/tse_top.power.toml)
 
-picture-tse_top: $(BUILD)/tse_top/layout.png
+check-power-sources: $(call stage_file,tse_top,floorplan).stamp
+	@$(call POWER_SOURCES,$(BUILD)/tse_top/reports/power_sources.toml)
+	@if cmp -s $(BUILD)/tse_top/reports/power_sources.toml signoff/tse_top.power.toml; then \
+	    echo "check-power-sources: signoff/tse_top.power.toml matches the floorplan"; \
+	else \
+	    { diff signoff/tse_top.power.toml $(BUILD)/tse_top/reports/power_sources.toml || true; } | head -n 10; \
+	    echo "check-power-sources: signoff/tse_top.power.toml is stale, run make power-sources"; false; \
+	fi
+
+SIGNOFF_CHECKS += check-power-sources
+
+# ----------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------
+
+# OpenROAD draws each routed level from its DEF, without a display, for
+# the README and the run records. The engine's dense wiring compresses
+# poorly, so its picture is drawn narrower.
+PICTURE_WIDTH_tse_engine := 400
+PICTURE_WIDTH_tse_top    := 800
+
+PICTURE_LEFS_tse_engine := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+                           $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+PICTURE_LEFS_tse_top    := $(PICTURE_LEFS_tse_engine) \
+                           $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                           $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                           $(BUILD)/tse_engine/views/tse_engine.lef
+
+define picture_rule
+runs/$(1)_layout.png: $(call stage_file,$(1),finish).stamp flow/lib/picture.tcl
+	DEF=$(call stage_file,$(1),finish).def LEFS="$(PICTURE_LEFS_$(1))" WIDTH=$(PICTURE_WIDTH_$(1)) OUT=$$@ \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/picture.tcl \
+	    > $(BUILD)/$(1)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/picture.log; false; }
+
+picture-$(1): runs/$(1)_layout.png
+endef
+
+$(foreach block,tse_engine tse_top,$(eval $(call picture_rule,$(block))))
