@@ -273,6 +273,19 @@ scan-map: scan-chains-tse_top
 SIGNOFF_CHECKS += scan
 
 # ----------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------
+
+# No control output of the top is unknown after reset, from unknown flops
+# and from random starts.
+.PHONY: four-state
+
+four-state:
+	bash tools/four_state.sh
+
+SIGNOFF_CHECKS += four-state
+
+# ----------------------------------------------------------------------
 # Idle power
 # ----------------------------------------------------------------------
 
@@ -411,7 +424,7 @@ early-synth-tse_top: synth-tse_top
 	signoff run signoff/tse_top.toml --early $(BUILD)/tse_top/synth/tse_top.v -j $(THREADS) \
 	    --out $(BUILD)/signoff-tse_top-early-synth
 
-ci: lint $(addprefix ci-signoff-,$(BLOCKS)) ci-flow early-synth-tse_top
+ci: lint four-state $(addprefix ci-signoff-,$(BLOCKS)) ci-flow early-synth-tse_top
 
 .PHONY: ci early-synth-tse_top $(addprefix ci-signoff-,$(BLOCKS))
 

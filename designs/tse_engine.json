@@ -48,7 +48,8 @@
       "+test=resets_host",
       "+test=resets_both",
       "+test=bist",
-      "+test=random +seed=3"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

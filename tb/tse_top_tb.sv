@@ -1,0 +1,1919 @@
+// ----------------------------------------------------------------------
+// tse_top_tb.sv      Self-checking top-level testbench of Wapiti-TSE
+// ----------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module tse_top_tb;
+
+  import tse_reference_model::*;
+
+  // ----------------------------------------------------------------------
+  // Register map
+  // ----------------------------------------------------------------------
+
+  localparam bit [15:0] ID_ADDRESS               = 16'h0000;
+  localparam bit [15:0] CONTROL_ADDRESS          = 16'h0001;
+  localparam bit [15:0] STATUS_ADDRESS           = 16'h0002;
+  localparam bit [15:0] START_SEGMENT_ADDRESS    = 16'h0003;
+  localparam bit [15:0] SEGMENT_COUNT_ADDRESS    = 16'h0004;
+  localparam bit [15:0] START_STATE_ADDRESS      = 16'h0005;
+  localparam bit [15:0] INDEX_RELEASE_ADDRESS    = 16'h0006;
+  localparam bit [15:0] INDEX_COUNT_ADDRESS      = 16'h0007;
+  localparam bit [15:0] INTERRUPT_STATUS_ADDRESS = 16'h0008;
+  localparam bit [15:0] INTERRUPT_ENABLE_ADDRESS = 16'h0009;
+  localparam bit [15:0] HIT_COUNT_ADDRESS        = 16'h000A;
+  localparam bit [15:0] SEGMENT_DONE_ADDRESS     = 16'h000B;
+  localparam bit [15:0] REPLAY_COUNT_ADDRESS     = 16'h000C;
+  localparam bit [15:0] CONFIG_BASE              = 16'h0100;
+  localparam bit [15:0] INDEX_BASE               = 16'h1000;
+  localparam bit [15:0] TABLE_BASE               = 16'h2000;
+
+  localparam bit [31:0] ID_VALUE                 = 32'h5453_4501;
+
+  localparam int        STATUS_RUNNING           = 0;
+  localparam int        STATUS_DONE              = 1;
+  localparam int        STATUS_BANK0_FULL        = 2;
+  localparam int        STATUS_BANK1_FULL        = 3;
+  localparam int        STATUS_FILLING           = 4;
+  localparam int        INTERRUPT_DONE           = 2;
+
+  // ----------------------------------------------------------------------
+  // Clocks, resets and test pins
+  // ----------------------------------------------------------------------
+
+  real    clk_period   = 12.0;
+  real    host_period  = 20.0;
+  real    host_phase   = 7.0;
+  real    reset_length = 100.0;
+
+  logic   clk          = 0;
+  logic   host_clk     = 0;
+  logic   rst_n        = 1;
+  logic   host_rst_n   = 1;
+
+  logic         test_mode        = 0;
+  logic         test_scan_enable = 0;
+  logic [39:0]  test_scan_in     = '0;
+  logic [39:0]  test_scan_out;
+  logic         test_bist_mode   = 0;
+  logic         test_bist_done;
+  logic         test_bist_fail;
+
+  // ----------------------------------------------------------------------
+  // Design and drivers
+  // ----------------------------------------------------------------------
+
+  logic         trace_valid;
+  logic         trace_ready;
+  logic [127:0] trace_data;
+  logic         trace_request_valid;
+  logic         trace_request_ready;
+  logic [29:0]  trace_request_beat;
+  logic [29:0]  trace_request_count;
+  logic         reg_request;
+  logic         reg_write;
+  logic [15:0]  reg_address;
+  logic [31:0]  reg_write_data;
+  logic         reg_acknowledge;
+  logic [31:0]  reg_read_data;
+  logic         reg_interrupt;
+
+  tse_top dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .host_clk            (host_clk),
+    .host_rst_n          (host_rst_n),
+    .trace_valid         (trace_valid),
+    .trace_ready         (trace_ready),
+    .trace_data          (trace_data),
+    .trace_request_valid (trace_request_valid),
+    .trace_request_ready (trace_request_ready),
+    .trace_request_beat  (trace_request_beat),
+    .trace_request_count (trace_request_count),
+    .reg_request         (reg_request),
+    .reg_write           (reg_write),
+    .reg_address         (reg_address),
+    .reg_write_data      (reg_write_data),
+    .reg_acknowledge     (reg_acknowledge),
+    .reg_read_data       (reg_read_data),
+    .reg_interrupt       (reg_interrupt),
+    .test_mode           (test_mode),
+    .test_scan_enable    (test_scan_enable),
+    .test_scan_in        (test_scan_in),
+    .test_scan_out       (test_scan_out),
+    .test_bist_mode      (test_bist_mode),
+    .test_bist_done      (test_bist_done),
+    .test_bist_fail      (test_bist_fail)
+  );
+
+  tse_link_driver link (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .trace_valid         (trace_valid),
+    .trace_ready         (trace_ready),
+    .trace_data          (trace_data),
+    .trace_request_valid (trace_request_valid),
+    .trace_request_ready (trace_request_ready),
+    .trace_request_beat  (trace_request_beat),
+    .trace_request_count (trace_request_count)
+  );
+
+  tse_host_driver host (
+    .host_clk            (host_clk),
+    .host_rst_n          (host_rst_n),
+    .rst_n               (rst_n),
+    .reg_request         (reg_request),
+    .reg_write           (reg_write),
+    .reg_address         (reg_address),
+    .reg_write_data      (reg_write_data),
+    .reg_acknowledge     (reg_acknowledge),
+    .reg_read_data       (reg_read_data),
+    .reg_interrupt       (reg_interrupt)
+  );
+
+  // ----------------------------------------------------------------------
+  // Run state
+  // ----------------------------------------------------------------------
+
+  string   test_name          = "workload";
+  int      seed               = 1;
+  bit      reset_acted        = 0;
+  realtime reset_release_time = 0;
+
+  // ----------------------------------------------------------------------
+  // Bench procedures
+  // ----------------------------------------------------------------------
+
+  // The procedures are static methods of a class, because the simulator
+  // copies a module task into every place that calls it and the bench
+  // would then compile to some 40 MB of C++.
+  class bench;
+
+    // Release 5.046 of Verilator loses an assignment made before a
+    // suspending call inside a branch or loop when it optimizes the
+    // calling method. Every task calls this recursive function first,
+    // which turns that optimization off for the task.
+    static function automatic int keep_assignments(input int depth);
+      return (depth > 0) ? keep_assignments(depth - 1) : 0;
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // Verdict
+    // ----------------------------------------------------------------------
+
+    static bit failed = 0;
+
+    static task automatic fail(input string text);
+      void'(keep_assignments(0));
+      if (!failed) begin
+        $display("BENCH FAIL test=%s at %0t ps: %s", test_name, $time, text);
+      end
+      failed = 1;
+      $finish;
+    endtask
+
+    static function automatic string hex(input bit [31:0] value);
+      return $sformatf("0x%08h", value);
+    endfunction
+
+
+    // ----------------------------------------------------------------------
+    // Mirrors of the design's state
+    // ----------------------------------------------------------------------
+
+    static engine_config_t model_config;
+    static bit [23:0]      model_start_segment;
+    static bit [23:0]      model_segment_count;
+    static bit [31:0]      model_start_state;
+    static bit [2:0]       model_interrupt_enable;
+
+    // Memory words whose content the bench knows
+    static bit [31:0]      table_content [256];
+    static bit             table_known   [256];
+    static bit [31:0]      index_content [2][512];
+    static bit             index_known   [2][512];
+
+    static function automatic void forget_memories();
+      foreach (table_known[i]) begin
+        table_known[i] = 0;
+      end
+      foreach (index_known[b, i]) begin
+        index_known[b][i] = 0;
+      end
+    endfunction
+
+    static function automatic void clock_domain_reset();
+      model_config           = reset_config();
+      model_start_segment    = 0;
+      model_segment_count    = 0;
+      model_start_state      = 0;
+      model_interrupt_enable = 0;
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // Register access
+    // ----------------------------------------------------------------------
+
+    static task automatic read_register(input bit [15:0] address, output bit [31:0] data);
+      void'(keep_assignments(0));
+      host.read(address, data);
+      if (host.failure != "") begin
+        fail(host.failure);
+      end
+    endtask
+
+    static task automatic write_register(input bit [15:0] address, input bit [31:0] data);
+      void'(keep_assignments(0));
+      host.write(address, data);
+      if (host.failure != "") begin
+        fail(host.failure);
+      end
+      case (address)
+        START_SEGMENT_ADDRESS:    model_start_segment    = data[23:0];
+        SEGMENT_COUNT_ADDRESS:    model_segment_count    = data[23:0];
+        START_STATE_ADDRESS:      model_start_state      = data;
+        INTERRUPT_ENABLE_ADDRESS: model_interrupt_enable = data[2:0];
+        default: ;
+      endcase
+    endtask
+
+    // A write the mirrors do not follow
+    static task automatic write_raw(input bit [15:0] address, input bit [31:0] data);
+      void'(keep_assignments(0));
+      host.write(address, data);
+      if (host.failure != "") begin
+        fail(host.failure);
+      end
+    endtask
+
+    static task automatic expect_register(input bit [15:0] address, input bit [31:0] value, input string what);
+      bit [31:0] data;
+      void'(keep_assignments(0));
+      read_register(address, data);
+      if (data !== value) begin
+        fail($sformatf("%s: read 0x%04h gave %s, expected %s", what, address, hex(data), hex(value)));
+      end
+    endtask
+
+    // Configuration writes, mirrored unless the design must ignore them
+    static task automatic config_write(input bit [7:0] address, input bit [31:0] data, input bit ignored = 0);
+      void'(keep_assignments(0));
+      host.write(CONFIG_BASE + 16'(address), data);
+      if (host.failure != "") begin
+        fail(host.failure);
+      end
+      if (!ignored) begin
+        void'(apply_config_write(model_config, address, data));
+      end
+    endtask
+
+    // Writes each field of target that differs from the mirror
+    static task automatic load_config(input engine_config_t target, input bit everything = 0);
+      comparator_t now;
+      comparator_t next;
+      void'(keep_assignments(0));
+      for (int c = 0; c < COMPARATOR_SLOTS; c++) begin
+        now  = model_config.comparator[c];
+        next = target.comparator[c];
+        if (everything || now.value != next.value) begin
+          config_write(8'(8 * c + 0), next.value);
+        end
+        if (everything || now.mask != next.mask) begin
+          config_write(8'(8 * c + 1), next.mask);
+        end
+        if (everything || now.rise != next.rise) begin
+          config_write(8'(8 * c + 2), next.rise);
+        end
+        if (everything || now.fall != next.fall) begin
+          config_write(8'(8 * c + 3), next.fall);
+        end
+        if (everything || now.low != next.low || now.high != next.high) begin
+          config_write(8'(8 * c + 4), {next.high, next.low});
+        end
+        if (everything || now.offset != next.offset || now.range_enable != next.range_enable) begin
+          config_write(8'(8 * c + 5), {23'd0, next.range_enable, 3'd0, next.offset});
+        end
+      end
+      for (int l = 0; l < LEVELS; l++) begin
+        if (everything || model_config.level[l].select != target.level[l].select
+            || model_config.level[l].all != target.level[l].all) begin
+          config_write(8'(8'h80 + 4 * l), {15'd0, target.level[l].all, target.level[l].select});
+        end
+        if (everything || model_config.level[l].count != target.level[l].count) begin
+          config_write(8'(8'h81 + 4 * l), {18'd0, target.level[l].count});
+        end
+        if (everything || model_config.level[l].timeout != target.level[l].timeout) begin
+          config_write(8'(8'h82 + 4 * l), {16'd0, target.level[l].timeout});
+        end
+      end
+      if (everything || model_config.last != target.last) begin
+        config_write(8'h90, {30'd0, target.last});
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Resets
+    // ----------------------------------------------------------------------
+
+    static task automatic pulse_resets(input bit clock_reset, input bit host_reset, input real length);
+      void'(keep_assignments(0));
+      if (clock_reset) begin
+        rst_n = 0;
+      end
+      if (host_reset) begin
+        host_rst_n = 0;
+      end
+      #(length);
+      rst_n      = 1;
+      host_rst_n = 1;
+      if (clock_reset) begin
+        clock_domain_reset();
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Trace
+    // ----------------------------------------------------------------------
+
+    static bit [31:0] trace[$];
+    static longint    trace_first = 0;
+    static int        trace_seed  = 1;
+
+    static function automatic bit [31:0] random_sample(input longint index);
+      bit [63:0] z;
+      z = 64'(index) * 64'h9E37_79B9_7F4A_7C15 + 64'(trace_seed) * 64'hD1B5_4A32_D192_ED03 + 64'h6A09_E667_F3BC_C909;
+      z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+      z = z ^ (z >> 31);
+      return z[31:0];
+    endfunction
+
+    // Samples 256 s - 4 (or 0) to 256 (s + n) - 1, as the request covers
+    static function automatic void build_trace(input bit [23:0] first_segment, input int segments);
+      longint last;
+      trace_first = (first_segment == 0) ? 0 : 256 * longint'(first_segment) - 4;
+      last        = 256 * (longint'(first_segment) + segments) - 1;
+      trace       = {};
+      for (longint j = trace_first; j <= last; j++) begin
+        trace.push_back(random_sample(j));
+      end
+    endfunction
+
+    static function automatic bit [31:0] get_sample(input longint index);
+      return trace[index - trace_first];
+    endfunction
+
+    static function automatic void set_sample(input longint index, input bit [31:0] value);
+      trace[index - trace_first] = value;
+    endfunction
+
+    static function automatic longint sample_number(input bit [23:0] segment, input int offset);
+      return 256 * longint'(segment) + offset;
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // Search
+    // ----------------------------------------------------------------------
+
+    static bit [23:0]       search_segment;
+    static int              search_count;
+    static bit [31:0]       search_state;
+    static search_result_t  expected;
+    static int              consumed;
+
+    // Options of the next search
+    static int unsigned     release_delay           = 0;
+    static bit              release_banks           = 1;
+    static bit              release_spare           = 0;
+    static bit [2:0]        search_interrupt_enable = 3'h7;
+
+    static task automatic prepare_search(input bit [23:0] first_segment, input int segments, input bit [31:0] start_state);
+      bit [31:0] samples[$];
+      longint    first;
+      void'(keep_assignments(0));
+      search_segment = first_segment;
+      search_count   = segments;
+      search_state   = start_state;
+      first          = sample_number(first_segment, 0);
+      samples        = {};
+      for (longint j = first - trace_first; j < trace.size(); j++) begin
+        samples.push_back(trace[j]);
+      end
+      if (samples.size() != 256 * segments) begin
+        fail($sformatf("bench: trace holds %0d samples for %0d segments", samples.size(), segments));
+      end
+      evaluate_search(model_config, first_segment, segments, start_state,
+                      first_segment != 0, (first_segment != 0) ? get_sample(first - 1) : 32'h0,
+                      samples, expected);
+      link.load(trace_first, trace);
+    endtask
+
+    static task automatic start_search();
+      bit [31:0] status;
+      void'(keep_assignments(0));
+      write_register(START_SEGMENT_ADDRESS, {8'd0, search_segment});
+      write_register(SEGMENT_COUNT_ADDRESS, search_count);
+      write_register(START_STATE_ADDRESS, search_state);
+      write_register(INTERRUPT_ENABLE_ADDRESS, {29'd0, search_interrupt_enable});
+      link.clear_record();
+      write_register(CONTROL_ADDRESS, 32'h1);
+      read_register(STATUS_ADDRESS, status);
+      if (!status[STATUS_RUNNING] || status[STATUS_DONE]) begin
+        fail($sformatf("STATUS %s after START, expected RUNNING and not DONE", hex(status)));
+      end
+    endtask
+
+    static task automatic check_entry(input int entry);
+      bit [31:0] data;
+      int        bank;
+      int        offset;
+      void'(keep_assignments(0));
+      bank   = (entry / BANK_ENTRIES) % 2;
+      offset = entry % BANK_ENTRIES;
+      read_register(INDEX_BASE + 16'(bank * 16'h200 + offset), data);
+      if (data !== expected.hits[entry]) begin
+        fail($sformatf("index entry %0d (bank %0d offset %0d): read %s, model %s (segment %0d offset %0d)",
+                       entry, bank, offset, hex(data), hex(expected.hits[entry]),
+                       expected.hits[entry][31:8], expected.hits[entry][7:0]));
+      end
+      index_content[bank][offset] = data;
+      index_known[bank][offset]   = 1;
+    endtask
+
+    static task automatic release_bank(input int bank);
+      bit [31:0] count;
+      bit [31:0] status;
+      void'(keep_assignments(0));
+      if (release_delay != 0) begin
+        host.wait_cycles(release_delay);
+      end
+      read_register(INDEX_COUNT_ADDRESS, count);
+      if ((bank == 0 ? count[9:0] : count[25:16]) != 10'd512) begin
+        fail($sformatf("INDEX_COUNT %s when bank %0d reported full", hex(count), bank));
+      end
+      read_register(STATUS_ADDRESS, status);
+      if (!status[STATUS_BANK0_FULL + bank]) begin
+        fail($sformatf("STATUS %s: BANK%0d_FULL low when its interrupt is set", hex(status), bank));
+      end
+      for (int i = 0; i < BANK_ENTRIES; i++) begin
+        check_entry(consumed + i);
+      end
+      write_register(INTERRUPT_STATUS_ADDRESS, 32'(1 << bank));
+      write_register(INDEX_RELEASE_ADDRESS, 32'(1 << bank));
+      read_register(STATUS_ADDRESS, status);
+      if (status[STATUS_BANK0_FULL + bank]) begin
+        fail($sformatf("STATUS %s: bank %0d still full after INDEX_RELEASE", hex(status), bank));
+      end
+      consumed += BANK_ENTRIES;
+    endtask
+
+    // Serves the interrupts of a running search until it is done
+    static task automatic service_search(input int unsigned limit = 400000);
+      bit [31:0] status;
+      bit        seen;
+      int        bank;
+      void'(keep_assignments(0));
+      consumed = 0;
+      forever begin
+        host.wait_interrupt(limit, seen);
+        if (!seen) begin
+          fail($sformatf("no interrupt within %0d host_clk cycles; search of segment %0d not done", limit, search_segment));
+        end
+        read_register(INTERRUPT_STATUS_ADDRESS, status);
+        if ((status[2:0] & model_interrupt_enable) == 0) begin
+          fail($sformatf("reg_interrupt high while INTERRUPT_STATUS is %s", hex(status)));
+        end
+        if (status[31:3] != 0) begin
+          fail($sformatf("INTERRUPT_STATUS %s has bits above 2", hex(status)));
+        end
+        if (release_banks) begin
+          bank = (consumed / BANK_ENTRIES) % 2;
+          while (status[bank]) begin
+            release_bank(bank);
+            status[bank] = 0;
+            bank = (consumed / BANK_ENTRIES) % 2;
+          end
+          if (status[1:0] != 0) begin
+            fail($sformatf("INTERRUPT_STATUS %s: bank %0d full before bank %0d", hex(status), 1 - bank, bank));
+          end
+        end else if (status[1:0] != 0) begin
+          write_register(INTERRUPT_STATUS_ADDRESS, {30'd0, status[1:0]});
+        end
+        if (status[INTERRUPT_DONE]) begin
+          write_register(INTERRUPT_STATUS_ADDRESS, 32'h4);
+          break;
+        end
+      end
+      check_search_end();
+    endtask
+
+    static task automatic check_search_end();
+      bit [31:0] status;
+      bit [31:0] data;
+      int        total;
+      int        remaining;
+      int        bank;
+      int        counts [2];
+      bit [7:0]  address;
+      bit [29:0] beat;
+      bit [29:0] beats;
+      void'(keep_assignments(0));
+
+      total     = expected.hits.size();
+      remaining = total - consumed;
+      bank      = (consumed / BANK_ENTRIES) % 2;
+      counts[bank]     = (remaining > BANK_ENTRIES) ? BANK_ENTRIES : remaining;
+      counts[1 - bank] = remaining - counts[bank];
+
+      // Status and counters
+      read_register(STATUS_ADDRESS, status);
+      if (status[STATUS_RUNNING] || !status[STATUS_DONE]) begin
+        fail($sformatf("STATUS %s at the end of the search, expected DONE and not RUNNING", hex(status)));
+      end
+      if (status[STATUS_BANK0_FULL] != (counts[0] == BANK_ENTRIES) || status[STATUS_BANK1_FULL] != (counts[1] == BANK_ENTRIES)) begin
+        fail($sformatf("STATUS %s: full flags wrong for bank counts %0d and %0d", hex(status), counts[0], counts[1]));
+      end
+      if (total % BANK_ENTRIES != 0 && status[STATUS_FILLING] != (total / BANK_ENTRIES) % 2) begin
+        fail($sformatf("STATUS %s: FILLING wrong after %0d entries", hex(status), total));
+      end
+      if (status[31:5] != 0) begin
+        fail($sformatf("STATUS %s has bits above 4", hex(status)));
+      end
+      expect_register(HIT_COUNT_ADDRESS, total, "HIT_COUNT");
+      expect_register(SEGMENT_DONE_ADDRESS, search_count, "SEGMENT_DONE");
+      expect_register(REPLAY_COUNT_ADDRESS, expected.replays, "REPLAY_COUNT");
+      expect_register(INDEX_COUNT_ADDRESS, {6'd0, 10'(counts[1]), 6'd0, 10'(counts[0])}, "INDEX_COUNT");
+
+      // A release of a bank that is not full is ignored
+      if (release_spare && counts[bank] != BANK_ENTRIES) begin
+        write_register(INDEX_RELEASE_ADDRESS, 32'(1 << bank));
+        expect_register(INDEX_COUNT_ADDRESS, {6'd0, 10'(counts[1]), 6'd0, 10'(counts[0])},
+                        "INDEX_COUNT after INDEX_RELEASE of a bank that is not full");
+      end
+
+      // Entries still held, then the checkpoint table
+      for (int i = consumed; i < total; i++) begin
+        check_entry(i);
+      end
+      for (int s = (search_count > 256 ? search_count - 256 : 0); s < search_count; s++) begin
+        address = 8'(search_segment + 24'(s));
+        read_register(TABLE_BASE + 16'(address), data);
+        if (data !== expected.end_states[s]) begin
+          fail($sformatf("checkpoint of segment %0d (table word %0d): read %s, model %s",
+                         search_segment + 24'(s), address, hex(data), hex(expected.end_states[s])));
+        end
+        table_content[address] = data;
+        table_known[address]   = 1;
+      end
+
+      // The one request of the search
+      beat  = (search_segment == 0) ? 30'd0 : 30'(64 * longint'(search_segment) - 1);
+      beats = (search_segment == 0) ? 30'(64 * search_count) : 30'(64 * search_count + 1);
+      if (link.requests != 1) begin
+        fail($sformatf("%0d trace requests for one search", link.requests));
+      end
+      if (link.last_request_beat != beat || link.last_request_count != beats) begin
+        fail($sformatf("trace request beat %0d count %0d, expected beat %0d count %0d",
+                       link.last_request_beat, link.last_request_count, beat, beats));
+      end
+      if (link.beats_accepted != beats) begin
+        fail($sformatf("%0d beats accepted, expected %0d", link.beats_accepted, beats));
+      end
+    endtask
+
+    static task automatic run_search(input bit [23:0] first_segment, input int segments, input bit [31:0] start_state);
+      void'(keep_assignments(0));
+      prepare_search(first_segment, segments, start_state);
+      start_search();
+      service_search();
+    endtask
+
+    // Link throughput over the accepted beats
+    static function automatic real link_mbytes_per_s();
+      real span;
+      span = link.last_beat_time - link.first_beat_time + clk_period;
+      return 16.0 * real'(link.beats_accepted) / span * 1000.0;
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // Configurations
+    // ----------------------------------------------------------------------
+
+    // Byte 0 equal to 0xA5 arms level 1, which must then see its
+    // comparators three times within 64 samples.
+    static function automatic engine_config_t workload_config();
+      engine_config_t c;
+      c = reset_config();
+      c.comparator[0]  = '{value: 32'h0000_00A5, mask: 32'h0000_00FF, default: '0};
+      c.comparator[1]  = '{rise: 32'h8000_0000, low: 16'h4000, high: 16'h7FFF, offset: 5'd8, range_enable: 1, default: '0};
+      c.comparator[2]  = '{value: 32'h0000_0050, mask: 32'h0000_00F0, fall: 32'h4000_0000, default: '0};
+      c.comparator[3]  = '{value: 32'h0000_0005, mask: 32'h0000_000F, fall: 32'h4000_0000, default: '0};
+      c.comparator[4]  = '{value: 32'h1200_0000, mask: 32'hFF00_0000, default: '0};
+      c.comparator[5]  = '{rise: 32'h0000_0300, default: '0};
+      c.comparator[6]  = '{fall: 32'h0001_0000, low: 16'h0100, high: 16'h01FF, offset: 5'd0, range_enable: 1, default: '0};
+      c.comparator[7]  = '{value: 32'hCAFE_0000, mask: 32'hFFFF_0000, default: '0};
+      c.comparator[8]  = '{low: 16'h8000, high: 16'h80FF, offset: 5'd16, range_enable: 1, default: '0};
+      c.comparator[9]  = '{value: 32'h0000_0A00, mask: 32'h0000_0F00, rise: 32'h0010_0000, default: '0};
+      c.comparator[10] = '{fall: 32'h0000_0081, default: '0};
+      c.comparator[11] = '{value: 32'h0000_0000, mask: 32'h0000_0003, low: 16'h0000, high: 16'h0FFF, offset: 5'd20, range_enable: 1, default: '0};
+      c.comparator[12] = '{value: 32'h0003_0000, mask: 32'h000F_0000, rise: 32'h0000_0040, default: '0};
+      c.comparator[13] = '{low: 16'h1000, high: 16'h3FFF, offset: 5'd4, range_enable: 1, default: '0};
+      c.comparator[14] = '{value: 32'h8000_0001, mask: 32'h8000_0001, fall: 32'h0000_1000, default: '0};
+      c.comparator[15] = '{rise: 32'h0004_0000, fall: 32'h0000_0004, default: '0};
+      c.level[0] = '{select: 16'h0001, all: 0, count: 14'd1, timeout: 16'd0};
+      c.level[1] = '{select: 16'h000A, all: 0, count: 14'd3, timeout: 16'd64};
+      c.level[2] = '{select: 16'hFFF0, all: 1, count: 14'd2, timeout: 16'd10};
+      c.level[3] = '{select: 16'h0030, all: 0, count: 14'd1, timeout: 16'd0};
+      c.last = 2'd1;
+      return c;
+    endfunction
+
+    // Byte 0 equal to 0xA5 arms level 1, byte 1 equal to 0x3C counts
+    // there; the bench places both patterns by hand.
+    static function automatic engine_config_t replay_config(input bit [15:0] timeout);
+      engine_config_t c;
+      c = reset_config();
+      c.comparator[0] = '{value: 32'h0000_00A5, mask: 32'h0000_00FF, default: '0};
+      c.comparator[1] = '{value: 32'h0000_3C00, mask: 32'h0000_FF00, default: '0};
+      c.comparator[2] = '{rise: 32'h0080_0000, default: '0};
+      c.level[0] = '{select: 16'h0001, all: 0, count: 14'd1, timeout: 16'd0};
+      c.level[1] = '{select: 16'h0002, all: 0, count: 14'd2, timeout: timeout};
+      c.last = 2'd1;
+      return c;
+    endfunction
+
+    static function automatic bit [31:0] scrub_replay_patterns(input bit [31:0] sample);
+      if (sample[7:0] == 8'hA5) begin
+        sample[0] = ~sample[0];
+      end
+      if (sample[15:8] == 8'h3C) begin
+        sample[8] = ~sample[8];
+      end
+      return sample;
+    endfunction
+
+    static function automatic void place_pattern(input bit [23:0] segment, input int offset, input bit level_one);
+      bit [31:0] sample;
+      sample = get_sample(sample_number(segment, offset));
+      if (level_one) begin
+        sample[15:8] = 8'h3C;
+      end else begin
+        sample[7:0] = 8'hA5;
+      end
+      set_sample(sample_number(segment, offset), sample);
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // Test: workload
+    // ----------------------------------------------------------------------
+
+    static task automatic test_workload();
+      bit [23:0] first;
+      int        segments;
+      real       rate;
+      bit [31:0] sample;
+      void'(keep_assignments(0));
+
+      first    = 24'd200;
+      segments = 64;
+      load_config(workload_config());
+
+      // No arming in the last 66 samples, so every segment ends idle
+      build_trace(first, segments);
+      for (longint j = trace_first; j < trace_first + trace.size(); j++) begin
+        sample = get_sample(j);
+        if (j % 256 >= 190 && sample[7:0] == 8'hA5) begin
+          sample[0] = ~sample[0];
+          set_sample(j, sample);
+        end
+      end
+
+      prepare_search(first, segments, 32'h0);
+      if (expected.replays != 0) begin
+        fail("bench: workload trace needs replays");
+      end
+      start_search();
+      service_search();
+
+      rate = link_mbytes_per_s();
+      $display("workload: %0d segments, %0d hits, %0d beats, %0d stall cycles",
+               segments, expected.hits.size(), link.beats_accepted, link.stall_cycles);
+      $display("FIGURE link_mbytes_per_s %0.1f", rate);
+      if (link.stall_cycles != 0) begin
+        fail($sformatf("trace_ready low for %0d cycles of a search without replays or full banks", link.stall_cycles));
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Test: replays
+    // ----------------------------------------------------------------------
+
+    // A pattern at offset 250 keeps level 1 armed across the boundary.
+    static task automatic replay_search(input int replays_wanted);
+      bit [23:0] first;
+      int        segments;
+      real       stall_per_replay;
+      void'(keep_assignments(0));
+
+      first = 24'd1000;
+      if (replays_wanted == 2) begin
+        segments = 24;
+        load_config(replay_config(16'd300));
+      end else begin
+        segments = 40;
+        load_config(replay_config(16'd600));
+      end
+      build_trace(first, segments);
+      foreach (trace[i]) begin
+        trace[i] = scrub_replay_patterns(trace[i]);
+      end
+
+      // Hits inside segments
+      place_pattern(first + 3, 100, 0);
+      place_pattern(first + 3, 120, 1);
+      place_pattern(first + 3, 130, 1);
+      place_pattern(first + 12, 7, 0);
+      place_pattern(first + 12, 8, 1);
+      place_pattern(first + 12, 9, 1);
+
+      if (replays_wanted == 2) begin
+        // Chain of two, replays of first + 9 and first + 10 with a hit
+        place_pattern(first + 8, 250, 0);
+        place_pattern(first + 10, 10, 1);
+        place_pattern(first + 10, 20, 1);
+      end else begin
+        // Chain of three, ended by the timeout
+        place_pattern(first + 6, 250, 0);
+        // Chain of two, ended by a hit
+        place_pattern(first + 14, 250, 0);
+        place_pattern(first + 16, 30, 1);
+        place_pattern(first + 16, 40, 1);
+        // Single replays four segments apart
+        place_pattern(first + 20, 240, 0);
+        place_pattern(first + 21, 3, 1);
+        place_pattern(first + 21, 7, 1);
+        place_pattern(first + 24, 245, 0);
+        place_pattern(first + 25, 1, 1);
+        place_pattern(first + 25, 2, 1);
+        place_pattern(first + 28, 230, 0);
+        place_pattern(first + 29, 0, 1);
+        place_pattern(first + 29, 5, 1);
+      end
+
+      prepare_search(first, segments, 32'h0);
+      if (expected.replays != replays_wanted) begin
+        fail($sformatf("bench: replay trace gives %0d replays, not %0d", expected.replays, replays_wanted));
+      end
+      start_search();
+      service_search();
+
+      stall_per_replay = real'(link.stall_cycles) / real'(replays_wanted);
+      $display("replays: %0d replays, %0d hits, %0d stall cycles, %0.1f MB/s",
+               replays_wanted, expected.hits.size(), link.stall_cycles, link_mbytes_per_s());
+      $display("FIGURE link_stall_cycles_per_replay %0.1f", stall_per_replay);
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Test: full banks
+    // ----------------------------------------------------------------------
+
+    static task automatic test_full_banks();
+      engine_config_t c;
+      bit [31:0]      sample;
+      void'(keep_assignments(0));
+
+      // Every sample a hit, released late
+      c = reset_config();
+      c.comparator[0] = '{mask: 32'h0, default: '0};
+      c.level[0]      = '{select: 16'h0001, all: 0, count: 14'd1, timeout: 16'd0};
+      load_config(c);
+      build_trace(24'd300, 5);
+      release_delay = 800;
+      run_search(24'd300, 5, 32'h0);
+      $display("full banks: %0d entries, every sample a hit", expected.hits.size());
+
+      // Every second sample a hit; a sample with bit 31 set shifts the
+      // pairing, and the segment after it is replayed near the full banks.
+      c.comparator[0] = '{value: 32'h0, mask: 32'h8000_0000, default: '0};
+      c.level[1]      = '{select: 16'h0001, all: 0, count: 14'd1, timeout: 16'd0};
+      c.last          = 2'd1;
+      load_config(c);
+      build_trace(24'd500, 10);
+      foreach (trace[i]) begin
+        trace[i][31] = 0;
+      end
+      sample = get_sample(sample_number(24'd503, 100));
+      set_sample(sample_number(24'd503, 100), sample | 32'h8000_0000);
+      sample = get_sample(sample_number(24'd504, 31));
+      set_sample(sample_number(24'd504, 31), sample | 32'h8000_0000);
+      sample = get_sample(sample_number(24'd507, 100));
+      set_sample(sample_number(24'd507, 100), sample | 32'h8000_0000);
+      sample = get_sample(sample_number(24'd508, 50));
+      set_sample(sample_number(24'd508, 50), sample | 32'h8000_0000);
+      release_delay = 1500;
+      release_spare = 1;
+      link.gap_percent = 10;
+      run_search(24'd500, 10, 32'h0);
+      $display("full banks: %0d entries, %0d replays", expected.hits.size(), expected.replays);
+      release_spare    = 0;
+      release_delay    = 0;
+      link.gap_percent = 0;
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Test: start and resume
+    // ----------------------------------------------------------------------
+
+    static task automatic test_start_resume();
+      engine_config_t c;
+      bit [31:0]      sample;
+      bit [31:0]      resume_state;
+      search_result_t whole;
+      longint         j;
+      void'(keep_assignments(0));
+
+      link.gap_percent     = 30;
+      link.request_latency = 20;
+      link.latency_spread  = 40;
+
+      // Start at s > 0 with a rise on bit 5 and a fall on bit 6 at the
+      // first sample, seen only against sample 256 s - 1.
+      c = reset_config();
+      c.comparator[0] = '{rise: 32'h0000_0020, default: '0};
+      c.comparator[1] = '{fall: 32'h0000_0040, default: '0};
+      c.comparator[2] = '{rise: 32'h0000_0080, mask: 32'h0000_0100, value: 32'h0000_0100, default: '0};
+      c.level[0]      = '{select: 16'h0003, all: 1, count: 14'd1, timeout: 16'd0};
+      load_config(c);
+      build_trace(24'd1000, 4);
+      foreach (trace[i]) begin
+        trace[i][6:5] = 2'b10;
+      end
+      j = sample_number(24'd1000, 0);
+      set_sample(j - 4, get_sample(j - 4) & ~32'h60);
+      set_sample(j - 3, get_sample(j - 3) | 32'h20);
+      set_sample(j - 2, (get_sample(j - 2) & ~32'h40) | 32'h20);
+      set_sample(j - 1, (get_sample(j - 1) & ~32'h20) | 32'h40);
+      set_sample(j,     (get_sample(j) & ~32'h40) | 32'h20);
+      set_sample(j + 1, get_sample(j + 1) & ~32'h60);
+      set_sample(j + 2, (get_sample(j + 2) & ~32'h40) | 32'h60);
+      set_sample(sample_number(24'd1001, 255), get_sample(sample_number(24'd1001, 255)) & ~32'h20);
+      set_sample(sample_number(24'd1002, 0), (get_sample(sample_number(24'd1002, 0)) | 32'h20) & ~32'h40);
+      prepare_search(24'd1000, 4, 32'h0);
+      if (expected.hits.size() == 0 || expected.hits[0] != {24'd1000, 8'd0}) begin
+        fail("bench: start trace gives no hit at the first sample");
+      end
+      start_search();
+      service_search();
+
+      // Start at sample 0: edge terms on the first sample are false
+      c.level[0] = '{select: 16'h0003, all: 0, count: 14'd1, timeout: 16'd0};
+      load_config(c);
+      build_trace(24'd0, 3);
+      foreach (trace[i]) begin
+        trace[i][6:5] = 2'b10;
+      end
+      set_sample(0, get_sample(0) | 32'h60);
+      set_sample(1, get_sample(1) & ~32'h60);
+      set_sample(2, get_sample(2) | 32'h20);
+      prepare_search(24'd0, 3, 32'h0);
+      if (expected.hits.size() == 0 || expected.hits[0] == 32'h0) begin
+        fail("bench: sample 0 trace is wrong");
+      end
+      start_search();
+      service_search();
+
+      // Start at sample 0 with value and range terms only: a hit at sample 0
+      c.comparator[3] = '{value: 32'h0, mask: 32'h0, low: 16'h0000, high: 16'hFFFF, offset: 5'd31, range_enable: 1, default: '0};
+      c.level[0]      = '{select: 16'h0008, all: 0, count: 14'd1, timeout: 16'd0};
+      load_config(c);
+      build_trace(24'd0, 1);
+      prepare_search(24'd0, 1, 32'h0);
+      start_search();
+      service_search();
+
+      // Whole search over 2000 to 2005, with level 1 armed from 2002 on
+      load_config(replay_config(16'd0));
+      build_trace(24'd2000, 6);
+      foreach (trace[i]) begin
+        trace[i] = scrub_replay_patterns(trace[i]);
+      end
+      place_pattern(24'd2000, 10, 0);
+      place_pattern(24'd2000, 20, 1);
+      place_pattern(24'd2000, 30, 1);
+      place_pattern(24'd2002, 200, 0);
+      place_pattern(24'd2003, 50, 1);
+      place_pattern(24'd2004, 10, 1);
+      place_pattern(24'd2005, 128, 0);
+      run_search(24'd2000, 6, 32'h0);
+      whole = expected;
+
+      // Resume at 2003 from the checkpoint of 2002
+      read_register(TABLE_BASE + 16'(2002 % 256), resume_state);
+      if (resume_state == 32'h0) begin
+        fail("bench: checkpoint of segment 2002 is idle");
+      end
+      prepare_search(24'd2003, 3, resume_state);
+      for (int i = 0; i < 3; i++) begin
+        if (expected.end_states[i] != whole.end_states[3 + i]) begin
+          fail("bench: resumed model differs from the whole search");
+        end
+      end
+      start_search();
+      service_search();
+
+      // Start states at the counter and timer limits
+      c = reset_config();
+      c.comparator[0] = '{value: 32'h0000_0001, mask: 32'h0000_0001, default: '0};
+      c.level[0]      = '{select: 16'h0001, all: 0, count: 14'h3FFF, timeout: 16'd0};
+      c.level[1]      = '{select: 16'h0001, all: 0, count: 14'd5, timeout: 16'hFFFF};
+      c.last          = 2'd1;
+      load_config(c);
+      build_trace(24'd77, 2);
+      set_sample(sample_number(24'd77, 0), get_sample(sample_number(24'd77, 0)) | 32'h1);
+      run_search(24'd77, 2, {2'd0, 14'h3FFF, 16'd0});
+      build_trace(24'd90, 1);
+      run_search(24'd90, 1, {2'd1, 14'd0, 16'hFFFE});
+
+      // Timer held at its limit with no timeout
+      c.level[1] = '{select: 16'h0001, all: 0, count: 14'd200, timeout: 16'd0};
+      load_config(c);
+      build_trace(24'd91, 2);
+      run_search(24'd91, 2, {2'd1, 14'd0, 16'hFFF0});
+
+      link.gap_percent     = 0;
+      link.request_latency = 0;
+      link.latency_spread  = 0;
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Test: registers
+    // ----------------------------------------------------------------------
+
+    // Reads a memory word while the search may write it: every read gives
+    // the old or the new word, and never old after new.
+    static task automatic poll_word(input bit [15:0] address, input bit [31:0] old_value, input bit [31:0] new_value,
+                             input int limit, output int reads);
+      bit [31:0] data;
+      bit        seen_new;
+      void'(keep_assignments(0));
+      seen_new = 0;
+      reads    = 0;
+      while (!seen_new && reads < limit) begin
+        read_register(address, data);
+        reads++;
+        if (data === new_value) begin
+          seen_new = 1;
+        end else if (data !== old_value) begin
+          fail($sformatf("read 0x%04h during its write gave %s, expected old %s or new %s",
+                         address, hex(data), hex(old_value), hex(new_value)));
+        end
+      end
+    endtask
+
+    static task automatic test_registers();
+      engine_config_t c;
+      bit [31:0]      data;
+      bit [31:0]      status;
+      bit [15:0]      address;
+      bit [15:0]      unmapped[$];
+      search_result_t previous;
+      int             reads;
+      int             collisions;
+      void'(keep_assignments(0));
+
+      // Configuration write in the first host_clk cycle after reset
+      config_write(8'h01, 32'h0000_00FF);
+
+      // Reset values
+      expect_register(ID_ADDRESS, ID_VALUE, "ID");
+      for (int a = 1; a <= 12; a++) begin
+        expect_register(16'(a), 32'h0, "reset value");
+      end
+      unmapped = '{16'h000D, 16'h000F, 16'h0010, 16'h00FF, 16'h0191, 16'h01FF, 16'h0800, 16'h0FFF,
+                   16'h1400, 16'h1FFF, 16'h2100, 16'h3000, 16'h4003, 16'h8000, 16'h8003, 16'hFFFF};
+      foreach (unmapped[i]) begin
+        expect_register(unmapped[i], 32'h0, "unmapped address");
+      end
+      expect_register(16'h0100, 32'h0, "configuration read");
+      expect_register(16'h0101, 32'h0, "configuration read");
+      expect_register(16'h0190, 32'h0, "configuration read");
+
+      // Read-write fields and their widths
+      write_register(START_SEGMENT_ADDRESS, 32'hFFFF_FFFF);
+      expect_register(START_SEGMENT_ADDRESS, 32'h00FF_FFFF, "START_SEGMENT width");
+      write_register(SEGMENT_COUNT_ADDRESS, 32'hFFFF_FFFF);
+      expect_register(SEGMENT_COUNT_ADDRESS, 32'h00FF_FFFF, "SEGMENT_COUNT width");
+      write_register(START_STATE_ADDRESS, 32'hFFFF_FFFF);
+      expect_register(START_STATE_ADDRESS, 32'hFFFF_FFFF, "START_STATE width");
+      write_register(INTERRUPT_ENABLE_ADDRESS, 32'hFFFF_FFFF);
+      expect_register(INTERRUPT_ENABLE_ADDRESS, 32'h0000_0007, "INTERRUPT_ENABLE width");
+      write_register(START_SEGMENT_ADDRESS, 32'h5A12_3456);
+      write_register(SEGMENT_COUNT_ADDRESS, 32'hA5AB_CDEF);
+      write_register(START_STATE_ADDRESS, 32'h89AB_CDEF);
+      write_register(INTERRUPT_ENABLE_ADDRESS, 32'h0000_0005);
+      expect_register(START_SEGMENT_ADDRESS, 32'h0012_3456, "START_SEGMENT");
+      expect_register(SEGMENT_COUNT_ADDRESS, 32'h00AB_CDEF, "SEGMENT_COUNT");
+      expect_register(START_STATE_ADDRESS, 32'h89AB_CDEF, "START_STATE");
+      expect_register(INTERRUPT_ENABLE_ADDRESS, 32'h0000_0005, "INTERRUPT_ENABLE");
+
+      // Read-only, write-only and unmapped writes change nothing
+      write_raw(ID_ADDRESS, 32'hFFFF_FFFF);
+      write_raw(STATUS_ADDRESS, 32'hFFFF_FFFF);
+      write_raw(INDEX_COUNT_ADDRESS, 32'hFFFF_FFFF);
+      write_raw(HIT_COUNT_ADDRESS, 32'hFFFF_FFFF);
+      write_raw(SEGMENT_DONE_ADDRESS, 32'hFFFF_FFFF);
+      write_raw(REPLAY_COUNT_ADDRESS, 32'hFFFF_FFFF);
+      write_raw(INTERRUPT_STATUS_ADDRESS, 32'hFFFF_FFFF);
+      write_raw(INDEX_RELEASE_ADDRESS, 32'hFFFF_FFFF);
+      foreach (unmapped[i]) begin
+        write_raw(unmapped[i], 32'hFFFF_FFFF);
+      end
+      expect_register(ID_ADDRESS, ID_VALUE, "ID after a write");
+      for (int a = 1; a <= 12; a++) begin
+        case (16'(a))
+          START_SEGMENT_ADDRESS:    expect_register(16'(a), 32'h0012_3456, "START_SEGMENT after other writes");
+          SEGMENT_COUNT_ADDRESS:    expect_register(16'(a), 32'h00AB_CDEF, "SEGMENT_COUNT after other writes");
+          START_STATE_ADDRESS:      expect_register(16'(a), 32'h89AB_CDEF, "START_STATE after other writes");
+          INTERRUPT_ENABLE_ADDRESS: expect_register(16'(a), 32'h0000_0005, "INTERRUPT_ENABLE after other writes");
+          default:                  expect_register(16'(a), 32'h0, "read-only register after a write");
+        endcase
+      end
+      foreach (unmapped[i]) begin
+        expect_register(unmapped[i], 32'h0, "unmapped address after a write");
+      end
+
+      // START with SEGMENT_COUNT 0 and CONTROL written 0 are ignored
+      write_register(SEGMENT_COUNT_ADDRESS, 32'h0);
+      link.clear_record();
+      write_register(CONTROL_ADDRESS, 32'h1);
+      write_register(CONTROL_ADDRESS, 32'h0);
+      host.wait_cycles(50);
+      expect_register(STATUS_ADDRESS, 32'h0, "STATUS after START with SEGMENT_COUNT 0");
+      if (link.requests != 0 || trace_request_valid) begin
+        fail("trace request after START with SEGMENT_COUNT 0");
+      end
+      write_register(INTERRUPT_ENABLE_ADDRESS, 32'h0);
+
+      // First search; its words are the old content for the next one.
+      // Level 1 has no timeout, so every segment after the arming
+      // pattern ends armed and is replayed.
+      load_config(replay_config(16'd0));
+      config_write(8'h06, 32'hFFFF_FFFF);
+      config_write(8'h07, 32'hFFFF_FFFF);
+      config_write(8'h8F, 32'hFFFF_FFFF);
+      build_trace(24'd10, 8);
+      foreach (trace[i]) begin
+        trace[i] = scrub_replay_patterns(trace[i]);
+      end
+      for (int s = 0; s < 8; s++) begin
+        place_pattern(24'd10 + 24'(s), 60 + 20 * s, 0);
+        place_pattern(24'd10 + 24'(s), 61 + 20 * s, 1);
+        place_pattern(24'd10 + 24'(s), 62 + 20 * s, 1);
+      end
+      place_pattern(24'd11, 251, 0);
+      run_search(24'd10, 8, 32'h0);
+      previous = expected;
+
+      // Second search over the same segments with other states. Writes
+      // while it runs: START and configuration are ignored, the search
+      // parameters wait for the next search.
+      build_trace(24'd10, 8);
+      foreach (trace[i]) begin
+        trace[i] = scrub_replay_patterns(trace[i]);
+      end
+      for (int s = 0; s < 8; s++) begin
+        place_pattern(24'd10 + 24'(s), 10 + 25 * s, 0);
+        place_pattern(24'd10 + 24'(s), 12 + 25 * s, 1);
+        place_pattern(24'd10 + 24'(s), 14 + 25 * s, 1);
+      end
+      place_pattern(24'd10, 254, 0);
+      link.gap_percent     = 40;
+      link.request_latency = 30;
+      prepare_search(24'd10, 8, 32'h0);
+      start_search();
+      write_register(CONTROL_ADDRESS, 32'h1);
+      config_write(8'h00, 32'h0000_00A4, 1);
+      config_write(8'h81, 32'h0000_0003, 1);
+      write_register(START_SEGMENT_ADDRESS, 32'h0000_0040);
+      write_register(SEGMENT_COUNT_ADDRESS, 32'h0000_0002);
+      write_register(START_STATE_ADDRESS, 32'h4000_0011);
+      read_register(STATUS_ADDRESS, status);
+      if (!status[STATUS_RUNNING]) begin
+        fail("bench: second search ended before the writes that meet it");
+      end
+      expect_register(START_SEGMENT_ADDRESS, 32'h0000_0040, "START_SEGMENT written during a search");
+      expect_register(SEGMENT_COUNT_ADDRESS, 32'h0000_0002, "SEGMENT_COUNT written during a search");
+      expect_register(START_STATE_ADDRESS, 32'h4000_0011, "START_STATE written during a search");
+
+      // Words read while the search writes them
+      collisions = 0;
+      for (int s = 0; s < 8; s++) begin
+        if (previous.end_states[s] != expected.end_states[s]) begin
+          poll_word(TABLE_BASE + 16'((10 + s) % 256), previous.end_states[s], expected.end_states[s], 400, reads);
+          collisions += (reads > 1);
+        end
+      end
+      for (int e = 4; e < expected.hits.size() && e < previous.hits.size(); e += 3) begin
+        if (previous.hits[e] != expected.hits[e]) begin
+          poll_word(INDEX_BASE + 16'(e), previous.hits[e], expected.hits[e], 400, reads);
+          collisions += (reads > 1);
+        end
+      end
+      $display("registers: %0d memory words seen changing under reads", collisions);
+      service_search();
+
+      // Third search from the parameters written during the second
+      link.gap_percent    = 0;
+      build_trace(24'h40, 2);
+      prepare_search(24'h40, 2, 32'h4000_0011);
+      link.clear_record();
+      write_register(CONTROL_ADDRESS, 32'h1);
+      service_search();
+
+      // Checkpoint words polled across their writes. Level 1 stays armed
+      // from an early pattern on, so every end state is distinct and not
+      // idle in both searches, and each segment is replayed.
+      load_config(replay_config(16'd0));
+      for (int pass = 0; pass < 2; pass++) begin
+        build_trace(24'd100, 40);
+        foreach (trace[i]) begin
+          trace[i] = scrub_replay_patterns(trace[i]);
+        end
+        place_pattern(24'd100, (pass == 0) ? 10 : 100, 0);
+        prepare_search(24'd100, 40, 32'h0);
+        if (pass == 0) begin
+          run_search(24'd100, 40, 32'h0);
+          previous = expected;
+        end else begin
+          start_search();
+          collisions       = 0;
+          host.idle_spread = 2;
+          for (int s = 1; s < 40; s++) begin
+            poll_word(TABLE_BASE + 16'((100 + s) % 256), previous.end_states[s], expected.end_states[s], 200, reads);
+            collisions += (reads > 1);
+          end
+          host.idle_spread = 0;
+          service_search();
+          $display("registers: %0d checkpoint words seen changing under reads", collisions);
+        end
+      end
+
+      // INTERRUPT_STATUS is write-one-to-clear and drives reg_interrupt
+      // through INTERRUPT_ENABLE
+      search_interrupt_enable = 3'h0;
+      build_trace(24'd20, 1);
+      prepare_search(24'd20, 1, 32'h0);
+      start_search();
+      search_interrupt_enable = 3'h7;
+      do begin
+        read_register(STATUS_ADDRESS, status);
+      end while (!status[STATUS_DONE]);
+      host.wait_cycles(10);
+      if (reg_interrupt !== 1'b0) begin
+        fail("reg_interrupt high with INTERRUPT_ENABLE 0");
+      end
+      expect_register(INTERRUPT_STATUS_ADDRESS, 32'h4, "INTERRUPT_STATUS after a search");
+      write_register(INTERRUPT_STATUS_ADDRESS, 32'h0);
+      write_register(INTERRUPT_STATUS_ADDRESS, 32'h3);
+      expect_register(INTERRUPT_STATUS_ADDRESS, 32'h4, "INTERRUPT_STATUS after writing 0 to DONE");
+      write_register(INTERRUPT_ENABLE_ADDRESS, 32'h3);
+      host.wait_cycles(10);
+      if (reg_interrupt !== 1'b0) begin
+        fail("reg_interrupt high with DONE not enabled");
+      end
+      write_register(INTERRUPT_ENABLE_ADDRESS, 32'h4);
+      host.wait_cycles(10);
+      if (reg_interrupt !== 1'b1) begin
+        fail("reg_interrupt low with DONE set and enabled");
+      end
+      write_register(INTERRUPT_STATUS_ADDRESS, 32'h4);
+      host.wait_cycles(10);
+      if (reg_interrupt !== 1'b0) begin
+        fail("reg_interrupt high after DONE was cleared");
+      end
+      expect_register(INTERRUPT_STATUS_ADDRESS, 32'h0, "INTERRUPT_STATUS after clearing DONE");
+      consumed = 0;
+      check_search_end();
+
+      // Memory words are read-only
+      write_raw(TABLE_BASE + 16'd20, ~expected.end_states[0]);
+      write_raw(INDEX_BASE + 16'd0, 32'hFFFF_FFFF);
+      expect_register(TABLE_BASE + 16'd20, expected.end_states[0], "checkpoint word after a write");
+      if (index_known[0][0]) begin
+        expect_register(INDEX_BASE, index_content[0][0], "index word after a write");
+      end
+
+      // A bank left full; START then clears counts and flags
+      c = reset_config();
+      c.comparator[0] = '{mask: 32'h0000_0003, value: 32'h0000_0001, default: '0};
+      c.level[0]      = '{select: 16'h0001, all: 0, count: 14'd1, timeout: 16'd0};
+      load_config(c);
+      build_trace(24'd30, 12);
+      release_banks = 0;
+      run_search(24'd30, 12, 32'h0);
+      release_banks = 1;
+      read_register(STATUS_ADDRESS, status);
+      if (!status[STATUS_BANK0_FULL]) begin
+        fail("bench: first bank did not fill");
+      end
+      link.request_latency = 3000;
+      build_trace(24'd50, 1);
+      prepare_search(24'd50, 1, 32'h0);
+      start_search();
+      expect_register(STATUS_ADDRESS, 32'h1, "STATUS right after START");
+      expect_register(HIT_COUNT_ADDRESS, 32'h0, "HIT_COUNT right after START");
+      expect_register(SEGMENT_DONE_ADDRESS, 32'h0, "SEGMENT_DONE right after START");
+      expect_register(REPLAY_COUNT_ADDRESS, 32'h0, "REPLAY_COUNT right after START");
+      expect_register(INDEX_COUNT_ADDRESS, 32'h0, "INDEX_COUNT right after START");
+      link.request_latency = 0;
+      service_search();
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Test: resets
+    // ----------------------------------------------------------------------
+
+    // A reset of minimum length in each clk cycle of a write, a register
+    // read and a memory read; the request is dropped or kept across it.
+    static task automatic reset_sweep(input bit clock_reset, input bit host_reset);
+      realtime   begin_time;
+      int        span;
+      bit [31:0] data;
+      bit [31:0] pattern;
+      bit [31:0] old_state;
+      bit [31:0] table_word;
+      bit [31:0] status_before;
+      bit        cut;
+      bit        keep;
+      bit        write;
+      bit [15:0] address;
+      bit [7:0]  table_address;
+      void'(keep_assignments(0));
+
+      read_register(STATUS_ADDRESS, status_before);
+      begin_time = $realtime;
+      read_register(ID_ADDRESS, data);
+      span = int'(($realtime - begin_time) / clk_period) + 4;
+
+      table_address = 8'd0;
+      for (int a = 0; a < 256; a++) begin
+        if (table_known[a]) begin
+          table_address = 8'(a);
+        end
+      end
+
+      for (int k = 0; k <= span; k++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          write   = (kind == 0);
+          address = (kind == 0) ? START_STATE_ADDRESS : (kind == 1) ? ID_ADDRESS : TABLE_BASE + 16'(table_address);
+          pattern = {8'(k), 8'(kind), 16'($urandom)};
+          old_state  = model_start_state;
+          table_word = table_content[table_address];
+          host.keep_across_reset = (k + kind) % 2 == 1;
+
+          fork
+            host.transfer(write, address, pattern, data, cut);
+            begin
+              #(real'(k) * clk_period + 1.03);
+              pulse_resets(clock_reset, host_reset, reset_length);
+            end
+          join
+          host.keep_across_reset = 0;
+          if (host.failure != "") begin
+            fail(host.failure);
+          end
+
+          // Outcome of the cut transfer
+          keep = (k + kind) % 2;
+          if (!cut || keep) begin
+            if (kind == 1 && data !== ID_VALUE) begin
+              fail($sformatf("read of ID across a reset in cycle %0d gave %s", k, hex(data)));
+            end
+            if (kind == 2 && (!cut || !clock_reset) && data !== table_word) begin
+              fail($sformatf("read of checkpoint word %0d across a reset in cycle %0d gave %s, expected %s",
+                             table_address, k, hex(data), hex(table_word)));
+            end
+          end
+
+          // First host_clk cycle after the reset
+          read_register(START_STATE_ADDRESS, data);
+          if (write) begin
+            if ((cut && keep) || (!cut && !clock_reset)) begin
+              if (data !== pattern) begin
+                fail($sformatf("write %s a reset in cycle %0d: START_STATE %s, expected %s",
+                               cut ? "kept across" : "completed before", k, hex(data), hex(pattern)));
+              end
+            end else if (clock_reset) begin
+              if (data !== 32'h0) begin
+                fail($sformatf("write cut by rst_n in cycle %0d: START_STATE %s, expected the reset value",
+                               k, hex(data)));
+              end
+            end else if (data !== old_state && data !== pattern) begin
+              fail($sformatf("write cut by host_rst_n in cycle %0d: START_STATE %s, expected %s or %s",
+                             k, hex(data), hex(old_state), hex(pattern)));
+            end
+            model_start_state = data;
+          end else if (data !== model_start_state) begin
+            fail($sformatf("read cut in cycle %0d changed START_STATE to %s", k, hex(data)));
+          end
+          expect_register(START_SEGMENT_ADDRESS, {8'd0, model_start_segment}, "START_SEGMENT after a cut transfer");
+          expect_register(STATUS_ADDRESS, clock_reset ? 32'h0 : status_before, "STATUS after a cut transfer");
+        end
+      end
+    endtask
+
+    // A search cut by a reset at a chosen beat; rst_n ends it, host_rst_n
+    // alone lets it finish.
+    static task automatic reset_search(input bit clock_reset, input bit host_reset, input int cut_beat,
+                                       input int unsigned latency);
+      bit [31:0] status;
+      bit        cut;
+      int        waited;
+      void'(keep_assignments(0));
+
+      load_config(replay_config(16'd300));
+      build_trace(24'd700, 12);
+      foreach (trace[i]) begin
+        trace[i] = scrub_replay_patterns(trace[i]);
+      end
+      place_pattern(24'd702, 40, 0);
+      place_pattern(24'd702, 41, 1);
+      place_pattern(24'd702, 42, 1);
+      place_pattern(24'd705, 250, 0);
+      place_pattern(24'd706, 41, 1);
+      place_pattern(24'd706, 42, 1);
+      place_pattern(24'd710, 2, 0);
+      place_pattern(24'd710, 3, 1);
+      place_pattern(24'd710, 4, 1);
+      link.request_latency = latency;
+      prepare_search(24'd700, 12, 32'h0);
+      start_search();
+
+      waited = 0;
+      while (link.beats_accepted < cut_beat && waited < 100000) begin
+        @(posedge clk);
+        waited++;
+      end
+
+      // The reset falls during a read of STATUS
+      fork
+        host.transfer(0, STATUS_ADDRESS, 32'h0, status, cut);
+        begin
+          #(real'(2 + cut_beat % 11) * clk_period + 1.3);
+          pulse_resets(clock_reset, host_reset, reset_length);
+        end
+      join
+      link.request_latency = 0;
+
+      if (clock_reset) begin
+        // Search ended with no result; registers at reset values
+        config_write(8'h01, 32'h0000_00FF);
+        for (int a = 1; a <= 12; a++) begin
+          expect_register(16'(a), 32'h0, "register after rst_n in a search");
+        end
+        host.wait_cycles(100);
+        if (reg_interrupt !== 1'b0) begin
+          fail("reg_interrupt high after rst_n");
+        end
+        forget_memories();
+
+        // Same search again from the first access after the reset
+        load_config(replay_config(16'd300));
+        prepare_search(24'd700, 12, 32'h0);
+        start_search();
+        service_search();
+      end else begin
+        // Search goes on; registers keep their values
+        expect_register(START_SEGMENT_ADDRESS, {8'd0, model_start_segment}, "START_SEGMENT after host_rst_n");
+        expect_register(SEGMENT_COUNT_ADDRESS, {8'd0, model_segment_count}, "SEGMENT_COUNT after host_rst_n");
+        expect_register(START_STATE_ADDRESS, model_start_state, "START_STATE after host_rst_n");
+        expect_register(INTERRUPT_ENABLE_ADDRESS, {29'd0, model_interrupt_enable}, "INTERRUPT_ENABLE after host_rst_n");
+        service_search();
+      end
+    endtask
+
+    // host_rst_n held over the end of a search: the interrupt is low
+    // throughout and rises after the release.
+    static task automatic reset_over_done();
+      bit [31:0] status;
+      bit        seen;
+      void'(keep_assignments(0));
+      load_config(replay_config(16'd300));
+      build_trace(24'd800, 2);
+      prepare_search(24'd800, 2, 32'h0);
+      start_search();
+      host_rst_n = 0;
+      do begin
+        @(posedge clk);
+      end while (link.beats_accepted < 64 * 2 + 1);
+      repeat (2000) @(posedge clk);
+      host_rst_n = 1;
+      host.wait_interrupt(100, seen);
+      if (!seen) begin
+        fail("reg_interrupt not raised after host_rst_n for a search done during it");
+      end
+      read_register(INTERRUPT_STATUS_ADDRESS, status);
+      if (!status[INTERRUPT_DONE]) begin
+        fail($sformatf("INTERRUPT_STATUS %s after a search done during host_rst_n", hex(status)));
+      end
+      write_register(INTERRUPT_STATUS_ADDRESS, 32'h4);
+      consumed = 0;
+      check_search_end();
+    endtask
+
+    static task automatic test_resets(input bit clock_reset, input bit host_reset);
+      void'(keep_assignments(0));
+      // A known checkpoint word for the sweep's memory reads
+      load_config(replay_config(16'd300));
+      build_trace(24'd5, 2);
+      run_search(24'd5, 2, 32'h0);
+      write_register(START_SEGMENT_ADDRESS, 32'h0000_0123);
+
+      reset_sweep(clock_reset, host_reset);
+
+      reset_search(clock_reset, host_reset, 0, 400);
+      reset_search(clock_reset, host_reset, 300, 0);
+      reset_search(clock_reset, host_reset, 700, 0);
+      if (host_reset && !clock_reset) begin
+        reset_over_done();
+      end
+
+      // In test mode the resets reach every flop straight from the pins
+      if (host_reset && clock_reset) begin
+        test_mode = 1;
+        pulse_resets(1, 1, reset_length);
+        for (int a = 1; a <= 12; a++) begin
+          expect_register(16'(a), 32'h0, "register after both resets in test mode");
+        end
+        test_mode = 0;
+        pulse_resets(1, 1, reset_length);
+        build_trace(24'd40, 2);
+        run_search(24'd40, 2, 32'h0);
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Test: BIST
+    // ----------------------------------------------------------------------
+
+    // Cycles counted from the clk edge that first sees rst_n released
+    static task automatic test_bist();
+      int        cycles;
+      bit [31:0] status;
+      void'(keep_assignments(0));
+
+      while (test_bist_done !== 1'b1) begin
+        @(posedge clk);
+        if (trace_ready !== 1'b0 || trace_request_valid !== 1'b0) begin
+          fail("trace_ready or trace_request_valid high in BIST mode");
+        end
+        if (test_bist_fail !== 1'b0 && test_bist_done !== 1'b1) begin
+          fail("test_bist_fail high before test_bist_done");
+        end
+        if ($realtime - reset_release_time > 20001.0 * clk_period) begin
+          fail("test_bist_done not raised within 20,000 cycles of the release of rst_n");
+        end
+      end
+      cycles = int'(($realtime - reset_release_time) / clk_period);
+      $display("FIGURE bist_cycles %0d", cycles);
+      if (test_bist_fail !== 1'b0) begin
+        fail("test_bist_fail set by the memory BIST");
+      end
+
+      // START is ignored in BIST mode; the result is held
+      write_register(SEGMENT_COUNT_ADDRESS, 32'h1);
+      link.clear_record();
+      write_register(CONTROL_ADDRESS, 32'h1);
+      repeat (300) begin
+        @(posedge clk);
+        if (test_bist_done !== 1'b1 || test_bist_fail !== 1'b0 || trace_request_valid !== 1'b0 || trace_ready !== 1'b0) begin
+          fail("BIST result not held, or a search started in BIST mode");
+        end
+      end
+      read_register(STATUS_ADDRESS, status);
+      if (status[STATUS_RUNNING]) begin
+        fail("STATUS.RUNNING after START in BIST mode");
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Test: random
+    // ----------------------------------------------------------------------
+
+    static function automatic bit [31:0] random_bits(input int count);
+      bit [31:0] bits;
+      bits = 0;
+      repeat (count) begin
+        bits[$urandom_range(31)] = 1;
+      end
+      return bits;
+    endfunction
+
+    // A comparator that some sample can meet: the value agrees with the
+    // edge bits, and mask and edges leave the range field alone
+    static function automatic comparator_t satisfiable(input comparator_t comparator);
+      int offset;
+      offset = (comparator.offset > 16) ? 16 : int'(comparator.offset);
+      comparator.fall  = comparator.fall & ~comparator.rise;
+      if (comparator.range_enable) begin
+        comparator.mask = comparator.mask & ~(32'hFFFF << offset);
+        comparator.rise = comparator.rise & ~(32'hFFFF << offset);
+        comparator.fall = comparator.fall & ~(32'hFFFF << offset);
+      end
+      comparator.value = (comparator.value | comparator.rise) & ~comparator.fall;
+      return comparator;
+    endfunction
+
+    // Configuration with comparators that match often
+    static function automatic engine_config_t random_config();
+      engine_config_t c;
+      c = reset_config();
+      for (int i = 0; i < COMPARATOR_SLOTS; i++) begin
+        c.comparator[i].mask  = random_bits($urandom_range(6));
+        c.comparator[i].value = $urandom;
+        c.comparator[i].rise  = ($urandom_range(2) == 0) ? random_bits($urandom_range(1, 2)) : 32'h0;
+        c.comparator[i].fall  = ($urandom_range(2) == 0) ? random_bits($urandom_range(1, 2)) : 32'h0;
+        if ($urandom_range(1) == 0) begin
+          c.comparator[i].range_enable = 1;
+          c.comparator[i].offset       = 5'($urandom_range(31));
+          c.comparator[i].low          = 16'($urandom);
+          c.comparator[i].high         = c.comparator[i].low + 16'($urandom_range(16'hFFFF - c.comparator[i].low));
+          if ($urandom_range(7) == 0) begin
+            c.comparator[i].high = c.comparator[i].low - 16'd1;
+          end
+        end
+        if ($urandom_range(3) != 0) begin
+          c.comparator[i] = satisfiable(c.comparator[i]);
+        end
+      end
+      for (int l = 0; l < LEVELS; l++) begin
+        c.level[l].select  = 16'(random_bits($urandom_range(1, 4)));
+        c.level[l].all     = $urandom_range(4) < 2;
+        c.level[l].count   = ($urandom_range(4) == 0) ? 14'($urandom_range(20)) : 14'($urandom_range(2));
+        c.level[l].timeout = ($urandom_range(2) == 0) ? 16'd0 : 16'($urandom_range(20, 400));
+      end
+      if ($urandom_range(7) == 0) begin
+        c.level[$urandom_range(3)].select = 16'h0;
+      end
+      c.last = 2'($urandom_range(3));
+      return c;
+    endfunction
+
+    // Sample that meets comparator k against the sample before it, or
+    // with miss set fails exactly one of its terms
+    static function automatic void meet_comparator(input comparator_t comparator, input int index, input bit miss);
+      bit [31:0] sample;
+      bit [31:0] preceding;
+      bit [31:0] bit_choice;
+      bit [15:0] field;
+      int        offset;
+      int        term;
+
+      sample    = trace[index];
+      preceding = trace[index - 1];
+      sample    = (sample & ~comparator.mask) | (comparator.value & comparator.mask);
+      sample    = sample | comparator.rise;
+      preceding = preceding & ~comparator.rise;
+      sample    = sample & ~comparator.fall;
+      preceding = preceding | comparator.fall;
+      offset    = (comparator.offset > 16) ? 16 : int'(comparator.offset);
+      if (comparator.range_enable && comparator.low <= comparator.high) begin
+        case ($urandom_range(2))
+          0:       field = comparator.low;
+          1:       field = comparator.high;
+          default: field = comparator.low + 16'($urandom_range(comparator.high - comparator.low));
+        endcase
+        sample = (sample & ~(32'hFFFF << offset)) | (32'(field) << offset);
+      end
+
+      if (miss) begin
+        term = $urandom_range(3);
+        case (term)
+          0: if (comparator.mask != 0) begin
+               do bit_choice = random_bits(1); while ((bit_choice & comparator.mask) == 0);
+               sample = sample ^ bit_choice;
+             end
+          1: if (comparator.rise != 0) begin
+               do bit_choice = random_bits(1); while ((bit_choice & comparator.rise) == 0);
+               preceding = preceding | bit_choice;
+             end
+          2: if (comparator.fall != 0) begin
+               do bit_choice = random_bits(1); while ((bit_choice & comparator.fall) == 0);
+               preceding = preceding & ~bit_choice;
+             end
+          default: if (comparator.range_enable && comparator.low <= comparator.high) begin
+               if (comparator.low != 0 && $urandom_range(1)) begin
+                 field = comparator.low - 16'd1;
+               end else if (comparator.high != 16'hFFFF) begin
+                 field = comparator.high + 16'd1;
+               end
+               sample = (sample & ~(32'hFFFF << offset)) | (32'(field) << offset);
+             end
+        endcase
+      end
+      trace[index]     = sample;
+      trace[index - 1] = preceding;
+    endfunction
+
+    // Trace drawn so that the levels' conditions often hold or just fail,
+    // never on two samples in a row, which would undo the first one's edges
+    static function automatic void bias_trace(input engine_config_t c);
+      int        level;
+      int        chosen;
+      bit [15:0] select;
+      int        last_met;
+      last_met = -2;
+      foreach (trace[i]) begin
+        if (i > 0 && i > last_met + 1 && $urandom_range(99) < 40) begin
+          last_met = i;
+          level  = $urandom_range(c.last);
+          select = c.level[level].select;
+          chosen = -1;
+          if (select != 0) begin
+            do chosen = $urandom_range(COMPARATORS - 1); while (!select[chosen]);
+          end
+          for (int k = 0; k < COMPARATORS; k++) begin
+            if (select[k] && (c.level[level].all || k == chosen || $urandom_range(2) == 0)) begin
+              meet_comparator(c.comparator[k], i, $urandom_range(4) == 0);
+            end
+          end
+        end else if (i > 0 && $urandom_range(99) < 40) begin
+          trace[i] = trace[i - 1] ^ random_bits($urandom_range(1, 3));
+        end
+      end
+    endfunction
+
+    // Each comparator alone on level 0, over four segments so that every
+    // engine sees it, with samples that meet it or fail one term. Only
+    // every second sample is set, because the sample after it sets its
+    // edge bits as the preceding sample. Each comparator is swept twice
+    // with its range term, at offsets whose low four bits are complements,
+    // and once without it. A count of 4 keeps the index short, and the
+    // count carries every decision into the checkpoints.
+    static task automatic sweep_comparators();
+      engine_config_t c;
+      comparator_t    comparator;
+      bit [23:0]      first;
+      bit [31:0]      field_bits;
+      bit [4:0]       offsets [COMPARATORS];
+      int             choice;
+      int             k;
+      int             mask_bit;
+      void'(keep_assignments(0));
+
+      mask_bit = 0;
+      for (int search = 0; search < 3 * COMPARATORS; search++) begin
+        k = search % COMPARATORS;
+        c = reset_config();
+        comparator = '{default: '0};
+        comparator.range_enable = search < 2 * COMPARATORS;
+        if (search < COMPARATORS) begin
+          offsets[k] = 5'($urandom_range(15));
+        end else if (search < 2 * COMPARATORS) begin
+          offsets[k] = ($urandom_range(3) == 0) ? 5'd16 : 5'(~offsets[k] & 5'hF);
+        end
+        comparator.offset = offsets[k];
+        comparator.low    = 16'($urandom_range(1, 16'h7FFF));
+        comparator.high   = comparator.low + 16'($urandom_range(16'h7FFE));
+
+        // Bounds of either parity, since a bound's low bit decides some
+        // faults of the range compare
+        comparator.low[0]  = (search < COMPARATORS);
+        comparator.high[0] = (search >= COMPARATORS);
+        if (comparator.high < comparator.low) begin
+          comparator.high = comparator.low + 16'd1;
+        end
+        field_bits        = comparator.range_enable ? 32'hFFFF << comparator.offset : 32'h0;
+        if (comparator.offset > 16) begin
+          field_bits = 32'hFFFF_0000;
+        end
+
+        // Edge bits outside the field, never empty
+        do comparator.rise = random_bits($urandom_range(1, 3)) & ~field_bits; while (comparator.rise == 0);
+        do comparator.fall = random_bits($urandom_range(1, 3)) & ~field_bits & ~comparator.rise; while (comparator.fall == 0);
+        comparator.mask  = (comparator.range_enable ? $urandom & $urandom : $urandom | $urandom) & ~field_bits;
+        comparator.value = $urandom;
+        comparator       = satisfiable(comparator);
+        c.comparator[k]  = comparator;
+        c.level[0]       = '{select: 16'(1 << k), all: k % 2, count: 14'd4, timeout: 16'd0};
+        load_config(c);
+
+        first = 24'(3000 + 8 * search);
+        build_trace(first, 4);
+        for (int i = 4; i < trace.size(); i += 2) begin
+          choice = $urandom_range(7);
+          if (choice < 3) begin
+            meet_comparator(comparator, i, 0);
+          end else if (choice < 5 || comparator.mask == 0) begin
+            meet_comparator(comparator, i, 1);
+          end else begin
+            // Misses on the value term alone, each mask bit in turn
+            meet_comparator(comparator, i, 0);
+            do mask_bit = (mask_bit + 1) % 32; while (!comparator.mask[mask_bit]);
+            trace[i][mask_bit] = ~trace[i][mask_bit];
+          end
+        end
+        run_search(first, 4, 32'h0);
+      end
+    endtask
+
+    // Sixteen comparators that each match one value of bits 3:0, so that
+    // every sample matches exactly one. Levels take all sixteen, two of
+    // them, one of them with ALL, or two of them with ALL, which never
+    // holds.
+    static task automatic sweep_levels();
+      engine_config_t c;
+      bit [23:0]      first;
+      void'(keep_assignments(0));
+
+      c = reset_config();
+      for (int k = 0; k < COMPARATORS; k++) begin
+        c.comparator[k] = '{value: 32'(k), mask: 32'hF, default: '0};
+      end
+      for (int variant = 0; variant < 7; variant++) begin
+        for (int l = 0; l < LEVELS; l++) begin
+          case (variant)
+            0: c.level[l] = '{select: 16'hFFFF, all: 0, count: 14'd1, timeout: 16'd0};
+            1: c.level[l] = '{select: 16'(1 << $urandom_range(15)) | 16'(1 << $urandom_range(15)), all: 0, count: 14'd1, timeout: 16'd0};
+            6: c.level[l] = '{select: 16'(1 << $urandom_range(15)), all: 1, count: 14'd1, timeout: 16'd0};
+            default: begin
+              if (l < variant - 2) begin
+                c.level[l] = '{select: 16'hFFFF, all: 0, count: 14'd1, timeout: 16'd0};
+              end else if (l == variant - 2) begin
+                c.level[l] = '{select: 16'h0101 << (l % 8), all: 1, count: 14'd1, timeout: 16'd0};
+              end else begin
+                c.level[l] = '{select: 16'(1 << $urandom_range(15)), all: 1, count: 14'd1, timeout: 16'd0};
+              end
+            end
+          endcase
+        end
+        c.last = (variant < 2 || variant == 6) ? 2'd3 : 2'(variant - 2);
+        load_config(c);
+        first = 24'(3400 + 8 * variant);
+        build_trace(first, 4);
+        run_search(first, 4, 32'h0);
+      end
+    endtask
+
+    // Two hits a segment, one at offset 255 with the end marker in the
+    // same cycle. Three entries a segment walk the queue pointers of each
+    // engine through all 32 entries.
+    static task automatic sweep_queue();
+      engine_config_t c;
+      void'(keep_assignments(0));
+
+      c = reset_config();
+      c.comparator[0] = '{value: 32'h0000_00A5, mask: 32'h0000_00FF, default: '0};
+      c.level[0]      = '{select: 16'h0001, all: 0, count: 14'd1, timeout: 16'd0};
+      load_config(c);
+      build_trace(24'd3500, 132);
+      foreach (trace[i]) begin
+        trace[i] = scrub_replay_patterns(trace[i]);
+      end
+      for (int s = 0; s < 132; s++) begin
+        place_pattern(24'd3500 + 24'(s), $urandom_range(254), 0);
+        place_pattern(24'd3500 + 24'(s), 255, 0);
+      end
+      run_search(24'd3500, 132, 32'h0);
+    endtask
+
+    static task automatic test_random();
+      engine_config_t c;
+      bit [23:0]      first;
+      int             segments;
+      bit [31:0]      state;
+      int             hits;
+      int             replays;
+      void'(keep_assignments(0));
+
+      sweep_comparators();
+      sweep_levels();
+      sweep_queue();
+
+      hits    = 0;
+      replays = 0;
+      for (int search = 0; search < 12; search++) begin
+        c = random_config();
+        load_config(c);
+        case ($urandom_range(3))
+          0:       first = 24'd0;
+          1:       first = 24'hFFFFFF - 24'd20;
+          default: first = 24'($urandom_range(24'hFFFF00));
+        endcase
+        segments = $urandom_range(2, 9);
+        state    = 32'h0;
+        if ($urandom_range(1)) begin
+          state[31:30] = 2'($urandom_range(c.last));
+          state[29:16] = 14'($urandom_range(4));
+          state[15:0]  = ($urandom_range(3) == 0) ? 16'hFFFF - 16'($urandom_range(300)) : 16'($urandom_range(300));
+        end
+        build_trace(first, segments);
+        bias_trace(c);
+        link.gap_percent      = $urandom_range(60);
+        link.request_latency  = $urandom_range(50);
+        link.latency_spread   = $urandom_range(20);
+        link.first_beat_delay = $urandom_range(30);
+        host.idle_spread      = $urandom_range(3);
+        release_delay         = $urandom_range(300);
+        run_search(first, segments, state);
+        hits    += expected.hits.size();
+        replays += expected.replays;
+      end
+      $display("random: %0d hits, %0d replays", hits, replays);
+    endtask
+
+    static task automatic run_test();
+      void'(keep_assignments(0));
+      case (test_name)
+        "workload":      test_workload();
+        "replays_two":   replay_search(2);
+        "replays_eight": replay_search(8);
+        "full_banks":    test_full_banks();
+        "start_resume":  test_start_resume();
+        "registers":     test_registers();
+        "resets_clk":    test_resets(1, 0);
+        "resets_host":   test_resets(0, 1);
+        "resets_both":   test_resets(1, 1);
+        "bist":          test_bist();
+        "random":        test_random();
+        default:         fail({"unknown test ", test_name});
+      endcase
+      host.wait_cycles(4);
+      if (link.failure != "") begin
+        fail(link.failure);
+      end
+      if (host.failure != "") begin
+        fail(host.failure);
+      end
+    endtask
+
+  endclass
+
+  // First failure seen by a driver ends the run
+  always @(posedge clk) begin
+    if (link.failure != "") begin
+      bench::fail(link.failure);
+    end
+    if (host.failure != "") begin
+      bench::fail(host.failure);
+    end
+    if (reset_acted && !test_bist_mode && (test_bist_done !== 1'b0 || test_bist_fail !== 1'b0)) begin
+      bench::fail("test_bist_done or test_bist_fail not 0 with test_bist_mode at 0");
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Run selection
+  // ----------------------------------------------------------------------
+
+  initial begin : run
+    real watchdog_ns;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($urandom(seed));
+    bench::trace_seed = seed;
+    host_phase  = 1.0 + real'($urandom_range(170)) / 10.0;
+    watchdog_ns = 8.0e6;
+    test_bist_mode = (test_name == "bist");
+    if (test_name == "resets_host" || test_name == "resets_both") begin
+      host_period = 19.9;
+    end
+
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(host_phase);
+        forever #(host_period / 2.0) host_clk = ~host_clk;
+      end
+      begin
+        #(watchdog_ns);
+        bench::fail($sformatf("watchdog: run not finished after %0.0f ns", watchdog_ns));
+      end
+    join_none
+
+    // Both resets from a real falling edge, released apart
+    bench::clock_domain_reset();
+    bench::forget_memories();
+    #(1.0);
+    rst_n      = 0;
+    host_rst_n = 0;
+    #(2.0 * reset_length);
+    @(negedge clk);
+    rst_n = 1;
+    @(posedge clk);
+    reset_release_time = $realtime;
+    #(0.37 * host_period);
+    host_rst_n = 1;
+    reset_acted = 1;
+
+    $display("test=%s seed=%0d clk %0.2f ns host_clk %0.2f ns", test_name, seed, clk_period, host_period);
+    bench::run_test();
+    $display("transfers %0d, clk cycles %0d, time %0.1f us", host.transfers, link.cycles, $realtime / 1000.0);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
