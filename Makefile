@@ -408,10 +408,11 @@ signoff: $(addprefix signoff-,$(BLOCKS)) $(SIGNOFF_CHECKS)
 # Continuous integration
 # ----------------------------------------------------------------------
 
-# The sources' checks at both levels, the engine through global placement
+# The sources' checks at both levels (bench, coverage and mutants from
+# RTL freeze on), the engine through global placement
 # with its proof, early sign-off and floorplan check, and the top's early
 # sign-off on its synthesized netlist.
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 define ci_rule
 ci-signoff-$(1):
