@@ -14,17 +14,17 @@ partition ``tse_engine`` hardened once and placed four times. ``make views``
 rebuilds both levels from the RTL and writes the hand-off views of each level
 to ``build/LEVEL/views/``, as listed below.
 
-=============================== ==================================================
-File                            Content
-=============================== ==================================================
-``LEVEL.gds``                   layout, pin shapes on both pin datatypes
-``LEVEL.lef``                   abstract for placement and routing
-``LEVEL_CORNER.lib``            timing view at ss_100C_1v60, tt_025C_1v80 and
-                                ff_n40C_1v95, each written in a session of its own
-``LEVEL.v``, ``LEVEL_powered.v`` routed netlist, without and with supply pins
-``LEVEL_CORNER.spef``           extracted parasitics of each corner
-``LEVEL.sdc``                   constraints of the functional mode
-=============================== ==================================================
+==================================== ==================================================
+File                                 Content
+==================================== ==================================================
+``LEVEL.gds``                        layout, pin shapes on both pin datatypes
+``LEVEL.lef``                        abstract for placement and routing
+``LEVEL_CORNER.lib``                 timing view at ss_100C_1v60, tt_025C_1v80 and
+                                     ff_n40C_1v95, each written in a session of its own
+``LEVEL.v``, ``LEVEL_powered.v``     routed netlist, without and with supply pins
+``LEVEL_CORNER.spef``                extracted parasitics of each corner
+``LEVEL.sdc``                        constraints of the functional mode
+==================================== ==================================================
 
 The constraints of every mode are ``constraints/tse_top.sdc`` (func, shift
 and bist, chosen by ``SIGNOFF_MODE``) and ``constraints/tse_engine.sdc`` (func
@@ -36,16 +36,16 @@ and shift). The scan chains are listed in the Wapiti-TSE test port map, which
 
 The outlines, layers and supplies of the two levels are given below.
 
-================== ============================== ==============================
-Item               ``tse_top``                    ``tse_engine``
-================== ============================== ==============================
-Outline            3047.5 um x 2031.8 um          571.3 um x 774.6 um
-Routing layers     met1 to met5                   met1 to met4
-Supply pins        VPWR, VGND on met5 straps      VPWR, VGND on met4 straps
-Strap pitch        27.2 um (met5), 27.14 um (met4) 50 um (met4)
-SRAM supplies      vccd1, vssd1 joined to VPWR,   none
+================== ================================== ==============================
+Item               ``tse_top``                        ``tse_engine``
+================== ================================== ==============================
+Outline            3047.5 um x 2031.8 um              571.3 um x 774.6 um
+Routing layers     met1 to met5                       met1 to met4
+Supply pins        VPWR, VGND on met5 straps          VPWR, VGND on met4 straps
+Strap pitch        27.2 um (met5), 27.14 um (met4)    50 um (met4)
+SRAM supplies      vccd1, vssd1 joined to VPWR and    none
                    VGND by met5 straps
-================== ============================== ==============================
+================== ================================== ==============================
 
 The top's supply is fed at both ends of every met5 strap, on the west and
 east edges of the die. The feed points used for the drop analysis are in
