@@ -356,7 +356,8 @@ counting the entry in its input register as taken, can take four more entries.
 
 A ``config_write`` is registered at the pin and written one cycle later.
 ``engine_clock_enable`` drives the latch of the engine's root clock gate
-directly. The top raises it one cycle before ``config_write`` reaches the engine,
+directly, through an OR with the engine's internal reset, so the gate is also
+open while the engine is in reset. The top raises it one cycle before ``config_write`` reaches the engine,
 holds it for three cycles after, and keeps it high while a search is running.
 The engine's reset stage is clocked by the ungated ``clk``.
 

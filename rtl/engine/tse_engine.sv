@@ -44,6 +44,7 @@ module tse_engine #(
   // ----------------------------------------------------------------------
 
   logic reset_n;
+  logic clock_enable;
   logic gated_clk;
 
   tse_engine_reset u_reset (
@@ -53,9 +54,13 @@ module tse_engine #(
     .reset_n   (reset_n)
   );
 
+  // The gate also opens while the engine is in reset, so a reset that
+  // starts low, with no falling edge, still reaches every gated flop.
+  assign clock_enable = engine_clock_enable || !reset_n;
+
   tse_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (engine_clock_enable),
+    .enable      (clock_enable),
     .test_enable (test_scan_enable),
     .gated_clk   (gated_clk)
   );

@@ -129,12 +129,16 @@ module tse_dispatcher (
   // Receive buffers
   // ----------------------------------------------------------------------
 
-  // Buffer clock, running only during a search
+  // Buffer clock, running during a search and during reset, so that a
+  // reset that starts low, with no falling edge, still clears the buffers
+  logic buffer_clock_enable;
   logic buffer_clk;
+
+  assign buffer_clock_enable = running_q || !rst_n;
 
   tse_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (running_q),
+    .enable      (buffer_clock_enable),
     .test_enable (test_scan_enable),
     .gated_clk   (buffer_clk)
   );
