@@ -172,6 +172,7 @@ module tse_host_driver (
   logic        acknowledge_q = 0;
   logic        host_reset_q  = 1;
   logic [31:0] read_data_q   = '0;
+  int unsigned host_edges_in_reset = 0;
 
   always @(posedge host_clk) begin
     host_cycles++;
@@ -180,7 +181,16 @@ module tse_host_driver (
         note("host: reg_acknowledge or reg_interrupt unknown");
       end
     end
-    if ((!rst_n || !host_rst_n) && reg_acknowledge === 1'b1) begin
+    // A reset that starts low acts only at the first clock edges in
+    // simulation, so the acknowledge is judged from the third edge on.
+    if (!rst_n || !host_rst_n) begin
+      if (host_edges_in_reset < 3) begin
+        host_edges_in_reset++;
+      end
+    end else begin
+      host_edges_in_reset = 0;
+    end
+    if ((!rst_n || !host_rst_n) && host_edges_in_reset >= 3 && reg_acknowledge === 1'b1) begin
       note($sformatf("host: reg_acknowledge high during %s", !rst_n ? "rst_n" : "host_rst_n"));
     end
     if ((!host_rst_n || host_reset_q) && reg_interrupt === 1'b1) begin

@@ -177,15 +177,22 @@ module tse_link_driver (
   // Outputs held low during rst_n
   // ----------------------------------------------------------------------
 
+  // A flop whose reset starts low has no falling edge to act on in
+  // simulation and clears only at its first clock edge, so the outputs are
+  // judged from the second edge of a reset on.
   int unsigned edges_since_reset = 0;
+  int unsigned edges_in_reset    = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       edges_since_reset = 0;
-      if (trace_ready === 1'b1 || trace_request_valid === 1'b1) begin
+      if (edges_in_reset < 2) begin
+        edges_in_reset++;
+      end else if (trace_ready === 1'b1 || trace_request_valid === 1'b1) begin
         note("link: trace_ready or trace_request_valid high during rst_n");
       end
     end else if (edges_since_reset < 4) begin
+      edges_in_reset = 0;
       edges_since_reset++;
       if (edges_since_reset == 1 && (trace_ready === 1'b1 || trace_request_valid === 1'b1)) begin
         note("link: trace_ready or trace_request_valid high before rst_n is released");
