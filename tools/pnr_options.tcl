@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------
+# pnr_options.tcl       Layout tool options beyond OpenROAD's own
+# ----------------------------------------------------------------------
+
+# repair_design also buffers nets that case analysis holds (scan enable,
+# reset bypass), which OpenROAD's repair leaves alone. Another tool may set
+# this list empty.
+set ::repair_design_options {-case_ports}
