@@ -146,7 +146,7 @@ stage_input  = $(if $(previous_$(2)),$(call stage_file,$(1),$(previous_$(2))).od
 stage_before = $(if $(previous_$(2)),$(call stage_file,$(1),$(previous_$(2))).stamp,$(BUILD)/$(1)/synth/synth.stamp)
 
 block_setup = flow/$(1)/setup.tcl $(call sdc_files,$(1)) $(call block_views,$(1))
-setup_files = flow/lib/setup.tcl $(call block_setup,$(1))
+setup_files = flow/lib/setup.tcl tools/pnr_options.tcl $(call block_setup,$(1))
 
 # $(1) block, $(2) stage
 define stage_rule

@@ -29,7 +29,7 @@ estimate_parasitics -placement
 # Ports under case analysis, scan enable among them, are buffered too,
 # so each gets a tree like any other net.
 buffer_ports
-repair_design -slew_margin 20 -cap_margin 20 -case_ports
+repair_design -slew_margin 20 -cap_margin 20 {*}$::repair_design_options
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 detailed_placement

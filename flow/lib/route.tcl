@@ -26,7 +26,7 @@ if {$stage eq "groute"} {
     # Timing on the global routes, with the routes updated after repair
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_design -slew_margin 10 -cap_margin 10 -case_ports
+    repair_design -slew_margin 10 -cap_margin 10 {*}$::repair_design_options
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement

@@ -7,6 +7,7 @@ set stage     $::env(STAGE)
 set build_dir $::env(BLOCK_BUILD)
 
 source flow/$block/setup.tcl
+source tools/pnr_options.tcl
 
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set cell_dir     $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd

@@ -24,7 +24,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
     set_routing_layers -signal $min_route_layer-$max_route_layer -clock met2-$max_route_layer
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     global_route -start_incremental
-    repair_design -slew_margin 5 -cap_margin 5 -case_ports
+    repair_design -slew_margin 5 -cap_margin 5 {*}$::repair_design_options
     repair_timing -setup -setup_margin 0.0
     repair_timing -hold -hold_margin 0.02
     detailed_placement
