@@ -12,17 +12,20 @@ Wapiti-TSE design review
 The architecture was reviewed before design work by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 the boundary and the corners, the clock and power structure, and the design's
-own hazards. Eight faults were shown, each with a failing case, and each is fixed in
-the Wapiti-TSE design specification. A later change to the architecture is
-reviewed in the same way and added here.
+own hazards. Eight faults were shown, each with a failing case, and each is
+fixed in the Wapiti-TSE design specification. Later findings that change the
+architecture are reviewed in the same way and added here. Two were added
+later, R9 from the model of the dispatcher pipeline and R10 from gate
+simulation from random start states.
 
 The findings are listed below with their severity, their fix and the test or
-run that covers each. A row stays open until its test or run
-passes.
+run that covers each. A row is closed when its test or run passes, and the
+status names the passing runs. Run names are those of the Wapiti-TSE run
+records.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 7 30 20 5
+   :widths: 4 30 7 27 18 14
 
    * - Row
      - Finding and failing case
@@ -40,10 +43,11 @@ passes.
      - A half stays busy from its first beat until its segment is confirmed and
        its last pass has issued its last read. The writer holds ``trace_ready``
        low rather than write into a busy half.
-     - ``test=replay`` with chained replays and replays on one engine, checked
-       against the reference model, and an assertion that no busy half is
-       written.
-     - open
+     - ``test=replays_two`` (a chain of two replays) and
+       ``test=replays_eight`` (chains of three and two, and single replays),
+       checked against the reference model, and an assertion in the trace
+       writer that no busy half is written.
+     - closed by ``test=replays_two`` and ``test=replays_eight``
    * - R2
      - Segment s always went to engine s mod 4. Engines and link run at the
        same rate, so an engine that has replayed once has no slack left, and a
@@ -53,9 +57,10 @@ passes.
        dispatcher records the engine and half of every segment. Chained
        replays stay serial, as the Wapiti-TSE design
        specification, section 3.3, states.
-     - The dispatcher models (``make model``). The stall figure per replay of
-       ``test=replay``.
-     - open
+     - The dispatcher models (``make model``). The link stall per replay,
+       which both replay runs print.
+     - closed by ``make model``, ``test=replays_two`` and
+       ``test=replays_eight`` (109 stall cycles per replay)
    * - R3
      - The hit queue reserve of 8 (read depth plus 4) left out the pause loop
        through the two boundary registers and the group of four. With every
@@ -66,9 +71,9 @@ passes.
      - The reserve covers the whole loop (16 with both repeaters) in a
        32-entry queue. Every entry carries a pass tag, by which the dispatcher
        drops an abandoned pass wherever its entries are.
-     - ``test=full`` with every sample a hit, both index banks full and a
-       replay in flight, and an assertion that no queue overflows.
-     - open
+     - ``test=full_banks`` with every sample a hit, both index banks full and
+       a replay in flight, and an assertion that no queue overflows.
+     - closed by ``test=full_banks``
    * - R4
      - The engine's clock enable, reset stage and test inputs were registered
        behind its own root clock gate. The gate is closed after reset, so the
@@ -84,7 +89,8 @@ passes.
        reset. The scan shift simulation through all 40 chains
        (``tests/scan_shift``). ``signoff run --early`` on the engine in shift
        mode.
-     - open
+     - closed by ``test=registers``, ``make scan`` on a routed top (all 40
+       chains) and early sign-off of the engine
    * - R5
      - The reset synchronizers and the engine reset tree became scan flops
        with no bypass. In shift, a 0 passing through a tree register clears
@@ -95,7 +101,9 @@ passes.
        of a synchronizer.
      - The scan shift simulation with random data (``tests/scan_shift``). The
        crossings entries for the resets in each mode.
-     - open
+     - closed by ``make scan`` and the crossings check of sign-off, which
+       passed in ``func`` and ``bist`` and lists the reset as an ``other``
+       crossing in ``shift``
    * - R6
      - Each side of the register handshake was reset by its own reset only. A
        done already in the first host stage still raises ``reg_acknowledge`` up
@@ -107,9 +115,11 @@ passes.
        through that side's synchronizer, clears the request, done and
        acknowledge stages. A transfer cut by a reset is never acknowledged, and
        each reset lasts at least 100 ns.
-     - ``test=resets`` with each reset alone and both together at minimum
-       length, in each cycle of a register transfer.
-     - open
+     - ``test=resets_clk``, ``test=resets_host`` and ``test=resets_both``,
+       each reset alone and both together at minimum length, in each cycle
+       of a register transfer.
+     - closed by ``test=resets_clk``, ``test=resets_host`` and
+       ``test=resets_both``
    * - R7
      - The trace request was addressed in segments, so a search that starts at
        segment 1000 could not fetch the beat before it, and a rising edge on
@@ -117,9 +127,9 @@ passes.
      - medium
      - The request is addressed in beats and begins at beat 64 s - 1. The writer
        keeps only the last sample of that beat, as the preceding sample.
-     - ``test=resume`` starting at s > 0 with an edge on the first sample, and
-       starting at 0.
-     - open
+     - ``test=start_resume``, starting at s > 0 with an edge on the first
+       sample, and starting at 0.
+     - closed by ``test=start_resume``
    * - R8
      - The floorplan did not fit its die. A 2x2 block of segment banks, a 2x2
        block of engines and a south row of index banks and table need at least
@@ -133,4 +143,34 @@ passes.
      - The floorplan run, which fails on an illegal macro, and the floorplan
        check (``tests/check_floorplan``) on the placed utilization of both
        levels.
-     - open
+     - open. The floorplan is legal and routed (top-5, top-6), but the top
+       utilization is 8.7% against the 45% target.
+   * - R9
+     - The model of the dispatcher pipeline found two faults. With
+       ``hit_ready`` taken from the receive buffer count alone, five entries
+       can reach a four-entry buffer after its last cycle with four free
+       places, and the buffer overflows. With the start check made only when
+       an end marker is committed, a segment whose speculative start falls in
+       that cycle is never replayed, so it is never confirmed and the search
+       stops.
+     - high
+     - ``hit_ready`` counts the entry in the top's input register as taken,
+       which leaves four entries in flight. The start check runs every cycle
+       on the registered commit point. The Wapiti-TSE interface
+       specification, sections 7.1 and 7.2, states both rules.
+     - ``make model``, and ``test=full_banks`` with every sample a hit.
+     - closed by ``make model`` and ``test=full_banks``
+   * - R10
+     - Gate simulation from random start states. A flop whose asynchronous
+       reset starts low sees no reset edge and clears only at a clock edge,
+       which a closed clock gate never gives. Engine flops and the
+       dispatcher's receive buffers kept their random state through reset,
+       and workload runs hung or gave a wrong ``HIT_COUNT`` from 3 of 12
+       seeds.
+     - high
+     - The engine's root clock gate and the dispatcher's buffer gate also
+       open while their domain is in reset.
+     - The gate simulation of sign-off from random starts and from all ones,
+       and 56 bench runs from random starts.
+     - closed by the gate simulation of engine-release-2 (24 of 24 items)
+       and the 56 random-start runs

@@ -15,7 +15,7 @@ controller then returns the stored trace, 32 channels per sample and four
 samples per 12 ns cycle, over a 128-bit valid/ready link. The top level writes
 the samples into four segment banks, and a rotating crossbar gives each of four
 engines one sample per cycle from a segment of its own. Each engine evaluates
-twelve pattern comparators and a four-level trigger sequencer and queues its
+sixteen pattern comparators and a four-level trigger sequencer and queues its
 hits.
 
 Every engine starts a segment from the idle state without waiting for the
@@ -63,11 +63,14 @@ leaves about 3,000 for the boundary registers, the sample path and the wrappers.
 The top units add up to 11,000, which leaves about 1,000 for its boundary
 registers and wrappers.
 
-The comparator count is the parameter ``COMPARATORS``. It is 12 at first and is
-set between 8 and 16 after the first synthesis to bring the engine nearest
-16,000 cells. It changes the area only, because an engine evaluates one sample
-per cycle whatever the count. The locked limits allow 32,000 cells per engine and
-24,000 at the top.
+The comparator count is the parameter ``COMPARATORS``. It was 12 at first and
+may be set between 8 and 16 to bring the engine nearest 16,000 cells. It
+changes the area only, because an engine evaluates one sample per cycle
+whatever the count. Trial synthesis at the slow corner gave 14,972 cells with
+16 comparators, the count nearest the target, so ``COMPARATORS`` is 16
+(Wapiti-TSE run records, section 2.1). The engine as built has about 15,000
+cells after synthesis and the top about 10,000. The locked limits allow 32,000
+cells per engine and 24,000 at the top.
 
 3 Segment storage and crossbar
 ==============================
@@ -372,6 +375,12 @@ into a domain in reset. Clearing the handshake stages takes 2 ``host_clk`` plus
 set at 100 ns, which spans 5 ``host_clk`` and 8 ``clk`` cycles and leaves 24 ns
 of margin. Reset tests use exactly this length.
 
+The engine's root clock gate and the dispatcher's receive buffer gate also
+open while their domain is in reset. A simulated flop whose asynchronous reset
+is low from the start sees no reset edge and clears only at a clock edge, which
+a closed gate never gives. With the gates open, gate simulation from a random
+start state clears every flop within the minimum reset length.
+
 When ``test_mode`` is 1, every synchronizer output and every leaf of the engine
 reset tree selects the raw reset pin, so shift data never resets a flop. The
 minimum length therefore does not depend on the 40 ns shift clocks.
@@ -441,67 +450,208 @@ Clocks and resets enter on the south edge near its centre.
 10.1 Arrangement
 ----------------
 
-The die is a 1.5:1 rectangle. Three 512x32 macros stand along the north edge and
-three along the south edge, with the four engines (about 460 um x 740 um each)
-in one row between them and the checkpoint table at the east end of that row.
-The segment banks take the three northern places and the south-west one, so the
-trace writer and the crossbar sit at the west end beside the link pins. The
-index banks take the other two southern places, next to the dispatcher and the
-register block. Every macro turns port 1 toward the engine row, and every engine
-turns its ``sample_`` pins toward the crossbar and its ``hit_`` pins toward the
-dispatcher.
+The top die is a 3047.50 um x 2031.84 um rectangle (1.5:1) with a core of
+3027.26 um x 2010.08 um. Two rows of 512x32 macros stand along the north and
+south edges, and the four engines stand in one row between them with the
+checkpoint table at its east end. The crossbar channel lies between the
+engine row and the north row, and the dispatcher channel between the engine
+row and the south row. The macros and engines are placed as listed below.
 
-Both macros have used pins on all four faces. A face with used pins keeps a
-routing gap to the core edge, and a face placed flush with it must carry no used
-pins. Macros stand 60 um apart and engines at most 30 um apart. The engine
-routes on met1 to met4, and the top on met1 to met5. The macros block met1 to
-met4, so the top crosses macros and engines on met5 only and runs its north to
-south wiring in the channels. The sample and hit buses are counted against the
-channel tracks before the outline is fixed.
+======================== ======= ============================================ ============
+Instance                 Row     Place                                        Orientation
+======================== ======= ============================================ ============
+``u_segment_bank0`` to 2 north   from the west column eastward, 60 um apart   MX
+``u_engine0`` to 3       middle  from the west column eastward, 29.44 um      R0
+                                 apart
+``u_checkpoint_table``   middle  east end, 35 um from the core edge           R180
+``u_segment_bank3``      south   west end, below the trace writer             R0
+``u_index_bank0``, 1     south   east end, 60 um apart, 35 um from the core   R0
+                                 edge
+======================== ======= ============================================ ============
 
-10.2 Area budget
-----------------
+Every macro turns port 1 toward the engine row. The segment banks are
+mirrored in the north row, so their read data enters the crossbar channel, and
+the south-west segment bank keeps the trace writer and the crossbar at the
+west end beside the link pins. The index banks and the table face the
+dispatcher channel. The table is turned by 180 degrees, so its port 1 address
+pins face the engines, its read data the dispatcher and its port 0 data the
+free space above it. Turned by 90 degrees it would be narrower, but its met4
+supply pins would then run parallel to the met5 straps and never meet them.
 
-The area budget below gives the first outline. Macro areas come from their LEF
-sizes, and cell areas are estimates at about 10.6 um2 per cell.
+A west column of 107.2 um between the core edge and the first engine holds the
+trace writer and the north to south buses of the west end. The bay of the
+south row between segment bank 3 and index bank 0 holds the register block.
+The trace pins lie on the west edge over the height of the engine row. The
+register port, the test port, the clocks and the resets lie on the south edge
+in the bay, with the clocks and resets at its east end, nearest the middle of
+the die.
 
-========================================================== =============
-Item                                                       Area (mm2)
-========================================================== =============
-six 512x32 macros, 6 x 683.1 um x 416.54 um                1.707
-one 256x32 macro, 479.78 um x 397.5 um                     0.191
-four engines, 170,000 um2 of cells each at 50%             1.360
-top cells, 130,000 um2 at 45%                              0.289
-macro channels and halos, engine channels                  0.35
-sum, the smallest outline that the targets allow           3.90
-die of the arrangement, 2.45 mm x 1.63 mm                  3.99
-========================================================== =============
+Both macros have used pins on all four faces, so every macro face keeps a
+routing gap to the core edge and to its neighbours. Each macro has a 10 um halo
+and each engine a 5 um halo. The gaps between the engines and between the last
+engine and the table hold no cells, because a repeater's pins there would block
+more tracks than the north to south nets can spare. The gaps between the macros
+of one row take buffers only. Every macro input other than the clocks is driven
+by a buffer fixed on the nearest free site outside the halo (397 in all), so
+that no long net drops from met5 straight into a small macro input gate and
+breaks the antenna rule.
 
-The top's utilization is its cell area over its placeable area, which is the
-core less the macros, the engines and their halos. This die leaves about
-0.43 mm2 placeable, so the estimated top cells fill only about 30% of it, and
-the floorplan is tightened toward 45% and measured on the real outline. The
-final outline is derived from synthesis at RTL freeze, and the project's
-floorplan check measures the utilization of both levels.
+The engine routes on met1 to met4 and the top on met1 to met5. The macros
+block met1 to met4, and the engines use them, so the top crosses both on met5
+only. Wiring between the rows therefore runs in the channels, the west column,
+the bay and the gaps between the blocks.
 
-The rows of the arrangement are checked against the die below, with a 30 um
-channel between the last engine and the table.
+10.2 Engine outline
+-------------------
 
-========================================== ================================== ========== =========
-Dimension                                  Made up of                         Used (um)  Left (um)
-========================================== ================================== ========== =========
-width of a macro row                       3 x 683.1 + 2 x 60                 2,169.3    280.7
-width of the engine row, table as drawn    4 x 460 + 4 x 30 + 479.78          2,439.8    10.2
-width of the engine row, table turned      4 x 460 + 4 x 30 + 397.5           2,357.5    92.5
-height                                     2 x 416.54 + 740                   1,573.1    56.9
-========================================== ================================== ========== =========
+The engine is a 571.32 um x 774.64 um rectangle. Its core holds the cell area
+after synthesis, counted with the scan flops that replace the plain flops after
+the floorplan, at the 50% starting utilization. Its height is set for the top,
+as section 10.4 derives. The engine's figures are listed below.
 
-The engine row and the height are the tight dimensions. With the table as
-drawn, 10 um remain for the core margins at both ends of the engine row. The
-57 um of height must hold the routing gaps on both sides of the engine row and
-at the north and south core edges. The floorplan run settles both before the
-outline is fixed, by turning the table, narrowing the engines or enlarging the
-die at the same ratio.
+============================================== ========================
+Item                                           Value
+============================================== ========================
+cell area with scan flops, 16 comparators      214,750 um2
+core at 50% utilization                        562.12 um x 764.32 um
+core margin                                    4.6 um
+die                                            571.32 um x 774.64 um
+placed utilization, taps included              55.5%
+============================================== ========================
+
+The first outline of 460 um x 740 um assumed twelve comparators, about
+170,000 um2 of cells. The ``sample_`` pins face north toward the crossbar.
+Segment context, configuration, hits, handshakes and the scan ports face
+south toward the dispatcher, bank control and the register block, with
+``clk`` and ``rst_n`` within 8 um of the middle of that face. No engine bus
+therefore crosses the engine row.
+
+10.3 Channels
+-------------
+
+Each channel is sized from the nets that open onto it. Past the middle of the
+engine row, a channel carries the signal nets of the two eastern engines on
+its face, a net shared by both counted once, and the port 1 read data of the
+macros that face it. For the crossbar channel these are the segment banks'
+read data, which reach every engine through the crossbar. For the dispatcher
+channel they are the read data of the index banks and the table, which go to
+the register block. Clocks, resets and the static test inputs are left out,
+because they run in trees of their own.
+
+The channel offers the east to west tracks of met1, met3 and met5, less the
+router's adjustment on each layer, as listed below.
+
+======= =========== ============== ==============
+Layer   Pitch (um)  Share usable   Tracks per um
+======= =========== ============== ==============
+met1    0.34        0.55           1.62
+met3    0.68        0.80           1.18
+met5    3.40        0.90           0.26
+sum                                3.06
+======= =========== ============== ==============
+
+Each channel is sized to fill 60% of its tracks, which leaves the rest to the
+cells placed in it and to the router's detours. The widths are listed below.
+
+============= ====== ==================== ===============
+Channel       Nets   Width at 60% fill    Width placed
+============= ====== ==================== ===============
+crossbar      196    107 um               109.9 um
+dispatcher    382    209 um               216.9 um
+============= ====== ==================== ===============
+
+The placed channels are wider because each macro row is snapped to a 6.9 um
+grid (its top edge 0.8 um above a multiple of 6.9 um, where the macro pins
+route cleanly) and the core height is rounded up to whole rows. A first
+floorplan with 60 um and 70 um channels, sized from an estimate of 160 and 200
+nets, failed global routing (Wapiti-TSE run records, section 2.3).
+
+10.4 Die size
+-------------
+
+The height of the die is the stack of rows from south to north, derived below.
+The 35 um edge gaps carry the port 0 nets of each macro within its halo and
+keep rows beyond it for the buffers at those pins.
+
+============================================ ============
+Item                                         Height (um)
+============================================ ============
+edge gap below the south row                 35.00
+south macro row                              416.54
+snap allowance of the south row              6.90
+dispatcher channel                           209.00
+engine row                                   774.64
+crossbar channel                             107.00
+snap allowance of the north row              6.90
+north macro row                              416.54
+edge gap above the north row                 35.00
+stack                                        2,007.52
+core, in whole rows of 2.72 um               2,010.08
+die, with margins of 10.88 um                2,031.84
+============================================ ============
+
+The 1.5:1 ratio then gives a die width of 3047.76 um, or a core of
+3027.26 um in whole sites and a die of 3047.50 um. The engine row needs less,
+as the sum below shows, so the stack sets the die and the west column grows
+from 100 um to 107.2 um.
+
+============================================ ============
+Item                                         Width (um)
+============================================ ============
+west column                                  100.00
+four engines                                 2,285.28
+three gaps between engines                   90.00
+gap before the table                         30.00
+checkpoint table                             479.78
+edge gap                                     35.00
+engine row                                   3,020.06
+core                                         3,027.26
+============================================ ============
+
+The engine height of 774.64 um makes the two sums meet. A taller engine raises
+the stack and with it the width, and a lower one makes the engine row wider
+than the die, so this height gives the smallest die of the arrangement. The
+engines are placed on the met4 pitch of 0.92 um across and the met5 pitch of
+3.4 um up, so that their pins and straps meet the top's tracks. Their step of
+600.76 um is the engine width and the 30 um gap rounded down to that pitch,
+which leaves 29.44 um between engines, within the 30 um allowed between
+partitions. The macros of one row stand 60 um apart (60.26 um on the site
+grid).
+
+10.5 Area and utilization
+-------------------------
+
+The areas of the outline are listed below. The macro and engine areas come
+from their LEF sizes, and the top's cell area is measured at the floorplan,
+with scan flops.
+
+============================================== ==========
+Item                                           Area (mm2)
+============================================== ==========
+six 512x32 macros, 683.1 um x 416.54 um each   1.707
+one 256x32 macro, 479.78 um x 397.5 um         0.191
+four engines, 571.32 um x 774.64 um each       1.770
+core                                           6.085
+placeable rows of the top                      2.140
+top cells                                      0.187
+die                                            6.192
+============================================== ==========
+
+The top's utilization is its cell area over its placeable area, the rows that
+remain after the macros, the engines, their halos and the keep-outs. It is
+8.7% of 2.14 mm2, against the 45% starting target, and this miss is open. The
+die height is set by the two macro rows, the engine row and the two channels
+that their nets need, and the 1.5:1 ratio then sets the width. A macro row
+fills 2,169 um of the 3,027 um core width, and the macros and engines take
+3.67 mm2 of the 6.09 mm2 core. About 2.1 mm2 of rows thus remain for 0.19 mm2
+of top cells, where 45% would need about 0.42 mm2. The smaller die of the first
+floorplan (2851.5 um x 1901.3 um) did not route.
+
+The first area budget gave 3.90 mm2 as the smallest outline. The die is larger
+because the sixteen comparators make the engines 0.41 mm2 larger in all and
+the channels take 327 um of height, where the first arrangement left 57 um. The
+project's floorplan check measures the utilization of both levels on the placed
+design.
 
 11 Power
 ========
@@ -513,7 +663,9 @@ supply pins and the engines' met4 straps, and its supply is fed at their ends.
 The static IR drop is limited to 3% per rail. The drops of the two levels add,
 so the limit is split into 1.5% inside the engine and 1.5% at the top. The
 analysis takes each 512x32 macro at 4 mW and the 256x32 at 3 mW, 27 mW for all
-seven (estimate).
+seven (estimate). On the routed design the drop was 0.008% inside the engine
+and 0.39% at the top, the latter an estimate because it rests on that macro
+power.
 
 With no search armed, the engine clock gates, the bank clock gates and the
 dispatcher's gate are closed. Standard-cell power in that state must stay at
@@ -531,19 +683,19 @@ after global placement. The chains are listed below. The test port map gives
 each chain's ports, clock and length, and section 8 of the interface
 specification gives the numbering.
 
-====================== ============ ============== ===========================
-Chains                 Level        Clock          Flops at most
-====================== ============ ============== ===========================
-0 to 6                 top          ``clk``        600 each, 4,200 in all
-7                      top          ``host_clk``   600
-8 e + 8 to 8 e + 15    engine e     ``clk``        600 each, 4,800 per engine
-====================== ============ ============== ===========================
+====================== ============ ============== ============== ==========
+Chains                 Level        Clock          Flops, built   Limit
+====================== ============ ============== ============== ==========
+0 to 6                 top          ``clk``        450 or 451     600 each
+7                      top          ``host_clk``   90             600
+8 e + 8 to 8 e + 15    engine e     ``clk``        543 or 544     600 each
+====================== ============ ============== ============== ==========
 
-An engine holds about 3,000 flops (estimate), about 375 per chain. The
-``host_clk`` flops have a chain of their own, so no chain crosses clocks, and no
-chain ends on the first stage of a synchronizer. Clock gates are sky130
-``sdlclkp`` cells with ``test_scan_enable`` on their scan enable, so every gate
-is open during shift.
+The top holds 3,243 flops and each engine 4,348, as the chain trace of the
+routed databases counts them. The ``host_clk`` flops have a chain of their own,
+so no chain crosses clocks, and no chain ends on the first stage of a
+synchronizer. Clock gates are sky130 ``sdlclkp`` cells with
+``test_scan_enable`` on their scan enable, so every gate is open during shift.
 
 12.2 Memory BIST
 ----------------
