@@ -42,8 +42,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=replays_two",
-      "+test=replays_eight",
+      "+test=replays",
       "+test=full_banks",
       "+test=start_resume",
       "+test=registers",
@@ -51,6 +50,7 @@
       "+test=resets_host",
       "+test=resets_both",
       "+test=bist",
+      "+test=bist +sram_fault=256:200:17:0",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -173,6 +173,7 @@ module tse_host_driver (
   logic        host_reset_q  = 1;
   logic [31:0] read_data_q   = '0;
   int unsigned host_edges_in_reset = 0;
+  bit          judged;
 
   always @(posedge host_clk) begin
     host_cycles++;
@@ -182,7 +183,8 @@ module tse_host_driver (
       end
     end
     // A reset that starts low acts only at the first clock edges in
-    // simulation, so the acknowledge is judged from the third edge on.
+    // simulation, so the outputs are judged from the third edge of a
+    // reset on.
     if (!rst_n || !host_rst_n) begin
       if (host_edges_in_reset < 3) begin
         host_edges_in_reset++;
@@ -190,19 +192,20 @@ module tse_host_driver (
     end else begin
       host_edges_in_reset = 0;
     end
-    if ((!rst_n || !host_rst_n) && host_edges_in_reset >= 3 && reg_acknowledge === 1'b1) begin
+    judged = (rst_n && host_rst_n) || host_edges_in_reset >= 3;
+    if ((!rst_n || !host_rst_n) && judged && reg_acknowledge === 1'b1) begin
       note($sformatf("host: reg_acknowledge high during %s", !rst_n ? "rst_n" : "host_rst_n"));
     end
-    if ((!host_rst_n || host_reset_q) && reg_interrupt === 1'b1) begin
+    if ((host_rst_n ? host_reset_q : judged) && reg_interrupt === 1'b1) begin
       note("host: reg_interrupt high during host_rst_n");
     end
-    if (reg_acknowledge === 1'b1 && !acknowledge_q && !request_q) begin
+    if (judged && reg_acknowledge === 1'b1 && !acknowledge_q && !request_q) begin
       note("host: reg_acknowledge rose with no request");
     end
     if (reg_acknowledge === 1'b0 && acknowledge_q && request_q && rst_n && host_rst_n) begin
       note("host: reg_acknowledge fell while the request was high");
     end
-    if (reg_acknowledge === 1'b1 && acknowledge_q && reg_read_data !== read_data_q) begin
+    if (judged && reg_acknowledge === 1'b1 && acknowledge_q && reg_read_data !== read_data_q) begin
       note("host: reg_read_data changed while reg_acknowledge was high");
     end
     request_q     <= reg_request;

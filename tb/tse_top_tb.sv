@@ -710,10 +710,9 @@ module tse_top_tb;
     // ----------------------------------------------------------------------
 
     // A pattern at offset 250 keeps level 1 armed across the boundary.
-    static task automatic replay_search(input int replays_wanted);
+    static task automatic replay_search(input int replays_wanted, output longint stall_cycles);
       bit [23:0] first;
       int        segments;
-      real       stall_per_replay;
       void'(keep_assignments(0));
 
       first = 24'd1000;
@@ -768,10 +767,19 @@ module tse_top_tb;
       start_search();
       service_search();
 
-      stall_per_replay = real'(link.stall_cycles) / real'(replays_wanted);
+      stall_cycles = link.stall_cycles;
       $display("replays: %0d replays, %0d hits, %0d stall cycles, %0.1f MB/s",
                replays_wanted, expected.hits.size(), link.stall_cycles, link_mbytes_per_s());
-      $display("FIGURE link_stall_cycles_per_replay %0.1f", stall_per_replay);
+    endtask
+
+    // A chain of two, then chains of three and two and single replays
+    static task automatic test_replays();
+      longint two;
+      longint eight;
+      void'(keep_assignments(0));
+      replay_search(2, two);
+      replay_search(8, eight);
+      $display("FIGURE link_stall_cycles_per_replay %0.1f", real'(two + eight) / 10.0);
     endtask
 
     // ----------------------------------------------------------------------
@@ -819,6 +827,23 @@ module tse_top_tb;
       release_spare    = 0;
       release_delay    = 0;
       link.gap_percent = 0;
+
+      // Every sample from offset 153 a hit. An engine waiting for the
+      // commit point holds a backlog when its hit and end marker at offset
+      // 255 enter the queue together, and the 104 entries of a segment
+      // move that point by eight queue entries from one segment to the next.
+      c = reset_config();
+      c.comparator[0] = '{value: 32'h8000_0000, mask: 32'h8000_0000, default: '0};
+      c.level[0]      = '{select: 16'h0001, all: 0, count: 14'd1, timeout: 16'd0};
+      load_config(c);
+      build_trace(24'd600, 16);
+      for (longint j = trace_first; j < trace_first + trace.size(); j++) begin
+        sample = get_sample(j);
+        sample[31] = j % 256 >= 153;
+        set_sample(j, sample);
+      end
+      run_search(24'd600, 16, 32'h0);
+      $display("full banks: %0d entries in dense tails", expected.hits.size());
     endtask
 
     // ----------------------------------------------------------------------
@@ -891,6 +916,27 @@ module tse_top_tb;
       prepare_search(24'd0, 1, 32'h0);
       start_search();
       service_search();
+
+      // Sample 0 with one rise or fall bit on each comparator, 64 searches
+      // so that each comparator takes each bit both ways. No edge term
+      // holds there, and the trace holds still afterwards.
+      for (int search = 0; search < 64; search++) begin
+        c = reset_config();
+        for (int k = 0; k < COMPARATORS; k++) begin
+          if ((search + k) % 64 < 32) begin
+            c.comparator[k].rise = 32'(1) << ((search + k) % 32);
+          end else begin
+            c.comparator[k].fall = 32'(1) << ((search + k) % 32);
+          end
+        end
+        c.level[0] = '{select: 16'hFFFF, all: 0, count: 14'd1, timeout: 16'd0};
+        load_config(c);
+        build_trace(24'd0, 1);
+        foreach (trace[i]) begin
+          trace[i] = (search % 2 == 0) ? 32'hFFFF_FFFF : 32'h0;
+        end
+        run_search(24'd0, 1, 32'h0);
+      end
 
       // Whole search over 2000 to 2005, with level 1 armed from 2002 on
       load_config(replay_config(16'd0));
@@ -1439,30 +1485,76 @@ module tse_top_tb;
         reset_over_done();
       end
 
-      // In test mode the resets reach every flop straight from the pins
       if (host_reset && clock_reset) begin
-        test_mode = 1;
-        pulse_resets(1, 1, reset_length);
-        for (int a = 1; a <= 12; a++) begin
-          expect_register(16'(a), 32'h0, "register after both resets in test mode");
-        end
-        test_mode = 0;
-        pulse_resets(1, 1, reset_length);
-        build_trace(24'd40, 2);
-        run_search(24'd40, 2, 32'h0);
+        test_mode_reset();
       end
+    endtask
+
+    // In test mode the resets reach every flop straight from the pins. They
+    // cut a search whose configuration leaves comparator 0 unable to match,
+    // and the next search, configured from the reset values, must find a hit
+    // in each of its segments.
+    static task automatic test_mode_reset();
+      engine_config_t c;
+      bit [23:0]      first;
+      int             waited;
+      void'(keep_assignments(0));
+
+      c = replay_config(16'd300);
+      c.comparator[0].fall = 32'hFFFF_FFFF;
+      load_config(c);
+      build_trace(24'd40, 8);
+      prepare_search(24'd40, 8, 32'h0);
+      start_search();
+      waited = 0;
+      while (link.beats_accepted < 200 && waited < 100000) begin
+        @(posedge clk);
+        waited++;
+      end
+
+      test_mode = 1;
+      repeat (3) @(posedge clk);
+      #(1.3);
+      pulse_resets(1, 1, reset_length);
+      repeat (8) @(posedge clk);
+      test_mode = 0;
+      for (int a = 1; a <= 12; a++) begin
+        expect_register(16'(a), 32'h0, "register after both resets in test mode");
+      end
+      forget_memories();
+
+      first = 24'd60;
+      load_config(replay_config(16'd300));
+      build_trace(first, 8);
+      foreach (trace[i]) begin
+        trace[i] = scrub_replay_patterns(trace[i]);
+      end
+      for (int s = 0; s < 8; s++) begin
+        place_pattern(first + 24'(s), 10 + 3 * s, 0);
+        place_pattern(first + 24'(s), 20 + 3 * s, 1);
+        place_pattern(first + 24'(s), 30 + 3 * s, 1);
+      end
+      prepare_search(first, 8, 32'h0);
+      if (expected.hits.size() != 8) begin
+        fail($sformatf("bench: test mode trace gives %0d hits, not 8", expected.hits.size()));
+      end
+      start_search();
+      service_search();
     endtask
 
     // ----------------------------------------------------------------------
     // Test: BIST
     // ----------------------------------------------------------------------
 
-    // Cycles counted from the clk edge that first sees rst_n released
+    // Cycles counted from the clk edge that first sees rst_n released. A
+    // stuck cell injected by +sram_fault must be reported.
     static task automatic test_bist();
       int        cycles;
       bit [31:0] status;
+      bit        fault;
       void'(keep_assignments(0));
 
+      fault = $test$plusargs("sram_fault");
       while (test_bist_done !== 1'b1) begin
         @(posedge clk);
         if (trace_ready !== 1'b0 || trace_request_valid !== 1'b0) begin
@@ -1477,8 +1569,8 @@ module tse_top_tb;
       end
       cycles = int'(($realtime - reset_release_time) / clk_period);
       $display("FIGURE bist_cycles %0d", cycles);
-      if (test_bist_fail !== 1'b0) begin
-        fail("test_bist_fail set by the memory BIST");
+      if (test_bist_fail !== fault) begin
+        fail(fault ? "test_bist_fail not set for a stuck cell" : "test_bist_fail set by the memory BIST");
       end
 
       // START is ignored in BIST mode; the result is held
@@ -1487,7 +1579,7 @@ module tse_top_tb;
       write_register(CONTROL_ADDRESS, 32'h1);
       repeat (300) begin
         @(posedge clk);
-        if (test_bist_done !== 1'b1 || test_bist_fail !== 1'b0 || trace_request_valid !== 1'b0 || trace_ready !== 1'b0) begin
+        if (test_bist_done !== 1'b1 || test_bist_fail !== fault || trace_request_valid !== 1'b0 || trace_ready !== 1'b0) begin
           fail("BIST result not held, or a search started in BIST mode");
         end
       end
@@ -1495,6 +1587,22 @@ module tse_top_tb;
       if (status[STATUS_RUNNING]) begin
         fail("STATUS.RUNNING after START in BIST mode");
       end
+
+      // Back to functional mode through rst_n; the checkpoint words used
+      // here are clear of the stuck cell of the fault run
+      @(negedge clk);
+      rst_n = 0;
+      #(reset_length / 2.0);
+      test_bist_mode = 0;
+      #(reset_length / 2.0);
+      rst_n = 1;
+      clock_domain_reset();
+      if (test_bist_done !== 1'b0 || test_bist_fail !== 1'b0) begin
+        fail("test_bist_done or test_bist_fail not 0 after BIST mode was left");
+      end
+      load_config(replay_config(16'd300));
+      build_trace(24'd40, 2);
+      run_search(24'd40, 2, 32'h0);
     endtask
 
     // ----------------------------------------------------------------------
@@ -1721,7 +1829,8 @@ module tse_top_tb;
     // Sixteen comparators that each match one value of bits 3:0, so that
     // every sample matches exactly one. Levels take all sixteen, two of
     // them, one of them with ALL, or two of them with ALL, which never
-    // holds.
+    // holds. The last four variants stop at a level with no SELECT bit,
+    // whose condition is false even with ALL set.
     static task automatic sweep_levels();
       engine_config_t c;
       bit [23:0]      first;
@@ -1731,12 +1840,13 @@ module tse_top_tb;
       for (int k = 0; k < COMPARATORS; k++) begin
         c.comparator[k] = '{value: 32'(k), mask: 32'hF, default: '0};
       end
-      for (int variant = 0; variant < 7; variant++) begin
+      for (int variant = 0; variant < 11; variant++) begin
         for (int l = 0; l < LEVELS; l++) begin
           case (variant)
             0: c.level[l] = '{select: 16'hFFFF, all: 0, count: 14'd1, timeout: 16'd0};
             1: c.level[l] = '{select: 16'(1 << $urandom_range(15)) | 16'(1 << $urandom_range(15)), all: 0, count: 14'd1, timeout: 16'd0};
             6: c.level[l] = '{select: 16'(1 << $urandom_range(15)), all: 1, count: 14'd1, timeout: 16'd0};
+            7, 8, 9, 10: c.level[l] = '{select: (l == variant - 7) ? 16'h0 : 16'hFFFF, all: l == variant - 7, count: 14'd1, timeout: 16'd0};
             default: begin
               if (l < variant - 2) begin
                 c.level[l] = '{select: 16'hFFFF, all: 0, count: 14'd1, timeout: 16'd0};
@@ -1748,12 +1858,137 @@ module tse_top_tb;
             end
           endcase
         end
-        c.last = (variant < 2 || variant == 6) ? 2'd3 : 2'(variant - 2);
+        c.last = (variant < 2 || variant >= 6) ? 2'd3 : 2'(variant - 2);
         load_config(c);
         first = 24'(3400 + 8 * variant);
         build_trace(first, 4);
         run_search(first, 4, 32'h0);
       end
+    endtask
+
+    // Every comparator on all 32 rise bits, then on all 32 fall bits. A
+    // full edge must match on each comparator, which ALL checks, and an
+    // edge that misses one bit must match on none, which ALL cleared
+    // checks. Every segment holds a miss of each bit and four full edges,
+    // one of them across the segment boundary.
+    static task automatic sweep_edges();
+      engine_config_t c;
+      bit [23:0]      first;
+      bit             falling;
+      bit [31:0]      full_before;
+      bit [31:0]      full_after;
+      int             edge_offsets [4];
+      longint         j;
+      void'(keep_assignments(0));
+
+      edge_offsets = '{0, 210, 230, 250};
+      for (int search = 0; search < 4; search++) begin
+        falling = search >= 2;
+        c = reset_config();
+        for (int k = 0; k < COMPARATORS; k++) begin
+          c.comparator[k].rise = falling ? 32'h0 : 32'hFFFF_FFFF;
+          c.comparator[k].fall = falling ? 32'hFFFF_FFFF : 32'h0;
+        end
+        c.level[0] = '{select: 16'hFFFF, all: search % 2 == 0, count: 14'd1, timeout: 16'd0};
+        load_config(c);
+
+        full_before = falling ? 32'hFFFF_FFFF : 32'h0;
+        full_after  = ~full_before;
+        first       = 24'(3600 + 8 * search);
+        build_trace(first, 4);
+        for (int s = 0; s < 4; s++) begin
+          for (int b = 0; b < 32; b++) begin
+            j = sample_number(first + 24'(s), 4 + 6 * b);
+            set_sample(j - 1, full_before ^ (falling ? 32'h0 : 32'(1) << b));
+            set_sample(j, full_after ^ (falling ? 32'(1) << b : 32'h0));
+          end
+          foreach (edge_offsets[i]) begin
+            j = sample_number(first + 24'(s), edge_offsets[i]);
+            set_sample(j - 1, full_before);
+            set_sample(j, full_after);
+          end
+        end
+        prepare_search(first, 4, 32'h0);
+        if (expected.hits.size() != 16) begin
+          fail($sformatf("bench: edge trace gives %0d hits, not 16", expected.hits.size()));
+        end
+        start_search();
+        service_search();
+      end
+    endtask
+
+    // Bits 7:0 equal to 0xC0 + L meet the condition of level L.
+    static function automatic void place_level_pattern(input bit [23:0] segment, input int offset, input int level);
+      bit [31:0] sample;
+      sample      = get_sample(sample_number(segment, offset));
+      sample[7:0] = 8'hC0 + 8'(level);
+      set_sample(sample_number(segment, offset), sample);
+    endfunction
+
+    // Patterns that bring the sequencer to level L at the offset given,
+    // with level 0 counting two
+    static function automatic void enter_level(input bit [23:0] segment, input int offset, input int level);
+      place_level_pattern(segment, offset - level, 0);
+      place_level_pattern(segment, offset - level + 1, 0);
+      for (int l = 1; l < level; l++) begin
+        place_level_pattern(segment, offset - level + 1 + l, l);
+      end
+    endfunction
+
+    // Each level times out after its own number of samples. Every engine
+    // sees eight cases: each level timing out exactly at offset 255, where
+    // the end state must be idle, levels 1 to 3 whose condition comes on
+    // the sample of the timeout, which must still advance, and a segment
+    // with no pattern.
+    static task automatic sweep_timeouts();
+      engine_config_t c;
+      bit [23:0]      first;
+      bit [23:0]      segment;
+      int             timeouts [LEVELS];
+      int             kind;
+      int             level;
+      void'(keep_assignments(0));
+
+      timeouts = '{40, 57, 23, 31};
+      c = reset_config();
+      for (int l = 0; l < LEVELS; l++) begin
+        c.comparator[l] = '{value: 32'(8'hC0 + 8'(l)), mask: 32'h0000_00FF, default: '0};
+        c.level[l]      = '{select: 16'(1 << l), all: 0, count: (l == 0) ? 14'd2 : 14'd1, timeout: 16'(timeouts[l])};
+      end
+      c.last = 2'd3;
+      load_config(c);
+
+      first = 24'd3700;
+      build_trace(first, 32);
+      foreach (trace[i]) begin
+        if (trace[i][7:2] == 6'b110000) begin
+          trace[i][7] = 1'b0;
+        end
+      end
+      for (int s = 0; s < 32; s++) begin
+        segment = first + 24'(s);
+        kind    = (s / 4 + s % 4) % 8;
+        case (kind)
+          0: place_level_pattern(segment, 256 - timeouts[0], 0);
+          1, 2, 3: begin
+            level = kind;
+            enter_level(segment, 255 - timeouts[level], level);
+          end
+          4, 5, 6: begin
+            level = kind - 3;
+            enter_level(segment, 10, level);
+            place_level_pattern(segment, 10 + timeouts[level], level);
+          end
+          default: ;
+        endcase
+      end
+      prepare_search(first, 32, 32'h0);
+      if (expected.replays != 0 || expected.hits.size() != 4) begin
+        fail($sformatf("bench: timeout trace gives %0d replays and %0d hits, not 0 and 4",
+                       expected.replays, expected.hits.size()));
+      end
+      start_search();
+      service_search();
     endtask
 
     // Two hits a segment, one at offset 255 with the end marker in the
@@ -1789,6 +2024,8 @@ module tse_top_tb;
 
       sweep_comparators();
       sweep_levels();
+      sweep_edges();
+      sweep_timeouts();
       sweep_queue();
 
       hits    = 0;
@@ -1827,8 +2064,7 @@ module tse_top_tb;
       void'(keep_assignments(0));
       case (test_name)
         "workload":      test_workload();
-        "replays_two":   replay_search(2);
-        "replays_eight": replay_search(8);
+        "replays":       test_replays();
         "full_banks":    test_full_banks();
         "start_resume":  test_start_resume();
         "registers":     test_registers();

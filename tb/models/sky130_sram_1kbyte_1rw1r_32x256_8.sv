@@ -33,6 +33,40 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   reg [7:0]  addr1_q;
   wire       collision;
 
+  // Stuck cell for BIST runs. +sram_fault=WORDS:WORD:BIT:VALUE picks the
+  // model by its depth, so it reaches every instance of that macro, and
+  // the bit reads as VALUE whatever was written.
+  string         fault_selector;
+  integer        fault_words;
+  integer        fault_word;
+  integer        fault_bit;
+  integer        fault_value;
+  reg            fault_on;
+  reg [7:0]      fault_address;
+  reg [4:0]      fault_index;
+
+  initial begin
+    fault_on = 1'b0;
+    if ($value$plusargs("sram_fault=%s", fault_selector)) begin
+      if ($sscanf(fault_selector, "%d:%d:%d:%d", fault_words, fault_word, fault_bit, fault_value) == 4
+          && fault_words == WORDS) begin
+        fault_on      = 1'b1;
+        fault_address = fault_word[7:0];
+        fault_index   = fault_bit[4:0];
+      end
+    end
+  end
+
+  function [31:0] stored;
+    input [7:0] address;
+    begin
+      stored = memory[address];
+      if (fault_on && address == fault_address) begin
+        stored[fault_index] = fault_value[0];
+      end
+    end
+  endfunction
+
   // A write of the same word through port 0 in the same cycle leaves the
   // word read through port 1 unknown
   assign collision = !csb0_q && !web0_q && addr0_q == addr1_q;
@@ -61,7 +95,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
         memory[addr0_q][31:24] <= din0_q[31:24];
       end
     end else if (!csb0_q) begin
-      dout0 <= #(3ns) memory[addr0_q];
+      dout0 <= #(3ns) stored(addr0_q);
     end
   end
 
@@ -72,7 +106,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
       addr1_q <= addr1;
       dout1   <= #(1ns) 32'bx;
     end else if (!csb1_q) begin
-      dout1 <= #(3ns) collision ? 32'bx : memory[addr1_q];
+      dout1 <= #(3ns) collision ? 32'bx : stored(addr1_q);
     end
   end
 
