@@ -1,7 +1,7 @@
 name,figure,value
 tse_engine,bench_bist_cycles,6162
 tse_engine,bench_link_mbytes_per_s,1333.3
-tse_engine,bench_link_stall_cycles_per_replay,109
+tse_engine,bench_link_stall_cycles_per_replay,125.3
 tse_engine,cell_area_um2,231741
 tse_engine,core_area_um2,429288
 tse_engine,die_area_um2,442211
@@ -16,7 +16,7 @@ tse_engine,timed_endpoints,26178
 tse_engine,wire_length_um,840209
 tse_top,bench_bist_cycles,6162
 tse_top,bench_link_mbytes_per_s,1333.3
-tse_top,bench_link_stall_cycles_per_replay,109
+tse_top,bench_link_stall_cycles_per_replay,125.3
 tse_top,cell_area_um2,197393
 tse_top,core_area_um2,6.08503e+06
 tse_top,die_area_um2,6.19203e+06
