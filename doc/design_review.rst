@@ -43,11 +43,11 @@ records.
      - A half stays busy from its first beat until its segment is confirmed and
        its last pass has issued its last read. The writer holds ``trace_ready``
        low rather than write into a busy half.
-     - ``test=replays_two`` (a chain of two replays) and
-       ``test=replays_eight`` (chains of three and two, and single replays),
-       checked against the reference model, and an assertion in the trace
+     - ``test=replays`` (chains of two and three replays and single
+       replays on one engine, ten in all), checked against the reference
+       model, and an assertion in the trace
        writer that no busy half is written.
-     - closed by ``test=replays_two`` and ``test=replays_eight``
+     - closed by ``test=replays``
    * - R2
      - Segment s always went to engine s mod 4. Engines and link run at the
        same rate, so an engine that has replayed once has no slack left, and a
@@ -59,8 +59,8 @@ records.
        specification, section 3.3, states.
      - The dispatcher models (``make model``). The link stall per replay,
        which both replay runs print.
-     - closed by ``make model``, ``test=replays_two`` and
-       ``test=replays_eight`` (109 stall cycles per replay)
+     - closed by ``make model`` and ``test=replays`` (125.3 link stall
+       cycles per replay over ten replays)
    * - R3
      - The hit queue reserve of 8 (read depth plus 4) left out the pause loop
        through the two boundary registers and the group of four. With every
