@@ -174,8 +174,8 @@ already run at the link's rate and cannot take up that work, so the free-half
 rule passes it to the link as a stall of about 64 cycles. Replays of consecutive
 segments are serial, because each needs the final end state of the segment
 before it. The bench measured 125.3 link stall cycles a replay over the ten
-replays of its replay run, which include chains of two and three, so the
-64-cycle figure holds only for a lone replay and is an estimate.
+replays of its replay run, which include chains of two and three. A lone
+replay was not measured on its own, so the 64-cycle figure stays an estimate.
 
 4 Engine
 ========
