@@ -174,3 +174,66 @@ records.
        and 56 bench runs from random starts.
      - closed by the gate simulation of engine-release-2 (24 of 24 items)
        and the 56 random-start runs
+   * - R11
+     - Trace beats owed from before ``rst_n`` are searched as the next
+       search's data: a search requests 6,400 beats, ``rst_n`` alone cuts it
+       after 1,000, and the controller keeps sending the remaining 5,400 as
+       soon as the next search raises ``trace_ready``.
+     - high
+     - None in the design yet. The interface specification, section 4.1, now
+       requires ``rst_n`` to reset the controller's read port too. A cancel
+       handshake on the request port is the fix that the design lacks.
+     - A bench run with a controller model that keeps owed beats across
+       ``rst_n``, not written yet.
+     - open
+   * - R12
+     - One domain's reset clears handshake flops that feed the other domain's
+       running logic asynchronously: ``host_rst_n`` falling just before the
+       ``clk`` edge that performs a write clears the clk-side request stage
+       inside its setup window, and ``rst_n`` drops ``reg_acknowledge``
+       asynchronously to the running ``host_clk``.
+     - medium
+     - None yet. The suggested fix asserts the handshake reset of the domain
+       not in reset through that domain's own synchronizer and leaves the
+       captured address and data unreset.
+     - A timing check of the reset assertion paths into the other domain,
+       not written yet. Zero-delay simulation cannot show the fault.
+     - open
+   * - R13
+     - A search whose length is not a multiple of 64 beats would never end,
+       or would search old memory contents.
+     - medium
+     - Searches are given in whole segments, so the request is always 64 N
+       (or 64 N + 1) beats and the last segment always completes. The
+       interface specification, section 4.1, says how the host trims hits
+       beyond the end of a capture.
+     - Every bench run ends with ``STATUS.DONE``.
+     - closed, already handled by the segment count
+   * - R14
+     - ``rst_n`` alone during a register read leaves the host waiting, if a
+       cut transfer is never served while the host holds ``reg_request``.
+     - medium
+     - A request still high when both sides have left reset is served as a
+       new transfer (interface specification, section 2).
+     - ``test=resets_clk`` and ``test=resets_both`` hold the request across
+       the reset.
+     - closed, already handled
+   * - R15
+     - Clock gates closed at search end would stop the host's reads and
+       releases of the last hits, and leave stale bank ownership for the next
+       search.
+     - medium
+     - Each bank's gate opens for every read and write of that bank, and
+       ``START`` sets the bank ownership afresh.
+     - ``test=workload`` reads its index entries after ``STATUS.DONE``, and
+       ``test=full_banks`` runs searches that fill both banks one after
+       another.
+     - closed, already handled
+   * - R16
+     - The plan's arrangement cannot be tightened to 45% top utilization at
+       1.5:1.
+     - medium
+     - None. The measured utilization is 8.7% (see R8). Another macro
+       arrangement was not drawn.
+     - The floorplan check, ``tests/check_floorplan.tcl``.
+     - open

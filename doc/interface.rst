@@ -112,6 +112,16 @@ For s > 0 the first beat only gives the sample before the search (sample
 256 s - 1, bits 127:96 of that beat), which edge terms on the first sample are
 compared with. For s = 0, edge terms on sample 0 are false.
 
+A search covers whole segments, so it always ends after its last requested
+beat. Where a capture ends inside a segment, the host searches the segment
+that holds its last sample and discards hits whose sample number lies beyond
+the capture.
+
+The link has no cancel. ``rst_n`` must also reset the memory controller's read
+port, so that no beat owed to a request from before the reset is sent after
+it. A controller that keeps such beats would have them searched as the next
+search's data.
+
 4.2 Beats
 ---------
 

@@ -33,6 +33,12 @@ the ``sky130_fd_sc_hd`` library at 83.33 MHz. Ports, registers and the behaviour
 seen at them are specified in the Wapiti-TSE interface specification and are not
 repeated here.
 
+The RTL is frozen at commit ``cf1f60d``. The engine's outline is
+571.32 um x 774.64 um (0.443 mm2) at a measured utilization of 52.3% of its
+core, and the top's is 3047.50 um x 2031.84 um (6.19 mm2) at 8.7% of its
+placeable area, both derived in section 10. A later change to the RTL needs a
+reason from a report, a review or a failing test.
+
 2 Units
 =======
 
