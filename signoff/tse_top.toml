@@ -144,3 +144,12 @@ reason = "four-phase register handshake and level interrupt, one bit each"
 scheme = "qualified"
 from   = ["u_register_block.host_write_q", "u_register_block.host_address_q", "u_register_block.host_data_q", "u_register_block.read_data_hold_q"]
 reason = "register access held stable while its request or done crosses"
+
+# ----------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------
+
+# A stuck bit in one macro's model must turn the passing BIST run to fail.
+[[fault]]
+patch = "tests/faults/sram_stuck_bit.patch"
+fails = "bench"
