@@ -36,6 +36,8 @@ check-floorplan-tse_top: $(call stage_file,tse_top,place).stamp
 check-floorplan-tse_engine: $(call stage_file,tse_engine,place).stamp
 	$(call CHECK_FLOORPLAN,tse_engine)
 
+SIGNOFF_CHECKS += check-floorplan-tse_engine check-floorplan-tse_top
+
 # ----------------------------------------------------------------------
 # Supply feed points
 # ----------------------------------------------------------------------
