@@ -144,7 +144,7 @@ records.
        check (``tests/check_floorplan``) on the placed utilization of both
        levels.
      - open. The floorplan is legal and routed (top-5, top-6), but the top
-       utilization is 8.7% against the 45% target.
+       utilization is 8.6% against the 45% target.
    * - R9
      - The model of the dispatcher pipeline found two faults. With
        ``hit_ready`` taken from the receive buffer count alone, five entries
@@ -233,7 +233,7 @@ records.
      - The plan's arrangement cannot be tightened to 45% top utilization at
        1.5:1.
      - medium
-     - None. The measured utilization is 8.7% (see R8). Another macro
+     - None. The measured utilization is 8.6% (see R8). Another macro
        arrangement was not drawn.
      - The floorplan check, ``tests/check_floorplan.tcl``.
      - open

@@ -34,9 +34,10 @@ seen at them are specified in the Wapiti-TSE interface specification and are not
 repeated here.
 
 The RTL is frozen at commit ``cf1f60d``. The engine's outline is
-571.32 um x 774.64 um (0.443 mm2) at a measured utilization of 52.3% of its
-core, and the top's is 3047.50 um x 2031.84 um (6.19 mm2) at 8.7% of its
-placeable area, both derived in section 10. A later change to the RTL needs a
+571.32 um x 774.64 um (0.443 mm2) at a measured utilization of 52.2% of its
+core, and the top's is 3047.50 um x 2031.84 um (6.19 mm2) at 8.6% of its
+placeable area (floorplan check of the release run of ``9578d3c``), both
+derived in section 10. A later change to the RTL needs a
 reason from a report, a review or a failing test.
 
 2 Units
@@ -647,7 +648,8 @@ die                                            6.192
 
 The top's utilization is its cell area over its placeable area, the rows that
 remain after the macros, the engines, their halos and the keep-outs. It is
-8.7% of 2.14 mm2, against the 45% starting target, and this miss is open. The
+8.6% of 2.14 mm2 in the floorplan check of the release run of ``9578d3c``,
+against the 45% starting target, and this miss is open. The
 die height is set by the two macro rows, the engine row and the two channels
 that their nets need, and the 1.5:1 ratio then sets the width. A macro row
 fills 2,169 um of the 3,027 um core width, and the macros and engines take

@@ -249,6 +249,16 @@ drop on the power taken for the SRAMs, so they are estimates.
      - 0
      - engine 55.6% (sign-off), top 8.7% (floorplan check)
      - engine SIGNOFF PASS; top SIGNOFF OPEN on mutants (24 of 30); own checks pass
+   * - release-9578d3c
+     - both
+     - ``make -k signoff`` in a clean clone, GDS and every check, exit 0
+     - engine +1.038, top +1.653, flat +1.037
+     - 0
+     - engine +0.091, top +0.147, flat +0.147
+     - n/r
+     - 0
+     - engine 52.2%, top 8.6% (floorplan check)
+     - engine SIGNOFF PASS; top SIGNOFF OPEN on mutants (24 of 30), faults pass; own checks pass
 
 The overflow counts of the two trials are those recorded at the time, and
 the record does not say whether they count the edges over the router's
