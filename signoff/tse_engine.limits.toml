@@ -5,8 +5,8 @@
 kind = "block"
 kit  = "sky130hd"
 
-# Ceiling at twice the planned 16,000 cells
-cells = 32000
+# Planned cells of one engine; sign-off allows 1.5 times this
+cells = 16000
 
 [limits]
 # Engine share of the 3% static drop per rail
@@ -29,3 +29,9 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# Outline at the 50% starting utilization of the frozen RTL: 214,750 um2
+# of cells with scan flops over 0.5, plus the core margin
+[[goal]]
+figure = "die_area_um2"
+max    = 445000

@@ -5,8 +5,8 @@
 kind = "block"
 kit  = "sky130hd"
 
-# Ceiling at twice the planned 12,000 cells of the top level
-cells = 24000
+# Planned cells of the top level; sign-off allows 1.5 times this
+cells = 12000
 
 [limits]
 # Top share of the 3% static drop per rail
@@ -81,3 +81,10 @@ min    = 1320
 [[goal]]
 figure = "bench_bist_cycles"
 max    = 20000
+
+# Outline at the 45% starting utilization of the frozen RTL: 0.416 mm2 of
+# rows for 0.187 mm2 of top cells, with the seven SRAMs (1.898 mm2), four
+# engines (1.769 mm2), their halos (0.206 mm2) and the core margin (0.093 mm2)
+[[goal]]
+figure = "die_area_um2"
+max    = 4400000
