@@ -57,6 +57,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 # included, is held to this bound instead.
 set_max_transition 1.0 [current_design]
 
+# Every SRAM input other than the clocks is driven by a pin buffer and is
+# held to this tighter bound. The timer takes no slew limit on a pin, so
+# make sram-slew checks it on the routed design. The routed pins reach
+# 0.30 ns at ss where a buffer stands 100 um from its pin, and 0.17 ns
+# elsewhere. The bound leaves 0.05 ns over that, and stays under the
+# 0.4 ns that a typical net ahead of a pin buffer has.
+set sram_input_max_slew 0.35
+
 # ----------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------
@@ -88,8 +96,8 @@ switch $tse_mode {
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 
-set trace_inputs  [get_ports {trace_valid trace_data[*] trace_request_ready}]
-set trace_outputs [get_ports {trace_ready trace_request_valid trace_request_beat[*] trace_request_count[*]}]
+set trace_inputs  [get_ports {trace_valid trace_data[*] trace_request_ready trace_cancel_ready}]
+set trace_outputs [get_ports {trace_ready trace_request_valid trace_request_beat[*] trace_request_count[*] trace_cancel_valid}]
 
 set_input_delay  {*}$clk_outside -max 5.0 $trace_inputs
 set_input_delay  {*}$clk_outside -min 0.0 $trace_inputs
@@ -151,11 +159,13 @@ if {$tse_mode eq "flow"} {
 # The register handshake crosses through two-flop synchronizers, with
 # address, data and read data held while they cross. Each crossing path is
 # bounded by one clk period, so held data is in place before the synchronized
-# strobe that samples it.
+# strobe that samples it. The host domain's reset, which the clk side of the
+# handshake samples, crosses here too.
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
 # Hold between asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]
-# Read data, done and interrupt back to host_clk, bounded as above.
+# Read data, done, interrupt and the clk domain's reset back to host_clk,
+# bounded as above.
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
 # Hold between asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]

@@ -180,12 +180,20 @@ records.
        after 1,000, and the controller keeps sending the remaining 5,400 as
        soon as the next search raises ``trace_ready``.
      - high
-     - None in the design yet. The interface specification, section 4.1, now
-       requires ``rst_n`` to reset the controller's read port too. A cancel
-       handshake on the request port is the fix that the design lacks.
-     - A bench run with a controller model that keeps owed beats across
-       ``rst_n``, not written yet.
-     - open
+     - After every release of ``rst_n`` the top raises
+       ``trace_cancel_valid``, and it takes no beat and raises no request
+       until the controller, having dropped every owed beat, accepts the
+       cancel with ``trace_cancel_ready``. A search started meanwhile waits
+       for the cancel (interface specification, section 4.3).
+     - ``test=resets_clk`` and ``test=resets_both``. The controller model has
+       its own reset and keeps its owed beats across ``rst_n`` until the top
+       cancels them. ``rst_n`` cuts a 6,401-beat request at random beats, and
+       the next search, over other segments, is checked against the
+       reference model (hits, checkpoints and counts). One case repeats
+       ``rst_n`` during the pending cancel and writes ``START`` before the
+       cancel is accepted. The model fails any beat or request taken before
+       the cancel and checks the cancel's edges.
+     - fixed
    * - R12
      - One domain's reset clears handshake flops that feed the other domain's
        running logic asynchronously: ``host_rst_n`` falling just before the
@@ -193,12 +201,23 @@ records.
        inside its setup window, and ``rst_n`` drops ``reg_acknowledge``
        asynchronously to the running ``host_clk``.
      - medium
-     - None yet. The suggested fix asserts the handshake reset of the domain
-       not in reset through that domain's own synchronizer and leaves the
-       captured address and data unreset.
-     - A timing check of the reset assertion paths into the other domain,
-       not written yet. Zero-delay simulation cannot show the fault.
-     - open
+     - Each side of the handshake clears its stages at once on its own
+       reset, and synchronously on the other domain's reset, which reaches
+       it through a two-stage synchronizer on its own clock that its own
+       reset clears. The captured access and the read data held for the host
+       have no reset. ``rst_n`` lasts at least 100 ns and ``host_rst_n``
+       60 ns (design specification, section 8.2).
+     - ``test=resets_clk``, ``test=resets_host`` and ``test=resets_both``:
+       each reset alone and both together at their minimum lengths, at a
+       random point of each ``clk`` cycle of a register write, a register
+       read and a memory read. Every rise of ``reg_acknowledge`` is logged
+       as it happens, and none may come between the edge at which the reset
+       reaches the host side and the end of the reset. The first access
+       after each reset reads a register just given a random value.
+       Zero-delay simulation cannot show metastability itself, so sign-off's
+       crossings check holds each reset's path into the other domain to a
+       two-stage synchronizer.
+     - fixed
    * - R13
      - A search whose length is not a multiple of 64 beats would never end,
        or would search old memory contents.

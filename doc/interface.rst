@@ -34,24 +34,63 @@ Port           Dir   Period     Use
 ``host_rst_n`` in    --         reset of the ``host_clk`` domain, active low
 ============== ===== ========== ==========================================================
 
-Both resets are asserted asynchronously and released through a two-stage
-synchronizer in their own domain. Each must be held low for at least 100 ns with
-both clocks running, which covers 5 ``host_clk`` and 8 ``clk`` cycles.
+Both resets are asserted asynchronously in their own domain and released there
+through a two-stage synchronizer. The domain leaves reset at the second rising
+edge of its clock after the reset pin rises. The register handshake also takes
+each reset into the other domain, through a two-stage synchronizer on that
+domain's clock, where it clears the handshake stages synchronously. The
+minimum lengths, with both clocks running, are listed below.
+
+================ ========= ===============================================
+Reset            Minimum   Set by
+================ ========= ===============================================
+``rst_n``        100 ns    host side of the handshake, 4 ``host_clk`` edges
+``host_rst_n``   60 ns     ``clk`` side of the handshake, 4 ``clk`` edges
+================ ========= ===============================================
 
 The effect of each reset is given below.
 
 - ``rst_n`` clears the whole ``clk`` domain: configuration, registers, banks'
-  control, dispatcher and engines. A running search ends without a result. While
-  it is low and until its synchronizer releases it, ``trace_ready`` and
-  ``trace_request_valid`` are low and ``reg_acknowledge`` stays low.
+  control, dispatcher and engines. A running search ends without a result.
+  While it is low every ``trace_`` output is low. After it the link first
+  cancels the beats that the controller may still owe (section 4.3).
 - ``host_rst_n`` clears only the host side of the register port. A running
-  search continues, and every register keeps its value. ``reg_interrupt`` is low
-  while it is asserted and until its synchronizer releases it.
+  search continues, and every register keeps its value. ``reg_acknowledge`` and
+  ``reg_interrupt`` are low from the fall of ``host_rst_n`` until the host side
+  of the handshake leaves reset.
 - A register transfer that either reset cuts may or may not take effect, and is
-  never acknowledged. If the host keeps ``reg_request`` high across the reset,
-  the request is taken as a new transfer once both sides have left reset.
+  never acknowledged. A transfer is cut when the reset reaches the host side of
+  the handshake before its acknowledge rises. If the host keeps ``reg_request``
+  high across the reset, the request is taken as a new transfer once both sides
+  have left reset.
 - A request raised in the first ``host_clk`` cycle after a reset ends is
   performed and acknowledged as soon as both sides have left reset.
+
+Each side of the handshake enters and leaves reset as the table below gives.
+Edges are rising edges counted from the change of the reset pin. A side enters
+reset when its handshake stages are cleared, and it leaves reset at the edge
+after which they run again, so its first step is at the next edge. Where a pin
+changes within the setup window of an edge, a side can take one edge more.
+
+================ ========= ================================== ==========================================
+Reset            Side      Enters reset                       Leaves reset
+================ ========= ================================== ==========================================
+``rst_n``        ``clk``   at the fall                        4th ``clk`` edge after the rise
+``rst_n``        host      3rd ``host_clk`` edge after the    2nd ``host_clk`` edge after the ``clk``
+                           fall                               domain leaves reset
+``host_rst_n``   host      at the fall                        4th ``host_clk`` edge after the rise
+``host_rst_n``   ``clk``   3rd ``clk`` edge after the fall    2nd ``clk`` edge after the host domain
+                                                              leaves reset
+================ ========= ================================== ==========================================
+
+A transfer that the ``clk`` domain completed before ``rst_n`` fell can
+therefore still be acknowledged, with its read data, at the first or second
+``host_clk`` edge after the fall. That acknowledge is cleared at the third
+edge, before ``reg_request`` falls, and is high for one or two cycles. As seen
+at the fourth ``host_clk`` edge after ``rst_n`` falls and after it,
+``reg_acknowledge`` is low. A transfer that the ``clk`` side performs in the
+two ``clk`` cycles after ``host_rst_n`` falls uses the access that the host
+gave, because the captured address and data have no reset.
 
 When ``test_mode`` is 1, every reset synchronizer and the engines' reset tree
 pass the reset pin unchanged, so scan shift never resets a flop.
@@ -72,6 +111,8 @@ Port                       Dir   Width   Function
 ``trace_request_ready``    in    1       request accepted when both are high
 ``trace_request_beat``     out   30      first beat of the request
 ``trace_request_count``    out   30      number of beats
+``trace_cancel_valid``     out   1       cancel of beats owed from before ``rst_n``, held until accepted
+``trace_cancel_ready``     in    1       cancel accepted when both are high
 ``reg_request``            in    1       four-phase request
 ``reg_write``              in    1       1 for a write
 ``reg_address``            in    16      word address
@@ -117,22 +158,62 @@ beat. Where a capture ends inside a segment, the host searches the segment
 that holds its last sample and discards hits whose sample number lies beyond
 the capture.
 
-The link has no cancel. ``rst_n`` must also reset the memory controller's read
-port, so that no beat owed to a request from before the reset is sent after
-it. A controller that keeps such beats would have them searched as the next
-search's data.
-
 4.2 Beats
 ---------
 
 A beat is transferred at a rising ``clk`` edge with both ``trace_valid`` and
-``trace_ready`` high. The top accepts exactly ``trace_request_count`` beats for a
-search. ``trace_ready`` is low when no search is running, after the last beat,
-during ``rst_n``, in BIST mode, and at the first beat of a segment while no
-segment half is free. A half is freed only when its segment is confirmed and its
-last pass has read its last sample, so trace is never overwritten before it is
-read. Without replays and without full index banks, ``trace_ready`` stays high
-from the first to the last beat of the search.
+``trace_ready`` high. The top accepts exactly ``trace_request_count`` beats for
+a search. ``trace_ready`` is low when no search is running, after the last beat,
+during ``rst_n`` and until the cancel after it is accepted, in BIST mode, and at
+the first beat of a segment while no segment half is free. A half is freed only
+when its segment is confirmed and its last pass has read its last sample, so
+trace is never overwritten before it is read. Without replays and without full
+index banks, ``trace_ready`` stays high from the first to the last beat of the
+search.
+
+4.3 Cancel after reset
+----------------------
+
+A controller that is not reset with ``rst_n`` can still owe beats of a request
+from before it. After every release of ``rst_n``, power-up included, the top
+therefore cancels them before it takes a beat or raises a request. The steps
+are listed below.
+
+====== ========================================================================
+Step   Rule
+====== ========================================================================
+1      During ``rst_n`` every ``trace_`` output is low.
+2      ``trace_cancel_valid`` rises at the first ``clk`` edge after the ``clk``
+       domain leaves reset, which is the third rising edge after ``rst_n``
+       rises (the fourth where ``rst_n`` rises within the setup window of the
+       first).
+3      The controller drops every beat that it owes for earlier requests and
+       holds ``trace_valid`` low. Only then may it raise
+       ``trace_cancel_ready``. A controller whose read port is reset by
+       ``rst_n`` owes nothing and may tie ``trace_cancel_ready`` high.
+4      The cancel is accepted at the first rising ``clk`` edge with
+       ``trace_cancel_valid`` and ``trace_cancel_ready`` both high.
+       ``trace_cancel_valid`` falls after that edge and stays low until the
+       next ``rst_n``.
+5      From the edge after the cancel on, beats and requests follow sections
+       4.1 and 4.2.
+====== ========================================================================
+
+While the cancel is pending, ``trace_ready`` and ``trace_request_valid`` are
+low, so no beat is taken whatever ``trace_valid`` is, and
+``trace_request_ready`` has no effect. ``trace_cancel_ready`` has no effect
+while ``trace_cancel_valid`` is low. A ``rst_n`` during a pending cancel
+starts it again after its release.
+
+A ``START`` written while the cancel is pending starts the search as usual, and
+``STATUS.RUNNING`` rises, but its request waits. ``trace_request_valid`` and
+``trace_ready`` then rise just after the edge that accepts the cancel, so the
+first request of the search can be accepted at the next edge.
+
+No cancel is needed in normal operation. A search ends only after it has
+accepted every beat it requested, and ``START`` is taken only while no search
+is running, so the controller owes nothing when a new request is raised.
+``host_rst_n`` does not touch the link.
 
 5 Search function
 =================
@@ -287,6 +368,8 @@ The outcome where two requests meet on one register or memory is given below.
 - ``INTERRUPT_STATUS`` clear and a new event of the same bit in one cycle: the
   bit stays set.
 - ``INDEX_RELEASE`` of a bank that is not full is ignored.
+- ``START`` while the cancel after ``rst_n`` is pending: the search starts, and
+  its trace request waits for the cancel (section 4.3).
 
 7 Engine partition ports
 ========================

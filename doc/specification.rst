@@ -38,7 +38,20 @@ The RTL is frozen at commit ``cf1f60d``. The engine's outline is
 core, and the top's is 3047.50 um x 2031.84 um (6.19 mm2) at 8.6% of its
 placeable area (floorplan check of the release run of ``9578d3c``), both
 derived in section 10. A later change to the RTL needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. The changes made since the
+freeze are listed below.
+
+===================================================== ================================== =========
+Change                                                Reason                             Section
+===================================================== ================================== =========
+cancel handshake on the trace request port            Wapiti-TSE design review, R11      8.2
+(``trace_cancel_valid``, ``trace_cancel_ready``)
+the other domain's reset asserted in each handshake   Wapiti-TSE design review, R12      8.2
+side through a synchronizer of that side, the
+captured access and held read data left unreset, and
+a minimum length of 60 ns for ``host_rst_n`` in place of
+100 ns
+===================================================== ================================== =========
 
 2 Units
 =======
@@ -54,7 +67,7 @@ Unit                   Level  Function                                          
 ``tse_sequencer``      engine four levels, occurrence counter, timer             900
 ``tse_hit_queue``      engine 32 entries with end markers and pass tags          1,400
 ``tse_trace_writer``   top    beats to bank port 0, half allocation, boundary    2,000
-                              samples
+                              samples, cancel after reset
 ``tse_bank_control``   top    read address rotation, port 1 capture, bank clock  1,400
                               gate
 ``tse_crossbar``       top    rotating 4x4 selection of bank outputs             900
@@ -335,6 +348,29 @@ undefined data, so no function issues them. The busy halves keep them apart in
 the segment banks, the dispatcher holds a colliding host read for one cycle,
 and the BIST schedules its reads away from its writes.
 
+Every macro input other than the clocks is driven by a pin buffer (section
+10.1). The constraints hold these inputs to 0.35 ns of slew, beside the 1.0 ns
+of the whole design, and ``make sram-slew`` checks the bound on the routed
+design in every mode, because the timer takes no slew limit on a pin. The
+slews measured at ss_100C_1v60 on the routed design of the release run of
+``6900f27`` are listed below. They are the same in all three modes to within
+1 ps.
+
+============================================ ============ ===================================
+Inputs                                       Worst slew   Pin
+============================================ ============ ===================================
+``addr1[1]`` to ``[3]`` of the table         0.296 ns     ``u_checkpoint_table.u_macro/addr1[1]``
+every other input                            0.166 ns     ``u_checkpoint_table.u_macro/csb1``
+clock pins, not held to the bound            0.185 ns     ``u_segment_bank0.u_macro/clk1``
+============================================ ============ ===================================
+
+The three table address pins face the gap beside ``u_engine3``, which holds no
+cells, so their buffers stand about 100 um away, beyond the table's corner. The
+bound leaves 0.05 ns over the worst of them. The SRAM Liberty's tables end at
+0.04 ns of input and clock slew, and their setup and hold values are the same
+at every index. The macros' setup, hold and delay at the slews above are
+therefore extrapolated from the last index, and are estimates.
+
 8 Clocks, resets and modes
 ==========================
 
@@ -374,15 +410,74 @@ Reset             Clears                                   Released by
                                                            registered tree that releases all four
                                                            engines in the same cycle
 ``host_rst_n``    the host side of the register port       the ``host_clk`` synchronizer
-handshake reset   request, done and acknowledge stages     the synchronizer of each side
-                  on both sides, asserted by either reset
+handshake clear   request, busy, done and acknowledge      a synchronizer on the side's clock that
+of each side      stages of that side                      samples the other domain's reset
 ================= ======================================== =========================================
 
-The handshake reset keeps a stale synchronizer stage from completing a transfer
-into a domain in reset. Clearing the handshake stages takes 2 ``host_clk`` plus
-3 ``clk`` cycles, which is 40 + 36 = 76 ns. The minimum length of each reset is
-set at 100 ns, which spans 5 ``host_clk`` and 8 ``clk`` cycles and leaves 24 ns
-of margin. Reset tests use exactly this length.
+Each side of the register handshake clears its handshake stages at once on its
+own reset. The other domain's reset reaches them through a two-stage
+synchronizer on the side's clock, which the side's own reset clears, and then
+clears them synchronously, at the edge after the second stage. It is thus
+asserted and released at that side's clock edges, and never clears a running
+flop between edges or changes an output in mid-cycle. The request and done
+synchronizers need no clear of their own, because the other domain's reset
+clears their source at once. The handshake clear keeps a stale synchronizer
+stage from completing a transfer into a domain in reset. The access captured on
+the host side (write flag, address and write data) and the read data held in
+the ``clk`` domain for the host have no reset, so that a reset of one domain
+never changes them while the other side may still be taking them.
+
+This replaces a handshake reset that either reset pin asserted asynchronously
+on both sides (Wapiti-TSE design review, R12). There, ``host_rst_n`` falling
+just before the ``clk`` edge that performs a write cleared the ``clk`` side's
+request stage within its setup window, and ``rst_n`` dropped
+``reg_acknowledge`` asynchronously to the running ``host_clk``. Now the host
+side keeps running for two ``host_clk`` edges after ``rst_n`` falls, and a
+transfer that the ``clk`` domain completed before the fall can still be
+acknowledged in that time with its correct read data. That acknowledge is a
+full cycle or two long and is cleared at the third edge. In the same way the
+``clk`` side can still perform a transfer in the two ``clk`` edges after
+``host_rst_n`` falls, with the access that the host gave, but the host side
+never acknowledges it.
+
+A reset must last until every stage that it clears is cleared, on both sides.
+In its own domain it clears every flop at once, and in gate simulation from a
+random start the flops behind the opened clock gates clear at the next ``clk``
+edge. On the other side of the handshake it takes up to four edges of that
+side's clock: one that the asynchronous phase can cost, one for each
+synchronizer stage and one for the clear. The reset falls in its own domain at
+once, so both times run from the same instant and the longer one sets the
+length. One cycle of the other clock is added as margin. The lengths are
+derived below.
+
+=============== ======================= =========================== ======== =========
+Reset           Own domain              Other side of handshake     Needed   Minimum
+=============== ======================= =========================== ======== =========
+``rst_n``       2 ``clk`` edges, 24 ns  4 ``host_clk`` edges, 80 ns 80 ns    100 ns
+``host_rst_n``  1 ``host_clk`` edge,    4 ``clk`` edges, 48 ns      48 ns    60 ns
+                20 ns
+=============== ======================= =========================== ======== =========
+
+With these lengths the other side has cleared its handshake stages before the
+reset pin rises, and each side leaves reset two edges of its own clock after
+both domains have left reset. A request that the host still shows from before
+the reset is therefore never performed a second time into a side that has just
+left reset. Reset tests use exactly these lengths.
+
+The trace link has a reset rule of its own (Wapiti-TSE design review, R11). A
+memory controller that is not reset with ``rst_n`` can still owe beats of a
+request from before the reset, and these were taken as the next search's trace.
+In the failing case a search requested 6,400 beats, ``rst_n`` alone cut it
+after 1,000, and the controller sent the other 5,400 as soon as the next search
+raised ``trace_ready``. After every release of ``rst_n`` the trace writer now
+raises ``trace_cancel_valid``, and it takes no beat and raises no request until
+the controller, having dropped every owed beat, accepts the cancel. A search
+started in the meantime runs, and its request waits for the cancel. Two flops
+hold the cancel, and its done flag gates ``trace_ready`` and
+``trace_request_valid``. In normal operation no cancel is needed, because a
+search ends only after its last requested beat and ``START`` is taken only
+while no search runs. The handshake is given in the Wapiti-TSE interface
+specification, section 4.3.
 
 The engine's root clock gate and the dispatcher's receive buffer gate also
 open while their domain is in reset. A simulated flop whose asynchronous reset
@@ -410,6 +505,59 @@ Mode       ``test_mode``  ``test_scan_enable`` ``test_bist_mode`` Levels
 
 ``test_mode`` and ``test_scan_enable`` are static in each mode and are held by
 case analysis.
+
+8.4 Clock tree
+--------------
+
+The top's tree carries ``clk`` from its port to the top's registers, to the
+bank clock gate of each macro and to the clock port of each engine, where the
+engine's own tree takes over. The insertion delays of the rising edge, timed
+on both levels as one design with their extracted parasitics at ss_100C_1v60,
+are listed below in ns. They were measured on the routed design of the release
+run of ``6900f27`` and are the same in all three modes. Skew is the spread of
+the late arrivals within a group, and the offset is the group's mean less the
+mean of the top's registers.
+
+========================= =========== ========= ======= ======= ======= ========
+Group                     Clock pins  Earliest  Latest  Mean    Skew    Offset
+========================= =========== ========= ======= ======= ======= ========
+``u_engine0``             4,348       4.939     5.541   5.233   0.082   -0.155
+``u_engine1``             4,348       4.807     5.395   5.094   0.082   -0.294
+``u_engine2``             4,348       4.809     5.397   5.096   0.082   -0.292
+``u_engine3``             4,348       4.793     5.379   5.079   0.082   -0.309
+SRAM clock pins           14          5.126     6.008   5.546   0.342   +0.157
+top registers             3,153       4.914     5.813   5.388   0.381   0
+========================= =========== ========= ======= ======= ======= ========
+
+Over all groups the late arrivals spread by 0.710 ns and the group means by
+0.466 ns. The SRAM clock pins come last, because each bank clock gate and the
+buffers behind it lie between the tree and the pins.
+
+Every path that a falling edge of ``clk`` launches or captures is a bank read,
+from ``dout1`` after the falling edge at ``clk1`` to the bank output register
+on the next rising edge. The worst slack of each macro's reads in ``func`` and
+``bist`` on the same design is listed below in ns, with the insertion delays
+of the falling edge at ``clk1`` and of the rising edge at the capturing
+register. Setup takes the late launch and the early capture, hold the
+reverse. In ``shift`` the 40 ns clock adds 14 ns to every slack.
+
+====================== ======= ======== ========== ======= ======== ==========
+Macro                  Setup   ``clk1`` Register   Hold    ``clk1`` Register
+====================== ======= ======== ========== ======= ======== ==========
+``u_segment_bank0``    3.772   5.612    5.022      6.246   5.077    5.722
+``u_segment_bank1``    4.328   5.540    5.002      6.216   5.012    5.658
+``u_segment_bank2``    4.164   5.465    4.995      6.473   4.945    5.536
+``u_segment_bank3``    3.884   5.550    5.214      6.190   5.022    5.813
+``u_index_bank0``      4.703   5.408    4.925      6.108   4.893    5.562
+``u_index_bank1``      3.901   5.340    4.924      6.645   4.831    5.441
+``u_checkpoint_table`` 4.009   5.318    4.917      6.609   4.811    5.537
+====================== ======= ======== ========== ======= ======== ==========
+
+In the setup checks ``clk1`` falls up to 0.59 ns after the capturing register's
+clock rises, counted from each edge, and that time comes off the 5.17 ns
+remainder of section 6. These slacks rest on the typical SRAM view and are
+estimates. ``make clock-tree`` measures both tables on the routed design and
+fails on a negative slack or on a group with no timed clock pin.
 
 9 Boundaries and port budgets
 =============================

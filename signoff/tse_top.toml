@@ -6,7 +6,10 @@
 # (make power-sources).
 include  = ["signoff/tse_top.limits.toml", "signoff/tse_top.power.toml"]
 design   = "designs/tse_top.json"
-patience = 3
+# The prover takes more than three of its minutes on five mutants that
+# change no output (signoff/pending gives why for each), and leaves them
+# survivors undecided, so every time-out is doubled once more.
+patience = 6
 
 # The top's build, the engine's views and the engine's own sign-off, as
 # make signoff writes them; a trial run may name others
@@ -100,7 +103,7 @@ load_ff   = 20
 
 [[timing.macro_pin]]
 name   = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
-reason = "the SRAM Liberty limits these pins to 0.04 ns, beyond its own tables and met by no cell; they are held to the SDC's 1.0 ns"
+reason = "the SRAM Liberty limits these pins to 0.04 ns, the last index of its own tables, which no cell meets. Sign-off holds them to the SDC's 1.0 ns, and the project's SRAM slew check holds every SRAM input to the tighter bound that the SDC sets for them"
 
 # ----------------------------------------------------------------------
 # Scan
@@ -137,6 +140,14 @@ reason = "in scan shift every synchronizer output and engine reset leaf selects 
 scheme = "synchroniser"
 from   = ["u_register_block.host_request_q", "u_register_block.done_q", "u_register_block.interrupt_q"]
 reason = "four-phase register handshake and level interrupt, one bit each"
+
+# Each domain's released reset reaches the other side of the handshake
+# through a two-flop synchronizer on that side's clock, and clears its
+# stages at an edge.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_synchronizer.stage2_q", "u_register_block.u_host_reset_synchronizer.stage2_q"]
+reason = "the handshake reset of the domain not in reset, asserted through that domain's own synchronizer"
 
 # Address, write data and read data are held from the request until done
 # returns, and are taken only after the synchronized strobe.

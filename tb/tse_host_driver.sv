@@ -21,13 +21,19 @@ module tse_host_driver (
   // Settings and record
   // ----------------------------------------------------------------------
 
-  int unsigned timeout_cycles   = 2000;
-  int unsigned idle_spread      = 0;
+  int unsigned timeout_cycles    = 2000;
+  int unsigned idle_spread       = 0;
   bit          keep_across_reset = 0;
 
-  longint      transfers        = 0;
-  longint      host_cycles      = 0;
-  string       failure          = "";
+  // rst_n clears the host side of the handshake at this host_clk edge
+  // after its fall
+  int unsigned clock_reset_edges = 3;
+
+  longint      transfers         = 0;
+  longint      host_cycles       = 0;
+  realtime     acknowledge_times  [$];
+  realtime     acknowledge_widths [$];
+  string       failure           = "";
 
   function automatic void note(input string text);
     if (failure == "") begin
@@ -165,14 +171,36 @@ module tse_host_driver (
   // Port monitor
   // ----------------------------------------------------------------------
 
+  // Every pulse of the acknowledge is logged as it happens, one that a
+  // reset clears between host_clk edges included
+  realtime rise_time;
+
+  always @(posedge reg_acknowledge) begin
+    if (reg_acknowledge === 1'b1) begin
+      rise_time = $realtime;
+      acknowledge_times.push_back(rise_time);
+      acknowledge_widths.push_back(-1.0);
+    end
+  end
+
+  always @(negedge reg_acknowledge) begin
+    if (acknowledge_widths.size() != 0 && acknowledge_widths[$] < 0.0) begin
+      acknowledge_widths[$] = $realtime - rise_time;
+    end
+  end
+
   // The acknowledge rises only on a request and falls only after it or
-  // in a reset, read data holds while it is high, and reg_interrupt is low
-  // during host_rst_n and at the first edge after it.
+  // in a reset, and read data holds while it is high. From the fall of
+  // host_rst_n until the host side leaves reset, at the fourth edge after
+  // the rise, the acknowledge and the interrupt are low. After the edge at
+  // which rst_n reaches the host side the acknowledge is low.
   logic        request_q     = 0;
   logic        acknowledge_q = 0;
-  logic        host_reset_q  = 1;
   logic [31:0] read_data_q   = '0;
   int unsigned host_edges_in_reset = 0;
+  int unsigned host_rise_edges     = 0;
+  int unsigned judged_edge;
+  bit          started             = 0;
   bit          judged;
 
   always @(posedge host_clk) begin
@@ -184,20 +212,28 @@ module tse_host_driver (
     end
     // A reset that starts low acts only at the first clock edges in
     // simulation, so the outputs are judged from the third edge of a
-    // reset on.
+    // reset on at the earliest.
+    judged_edge = (clock_reset_edges < 2) ? 3 : clock_reset_edges + 1;
     if (!rst_n || !host_rst_n) begin
-      if (host_edges_in_reset < 3) begin
+      if (host_edges_in_reset < judged_edge) begin
         host_edges_in_reset++;
       end
     end else begin
       host_edges_in_reset = 0;
     end
-    judged = (rst_n && host_rst_n) || host_edges_in_reset >= 3;
+    judged = (rst_n && host_rst_n) || host_edges_in_reset >= judged_edge;
     if ((!rst_n || !host_rst_n) && judged && reg_acknowledge === 1'b1) begin
       note($sformatf("host: reg_acknowledge high during %s", !rst_n ? "rst_n" : "host_rst_n"));
     end
-    if ((host_rst_n ? host_reset_q : judged) && reg_interrupt === 1'b1) begin
-      note("host: reg_interrupt high during host_rst_n");
+    if (!host_rst_n) begin
+      host_rise_edges = 0;
+    end else if (host_rise_edges < 5) begin
+      host_rise_edges++;
+    end
+    started = started || (rst_n && host_rst_n);
+    if (started && host_rise_edges <= 4 && (reg_acknowledge === 1'b1 || reg_interrupt === 1'b1)) begin
+      note($sformatf("host: %s high %s", (reg_acknowledge === 1'b1) ? "reg_acknowledge" : "reg_interrupt",
+                     !host_rst_n ? "during host_rst_n" : "before the host side left host_rst_n"));
     end
     if (judged && reg_acknowledge === 1'b1 && !acknowledge_q && !request_q) begin
       note("host: reg_acknowledge rose with no request");
@@ -211,7 +247,6 @@ module tse_host_driver (
     request_q     <= reg_request;
     acknowledge_q <= reg_acknowledge;
     read_data_q   <= reg_read_data;
-    host_reset_q  <= !host_rst_n;
   end
 
 endmodule

@@ -18,6 +18,7 @@ module tse_reset_check_tb;
   logic         trace_valid         = 0;
   logic [127:0] trace_data          = '0;
   logic         trace_request_ready = 0;
+  logic         trace_cancel_ready  = 0;
   logic         reg_request         = 0;
   logic         reg_write           = 0;
   logic [15:0]  reg_address         = '0;
@@ -31,6 +32,7 @@ module tse_reset_check_tb;
   logic         trace_request_valid;
   logic [29:0]  trace_request_beat;
   logic [29:0]  trace_request_count;
+  logic         trace_cancel_valid;
   logic         reg_acknowledge;
   logic [31:0]  reg_read_data;
   logic         reg_interrupt;
@@ -53,6 +55,8 @@ module tse_reset_check_tb;
     .trace_request_ready (trace_request_ready),
     .trace_request_beat  (trace_request_beat),
     .trace_request_count (trace_request_count),
+    .trace_cancel_valid  (trace_cancel_valid),
+    .trace_cancel_ready  (trace_cancel_ready),
     .reg_request         (reg_request),
     .reg_write           (reg_write),
     .reg_address         (reg_address),
@@ -91,13 +95,28 @@ module tse_reset_check_tb;
     end
   end
 
+  // The cancel after rst_n is 0 in the reset, known while the domain
+  // leaves it, 1 until the bench accepts it and 0 after
+  typedef enum {CANCEL_IN_RESET, CANCEL_RISING, CANCEL_PENDING, CANCEL_ACCEPTED} cancel_phase_t;
+  cancel_phase_t cancel_phase = CANCEL_IN_RESET;
+
+  always @(posedge clk) begin
+    if (checking && (trace_cancel_valid === 1'bx || trace_cancel_valid === 1'bz
+                     || (cancel_phase == CANCEL_IN_RESET && trace_cancel_valid !== 1'b0)
+                     || (cancel_phase == CANCEL_PENDING && trace_cancel_valid !== 1'b1)
+                     || (cancel_phase == CANCEL_ACCEPTED && trace_cancel_valid !== 1'b0))) begin
+      faults++;
+      $error("trace_cancel_valid %b after reset, in phase %s", trace_cancel_valid, cancel_phase.name());
+    end
+  end
+
   // ----------------------------------------------------------------------
   // Sequence
   // ----------------------------------------------------------------------
 
   // Both resets fall 1 ns after the start and are held for their minimum
-  // length. Every control output must be known from the second clk edge
-  // of the reset on.
+  // lengths, 80 ns and 48 ns. Every control output must be known from the
+  // second clk edge of the reset on.
   initial begin
     #1.0;
     rst_n      = 0;
@@ -105,10 +124,23 @@ module tse_reset_check_tb;
     @(posedge clk);
     @(posedge clk);
     checking = 1;
-    #100.0;
-    rst_n      = 1;
+    #31.0;
     host_rst_n = 1;
-    repeat (200) @(posedge clk);
+    #32.0;
+    rst_n = 1;
+    cancel_phase = CANCEL_RISING;
+    repeat (8) @(posedge clk);
+    cancel_phase = CANCEL_PENDING;
+    repeat (100) @(posedge clk);
+
+    // The cancel is accepted at one edge
+    #1.0;
+    trace_cancel_ready = 1;
+    @(posedge clk);
+    #1.0;
+    trace_cancel_ready = 0;
+    cancel_phase       = CANCEL_ACCEPTED;
+    repeat (100) @(posedge clk);
 
     // One register read of ID
     @(posedge host_clk);

@@ -45,12 +45,20 @@ module tse_top_tb;
   real    clk_period   = 12.0;
   real    host_period  = 20.0;
   real    host_phase   = 7.0;
-  real    reset_length = 100.0;
+  real    clock_reset_length = 100.0;
+  real    host_reset_length  = 60.0;
+
+  // rst_n reaches the host side of the register port through a
+  // synchronizer on host_clk and clears it at this edge after its fall
+  int     host_reset_edges = 3;
 
   logic   clk          = 0;
   logic   host_clk     = 0;
   logic   rst_n        = 1;
   logic   host_rst_n   = 1;
+
+  // The memory controller is reset once, at the start of the run
+  logic   controller_rst_n = 0;
 
   logic         test_mode        = 0;
   logic         test_scan_enable = 0;
@@ -71,6 +79,8 @@ module tse_top_tb;
   logic         trace_request_ready;
   logic [29:0]  trace_request_beat;
   logic [29:0]  trace_request_count;
+  logic         trace_cancel_valid;
+  logic         trace_cancel_ready;
   logic         reg_request;
   logic         reg_write;
   logic [15:0]  reg_address;
@@ -91,6 +101,8 @@ module tse_top_tb;
     .trace_request_ready (trace_request_ready),
     .trace_request_beat  (trace_request_beat),
     .trace_request_count (trace_request_count),
+    .trace_cancel_valid  (trace_cancel_valid),
+    .trace_cancel_ready  (trace_cancel_ready),
     .reg_request         (reg_request),
     .reg_write           (reg_write),
     .reg_address         (reg_address),
@@ -109,6 +121,7 @@ module tse_top_tb;
 
   tse_link_driver link (
     .clk                 (clk),
+    .controller_rst_n    (controller_rst_n),
     .rst_n               (rst_n),
     .trace_valid         (trace_valid),
     .trace_ready         (trace_ready),
@@ -116,7 +129,9 @@ module tse_top_tb;
     .trace_request_valid (trace_request_valid),
     .trace_request_ready (trace_request_ready),
     .trace_request_beat  (trace_request_beat),
-    .trace_request_count (trace_request_count)
+    .trace_request_count (trace_request_count),
+    .trace_cancel_valid  (trace_cancel_valid),
+    .trace_cancel_ready  (trace_cancel_ready)
   );
 
   tse_host_driver host (
@@ -140,6 +155,8 @@ module tse_top_tb;
   int      seed               = 1;
   bit      reset_acted        = 0;
   realtime reset_release_time = 0;
+  realtime reset_fall_time    = 0;
+  realtime host_reset_time    = 0;
 
   // ----------------------------------------------------------------------
   // Bench procedures
@@ -316,20 +333,32 @@ module tse_top_tb;
     // Resets
     // ----------------------------------------------------------------------
 
-    static task automatic pulse_resets(input bit clock_reset, input bit host_reset, input real length);
+    // Each reset at its minimum length; together they fall at once
+    static task automatic pulse_resets(input bit clock_reset, input bit host_reset);
       void'(keep_assignments(0));
+      reset_fall_time = $realtime;
+      host_reset_time = host_reset ? $realtime : 1.0e12;
       if (clock_reset) begin
         rst_n = 0;
       end
       if (host_reset) begin
         host_rst_n = 0;
       end
-      #(length);
-      rst_n      = 1;
-      host_rst_n = 1;
-      if (clock_reset) begin
-        clock_domain_reset();
-      end
+      fork
+        begin
+          if (clock_reset) begin
+            #(clock_reset_length);
+            rst_n = 1;
+            clock_domain_reset();
+          end
+        end
+        begin
+          if (host_reset) begin
+            #(host_reset_length);
+            host_rst_n = 1;
+          end
+        end
+      join
     endtask
 
     // ----------------------------------------------------------------------
@@ -772,14 +801,76 @@ module tse_top_tb;
                replays_wanted, expected.hits.size(), link.stall_cycles, link_mbytes_per_s());
     endtask
 
-    // A chain of two, then chains of three and two and single replays
+    // Lone replays in a search of 34 segments. An arming pattern at offset
+    // 250 with a level 1 timeout of 100 keeps exactly the next segment away
+    // from idle. The link stalls when the replayed segment's half is wanted
+    // again, eight segments later, so the search runs on past that.
+    static task automatic lone_replay_search(input int first_replay, input int second_replay,
+                                             output longint stall_cycles);
+      bit [23:0] first;
+      int        replays;
+      void'(keep_assignments(0));
+
+      first = 24'd1100;
+      load_config(replay_config(16'd100));
+      build_trace(first, 34);
+      foreach (trace[i]) begin
+        trace[i] = scrub_replay_patterns(trace[i]);
+      end
+      replays = 0;
+      if (first_replay > 0) begin
+        place_pattern(first + 24'(first_replay - 1), 250, 0);
+        replays++;
+      end
+      if (second_replay > 0) begin
+        place_pattern(first + 24'(second_replay - 1), 250, 0);
+        replays++;
+      end
+      prepare_search(first, 34, 32'h0);
+      if (expected.replays != replays) begin
+        fail($sformatf("bench: lone replay trace gives %0d replays, not %0d", expected.replays, replays));
+      end
+      start_search();
+      service_search();
+      stall_cycles = link.stall_cycles;
+    endtask
+
+    // A stall cycle is a clk cycle in which the controller offers a beat and
+    // trace_ready refuses it. The link never pauses in these searches, so
+    // the stall cycles are all the cycles that a search takes beyond one a
+    // beat. The chained figure is the stall cycles of two searches, with a
+    // chain of two and with chains of three and two and single replays,
+    // over their ten replays. A lone replay is the only replay of its
+    // search, and its cost is the stall cycles of that search less those
+    // of the same search without it. A later replay comes 16 to 19 segments
+    // after a lone one, and its cost is measured against the search with the
+    // lone one alone. The engine that it falls on relative to the first
+    // sets that cost, so the four distances cover the four engines.
     static task automatic test_replays();
       longint two;
       longint eight;
+      longint none;
+      longint lone;
+      longint later;
+      longint later_sum;
       void'(keep_assignments(0));
       replay_search(2, two);
       replay_search(8, eight);
       $display("FIGURE link_stall_cycles_per_replay %0.1f", real'(two + eight) / 10.0);
+
+      lone_replay_search(0, 0, none);
+      if (none != 0) begin
+        fail($sformatf("trace_ready low for %0d cycles of a search without replays or full banks", none));
+      end
+      lone_replay_search(5, 0, lone);
+      $display("FIGURE replay_lone_stall_cycles %0.1f", real'(lone - none));
+      later_sum = 0;
+      for (int distance = 16; distance < 20; distance++) begin
+        lone_replay_search(5, 5 + distance, later);
+        $display("replays: a replay %0d segments after a lone one costs %0d stall cycles", distance, later - lone);
+        later_sum += later - lone;
+      end
+      $display("FIGURE replay_later_stall_cycles %0.1f", real'(later_sum) / 4.0);
     endtask
 
     // ----------------------------------------------------------------------
@@ -1280,23 +1371,40 @@ module tse_top_tb;
     // Test: resets
     // ----------------------------------------------------------------------
 
-    // A reset of minimum length in each clk cycle of a write, a register
-    // read and a memory read; the request is dropped or kept across it.
+    // A reset of minimum length in each clk cycle of a register write, a
+    // register read and a memory read, at a random point of the cycle and
+    // after a random number of idle host cycles. The request is dropped at
+    // the cut or kept across the reset. A dropped request is never
+    // acknowledged and a kept one is served once. The first access after
+    // the reset is raised in the reset's first host_clk cycle and reads a
+    // register that was just given a random value, which rst_n must clear
+    // and host_rst_n alone must keep.
     static task automatic reset_sweep(input bit clock_reset, input bit host_reset);
       realtime   begin_time;
       int        span;
+      int        step;
       bit [31:0] data;
       bit [31:0] pattern;
       bit [31:0] old_state;
       bit [31:0] table_word;
       bit [31:0] status_before;
+      bit [31:0] value_before;
+      bit [31:0] expected_value;
+      realtime   release_time;
+      int        early;
+      int        late;
+      bit        missed;
+      string     outcome;
       bit        cut;
       bit        keep;
       bit        write;
       bit [15:0] address;
+      bit [15:0] first_address;
+      bit [15:0] first_reads[3];
       bit [7:0]  table_address;
       void'(keep_assignments(0));
 
+      first_reads = '{START_SEGMENT_ADDRESS, SEGMENT_COUNT_ADDRESS, INTERRUPT_ENABLE_ADDRESS};
       read_register(STATUS_ADDRESS, status_before);
       begin_time = $realtime;
       read_register(ID_ADDRESS, data);
@@ -1309,20 +1417,36 @@ module tse_top_tb;
         end
       end
 
+      step = 0;
       for (int k = 0; k <= span; k++) begin
         for (int kind = 0; kind < 3; kind++) begin
           write   = (kind == 0);
           address = (kind == 0) ? START_STATE_ADDRESS : (kind == 1) ? ID_ADDRESS : TABLE_BASE + 16'(table_address);
           pattern = {8'(k), 8'(kind), 16'($urandom)};
+          keep    = (k + kind) % 2;
+
+          // Random start state of the register read first after the reset
+          first_address = first_reads[step % 3];
+          step++;
+          case (first_address)
+            START_SEGMENT_ADDRESS:    write_register(first_address, 32'($urandom_range(1, 24'hFFFFFF)));
+            SEGMENT_COUNT_ADDRESS:    write_register(first_address, 32'($urandom_range(1, 24'hFFFFFF)));
+            default:                  write_register(first_address, 32'($urandom_range(1, 7)));
+          endcase
+          read_register(first_address, value_before);
+          host.wait_cycles($urandom_range(2));
           old_state  = model_start_state;
           table_word = table_content[table_address];
-          host.keep_across_reset = (k + kind) % 2 == 1;
+          host.acknowledge_times  = {};
+          host.acknowledge_widths = {};
+          host.keep_across_reset = keep;
 
           fork
             host.transfer(write, address, pattern, data, cut);
             begin
-              #(real'(k) * clk_period + 1.03);
-              pulse_resets(clock_reset, host_reset, reset_length);
+              #(real'(k) * clk_period + real'($urandom_range(50, 1150)) / 100.0);
+              pulse_resets(clock_reset, host_reset);
+              release_time = $realtime;
             end
           join
           host.keep_across_reset = 0;
@@ -1330,30 +1454,62 @@ module tse_top_tb;
             fail(host.failure);
           end
 
-          // Outcome of the cut transfer
-          keep = (k + kind) % 2;
+          // Acknowledges of the transfer. None may rise from the time the
+          // reset reaches the host side until it ends. One that rose before
+          // completed the transfer, even where the host saw the reset first,
+          // and one that rose after it served a kept request. The host
+          // samples 1 ns after the host_clk edge, so it can miss one that a
+          // reset clears at once; it then keeps a kept request, which is
+          // served again.
+          early = 0;
+          late  = 0;
+          foreach (host.acknowledge_times[i]) begin
+            if (host.acknowledge_times[i] < host_reset_time) begin
+              early++;
+              missed = host.acknowledge_widths[i] < host.output_delay;
+            end else if (host.acknowledge_times[i] < release_time) begin
+              fail($sformatf("reg_acknowledge rose %0.2f ns after a reset in cycle %0d fell, for %0.2f ns",
+                             host.acknowledge_times[i] - reset_fall_time, k, host.acknowledge_widths[i]));
+            end else begin
+              late++;
+            end
+          end
+          outcome = !cut ? "completed before" : keep ? "kept across" : "dropped at";
+          if (early > 1 || late > 1 || (!cut && (early != 1 || late != 0)) || (cut && !keep && late != 0)
+              || (cut && keep && (early + late == 0 || (early == 1 && late == 1 && !missed)))) begin
+            fail($sformatf("%0d acknowledges before and %0d after a reset in cycle %0d, for a transfer %s it",
+                           early, late, k, outcome));
+          end
           if (!cut || keep) begin
             if (kind == 1 && data !== ID_VALUE) begin
               fail($sformatf("read of ID across a reset in cycle %0d gave %s", k, hex(data)));
             end
-            if (kind == 2 && (!cut || !clock_reset) && data !== table_word) begin
+            if (kind == 2 && (!cut || early == 1 || !clock_reset) && data !== table_word) begin
               fail($sformatf("read of checkpoint word %0d across a reset in cycle %0d gave %s, expected %s",
                              table_address, k, hex(data), hex(table_word)));
             end
           end
 
-          // First host_clk cycle after the reset
+          // First host_clk cycle after the reset, unless the kept request
+          // is that access
+          read_register(first_address, data);
+          expected_value = clock_reset ? 32'h0 : value_before;
+          if (data !== expected_value) begin
+            fail($sformatf("first read after a reset in cycle %0d: 0x%04h gave %s, expected %s",
+                           k, first_address, hex(data), hex(expected_value)));
+          end
+
           read_register(START_STATE_ADDRESS, data);
           if (write) begin
-            if ((cut && keep) || (!cut && !clock_reset)) begin
+            if (late == 1 || (early == 1 && !clock_reset)) begin
               if (data !== pattern) begin
                 fail($sformatf("write %s a reset in cycle %0d: START_STATE %s, expected %s",
-                               cut ? "kept across" : "completed before", k, hex(data), hex(pattern)));
+                               (late == 1) ? "served after" : "completed before", k, hex(data), hex(pattern)));
               end
             end else if (clock_reset) begin
               if (data !== 32'h0) begin
-                fail($sformatf("write cut by rst_n in cycle %0d: START_STATE %s, expected the reset value",
-                               k, hex(data)));
+                fail($sformatf("write %s rst_n in cycle %0d: START_STATE %s, expected the reset value",
+                               (early == 1) ? "completed before" : "cut by", k, hex(data)));
               end
             end else if (data !== old_state && data !== pattern) begin
               fail($sformatf("write cut by host_rst_n in cycle %0d: START_STATE %s, expected %s or %s",
@@ -1407,7 +1563,7 @@ module tse_top_tb;
         host.transfer(0, STATUS_ADDRESS, 32'h0, status, cut);
         begin
           #(real'(2 + cut_beat % 11) * clk_period + 1.3);
-          pulse_resets(clock_reset, host_reset, reset_length);
+          pulse_resets(clock_reset, host_reset);
         end
       join
       link.request_latency = 0;
@@ -1437,6 +1593,98 @@ module tse_top_tb;
         expect_register(INTERRUPT_ENABLE_ADDRESS, {29'd0, model_interrupt_enable}, "INTERRUPT_ENABLE after host_rst_n");
         service_search();
       end
+    endtask
+
+    // rst_n alone cuts a request of 100 segments at the beat given. The
+    // controller keeps the beats it owes across the reset until the top
+    // cancels them, and the next search, over other segments with patterns
+    // of its own, must see only its own trace. With start_early a second
+    // rst_n strikes while the cancel is pending, and the START is written
+    // while the cancel after it is still pending. The request must then
+    // rise just after the edge that accepts the cancel.
+    static task automatic reset_long_request(input bit host_reset, input int cut_beat,
+                                             input int unsigned cancel_latency, input bit start_early);
+      longint owed;
+      longint dropped;
+      int     cancels;
+      int     waited;
+      void'(keep_assignments(0));
+
+      load_config(replay_config(16'd300));
+      build_trace(24'd4000, 100);
+      foreach (trace[i]) begin
+        trace[i] = scrub_replay_patterns(trace[i]);
+      end
+      for (int s = 3; s < 100; s += 7) begin
+        place_pattern(24'd4000 + 24'(s), 250, 0);
+        place_pattern(24'd4001 + 24'(s), 20, 1);
+      end
+      link.gap_percent = 5;
+      prepare_search(24'd4000, 100, 32'h0);
+      start_search();
+
+      waited = 0;
+      while (link.beats_accepted < cut_beat && waited < 200000) begin
+        @(posedge clk);
+        waited++;
+      end
+      #(real'($urandom_range(100, 1100)) / 100.0);
+      owed    = 64 * 100 + 1 - link.beats_accepted;
+      cancels = link.cancels;
+      dropped = link.dropped_beats;
+      link.cancel_latency = cancel_latency;
+      pulse_resets(1, host_reset);
+      if (start_early) begin
+        repeat ($urandom_range(20, 200)) @(posedge clk);
+        if (!link.cancel_owed) begin
+          fail("bench: the cancel was accepted before the second rst_n");
+        end
+        #(real'($urandom_range(100, 1100)) / 100.0);
+        pulse_resets(1, 0);
+      end
+      forget_memories();
+
+      // The next search, from the first access after the reset
+      load_config(replay_config(16'd300));
+      build_trace(24'd5000, 8);
+      foreach (trace[i]) begin
+        trace[i] = scrub_replay_patterns(trace[i]);
+      end
+      place_pattern(24'd5000, 30, 0);
+      place_pattern(24'd5000, 31, 1);
+      place_pattern(24'd5000, 32, 1);
+      place_pattern(24'd5002, 251, 0);
+      place_pattern(24'd5003, 9, 1);
+      place_pattern(24'd5003, 10, 1);
+      place_pattern(24'd5006, 200, 0);
+      place_pattern(24'd5006, 201, 1);
+      place_pattern(24'd5006, 202, 1);
+      prepare_search(24'd5000, 8, 32'h0);
+      if (expected.hits.size() != 3 || expected.replays != 1) begin
+        fail($sformatf("bench: search after the cut gives %0d hits and %0d replays, not 3 and 1",
+                       expected.hits.size(), expected.replays));
+      end
+      start_search();
+      if (start_early && !link.cancel_owed) begin
+        fail("bench: the cancel was accepted before START; its latency is too short for this case");
+      end
+      service_search();
+
+      if (link.cancels != cancels + 1) begin
+        fail($sformatf("%0d cancels accepted after the cut", link.cancels - cancels));
+      end
+      if (link.dropped_beats - dropped != owed) begin
+        fail($sformatf("the cancel dropped %0d beats where %0d were owed", link.dropped_beats - dropped, owed));
+      end
+      if (start_early && link.request_edge != 1) begin
+        fail($sformatf("trace_request_valid first seen %0d clk edges after the cancel, not at the next edge",
+                       link.request_edge));
+      end
+      $display("resets: rst_n%s at beat %0d of 6401, %0d beats dropped by the cancel%s",
+               host_reset ? " with host_rst_n" : "", 6401 - owed, owed,
+               start_early ? ", rst_n again and START while the cancel was pending" : "");
+      link.cancel_latency = 0;
+      link.gap_percent    = 0;
     endtask
 
     // host_rst_n held over the end of a search: the interrupt is low
@@ -1481,6 +1729,13 @@ module tse_top_tb;
       reset_search(clock_reset, host_reset, 0, 400);
       reset_search(clock_reset, host_reset, 300, 0);
       reset_search(clock_reset, host_reset, 700, 0);
+      if (clock_reset) begin
+        reset_long_request(host_reset, $urandom_range(1000, 6000), $urandom_range(40), 0);
+      end
+      if (clock_reset && !host_reset) begin
+        reset_long_request(0, $urandom_range(64, 900), 2000, 1);
+        reset_long_request(0, $urandom_range(3000, 6300), $urandom_range(200), 0);
+      end
       if (host_reset && !clock_reset) begin
         reset_over_done();
       end
@@ -1513,9 +1768,10 @@ module tse_top_tb;
       end
 
       test_mode = 1;
+      link.cancel_edge_checked = 0;
       repeat (3) @(posedge clk);
       #(1.3);
-      pulse_resets(1, 1, reset_length);
+      pulse_resets(1, 1);
       repeat (8) @(posedge clk);
       test_mode = 0;
       for (int a = 1; a <= 12; a++) begin
@@ -1540,6 +1796,7 @@ module tse_top_tb;
       end
       start_search();
       service_search();
+      link.cancel_edge_checked = 1;
     endtask
 
     // ----------------------------------------------------------------------
@@ -1592,9 +1849,9 @@ module tse_top_tb;
       // here are clear of the stuck cell of the fault run
       @(negedge clk);
       rst_n = 0;
-      #(reset_length / 2.0);
+      #(clock_reset_length / 2.0);
       test_bist_mode = 0;
-      #(reset_length / 2.0);
+      #(clock_reset_length / 2.0);
       rst_n = 1;
       clock_domain_reset();
       if (test_bist_done !== 1'b0 || test_bist_fail !== 1'b0) begin
@@ -2086,6 +2343,20 @@ module tse_top_tb;
 
   endclass
 
+  // Time at which the last reset reached the host side of the register port
+  int host_edges_after_fall = 0;
+
+  always @(posedge host_clk) begin
+    if (rst_n && host_rst_n) begin
+      host_edges_after_fall = 0;
+    end else if (host_edges_after_fall < host_reset_edges) begin
+      host_edges_after_fall++;
+      if (host_edges_after_fall == host_reset_edges && host_rst_n) begin
+        host_reset_time = $realtime;
+      end
+    end
+  end
+
   // First failure seen by a driver ends the run
   always @(posedge clk) begin
     if (link.failure != "") begin
@@ -2114,6 +2385,8 @@ module tse_top_tb;
     host_phase  = 1.0 + real'($urandom_range(170)) / 10.0;
     watchdog_ns = 8.0e6;
     test_bist_mode = (test_name == "bist");
+    link.cancel_ready_tied = (test_name == "bist" || test_name == "registers");
+    host.clock_reset_edges = host_reset_edges;
     if (test_name == "resets_host" || test_name == "resets_both") begin
       host_period = 19.9;
     end
@@ -2136,9 +2409,10 @@ module tse_top_tb;
     #(1.0);
     rst_n      = 0;
     host_rst_n = 0;
-    #(2.0 * reset_length);
+    #(2.0 * clock_reset_length);
     @(negedge clk);
-    rst_n = 1;
+    rst_n            = 1;
+    controller_rst_n = 1;
     @(posedge clk);
     reset_release_time = $realtime;
     #(0.37 * host_period);

@@ -6,7 +6,6 @@ module tse_register_block (
   input  logic        host_clk,
   input  logic        host_rst_n,
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        test_scan_enable,
@@ -86,32 +85,45 @@ module tse_register_block (
   // ----------------------------------------------------------------------
   // Handshake resets
   // ----------------------------------------------------------------------
-  // Either reset pin clears both sides of the handshake. Each side leaves
-  // reset through its own synchronizer, and the clk side also waits for the
-  // registers' own reset.
+  // Each side clears its handshake stages at once on its own reset. The
+  // other domain's reset is sampled by a synchronizer on the side's own
+  // clock and clears the stages at a clock edge, so it never cuts a
+  // running flop between edges or an output in mid-cycle.
 
-  logic port_reset_n_in;
-  logic host_port_rst_n;
-  logic clk_handshake_rst_n;
-  logic clk_port_rst_n;
-
-  assign port_reset_n_in = rst_n & host_rst_n;
+  // The own reset of each side is also the other side's synchronizer input
+  /* verilator lint_off SYNCASYNCNET */
+  logic host_domain_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
+  logic clk_reset_in_host_n;
+  logic host_reset_in_clk_n;
+  logic host_handshake_run;
+  logic clk_handshake_run;
 
   tse_reset_synchronizer u_host_reset_synchronizer (
     .clk         (host_clk),
-    .reset_n_in  (port_reset_n_in),
+    .reset_n_in  (host_rst_n),
     .test_mode   (test_mode),
-    .reset_n_out (host_port_rst_n)
+    .reset_n_out (host_domain_rst_n)
   );
 
-  tse_reset_synchronizer u_clk_reset_synchronizer (
-    .clk         (clk),
-    .reset_n_in  (port_reset_n_in),
-    .test_mode   (test_mode),
-    .reset_n_out (clk_handshake_rst_n)
+  tse_synchronizer u_clk_reset_crossing (
+    .clk      (host_clk),
+    .rst_n    (host_domain_rst_n),
+    .data_in  (clk_rst_n),
+    .data_out (clk_reset_in_host_n)
   );
 
-  assign clk_port_rst_n = clk_handshake_rst_n & clk_rst_n;
+  tse_synchronizer u_host_reset_crossing (
+    .clk      (clk),
+    .rst_n    (clk_rst_n),
+    .data_in  (host_domain_rst_n),
+    .data_out (host_reset_in_clk_n)
+  );
+
+  // Test mode takes the other side's reset pin, through the bypass of its
+  // own synchronizer
+  assign host_handshake_run = test_mode ? clk_rst_n : clk_reset_in_host_n;
+  assign clk_handshake_run  = test_mode ? host_domain_rst_n : host_reset_in_clk_n;
 
   // ----------------------------------------------------------------------
   // Host side
@@ -132,34 +144,39 @@ module tse_register_block (
   assign host_start  = request_pin_q && !host_request_q && !acknowledge_q && !done_synchronized;
   assign host_finish = host_request_q && done_synchronized;
 
-  always_ff @(posedge host_clk or negedge host_port_rst_n) begin
-    if (!host_port_rst_n) begin
-      request_pin_q <= 1'b0;
+  always_ff @(posedge host_clk or negedge host_domain_rst_n) begin
+    if (!host_domain_rst_n) begin
+      request_pin_q  <= 1'b0;
+      host_request_q <= 1'b0;
+    end else if (!host_handshake_run) begin
+      request_pin_q  <= 1'b0;
+      host_request_q <= 1'b0;
     end else begin
       request_pin_q <= reg_request;
+      if (host_start) begin
+        host_request_q <= 1'b1;
+      end else if (host_finish) begin
+        host_request_q <= 1'b0;
+      end
     end
   end
 
-  // Access held stable from the request until done returns
-  always_ff @(posedge host_clk or negedge host_port_rst_n) begin
-    if (!host_port_rst_n) begin
-      host_request_q <= 1'b0;
-      host_write_q   <= 1'b0;
-      host_address_q <= 16'd0;
-      host_data_q    <= 32'd0;
-    end else if (host_start) begin
-      host_request_q <= 1'b1;
+  // The access has no reset, so a host reset never changes it while the
+  // clk side may still be taking it. It is loaded only at a new request.
+  always_ff @(posedge host_clk) begin
+    if (host_start) begin
       host_write_q   <= reg_write;
       host_address_q <= reg_address;
       host_data_q    <= reg_write_data;
-    end else if (host_finish) begin
-      host_request_q <= 1'b0;
     end
   end
 
   // Read data is stable in the clk domain while done is high
-  always_ff @(posedge host_clk or negedge host_port_rst_n) begin
-    if (!host_port_rst_n) begin
+  always_ff @(posedge host_clk or negedge host_domain_rst_n) begin
+    if (!host_domain_rst_n) begin
+      acknowledge_q <= 1'b0;
+      read_data_q   <= 32'd0;
+    end else if (!host_handshake_run) begin
       acknowledge_q <= 1'b0;
       read_data_q   <= 32'd0;
     end else if (host_finish) begin
@@ -181,16 +198,18 @@ module tse_register_block (
   logic request_synchronized;
   logic done_q;
 
+  // Each synchronizer empties itself on the other side's reset, because
+  // that reset clears its source at once
   tse_synchronizer u_request_synchronizer (
     .clk      (clk),
-    .rst_n    (clk_port_rst_n),
+    .rst_n    (clk_rst_n),
     .data_in  (host_request_q),
     .data_out (request_synchronized)
   );
 
   tse_synchronizer u_done_synchronizer (
     .clk      (host_clk),
-    .rst_n    (host_port_rst_n),
+    .rst_n    (host_domain_rst_n),
     .data_in  (done_q),
     .data_out (done_synchronized)
   );
@@ -199,10 +218,9 @@ module tse_register_block (
   // Transfer control in clk
   // ----------------------------------------------------------------------
   // busy_q and done_q belong to the handshake and clear on either reset.
-  // The command, capture and execute stages hold the registers' reset, so
-  // that a reset of the host alone never cuts a write half way. A command
-  // loaded while a reset strikes is executed only if busy_q is still set a
-  // full cycle later, and by then the reset has cleared it.
+  // The command, capture and execute stages keep the registers' reset, so
+  // a reset of the host alone lets an accepted command execute whole or
+  // not at all, and its access stays stable either way.
 
   logic        busy_q;
   logic        capture_q;
@@ -218,8 +236,11 @@ module tse_register_block (
   assign accept = request_synchronized && !busy_q && !done_q && !capture_q && !execute_q
                   && !memory_read_pending_q;
 
-  always_ff @(posedge clk or negedge clk_port_rst_n) begin
-    if (!clk_port_rst_n) begin
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      busy_q <= 1'b0;
+      done_q <= 1'b0;
+    end else if (!clk_handshake_run) begin
       busy_q <= 1'b0;
       done_q <= 1'b0;
     end else begin
@@ -470,11 +491,10 @@ module tse_register_block (
     end
   end
 
-  // Held from done until the host has taken it
-  always_ff @(posedge clk or negedge clk_rst_n) begin
-    if (!clk_rst_n) begin
-      read_data_hold_q <= 32'd0;
-    end else if (execute_q && !memory_access) begin
+  // Held from done until the host has taken it. It has no reset, so that
+  // rst_n never changes it while the host side may still be loading it.
+  always_ff @(posedge clk) begin
+    if (execute_q && !memory_access) begin
       read_data_hold_q <= register_value;
     end else if (memory_read_done && memory_read_pending_q) begin
       read_data_hold_q <= memory_read_data;
@@ -497,7 +517,7 @@ module tse_register_block (
 
   tse_synchronizer u_interrupt_synchronizer (
     .clk      (host_clk),
-    .rst_n    (host_port_rst_n),
+    .rst_n    (host_domain_rst_n),
     .data_in  (interrupt_q),
     .data_out (reg_interrupt)
   );

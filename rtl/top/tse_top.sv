@@ -15,6 +15,8 @@ module tse_top (
   input  logic         trace_request_ready,
   output logic [29:0]  trace_request_beat,
   output logic [29:0]  trace_request_count,
+  output logic         trace_cancel_valid,
+  input  logic         trace_cancel_ready,
 
   input  logic         reg_request,
   input  logic         reg_write,
@@ -40,8 +42,11 @@ module tse_top (
   // ----------------------------------------------------------------------
 
   // The host side of the register port synchronizes its own reset inside
-  // the register block.
+  // the register block. That block also samples clk_rst_n as data on
+  // host_clk, to clear the host side of the handshake.
+  /* verilator lint_off SYNCASYNCNET */
   logic       clk_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic [3:0] engine_rst_n;
 
   tse_reset_synchronizer u_reset_synchronizer (
@@ -93,7 +98,6 @@ module tse_top (
     .host_clk             (host_clk),
     .host_rst_n           (host_rst_n),
     .clk                  (clk),
-    .rst_n                (rst_n),
     .test_mode            (test_mode),
     .test_scan_enable     (test_scan_enable),
     .reg_request          (reg_request),
@@ -159,6 +163,8 @@ module tse_top (
     .trace_request_ready  (trace_request_ready),
     .trace_request_beat   (trace_request_beat),
     .trace_request_count  (trace_request_count),
+    .trace_cancel_valid   (trace_cancel_valid),
+    .trace_cancel_ready   (trace_cancel_ready),
     .bank_write_enable    (bank_write_enable),
     .bank_write_address   (bank_write_address),
     .bank_write_data      (bank_write_data),

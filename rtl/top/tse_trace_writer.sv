@@ -17,6 +17,8 @@ module tse_trace_writer (
   input  logic             trace_request_ready,
   output logic [29:0]      trace_request_beat,
   output logic [29:0]      trace_request_count,
+  output logic             trace_cancel_valid,
+  input  logic             trace_cancel_ready,
 
   output logic             bank_write_enable,
   output logic [8:0]       bank_write_address,
@@ -36,6 +38,28 @@ module tse_trace_writer (
   localparam int          HALVES      = 8;
   localparam logic [5:0]  LAST_BEAT   = 6'd63;
   localparam logic [3:0]  ALL_HALVES  = 4'd8;
+
+  // ----------------------------------------------------------------------
+  // Cancel after reset
+  // ----------------------------------------------------------------------
+
+  // The controller may still owe beats of a request from before rst_n.
+  // Every reset is therefore followed by one cancel, and the link takes
+  // no beat and issues no request until the controller has accepted it.
+  logic cancel_valid_q;
+  logic cancel_done_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cancel_valid_q <= 1'b0;
+      cancel_done_q  <= 1'b0;
+    end else begin
+      cancel_valid_q <= cancel_valid_q ? !trace_cancel_ready : !cancel_done_q;
+      cancel_done_q  <= cancel_done_q || (cancel_valid_q && trace_cancel_ready);
+    end
+  end
+
+  assign trace_cancel_valid = cancel_valid_q;
 
   // ----------------------------------------------------------------------
   // Read request
@@ -62,12 +86,13 @@ module tse_trace_writer (
       request_valid_q <= 1'b1;
       request_beat_q  <= request_beat;
       request_count_q <= request_count;
-    end else if (trace_request_ready) begin
+    end else if (trace_request_ready && cancel_done_q) begin
       request_valid_q <= 1'b0;
     end
   end
 
-  assign trace_request_valid = request_valid_q;
+  // A search started during the cancel holds its request until it is done
+  assign trace_request_valid = request_valid_q && cancel_done_q;
   assign trace_request_beat  = request_beat_q;
   assign trace_request_count = request_count_q;
 
@@ -87,14 +112,17 @@ module tse_trace_writer (
   logic [3:0][31:0] write_data_q;
   logic             write_last_q;
 
+  logic             ready;
   logic             accept;
   logic             data_beat;
   logic             segment_first;
   logic             segment_last;
   logic [2:0]       write_half;
 
+  assign ready         = ready_q && cancel_done_q;
+
   // The first beat of a resumed search carries only the preceding sample
-  assign accept        = trace_valid && ready_q;
+  assign accept        = trace_valid && ready;
   assign data_beat     = accept && !preamble_q;
   assign segment_first = data_beat && beat_q == 6'd0;
   assign segment_last  = data_beat && beat_q == LAST_BEAT;
@@ -241,7 +269,7 @@ module tse_trace_writer (
       ready_q <= ready_idle;
   end
 
-  assign trace_ready = ready_q;
+  assign trace_ready = ready;
 
   // ----------------------------------------------------------------------
   // Bank writes

@@ -55,6 +55,8 @@ module scan_shift_tb;
     .trace_request_ready (1'b0),
     .trace_request_beat  (),
     .trace_request_count (),
+    .trace_cancel_valid  (),
+    .trace_cancel_ready  (1'b0),
     .reg_request         (1'b0),
     .reg_write           (1'b0),
     .reg_address         (16'd0),
