@@ -208,8 +208,11 @@ SCAN_OUTPUTS_tse_top    := test_scan_out
 # views hold only the typical corner
 SRAMS       := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 EQUIV_LIBS_tse_engine := $(call CELL_LIB,ss_100C_1v60)
-EQUIV_LIBS_tse_top    := $(call CELL_LIB,ss_100C_1v60) $(BUILD)/tse_engine/views/tse_engine_ss_100C_1v60.lib \
-                         $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram)_TT_1p8V_25C.lib)
+# The checker runs in its own folder and refuses paths through links, so
+# the views in the build folder are named by their real paths.
+EQUIV_LIBS_tse_top    := $(call CELL_LIB,ss_100C_1v60) \
+                         $(shell realpath -m $(BUILD)/tse_engine/views/tse_engine_ss_100C_1v60.lib \
+                             $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram)_TT_1p8V_25C.lib))
 
 # The last netlist of the placed flow against the RTL
 define equiv_rule
@@ -388,6 +391,59 @@ flat-timing: $(SRAM_VIEWS)/views.stamp $(FLAT_INPUTS)
 	exit $$failed
 
 SIGNOFF_CHECKS += flat-timing
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Insertion delay and skew of clk from its port to each engine's
+# registers, the SRAM clock pins and the top's registers, and the slack
+# of the half-cycle SRAM reads, on the flat design at the slow corner in
+# every top mode. It reads the files that flat timing reads.
+CLOCK_BUILD  := $(BUILD)/clock_tree
+CLOCK_CORNER := ss_100C_1v60
+
+# $(1) corner
+flat_design = FLAT_TOP_NETLIST=$(call FLAT_NETLIST,tse_top) FLAT_TOP_SPEF=$(call FLAT_SPEF,tse_top,$(1)) \
+    FLAT_ENGINE_NETLIST=$(call FLAT_NETLIST,tse_engine) FLAT_ENGINE_SPEF=$(call FLAT_SPEF,tse_engine,$(1)) \
+    FLAT_SRAM_VIEWS=$(SRAM_VIEWS) FLAT_SDC=constraints/tse_top.sdc
+
+.PHONY: clock-tree
+
+clock-tree: $(SRAM_VIEWS)/views.stamp $(FLAT_INPUTS)
+	@rm -rf $(CLOCK_BUILD) && mkdir -p $(CLOCK_BUILD)/logs
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),\
+	    $(call pnr_run,clock_tree,$(mode),tests/clock_tree/clock_tree.tcl,SIGNOFF_MODE=$(mode) \
+	        SIGNOFF_CORNER=$(CLOCK_CORNER) $(call flat_design,$(CLOCK_CORNER)) CLOCK_REPORTS=$(CLOCK_BUILD)/$(mode)) \
+	    || failed=1;) \
+	cat $(foreach mode,$(FLAT_MODES),$(CLOCK_BUILD)/$(mode)/summary.txt) 2>/dev/null || true; \
+	exit $$failed
+
+SIGNOFF_CHECKS += clock-tree
+
+# ----------------------------------------------------------------------
+# SRAM input slew
+# ----------------------------------------------------------------------
+
+# Slew at every SRAM input of the flat design at the slow corner in every
+# top mode, against the bound that the top's constraints give.
+SLEW_BUILD  := $(BUILD)/sram_slew
+SLEW_CORNER := ss_100C_1v60
+
+.PHONY: sram-slew
+
+sram-slew: $(SRAM_VIEWS)/views.stamp $(FLAT_INPUTS)
+	@rm -rf $(SLEW_BUILD) && mkdir -p $(SLEW_BUILD)/logs
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),\
+	    $(call pnr_run,sram_slew,$(mode),tests/sram_slew/sram_slew.tcl,SIGNOFF_MODE=$(mode) \
+	        SIGNOFF_CORNER=$(SLEW_CORNER) $(call flat_design,$(SLEW_CORNER)) SLEW_REPORTS=$(SLEW_BUILD)/$(mode)) \
+	    || failed=1;) \
+	cat $(foreach mode,$(FLAT_MODES),$(SLEW_BUILD)/$(mode)/summary.txt) 2>/dev/null || true; \
+	exit $$failed
+
+SIGNOFF_CHECKS += sram-slew
 
 # ----------------------------------------------------------------------
 # Sign-off

@@ -73,6 +73,13 @@ registered ports give half of the 12 ns period to the outside. Flat timing of
 the routed pair showed the top using at most 4.77 ns of an engine port's
 6.0 ns (``test_scan_out``), so the budgets hold with margin.
 
+The insertion delay of ``clk`` from its port to the registers and SRAM clock
+pins of both levels is 4.8 to 6.0 ns at the slow corner, with group means of
+5.08 to 5.55 ns, on the routed design of the release run of ``6900f27``. A chip
+tree that drives ``clk`` must allow for it. The Wapiti-TSE design
+specification, section 8.4, gives the figures of each group and the slack of
+the half-cycle SRAM reads, which ``make clock-tree`` measures.
+
 Each engine's timing view is written from the engine's functional
 constraints. The engine's test-mode reset bypass therefore has no arc in the
 view, and only flat timing (``make flat-timing``) times the shift-mode path
@@ -88,7 +95,14 @@ Every figure that rests on an SRAM view, the read paths' slack, the power and
 the IR drop, is therefore an estimate. The flow reads run-time copies of the
 SRAM views, made by ``flow/views/sram_views.tcl``, that add antenna gate area
 to the input pins and drop the 0.04 ns pin slew limit of the Liberty files.
-Those pins are held to the constraints' 1.0 ns limit instead.
+Sign-off holds those pins to the constraints' 1.0 ns limit instead. Every
+SRAM input other than the clocks is driven by a pin buffer and is held to a
+tighter bound, which the constraints give as ``sram_input_max_slew`` and
+``make sram-slew`` checks on the routed design, since the timer takes no slew
+limit on a pin. The measured slews are given in the Wapiti-TSE design
+specification, section 7. Every such slew lies beyond the last index of the
+SRAM Liberty (0.04 ns), so the macros' setup and hold there are extrapolated
+estimates.
 
 5 Test
 ======

@@ -14,7 +14,7 @@
 # from build/views.
 SRAM_VIEWS := $(BUILD)/views
 
-$(SRAM_VIEWS)/views.stamp: flow/views/sram_views.tcl
+$(SRAM_VIEWS)/views.stamp: flow/views/sram_views.tcl constraints/tse_top.sdc
 	tclsh flow/views/sram_views.tcl $(SRAM_VIEWS)
 	touch $@
 

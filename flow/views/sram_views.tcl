@@ -7,14 +7,22 @@
 # The kit's SRAM LEFs carry no antenna values, so a net into an SRAM can break
 # the antenna rule while the router's check passes. Each input pin gets a gate
 # area here so that antenna repair sees it. The kit's Liberty limits the address
-# and mask pins to 0.04 ns, which no cell meets. The copy drops that limit, and
-# the SDC bounds those pins instead.
+# and mask pins to 0.04 ns, which no cell meets. The copy puts the bound that the
+# top's SDC sets for SRAM inputs in its place, so that repair works to it.
 
 set macros {
     sky130_sram_2kbyte_1rw1r_32x512_8
     sky130_sram_1kbyte_1rw1r_32x256_8
 }
 set gate_area 0.06
+
+# The SDC holds the bound in a variable, since the timer takes no slew limit
+# on a pin.
+set sdc_text [read [set channel [open constraints/tse_top.sdc]]]
+close $channel
+if {![regexp -line {^set sram_input_max_slew\s+([0-9.]+)} $sdc_text -> pin_slew]} {
+    error "constraints/tse_top.sdc: no sram_input_max_slew"
+}
 
 set kit    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set output [expr {$argc > 0 ? [lindex $argv 0] : "build/views"}]
@@ -50,16 +58,15 @@ foreach macro $macros {
     if {$inputs == 0} { error "$macro.lef: no input pin found" }
     write_file $output/$macro.lef [join $result "\n"]
 
-    # Liberty: typical view without the 0.04 ns pin limit. The library is
-    # named after its file, which the flow's scenes go by.
+    # Liberty: typical view with the SDC's bound for the 0.04 ns pin limit.
+    # The library is named after its file, which the flow's scenes go by.
     set source  [lindex [glob $kit/lib/${macro}_TT_*.lib] 0]
     set library [file rootname [file tail $source]]
     set result  {}
     set dropped 0
     foreach line [split [read_file $source] "\n"] {
-        if {[regexp {^\s*max_transition\s*:\s*0\.04\s*;} $line]} {
+        if {[regsub {^(\s*max_transition\s*:\s*)0\.04(\s*;)} $line "\\1$pin_slew\\2" line]} {
             incr dropped
-            continue
         }
         regsub {^library\s*\(\s*\S+?\s*\)} $line "library ($library)" line
         lappend result $line
@@ -67,5 +74,5 @@ foreach macro $macros {
     if {$dropped == 0} { error "[file tail $source]: no 0.04 ns pin limit found" }
     write_file $output/[file tail $source] [join $result "\n"]
 
-    puts "$macro: $inputs input pins with gate area, $dropped pin limits dropped"
+    puts "$macro: $inputs input pins with gate area, $dropped pin limits set to $pin_slew ns"
 }
