@@ -364,7 +364,7 @@ if {$level eq "tse_top"} {
     result engine_channels [expr {[tcl::mathfunc::max {*}$gaps] <= 30.0 && [tcl::mathfunc::min {*}$gaps] > 0.0}] \
         "channels [join $gaps { }] um, at most 30"
 
-    # SRAM spacing: 60 um between any two
+    # SRAM spacing: their halos touch at most, 20 um between any two
     set closest 1e9
     foreach inst $srams {
         foreach other $srams {
@@ -378,11 +378,12 @@ if {$level eq "tse_top"} {
             set closest [expr {min($closest, max($dx, $dy))}]
         }
     }
-    result sram_spacing [expr {$closest >= 60.0 - 0.005}] [format "closest pair %.2f um apart, at least 60" $closest]
+    result sram_spacing [expr {$closest >= 20.0 - 0.005}] [format "closest pair %.2f um apart, at least 20" $closest]
 
-    # Port 1 of every SRAM faces the engine row: down from the north row and
-    # up from the south row. The table, which stands in the row, turns its
-    # port 1 address to the engines and its read data to the channel below.
+    # The port that the engine row's logic uses faces the engine row: port 1
+    # (read data) of the segment banks, which feed the crossbar, and port 0
+    # (write data) of the index banks and the table, which the dispatcher
+    # writes.
     set wrong {}
     foreach inst $srams {
         lassign [box_of $inst] left bottom right top
@@ -390,17 +391,17 @@ if {$level eq "tse_top"} {
             set toward south
         } elseif {$top <= $row_bottom} {
             set toward north
-        } elseif {[pin_faces $inst csb1] ne "west"} {
-            lappend wrong "[$inst getName] csb1 [pin_faces $inst csb1]"
         } else {
-            set toward south
+            lappend wrong "[$inst getName] in the engine row"
+            continue
         }
-        if {[pin_faces $inst dout1*] ne $toward} {
-            lappend wrong "[$inst getName] dout1 [pin_faces $inst dout1*]"
+        set pins [expr {[string match u_segment_bank* [$inst getName]] ? "dout1*" : "din0*"}]
+        if {[pin_faces $inst $pins] ne $toward} {
+            lappend wrong "[$inst getName] [string trimright $pins *] [pin_faces $inst $pins]"
         }
     }
     result sram_orientation [expr {![llength $wrong]}] \
-        [expr {[llength $wrong] ? "port 1 misplaced: [join $wrong {, }]" : "port 1 of every SRAM toward the engine row"}]
+        [expr {[llength $wrong] ? "ports misplaced: [join $wrong {, }]" : "segment banks' port 1 and the other SRAMs' port 0 toward the engine row"}]
 
     # Engines: samples toward the crossbar channel, hits toward the dispatcher
     set wrong {}
@@ -432,19 +433,23 @@ if {$level eq "tse_top"} {
         [expr {[llength $wrong] ? "used faces too near the edge: [join $wrong {, }]" : "every used face at least 15 um from the core edge"}]
 
     # Keep-outs: no cell within 10 um of an SRAM, within 5 um of an engine,
-    # in a channel between engines or in an SRAM's gap to the core edge.
+    # in a channel between engines, or in an SRAM's gap to the core edge
+    # where less than 10 um of rows remain beyond the halo.
     set keep_outs {}
     foreach inst $srams {
         lassign [box_of $inst] left bottom right top
         set keep [list [expr {$left - 10}] [expr {$bottom - 10}] [expr {$right + 10}] [expr {$top + 10}]]
-        if {$core_top - $top < 30.0} {
+        if {$core_top - $top < 20.0} {
             lset keep 3 $core_top
         }
-        if {$bottom - $core_bottom < 30.0} {
+        if {$bottom - $core_bottom < 20.0} {
             lset keep 1 $core_bottom
         }
-        if {$core_right - $right < 30.0} {
+        if {$core_right - $right < 20.0} {
             lset keep 2 $core_right
+        }
+        if {$left - $core_left < 20.0} {
+            lset keep 0 $core_left
         }
         lappend keep_outs $keep
     }

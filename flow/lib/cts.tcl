@@ -15,7 +15,10 @@ detailed_placement
 # Tree
 # ----------------------------------------------------------------------
 
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+# A block's clock script may name the nets that get a tree, for example
+# only the net behind a root clock gate.
+set cts_net_options [expr {[info exists cts_nets] ? [list -clk_nets $cts_nets] : {}}]
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew {*}$cts_net_options
 set_propagated_clock [all_clocks]
 
 # The port budgets count from the mean clock arrival, which is known only

@@ -28,3 +28,10 @@ set gate [lindex $root_gates 0]
 $gate setLocation $root_x $root_y
 $gate setPlacementStatus PLACED
 puts "clock: root gate [$gate getName] at [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}] um"
+
+# Repair would size the gate down, which slows every branch behind it.
+# The port net reaches only the gate and the reset stage, close beside
+# the pin, so the tree is built behind the gate alone and the port drives
+# the gate straight, without two buffer levels ahead of it.
+set_dont_touch [get_cells [$gate getName]]
+set cts_nets [list [[[$gate findITerm GCLK] getNet] getName]]

@@ -16,14 +16,14 @@ set_wire_values
 # Outline
 # ----------------------------------------------------------------------
 
-# The engines stand in one row between the SRAM rows of the top. At 774 um
-# the top's stack of SRAM rows, channels and engine row sets a 1.5:1 die
-# just as wide as the engine row with its 100 um west column, which is the
-# smallest top die. A taller engine raises the die and with it the width,
-# and a lower one makes the engine row wider than the die. The cell area
-# sets the width, and counts the scan flops that replace the plain ones
-# below.
-set die_height 774.0
+# The engines stand in one row between the SRAM rows of the top. The top's
+# die is as wide as that row, with its west column and the gaps between
+# engines, and as tall as the stack of SRAM rows, channels and engine row.
+# At 696 um both give a 1.5:1 die, the smallest for the top's channels. A
+# taller engine raises the die and with it the width, and a lower one
+# makes the engine row wider than the die. The cell area sets the width,
+# and counts the scan flops that replace the plain ones below.
+set die_height 696.0
 set margin     4.6
 set area       [expr {[lindex [placed_area] 1] + [scan_area_increase]}]
 set core       [core_outline $area $utilization $die_height $margin]

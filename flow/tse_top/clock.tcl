@@ -38,9 +38,12 @@ foreach inst [[ord::get_db_block] getInsts] {
         [expr {[$macro xMax] - $pin_x}] [list [expr {[$macro xMax] + $away}] $pin_y]]
     lassign [lindex [lsort -integer -stride 2 -index 0 $faces] 1] gate_x gate_y
 
+    # Repair would size the gate down, which delays clk1 and takes from the
+    # half-cycle read
     set gate [lindex $gates 0]
     $gate setLocation $gate_x $gate_y
     $gate setPlacementStatus PLACED
+    set_dont_touch [get_cells [$gate getName]]
     incr placed
     puts [format "clock: %s beside %s at %.1f %.1f um" [$gate getName] [$inst getName] \
         [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]]

@@ -90,78 +90,59 @@ foreach layer [[ord::get_db_tech] getLayers] {
     set tracks_per_um [expr {$tracks_per_um + (1.0 - $adjustment) / [microns [$layer getPitch]]}]
 }
 
-# Signal nets on the pins of the instances whose pins match the pattern
-# and lie on the given face of their master. Clock, reset and the static
-# test inputs run in trees of their own and are left out.
-proc face_nets {insts face pattern} {
-    set nets {}
-    foreach inst $insts {
-        set height [[$inst getMaster] getHeight]
-        foreach iterm [$inst getITerms] {
-            set mterm [$iterm getMTerm]
-            set net   [$iterm getNet]
-            if {$net eq "NULL" || [$mterm getSigType] in {POWER GROUND} ||
-                [$mterm getName] in {clk rst_n test_mode test_scan_enable} ||
-                ![string match $pattern [$mterm getName]]} {
-                continue
-            }
-            set box [$mterm getBBox]
-            set y   [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {($face eq "north") == ($y > $height / 2)} {
-                lappend nets [$net getName]
-            }
-        }
-    }
-    lsort -unique $nets
-}
-
-# A channel carries past the middle of the engine row the nets of the two
-# eastern engines on its face, a shared net once, and the port 1 buses of
-# the SRAMs that open onto it: the segment banks' read data, which every
-# engine takes through the crossbar, in the north, and the index banks'
-# and the table's read data, which go to the register block, in the south.
-# Each channel is sized to fill 60% of its tracks, which leaves the rest
-# to the cells placed in it and to the router's detours.
-set east_engines  [lrange [dict get $found engine] 2 3]
-set north_nets    [expr {[llength [face_nets $east_engines north *]] +
-    [llength [face_nets [dict get $found segment_bank] north dout1*]]}]
-set south_nets    [expr {[llength [face_nets $east_engines south *]] +
-    [llength [face_nets [concat [dict get $found index_bank] [dict get $found table]] north dout1*]]}]
-set channel_fill  0.6
-set north_channel [expr {ceil($north_nets / $tracks_per_um / $channel_fill)}]
-set south_channel [expr {ceil($south_nets / $tracks_per_um / $channel_fill)}]
+# Each channel is sized for the nets that cross its busiest cut, counted
+# on the routed trial of this arrangement (the middle of the engine row in
+# both channels). The router's global stage then overfills the adjusted
+# tracks by up to 10%, which detailed routing still completes without
+# detours that cost setup slack. Over the SRAMs and engines the top has
+# met5 only, which the channel buses cannot reach, since no vertical
+# layer leads onto it there.
+set crossbar_nets   263
+set dispatcher_nets 509
+set channel_fill    1.1
+set north_channel   [expr {ceil($crossbar_nets / $tracks_per_um / $channel_fill)}]
+set south_channel   [expr {ceil($dispatcher_nets / $tracks_per_um / $channel_fill)}]
 
 puts [format "floorplan: %.2f east-west tracks per um, crossbar channel %d nets, %.0f um, dispatcher channel %d nets, %.0f um" \
-    $tracks_per_um $north_nets $north_channel $south_nets $south_channel]
+    $tracks_per_um $crossbar_nets $north_channel $dispatcher_nets $south_channel]
 
 # ----------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------
 
-# From south to north: a routing gap under the port 0 faces of the south
+# From south to north: a routing gap under the port 1 faces of the south
 # SRAMs, the south SRAM row, the dispatcher channel, the engine row, the
 # crossbar channel, the north SRAM row and the gap over its port 0 faces.
-# Each edge gap carries the 40 port 0 nets of each SRAM in its 10 um halo,
-# and keeps rows beyond the halo for the buffers at those pins, 35 um.
-# Each SRAM row is snapped to a 6.9 um grid below, which can take up to
-# that much from its channel.
-set edge_gap       35.0
+# Each edge gap carries the port nets of its row in the 10 um halos and
+# keeps a row of sites beyond them for the buffers at those pins. Each
+# SRAM row is snapped to a 6.9 um grid, which can take up to that much
+# from its channel. The smallest channel keeps two rows of cells clear of
+# the halos on both sides.
+set edge_gap       25.0
 set sram_snap      6.9
-set sram_gap       60.0
+set sram_gap       20.0
 set engine_gap     30.0
-set table_gap      30.0
+set min_channel    [expr {10.0 + 5.0 + 2 * 2.72 * 4}]
 set margin_x       10.12
 set margin_y       10.88
 set aspect         1.5
+set north_channel  [expr {max($north_channel, $min_channel)}]
+set south_channel  [expr {max($south_channel, $min_channel)}]
 
-# The stack of rows sets the height, and the 1.5:1 die the width, unless
-# the engine row with the west column is wider. The west column, between
-# the core edge and the first engine, keeps the trace writer and the north
-# to south buses of the west end: about 160 nets on met2 and met4, 100 um.
+# The north row holds three segment banks and the table, which sets the
+# least width. The engine row needs a west column for the link pins, the
+# trace writer and the north to south buses of the west end (91 nets in
+# the trial, on met2 and met4, with room for the writer's cells), and
+# only a margin at the east end. The table's buses to the dispatcher and
+# the register block run through the gaps between the engines, which
+# carried 88, 84 and 47 nets in the trial.
 set west_column  100.0
+set east_column  10.0
+set north_width  [expr {2 * $edge_gap + 3 * $sram_width + $table_width + 3 * $sram_gap}]
 set stack_height [expr {2 * $edge_gap + 2 * $sram_height + 2 * $sram_snap + $south_channel + $engine_height + $north_channel}]
-set row_width    [expr {$west_column + 4 * $engine_width + 3 * $engine_gap + $table_gap + $table_width + $edge_gap}]
-set core_height  [expr {max($stack_height, ($row_width + 2 * $margin_x) / $aspect - 2 * $margin_y)}]
+set row_width    [expr {$west_column + 4 * $engine_width + 3 * $engine_gap + $east_column}]
+set core_width   [expr {max($north_width, $row_width)}]
+set core_height  [expr {max($stack_height, ($core_width + 2 * $margin_x) / $aspect - 2 * $margin_y)}]
 set core_height  [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set die_height   [expr {$core_height + 2 * $margin_y}]
 set core_width   [expr {floor(($aspect * $die_height - 2 * $margin_x) / $site_width + 1e-6) * $site_width}]
@@ -202,30 +183,48 @@ proc place_block {inst x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
-set first_x [expr {$core_left + $west_column}]
-
-# North row: segment banks 0 to 2, port 1 turned south to the crossbar
+# North row: segment banks 0 to 2 from the west, port 1 turned south to
+# the crossbar, and the table at the east end. The table keeps its port 0
+# (checkpoint writes) on the crossbar channel, from where its buses run
+# down the east column to the dispatcher, and its port 1 (host reads) on
+# the edge gap.
+# The width that the engine row leaves over widens the three gaps of the
+# north row alike, so that the ports on the macros' side faces get rows for
+# their buffers and tracks for the write buses that pass between them.
+set north_gap [expr {$sram_gap + ($core_width - $north_width) / 3.0}]
 set north_y [sram_bottom_below [expr {$core_top - $edge_gap}] $sram_height]
-set x [sites_above $first_x]
+set x [sites_above [expr {$core_left + $edge_gap}]]
 foreach index {0 1 2} {
     place_block [lindex [dict get $found segment_bank] $index] $x $north_y MX
-    set x [sites_above [expr {$x + $sram_width + $sram_gap}]]
+    set x [sites_above [expr {$x + $sram_width + $north_gap}]]
 }
+set table_x [sites_below [expr {$core_right - $edge_gap - $table_width}]]
+set table_y [expr {$north_y + $sram_height - $table_height}]
+set table_y [expr {floor(($table_y + $table_height - 0.8) / 6.9) * 6.9 + 0.8 - $table_height}]
+place_block [dict get $found table] $table_x $table_y R0
 
-# South row: segment bank 3 under the west end, beside the trace writer,
-# and the index banks at the east end, beside the dispatcher and the table.
-# The bay between them takes the register block and the south pins.
+# South row: segment bank 3 at the west end, beside the trace writer,
+# and the index banks at the east end under the dispatcher, turned so
+# that port 0 (hit writes) faces the dispatcher channel and port 1 (host
+# reads) the edge gap. The bay between them takes the register block, the
+# BIST controller and the south pins.
+# The index banks stand a bay gap apart, which gives their facing side
+# pins rows for buffers, as in the north row.
+set index_gap 50.0
 set south_y [sram_bottom_above [expr {$core_bottom + $edge_gap}] $sram_height]
 set index1_x [sites_below [expr {$core_right - $edge_gap - $sram_width}]]
-set index0_x [sites_below [expr {$index1_x - $sram_gap - $sram_width}]]
-place_block [lindex [dict get $found segment_bank] 3] [sites_above $first_x] $south_y R0
-place_block [lindex [dict get $found index_bank] 0] $index0_x $south_y R0
-place_block [lindex [dict get $found index_bank] 1] $index1_x $south_y R0
+set index0_x [sites_below [expr {$index1_x - $index_gap - $sram_width}]]
+place_block [lindex [dict get $found segment_bank] 3] [sites_above [expr {$core_left + $edge_gap}]] $south_y R0
+place_block [lindex [dict get $found index_bank] 0] $index0_x $south_y MX
+place_block [lindex [dict get $found index_bank] 1] $index1_x $south_y MX
 
 # Engine row: on the met4 and met5 pitches, so the engines' pins and
-# straps meet the top's tracks. Sample pins face north, hits south.
+# straps meet the top's tracks. Sample pins face north, hits south. The
+# height that the 1.5:1 die leaves over goes to the dispatcher channel,
+# whose buses are the widest.
+set first_x  [expr {$core_left + $west_column}]
 set slack    [expr {$north_y - $south_y - $sram_height - $south_channel - $engine_height - $north_channel}]
-set engine_y [expr {ceil(($south_y + $sram_height + $south_channel + $slack / 2) / 3.4) * 3.4}]
+set engine_y [expr {floor(($south_y + $sram_height + $south_channel + $slack) / 3.4) * 3.4}]
 set engine_x    [expr {ceil($first_x / 0.92) * 0.92}]
 set engine_step [expr {floor(($engine_width + $engine_gap) / 0.92 + 1e-6) * 0.92}]
 foreach index {0 1 2 3} {
@@ -233,19 +232,10 @@ foreach index {0 1 2 3} {
     place_block [lindex [dict get $found engine] $index] $x $engine_y R0
 }
 
-# The table closes the engine row at its east end, on the dispatcher
-# channel. Rotated by 180 degrees, its port 1 address pins face the
-# engines, its read data the dispatcher and its port 0 data the free bay
-# above it. Turned by 90 degrees it would be narrower, but its met4 supply
-# pins would then run parallel to the met5 straps and never meet them.
-set table_x [sites_below [expr {$core_right - $edge_gap - $table_width}]]
-set table_y [sram_bottom_above $engine_y $table_height]
-place_block [dict get $found table] $table_x $table_y R180
-
 set north_space [expr {$north_y - $engine_y - $engine_height}]
 set south_space [expr {$engine_y - $south_y - $sram_height}]
 puts [format "floorplan: crossbar channel %.1f um, dispatcher channel %.1f um" $north_space $south_space]
-if {$north_space < $north_channel || $south_space < $south_channel} {
+if {$north_space < $north_channel - $sram_snap || $south_space < $south_channel - $sram_snap} {
     error "floorplan: a channel is narrower than planned"
 }
 
@@ -287,7 +277,7 @@ set keep_outs {}
 foreach inst [concat [dict get $found segment_bank] [dict get $found index_bank]] {
     lappend keep_outs [keep_out $inst $sram_halo $sram_halo $sram_halo $sram_halo]
 }
-lappend keep_outs [keep_out [dict get $found table] $engine_gap $sram_halo $sram_halo $sram_halo]
+lappend keep_outs [keep_out [dict get $found table] $sram_halo $sram_halo $sram_halo $sram_halo]
 foreach inst [dict get $found engine] {
     lappend keep_outs [keep_out $inst $engine_halo $engine_halo $engine_halo $engine_halo]
 }
@@ -356,6 +346,7 @@ tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 foreach {left right} [list \
     [lindex [dict get $found segment_bank] 0] [lindex [dict get $found segment_bank] 1] \
     [lindex [dict get $found segment_bank] 1] [lindex [dict get $found segment_bank] 2] \
+    [lindex [dict get $found segment_bank] 2] [dict get $found table] \
     [lindex [dict get $found index_bank] 0]   [lindex [dict get $found index_bank] 1]] {
     set box [$left getBBox]
     create_blockage -soft -region [list [microns [$box xMax]] [microns [$box yMin]] \
