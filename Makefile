@@ -120,7 +120,7 @@ script_finish    = flow/lib/finish.tcl
 
 sourced_floorplan = flow/lib/floorplan.tcl flow/lib/scan.tcl
 sourced_place     = flow/lib/scan.tcl
-sourced_cts       = flow/$(1)/clock.tcl
+sourced_cts       = flow/$(1)/clock.tcl $(wildcard flow/$(1)/clock_balance.tcl)
 sourced_finish    = flow/lib/stream.py
 
 # Stage order: each reads the database of the one before

@@ -30,6 +30,14 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# A block may balance sinks that its tree leaves out, with the parasitics
+# of the placed tree
+if {[file exists flow/$block/clock_balance.tcl]} {
+    estimate_parasitics -placement
+    source flow/$block/clock_balance.tcl
+    detailed_placement
+}
+
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------

@@ -31,7 +31,17 @@ puts "clock: root gate [$gate getName] at [expr {$root_x / 1000.0}] [expr {$root
 
 # Repair would size the gate down, which slows every branch behind it.
 # The port net reaches only the gate and the reset stage, close beside
-# the pin, so the tree is built behind the gate alone and the port drives
-# the gate straight, without two buffer levels ahead of it.
-set_dont_touch [get_cells [$gate getName]]
+# the pin, so one buffer beside the gate drives them all, and the tree is
+# built behind the gate alone, without two buffer levels ahead of it.
+set port_loads {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend port_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+}
+set port_buffer [insert_buffer -buffer_cell $cts_root_buffer -load_pins $port_loads \
+    -location [list [expr {$root_x / 1000.0}] [expr {($root_y + $row) / 1000.0}]] \
+    -buffer_name clock_port_buffer -net_name clock_port]
+set_dont_touch [get_cells [list [get_full_name $port_buffer] [$gate getName]]]
+puts "clock: [llength $port_loads] loads of the clock port behind [get_full_name $port_buffer]"
 set cts_nets [list [[[$gate findITerm GCLK] getNet] getName]]

@@ -8,24 +8,35 @@ load_previous_stage
 
 # The routed top is timed on extracted parasitics at both corners, with
 # the engines by their views. Where a path, a slew or a load misses, the
-# design is repaired and the touched nets are routed again.
-extract_corners [list $slow_corner $fast_corner] $build_dir/reports/eco
+# design is repaired and the touched nets are routed again. Each round
+# reroutes the touched nets, which can leave new slew misses on long
+# nets, so the repair repeats, three rounds at most, until one finds none.
+proc eco_misses {} {
+    global build_dir
+    set limits $build_dir/reports/eco.limits.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
+    set channel [open $limits]
+    set misses [regexp -all -line {VIOLATED} [read $channel]]
+    close $channel
+    return $misses
+}
 
-set setup_slack [worst_slack -max]
-set hold_slack  [worst_slack -min]
-set limits      $build_dir/reports/eco.limits.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
-set limit_misses [regexp -all -line {VIOLATED} [read [set channel [open $limits]]]]
-close $channel
-puts [format "eco: extracted setup %.3f ns, hold %.3f ns, %d slew, load or fanout misses" \
-    $setup_slack $hold_slack $limit_misses]
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock met2-$max_route_layer
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
-    set_routing_layers -signal $min_route_layer-$max_route_layer -clock met2-$max_route_layer
-    foreach {layer adjustment} $route_adjustment {
-        set_global_routing_layer_adjustment $layer $adjustment
+for {set round 1} {$round <= 3} {incr round} {
+    extract_corners [list $slow_corner $fast_corner] $build_dir/reports/eco
+    set setup_slack  [worst_slack -max]
+    set hold_slack   [worst_slack -min]
+    set limit_misses [eco_misses]
+    puts [format "eco: round %d, extracted setup %.3f ns, hold %.3f ns, %d slew, load or fanout misses" \
+        $round $setup_slack $hold_slack $limit_misses]
+    if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_misses == 0} {
+        break
     }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     global_route -start_incremental
     repair_design -slew_margin 5 -cap_margin 5 {*}$::repair_design_options
     repair_timing -setup -setup_margin 0.0
@@ -41,9 +52,122 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
         detailed_route -output_drc $build_dir/reports/eco.drc.rpt \
             -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
     }
-    extract_corners [list $slow_corner $fast_corner] $build_dir/reports/eco
+}
+# A net that the router sent across the engine row through a farther gap
+# than its repair assumed keeps a slew miss, since no cell may stand in the
+# gaps. Such a net gets a repeater at each end of its gap crossing, in the
+# channels, and is routed again.
+proc slew_miss_pins {} {
+    global build_dir
+    set pins {}
+    set channel [open $build_dir/reports/eco.limits.rpt]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $channel
+    lsort -unique $pins
 }
 
+# The x of each place where the net's wire crosses the engine row, in
+# database units. Vertical pieces within 5 um of one x, on any layer, are
+# joined, and a crossing spans the whole row. The decoder's opcodes 0 to 3
+# start a path, 4 and 5 give a point on it and 12 ends the wire.
+proc gap_crossings {net bottom top} {
+    set column [expr {round(5.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set pieces [dict create]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set last {}
+    while {[set opcode [$decoder next]] != 12} {
+        if {$opcode in {0 1 2 3}} {
+            set last {}
+        }
+        if {$opcode ni {4 5}} {
+            continue
+        }
+        set point [$decoder getPoint]
+        if {$last ne {} && [lindex $last 0] == [lindex $point 0] && [lindex $last 1] != [lindex $point 1]} {
+            dict lappend pieces [expr {[lindex $point 0] / $column}] [list \
+                [expr {min([lindex $last 1], [lindex $point 1])}] [expr {max([lindex $last 1], [lindex $point 1])}] \
+                [lindex $point 0]]
+        }
+        set last $point
+    }
+    set crossings {}
+    dict for {key spans} $pieces {
+        set reach $bottom
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span low high x
+            if {$low <= $reach + $column} {
+                set reach [expr {max($reach, $high)}]
+            }
+        }
+        if {$reach >= $top} {
+            lappend crossings $x
+        }
+    }
+    return $crossings
+}
+
+if {$round > 3} {
+    extract_corners [list $slow_corner $fast_corner] $build_dir/reports/eco
+    set round [expr {[eco_misses] > 0 ? 4 : 3}]
+}
+if {$round > 3} {
+    set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
+    set engines [lmap inst [[ord::get_db_block] getInsts] {
+        if {![string match u_engine* [$inst getName]]} continue
+        set inst
+    }]
+    set row_bottom [tcl::mathfunc::min {*}[lmap inst $engines {[$inst getBBox] yMin}]]
+    set row_top    [tcl::mathfunc::max {*}[lmap inst $engines {[$inst getBBox] yMax}]]
+    set reach      [expr {round(12.0 * $dbu)}]
+    set repeated   {}
+    global_route -start_incremental
+    foreach name [slew_miss_pins] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net  [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+        set xs   [gap_crossings $net [expr {$row_bottom + $reach}] [expr {$row_top - $reach}]]
+        if {[llength $xs] != 1} {
+            continue
+        }
+        set x    [expr {double([lindex $xs 0]) / $dbu}]
+        set load [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        set load_y [lindex [$load getLocation] 1]
+        set ends [list [expr {double($row_bottom - $reach) / $dbu}] [expr {double($row_top + $reach) / $dbu}]]
+        if {$load_y < $row_bottom} {
+            set ends [lreverse $ends]
+        }
+        foreach y $ends {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [list $pin] -location [list $x $y] \
+                -buffer_name gap_repeater -net_name gap_repeater
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend repeated $name
+    }
+    puts "eco: gap repeaters for [llength $repeated] pins: [join $repeated { }]"
+    detailed_placement
+    global_route -end_incremental
+    if {[llength $repeated]} {
+        detailed_route -output_drc $build_dir/reports/eco.drc.rpt \
+            -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+        if {[check_antennas -report_file $build_dir/reports/eco.antenna.rpt] > 0} {
+            repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+            detailed_route -output_drc $build_dir/reports/eco.drc.rpt \
+                -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+        }
+    }
+    extract_corners [list $slow_corner $fast_corner] $build_dir/reports/eco
+    puts [format "eco: after the repair, setup %.3f ns, hold %.3f ns, %d slew, load or fanout misses" \
+        [worst_slack -max] [worst_slack -min] [eco_misses]]
+}
 set antennas [check_antennas -report_file $build_dir/reports/eco.antenna.rpt]
 if {$antennas > 0} {
     error "eco: $antennas antenna violations left"

@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------
+# clock_balance.tcl     Reset stage delayed to the gated registers
+# ----------------------------------------------------------------------
+
+# The reset stage samples rst_n on the port clock, ahead of the root gate,
+# so the tree leaves it at the port while every other register sits behind
+# the gate. Small clock buffers on its clock pin bring it to their mean
+# arrival, so that the port registers keep one arrival at every corner.
+set port_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $port_buffer]/X]]]
+set late_pins {}
+set sum       0.0
+set counted   0
+foreach pin [all_registers -clock_pins] {
+    if {[get_full_name [get_nets -of_objects $pin]] eq $port_net} {
+        lappend late_pins [get_full_name $pin]
+    } else {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr counted
+    }
+}
+if {![llength $late_pins] || $counted == 0} {
+    error "clock_balance: no register on the port clock, or none behind the gate"
+}
+set target [expr {$sum / $counted}]
+
+foreach name $late_pins {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+    lassign [$inst getLocation] x y
+    for {set added 0} {$added < 24} {incr added} {
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        if {$arrival >= $target - 0.1} {
+            break
+        }
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -load_pins [list [get_pins $name]] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name reset_clock_delay -net_name reset_clock_delay
+    }
+    puts [format "clock_balance: %s at %.3f ns after %d buffers, target %.3f ns" $name $arrival $added $target]
+}
