@@ -380,10 +380,9 @@ if {$level eq "tse_top"} {
     }
     result sram_spacing [expr {$closest >= 20.0 - 0.005}] [format "closest pair %.2f um apart, at least 20" $closest]
 
-    # The port that the engine row's logic uses faces the engine row: port 1
-    # (read data) of the segment banks, which feed the crossbar, and port 0
-    # (write data) of the index banks and the table, which the dispatcher
-    # writes.
+    # Port 1 of every SRAM faces the engine row, down from the north row and
+    # up from the south row, so that its output registers stand in a
+    # channel.
     set wrong {}
     foreach inst $srams {
         lassign [box_of $inst] left bottom right top
@@ -395,13 +394,13 @@ if {$level eq "tse_top"} {
             lappend wrong "[$inst getName] in the engine row"
             continue
         }
-        set pins [expr {[string match u_segment_bank* [$inst getName]] ? "dout1*" : "din0*"}]
+        set pins dout1*
         if {[pin_faces $inst $pins] ne $toward} {
             lappend wrong "[$inst getName] [string trimright $pins *] [pin_faces $inst $pins]"
         }
     }
     result sram_orientation [expr {![llength $wrong]}] \
-        [expr {[llength $wrong] ? "ports misplaced: [join $wrong {, }]" : "segment banks' port 1 and the other SRAMs' port 0 toward the engine row"}]
+        [expr {[llength $wrong] ? "ports misplaced: [join $wrong {, }]" : "port 1 of every SRAM toward the engine row"}]
 
     # Engines: samples toward the crossbar channel, hits toward the dispatcher
     set wrong {}

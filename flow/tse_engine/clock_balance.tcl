@@ -6,6 +6,9 @@
 # so the tree leaves it at the port while every other register sits behind
 # the gate. Small clock buffers on its clock pin bring it to their mean
 # arrival, so that the port registers keep one arrival at every corner.
+# The chain stops 0.25 ns short of the mean, because routing made the last
+# chain land 0.3 ns late, and the reset stage then set the engine's latest
+# clock arrival, which the top's tree balances.
 set port_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $port_buffer]/X]]]
 set late_pins {}
 set sum       0.0
@@ -29,7 +32,7 @@ foreach name $late_pins {
     for {set added 0} {$added < 24} {incr added} {
         estimate_parasitics -placement
         set arrival [get_property [get_pins $name] arrival_max_rise]
-        if {$arrival >= $target - 0.1} {
+        if {$arrival >= $target - 0.25} {
             break
         }
         insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -load_pins [list [get_pins $name]] \

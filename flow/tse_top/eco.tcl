@@ -62,7 +62,7 @@ proc slew_miss_pins {} {
     set pins {}
     set channel [open $build_dir/reports/eco.limits.rpt]
     foreach line [split [read $channel] "\n"] {
-        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] && ![string match */DIODE $pin]} {
             lappend pins $pin
         }
     }
@@ -71,12 +71,16 @@ proc slew_miss_pins {} {
 }
 
 # The x of each place where the net's wire crosses the engine row, in
-# database units. Vertical pieces within 5 um of one x, on any layer, are
-# joined, and a crossing spans the whole row. The decoder's opcodes 0 to 3
-# start a path, 4 and 5 give a point on it and 12 ends the wire.
+# database units. The router jogs a crossing by a few tracks, so vertical
+# pieces within one 40 um column, on any layer, are joined, and a crossing
+# spans the whole row. The columns are tried at two offsets, so that a
+# crossing on a column boundary is found in the other. The decoder's
+# opcodes 0 to 3 start a path, 4 and 5 give a point on it and 12 ends the
+# wire.
 proc gap_crossings {net bottom top} {
-    set column [expr {round(5.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-    set pieces [dict create]
+    set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+    set column [expr {round(40.0 * $dbu)}]
+    set pieces {}
     set decoder [odb::dbWireDecoder]
     $decoder begin [$net getWire]
     set last {}
@@ -89,33 +93,40 @@ proc gap_crossings {net bottom top} {
         }
         set point [$decoder getPoint]
         if {$last ne {} && [lindex $last 0] == [lindex $point 0] && [lindex $last 1] != [lindex $point 1]} {
-            dict lappend pieces [expr {[lindex $point 0] / $column}] [list \
-                [expr {min([lindex $last 1], [lindex $point 1])}] [expr {max([lindex $last 1], [lindex $point 1])}] \
-                [lindex $point 0]]
+            lappend pieces [list [expr {min([lindex $last 1], [lindex $point 1])}] \
+                [expr {max([lindex $last 1], [lindex $point 1])}] [lindex $point 0]]
         }
         set last $point
     }
-    set crossings {}
-    dict for {key spans} $pieces {
-        set reach $bottom
-        foreach span [lsort -integer -index 0 $spans] {
-            lassign $span low high x
-            if {$low <= $reach + $column} {
-                set reach [expr {max($reach, $high)}]
+    foreach offset [list 0 [expr {$column / 2}]] {
+        set columns [dict create]
+        foreach piece $pieces {
+            dict lappend columns [expr {([lindex $piece 2] + $offset) / $column}] $piece
+        }
+        set crossings {}
+        dict for {key spans} $columns {
+            set reach $bottom
+            set xs    {}
+            foreach span [lsort -integer -index 0 $spans] {
+                lassign $span low high x
+                if {$low <= $reach + round(5.0 * $dbu)} {
+                    set reach [expr {max($reach, $high)}]
+                    lappend xs $x
+                }
+            }
+            if {$reach >= $top} {
+                lappend crossings [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
             }
         }
-        if {$reach >= $top} {
-            lappend crossings $x
+        if {[llength $crossings]} {
+            return $crossings
         }
     }
-    return $crossings
+    return {}
 }
 
-if {$round > 3} {
-    extract_corners [list $slow_corner $fast_corner] $build_dir/reports/eco
-    set round [expr {[eco_misses] > 0 ? 4 : 3}]
-}
-if {$round > 3} {
+proc gap_repeaters {} {
+    global build_dir min_route_layer max_route_layer
     set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
     set engines [lmap inst [[ord::get_db_block] getInsts] {
         if {![string match u_engine* [$inst getName]]} continue
@@ -131,15 +142,18 @@ if {$round > 3} {
         if {$pin eq ""} {
             continue
         }
-        set net  [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
-        set xs   [gap_crossings $net [expr {$row_bottom + $reach}] [expr {$row_top - $reach}]]
+        set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        set xs [gap_crossings $net [expr {$row_bottom + $reach}] [expr {$row_top - $reach}]]
         if {[llength $xs] != 1} {
             continue
         }
-        set x    [expr {double([lindex $xs 0]) / $dbu}]
-        set load [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        set x      [expr {double([lindex $xs 0]) / $dbu}]
+        set load   [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
         set load_y [lindex [$load getLocation] 1]
-        set ends [list [expr {double($row_bottom - $reach) / $dbu}] [expr {double($row_top + $reach) / $dbu}]]
+        set ends   [list [expr {double($row_bottom - $reach) / $dbu}] [expr {double($row_top + $reach) / $dbu}]]
         if {$load_y < $row_bottom} {
             set ends [lreverse $ends]
         }
@@ -158,16 +172,33 @@ if {$round > 3} {
     if {[llength $repeated]} {
         detailed_route -output_drc $build_dir/reports/eco.drc.rpt \
             -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
-        if {[check_antennas -report_file $build_dir/reports/eco.antenna.rpt] > 0} {
-            repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
-            detailed_route -output_drc $build_dir/reports/eco.drc.rpt \
-                -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
-        }
     }
-    extract_corners [list $slow_corner $fast_corner] $build_dir/reports/eco
-    puts [format "eco: after the repair, setup %.3f ns, hold %.3f ns, %d slew, load or fanout misses" \
-        [worst_slack -max] [worst_slack -min] [eco_misses]]
+    llength $repeated
 }
+
+# Sign-off counts an engine pin's gate area below the router's count, and
+# read some nets at up to 1.56 times the router's ratio. Every net within
+# 40% of its limit therefore gets a diode. A diode can tip a long net over
+# the slew limit, so two passes of gap repeaters follow, each with the
+# router's own antenna repair on the nets that it touched.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 40
+detailed_route -output_drc $build_dir/reports/eco.drc.rpt \
+    -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+for {set pass 1} {$pass <= 3} {incr pass} {
+    extract_corners [list $slow_corner $fast_corner] $build_dir/reports/eco
+    set limit_misses [eco_misses]
+    puts [format "eco: pass %d, setup %.3f ns, hold %.3f ns, %d slew, load or fanout misses" \
+        $pass [worst_slack -max] [worst_slack -min] $limit_misses]
+    if {$limit_misses == 0 || $pass == 3 || [gap_repeaters] == 0} {
+        break
+    }
+    if {[check_antennas -report_file $build_dir/reports/eco.antenna.rpt] > 0} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+        detailed_route -output_drc $build_dir/reports/eco.drc.rpt \
+            -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+    }
+}
+
 set antennas [check_antennas -report_file $build_dir/reports/eco.antenna.rpt]
 if {$antennas > 0} {
     error "eco: $antennas antenna violations left"

@@ -183,11 +183,11 @@ proc place_block {inst x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
-# North row: segment banks 0 to 2 from the west, port 1 turned south to
-# the crossbar, and the table at the east end. The table keeps its port 0
-# (checkpoint writes) on the crossbar channel, from where its buses run
-# down the east column to the dispatcher, and its port 1 (host reads) on
-# the edge gap.
+# North row: segment banks 0 to 2 from the west and the table at the east
+# end, all mirrored so that port 1 faces the crossbar channel, where each
+# macro's output registers take its read data half a cycle after the
+# falling edge. Port 0 (writes, a full cycle) faces the edge gap.
+
 # The width that the engine row leaves over widens the three gaps of the
 # north row alike, so that the ports on the macros' side faces get rows for
 # their buffers and tracks for the write buses that pass between them.
@@ -201,13 +201,14 @@ foreach index {0 1 2} {
 set table_x [sites_below [expr {$core_right - $edge_gap - $table_width}]]
 set table_y [expr {$north_y + $sram_height - $table_height}]
 set table_y [expr {floor(($table_y + $table_height - 0.8) / 6.9) * 6.9 + 0.8 - $table_height}]
-place_block [dict get $found table] $table_x $table_y R0
+place_block [dict get $found table] $table_x $table_y MX
 
 # South row: segment bank 3 at the west end, beside the trace writer,
-# and the index banks at the east end under the dispatcher, turned so
-# that port 0 (hit writes) faces the dispatcher channel and port 1 (host
-# reads) the edge gap. The bay between them takes the register block, the
-# BIST controller and the south pins.
+# and the index banks at the east end under the dispatcher, all with
+# port 1 toward the dispatcher channel and port 0 toward the edge gap. The
+# bay between them takes the register block, the BIST controller and the
+# south pins.
+
 # The index banks stand a bay gap apart, which gives their facing side
 # pins rows for buffers, as in the north row.
 set index_gap 50.0
@@ -215,8 +216,8 @@ set south_y [sram_bottom_above [expr {$core_bottom + $edge_gap}] $sram_height]
 set index1_x [sites_below [expr {$core_right - $edge_gap - $sram_width}]]
 set index0_x [sites_below [expr {$index1_x - $index_gap - $sram_width}]]
 place_block [lindex [dict get $found segment_bank] 3] [sites_above [expr {$core_left + $edge_gap}]] $south_y R0
-place_block [lindex [dict get $found index_bank] 0] $index0_x $south_y MX
-place_block [lindex [dict get $found index_bank] 1] $index1_x $south_y MX
+place_block [lindex [dict get $found index_bank] 0] $index0_x $south_y R0
+place_block [lindex [dict get $found index_bank] 1] $index1_x $south_y R0
 
 # Engine row: on the met4 and met5 pitches, so the engines' pins and
 # straps meet the top's tracks. Sample pins face north, hits south. The
@@ -497,6 +498,44 @@ foreach inst [concat [dict get $found segment_bank] [dict get $found index_bank]
     }
 }
 puts "floorplan: $pin_buffers SRAM inputs buffered at their pins"
+
+# ----------------------------------------------------------------------
+# Bank output registers
+# ----------------------------------------------------------------------
+
+# Each macro's read data reaches its output register half a cycle after
+# the falling clock edge, so the register must stand beside the port 1
+# face. The placer would otherwise pull a bank's registers toward the
+# crossbar, across the engine row. A region of rows within 40 um of the
+# face beyond the halo holds them.
+set read_depth 40.0
+foreach inst [concat [dict get $found segment_bank] [dict get $found index_bank] [dict get $found table]] {
+    set wrapper [lindex [split [$inst getName] .] 0]
+    lassign [box_of_inst $inst] left bottom right top
+    set pin [[$inst findITerm dout1\[0\]] getBBox]
+    if {[microns [expr {([$pin yMin] + [$pin yMax]) / 2}]] > ($bottom + $top) / 2} {
+        set low  [expr {$top + $sram_halo}]
+        set high [expr {min($core_top, $low + $read_depth)}]
+    } else {
+        set high [expr {$bottom - $sram_halo}]
+        set low  [expr {max($core_bottom, $high - $read_depth)}]
+    }
+    set region [odb::dbRegion_create $db_block ${wrapper}_read]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($high * $dbu)}]
+    set group [odb::dbGroup_create $region ${wrapper}_read]
+    set members 0
+    foreach cell [$db_block getInsts] {
+        if {[string match "${wrapper}.read_data_q*" [$cell getName]]} {
+            $group addInst $cell
+            incr members
+        }
+    }
+    if {$members != 32} {
+        error "floorplan: $members output registers of $wrapper, 32 expected"
+    }
+}
 
 # ----------------------------------------------------------------------
 # Scan flops and results

@@ -12,12 +12,14 @@ set modes    {flow shift bist}
 # Macros
 # ----------------------------------------------------------------------
 
-# The SRAM views are the run-time copies of flow/views/sram_views.tcl. The
-# engine views are those of the engine flow, unless ENGINE_VIEWS names an
-# earlier abstract to start the top from.
-set sram_views   build/views
+# The SRAM views are the run-time copies of flow/views/sram_views.tcl and
+# the engine views those of the engine flow, both in the build folder that
+# the stage runs in, unless ENGINE_VIEWS names an earlier abstract to start
+# the top from.
+set build_root   [expr {[info exists ::env(BLOCK_BUILD)] ? [file dirname $::env(BLOCK_BUILD)] : "build"}]
+set sram_views   $build_root/views
 set sram_gds     $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
-set engine_views build/tse_engine/views
+set engine_views $build_root/tse_engine/views
 if {[info exists ::env(ENGINE_VIEWS)]} {
     set engine_views $::env(ENGINE_VIEWS)
 }
