@@ -16,7 +16,9 @@ own hazards. Eight faults were shown, each with a failing case, and each is
 fixed in the Wapiti-TSE design specification. Later findings that change the
 architecture are reviewed in the same way and added here. Two were added
 later, R9 from the model of the dispatcher pipeline and R10 from gate
-simulation from random start states.
+simulation from random start states. R11 to R16 came from a second review of
+the plan, and R17 to R26 from a review of the redrawn top floorplan, made from
+the requirements and the floorplan section alone before it was laid out.
 
 The findings are listed below with their severity, their fix and the test or
 run that covers each. A row is closed when its test or run passes, and the
@@ -252,7 +254,117 @@ records.
      - The plan's arrangement cannot be tightened to 45% top utilization at
        1.5:1.
      - medium
-     - None. The measured utilization is 8.6% (see R8). Another macro
-       arrangement was not drawn.
-     - The floorplan check, ``tests/check_floorplan.tcl``.
-     - open
+     - Three further arrangements were drawn and taken through global
+       routing, and the compact rows were carried to sign-off: 5.116 mm2 at
+       17.3%, from 6.192 mm2 at 8.6% (design specification, section 10.5).
+       The channels that the frozen RTL's buses need limit both figures
+       (section 10.6).
+     - The floorplan check, ``tests/check_floorplan.tcl``, and the trials of
+       the Wapiti-TSE run records, section 2.9.
+     - open, listed
+   * - R17
+     - Port 0 of the three north segment banks faces the 25 um north edge
+       gap, and the trace writer's 114 write nets to them must run along it
+       and through the gaps of the north row, which at 20 um (two halos)
+       hold no rows.
+     - high
+     - The north row's spare 110.8 um widens its three gaps to 57 um, with
+       rows beyond the halos, and the index banks stand 50 um apart. The
+       BIST reads through port 1 only, so no ``dout0`` net leaves a macro.
+     - Detailed routing of the chosen floorplan with no violation, and
+       sign-off's routing and drc checks.
+     - closed: flow run top-7 and sign-off run top-7
+   * - R18
+     - Macro inputs on the side faces inside a 20 um gap get their pin
+       buffers on the nearest free site, up to 194 um away, and their slew
+       then misses the SRAM Liberty's 0.04 ns limit.
+     - high
+     - The wider gaps give those pins rows beside them. The 0.04 ns limit is
+       the last index of the macro's own tables and no cell meets it, so the
+       pins are held to 0.35 ns (design specification, section 7) and the
+       timing there is an extrapolated estimate.
+     - ``make sram-slew`` on the routed design in every mode.
+     - closed: sram-slew of the release run
+   * - R19
+     - The half-cycle SRAM reads have no stated margin, their capturing
+       registers no stated place, and the SRAM has no ss view, so a slow
+       macro could break them unseen.
+     - medium
+     - Every macro turns port 1 to a channel, and a region of rows within
+       40 um of that face holds its 32 output registers. A first layout with
+       two macros' port 1 on the edge gaps failed segment bank 3's read by
+       0.14 ns, which showed the case. The margin of every half-cycle read is
+       measured on the flat routed design and given in section 8.4 with the
+       macro's typical delay and the late derate of 10%.
+     - ``make clock-tree``, which fails on a negative half-cycle slack.
+     - closed: clock-tree of the release run
+   * - R20
+     - The three gaps between the engines carry 88, 84 and 47 nets (the
+       table's buses, the bank read addresses and BIST) across 720 um with
+       no cell, which is over their adjusted tracks and long enough to break
+       the antenna rule.
+     - medium
+     - None in the floorplan, since the gaps may not exceed 30 um. The
+       router completes them on the raw tracks, and antenna repair puts
+       diodes at the sinks.
+     - Router DRC and antenna check of every flow run, sign-off's antenna
+       check.
+     - closed: flow run top-7 and sign-off run top-7
+   * - R21
+     - The busiest cut of each channel is claimed at the middle of the
+       engine row without a count at the ends, where the write buses of the
+       north row join.
+     - medium
+     - Crossings were counted on the routed trial at five cuts: 185, 186,
+       263, 148 and 74 nets in the crossbar channel and 250, 284, 509, 330
+       and 206 in the dispatcher channel, at x = 700, 1100, 1400, 1800 and
+       2200 um, so the middle is the busiest.
+     - The trial record, Wapiti-TSE run records, section 2.9.
+     - closed
+   * - R22
+     - The engine's outline changed after RTL freeze, from 571.32 um x
+       774.64 um to 635.26 um x 695.52 um.
+     - medium
+     - The netlist did not change, and the engine's die-area goal holds for
+       any shape (441,835 um2 against 445,000 um2). Its port budgets come
+       from the top's timing, not from the pin places, and flat timing
+       checks them across the boundary. The engine is laid out and signed
+       off again.
+     - Sign-off of ``tse_engine`` and ``make flat-timing``.
+     - closed: release run
+   * - R23
+     - The floorplan states no clock plan: the clock pin is 0.8 mm to 1.7 mm
+       from the engines' clock pins and about 3 mm from the farthest macro,
+       and no buffer can stand in the gaps between engines.
+     - medium
+     - The top's tree is built from the south pin through the channels,
+       with every clock gate kept at its size, and the engine's tree only
+       behind its root gate. The insertion delays and skews of every group
+       are measured and stated in section 8.4.
+     - ``make clock-tree`` and sign-off's clocks check.
+     - closed: release run
+   * - R24
+     - The supply feed is not stated. A met5 strap fed at one end only drops
+       about 3.6% across the die.
+     - low
+     - Every met5 strap is fed at both ends, as the feed points in
+       ``signoff/tse_top.power.toml``, generated from the floorplan, give.
+     - Sign-off's ir check and ``make check-power-sources``.
+     - closed: release run
+   * - R25
+     - Sizing the channels at 110% of their adjusted tracks leaves global
+       routing over capacity by design, which could hide an overflow.
+     - low
+     - The overflow of every run is recorded, and detailed routing must
+       finish with no violation. The 110% fill is the highest at which the
+       trial kept its setup slack.
+     - The run table, Wapiti-TSE run records, section 1.
+     - closed
+   * - R26
+     - Arithmetic of the section: the west column is given off its 0.92 um
+       grid, and the margins of both axes are written as one.
+     - low
+     - The figures were taken from the placed design (109.48 um west
+       column, 10.12 um and 10.88 um margins).
+     - This document and the floorplan check.
+     - closed

@@ -33,10 +33,11 @@ the ``sky130_fd_sc_hd`` library at 83.33 MHz. Ports, registers and the behaviour
 seen at them are specified in the Wapiti-TSE interface specification and are not
 repeated here.
 
-The RTL is frozen at commit ``cf1f60d``. The engine's outline is
-571.32 um x 774.64 um (0.443 mm2) at a measured utilization of 52.2% of its
-core, and the top's is 3047.50 um x 2031.84 um (6.19 mm2) at 8.6% of its
-placeable area (floorplan check of the release run of ``9578d3c``), both
+The RTL is frozen at commit ``cf1f60d``. The outlines were drawn again after
+the freeze for a smaller top floorplan (section 10.5), with the engine's
+netlist unchanged. The engine's outline is 635.26 um x 695.52 um (0.442 mm2),
+and the top's is 2770.12 um x 1846.88 um (5.116 mm2) at 17.3% of its
+placeable area (floorplan check of flow run top-7), both
 derived in section 10. A later change to the RTL needs a
 reason from a report, a review or a failing test. The changes made since the
 freeze are listed below.
@@ -189,13 +190,38 @@ read path, the comparator and sequencer stages, the queue and the two boundary
 registers in about a dozen cycles when no hits are queued ahead of it
 (estimate), so the engine never waits for confirmation at full rate.
 
-A replay costs its engine one segment time of 256 cycles. The other engines
-already run at the link's rate and cannot take up that work, so the free-half
-rule passes it to the link as a stall of about 64 cycles. Replays of consecutive
-segments are serial, because each needs the final end state of the segment
-before it. The bench measured 125.3 link stall cycles a replay over the ten
-replays of its replay run, which include chains of two and three. A lone
-replay was not measured on its own, so the 64-cycle figure stays an estimate.
+A replay costs its engine at most one segment time of 256 cycles, and the
+free-half rule passes part of it to the link as a stall. A stall cycle is a
+``clk`` cycle in which the controller offers a beat and ``trace_ready`` refuses
+it. The bench measures the costs listed below (``test=replays``, sign-off's
+simulator).
+
+====================================================== ================================= ==========
+Case                                                   Figure                            Link stall
+====================================================== ================================= ==========
+lone replay, the only one of a 34-segment search       ``replay_lone_stall_cycles``      15
+later replay, 16 to 40 segments after an earlier one   ``replay_later_stall_cycles``     131.8
+replays of the replay run, chains of two and three     ``link_stall_cycles_per_replay``  125.5
+====================================================== ================================= ==========
+
+A lone replay costs 15 link cycles, against the 64 of one engine segment
+(256 engine cycles). The speculative pass of segment r is dropped when the
+replay starts, 204 cycles after it began, so the engine loses 204 cycles. The
+half of r + 8 is needed 190 cycles after the half that the replay holds would
+have been free, and the registered ``trace_ready`` adds one, so the link
+stalls for 204 - 190 + 1 = 15 cycles.
+
+The first replay uses up that slack of 190 cycles, and the engines and the
+link run at the same rate afterwards, so the slack never returns within a
+search. A later replay then costs the link between 60 and 205 cycles, set by
+the engine that it falls on (its distance from the first replay modulo four),
+and 132 on the mean. This is more than one segment's 64 cycles, because
+segments are confirmed in order and a half stays busy until its segment is
+confirmed: while a replay runs, the three segments after it hold their halves
+with finished passes. Releasing a half earlier would let a replay overwrite
+trace that a later replay may still read, which the free-half rule exists to
+prevent (Wapiti-TSE design review, R1). Replays of consecutive segments are
+serial, because each needs the final end state of the segment before it.
 
 4 Engine
 ========
@@ -607,96 +633,101 @@ Clocks and resets enter on the south edge near its centre.
 10.1 Arrangement
 ----------------
 
-The top die is a 3047.50 um x 2031.84 um rectangle (1.5:1) with a core of
-3027.26 um x 2010.08 um. Two rows of 512x32 macros stand along the north and
-south edges, and the four engines stand in one row between them with the
-checkpoint table at its east end. The crossbar channel lies between the
-engine row and the north row, and the dispatcher channel between the engine
-row and the south row. The macros and engines are placed as listed below.
+The top die is a 2770.12 um x 1846.88 um rectangle (1.5:1, 5.116 mm2) with a
+core of 2749.88 um x 1825.12 um. Three segment banks and the checkpoint table
+stand in a row along the north edge, segment bank 3 and the two index banks in
+a row along the south edge, and the four engines in one row between them. The
+crossbar channel lies between the engine row and the north row, and the
+dispatcher channel between the engine row and the south row. The macros and
+engines are placed as listed below.
 
-======================== ======= ============================================ ============
-Instance                 Row     Place                                        Orientation
-======================== ======= ============================================ ============
-``u_segment_bank0`` to 2 north   from the west column eastward, 60 um apart   MX
-``u_engine0`` to 3       middle  from the west column eastward, 29.44 um      R0
+======================== ======= ============================================== ============
+Instance                 Row     Place                                          Orientation
+======================== ======= ============================================== ============
+``u_segment_bank0`` to 2 north   from the west edge gap eastward, 57.04 um      MX
                                  apart
-``u_checkpoint_table``   middle  east end, 35 um from the core edge           R180
-``u_segment_bank3``      south   west end, below the trace writer             R0
-``u_index_bank0``, 1     south   east end, 60 um apart, 35 um from the core   R0
+``u_checkpoint_table``   north   east end, 25 um from the core edge             MX
+``u_engine0`` to 3       middle  from the west column eastward, 29.90 um apart  R0
+``u_segment_bank3``      south   west end, below the trace writer               R0
+``u_index_bank0``, 1     south   east end, 50.14 um apart, 25 um from the core  R0
                                  edge
-======================== ======= ============================================ ============
+======================== ======= ============================================== ============
 
-Every macro turns port 1 toward the engine row. The segment banks are
-mirrored in the north row, so their read data enters the crossbar channel, and
-the south-west segment bank keeps the trace writer and the crossbar at the
-west end beside the link pins. The index banks and the table face the
-dispatcher channel. The table is turned by 180 degrees, so its port 1 address
-pins face the engines, its read data the dispatcher and its port 0 data the
-free space above it. Turned by 90 degrees it would be narrower, but its met4
-supply pins would then run parallel to the met5 straps and never meet them.
+Every macro turns port 1 toward the engine row, so its read data enters the
+crossbar channel from the north row and the dispatcher channel from the south
+row. The read data reaches each macro's 32 output registers half a cycle after
+the falling clock edge, so a region of rows within 40 um of the port 1 face,
+beyond the halo, holds them. Segment bank 3's data then runs up the west
+column to the crossbar, and the index banks' and the table's data to the
+register block, as full-cycle paths. Port 0, which takes writes a full cycle
+after their registers, faces the edge gaps. No macro is turned by 90 degrees,
+because its met4 supply pins would then run parallel to the met5 straps and
+never meet them. A first layout with the index banks' and the table's port 1
+on the edge gaps failed the half-cycle read of segment bank 3 and left 95 pins
+over the slew and load limits (Wapiti-TSE run records, section 2.9).
 
-A west column of 107.2 um between the core edge and the first engine holds the
-trace writer and the north to south buses of the west end. The bay of the
-south row between segment bank 3 and index bank 0 holds the register block.
-The trace pins lie on the west edge over the height of the engine row. The
-register port, the test port, the clocks and the resets lie on the south edge
-in the bay, with the clocks and resets at its east end, nearest the middle of
-the die.
+The west column, 109.48 um between the core edge and the first engine, holds
+the link pins, the trace writer and the north to south buses of the west end.
+The bay of the south row, 599.84 um between segment bank 3 and index bank 0,
+holds the register block and the BIST controller. The trace pins lie on the
+west edge over the height of the engine row. The register port, the test port,
+the clocks and the resets lie on the south edge in the bay, with the clocks
+and resets at its east end, nearest the middle of the die.
 
 Both macros have used pins on all four faces, so every macro face keeps a
 routing gap to the core edge and to its neighbours. Each macro has a 10 um halo
-and each engine a 5 um halo. The gaps between the engines and between the last
-engine and the table hold no cells, because a repeater's pins there would block
-more tracks than the north to south nets can spare. The gaps between the macros
-of one row take buffers only. Every macro input other than the clocks is driven
-by a buffer fixed on the nearest free site outside the halo (397 in all), so
-that no long net drops from met5 straight into a small macro input gate and
-breaks the antenna rule.
+and each engine a 5 um halo. The gaps between the engines hold no cells,
+because a repeater's pins there would block more tracks than the north to
+south nets can spare. The gaps between the macros of one row take buffers
+only. The width that the engine row leaves over in the north row widens its
+three gaps alike, to 57 um, and the index banks stand 50 um apart, so that
+the pins on the macros' side faces get rows for their buffers beyond the
+halos. Every macro input other than the clocks is driven by a buffer fixed on
+the nearest free site outside the halo (397 in all), so that no long net drops
+from met5 straight into a small macro input gate and breaks the antenna rule.
 
-The engine routes on met1 to met4 and the top on met1 to met5. The macros
-block met1 to met4, and the engines use them, so the top crosses both on met5
-only. Wiring between the rows therefore runs in the channels, the west column,
+The engine routes on met1 to met4 and the top on met1 to met5. The macros block
+met1 to met4, and the engines use them, so the top crosses both on met5 only.
+Met5 runs east to west, and no vertical layer leads onto it over a macro or an
+engine, so a bus in a channel cannot use the met5 tracks over the rows beside
+it. Wiring between the rows therefore runs in the channels, the west column,
 the bay and the gaps between the blocks.
 
 10.2 Engine outline
 -------------------
 
-The engine is a 571.32 um x 774.64 um rectangle. Its core holds the cell area
-after synthesis, counted with the scan flops that replace the plain flops after
-the floorplan, at the 50% starting utilization. Its height is set for the top,
-as section 10.4 derives. The engine's figures are listed below.
+The engine is a 635.26 um x 695.52 um rectangle (441,835 um2). Its core holds
+the cell area after synthesis, counted with the scan flops that replace the
+plain flops after the floorplan, at the 50% starting utilization. Its height is
+chosen for the top, as section 10.4 derives, and its width then follows from
+the area. The engine's figures are listed below.
 
 ============================================== ========================
 Item                                           Value
 ============================================== ========================
-cell area with scan flops, 16 comparators      214,750 um2
-core at 50% utilization                        562.12 um x 764.32 um
+cell area with scan flops, 16 comparators      214,548 um2
+core at 50% utilization                        626.06 um x 685.44 um
 core margin                                    4.6 um
-die                                            571.32 um x 774.64 um
-placed utilization, taps included              55.5%
+die                                            635.26 um x 695.52 um
 ============================================== ========================
 
-The first outline of 460 um x 740 um assumed twelve comparators, about
-170,000 um2 of cells. The ``sample_`` pins face north toward the crossbar.
-Segment context, configuration, hits, handshakes and the scan ports face
-south toward the dispatcher, bank control and the register block, with
-``clk`` and ``rst_n`` within 8 um of the middle of that face. No engine bus
-therefore crosses the engine row.
+The ``sample_`` pins face north toward the crossbar. Segment context,
+configuration, hits, handshakes and the scan ports face south toward the
+dispatcher, bank control and the register block, with ``clk`` and ``rst_n``
+within 8 um of the middle of that face. No engine bus therefore crosses the
+engine row. The outline of RTL freeze, 571.32 um x 774.64 um, was drawn for the
+arrangement of the plan and changed with this floorplan, while the engine's
+netlist did not.
 
-10.3 Channels
--------------
+10.3 Channels and gaps
+----------------------
 
-Each channel is sized from the nets that open onto it. Past the middle of the
-engine row, a channel carries the signal nets of the two eastern engines on
-its face, a net shared by both counted once, and the port 1 read data of the
-macros that face it. For the crossbar channel these are the segment banks'
-read data, which reach every engine through the crossbar. For the dispatcher
-channel they are the read data of the index banks and the table, which go to
-the register block. Clocks, resets and the static test inputs are left out,
-because they run in trees of their own.
-
-The channel offers the east to west tracks of met1, met3 and met5, less the
-router's adjustment on each layer, as listed below.
+Each channel is sized from the nets that cross its busiest cut, which lies
+under the middle of the engine row in both channels. The counts were taken on
+the routed trial of this arrangement (Wapiti-TSE run records, section 2.9),
+which routed without violations. The channel offers the east to west tracks of
+met1, met3 and met5, less the router's adjustment on each layer, as listed
+below.
 
 ======= =========== ============== ==============
 Layer   Pitch (um)  Share usable   Tracks per um
@@ -707,75 +738,135 @@ met5    3.40        0.90           0.26
 sum                                3.06
 ======= =========== ============== ==============
 
-Each channel is sized to fill 60% of its tracks, which leaves the rest to the
-cells placed in it and to the router's detours. The widths are listed below.
+Each channel is sized to fill 110% of these tracks. The global router then
+overfills the adjusted tracks, which detailed routing still completes on the
+raw ones, and the trial kept its setup slack. A trial at about 125% also routed
+cleanly but lost 0.8 ns of setup slack to detours, and one at about 150% failed
+global routing. The channels are listed below.
 
-============= ====== ==================== ===============
-Channel       Nets   Width at 60% fill    Width placed
-============= ====== ==================== ===============
-crossbar      196    107 um               109.9 um
-dispatcher    382    209 um               216.9 um
-============= ====== ==================== ===============
+============= ============ ============== ===============
+Channel       Nets at cut  Width at 110%  Width placed
+============= ============ ============== ===============
+crossbar      263          79 um          81.1 um
+dispatcher    509          152 um         159.2 um
+============= ============ ============== ===============
 
 The placed channels are wider because each macro row is snapped to a 6.9 um
-grid (its top edge 0.8 um above a multiple of 6.9 um, where the macro pins
-route cleanly) and the core height is rounded up to whole rows. A first
-floorplan with 60 um and 70 um channels, sized from an estimate of 160 and 200
-nets, failed global routing (Wapiti-TSE run records, section 2.3).
+grid (its top edge 0.8 um above a multiple of 6.9 um, where the macro pins route
+cleanly) and the core height is rounded up to whole rows. The dispatcher
+channel takes the rounding, since its buses are the widest.
+
+North to south wiring runs in the west column and in the gaps between the
+engines. In the trial the west column carried 91 nets and the three gaps 88,
+84 and 47, most of them the table's buses, the bank read addresses and BIST.
+A 29.9 um gap offers about 97 vertical tracks on met2 and met4.
 
 10.4 Die size
 -------------
 
 The height of the die is the stack of rows from south to north, derived below.
-The 35 um edge gaps carry the port 0 nets of each macro within its halo and
-keep rows beyond it for the buffers at those pins.
+The 25 um edge gaps carry the port nets of each row within the halos and keep
+a row of sites beyond them for the buffers at those pins.
 
 ============================================ ============
 Item                                         Height (um)
 ============================================ ============
-edge gap below the south row                 35.00
+edge gap below the south row                 25.00
 south macro row                              416.54
 snap allowance of the south row              6.90
-dispatcher channel                           209.00
-engine row                                   774.64
-crossbar channel                             107.00
+dispatcher channel                           152.00
+engine row                                   695.52
+crossbar channel                             79.00
 snap allowance of the north row              6.90
 north macro row                              416.54
-edge gap above the north row                 35.00
-stack                                        2,007.52
-core, in whole rows of 2.72 um               2,010.08
-die, with margins of 10.88 um                2,031.84
+edge gap above the north row                 25.00
+stack                                        1,823.40
+core, in whole rows of 2.72 um               1,825.12
+die, with margins of 10.88 um                1,846.88
 ============================================ ============
 
-The 1.5:1 ratio then gives a die width of 3047.76 um, or a core of
-3027.26 um in whole sites and a die of 3047.50 um. The engine row needs less,
-as the sum below shows, so the stack sets the die and the west column grows
-from 100 um to 107.2 um.
+The 1.5:1 ratio then gives a die width of 2770.32 um, or a core of 2749.88 um
+in whole sites and a die of 2770.12 um. The two rows of the width need less,
+as the sums below show, so the stack sets the die. The engine row's spare
+9.14 um widens the west column, and the north row's 110.80 um widens its three
+gaps from 20 um to 57 um.
 
-============================================ ============
-Item                                         Width (um)
-============================================ ============
-west column                                  100.00
-four engines                                 2,285.28
-three gaps between engines                   90.00
-gap before the table                         30.00
-checkpoint table                             479.78
-edge gap                                     35.00
-engine row                                   3,020.06
-core                                         3,027.26
-============================================ ============
+============================================ ============ ============
+Item                                         North row    Engine row
+============================================ ============ ============
+edge gap or column at the west end           25.00        100.00
+three 512x32 macros, 20 um apart             2,089.30
+checkpoint table, 20 um from the last macro  499.78
+four engines, 29.9 um apart                               2,630.74
+edge gap or margin at the east end           25.00        10.00
+sum                                          2,639.08     2,740.74
+core                                         2,749.88     2,749.88
+============================================ ============ ============
 
-The engine height of 774.64 um makes the two sums meet. A taller engine raises
-the stack and with it the width, and a lower one makes the engine row wider
-than the die, so this height gives the smallest die of the arrangement. The
-engines are placed on the met4 pitch of 0.92 um across and the met5 pitch of
-3.4 um up, so that their pins and straps meet the top's tracks. Their step of
-600.76 um is the engine width and the 30 um gap rounded down to that pitch,
-which leaves 29.44 um between engines, within the 30 um allowed between
-partitions. The macros of one row stand 60 um apart (60.26 um on the site
-grid).
+The engine height of 695.52 um makes the stack and the engine row meet. A
+taller engine raises the stack and with it the width, and a lower one makes
+the engine row wider than the die, so this height gives the smallest die of
+the arrangement. The engines are placed on the met4 pitch of 0.92 um across
+and the met5 pitch of 3.4 um up, so that their pins and straps meet the top's
+tracks. Their step of 665.16 um is the engine width and the 30 um gap rounded
+down to that pitch, which leaves 29.90 um between engines, within the 30 um
+allowed between partitions.
 
-10.5 Area and utilization
+10.5 Arrangements compared
+--------------------------
+
+Four arrangements were drawn and taken through global routing, with the
+placed timing at ss, the routing overflow and the utilization recorded in the
+Wapiti-TSE run records, section 2.9. Their results are listed below.
+
+The plan's rows, the compact rows chosen here, a centre column and an
+engine row along the north edge differ in where the table and the dispatcher
+stand and in which channels the buses share. The rows kinds keep the
+crossbar and the dispatcher in channels of their own on either side of the
+engine row. The centre column puts the table and the dispatcher's core
+between engines 1 and 2, so that every engine's bus to the dispatcher is
+short. The north kind stands the engines flush with the north edge, with
+every engine pin on the south face, one channel below them for the crossbar
+and the dispatcher, and both macro rows to the south. Their results are
+listed below. Utilization is at the floorplan, and setup is the worst slack
+at ss in the functional mode after global routing (GR) or detailed routing
+(DR). Every trial used the engine's Liberty views of RTL freeze with an
+abstract of the new outline, so its timing is an estimate.
+
+=================== ================= ===================== ======= ======= ================================ ===========
+Arrangement         Engine (um)       Die (um)              mm2     Util.   Global route                     Setup (ns)
+=================== ================= ===================== ======= ======= ================================ ===========
+plan's rows         571.32 x 774.64   3047.50 x 2031.84     6.192   8.6%    2,753 edges over adjusted        +1.04
+                                                                            capacity, routed and signed off  (sign-off)
+compact rows,       635.26 x 695.52   2770.12 x 1846.88     5.116   15.6%   7,140 edges over adjusted        +1.27 (DR)
+chosen                                                                      capacity, all with free tracks
+compact rows,       607.66 x 728.18   2684.56 x 1789.76     4.805   21.7%   failed: 796 nets across 571      ``-``
+channels 41 and 112                                                         tracks in the dispatcher channel
+compact rows,       621.46 x 712.08   2741.60 x 1827.84     5.011   17.2%   passed, up to 149% of adjusted   +0.45 (DR)
+channels 61 and 142                                                         capacity locally
+centre column       529.92 x 834.44   2949.52 x 1966.56     5.800   10.2%   399 edges over adjusted          +1.01 (GR)
+                                                                            capacity
+north engine row    701.50 x 630.20   2900.76 x 1933.92     5.610   10.9%   724 edges over adjusted          +1.76 (GR)
+                                                                            capacity
+=================== ================= ===================== ======= ======= ================================ ===========
+
+The centre column is set by the width of the engine row, which holds the
+642 um column of the table and its two gaps of 68 um and 94 um for the 211
+nets that run north and south beside the table. Both macro rows then keep
+large empty bays. The north kind is set by the width of its middle macro row,
+whose gaps must carry the buses that cross it: segment bank 3's read data to
+the crossbar, the index banks' writes and the top's own logic between the
+register block and the dispatcher, about 380 nets. Its shared channel carried
+531 nets and its second channel 429. The compact rows give the smallest die
+that routes and keeps its setup slack: 17% smaller than the plan's, and
+9% and 12% smaller than the north and centre kinds. Two tighter trials of it
+show the limit. With channels of 41 um and 112 um global routing failed in
+the dispatcher channel, and with 61 um and 142 um the design routed but lost
+0.8 ns of setup slack to detours. The dimensioned drawings of the centre and
+north kinds, with every channel, gap and its counted nets, are kept with the
+Wapiti-TSE run records, section 2.9.
+
+10.6 Area and utilization
 -------------------------
 
 The areas of the outline are listed below. The macro and engine areas come
@@ -787,29 +878,34 @@ Item                                           Area (mm2)
 ============================================== ==========
 six 512x32 macros, 683.1 um x 416.54 um each   1.707
 one 256x32 macro, 479.78 um x 397.5 um         0.191
-four engines, 571.32 um x 774.64 um each       1.770
-core                                           6.085
-placeable rows of the top                      2.140
-top cells                                      0.187
-die                                            6.192
+four engines, 635.26 um x 695.52 um each       1.767
+core                                           5.019
+placeable rows of the top                      1.085
+top cells                                      0.170
+die                                            5.116
 ============================================== ==========
 
 The top's utilization is its cell area over its placeable area, the rows that
 remain after the macros, the engines, their halos and the keep-outs. It is
-8.6% of 2.14 mm2 in the floorplan check of the release run of ``9578d3c``,
-against the 45% starting target, and this miss is open. The
-die height is set by the two macro rows, the engine row and the two channels
-that their nets need, and the 1.5:1 ratio then sets the width. A macro row
-fills 2,169 um of the 3,027 um core width, and the macros and engines take
-3.67 mm2 of the 6.09 mm2 core. About 2.1 mm2 of rows thus remain for 0.19 mm2
-of top cells, where 45% would need about 0.42 mm2. The smaller die of the first
-floorplan (2851.5 um x 1901.3 um) did not route.
+17.3% of 1.085 mm2 on the placed design (15.6% at the floorplan), against the
+45% starting target, and the die of 5.116 mm2 is 16% over the 4.4 mm2 goal.
+Both misses are open. The arithmetic below limits them.
 
-The first area budget gave 3.90 mm2 as the smallest outline. The die is larger
-because the sixteen comparators make the engines 0.41 mm2 larger in all and
-the channels take 327 um of height, where the first arrangement left 57 um. The
-project's floorplan check measures the utilization of both levels on the placed
-design.
+- The north row needs 2,639 um of core width for its four macros, their halos
+  and the edge gaps. A 4.4 mm2 die at 1.5:1 has a core of about 2,549 um x
+  1,691 um, so the macros alone already need a die of about 2,659 um x
+  1,773 um (4.72 mm2) with channels of no width.
+- The channels need 231 um of the height for the 772 nets at their busiest
+  cuts, and the four engines need 2,541 um of the width at any height that
+  leaves room for the channels. With both, the smallest 1.5:1 die is the one
+  above.
+- The channels alone hold about 0.6 mm2 of rows across the die, where 45% of
+  the top's 0.17 mm2 of cells needs about 0.38 mm2 in all. The rows of the
+  bay, the west column and the edge gaps come on top.
+
+The starting utilization thus follows from the channels that the buses of the
+frozen RTL need, and 45% could be reached only with fewer nets between the
+engines and the dispatcher, which is an architectural change.
 
 11 Power
 ========

@@ -259,6 +259,116 @@ drop on the power taken for the SRAMs, so they are estimates.
      - 0
      - engine 52.2%, top 8.6% (floorplan check)
      - engine SIGNOFF PASS; top SIGNOFF OPEN on mutants (24 of 30), faults pass; own checks pass
+   * - trial-rows-1
+     - top
+     - detailed route, compact rows, channels 98 and 166 um
+     - +1.537
+     - 0
+     - +0.127
+     - 0, with 9,112 edges over the adjusted capacity
+     - 0
+     - 14.3%, 5.253 mm2
+     - pass; dispatcher channel crowded at its middle (section 2.9)
+   * - trial-rows-2
+     - top
+     - global route, channels 41 and 112 um
+     - ``-``
+     - ``-``
+     - ``-``
+     - failed: 796 nets across 571 tracks
+     - ``-``
+     - 21.7%, 4.805 mm2
+     - fail, dispatcher channel and the middle engine gap
+   * - trial-rows-3
+     - top
+     - global route, channels 40 and 224 um
+     - ``-``
+     - ``-``
+     - ``-``
+     - failed in the crossbar channel
+     - ``-``
+     - 14.2%, 5.253 mm2
+     - fail, crossbar channel too narrow
+   * - trial-rows-4
+     - top
+     - detailed route, channels 94 and 227 um
+     - +1.443
+     - 0
+     - n/r
+     - 0, with 5,391 edges over the adjusted capacity
+     - 0
+     - 12.2%, 5.484 mm2
+     - pass
+   * - trial-rows-5
+     - top
+     - detailed route, channels 73 and 152 um
+     - +1.224
+     - 0
+     - +0.142
+     - 0, with 9,638 edges over the adjusted capacity
+     - 0
+     - 16.1%, 5.101 mm2
+     - pass; its crossings size the channels (section 2.9)
+   * - trial-rows-6
+     - top
+     - detailed route, channels 61 and 142 um
+     - +0.450
+     - 0
+     - +0.113
+     - 0, up to 149% of the adjusted capacity locally
+     - 0
+     - 17.2%, 5.011 mm2
+     - pass, but 0.8 ns of setup lost to detours
+   * - trial-centre
+     - top
+     - global route, centre column
+     - +1.006 (global route)
+     - 0
+     - n/r
+     - 0, with 399 edges over the adjusted capacity
+     - ``-``
+     - 10.2%, 5.800 mm2
+     - pass, larger die
+   * - trial-north
+     - top
+     - global route, engines along the north edge
+     - +1.760 (global route)
+     - 0
+     - n/r
+     - 0, with 724 edges over the adjusted capacity
+     - ``-``
+     - 10.9%, 5.610 mm2
+     - pass, larger die
+   * - engine-7
+     - engine
+     - flow to GDS, 635.26 um x 695.52 um
+     - +1.160
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 52.3% (floorplan check)
+     - pass (section 2.10)
+   * - engine-release-3
+     - engine
+     - sign-off of engine-7, every check
+     - +1.342
+     - 0
+     - +0.075
+     - ``-``
+     - 0
+     - 0.442 mm2
+     - SIGNOFF PASS, 28 checks
+   * - top-7
+     - top
+     - flow to GDS, compact rows, port 1 of every SRAM on a channel
+     - +1.268
+     - 0
+     - +0.142
+     - 0, with 7,140 edges over the adjusted capacity
+     - 0
+     - 17.3% (floorplan check), 5.116 mm2
+     - pass, no slew, load or fanout miss
 
 The overflow counts of the two trials are those recorded at the time, and
 the record does not say whether they count the edges over the router's
@@ -591,3 +701,123 @@ The reports of the runs that hung were not kept. The top level's own gate
 simulation has not run on the fixed design, because ``make signoff`` skips the
 top's sign-off while the engine's fails, and the engine still fails on its
 mutant score (70% against 85%) and on the missing sign-off record.
+
+2.9 Top floorplan arrangements
+------------------------------
+
+The plan's rows arrangement gave a 6.19 mm2 die at 8.6% utilization. Its
+routed layout (release-9578d3c) was read at cuts across the channels to find
+what sets them: 541 nets crossed the dispatcher channel at the middle of the
+engine row and 144 the crossbar channel, and 231 nets ran north to south in
+the west column, 38, 66 and 8 in the gaps between the engines and 46 in the
+gap before the table. Over the macros and engines met5 carried almost
+nothing, because no vertical layer leads onto it there.
+
+The compact rows move the table into the north row and shape the engines so
+that the engine row and the stack of rows meet at 1.5:1. Six trials of it,
+each from the floorplan through routing on the engine's abstract of the new
+outline and its Liberty views of RTL freeze, found the channels' limit, as
+the run table gives. The wide trial (trial-rows-1) routed with its congestion
+in the middle of the dispatcher channel and in the middle gap between the
+engines. Narrowing both channels at once (trial-rows-2) failed global routing
+there. Narrowing only the crossbar channel (trial-rows-3) failed in that
+channel. Trial-rows-5 routed without violations at 5.10 mm2, and its
+crossings at five cuts are listed below.
+
+============= ===== ===== ===== ===== =====
+Cut x (um)    700   1100  1400  1800  2200
+============= ===== ===== ===== ===== =====
+crossbar      185   186   263   148   74
+dispatcher    250   284   509   330   206
+============= ===== ===== ===== ===== =====
+
+The engine gaps carried 88, 84 and 47 nets, most of them the table's buses,
+and the west column 91. The east column carried 7, so it was dropped. The
+floorplan sizes each channel from the middle cut at 110% of its adjusted
+tracks. Trial-rows-6, at about 125%, routed too but lost 0.8 ns of setup
+slack to detours, as this excerpt of its report shows next to trial-rows-5.
+
+.. code-block:: text
+
+   trial-rows-5  flow_ss_100C_1v60  setup  1.224 ns  tns 0.000 ns  hold 0.523 ns
+   trial-rows-6  flow_ss_100C_1v60  setup  0.450 ns  tns 0.000 ns  hold 0.501 ns
+
+Two arrangements of other kinds were drawn with every channel and gap sized
+from counted nets, and taken through global routing. Their drawings and
+scripts are kept in ``runs/arrangements/``. The centre column (table and
+dispatcher between engines 1 and 2) is set by an engine row 642 um wider
+for the column, and gave 5.80 mm2. The north kind (engines along the north
+edge, every engine pin south, both macro rows below) is set by its middle
+macro row, whose gaps carry about 380 crossing nets, and gave 5.61 mm2. Both
+routed globally with little congestion, but on larger dies than the compact
+rows.
+
+A review of the chosen floorplan from the requirements and its section
+alone (design review, R17 to R26) found that the north row's 20 um gaps held
+no rows for the buffers of the side-face pins. The width that the engine row
+leaves over in the north row now widens its three gaps to 57 um, and the
+index banks stand 50 um apart. Top-7 is that floorplan with the reshaped
+engine (engine-7), routed without violations.
+
+A first layout of the chosen floorplan turned the index banks' and the
+table's port 1 to the edge gaps, so that their write ports faced the
+dispatcher. Their output registers then drifted away from the macros or
+crowded the edge gaps. Sign-off found four pins over the 1.0 ns slew limit,
+and once repeaters were added, segment bank 3's half-cycle read failed:
+
+.. code-block:: text
+
+   u_segment_bank3.u_macro/dout1[28] -> u_segment_bank3.read_data_q[28]   -0.14 slack (VIOLATED)
+
+A region that held each macro's output registers near an edge-gap face left 95
+pins over the load limit of the macro's outputs (0.03 pF). Every macro now
+turns port 1 to its channel, as the plan's rule said, with the region of its
+output registers in that channel, and top-7 ends with no slew, load or fanout
+miss and setup +1.268 ns.
+
+The trials were run with the floorplan script of this commit, with the
+channel widths and the engine height given for each, and the centre and north
+trials with the scripts in ``runs/arrangements/``. Their databases were not
+kept.
+
+2.10 Clock insertion
+--------------------
+
+In the first flow run of the compact rows, with the engine's tree of RTL
+freeze, the top's registers were clocked up to 5.07 ns after the clock port at
+ss, balanced to the engines, whose own tree took up to 2.95 ns: two buffer
+levels stood between the engine's clock port and its root gate, and repair had
+sized the root gate and five of the top's bank gates down to their smallest
+size. Every clock gate is now kept at its size. Three engine trees were tried,
+as listed below, each with the top laid out on its views.
+
+===================================== ================ ================ ===============
+Engine tree                           Engine sign-off  Top setup (flow) Top insertion
+===================================== ================ ================ ===============
+whole port net, gate kept (freeze)    n/r              +0.004, 15 slew  5.64 ns
+                                                       misses
+behind the gate only                  fails            +1.27            4.54 ns
+                                      port_buffers,
+                                      port_skew
+port buffer, reset stage delayed      PASS             +1.27            4.58 ns
+by 14 clock buffers to 0.25 ns short
+of the mean (engine-7)
+===================================== ================ ================ ===============
+
+The top runs of the first two rows predate the port 1 change of section 2.9,
+and the first also an earlier form of the top's repair, so their top figures
+compare the trees only roughly. The tree behind the gate alone left the clock port with no buffer before the
+gate, and the reset stage, which samples ``rst_n`` on the ungated clock, 2.2 ns
+ahead of the other port registers:
+
+.. code-block:: text
+
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: clk
+   fail port_skew/func/ss_100C_1v60/clk: 2.2042 ns (at most 0.3), u_reset.stage_q$_DFF_PN0_/CLK at 0.06526, mean 2.269
+
+One clock buffer beside the root gate now drives the gate and the reset
+stage, and a chain of small clock buffers on the reset stage's clock pin
+brings it near the gated registers' mean arrival. A first chain, stopped
+0.1 ns short of the mean, landed 0.3 ns late after routing and made the reset
+stage the engine's latest clock arrival, which the top's tree then balanced
+(top insertion 5.46 ns), so the chain now stops 0.25 ns short.

@@ -6,10 +6,10 @@
 # (make power-sources).
 include  = ["signoff/tse_top.limits.toml", "signoff/tse_top.power.toml"]
 design   = "designs/tse_top.json"
-# The prover takes more than three of its minutes on five mutants that
-# change no output (signoff/pending gives why for each), and leaves them
-# survivors undecided, so every time-out is doubled once more.
-patience = 6
+# The prover gives each mutant 20 s of processor time whatever the patience,
+# as its proof commands show at patience 3, 6 and 60, so a higher patience
+# decides none of the top's five undecided mutants (signoff/pending).
+patience = 3
 
 # The top's build, the engine's views and the engine's own sign-off, as
 # make signoff writes them; a trial run may name others
