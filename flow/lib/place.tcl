@@ -24,6 +24,16 @@ scan_stitch $scan_chain_domains test_scan_in test_scan_out $scan_max_length $sca
 # ----------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# A level may ask for one tie cell beside each of its constant loads. A
+# constant net has no timing, so repair never buffers it for slew, and one
+# tie cell's net can otherwise run across the die. The SRAM pin buffers,
+# which are fixed, get their own ties too.
+if {[info exists tie_ports]} {
+    foreach port $tie_ports {
+        repair_tie_fanout -dont_touch_loads $port
+    }
+}
 estimate_parasitics -placement
 
 # Ports under case analysis, scan enable among them, are buffered too,

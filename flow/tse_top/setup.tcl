@@ -68,6 +68,7 @@ set max_route_layer  met5
 # ----------------------------------------------------------------------
 
 set place_density    0.60
+set tie_ports        {sky130_fd_sc_hd__conb_1/LO sky130_fd_sc_hd__conb_1/HI}
 
 # Seven chains on clk and chain 7 on host_clk, so no chain crosses clocks.
 # No chain ends on the first stage of a synchronizer.
