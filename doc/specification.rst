@@ -838,7 +838,7 @@ Arrangement         Engine (um)       Die (um)              mm2     Util.   Glob
 =================== ================= ===================== ======= ======= ================================ ===========
 plan's rows         571.32 x 774.64   3047.50 x 2031.84     6.192   8.6%    2,753 edges over adjusted        +1.04
                                                                             capacity, routed and signed off  (sign-off)
-compact rows,       635.26 x 695.52   2770.12 x 1846.88     5.116   15.6%   7,140 edges over adjusted        +1.27 (DR)
+compact rows,       635.26 x 695.52   2770.12 x 1846.88     5.116   15.6%   6,950 edges over adjusted        +1.18 (DR)
 chosen                                                                      capacity, all with free tracks
 compact rows,       607.66 x 728.18   2684.56 x 1789.76     4.805   21.7%   failed: 796 nets across 571      ``-``
 channels 41 and 112                                                         tracks in the dispatcher channel

@@ -362,10 +362,10 @@ drop on the power taken for the SRAMs, so they are estimates.
    * - top-7
      - top
      - flow to GDS, compact rows, port 1 of every SRAM on a channel
-     - +1.268
+     - +1.182
      - 0
      - +0.142
-     - 0, with 7,140 edges over the adjusted capacity
+     - 0, with 6,950 edges over the adjusted capacity
      - 0
      - 17.3% (floorplan check), 5.116 mm2
      - pass, no slew, load or fanout miss
@@ -772,8 +772,11 @@ and once repeaters were added, segment bank 3's half-cycle read failed:
 A region that held each macro's output registers near an edge-gap face left 95
 pins over the load limit of the macro's outputs (0.03 pF). Every macro now
 turns port 1 to its channel, as the plan's rule said, with the region of its
-output registers in that channel, and top-7 ends with no slew, load or fanout
-miss and setup +1.268 ns.
+output registers in that channel. Sign-off then found three pins over the slew
+limit on the net of the top's only tie-high cell, which repair had buffered
+across the die, since a constant net has no timing. Each constant load now
+gets a tie cell of its own, and top-7 ends with no slew, load or fanout miss
+and setup +1.182 ns.
 
 The trials were run with the floorplan script of this commit, with the
 channel widths and the engine height given for each, and the centre and north
@@ -799,7 +802,7 @@ whole port net, gate kept (freeze)    n/r              +0.004, 15 slew  5.64 ns
 behind the gate only                  fails            +1.27            4.54 ns
                                       port_buffers,
                                       port_skew
-port buffer, reset stage delayed      PASS             +1.27            4.58 ns
+port buffer, reset stage delayed      PASS             +1.18            4.36 ns
 by 14 clock buffers to 0.25 ns short
 of the mean (engine-7)
 ===================================== ================ ================ ===============

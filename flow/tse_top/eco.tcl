@@ -11,6 +11,8 @@ load_previous_stage
 # design is repaired and the touched nets are routed again. Each round
 # reroutes the touched nets, which can leave new slew misses on long
 # nets, so the repair repeats, three rounds at most, until one finds none.
+# The first round always runs, with a 10% margin, since sign-off's
+# extraction reads long nets a few percent slower than the router's.
 proc eco_misses {} {
     global build_dir
     set limits $build_dir/reports/eco.limits.rpt
@@ -34,11 +36,11 @@ for {set round 1} {$round <= 3} {incr round} {
     set limit_misses [eco_misses]
     puts [format "eco: round %d, extracted setup %.3f ns, hold %.3f ns, %d slew, load or fanout misses" \
         $round $setup_slack $hold_slack $limit_misses]
-    if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_misses == 0} {
+    if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0 && $limit_misses == 0} {
         break
     }
     global_route -start_incremental
-    repair_design -slew_margin 5 -cap_margin 5 {*}$::repair_design_options
+    repair_design -slew_margin 10 -cap_margin 10 {*}$::repair_design_options
     repair_timing -setup -setup_margin 0.0
     repair_timing -hold -hold_margin 0.02
     detailed_placement
