@@ -50,7 +50,7 @@ synth_run = BLOCK=$(1) SYNTH_FILES=$(2) SYNTH_OUT=$(3) THREADS=$(THREADS) \
 # ----------------------------------------------------------------------
 
 # $(1) block, $(2) stage, $(3) script, $(4) more environment
-pnr_run = { BLOCK=$(1) STAGE=$(2) BLOCK_BUILD=$(BUILD)/$(1) THREADS=$(THREADS) $(4) \
+pnr_run = { BLOCK=$(1) STAGE=$(2) BLOCK_BUILD=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) $(4) \
           $(PNR) -exit -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/logs/$(2).log $(3) \
           > /dev/null 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; false; }; }
 
