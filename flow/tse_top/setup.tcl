@@ -16,7 +16,7 @@ set modes    {flow shift bist}
 # the engine views those of the engine flow, both in the build folder that
 # the stage runs in, unless ENGINE_VIEWS names an earlier abstract to start
 # the top from.
-set build_root   [expr {[info exists ::env(BLOCK_BUILD)] ? [file dirname $::env(BLOCK_BUILD)] : "build"}]
+set build_root   [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "build"}]
 set sram_views   $build_root/views
 set sram_gds     $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 set engine_views $build_root/tse_engine/views
