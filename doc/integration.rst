@@ -39,7 +39,7 @@ The outlines, layers and supplies of the two levels are given below.
 ================== ================================== ==============================
 Item               ``tse_top``                        ``tse_engine``
 ================== ================================== ==============================
-Outline            3047.5 um x 2031.8 um              571.3 um x 774.6 um
+Outline            2770.1 um x 1846.9 um              635.3 um x 695.5 um
 Routing layers     met1 to met5                       met1 to met4
 Supply pins        VPWR, VGND on met5 straps          VPWR, VGND on met4 straps
 Strap pitch        27.2 um (met5), 27.14 um (met4)    50 um (met4)
@@ -56,7 +56,8 @@ those figures.
 
 Trace pins lie on the west edge along the engine row. The register port, the
 test port, the clocks and the resets lie on the south edge, in the bay between
-segment bank 3 and index bank 0.
+segment bank 3 and index bank 0, with the clocks and resets within 101 um of
+the middle of the edge.
 
 3 Clocks and timing
 ===================
@@ -70,15 +71,17 @@ Port delays count from the mean clock arrival at the level's registers. The
 trace ports have 5.0 ns outside for inputs and 5.4 ns for outputs, the
 register port 8.0 ns both ways, and the test ports 2.0 ns. The engine's
 registered ports give half of the 12 ns period to the outside. Flat timing of
-the routed pair showed the top using at most 4.77 ns of an engine port's
-6.0 ns (``test_scan_out``), so the budgets hold with margin.
+the routed pair showed the top using at most 4.83 ns of an engine input port's
+6.0 ns (``test_scan_in``) and 4.80 ns of an output port's (``hit_valid``), so
+the budgets hold with margin. The scan outputs take 6.16 ns in ``func``, where
+they carry no function; in ``shift`` the period is 40 ns.
 
 The insertion delay of ``clk`` from its port to the registers and SRAM clock
-pins of both levels is 4.8 to 6.0 ns at the slow corner, with group means of
-5.08 to 5.55 ns, on the routed design of the release run of ``6900f27``. A chip
-tree that drives ``clk`` must allow for it. The Wapiti-TSE design
-specification, section 8.4, gives the figures of each group and the slack of
-the half-cycle SRAM reads, which ``make clock-tree`` measures.
+pins of both levels is 3.95 to 4.89 ns at the slow corner, with group means of
+4.20 to 4.53 ns, on the routed design of the release run. A chip tree that
+drives ``clk`` must allow for it. The Wapiti-TSE design specification, section
+8.4, gives the figures of each group and the slack of the half-cycle SRAM
+reads, which ``make clock-tree`` measures.
 
 Each engine's timing view is written from the engine's functional
 constraints. The engine's test-mode reset bypass therefore has no arc in the

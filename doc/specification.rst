@@ -376,26 +376,26 @@ and the BIST schedules its reads away from its writes.
 
 Every macro input other than the clocks is driven by a pin buffer (section
 10.1). The constraints hold these inputs to 0.35 ns of slew, beside the 1.0 ns
-of the whole design, and ``make sram-slew`` checks the bound on the routed
-design in every mode, because the timer takes no slew limit on a pin. The
-slews measured at ss_100C_1v60 on the routed design of the release run of
-``6900f27`` are listed below. They are the same in all three modes to within
+of the whole design. The run-time copy of the macros' Liberty carries the same
+bound in place of their 0.04 ns pin limit, so that repair works to it, and
+``make sram-slew`` checks it on the routed design in every mode, because the
+timer takes no slew limit on a pin. The bound was set on the floorplan of RTL
+freeze, where three table address pins reached 0.296 ns with their buffers
+100 um away. The slews measured at ss_100C_1v60 on the routed design of the
+release run are listed below. They are the same in all three modes to within
 1 ps.
 
-============================================ ============ ===================================
+============================================ ============ ====================================
 Inputs                                       Worst slew   Pin
-============================================ ============ ===================================
-``addr1[1]`` to ``[3]`` of the table         0.296 ns     ``u_checkpoint_table.u_macro/addr1[1]``
-every other input                            0.166 ns     ``u_checkpoint_table.u_macro/csb1``
-clock pins, not held to the bound            0.185 ns     ``u_segment_bank0.u_macro/clk1``
-============================================ ============ ===================================
+============================================ ============ ====================================
+every address, data, mask and control input  0.138 ns     ``u_segment_bank0.u_macro/addr1[8]``
+clock pins, not held to the bound            0.252 ns     behind the bank clock gates
+============================================ ============ ====================================
 
-The three table address pins face the gap beside ``u_engine3``, which holds no
-cells, so their buffers stand about 100 um away, beyond the table's corner. The
-bound leaves 0.05 ns over the worst of them. The SRAM Liberty's tables end at
-0.04 ns of input and clock slew, and their setup and hold values are the same
-at every index. The macros' setup, hold and delay at the slews above are
-therefore extrapolated from the last index, and are estimates.
+The SRAM Liberty's tables end at 0.04 ns of input and clock slew, and their
+setup and hold values are the same at every index. The macros' setup, hold and
+delay at the slews above are therefore extrapolated from the last index, and
+are estimates.
 
 8 Clocks, resets and modes
 ==========================
@@ -536,31 +536,36 @@ case analysis.
 --------------
 
 The top's tree carries ``clk`` from its port to the top's registers, to the
-bank clock gate of each macro and to the clock port of each engine, where the
-engine's own tree takes over. The insertion delays of the rising edge, timed
-on both levels as one design with their extracted parasitics at ss_100C_1v60,
-are listed below in ns. They were measured on the routed design of the release
-run of ``6900f27`` and are the same in all three modes. Skew is the spread of
-the late arrivals within a group, and the offset is the group's mean less the
-mean of the top's registers.
+bank clock gate of each macro and to the clock port of each engine. There the
+engine's own tree takes over: one clock buffer beside the engine's root gate
+drives the gate and the engine's reset stage, the tree is built behind the
+gate, and a chain of small clock buffers brings the reset stage, which samples
+``rst_n`` on the ungated clock, near the arrival of the gated registers. Every
+clock gate is kept at its size through repair. The insertion delays of the
+rising edge, timed on both levels as one design with their extracted
+parasitics at ss_100C_1v60, are listed below in ns. They were measured by
+``make clock-tree`` on the routed design of the release run and are the same
+in all three modes. Skew is the spread of the late arrivals within a group,
+and the offset is the group's mean less the mean of the top's registers.
 
 ========================= =========== ========= ======= ======= ======= ========
 Group                     Clock pins  Earliest  Latest  Mean    Skew    Offset
 ========================= =========== ========= ======= ======= ======= ========
-``u_engine0``             4,348       4.939     5.541   5.233   0.082   -0.155
-``u_engine1``             4,348       4.807     5.395   5.094   0.082   -0.294
-``u_engine2``             4,348       4.809     5.397   5.096   0.082   -0.292
-``u_engine3``             4,348       4.793     5.379   5.079   0.082   -0.309
-SRAM clock pins           14          5.126     6.008   5.546   0.342   +0.157
-top registers             3,153       4.914     5.813   5.388   0.381   0
+``u_engine0``             4,348       4.079     4.585   4.331   0.077   -0.146
+``u_engine1``             4,348       3.952     4.445   4.197   0.077   -0.279
+``u_engine2``             4,348       4.006     4.504   4.253   0.077   -0.223
+``u_engine3``             4,348       4.105     4.614   4.358   0.077   -0.118
+SRAM clock pins           14          4.142     4.890   4.534   0.313   +0.058
+top registers             3,155       4.193     4.831   4.476   0.196   0
 ========================= =========== ========= ======= ======= ======= ========
 
-Over all groups the late arrivals spread by 0.710 ns and the group means by
-0.466 ns. The SRAM clock pins come last, because each bank clock gate and the
-buffers behind it lie between the tree and the pins.
+Over all groups the late arrivals spread by 0.522 ns and the group means by
+0.337 ns. The floorplan of RTL freeze clocked the top's registers about
+5.4 ns after the port. The shorter distances of the compact rows and the
+engine's tree behind its root gate bring that to 4.48 ns.
 
-Every path that a falling edge of ``clk`` launches or captures is a bank read,
-from ``dout1`` after the falling edge at ``clk1`` to the bank output register
+Every path that a falling edge of ``clk`` launches or captures is a macro
+read, from ``dout1`` after the falling edge at ``clk1`` to the output register
 on the next rising edge. The worst slack of each macro's reads in ``func`` and
 ``bist`` on the same design is listed below in ns, with the insertion delays
 of the falling edge at ``clk1`` and of the rising edge at the capturing
@@ -570,20 +575,21 @@ reverse. In ``shift`` the 40 ns clock adds 14 ns to every slack.
 ====================== ======= ======== ========== ======= ======== ==========
 Macro                  Setup   ``clk1`` Register   Hold    ``clk1`` Register
 ====================== ======= ======== ========== ======= ======== ==========
-``u_segment_bank0``    3.772   5.612    5.022      6.246   5.077    5.722
-``u_segment_bank1``    4.328   5.540    5.002      6.216   5.012    5.658
-``u_segment_bank2``    4.164   5.465    4.995      6.473   4.945    5.536
-``u_segment_bank3``    3.884   5.550    5.214      6.190   5.022    5.813
-``u_index_bank0``      4.703   5.408    4.925      6.108   4.893    5.562
-``u_index_bank1``      3.901   5.340    4.924      6.645   4.831    5.441
-``u_checkpoint_table`` 4.009   5.318    4.917      6.609   4.811    5.537
+``u_segment_bank0``    4.016   4.612    4.317      6.156   4.173    4.723
+``u_segment_bank1``    3.808   4.657    4.292      6.195   4.213    4.755
+``u_segment_bank2``    3.943   4.537    4.199      6.003   4.105    4.662
+``u_segment_bank3``    3.755   4.581    4.278      6.313   4.145    4.729
+``u_index_bank0``      3.276   4.575    4.257      6.501   4.139    4.701
+``u_index_bank1``      2.710   4.423    4.253      6.657   4.001    4.673
+``u_checkpoint_table`` 2.318   4.416    4.254      6.925   3.995    4.706
 ====================== ======= ======== ========== ======= ======== ==========
 
-In the setup checks ``clk1`` falls up to 0.59 ns after the capturing register's
-clock rises, counted from each edge, and that time comes off the 5.17 ns
-remainder of section 6. These slacks rest on the typical SRAM view and are
-estimates. ``make clock-tree`` measures both tables on the routed design and
-fails on a negative slack or on a group with no timed clock pin.
+The output registers stand within 40 um of each macro's port 1 face (section
+10.1). These slacks rest on the typical SRAM view with a late derate of 10%
+and are estimates. A macro whose read is 2.3 ns slower than that view at ss
+would still meet the worst of them. ``make clock-tree`` measures both tables on
+the routed design and fails on a negative slack or on a group with no timed
+clock pin.
 
 9 Boundaries and port budgets
 =============================

@@ -369,6 +369,16 @@ drop on the power taken for the SRAMs, so they are estimates.
      - 0
      - 17.3% (floorplan check), 5.116 mm2
      - pass, no slew, load or fanout miss
+   * - top-release-3
+     - top
+     - sign-off of top-7, every check
+     - +1.312
+     - 0
+     - +0.138
+     - ``-``
+     - 0
+     - 5.116 mm2
+     - SIGNOFF OPEN, 29 checks passed; mutants (25 of 30, tool) and the die-area goal open
 
 The overflow counts of the two trials are those recorded at the time, and
 the record does not say whether they count the edges over the router's
