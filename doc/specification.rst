@@ -923,14 +923,15 @@ supply pins and the engines' met4 straps, and its supply is fed at their ends.
 The static IR drop is limited to 3% per rail. The drops of the two levels add,
 so the limit is split into 1.5% inside the engine and 1.5% at the top. The
 analysis takes each 512x32 macro at 4 mW and the 256x32 at 3 mW, 27 mW for all
-seven (estimate). On the routed design the drop was 0.008% inside the engine
-and 0.39% at the top, the latter an estimate because it rests on that macro
-power.
+seven (estimate). On the routed design of the release run the drop was 0.007%
+inside the engine and 0.31% at the top, fed at both ends of every met5 strap,
+the latter an estimate because it rests on that macro power.
 
 With no search armed, the engine clock gates, the bank clock gates and the
 dispatcher's gate are closed. Standard-cell power in that state must stay at
 15% of full load or below. The sign-off command does not measure this target,
-so the project's own checks do.
+so the project's own checks do: in the release run the idle state took 9.63% of
+full load at the top and 0.18% in the engine.
 
 12 Test
 =======

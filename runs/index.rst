@@ -379,6 +379,16 @@ drop on the power taken for the SRAMs, so they are estimates.
      - 0
      - 5.116 mm2
      - SIGNOFF OPEN, 29 checks passed; mutants (25 of 30, tool) and the die-area goal open
+   * - release-08451e2
+     - both
+     - ``make -k signoff`` in a clean clone, GDS and every check, exit 0
+     - engine +1.342, top +1.312, flat +1.311
+     - 0
+     - engine +0.075, top +0.138, flat +0.138
+     - 0, with 6,950 edges over the adjusted capacity
+     - 0
+     - engine 52.3%, top 17.3% (floorplan check)
+     - engine SIGNOFF PASS (29); top SIGNOFF OPEN (30 passed) on mutants (tool) and the die-area goal; own checks pass
 
 The overflow counts of the two trials are those recorded at the time, and
 the record does not say whether they count the edges over the router's
