@@ -165,6 +165,58 @@ foreach group $groups {
 puts $channel [format "\n%-40s %9s" "skew across all groups" [ns $across]]
 puts $channel [format "%-40s %9s" "spread of the group means" [ns $mean_spread]]
 
+puts $channel "\nEngine clock ports: arrival at the first cells behind the port, and the"
+puts $channel "engine's own insertion from there to the mean of its registers\n"
+puts $channel [format "%-12s %9s %9s %9s" engine early late inside]
+foreach engine $engines {
+    set early {}
+    set late  {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $engine/clk]] {
+        if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        lappend early [insertion $pin rise min]
+        lappend late  [insertion $pin rise max]
+    }
+    if {![llength $late] || "" in [list {*}$early {*}$late] || [figure $engine mean] eq ""} {
+        failure "$engine: no timed arrival at its clock port"
+        continue
+    }
+    set port_late [tcl::mathfunc::max {*}$late]
+    dict set figures $engine inside [expr {[figure $engine mean] - $port_late}]
+    puts $channel [format "%-12s %9.3f %9.3f %9.3f" $engine [tcl::mathfunc::min {*}$early] $port_late \
+        [figure $engine inside]]
+}
+
+# The register port's clock reaches only top registers.
+set host_clock [get_clocks -quiet host_clk]
+set host_pins  {}
+if {$host_clock ne ""} {
+    foreach pin [all_registers -clock $host_clock -clock_pins] {
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        if {![timed $early] || ![timed $late]} {
+            failure "host_clk: [get_full_name $pin] without an arrival"
+            continue
+        }
+        lappend host_pins [list $early $late]
+    }
+}
+if {![llength $host_pins]} {
+    failure "host_clk: no timed clock pin"
+    set host_words "host_clk none"
+} else {
+    set early [lmap sink $host_pins { lindex $sink 0 }]
+    set late  [lmap sink $host_pins { lindex $sink 1 }]
+    set host_mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $host_pins])}]
+    set host_skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
+    puts $channel "\nRising edge of host_clk from the host_clk port\n"
+    puts $channel [format "%-12s %7s %9s %9s %9s %9s" group pins earliest latest mean skew]
+    puts $channel [format "%-12s %7d %9.3f %9.3f %9.3f %9.3f" top [llength $host_pins] \
+        [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] $host_mean $host_skew]
+    set host_words [format "host_clk %.3f skew %.3f" $host_mean $host_skew]
+}
+
 puts $channel "\nSRAM clock pins\n"
 puts $channel [format "%-36s %9s %9s" pin early late]
 foreach sink [lsort -index 0 [dict get $sinks sram]] {
@@ -287,8 +339,8 @@ close $channel
 
 set label [format "clock %-5s %-12s" $mode $corner]
 set words [lmap group $groups { format "%s %s" $group [ns [figure $group mean]] }]
-set line  [format "%s mean insertion  %s    skew within %s across %s    half-cycle setup %s hold %s" $label \
-    [join $words "  "] [ns $within] [ns $across] \
+set line  [format "%s mean insertion  %s    skew within %s across %s    %s    half-cycle setup %s hold %s" $label \
+    [join $words "  "] [ns $within] [ns $across] $host_words \
     [ns [expr {[dict exists $worst setup] ? [dict get $worst setup] : ""}]] \
     [ns [expr {[dict exists $worst hold] ? [dict get $worst hold] : ""}]]]
 puts $line
