@@ -10,6 +10,9 @@ CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 include tools/tools.mk
 
+# Run named by the generated documents, by default the commit of the checkout
+RUN ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+
 .PHONY: all lint bench views ci-flow signoff clean FORCE
 .PHONY: $(BLOCKS) $(foreach step,synth equiv early signoff,$(addprefix $(step)-,$(BLOCKS)))
 
@@ -181,13 +184,24 @@ $(foreach block,$(BLOCKS),$(eval $(call synth_rule,$(block))))
 # Views and hand-off
 # ----------------------------------------------------------------------
 
-# Each corner's timing view is written in a session of its own.
+# The modes of sign-off, each handed off as a resolved SDC of its own.
+# The flow's own modes (flow, free) are not handed off.
+VIEW_MODES_tse_engine := func shift
+VIEW_MODES_tse_top    := func shift bist
+
+# Each corner's timing view and each mode's constraints are written in a
+# session of their own. The constraints read the slow corner's parasitics,
+# so they come after the corners. The folder is emptied first, so that it
+# holds the hand-off files of this run and nothing else. The runs are
+# separate commands, not a chain of &&, so that the shell's -e stops at a
+# failed run before the stamp is written.
 define views_rule
 $(BUILD)/$(1)/views.stamp: $(call stage_file,$(1),finish).stamp FORCE
 	$$(call hashed,$$@,$(call setup_files,$(1)) flow/lib/views.tcl $(call stage_file,$(1),finish).odb \
 	    $(call stage_file,$(1),finish).gds,\
-	    mkdir -p $(BUILD)/$(1)/views && \
-	    $(foreach corner,abstract $(CORNERS),$(call pnr_run,$(1),views_$(corner),flow/lib/views.tcl,VIEW=$(corner)) && ) \
+	    rm -rf $(BUILD)/$(1)/views; mkdir -p $(BUILD)/$(1)/views; \
+	    $(foreach view,abstract $(CORNERS) $(addprefix sdc_,$(VIEW_MODES_$(1))),\
+	        $(call pnr_run,$(1),views_$(view),flow/lib/views.tcl,VIEW=$(view)); ) \
 	    cp $(call stage_file,$(1),finish).gds $(BUILD)/$(1)/views/$(1).gds)
 
 $(1): $(BUILD)/$(1)/views.stamp
@@ -196,6 +210,43 @@ endef
 $(foreach block,$(BLOCKS),$(eval $(call views_rule,$(block))))
 
 views: $(BLOCKS)
+
+# Each mode's SDC is read by the open timer with nothing but the level's
+# hand-off views and the kit's Liberty, as chip integration reads it.
+VIEWS_CHECK := $(BUILD)/views_check
+
+# $(1) level, $(2) mode
+views_check_run = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_VIEWS=$(BUILD)/$(1)/views \
+    CHECK_BLOCK_VIEWS="$(foreach sub,$(SUBBLOCKS_$(1)),$(BUILD)/$(sub)/views)" \
+    CHECK_REPORT=$(VIEWS_CHECK)/$(1)_$(2).rpt \
+    sta -no_init -no_splash -threads $(THREADS) -exit tests/views/check_sdc.tcl > $(VIEWS_CHECK)/$(1)_$(2).log 2>&1
+
+.PHONY: views-check views-table
+
+views-check: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/views.stamp)
+	@rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
+	@failed=0; \
+	$(foreach block,$(BLOCKS),$(foreach mode,$(VIEW_MODES_$(block)),\
+	    if $(call views_check_run,$(block),$(mode)) && \
+	        [[ "$$(tail -n 1 $(VIEWS_CHECK)/$(block)_$(mode).rpt 2>/dev/null)" == "result PASS" ]]; then \
+	        echo "pass  $(block) $(mode)"; \
+	    else \
+	        echo "FAIL  $(block) $(mode)  ($(VIEWS_CHECK)/$(block)_$(mode).rpt)"; failed=1; \
+	        { grep '^fail' $(VIEWS_CHECK)/$(block)_$(mode).rpt || tail -n 5 $(VIEWS_CHECK)/$(block)_$(mode).log; } \
+	            2>/dev/null | head -n 5 || true; \
+	    fi;)) \
+	exit $$failed
+
+# The view table of the integration notes, from this build, for the run
+# named by RUN
+VIEWS_DOC ?= doc/integration.rst
+
+views-table:
+	@if [[ -z "$(RUN)" ]]; then echo "views-table: name the run, as in make views-table RUN=name"; exit 1; fi
+	python3 tests/views/views_table.py --run "$(RUN)" --build $(BUILD) --corners $(CORNERS) \
+	    $(foreach block,$(BLOCKS),--level $(block) $(VIEW_MODES_$(block))) --doc $(VIEWS_DOC)
+
+SIGNOFF_CHECKS += views-check views-table
 
 # ----------------------------------------------------------------------
 # Equivalence and early sign-off
