@@ -319,12 +319,58 @@ $(foreach block,$(BLOCKS),$(eval $(call scan_rule,$(block))))
 
 scan: $(addprefix scan-,$(BLOCKS))
 
-# The port map is generated from both levels' reports and committed.
-scan-map: scan-chains-tse_top
-	python3 tests/scan_shift/port_map.py --top $(SCAN_BUILD)/tse_top/chains.rpt \
-	    --engine $(SCAN_BUILD)/tse_engine/chains.rpt --out doc/test_port_map.rst
-
 SIGNOFF_CHECKS += scan
+
+# ----------------------------------------------------------------------
+# Memory BIST on the routed netlists
+# ----------------------------------------------------------------------
+
+# The BIST run of the top-level testbench on both routed netlists, with no
+# stuck cell and with one in each macro size, and a bench of its own that
+# runs the BIST twice through rst_n. The port map takes its figures from
+# these logs.
+BIST_BUILD  := $(BUILD)/bist
+BIST_FILES  := -DFUNCTIONAL -DUNIT_DELAY= $(SCAN_KIT_MODELS) $(call stage_file,tse_engine,finish).v \
+               $(call stage_file,tse_top,finish).v
+BIST_FAULTS := table=256:200:17:0 bank=512:300:5:1
+
+.PHONY: bist-gates
+
+bist-gates: $(call stage_file,tse_engine,finish).stamp $(call stage_file,tse_top,finish).stamp
+	@mkdir -p $(BIST_BUILD)
+	@printf '%s\n' $(BIST_FILES) $(call design_field,$(DESIGN_tse_top),bench.files) \
+	    tests/scan_shift/bist_result_tb.sv > $(BIST_BUILD)/bench.f
+	@printf '%s\n' $(BIST_FILES) $(wildcard tb/models/*.sv) tests/scan_shift/bist_rerun_tb.sv \
+	    > $(BIST_BUILD)/rerun.f
+	@failed=0; \
+	for run in pass= $(BIST_FAULTS) rerun=; do \
+	    name=$${run%%=*}; fault=$${run#*=}; log=$(BIST_BUILD)/$$name.log; \
+	    if [[ $$name == rerun ]]; then \
+	        files=$(BIST_BUILD)/rerun.f; top=bist_rerun_tb; plusargs=; \
+	    else \
+	        files=$(BIST_BUILD)/bench.f; top=bist_result_tb; plusargs="+test=bist$${fault:+ +sram_fault=$$fault}"; \
+	    fi; \
+	    if $(call sim_run,$$files,$$top,1,$$plusargs,$$log) && $(call sim_passed,$$log); then \
+	        echo "pass  $$name  $$(grep -E '^(FIGURE|BIST) ' $$log | paste -sd ' ')"; \
+	    else \
+	        echo "FAIL  $$name  ($$log)"; tail -n 5 $$log; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# The port map is generated from both levels' chain reports, the resolved
+# constraints of the top's shift mode and the BIST logs, and committed.
+SHIFT_SDC := $(BUILD)/tse_top/views/tse_top_shift.sdc
+SCAN_MAP  := doc/test_port_map.rst
+
+scan-map: scan-chains-tse_top bist-gates $(BUILD)/tse_top/views.stamp
+	python3 tests/scan_shift/port_map.py --top $(SCAN_BUILD)/tse_top/chains.rpt \
+	    --engine $(SCAN_BUILD)/tse_engine/chains.rpt --shift-sdc $(SHIFT_SDC) \
+	    --bist-pass $(BIST_BUILD)/pass.log \
+	    $(foreach run,$(BIST_FAULTS),--bist-fault $(BIST_BUILD)/$(firstword $(subst =, ,$(run))).log) \
+	    --bist-rerun $(BIST_BUILD)/rerun.log --out $(SCAN_MAP)
+
+SIGNOFF_CHECKS += bist-gates scan-map
 
 # ----------------------------------------------------------------------
 # Four-state reset check

@@ -948,11 +948,11 @@ specification gives the numbering.
 Chains                 Level        Clock          Flops, built   Limit
 ====================== ============ ============== ============== ==========
 0 to 6                 top          ``clk``        450 or 451     600 each
-7                      top          ``host_clk``   90             600
+7                      top          ``host_clk``   92             600
 8 e + 8 to 8 e + 15    engine e     ``clk``        543 or 544     600 each
 ====================== ============ ============== ============== ==========
 
-The top holds 3,243 flops and each engine 4,348, as the chain trace of the
+The top holds 3,247 flops and each engine 4,348, as the chain trace of the
 routed databases counts them. The ``host_clk`` flops have a chain of their own,
 so no chain crosses clocks, and no chain ends on the first stage of a
 synchronizer. Clock gates are sky130 ``sdlclkp`` cells with
