@@ -490,6 +490,27 @@ flat-timing: $(SRAM_VIEWS)/views.stamp $(FLAT_INPUTS)
 SIGNOFF_CHECKS += flat-timing
 
 # ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# The budget tables of both levels are generated from the flat timing
+# reports and committed. RUN names the run whose routed pair was timed,
+# and make flat-timing must have timed it first.
+BUDGET_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+    $(FLAT_BUILD)/$(mode)/$(corner)/budget.rpt $(FLAT_BUILD)/$(mode)/$(corner)/top_ports.rpt))
+
+.PHONY: budgets
+
+budgets: $(BUDGET_REPORTS)
+	@test -n "$(RUN)" || { echo "budgets: name the run, as in make budgets RUN=name"; false; }
+	python3 tests/flat_timing/budget_tables.py --run $(RUN) --flat $(FLAT_BUILD) --out doc/port_budgets.rst
+
+$(BUDGET_REPORTS):
+	@echo "budgets: $@ is missing, run make flat-timing first"; false
+
+SIGNOFF_CHECKS += budgets
+
+# ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
 
