@@ -389,6 +389,26 @@ drop on the power taken for the SRAMs, so they are estimates.
      - 0
      - engine 52.3%, top 17.3% (floorplan check)
      - engine SIGNOFF PASS (29); top SIGNOFF OPEN (30 passed) on mutants (tool) and the die-area goal; own checks pass
+   * - release-2135d5a
+     - both
+     - ``make -k signoff`` in a clean clone of release 1.0, GDS, hand-off views and every check, exit 0 in 34 min
+     - engine +1.342, top +1.312, flat +1.311
+     - 0
+     - engine +0.075, top +0.138, flat +0.138
+     - 0, with 6,950 edges over the adjusted capacity
+     - 0
+     - engine 52.3%, top 17.3% (floorplan check)
+     - engine SIGNOFF PASS (29); top SIGNOFF OPEN (30 passed) on mutants (tool) and the die-area goal; own checks pass, hand-off SDCs, BIST on the routed netlists and port budgets included (section 2.11)
+   * - engine-release-4
+     - engine
+     - ``signoff run --release`` on the build of release-2135d5a
+     - +1.342
+     - 0
+     - +0.075
+     - ``-``
+     - 0
+     - 0.442 mm2
+     - SIGNOFF PASS, 29 checks, release bars passed
 
 The overflow counts of the two trials are those recorded at the time, and
 the record does not say whether they count the edges over the router's
@@ -844,3 +864,65 @@ brings it near the gated registers' mean arrival. A first chain, stopped
 0.1 ns short of the mean, landed 0.3 ns late after routing and made the reset
 stage the engine's latest clock arrival, which the top's tree then balanced
 (top insertion 5.46 ns), so the chain now stops 0.25 ns short.
+
+2.11 Hand-off views and checks
+------------------------------
+
+The views of release-08451e2 carried each level's SDC as written, which
+sources a script of the sign-off installation and takes its mode from an
+environment variable. Each mode is now read on the routed layout and written
+out by the timer's SDC writer. Two faults of the raw written file showed when
+it was read into a fresh session of the open timer with only the hand-off
+views: its SRAM derates named the library of the flow's run-time copy, so
+they matched nothing in the kit's Liberty (four warnings 353), and it stated
+no units. Both are mended in the views script. Read with the hand-off netlist
+and ss parasitics, the written and the original constraints then gave the
+same slack in every mode, as listed below in ns.
+
+============== ================= ================= ================ ================
+Level, mode    Setup, original   Setup, hand-off   Hold, original   Hold, hand-off
+============== ================= ================= ================ ================
+top func       1.1907            1.1907            0.6438           0.6438
+top shift      4.8495            4.8495            0.6438           0.6438
+top bist       1.1907            1.1907            0.6438           0.6438
+engine func    1.1603            1.1603            0.3488           0.3485
+engine shift   15.8377           15.8381           0.3488           0.3485
+============== ================= ================= ================ ================
+
+The engine's few tenths of a picosecond come from the reference register,
+which the hand-off file fixes at the one nearest the mean at ss and the
+original chooses again at each reading. Each new check was seen to fail once
+on a bad input, as listed below.
+
+================================= ==================================== =======================================================
+Check                             Bad input                            Result
+================================= ==================================== =======================================================
+``make views-check``              top func SDC with ``reg_address[0]`` ``Warning 366 ... port 'reg_adress[0]' not found``,
+                                  renamed                              ``matches nothing: get_ports reg_adress[0]``, FAIL
+``make views-check``              engine shift SDC with an input delay ``Warning 441 ... set_input_delay relative to a clock
+                                  on the clock port added              defined on the same port/pin not allowed``, FAIL
+``make views-check``              shift SDC checked as func            ``clock clk period 40.000 ns, 12.000 ns expected``, FAIL
+``make budgets``                  a flat report with a negative        ``func: hit_valid misses its setup budget by 0.100 ns``
+                                  output margin
+``make budgets``                  a report line cut short              ``line not understood``
+``make scan-map``                 shift SDC with ``test_scan_enable``  ``is not the shift mode: test_scan_enable is held at 0,
+                                  held at 0                            not 1``
+``make scan-map``                 BIST rerun log of 6,163 cycles       ``ends its runs after 6162 and 6163 cycles``
+``make bist-gates``               a fault name with no macro           ``FAIL nomacro``, make exits 2
+================================= ==================================== =======================================================
+
+The views rule chained its runs with ``&&`` ahead of the stamp, so a run that
+failed on a broken database still ended in a written stamp. Its runs are now
+separate commands, and the same broken database stops make with exit 2. The
+BIST of the routed netlists took 6,162 cycles, as on the RTL, and a netlist
+copy with ``test_bist_fail`` tied low failed the stuck-cell run. Two rules of
+the test port map are not simulated: the tester's handling of ``test_mode`` and
+``test_scan_enable`` with the clocks stopped, and the release of a reset pin
+one shift period before the next edge in a capture. No timing mode covers an
+at-speed capture with ``test_mode`` at 1, so the map gives the capture the
+shift waveform.
+
+The sign-off command's version 1.6d asks again for every row marked as its
+fault. The top's mutants were run again with it at patience 3: 25 of 30
+caught, the same five survivors, each proof stopped at 20 s and a second proof
+of each survivor at 45 s of processor time, so the row stays open.
