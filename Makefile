@@ -197,7 +197,7 @@ VIEW_MODES_tse_top    := func shift bist
 # failed run before the stamp is written.
 define views_rule
 $(BUILD)/$(1)/views.stamp: $(call stage_file,$(1),finish).stamp FORCE
-	$$(call hashed,$$@,$(call setup_files,$(1)) flow/lib/views.tcl $(call stage_file,$(1),finish).odb \
+	$$(call hashed,$$@,$(call setup_files,$(1)) flow/lib/views.tcl $(wildcard flow/$(1)/views.tcl) $(call stage_file,$(1),finish).odb \
 	    $(call stage_file,$(1),finish).gds,\
 	    rm -rf $(BUILD)/$(1)/views; mkdir -p $(BUILD)/$(1)/views; \
 	    $(foreach view,abstract $(CORNERS) $(addprefix sdc_,$(VIEW_MODES_$(1))),\
@@ -213,28 +213,31 @@ views: $(BLOCKS)
 
 # Each mode's SDC is read by the open timer with nothing but the level's
 # hand-off views and the kit's Liberty, as chip integration reads it.
-VIEWS_CHECK := $(BUILD)/views_check
+# Each is read at the slow and the fast corner with the level's parasitics
+# of that corner, which also gives the slack that the views show.
+VIEWS_CHECK         := $(BUILD)/views_check
+VIEWS_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
-# $(1) level, $(2) mode
-views_check_run = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_VIEWS=$(BUILD)/$(1)/views \
+# $(1) level, $(2) mode, $(3) corner
+views_check_run = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_VIEWS=$(BUILD)/$(1)/views \
     CHECK_BLOCK_VIEWS="$(foreach sub,$(SUBBLOCKS_$(1)),$(BUILD)/$(sub)/views)" \
-    CHECK_REPORT=$(VIEWS_CHECK)/$(1)_$(2).rpt \
-    sta -no_init -no_splash -threads $(THREADS) -exit tests/views/check_sdc.tcl > $(VIEWS_CHECK)/$(1)_$(2).log 2>&1
+    CHECK_REPORT=$(VIEWS_CHECK)/$(1)_$(2)_$(3).rpt \
+    sta -no_init -no_splash -threads $(THREADS) -exit tests/views/check_sdc.tcl > $(VIEWS_CHECK)/$(1)_$(2)_$(3).log 2>&1
 
 .PHONY: views-check views-table
 
 views-check: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/views.stamp)
 	@rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
 	@failed=0; \
-	$(foreach block,$(BLOCKS),$(foreach mode,$(VIEW_MODES_$(block)),\
-	    if $(call views_check_run,$(block),$(mode)) && \
-	        [[ "$$(tail -n 1 $(VIEWS_CHECK)/$(block)_$(mode).rpt 2>/dev/null)" == "result PASS" ]]; then \
-	        echo "pass  $(block) $(mode)"; \
+	$(foreach block,$(BLOCKS),$(foreach mode,$(VIEW_MODES_$(block)),$(foreach corner,$(VIEWS_CHECK_CORNERS),\
+	    report=$(VIEWS_CHECK)/$(block)_$(mode)_$(corner); \
+	    if $(call views_check_run,$(block),$(mode),$(corner)) && \
+	        [[ "$$(tail -n 1 $$report.rpt 2>/dev/null)" == "result PASS" ]]; then \
+	        echo "pass  $(block) $(mode) $(corner)  $$(grep '^slack' $$report.rpt | tr -s ' ' | paste -sd ' ')"; \
 	    else \
-	        echo "FAIL  $(block) $(mode)  ($(VIEWS_CHECK)/$(block)_$(mode).rpt)"; failed=1; \
-	        { grep '^fail' $(VIEWS_CHECK)/$(block)_$(mode).rpt || tail -n 5 $(VIEWS_CHECK)/$(block)_$(mode).log; } \
-	            2>/dev/null | head -n 5 || true; \
-	    fi;)) \
+	        echo "FAIL  $(block) $(mode) $(corner)  ($$report.rpt)"; failed=1; \
+	        { grep '^fail' $$report.rpt || tail -n 5 $$report.log; } 2>/dev/null | head -n 5 || true; \
+	    fi;))) \
 	exit $$failed
 
 # The view table of the integration notes, from this build, for the run
@@ -244,7 +247,8 @@ VIEWS_DOC ?= doc/integration.rst
 views-table:
 	@if [[ -z "$(RUN)" ]]; then echo "views-table: name the run, as in make views-table RUN=name"; exit 1; fi
 	python3 tests/views/views_table.py --run "$(RUN)" --build $(BUILD) --corners $(CORNERS) \
-	    $(foreach block,$(BLOCKS),--level $(block) $(VIEW_MODES_$(block))) --doc $(VIEWS_DOC)
+	    $(foreach block,$(BLOCKS),--level $(block) $(VIEW_MODES_$(block))) \
+	    --checks $(VIEWS_CHECK) --check-corners $(VIEWS_CHECK_CORNERS) --doc $(VIEWS_DOC)
 
 SIGNOFF_CHECKS += views-check views-table
 

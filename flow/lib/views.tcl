@@ -5,6 +5,11 @@
 source flow/lib/setup.tcl
 
 set view     $::env(VIEW)
+
+set model_free_inputs {}
+if {[file exists flow/$block/views.tcl]} {
+    source flow/$block/views.tcl
+}
 set views    $build_dir/views
 set finished [stage_path finish]
 
@@ -40,6 +45,12 @@ proc write_corner_view {corner} {
     write_spef $views/${block}_$corner.spef
     read_spef $views/${block}_$corner.spef
     read_sdc $plain_sdc
+
+    # Inputs that the level's view hook leaves free, so that the one view
+    # serves every mode that differs from func only in them
+    foreach port $::model_free_inputs {
+        unset_case_analysis [get_ports $port]
+    }
 
     write_timing_model -library_name ${block}_$corner -cell_name $block $views/${block}_$corner.lib
 }
@@ -114,7 +125,18 @@ if {$view eq "abstract"} {
     close $channel
     puts "views: gate area of $moved pins stated for every layer"
 
-    write_verilog $views/$block.v
+    # The plain netlist is for timing and leaves out the fill and tap
+    # cells, which have no timing model. The powered netlist keeps every
+    # cell for LVS.
+    set physical {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[regexp {__(fill|tapvpwrvgnd)_[0-9]+$} [$master getName]]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $views/$block.v
     write_verilog -include_pwr_gnd $views/${block}_powered.v
 } elseif {[regexp {^sdc_(\w+)$} $view -> mode]} {
     write_mode_view $mode

@@ -220,6 +220,43 @@ proc check_cases {cases} {
 }
 
 # ----------------------------------------------------------------------
+# Slack from the views
+# ----------------------------------------------------------------------
+
+# The level's parasitics of the corner, with the placed blocks' timing
+# views, give the slack that chip integration will see. A warning while
+# reading them or a negative slack fails.
+proc time_views {} {
+    global views level corner
+    set spef $views/${level}_$corner.spef
+    if {![file isfile $spef] || [file size $spef] == 0} {
+        error "missing or empty input $spef"
+    }
+    note "spef      $spef"
+    lassign [captured {read_spef $spef}] status result text
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(Warning|Error)} $line]} {
+            failure "while reading parasitics: $line"
+        }
+    }
+    if {$status} {
+        failure "parasitics not read: $result"
+        return
+    }
+    foreach {side check} {max setup min hold} {
+        set slack [worst_slack -$side]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} {
+            failure "no $check path timed"
+            continue
+        }
+        note [format "slack     %-6s %8.3f ns" $check $slack]
+        if {$slack < 0} {
+            failure [format "%s slack %.3f ns" $check $slack]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------
 
@@ -249,6 +286,7 @@ set status [catch {
     read_constraints
     check_clocks $clocks
     check_cases $cases
+    time_views
 } result]
 
 if {$status} {

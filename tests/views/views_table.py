@@ -5,6 +5,7 @@
 
 import argparse
 import math
+import re
 import pathlib
 import sys
 
@@ -53,16 +54,55 @@ def collect(build, levels, corners):
     return rows, faults
 
 
-def rst_table(rows):
-    widths = [max(len(text) for text in column) for column in zip(HEADINGS, *rows)]
+# Slack that each mode's views give at each corner, from the reports of
+# the stand-alone check
+SLACK = re.compile(r"^slack\s+(setup|hold)\s+(-?[0-9]+\.[0-9]+) ns$")
+
+
+def collect_slack(checks, levels, corners):
+    rows = []
+    faults = []
+    for level, modes in levels:
+        for mode in modes:
+            row = [f"``{level}``", mode]
+            for corner in corners:
+                path = checks / f"{level}_{mode}_{corner}.rpt"
+                try:
+                    lines = path.read_text().splitlines()
+                except OSError as error:
+                    faults.append(f"cannot read {path}: {error.strerror}")
+                    row += ["", ""]
+                    continue
+                if not lines or lines[-1] != "result PASS":
+                    faults.append(f"{path} does not end in 'result PASS'")
+                found = {}
+                for line in lines:
+                    match = SLACK.match(line)
+                    if match:
+                        if match.group(1) in found:
+                            faults.append(f"{path} gives the {match.group(1)} slack twice")
+                        found[match.group(1)] = float(match.group(2))
+                for check in ("setup", "hold"):
+                    if check not in found:
+                        faults.append(f"{path} gives no {check} slack")
+                        row.append("")
+                    else:
+                        row.append(f"{found[check]:.3f}")
+            rows.append(tuple(row))
+    return rows, faults
+
+
+def rst_table(rows, headings=HEADINGS, right=None):
+    widths = [max(len(text) for text in column) for column in zip(headings, *rows)]
     rule = " ".join("=" * width for width in widths)
+    aligned = right if right is not None else (len(widths) - 1,)
 
     def line(cells):
-        padded = [cell.rjust(width) if index == len(widths) - 1 else cell.ljust(width)
+        padded = [cell.rjust(width) if index in aligned else cell.ljust(width)
                   for index, (cell, width) in enumerate(zip(cells, widths))]
         return " ".join(padded).rstrip()
 
-    return [rule, line(HEADINGS), rule, *(line(row) for row in rows), rule]
+    return [rule, line(headings), rule, *(line(row) for row in rows), rule]
 
 
 def main():
@@ -72,11 +112,16 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--level", nargs="+", action="append", required=True, metavar=("LEVEL", "MODE"),
                         help="a level and its hand-off modes")
+    parser.add_argument("--checks", required=True, type=pathlib.Path,
+                        help="reports of the stand-alone check of each level, mode and corner")
+    parser.add_argument("--check-corners", nargs=2, required=True, metavar=("SLOW", "FAST"))
     parser.add_argument("--doc", required=True, type=pathlib.Path)
     arguments = parser.parse_args()
 
     levels = [(entry[0], entry[1:]) for entry in arguments.level]
     rows, faults = collect(arguments.build, levels, arguments.corners)
+    slack_rows, slack_faults = collect_slack(arguments.checks, levels, arguments.check_corners)
+    faults += slack_faults
 
     text = arguments.doc.read_text()
     lines = text.split("\n")
@@ -95,6 +140,13 @@ def main():
         f"of the run ``{arguments.run}``.",
         "",
         *rst_table(rows),
+        "",
+        "Each mode's constraints, read with the level's netlist, its parasitics",
+        "and the timing views of the blocks that it places, give the worst",
+        "slack listed below in ns, at the slow and the fast corner.",
+        "",
+        *rst_table(slack_rows, ("Level", "Mode", *(f"{check}, {corner}" for corner in arguments.check_corners
+                                                   for check in ("Setup", "Hold"))), right=(2, 3, 4, 5)),
         "",
     ]
     start = lines.index(BEGIN)
