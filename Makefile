@@ -455,8 +455,9 @@ include $(wildcard flow/*/*.mk)
 
 # Both levels timed as one design, each engine as the module of its routed
 # netlist with its own parasitics, in every top mode at the slow and the
-# fast corner. Sign-off's netlists and parasitics are timed unless
-# FLAT_FROM=flow names the flows' finish stages.
+# fast corner, under the top's hand-off constraints of the mode.
+# Sign-off's netlists and parasitics are timed unless FLAT_FROM=flow names
+# the flows' finish stages.
 FLAT_BUILD   := $(BUILD)/flat
 FLAT_MODES   := func shift bist
 FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
@@ -478,11 +479,11 @@ endif
 flat_run = $(call pnr_run,flat,$(1)_$(2),tests/flat_timing/flat_timing.tcl,SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) \
     FLAT_TOP_NETLIST=$(call FLAT_NETLIST,tse_top) FLAT_TOP_SPEF=$(call FLAT_SPEF,tse_top,$(2)) \
     FLAT_ENGINE_NETLIST=$(call FLAT_NETLIST,tse_engine) FLAT_ENGINE_SPEF=$(call FLAT_SPEF,tse_engine,$(2)) \
-    FLAT_SRAM_VIEWS=$(SRAM_VIEWS) FLAT_REPORTS=$(FLAT_BUILD)/$(1)/$(2))
+    FLAT_SRAM_VIEWS=$(SRAM_VIEWS) FLAT_SDC=$(BUILD)/tse_top/views/tse_top_$(1).sdc FLAT_REPORTS=$(FLAT_BUILD)/$(1)/$(2))
 
 .PHONY: flat-timing
 
-flat-timing: $(SRAM_VIEWS)/views.stamp $(FLAT_INPUTS)
+flat-timing: $(SRAM_VIEWS)/views.stamp $(BUILD)/tse_top/views.stamp $(FLAT_INPUTS)
 	@rm -rf $(foreach mode,$(FLAT_MODES),$(FLAT_BUILD)/$(mode)) && mkdir -p $(FLAT_BUILD)/logs
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
@@ -520,10 +521,10 @@ SIGNOFF_CHECKS += budgets
 
 # Insertion delay and skew of clk from its port to each engine's
 # registers, the SRAM clock pins and the top's registers, and the slack
-# of the half-cycle SRAM reads, on the flat design at the slow corner in
-# every top mode. It reads the files that flat timing reads.
-CLOCK_BUILD  := $(BUILD)/clock_tree
-CLOCK_CORNER := ss_100C_1v60
+# of the half-cycle SRAM reads, on the flat design at the slow and the
+# fast corner in every top mode. It reads the files that flat timing reads.
+CLOCK_BUILD   := $(BUILD)/clock_tree
+CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
 # $(1) corner
 flat_design = FLAT_TOP_NETLIST=$(call FLAT_NETLIST,tse_top) FLAT_TOP_SPEF=$(call FLAT_SPEF,tse_top,$(1)) \
@@ -535,11 +536,12 @@ flat_design = FLAT_TOP_NETLIST=$(call FLAT_NETLIST,tse_top) FLAT_TOP_SPEF=$(call
 clock-tree: $(SRAM_VIEWS)/views.stamp $(FLAT_INPUTS)
 	@rm -rf $(CLOCK_BUILD) && mkdir -p $(CLOCK_BUILD)/logs
 	@failed=0; \
-	$(foreach mode,$(FLAT_MODES),\
-	    $(call pnr_run,clock_tree,$(mode),tests/clock_tree/clock_tree.tcl,SIGNOFF_MODE=$(mode) \
-	        SIGNOFF_CORNER=$(CLOCK_CORNER) $(call flat_design,$(CLOCK_CORNER)) CLOCK_REPORTS=$(CLOCK_BUILD)/$(mode)) \
-	    || failed=1;) \
-	cat $(foreach mode,$(FLAT_MODES),$(CLOCK_BUILD)/$(mode)/summary.txt) 2>/dev/null || true; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CLOCK_CORNERS),\
+	    $(call pnr_run,clock_tree,$(mode)_$(corner),tests/clock_tree/clock_tree.tcl,SIGNOFF_MODE=$(mode) \
+	        SIGNOFF_CORNER=$(corner) $(call flat_design,$(corner)) CLOCK_REPORTS=$(CLOCK_BUILD)/$(mode)/$(corner)) \
+	    || failed=1;)) \
+	cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_BUILD)/$(mode)/$(corner)/summary.txt)) \
+	    2>/dev/null || true; \
 	exit $$failed
 
 SIGNOFF_CHECKS += clock-tree

@@ -12,7 +12,7 @@ set engine_spef    $::env(FLAT_ENGINE_SPEF)
 set sram_views     $::env(FLAT_SRAM_VIEWS)
 set reports        $::env(FLAT_REPORTS)
 
-set sdc_file       constraints/tse_top.sdc
+set sdc_file       $::env(FLAT_SDC)
 set engines        {u_engine0 u_engine1 u_engine2 u_engine3}
 set srams          {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set path_count     5
@@ -443,13 +443,10 @@ if {[llength $unannotated] || $partial} {
 # Constraints
 # ----------------------------------------------------------------------
 
-# The SDC takes its port references from the propagated tree, so the
-# parasitics come first. Its loads follow them, and a load set after the
+# The top's hand-off constraints of the mode, whose port delays count from
+# the register that the views chose at the mean clock arrival of the top's
+# own registers, as chip integration reads them. A load set after the
 # parasitics may be timed without them, so they are read once more.
-# Note that the reference register is chosen among the engines' registers
-# too, where the top's sign-off sees only its own, so the top's port paths
-# can differ from that sign-off by a few tens of picoseconds.
-set ::clock_tree_built 1
 read_sdc $sdc_file
 read_parasitics
 
@@ -584,8 +581,12 @@ foreach engine $engines {
         puts $channel [format "%-12s clock port %8.3f" $engine [tcl::mathfunc::max {*}$first]]
     }
 }
-if {[info exists ::clk_outside] && [dict exists $::clk_outside -reference_pin]} {
-    puts $channel "\nclk port delays count from [get_full_name [dict get $::clk_outside -reference_pin]]"
+set channel_sdc [open $sdc_file]
+set sdc_text    [read $channel_sdc]
+close $channel_sdc
+if {[regexp {set_input_delay[^\n]*-clock \[get_clocks \{clk\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+        $sdc_text -> reference]} {
+    puts $channel "\nclk port delays count from $reference"
 }
 close $channel
 
