@@ -909,6 +909,11 @@ Check                             Bad input                            Result
                                   held at 0                            not 1``
 ``make scan-map``                 BIST rerun log of 6,163 cycles       ``ends its runs after 6162 and 6163 cycles``
 ``make bist-gates``               a fault name with no macro           ``FAIL nomacro``, make exits 2
+``make views-check``              engine ss parasitics cut short       ``parasitics not read: ... syntax error``, FAIL
+``make views-check``              engine func SDC with 2.0 ns of       ``setup slack -0.540 ns``, FAIL
+                                  setup uncertainty
+``make views-table``              one check report missing             ``cannot read ... tse_top_bist_ff_n40C_1v95.rpt``,
+                                                                       the notes left as they were
 ================================= ==================================== =======================================================
 
 The views rule chained its runs with ``&&`` ahead of the stamp, so a run that
@@ -926,3 +931,48 @@ The sign-off command's version 1.6d asks again for every row marked as its
 fault. The top's mutants were run again with it at patience 3: 25 of 30
 caught, the same five survivors, each proof stopped at 20 s and a second proof
 of each survivor at 45 s of processor time, so the row stays open.
+
+2.12 Hand-off review
+--------------------
+
+The views, the integration notes, the port budgets and the test port map of
+release-2135d5a were read by a reviewer who had no part in them, as a chip
+integrator would: the top was linked and timed in the open timer from the
+views and the kit's Liberty alone, and every figure of the notes was set
+against the reports. Every mode timed clean from the views. The faults that
+were shown, and what was done about each, are listed below.
+
+=========================================== ================ ===============================================
+Fault shown                                 Kind             Fix
+=========================================== ================ ===============================================
+Slack from the views (top func +1.191 ns)   wrong figure     The views' parasitics come from the layout
+differs from sign-off's (+1.312 ns)                          flow's extraction, which reads 11% more wire
+                                                             capacitance in the engine. ``make views-check``
+                                                             now times every mode from the views at ss and
+                                                             ff, and the notes give both figures.
+Top port margins on ``clk`` did not         wrong figure     Flat timing now reads the delivered SDC of each
+reproduce with the delivered SDC                             mode, so both count from the same register.
+                                                             Trace inputs read 1.838 ns, not 1.980 ns.
+Top timing view has no arcs on              missing item     The view leaves ``test_bist_mode`` free and so
+``test_bist_done`` and ``test_bist_fail``                    models func and bist.
+SRAM power behind the drop given as 27 mW   wrong figure     The notes give 37.9 mW: 27 mW taken for active
+                                                             macros plus 10.9 mW from their Liberty.
+Engine power behind the drop is the         wrong figure     The notes give both and bound the top's drop
+workload mean, 18.2 mW, against 30.1 mW                      at 0.52% with every engine at 30.1 mW.
+at full load
+Top signal pin edges stated wrongly         minor            met2 on the south edge, met3 on the west edge.
+Kit SRAM Liberty gives 152 slew faults      missing item     The notes say so, and that the 0.35 ns bound
+that the views do not explain                                is the project's own check, not in the SDC.
+Eight feed points lie inside the die        minor            The notes list them.
+3% split over the levels and also given     minor            The limit counts from the top's feed points,
+to the chip grid                                             and the chip grid is outside it.
+README gave shift hold at ss                minor            Shift hold is +0.138 ns at ff.
+Liberty area is the cell area               minor            Stated in the notes. The outline is in the LEF.
+Plain netlist holds fill and tap cells      minor            They are left out of the plain netlist, and
+without a model                                              kept in the powered one.
+SRAM read hold given only at ss             minor            ``make clock-tree`` now runs at ff as well.
+                                                             The worst read hold is 6.223 ns there.
+=========================================== ================ ===============================================
+
+Not checked by the review: DRC, LVS and antennas of a merged chip GDS, and
+the reset edge table of the interface specification cycle by cycle.
