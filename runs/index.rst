@@ -391,7 +391,7 @@ drop on the power taken for the SRAMs, so they are estimates.
      - engine SIGNOFF PASS (29); top SIGNOFF OPEN (30 passed) on mutants (tool) and the die-area goal; own checks pass
    * - release-2135d5a
      - both
-     - ``make -k signoff`` in a clean clone of release 1.0, GDS, hand-off views and every check, exit 0 in 34 min
+     - ``make -k signoff`` in a clean clone, GDS, hand-off views and every check, exit 0 in 34 min
      - engine +1.342, top +1.312, flat +1.311
      - 0
      - engine +0.075, top +0.138, flat +0.138
@@ -402,6 +402,26 @@ drop on the power taken for the SRAMs, so they are estimates.
    * - engine-release-4
      - engine
      - ``signoff run --release`` on the build of release-2135d5a
+     - +1.342
+     - 0
+     - +0.075
+     - ``-``
+     - 0
+     - 0.442 mm2
+     - SIGNOFF PASS, 29 checks, release bars passed
+   * - release-9f43d8c
+     - both
+     - ``make -k signoff`` in a clean clone of release 1.0, after the hand-off review (section 2.12), exit 0 in 30 min
+     - engine +1.342, top +1.312, flat +1.311
+     - 0
+     - engine +0.075, top +0.138, flat +0.138
+     - 0, with 6,950 edges over the adjusted capacity
+     - 0
+     - engine 52.3%, top 17.3% (floorplan check)
+     - engine SIGNOFF PASS (29); top SIGNOFF OPEN (30 passed) on mutants (tool) and the die-area goal; own checks pass, views timed alone at ss and ff included
+   * - engine-release-5
+     - engine
+     - ``signoff run --release`` on the build of release-9f43d8c
      - +1.342
      - 0
      - +0.075
