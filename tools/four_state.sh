@@ -7,8 +7,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 # A file list other than tb/bench.f may be given, such as a broken copy
+# or the routed netlists, and a log folder of its own
 files=${1:-tb/bench.f}
-log_dir=build/four_state
+log_dir=${2:-build/four_state}
 mkdir -p "$log_dir"
 
 if ! command -v poppy > /dev/null; then
