@@ -312,8 +312,9 @@ Address         Name                    Access Fields
 0x0005          ``START_STATE``         RW     bits 31:0, sequencer state at the first sample
 0x0006          ``INDEX_RELEASE``       W      bit 0 bank 0, bit 1 bank 1; reads 0
 0x0007          ``INDEX_COUNT``         RO     bits 9:0 bank 0 entries, bits 25:16 bank 1 entries
-0x0008          ``INTERRUPT_STATUS``    RW1C   bit 0 ``BANK0_FULL``, 1 ``BANK1_FULL``, 2 ``DONE``
-0x0009          ``INTERRUPT_ENABLE``    RW     bits 2:0, as ``INTERRUPT_STATUS``
+0x0008          ``INTERRUPT_STATUS``    RW1C   bit 0 ``BANK0_FULL``, 1 ``BANK1_FULL``, 2 ``DONE``,
+                                               3 ``HIT`` (release 1.1)
+0x0009          ``INTERRUPT_ENABLE``    RW     bits 3:0, as ``INTERRUPT_STATUS``
 0x000A          ``HIT_COUNT``           RO     hits committed in this search
 0x000B          ``SEGMENT_DONE``        RO     segments committed in this search
 0x000C          ``REPLAY_COUNT``        RO     segments of this search whose predecessor ended
@@ -329,6 +330,18 @@ both bank counts and full flags, and makes bank 0 the filling bank. A ``START``
 with ``SEGMENT_COUNT`` 0 is ignored. ``INDEX_RELEASE`` of a full bank clears its
 count and full flag. ``reg_interrupt`` is ``|(INTERRUPT_STATUS &
 INTERRUPT_ENABLE)``, passed through a synchronizer into the ``host_clk`` domain.
+
+Each ``INTERRUPT_STATUS`` bit is set by its event and cleared only by a host
+write of 1 to it or by ``rst_n``. ``START`` leaves every bit as it is, so
+software that wants the events of one search alone clears them before its
+``START``. ``HIT`` is set in the cycle in which a hit is written to an index
+bank, and reads 1 from the next cycle on, as ``BANK0_FULL`` and ``BANK1_FULL``
+do for the write that fills their bank. With ``INTERRUPT_ENABLE`` bit 3 set,
+``reg_interrupt`` rises at the second or third ``host_clk`` edge after the
+second ``clk`` edge that follows the write.
+
+Release 1.0 has no ``HIT`` bit. There, bit 3 of both registers reads 0 and
+writes to it are ignored.
 
 6.3 Engine configuration
 ------------------------
@@ -366,7 +379,9 @@ The outcome where two requests meet on one register or memory is given below.
   search writes it is held for one cycle and returns the new value. A read of a
   word not yet written in this search returns its old content.
 - ``INTERRUPT_STATUS`` clear and a new event of the same bit in one cycle: the
-  bit stays set.
+  bit stays set. For ``HIT`` the event is the index bank write of a hit.
+- ``INTERRUPT_ENABLE`` write and a new event in one cycle: the status bit is
+  set, and ``reg_interrupt`` follows the new enable from the next cycle.
 - ``INDEX_RELEASE`` of a bank that is not full is ignored.
 - ``START`` while the cancel after ``rst_n`` is pending: the search starts, and
   its trace request waits for the cancel (section 4.3).
