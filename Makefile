@@ -33,6 +33,12 @@ design_field = $(shell python3 -c 'import json, sys; \
     print(" ".join(d) if isinstance(d, list) else d)' $(1) $(2) 2>/dev/null)
 
 rtl_files   = $(call design_field,$(DESIGN_$(1)),files)
+
+# The top that the top's own checks and the hand-off documents take: the
+# frozen top of release 1.0, or tse_top_eco, the top of release 1.1. Its
+# checks write to folders tagged with its name.
+TOP     ?= tse_top
+TOP_TAG := $(patsubst tse_top%,%,$(TOP))
 sdc_files   = $(call design_field,$(DESIGN_$(1)),flow.sdc)
 
 # Hardened blocks that a level places, and the views it reads of them
@@ -215,18 +221,22 @@ views: $(BLOCKS)
 # hand-off views and the kit's Liberty, as chip integration reads it.
 # Each is read at the slow and the fast corner with the level's parasitics
 # of that corner, which also gives the slack that the views show.
-VIEWS_CHECK         := $(BUILD)/views_check
+VIEWS_CHECK         := $(BUILD)/views_check$(TOP_TAG)
 VIEWS_CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
+# The hand-off's levels, each with the folder of its build
+VIEW_FOLDER_tse_engine := tse_engine
+VIEW_FOLDER_tse_top    := $(TOP)
+
 # $(1) level, $(2) mode, $(3) corner
-views_check_run = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_VIEWS=$(BUILD)/$(1)/views \
+views_check_run = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_VIEWS=$(BUILD)/$(VIEW_FOLDER_$(1))/views \
     CHECK_BLOCK_VIEWS="$(foreach sub,$(SUBBLOCKS_$(1)),$(BUILD)/$(sub)/views)" \
     CHECK_REPORT=$(VIEWS_CHECK)/$(1)_$(2)_$(3).rpt \
     sta -no_init -no_splash -threads $(THREADS) -exit tests/views/check_sdc.tcl > $(VIEWS_CHECK)/$(1)_$(2)_$(3).log 2>&1
 
 .PHONY: views-check views-table
 
-views-check: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/views.stamp)
+views-check: $(foreach block,$(BLOCKS),$(BUILD)/$(VIEW_FOLDER_$(block))/views.stamp)
 	@rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
 	@failed=0; \
 	$(foreach block,$(BLOCKS),$(foreach mode,$(VIEW_MODES_$(block)),$(foreach corner,$(VIEWS_CHECK_CORNERS),\
@@ -247,10 +257,11 @@ VIEWS_DOC ?= doc/integration.rst
 views-table:
 	@if [[ -z "$(RUN)" ]]; then echo "views-table: name the run, as in make views-table RUN=name"; exit 1; fi
 	python3 tests/views/views_table.py --run "$(RUN)" --build $(BUILD) --corners $(CORNERS) \
-	    $(foreach block,$(BLOCKS),--level $(block) $(VIEW_MODES_$(block))) \
+	    $(foreach block,$(BLOCKS),--level $(block) $(VIEW_MODES_$(block)) --folder $(block)=$(VIEW_FOLDER_$(block))) \
 	    --checks $(VIEWS_CHECK) --check-corners $(VIEWS_CHECK_CORNERS) --doc $(VIEWS_DOC)
 
-SIGNOFF_CHECKS += views-check views-table
+SIGNOFF_CHECKS += views-check
+HANDOFF_DOCS   += views-table
 
 # ----------------------------------------------------------------------
 # Equivalence and early sign-off
@@ -333,16 +344,16 @@ SIGNOFF_CHECKS += scan
 # stuck cell and with one in each macro size, and a bench of its own that
 # runs the BIST twice through rst_n. The port map takes its figures from
 # these logs.
-BIST_BUILD  := $(BUILD)/bist
+BIST_BUILD  := $(BUILD)/bist$(TOP_TAG)
 BIST_FILES  := -DFUNCTIONAL -DUNIT_DELAY= $(SCAN_KIT_MODELS) $(call stage_file,tse_engine,finish).v \
-               $(call stage_file,tse_top,finish).v
+               $(call stage_file,$(TOP),finish).v
 BIST_FAULTS := table=256:200:17:0 bank=512:300:5:1
 
 .PHONY: bist-gates
 
-bist-gates: $(call stage_file,tse_engine,finish).stamp $(call stage_file,tse_top,finish).stamp
+bist-gates: $(call stage_file,tse_engine,finish).stamp $(call stage_file,$(TOP),finish).stamp
 	@mkdir -p $(BIST_BUILD)
-	@printf '%s\n' $(BIST_FILES) $(call design_field,$(DESIGN_tse_top),bench.files) \
+	@printf '%s\n' $(BIST_FILES) $(call design_field,$(DESIGN_$(TOP)),bench.files) \
 	    tests/scan_shift/bist_result_tb.sv > $(BIST_BUILD)/bench.f
 	@printf '%s\n' $(BIST_FILES) $(wildcard tb/models/*.sv) tests/scan_shift/bist_rerun_tb.sv \
 	    > $(BIST_BUILD)/rerun.f
@@ -364,17 +375,18 @@ bist-gates: $(call stage_file,tse_engine,finish).stamp $(call stage_file,tse_top
 
 # The port map is generated from both levels' chain reports, the resolved
 # constraints of the top's shift mode and the BIST logs, and committed.
-SHIFT_SDC := $(BUILD)/tse_top/views/tse_top_shift.sdc
+SHIFT_SDC := $(BUILD)/$(TOP)/views/tse_top_shift.sdc
 SCAN_MAP  := doc/test_port_map.rst
 
-scan-map: scan-chains-tse_top bist-gates $(BUILD)/tse_top/views.stamp
-	python3 tests/scan_shift/port_map.py --top $(SCAN_BUILD)/tse_top/chains.rpt \
+scan-map: scan-chains-$(TOP) bist-gates $(BUILD)/$(TOP)/views.stamp
+	python3 tests/scan_shift/port_map.py --top $(SCAN_BUILD)/$(TOP)/chains.rpt \
 	    --engine $(SCAN_BUILD)/tse_engine/chains.rpt --shift-sdc $(SHIFT_SDC) \
 	    --bist-pass $(BIST_BUILD)/pass.log \
 	    $(foreach run,$(BIST_FAULTS),--bist-fault $(BIST_BUILD)/$(firstword $(subst =, ,$(run))).log) \
 	    --bist-rerun $(BIST_BUILD)/rerun.log --out $(SCAN_MAP)
 
-SIGNOFF_CHECKS += bist-gates scan-map
+SIGNOFF_CHECKS += bist-gates
+HANDOFF_DOCS   += scan-map
 
 # ----------------------------------------------------------------------
 # Four-state reset check
@@ -458,7 +470,7 @@ include $(wildcard flow/*/*.mk)
 # fast corner, under the top's hand-off constraints of the mode.
 # Sign-off's netlists and parasitics are timed unless FLAT_FROM=flow names
 # the flows' finish stages.
-FLAT_BUILD   := $(BUILD)/flat
+FLAT_BUILD   := $(BUILD)/flat$(TOP_TAG)
 FLAT_MODES   := func shift bist
 FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 FLAT_FROM    ?= signoff
@@ -468,7 +480,7 @@ FLAT_FROM    ?= signoff
 ifeq ($(FLAT_FROM),flow)
 FLAT_NETLIST = $(call stage_file,$(1),finish).v
 FLAT_SPEF    = $(BUILD)/$(1)/reports/finish.$(2).spef
-FLAT_INPUTS  = $(foreach block,$(BLOCKS),$(call stage_file,$(block),finish).stamp)
+FLAT_INPUTS  = $(foreach block,tse_engine $(TOP),$(call stage_file,$(block),finish).stamp)
 else
 FLAT_NETLIST = $(BUILD)/signoff/$(1)/layout/final.v
 FLAT_SPEF    = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
@@ -476,14 +488,14 @@ FLAT_INPUTS  =
 endif
 
 # $(1) mode, $(2) corner
-flat_run = $(call pnr_run,flat,$(1)_$(2),tests/flat_timing/flat_timing.tcl,SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) \
-    FLAT_TOP_NETLIST=$(call FLAT_NETLIST,tse_top) FLAT_TOP_SPEF=$(call FLAT_SPEF,tse_top,$(2)) \
+flat_run = $(call pnr_run,flat$(TOP_TAG),$(1)_$(2),tests/flat_timing/flat_timing.tcl,SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) \
+    FLAT_TOP_NETLIST=$(call FLAT_NETLIST,$(TOP)) FLAT_TOP_SPEF=$(call FLAT_SPEF,$(TOP),$(2)) \
     FLAT_ENGINE_NETLIST=$(call FLAT_NETLIST,tse_engine) FLAT_ENGINE_SPEF=$(call FLAT_SPEF,tse_engine,$(2)) \
-    FLAT_SRAM_VIEWS=$(SRAM_VIEWS) FLAT_SDC=$(BUILD)/tse_top/views/tse_top_$(1).sdc FLAT_REPORTS=$(FLAT_BUILD)/$(1)/$(2))
+    FLAT_SRAM_VIEWS=$(SRAM_VIEWS) FLAT_SDC=$(BUILD)/$(TOP)/views/tse_top_$(1).sdc FLAT_REPORTS=$(FLAT_BUILD)/$(1)/$(2))
 
 .PHONY: flat-timing
 
-flat-timing: $(SRAM_VIEWS)/views.stamp $(BUILD)/tse_top/views.stamp $(FLAT_INPUTS)
+flat-timing: $(SRAM_VIEWS)/views.stamp $(BUILD)/$(TOP)/views.stamp $(FLAT_INPUTS)
 	@rm -rf $(foreach mode,$(FLAT_MODES),$(FLAT_BUILD)/$(mode)) && mkdir -p $(FLAT_BUILD)/logs
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
@@ -513,7 +525,7 @@ budgets: $(BUDGET_REPORTS)
 $(BUDGET_REPORTS):
 	@echo "budgets: $@ is missing, run make flat-timing first"; false
 
-SIGNOFF_CHECKS += budgets
+HANDOFF_DOCS   += budgets
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -523,11 +535,11 @@ SIGNOFF_CHECKS += budgets
 # registers, the SRAM clock pins and the top's registers, and the slack
 # of the half-cycle SRAM reads, on the flat design at the slow and the
 # fast corner in every top mode. It reads the files that flat timing reads.
-CLOCK_BUILD   := $(BUILD)/clock_tree
+CLOCK_BUILD   := $(BUILD)/clock_tree$(TOP_TAG)
 CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
 # $(1) corner
-flat_design = FLAT_TOP_NETLIST=$(call FLAT_NETLIST,tse_top) FLAT_TOP_SPEF=$(call FLAT_SPEF,tse_top,$(1)) \
+flat_design = FLAT_TOP_NETLIST=$(call FLAT_NETLIST,$(TOP)) FLAT_TOP_SPEF=$(call FLAT_SPEF,$(TOP),$(1)) \
     FLAT_ENGINE_NETLIST=$(call FLAT_NETLIST,tse_engine) FLAT_ENGINE_SPEF=$(call FLAT_SPEF,tse_engine,$(1)) \
     FLAT_SRAM_VIEWS=$(SRAM_VIEWS) FLAT_SDC=constraints/tse_top.sdc
 
@@ -537,7 +549,7 @@ clock-tree: $(SRAM_VIEWS)/views.stamp $(FLAT_INPUTS)
 	@rm -rf $(CLOCK_BUILD) && mkdir -p $(CLOCK_BUILD)/logs
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CLOCK_CORNERS),\
-	    $(call pnr_run,clock_tree,$(mode)_$(corner),tests/clock_tree/clock_tree.tcl,SIGNOFF_MODE=$(mode) \
+	    $(call pnr_run,clock_tree$(TOP_TAG),$(mode)_$(corner),tests/clock_tree/clock_tree.tcl,SIGNOFF_MODE=$(mode) \
 	        SIGNOFF_CORNER=$(corner) $(call flat_design,$(corner)) CLOCK_REPORTS=$(CLOCK_BUILD)/$(mode)/$(corner)) \
 	    || failed=1;)) \
 	cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_BUILD)/$(mode)/$(corner)/summary.txt)) \
@@ -552,7 +564,7 @@ SIGNOFF_CHECKS += clock-tree
 
 # Slew at every SRAM input of the flat design at the slow corner in every
 # top mode, against the bound that the top's constraints give.
-SLEW_BUILD  := $(BUILD)/sram_slew
+SLEW_BUILD  := $(BUILD)/sram_slew$(TOP_TAG)
 SLEW_CORNER := ss_100C_1v60
 
 .PHONY: sram-slew
@@ -561,7 +573,7 @@ sram-slew: $(SRAM_VIEWS)/views.stamp $(FLAT_INPUTS)
 	@rm -rf $(SLEW_BUILD) && mkdir -p $(SLEW_BUILD)/logs
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),\
-	    $(call pnr_run,sram_slew,$(mode),tests/sram_slew/sram_slew.tcl,SIGNOFF_MODE=$(mode) \
+	    $(call pnr_run,sram_slew$(TOP_TAG),$(mode),tests/sram_slew/sram_slew.tcl,SIGNOFF_MODE=$(mode) \
 	        SIGNOFF_CORNER=$(SLEW_CORNER) $(call flat_design,$(SLEW_CORNER)) SLEW_REPORTS=$(SLEW_BUILD)/$(mode)) \
 	    || failed=1;) \
 	cat $(foreach mode,$(FLAT_MODES),$(SLEW_BUILD)/$(mode)/summary.txt) 2>/dev/null || true; \
@@ -574,7 +586,9 @@ SIGNOFF_CHECKS += sram-slew
 # ----------------------------------------------------------------------
 
 # A hardened block signs off before the level that places it. The levels'
-# own checks join SIGNOFF_CHECKS in their make fragments.
+# own checks join SIGNOFF_CHECKS in their make fragments. The hand-off
+# documents are written from the top of the latest release, which the
+# ECO's checks name.
 define signoff_rule
 signoff-$(1): $(1) $(foreach sub,$(SUBBLOCKS_$(1)),signoff-$(sub))
 	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1)
@@ -582,7 +596,7 @@ endef
 
 $(foreach block,$(BLOCKS),$(eval $(call signoff_rule,$(block))))
 
-signoff: $(addprefix signoff-,$(BLOCKS)) $(SIGNOFF_CHECKS)
+signoff: $(addprefix signoff-,$(BLOCKS)) $(SIGNOFF_CHECKS) eco-checks
 
 # ----------------------------------------------------------------------
 # Continuous integration

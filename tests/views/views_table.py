@@ -27,11 +27,11 @@ def expected_views(level, corners, modes):
         yield f"{level}_{mode}.sdc", "constraints", mode
 
 
-def collect(build, levels, corners):
+def collect(build, levels, corners, folders):
     rows = []
     faults = []
     for level, modes in levels:
-        folder = build / level / "views"
+        folder = build / folders.get(level, level) / "views"
         names = set()
         for name, kind, setting in expected_views(level, corners, modes):
             names.add(name)
@@ -112,6 +112,8 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--level", nargs="+", action="append", required=True, metavar=("LEVEL", "MODE"),
                         help="a level and its hand-off modes")
+    parser.add_argument("--folder", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="build folder of a level whose views lie elsewhere than under its own name")
     parser.add_argument("--checks", required=True, type=pathlib.Path,
                         help="reports of the stand-alone check of each level, mode and corner")
     parser.add_argument("--check-corners", nargs=2, required=True, metavar=("SLOW", "FAST"))
@@ -119,7 +121,8 @@ def main():
     arguments = parser.parse_args()
 
     levels = [(entry[0], entry[1:]) for entry in arguments.level]
-    rows, faults = collect(arguments.build, levels, arguments.corners)
+    folders = dict(entry.split("=", 1) for entry in arguments.folder)
+    rows, faults = collect(arguments.build, levels, arguments.corners, folders)
     slack_rows, slack_faults = collect_slack(arguments.checks, levels, arguments.check_corners)
     faults += slack_faults
 
