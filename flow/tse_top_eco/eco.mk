@@ -134,11 +134,15 @@ views: tse_top_eco
 # Pictures
 # ----------------------------------------------------------------------
 
-# The whole top with the ECO's cells highlighted, and a closer view
-runs/tse_top_eco_layout.png runs/tse_top_eco_cells.png &: $(ECO_BUILD)/7_finish.stamp flow/tse_top_eco/picture.tcl
-	DEF=$(ECO_BUILD)/7_finish.def LEFS="$(PICTURE_LEFS_tse_top)" WIDTH=800 OUT=runs/tse_top_eco_layout.png \
-	    ZOOM_OUT=runs/tse_top_eco_cells.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash \
-	    flow/tse_top_eco/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1 || \
+# The whole top with the ECO's cells marked, and a closer view
+runs/tse_top_eco_layout.png runs/tse_top_eco_cells.png &: $(ECO_BUILD)/7_finish.stamp flow/tse_top_eco/picture.tcl \
+        flow/tse_top_eco/picture.py
+	DEF=$(ECO_BUILD)/7_finish.def LEFS="$(PICTURE_LEFS_tse_top)" BOXES=$(ECO_BUILD)/reports/eco_cells.txt \
+	    openroad -exit -no_splash flow/tse_top_eco/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1 || \
+	    { tail -n 20 $(ECO_BUILD)/logs/picture.log; false; }
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/tse_top_eco/picture.py $(ECO_BUILD)/7_finish.gds \
+	    $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp $(ECO_BUILD)/reports/eco_cells.txt \
+	    runs/tse_top_eco_layout.png runs/tse_top_eco_cells.png >> $(ECO_BUILD)/logs/picture.log 2>&1 || \
 	    { tail -n 20 $(ECO_BUILD)/logs/picture.log; false; }
 
 picture-tse_top_eco: runs/tse_top_eco_layout.png
