@@ -15,15 +15,15 @@ DESIGN_tse_top_eco ?= designs/tse_top_eco.json
 
 $(ECO_BUILD)/src.stamp: FORCE
 	$(call hashed,$@,$(ECO_SOURCES) $(ECO_PATCHES),\
-	    rm -rf $(ECO_BUILD)/src && mkdir -p $(ECO_BUILD)/src && cp -r rtl tb $(ECO_BUILD)/src/ && \
-	    $(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $(ECO_BUILD)/src < $(patch) &&) true)
+	    rm -rf $(ECO_BUILD)/src; mkdir -p $(ECO_BUILD)/src; cp -r rtl tb $(ECO_BUILD)/src/; \
+	    $(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $(ECO_BUILD)/src < $(patch);) true)
 
 eco-source: $(ECO_BUILD)/src.stamp
 
 $(ECO_BUILD)/synth/synth.stamp: $(ECO_BUILD)/src.stamp $(BUILD)/tse_engine/views.stamp $(SRAM_VIEWS)/views.stamp FORCE
 	$(call hashed,$@,$(ECO_BUILD)/src.stamp tools/synth.tcl $(call block_setup,tse_top),\
-	    rm -rf $(ECO_BUILD)/synth/stages $(ECO_BUILD)/synth/hints && mkdir -p $(ECO_BUILD)/synth && \
-	    printf '%s\n' $(call rtl_files,tse_top_eco) > $(ECO_BUILD)/synth/files.f && \
+	    rm -rf $(ECO_BUILD)/synth/stages $(ECO_BUILD)/synth/hints; mkdir -p $(ECO_BUILD)/synth; \
+	    printf '%s\n' $(call rtl_files,tse_top_eco) > $(ECO_BUILD)/synth/files.f; \
 	    $(call synth_run,tse_top,$(ECO_BUILD)/synth/files.f,$(ECO_BUILD)/synth) || \
 	    { tail -n 30 $(ECO_BUILD)/synth/synth.log; false; })
 
@@ -45,7 +45,7 @@ ECO_LIBS  := $(call CELL_LIB,ss_100C_1v60) $(foreach sram,$(SRAMS),$(SRAM_VIEWS)
 
 $(ECO_BUILD)/patch.stamp: $(ECO_BUILD)/synth/synth.stamp $(ECO_START).stamp FORCE
 	$(call hashed,$@,flow/tse_top_eco/cones.py $(BUILD)/tse_top/synth/tse_top.v $(ECO_BUILD)/synth/tse_top.v $(ECO_START).v,\
-	    mkdir -p $(ECO_BUILD)/patch && \
+	    mkdir -p $(ECO_BUILD)/patch; \
 	    python3 flow/tse_top_eco/cones.py --frozen $(BUILD)/tse_top/synth/tse_top.v \
 	        --patched $(ECO_BUILD)/synth/tse_top.v --routed $(ECO_START).v --liberty $(ECO_LIBS) \
 	        --macros $(SRAMS) tse_engine --work $(ECO_BUILD)/patch \
@@ -57,7 +57,7 @@ eco-patch: $(ECO_BUILD)/patch.stamp
 $(ECO_BUILD)/6_eco.stamp: $(ECO_BUILD)/patch.stamp FORCE
 	$(call hashed,$@,$(call setup_files,tse_top) flow/tse_top_eco/eco.tcl flow/lib/scan.tcl \
 	    $(ECO_BUILD)/patch/patch.tcl $(ECO_START).odb,\
-	    mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports && \
+	    mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports; \
 	    $(call pnr_run,tse_top_eco,eco,flow/tse_top_eco/eco.tcl,BLOCK=tse_top \
 	        ECO_START=$(ECO_START).odb ECO_PATCH=$(ECO_BUILD)/patch/patch.tcl))
 
