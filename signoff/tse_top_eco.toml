@@ -33,7 +33,8 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_register_block.interrupt_status_q[3]*", "u_register_block.interrupt_enable_q[3]*"]
 reason = "the HIT status and enable bits are new registers, each clocked from the nearest leaf of the existing clk tree"
 
-# Bounds set from the patch before the layout run. The patch holds 38
+# Bounds set from the patch's figures before the ECO's first sign-off run,
+# after its first layout run had named the nets it touches. The patch holds 38
 # gates and 2 registers, and up to one antenna diode or repair buffer may
 # come with every five of them. No start cell moves or goes. The patch
 # names 40 new nets and 40 frozen nets that its cells read, 2 frozen nets
