@@ -279,6 +279,14 @@ Until then commits stop, the engines pause, and the link is throttled. A search
 is done when its last segment is committed: ``STATUS.DONE`` and
 ``INTERRUPT_STATUS.DONE`` are set.
 
+The engines read in groups of four cycles, which count from the ``clk`` edge at
+which the ``clk`` domain leaves reset (section 2). Without link stalls, replays
+or full banks, ``STATUS.DONE`` is therefore set at a fixed phase of that
+grid: at the first ``clk`` edge that is at least 270 edges after the edge that
+accepts the search's last trace beat and is 4k + 1 edges after the domain
+leaves reset, or one edge later when the search's last sample is a hit.
+``INTERRUPT_STATUS.DONE`` is set at the next edge.
+
 6 Register port
 ===============
 

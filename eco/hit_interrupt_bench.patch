@@ -61,7 +61,16 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
  
    // ----------------------------------------------------------------------
    // Clocks, resets and test pins
-@@ -158,6 +157,11 @@
+@@ -45,6 +44,8 @@
+   real    clk_period   = 12.0;
+   real    host_period  = 20.0;
+   real    host_phase   = 7.0;
++  real    host_lag     = 4.0;
++  bit     host_relock  = 0;
+   real    clock_reset_length = 100.0;
+   real    host_reset_length  = 60.0;
+ 
+@@ -158,6 +159,11 @@
    realtime reset_fall_time    = 0;
    realtime host_reset_time    = 0;
  
@@ -73,7 +82,7 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
    // ----------------------------------------------------------------------
    // Bench procedures
    // ----------------------------------------------------------------------
-@@ -203,7 +207,8 @@
+@@ -203,7 +209,8 @@
      static bit [23:0]      model_start_segment;
      static bit [23:0]      model_segment_count;
      static bit [31:0]      model_start_state;
@@ -83,7 +92,7 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
  
      // Memory words whose content the bench knows
      static bit [31:0]      table_content [256];
-@@ -226,6 +231,7 @@
+@@ -226,6 +233,7 @@
        model_segment_count    = 0;
        model_start_state      = 0;
        model_interrupt_enable = 0;
@@ -91,7 +100,7 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
      endfunction
  
      // ----------------------------------------------------------------------
-@@ -250,7 +256,9 @@
+@@ -250,7 +258,9 @@
          START_SEGMENT_ADDRESS:    model_start_segment    = data[23:0];
          SEGMENT_COUNT_ADDRESS:    model_segment_count    = data[23:0];
          START_STATE_ADDRESS:      model_start_state      = data;
@@ -102,7 +111,7 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
          default: ;
        endcase
      endtask
-@@ -415,7 +423,7 @@
+@@ -415,7 +425,7 @@
      static int unsigned     release_delay           = 0;
      static bit              release_banks           = 1;
      static bit              release_spare           = 0;
@@ -111,7 +120,7 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
  
      static task automatic prepare_search(input bit [23:0] first_segment, input int segments, input bit [31:0] start_state);
        bit [31:0] samples[$];
-@@ -444,7 +452,7 @@
+@@ -444,7 +454,7 @@
        write_register(START_SEGMENT_ADDRESS, {8'd0, search_segment});
        write_register(SEGMENT_COUNT_ADDRESS, search_count);
        write_register(START_STATE_ADDRESS, search_state);
@@ -120,7 +129,7 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
        link.clear_record();
        write_register(CONTROL_ADDRESS, 32'h1);
        read_register(STATUS_ADDRESS, status);
-@@ -497,24 +505,29 @@
+@@ -497,24 +507,29 @@
        consumed += BANK_ENTRIES;
      endtask
  
@@ -155,7 +164,7 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
          end
          if (release_banks) begin
            bank = (consumed / BANK_ENTRIES) % 2;
-@@ -530,9 +543,24 @@
+@@ -530,9 +545,24 @@
            write_register(INTERRUPT_STATUS_ADDRESS, {30'd0, status[1:0]});
          end
          if (status[INTERRUPT_DONE]) begin
@@ -181,7 +190,7 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
        end
        check_search_end();
      endtask
-@@ -1144,15 +1172,15 @@
+@@ -1144,15 +1174,15 @@
        write_register(START_STATE_ADDRESS, 32'hFFFF_FFFF);
        expect_register(START_STATE_ADDRESS, 32'hFFFF_FFFF, "START_STATE width");
        write_register(INTERRUPT_ENABLE_ADDRESS, 32'hFFFF_FFFF);
@@ -200,7 +209,7 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
  
        // Read-only, write-only and unmapped writes change nothing
        write_raw(ID_ADDRESS, 32'hFFFF_FFFF);
-@@ -1172,7 +1200,7 @@
+@@ -1172,7 +1202,7 @@
            START_SEGMENT_ADDRESS:    expect_register(16'(a), 32'h0012_3456, "START_SEGMENT after other writes");
            SEGMENT_COUNT_ADDRESS:    expect_register(16'(a), 32'h00AB_CDEF, "SEGMENT_COUNT after other writes");
            START_STATE_ADDRESS:      expect_register(16'(a), 32'h89AB_CDEF, "START_STATE after other writes");
@@ -209,7 +218,7 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
            default:                  expect_register(16'(a), 32'h0, "read-only register after a write");
          endcase
        end
-@@ -1298,11 +1326,11 @@
+@@ -1298,11 +1328,11 @@
  
        // INTERRUPT_STATUS is write-one-to-clear and drives reg_interrupt
        // through INTERRUPT_ENABLE
@@ -223,7 +232,7 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
        do begin
          read_register(STATUS_ADDRESS, status);
        end while (!status[STATUS_DONE]);
-@@ -1310,10 +1338,11 @@
+@@ -1310,10 +1340,11 @@
        if (reg_interrupt !== 1'b0) begin
          fail("reg_interrupt high with INTERRUPT_ENABLE 0");
        end
@@ -237,7 +246,7 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
        write_register(INTERRUPT_ENABLE_ADDRESS, 32'h3);
        host.wait_cycles(10);
        if (reg_interrupt !== 1'b0) begin
-@@ -1329,7 +1358,21 @@
+@@ -1329,7 +1360,21 @@
        if (reg_interrupt !== 1'b0) begin
          fail("reg_interrupt high after DONE was cleared");
        end
@@ -260,7 +269,7 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
        consumed = 0;
        check_search_end();
  
-@@ -1431,7 +1474,7 @@
+@@ -1431,7 +1476,7 @@
            case (first_address)
              START_SEGMENT_ADDRESS:    write_register(first_address, 32'($urandom_range(1, 24'hFFFFFF)));
              SEGMENT_COUNT_ADDRESS:    write_register(first_address, 32'($urandom_range(1, 24'hFFFFFF)));
@@ -269,7 +278,7 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
            endcase
            read_register(first_address, value_before);
            host.wait_cycles($urandom_range(2));
-@@ -1590,7 +1633,7 @@
+@@ -1590,7 +1635,7 @@
          expect_register(START_SEGMENT_ADDRESS, {8'd0, model_start_segment}, "START_SEGMENT after host_rst_n");
          expect_register(SEGMENT_COUNT_ADDRESS, {8'd0, model_segment_count}, "SEGMENT_COUNT after host_rst_n");
          expect_register(START_STATE_ADDRESS, model_start_state, "START_STATE after host_rst_n");
@@ -278,7 +287,7 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
          service_search();
        end
      endtask
-@@ -1708,8 +1751,10 @@
+@@ -1708,8 +1753,10 @@
          fail("reg_interrupt not raised after host_rst_n for a search done during it");
        end
        read_register(INTERRUPT_STATUS_ADDRESS, status);
@@ -291,7 +300,7 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
        end
        write_register(INTERRUPT_STATUS_ADDRESS, 32'h4);
        consumed = 0;
-@@ -2310,24 +2355,515 @@
+@@ -2310,24 +2357,654 @@
          link.first_beat_delay = $urandom_range(30);
          host.idle_spread      = $urandom_range(3);
          release_delay         = $urandom_range(300);
@@ -784,18 +793,158 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
 +      interrupt_recording = 0;
 +    endtask
 +
++    // ----------------------------------------------------------------------
++    // Test: DONE timing
++    // ----------------------------------------------------------------------
++
++    // The register port is asynchronous, so every ratio and phase of the
++    // two clocks is one that it must serve, and the RTL has no delays, so
++    // only the order of the edges matters. With host_clk at the clk period
++    // and a fixed lag, each clk edge is followed by exactly one host_clk
++    // edge before the next. The interrupt synchronizer then adds a fixed
++    // delay, and DONE one cycle late shows as a rise 12 ns late.
++    static task automatic lock_host_clock(input real period);
++      void'(keep_assignments(0));
++      host_period = period;
++      host_relock = 1;
++      do begin
++        host.align();
++      end while (host_relock);
++      host.align();
++    endtask
++
++    // One search with DONE alone enabled, and a hit at its last sample when
++    // last_hit is set. Returns the clk cycles from the handshake of the last
++    // beat to the host_clk edge at which reg_interrupt rises, and the clk
++    // cycle of that rise counted from the release of rst_n.
++    static task automatic timed_search(input bit [23:0] first_segment, input int segments, input int delay,
++                                       input bit last_hit, output int latency, output longint rise_cycle);
++      bit [29:0] beats;
++      bit        seen;
++      realtime   rise_time;
++      real       lag;
++      void'(keep_assignments(0));
++
++      clean_trace(first_segment, segments);
++      if (last_hit) begin
++        place_pattern(first_segment + 24'(segments - 1), 255, 0);
++      end
++      prepare_search(first_segment, segments, 32'h0);
++      if (expected.hits.size() != int'(last_hit) || expected.replays != 0) begin
++        fail("bench: timed search trace gives other hits or replays");
++      end
++      link.first_beat_delay = delay;
++      start_search();
++      if (reg_interrupt !== 1'b0) begin
++        fail("reg_interrupt high after START with DONE cleared and alone enabled");
++      end
++      host.wait_interrupt(20000, seen);
++      rise_time = $realtime - host.output_delay;
++      link.first_beat_delay = 0;
++      if (!seen) begin
++        fail($sformatf("no DONE interrupt for the search of segment %0d", first_segment));
++      end
++
++      beats = (first_segment == 0) ? 30'(64 * segments) : 30'(64 * segments + 1);
++      if (link.beats_accepted != beats || link.stall_cycles != 0) begin
++        fail($sformatf("reg_interrupt rose after %0d of %0d beats, with %0d stall cycles",
++                       link.beats_accepted, beats, link.stall_cycles));
++      end
++      latency    = int'($floor((rise_time - link.last_beat_time) / clk_period));
++      rise_cycle = longint'($floor((rise_time - reset_release_time) / clk_period));
++      lag        = rise_time - link.last_beat_time - real'(latency) * clk_period;
++      if (lag < host_lag - 0.01 || lag > host_lag + 0.01) begin
++        fail($sformatf("bench: host_clk edge %0.3f ns after a clk edge, not %0.3f ns", lag, host_lag));
++      end
++
++      expect_register(INTERRUPT_STATUS_ADDRESS, {28'd0, last_hit, 3'b100}, "INTERRUPT_STATUS after a timed search");
++      write_register(INTERRUPT_STATUS_ADDRESS, 32'hC);
++      consumed = 0;
++      check_search_end();
++    endtask
++
++    // Searches of 1 to 8 segments, so that the last segment falls on each
++    // engine twice, with the last beat in each phase of the engines' read
++    // groups and with and without a hit at the last sample. The last pass
++    // starts on the four-cycle grid of the read groups, so DONE comes 0 to
++    // 3 cycles after a fixed latency from the last beat, always in the same
++    // phase of that grid. A hit at the last sample is committed in the
++    // cycle before the end state, which moves DONE one cycle later.
++    static task automatic test_done_timing();
++      real       saved_period;
++      int        latency;
++      int        shortest;
++      int        longest;
++      longint    rise_cycle;
++      int        phase;
++      int        first_phase;
++      bit        last_hit;
++      bit [23:0] first;
++      bit [3:0]  beat_phases [2];
++      void'(keep_assignments(0));
++
++      saved_period = host_period;
++      lock_host_clock(clk_period);
++      load_config(hit_config());
++      write_register(INTERRUPT_STATUS_ADDRESS, 32'hF);
++      search_interrupt_enable = 4'h4;
++
++      shortest    = 0;
++      longest     = 0;
++      first_phase = -1;
++      beat_phases = '{4'h0, 4'h0};
++      for (int segments = 1; segments <= 8; segments++) begin
++        for (int delay = 0; delay < 4; delay++) begin
++          last_hit = (segments + delay) % 2 == 0;
++          first    = (segments == 3 && delay == 0) ? 24'd0 : 24'(3000 + 16 * segments + 4 * delay);
++          timed_search(first, segments, delay, last_hit, latency, rise_cycle);
++          beat_phases[last_hit][(rise_cycle - longint'(latency)) % 4] = 1;
++          latency -= int'(last_hit);
++          phase    = int'((rise_cycle - longint'(last_hit)) % 4);
++          if (first_phase < 0) begin
++            first_phase = phase;
++            shortest    = latency;
++            longest     = latency;
++          end
++          if (phase != first_phase) begin
++            fail($sformatf("DONE of a search of %0d segments from %0d%s rose %0d cycles after the last beat, %0d clk cycles off the read group phase of the first search",
++                           segments, first, last_hit ? " with a hit at its last sample" : "",
++                           latency + int'(last_hit), (phase - first_phase + 6) % 4 - 2));
++          end
++          shortest = (latency < shortest) ? latency : shortest;
++          longest  = (latency > longest) ? latency : longest;
++        end
++      end
++      if (beat_phases[0] != 4'hF || beat_phases[1] != 4'hF) begin
++        fail("bench: the last beats of the timed searches missed a phase of the read groups");
++      end
++      if (longest - shortest > 3) begin
++        fail($sformatf("DONE from %0d to %0d cycles after the last beat, over more than one read group",
++                       shortest, longest));
++      end
++      $display("done timing: 32 searches, DONE %0d to %0d cycles after the last beat, one more with a hit at the last sample",
++               shortest, longest);
++
++      search_interrupt_enable = 4'h7;
++      lock_host_clock(saved_period);
++    endtask
++
      static task automatic run_test();
        void'(keep_assignments(0));
        case (test_name)
          "workload":      test_workload();
          "replays":       test_replays();
 -        "full_banks":    test_full_banks();
+-        "start_resume":  test_start_resume();
+-        "registers":     test_registers();
 +        "full_banks": begin
 +          test_full_banks();
 +          test_hit_meets();
 +        end
-         "start_resume":  test_start_resume();
--        "registers":     test_registers();
++        "start_resume": begin
++          test_start_resume();
++          test_done_timing();
++        end
 +        "registers": begin
 +          test_registers();
 +          test_hit_register();
@@ -810,7 +959,7 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
          "bist":          test_bist();
          "random":        test_random();
          default:         fail({"unknown test ", test_name});
-@@ -2357,6 +2893,14 @@
+@@ -2357,6 +3034,14 @@
      end
    end
  
@@ -825,3 +974,22 @@ diff -ru a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
    // First failure seen by a driver ends the run
    always @(posedge clk) begin
      if (link.failure != "") begin
+@@ -2395,7 +3080,17 @@
+       forever #(clk_period / 2.0) clk = ~clk;
+       begin
+         #(host_phase);
+-        forever #(host_period / 2.0) host_clk = ~host_clk;
++        forever begin
++          #(host_period / 2.0) host_clk = ~host_clk;
++
++          // A relock stretches one low phase, so that the next rising
++          // edge comes host_lag after a clk edge
++          if (!host_clk && host_relock) begin
++            @(posedge clk);
++            #(clk_period + host_lag - host_period / 2.0);
++            host_relock = 0;
++          end
++        end
+       end
+       begin
+         #(watchdog_ns);
