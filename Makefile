@@ -582,6 +582,31 @@ sram-slew: $(SRAM_VIEWS)/views.stamp $(FLAT_INPUTS)
 SIGNOFF_CHECKS += sram-slew
 
 # ----------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------
+
+# Every mutant that survives the top's sign-off is built again from its
+# change text and proved to change no output of the top from reset. The
+# file is the one that the top's sign-off wrote, so make signoff runs
+# this check after it. An ECO's sign-off is checked with its own file and
+# design description, as in make mutant-proofs MUTANT_CSV=... MUTANT_DESIGN=...
+# The lemmas that some proofs assume are proved first, on one copy of their
+# own scope (tests/mutants/scopes.toml).
+MUTANT_CSV     ?= $(BUILD)/signoff/tse_top/mutants/mutants.csv
+MUTANT_DESIGN  ?= designs/tse_top.json
+MUTANT_OUT     ?= $(BUILD)/mutant_proofs
+MUTANT_JOBS    ?= 6
+MUTANT_TIMEOUT ?= 1200
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	python3 tests/mutants/mutant_proofs.py --csv $(MUTANT_CSV) --design $(MUTANT_DESIGN) --out $(MUTANT_OUT) \
+	    --jobs $(MUTANT_JOBS) --timeout $(MUTANT_TIMEOUT)
+
+SIGNOFF_CHECKS += mutant-proofs
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
