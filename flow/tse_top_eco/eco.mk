@@ -118,12 +118,19 @@ check-floorplan-tse_top_eco: $(ECO_BUILD)/7_finish.stamp
 # top's own checks then run on it, and the hand-off documents are written
 # from it.
 ECO_CHECKS := scan-tse_top_eco bist-gates four-state-eco check-floorplan-tse_top_eco views-check \
-              flat-timing clock-tree sram-slew
+              flat-timing clock-tree sram-slew mutant-proofs-eco
 
 .PHONY: signoff-tse_top_eco eco-checks
 
 signoff-tse_top_eco: tse_top_eco signoff-tse_top
 	signoff run signoff/tse_top_eco.toml -j $(THREADS) --out $(BUILD)/signoff/tse_top_eco
+
+# The ECO's own draw of mutants, with its design description
+.PHONY: mutant-proofs-eco
+
+mutant-proofs-eco:
+	$(MAKE) mutant-proofs MUTANT_CSV=$(BUILD)/signoff/tse_top_eco/mutants/mutants.csv \
+	    MUTANT_DESIGN=$(DESIGN_tse_top_eco) MUTANT_OUT=$(BUILD)/mutant_proofs_eco
 
 eco-checks: signoff-tse_top_eco
 	$(MAKE) -k TOP=tse_top_eco $(ECO_CHECKS) $(HANDOFF_DOCS)
@@ -148,3 +155,21 @@ runs/tse_top_eco_layout.png runs/tse_top_eco_cells.png &: $(ECO_BUILD)/7_finish.
 picture-tse_top_eco: runs/tse_top_eco_layout.png
 
 .PHONY: picture-tse_top_eco
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# The ECO's patched copy against its own configuration: lock, design and
+# bench, and early sign-off of its synthesized netlist. Its coverage and
+# mutants run in make signoff.
+ci-signoff-tse_top_eco: eco-source
+	signoff run signoff/tse_top_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-tse_top_eco-ci
+
+early-synth-tse_top_eco: eco-synth
+	signoff run signoff/tse_top_eco.toml --early $(ECO_BUILD)/synth/tse_top.v -j $(THREADS) \
+	    --out $(BUILD)/signoff-tse_top_eco-early-synth
+
+ci: ci-signoff-tse_top_eco early-synth-tse_top_eco
+
+.PHONY: ci-signoff-tse_top_eco early-synth-tse_top_eco
