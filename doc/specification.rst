@@ -52,6 +52,9 @@ side through a synchronizer of that side, the
 captured access and held read data left unreset, and
 a minimum length of 60 ns for ``host_rst_n`` in place of
 100 ns
+``HIT``, bit 3 of ``INTERRUPT_STATUS`` and            change request of release 1.1      5.2
+``INTERRUPT_ENABLE``, set when a hit is written to    (Wapiti-TSE interface
+an index bank                                         specification, section 6.2)
 ===================================================== ================================== =========
 
 2 Units

@@ -202,6 +202,31 @@ package tse_reference_model;
   endfunction
 
   // ----------------------------------------------------------------------
+  // Interrupt registers
+  // ----------------------------------------------------------------------
+
+  localparam int INTERRUPT_BITS       = 4;
+  localparam int INTERRUPT_BANK0_FULL = 0;
+  localparam int INTERRUPT_BANK1_FULL = 1;
+  localparam int INTERRUPT_DONE       = 2;
+  localparam int INTERRUPT_HIT        = 3;
+
+  typedef bit [INTERRUPT_BITS-1:0] interrupt_t;
+
+  // INTERRUPT_STATUS over one clk cycle. An event of a bit wins over a
+  // clear of that bit in the same cycle. START is no input, because it
+  // leaves every bit as it is.
+  function automatic interrupt_t interrupt_status_step(input interrupt_t status, input interrupt_t events,
+                                                       input interrupt_t cleared);
+    return (status & ~cleared) | events;
+  endfunction
+
+  // Level that the synchronizer carries to reg_interrupt
+  function automatic bit interrupt_level(input interrupt_t status, input interrupt_t enable);
+    return |(status & enable);
+  endfunction
+
+  // ----------------------------------------------------------------------
   // Search
   // ----------------------------------------------------------------------
 
@@ -256,6 +281,18 @@ package tse_reference_model;
       end
       result.end_states.push_back(state);
     end
+  endfunction
+
+  // Events of a whole search. HIT comes with the first hit written to an
+  // index bank, a full flag with the 512th entry of its bank.
+  function automatic interrupt_t search_interrupt_events(input search_result_t result);
+    interrupt_t events;
+    events                       = '0;
+    events[INTERRUPT_DONE]       = 1;
+    events[INTERRUPT_HIT]        = result.hits.size() != 0;
+    events[INTERRUPT_BANK0_FULL] = result.hits.size() >= BANK_ENTRIES;
+    events[INTERRUPT_BANK1_FULL] = result.hits.size() >= 2 * BANK_ENTRIES;
+    return events;
   endfunction
 
 endpackage

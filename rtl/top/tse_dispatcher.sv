@@ -23,6 +23,7 @@ module tse_dispatcher (
   output logic [31:0]      replay_count,
   output logic [1:0]       event_bank_full,
   output logic             event_done,
+  output logic             event_hit,
   input  logic [1:0]       index_release,
 
   input  logic             memory_read_valid,
@@ -476,6 +477,8 @@ module tse_dispatcher (
   assign segment_done_count = segment_done_count_q;
   assign replay_count       = replay_count_q;
   assign event_done         = event_done_q;
+  // A hit is written to an index bank in the cycle after its commit
+  assign event_hit          = hit_committed_q;
 
   // ----------------------------------------------------------------------
   // Host reads

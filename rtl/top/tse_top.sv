@@ -93,6 +93,7 @@ module tse_top (
   logic [31:0] replay_count;
   logic [1:0]  event_bank_full;
   logic        event_done;
+  logic        event_hit;
 
   tse_register_block u_register_block (
     .host_clk             (host_clk),
@@ -133,6 +134,7 @@ module tse_top (
     .replay_count         (replay_count),
     .event_bank_full      (event_bank_full),
     .event_done           (event_done),
+    .event_hit            (event_hit),
     .bist_mode            (test_bist_mode)
   );
 
@@ -281,6 +283,7 @@ module tse_top (
     .replay_count         (replay_count),
     .event_bank_full      (event_bank_full),
     .event_done           (event_done),
+    .event_hit            (event_hit),
     .index_release        (index_release),
     .memory_read_valid    (memory_read_valid),
     .memory_read_select   (memory_read_select),
