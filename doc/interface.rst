@@ -475,7 +475,16 @@ A ``config_write`` is registered at the pin and written one cycle later.
 directly, through an OR with the engine's internal reset, so the gate is also
 open while the engine is in reset. The top raises it one cycle before ``config_write`` reaches the engine,
 holds it for three cycles after, and keeps it high while a search is running.
-The engine's reset stage is clocked by the ungated ``clk``.
+The engine's reset stage is clocked ahead of the root gate, through an
+always open gate of the same cell.
+
+A ``segment_start`` reaches an engine only while ``engine_clock_enable`` is
+high, and only after the enable has been high for at least 64 cycles. The top
+raises the enable one cycle after ``START`` is taken and keeps it high while
+the search runs, and the first segment of a search starts only once its 256
+samples are written, at least 64 link cycles later. A start that met a closed
+gate would be lost. Every engine checks the rule in simulation, and a start
+that breaks it fails the run.
 
 8 Test
 ======

@@ -65,6 +65,21 @@ module tse_engine #(
     .gated_clk   (gated_clk)
   );
 
+`ifndef SYNTHESIS
+  // Segment start rule
+  // Every start must find the root gate open for START_LEAD cycles, since
+  // the top raises the enable a cycle after START and fills a whole
+  // segment before the first start. A start behind a closed gate is lost.
+  localparam int START_LEAD = 64;
+
+  int enabled_cycles;
+
+  always @(posedge clk) begin
+    if (segment_start && (!engine_clock_enable || enabled_cycles < START_LEAD))
+      $error("%m: segment start after %0d cycles of clock enable, %0d needed", enabled_cycles, START_LEAD);
+    enabled_cycles <= engine_clock_enable ? enabled_cycles + 1 : 0;
+  end
+`endif
   // Chains are stitched after placement
   assign test_scan_out = '0;
 
