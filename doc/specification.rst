@@ -613,10 +613,12 @@ wire delays are known.
 
 The other ports are not registered at the boundary. ``engine_clock_enable``
 drives the latch of the root clock gate at the engine's clock port directly,
-and the engine's reset stage runs on the ungated port clock, so both work while
+and the engine's reset stage is clocked ahead of that gate, so both work while
 the gate is closed. The top raises the enable ahead of a configuration write
 and holds it as section 7.3 of the interface specification states, and keeps
-it high while a search is armed. ``test_mode`` and ``test_scan_enable`` are held
+it high while a search is armed. A segment start reaches an engine only after
+64 cycles of open gate, a rule that the engine's RTL checks in every bench
+run. ``test_mode`` and ``test_scan_enable`` are held
 by case analysis, and the scan inputs and outputs run straight to the chains.
 
 9.2 Top ports

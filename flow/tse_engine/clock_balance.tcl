@@ -2,19 +2,20 @@
 # clock_balance.tcl     Reset stage delayed to the gated registers
 # ----------------------------------------------------------------------
 
-# The reset stage samples rst_n on the port clock, ahead of the root gate,
-# so the tree leaves it at the port while every other register sits behind
-# the gate. Small clock buffers on its clock pin bring it to their mean
-# arrival, so that the port registers keep one arrival at every corner.
+# The reset stage samples rst_n ahead of the root gate, behind a gate of
+# the same cell, so the tree leaves it beside the port while every other
+# register sits behind the root gate. Small clock buffers on its clock
+# pin bring it to their mean arrival, so that the port registers keep one
+# arrival at every corner.
 # The chain stops 0.25 ns short of the mean, because routing made the last
 # chain land 0.3 ns late, and the reset stage then set the engine's latest
 # clock arrival, which the top's tree balances.
-set port_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $port_buffer]/X]]]
+set stage_net [get_full_name [get_nets -of_objects [get_pins [$balance_gate getName]/GCLK]]]
 set late_pins {}
 set sum       0.0
 set counted   0
 foreach pin [all_registers -clock_pins] {
-    if {[get_full_name [get_nets -of_objects $pin]] eq $port_net} {
+    if {[get_full_name [get_nets -of_objects $pin]] eq $stage_net} {
         lappend late_pins [get_full_name $pin]
     } else {
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
@@ -22,7 +23,7 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 if {![llength $late_pins] || $counted == 0} {
-    error "clock_balance: no register on the port clock, or none behind the gate"
+    error "clock_balance: no register behind the balance gate, or none behind the root gate"
 }
 set target [expr {$sum / $counted}]
 

@@ -15,7 +15,7 @@ set macros   {}
 # ----------------------------------------------------------------------
 
 set synth_blackboxes {}
-set keep_cells       {}
+set keep_cells       {u_reset.u_balance_gate.u_gate}
 
 # Probe cells carry metal on every layer, and the lpflow cells belong to
 # other power domains.

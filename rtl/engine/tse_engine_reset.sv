@@ -9,9 +9,20 @@ module tse_engine_reset (
   output logic reset_n
 );
 
+  logic stage_clk;
   logic stage_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The stage samples ahead of the root clock gate. A gate of the same
+  // cell, always open, puts the root gate's delay in its clock path, so
+  // that the two branches track across corners.
+  tse_clock_gate u_balance_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (1'b0),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n)
       stage_q <= 1'b0;
     else
