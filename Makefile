@@ -34,9 +34,9 @@ design_field = $(shell python3 -c 'import json, sys; \
 
 rtl_files   = $(call design_field,$(DESIGN_$(1)),files)
 
-# The top that the top's own checks and the hand-off documents take: the
-# frozen top of release 1.0, or tse_top_eco, the top of release 1.1. Its
-# checks write to folders tagged with its name.
+# The top that the top's own checks and the hand-off documents take. A
+# later ECO of the top names its own, whose checks then write to folders
+# tagged with its name.
 TOP     ?= tse_top
 TOP_TAG := $(patsubst tse_top%,%,$(TOP))
 sdc_files   = $(call design_field,$(DESIGN_$(1)),flow.sdc)
@@ -612,8 +612,7 @@ SIGNOFF_CHECKS += mutant-proofs
 
 # A hardened block signs off before the level that places it. The levels'
 # own checks join SIGNOFF_CHECKS in their make fragments. The hand-off
-# documents are written from the top of the latest release, which the
-# ECO's checks name.
+# documents are written last, from the reports of the checks.
 define signoff_rule
 signoff-$(1): $(1) $(foreach sub,$(SUBBLOCKS_$(1)),signoff-$(sub))
 	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1)
@@ -621,7 +620,7 @@ endef
 
 $(foreach block,$(BLOCKS),$(eval $(call signoff_rule,$(block))))
 
-signoff: $(addprefix signoff-,$(BLOCKS)) $(SIGNOFF_CHECKS) eco-checks
+signoff: $(addprefix signoff-,$(BLOCKS)) $(SIGNOFF_CHECKS) $(HANDOFF_DOCS)
 
 # ----------------------------------------------------------------------
 # Continuous integration
