@@ -913,6 +913,180 @@ The starting utilization thus follows from the channels that the buses of the
 frozen RTL need, and 45% could be reached only with fewer nets between the
 engines and the dispatcher, which is an architectural change.
 
+10.7 ECO provision
+------------------
+
+Both levels carry clusters of spare cells, so that a later change can be
+made in the metal layers alone. A cluster holds the cells listed below. The
+flops are the design's own scan flop, and the gates are the kinds from which
+small logic is built. Each gate has the smallest drive that carries a longer
+wire than the design's flop (derived below), and the buffer the drive that
+carries twice the reach, the distance between two clusters that share one
+change. The tie cell
+holds every input of the cluster.
+
+=============== ============================== ======= ==========================================
+Kind            Cell                           Count   Use
+=============== ============================== ======= ==========================================
+flop            ``sky130_fd_sc_hd__sdfrtp_1``  2       new register
+nand2           ``sky130_fd_sc_hd__nand2_2``   5       logic
+nor2            ``sky130_fd_sc_hd__nor2_4``    2       logic
+inv             ``sky130_fd_sc_hd__inv_2``     3       logic, polarity
+mux2            ``sky130_fd_sc_hd__mux2_2``    1       select
+a21oi           ``sky130_fd_sc_hd__a21oi_4``   1       logic
+o21ai           ``sky130_fd_sc_hd__o21ai_4``   1       logic
+buf             ``sky130_fd_sc_hd__buf_4``     1       repeater between clusters
+tie             ``sky130_fd_sc_hd__conb_1``    1       LO for every input, HI for ``RESET_B``
+=============== ============================== ======= ==========================================
+
+A cluster thus holds 14 gates, 2 flops and a tie cell in 182.7 um2.
+
+The one change on record, the ``HIT`` status bit of release 1.1, took 2
+registers and 38 gates at the top. Built from the spare kinds, with each gate
+of the patch replaced by the fewest NAND2, NOR2, inverters and AOI or OAI
+gates that give its function, it needs 84 spare gates, as listed below. The
+likely changes of the engine, a comparator or sequencer fix, are taken to be of
+the same size.
+
+============================== ======= =================================== =========
+Gate of the patch              Count   Spare gates for one                 Spare gates
+============================== ======= =================================== =========
+``nand2``, ``inv``             10      the same                            10
+``nor2``, ``a21oi``, ``o21ai`` 3       the same                            3
+``and2``                       5       nand2, inv                          10
+``and3``                       5       nand2, inv, nor2                    15
+``and4``                       1       two nand2, nor2                     3
+``nand4``                      1       two nand2, nor2, inv                4
+``a22o``                       4       three nand2                         12
+``a22oi``                      1       nand2, inv, a21oi                   3
+``a221o``                      2       a21oi, two nand2                    6
+``a221oi``                     1       two a21oi, inv                      3
+``nor3``                       1       two nor2, inv                       3
+``nor3b``                      1       nor2, nand2, inv                    3
+``nor2b``                      1       nor2, inv                           2
+``nor4``                       1       two nor2, nand2, inv                4
+``or4``                        1       two nor2, nand2                     3
+sum                            38                                          84
+============================== ======= =================================== =========
+
+By kind these are 39 NAND2, 22 inverters, 16 NOR2, 6 AOI and 1 OAI gate, so
+the cluster carries NAND2, inverters and NOR2 in about that ratio. A NAND2 or
+a NOR2 also serves as an inverter with one input tied, and an AOI or OAI gate
+as a NAND2 or NOR2. Six clusters hold the 84 gates of such a change. Coverage
+asks for more: on the placement of release 1.0, the placement script needed 7
+clusters to bring every row site of the engine within the reach, and 40 at the
+top, whose rows lie in long channels and edge gaps between the macros. Each
+level's count adds about one cluster in ten to that, so that a later placement,
+which moves the region centroids, is still covered. The counts are listed
+below.
+
+============== ========= =========== ============ ============ ============
+Level          Clusters  Spare gates Spare flops  Cells        Area (um2)
+============== ========= =========== ============ ============ ============
+``tse_engine`` 8         112         16           136          1,461
+``tse_top``    44        616         88           748          8,038
+============== ========= =========== ============ ============ ============
+
+A spare gate can only be reached over the wire that the change adds, so every
+row site of the core must lie within a reach of a cluster, in Manhattan
+distance. The reach is the longest wire that every cell of a change can drive
+within the 1.0 ns transition limit of the constraints at ss_100C_1v60, and
+within the 12 ns period less the 0.3 ns setup uncertainty under the 5% late
+derate. The wire takes the resistance of met2 (0.893 ohm/um) and the
+capacitance of met3 (0.215 fF/um) from the flow's estimates, the worse of the
+two layers that a change routes on. Each cell drives the whole capacitance of
+its wire and of the largest input of the cluster's gates (9.3 fF), the wire
+adds its Elmore delay, and the transition at its far end grows by ln 9 times
+that delay, added in quadrature. The launching register sees a clock transition of 0.3 ns, and a
+spare gate the worst input transition that the limit allows, 1.0 ns. The first
+table below gives the longest wire of each kind and drive. The design's flop,
+which starts every change, sets the reach, and every gate of the cluster
+reaches farther. The second table times a change at the reach as a register of
+the region, four spare gates in series and a register of the region, with each
+of its five wires as long as the reach, as if each gate took its input from the
+region and gave its output back to it. Each gate stage is the slowest kind of
+the cluster. Both tables are generated from the Liberty of the slow corner by
+``tests/spares/reach.py``.
+
+.. The tables up to the next comment are generated by tests/spares/reach.py.
+
+============================= ======= ======= ======= =====
+Kind                          _1 (um) _2 (um) _4 (um) Drive
+============================= ======= ======= ======= =====
+``sdfrtp``, the design's flop 310                     1
+``nand2``                     235     490     920     2
+``nor2``                      105     205     405     4
+``inv``                       310     570     985     2
+``mux2``                      290     530     970     2
+``a21oi``                     85      185     355     4
+``o21ai``                     95      195     350     4
+``buf``                       205     565     1010    4
+============================= ======= ======= ======= =====
+
+The flop's wire of 310 um, rounded down to 10 um, gives the reach of 310 um. The path of a fix with 4 spare gates at that reach is listed below. With up to 7 gates in series it still meets the period, so the transition limit and not the period sets the reach.
+
+===================================== ========= ========= ========== ===============
+Stage                                 Wire (um) Load (fF) Delay (ns) Transition (ns)
+===================================== ========= ========= ========== ===============
+``sdfrtp_1``                          310       75.9      1.384      0.990
+``mux2_2``                            310       75.9      1.292      0.627
+``mux2_2``                            310       75.9      1.199      0.625
+``mux2_2``                            310       75.9      1.198      0.625
+``mux2_2``                            310       68.2      1.171      0.564
+sum with the late derate of 1.05      1550                6.555
+setup of the capturing register                           0.632
+required, 12 ns less 0.3 ns and setup                     11.068
+slack                                                     4.513
+===================================== ========= ========= ========== ===============
+
+.. End of the generated tables.
+
+The clusters are placed after the first global placement. One cluster goes to
+the centroid of the registers of each region listed below, or to the nearest
+free rows, and further clusters go where a row site lies farthest from every
+cluster, moved toward the rows that no cluster covers yet as far as that site
+stays covered. The planned count is always placed, and the flow stops if it
+does not cover the core. A cluster fills the free sites of at most four rows
+(twelve in narrow stretches such as the edge gaps beside the macros), around
+the taps, fixed cells and placement blockages, and is fixed there. The tie
+cell keeps a free site on either side, as the placement padding of the flow
+gives every tie cell. Cells are named ``spare_<cluster>_<kind>_<number>``, for
+example ``spare_3_nand2_1``.
+
+================ ================================================================
+Level            Regions (instance names)
+================ ================================================================
+``tse_engine``   comparators (``g_comparator*.u_comparator``), sequencer
+                 (``u_sequencer``)
+``tse_top``      ``u_register_block``, ``u_dispatcher``, ``u_bank_control``,
+                 ``u_bist``, ``u_crossbar``, ``u_trace_writer``
+================ ================================================================
+
+Every input of a spare gate and the ``D`` input of each spare flop are tied to
+the cluster's LO, and ``RESET_B`` to its HI. Gate outputs are left open. The
+gates, the tie cell and both tie nets are kept under dont_touch, so that
+repair, buffering and the top's tie fanout repair leave them as they are. The
+flops are not, because the tree builder stops at a sink under dont_touch.
+
+Each spare flop takes the clock net of the nearest register of its region
+before the tree is built (in the engine, the gated net of the root clock gate,
+so the idle figure holds), and ``SCE`` the scan enable. The tree builder then
+balances it as a sink like any other, so a later change that uses the flop
+changes no cell of the clock tree. The spare flops join the scan chains, which
+are stitched by location after the clusters are placed. A spare flop that a
+change takes into use is then already on a chain, so the change needs no scan
+restitch, as release 1.1 did, and every shift tests every spare flop. With them
+the engine's chains hold 545 or 546 flops and the top's clk chains 462 or 463,
+within 600.
+
+The floorplan check holds the placed layout of each level to this plan: the
+count and mix of the clusters, that every spare cell is fixed and every spare
+input tied, that each region's centroid lies within the reach of a cluster and
+every spare flop on a chain, and the largest Manhattan distance from any row
+site to the nearest cluster centre. That distance is computed exactly, from
+the row ends and the crossings of the clusters' distance functions along each
+row.
+
 11 Power
 ========
 
