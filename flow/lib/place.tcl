@@ -11,10 +11,14 @@ load_previous_stage
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # ----------------------------------------------------------------------
-# First placement and scan chains
+# First placement, spare cells and scan chains
 # ----------------------------------------------------------------------
 
 global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# Spare flops are placed ahead of the chains, so they are stitched by
+# location with the other flops.
+source flow/lib/spares.tcl
 
 scan_stitch $scan_chain_domains test_scan_in test_scan_out $scan_max_length $scan_not_last \
     sky130_fd_sc_hd__buf_2

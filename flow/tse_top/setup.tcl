@@ -76,6 +76,29 @@ set scan_chain_domains {clk clk clk clk clk clk clk host_clk}
 set scan_max_length    600
 set scan_not_last      {*stage1_q*}
 
+# Spare clusters: cells of one, count, reach in um, regions that get one
+set spare_mix {
+    flop   sky130_fd_sc_hd__sdfrtp_1  2
+    nand2  sky130_fd_sc_hd__nand2_2   5
+    nor2   sky130_fd_sc_hd__nor2_4    2
+    inv    sky130_fd_sc_hd__inv_2     3
+    mux2   sky130_fd_sc_hd__mux2_2    1
+    a21oi  sky130_fd_sc_hd__a21oi_4   1
+    o21ai  sky130_fd_sc_hd__o21ai_4   1
+    buf    sky130_fd_sc_hd__buf_4     1
+    tie    sky130_fd_sc_hd__conb_1    1
+}
+set spare_clusters 44
+set spare_reach    310.0
+set spare_regions {
+    register_block {u_register_block.*}
+    dispatcher     {u_dispatcher.*}
+    bank_control   {u_bank_control.*}
+    bist           {u_bist.*}
+    crossbar       {u_crossbar.*}
+    trace_writer   {u_trace_writer.*}
+}
+
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
