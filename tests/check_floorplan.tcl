@@ -227,8 +227,10 @@ proc clock_port {inst} {
 }
 
 proc check_chains {domains max_length not_last} {
+    global chained_spares
     set lengths {}
     set count 0
+    set chained_spares {}
     foreach domain $domains {
         set index [llength $lengths]
         lassign [trace_chain test_scan_in\[$index\]] flops end
@@ -245,6 +247,7 @@ proc check_chains {domains max_length not_last} {
         result chain_$index $ok [format "%d flops on %s, ends at %s, last flop %s" \
             [llength $flops] [join $clocks ,] [expr {$end eq "" ? "no port" : $end}] $last]
         lappend lengths [llength $flops]
+        lappend chained_spares [llength [lsearch -all -glob [lmap flop $flops {$flop getName}] spare_*]]
         incr count $ok
     }
     result chain_count [expr {$count == 8 && [llength $domains] == 8}] \
@@ -500,6 +503,226 @@ if {$level eq "tse_top"} {
 
     check_chains $scan_chain_domains $scan_max_length $scan_not_last
 }
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# The plan of the specification: the cells of one cluster, the clusters
+# of each level, the reach, and the regions that each need a cluster
+# within it
+set plan_mix {
+    flop   sky130_fd_sc_hd__sdfrtp_1  2
+    nand2  sky130_fd_sc_hd__nand2_2   5
+    nor2   sky130_fd_sc_hd__nor2_4    2
+    inv    sky130_fd_sc_hd__inv_2     3
+    mux2   sky130_fd_sc_hd__mux2_2    1
+    a21oi  sky130_fd_sc_hd__a21oi_4   1
+    o21ai  sky130_fd_sc_hd__o21ai_4   1
+    buf    sky130_fd_sc_hd__buf_4     1
+    tie    sky130_fd_sc_hd__conb_1    1
+}
+set plan_clusters [dict get {tse_engine 8 tse_top 44} $level]
+set plan_reach    310.0
+set plan_regions  [dict get {
+    tse_engine {
+        comparators    {g_comparator*.u_comparator.*}
+        sequencer      {u_sequencer.*}
+    }
+    tse_top {
+        register_block {u_register_block.*}
+        dispatcher     {u_dispatcher.*}
+        bank_control   {u_bank_control.*}
+        bist           {u_bist.*}
+        crossbar       {u_crossbar.*}
+        trace_writer   {u_trace_writer.*}
+    }
+} $level]
+
+# Spare cells by cluster and kind, from their names
+set clusters [dict create]
+set spares   {}
+foreach inst $cells {
+    if {[regexp {^spare_([0-9]+)_([a-z0-9]+)_([0-9]+)$} [$inst getName] -> index kind number]} {
+        dict lappend clusters $index $inst
+        lappend spares $inst
+    }
+}
+
+# Count and mix
+set wrong {}
+foreach index [lsort -integer [dict keys $clusters]] {
+    set found {}
+    foreach inst [dict get $clusters $index] {
+        regexp {^spare_[0-9]+_([a-z0-9]+)_} [$inst getName] -> kind
+        lappend found "$kind [[$inst getMaster] getName]"
+    }
+    set wanted {}
+    foreach {kind master count} $plan_mix {
+        lappend wanted {*}[lrepeat $count "$kind $master"]
+    }
+    if {[lsort $found] ne [lsort $wanted]} {
+        lappend wrong $index
+    }
+}
+set per_cluster [tcl::mathop::+ {*}[lmap {kind master count} $plan_mix {set count}]]
+set numbered {}
+for {set index 0} {$index < $plan_clusters} {incr index} {
+    lappend numbered $index
+}
+result spare_cells [expr {[lsort -integer [dict keys $clusters]] eq $numbered && ![llength $wrong]
+    && [llength $spares] == $plan_clusters * $per_cluster}] \
+    [format "%d cells in %d clusters, plan %d of %d cells%s" [llength $spares] [dict size $clusters] \
+        $plan_clusters $per_cluster [expr {[llength $wrong] ? ", mix differs in [lrange $wrong 0 4]" : ""}]]
+
+set loose [lmap inst $spares {expr {[$inst getPlacementStatus] in {FIRM LOCKED} ? [continue] : [$inst getName]}}]
+result spare_fixed [expr {[llength $spares] && ![llength $loose]}] \
+    "[expr {[llength $spares] - [llength $loose]}] of [llength $spares] fixed [lrange $loose 0 2]"
+
+# Ties: every gate input on the cluster's LO, flops with D on LO and
+# RESET_B on HI, gate outputs open
+proc tie_output {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *conb* [[[$iterm getInst] getMaster] getName]]} {
+            return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return ""
+}
+
+set untied {}
+set pins 0
+foreach index [dict keys $clusters] {
+    set low  spare_${index}_tie_1/LO
+    set high spare_${index}_tie_1/HI
+    foreach inst [dict get $clusters $index] {
+        set master [$inst getMaster]
+        if {[string match *conb* [$master getName]]} {
+            continue
+        }
+        set flop [expr {[$master findMTerm SCD] ne "NULL"}]
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {$flop && $pin eq "Q"} {
+                continue
+            } elseif {$flop} {
+                set wanted [dict get [list D $low RESET_B $high CLK {} SCD {} SCE {}] $pin]
+            } elseif {[$iterm isInputSignal]} {
+                set wanted $low
+            } else {
+                set wanted open
+            }
+            set tie [tie_output [$iterm getNet]]
+            if {$wanted eq "open"} {
+                set ok [expr {[$iterm getNet] eq "NULL"}]
+            } elseif {$wanted ne ""} {
+                set ok [expr {$tie eq $wanted}]
+                incr pins
+            } else {
+                set ok [expr {[$iterm getNet] ne "NULL"}]
+            }
+            if {!$ok} {
+                lappend untied [$inst getName]/$pin
+            }
+        }
+    }
+}
+result spare_ties [expr {$pins > 0 && ![llength $untied]}] \
+    "$pins inputs on their cluster's tie cell, [llength $untied] wrong [lrange $untied 0 2]"
+
+# Cluster centres, the middle of the box around each cluster's cells
+set centres {}
+foreach index [lsort -integer [dict keys $clusters]] {
+    set boxes [lmap inst [dict get $clusters $index] {box_of $inst}]
+    lappend centres [list \
+        [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] + [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] + [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]) / 2}]]
+}
+
+proc nearest_cluster {x y} {
+    global centres
+    set best 1e12
+    foreach centre $centres {
+        set best [expr {min($best, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+    }
+    return $best
+}
+
+# Regions: the centroid of each region's cells within reach of a cluster
+set far {}
+set worst 0.0
+foreach {region patterns} $plan_regions {
+    set points {}
+    foreach inst $cells {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lassign [box_of $inst] left bottom right top
+                lappend points [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+                break
+            }
+        }
+    }
+    if {![llength $points] || ![llength $centres]} {
+        lappend far "$region (no cells or no clusters)"
+        continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set distance [nearest_cluster $x $y]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > $plan_reach} {
+        lappend far [format "%s %.0f um" $region $distance]
+    }
+}
+result spare_regions [expr {![llength $far]}] \
+    [format "%d regions, farthest centroid %.1f um from a cluster, reach %.0f um%s" [expr {[llength $plan_regions] / 2}] \
+        $worst $plan_reach [expr {[llength $far] ? ", beyond: [join $far {, }]" : ""}]]
+
+# Coverage: the farthest row site from its nearest cluster. Along a row
+# the distance to one centre is a V of slope one, so the farthest point
+# is a row end or a crossing of two neighbouring V's of the lower
+# envelope, which is exact in a few candidates per row.
+set farthest {-1 0 0}
+foreach row [$block getRows] {
+    lassign [box_of $row] left bottom right top
+    set y [expr {($bottom + $top) / 2}]
+    set envelope {}
+    foreach shape [lsort -real -index 0 [lmap centre $centres {list [lindex $centre 0] [expr {abs([lindex $centre 1] - $y)}]}]] {
+        lassign $shape x floor
+        while {[llength $envelope] && [lindex $envelope end 1] >= $floor + $x - [lindex $envelope end 0]} {
+            set envelope [lrange $envelope 0 end-1]
+        }
+        if {![llength $envelope] || $floor < [lindex $envelope end 1] + $x - [lindex $envelope end 0]} {
+            lappend envelope $shape
+        }
+    }
+    set candidates [list $left $right]
+    foreach one [lrange $envelope 0 end-1] other [lrange $envelope 1 end] {
+        set crossing [expr {([lindex $one 0] - [lindex $one 1] + [lindex $other 0] + [lindex $other 1]) / 2}]
+        if {$crossing > $left && $crossing < $right} {
+            lappend candidates $crossing
+        }
+    }
+    foreach x $candidates {
+        set distance [nearest_cluster $x $y]
+        if {$distance > [lindex $farthest 0]} {
+            set farthest [list $distance $x $y]
+        }
+    }
+}
+result spare_reach [expr {[llength $centres] && [lindex $farthest 0] <= $plan_reach}] \
+    [format "farthest row site %.1f um from a cluster, at %.1f %.1f um, reach %.0f um" {*}$farthest $plan_reach]
+
+# Chains: every spare flop on a chain
+set spare_flops [llength [lsearch -all -glob [lmap inst $spares {$inst getName}] spare_*_flop_*]]
+result spare_chains [expr {$spare_flops > 0 && [tcl::mathop::+ 0 {*}$chained_spares] == $spare_flops}] \
+    "[tcl::mathop::+ 0 {*}$chained_spares] of $spare_flops spare flops on the chains, by chain [join $chained_spares { }]"
 
 puts "$passed passed, $failed failed"
 if {$failed} {
