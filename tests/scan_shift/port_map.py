@@ -85,6 +85,18 @@ def read_flops(report_path):
     return flops
 
 
+# Spare flops of the ECO provision on each chain, by their names
+SPARE_FLOP = re.compile(r"^spare_\d+_flop_\d+$")
+
+
+def spare_counts(flops):
+    counts = {}
+    for flop in flops:
+        if SPARE_FLOP.match(flop["name"]):
+            counts[flop["chain"]] = counts.get(flop["chain"], 0) + 1
+    return counts
+
+
 # The level that holds a top chain's flops, and the engine chain it is
 def chain_owner(chain, engine_chains):
     owners = {name.split("/")[0] for name in (chain["first"], chain["last"]) if "/" in name}
@@ -328,6 +340,8 @@ def fault_text(fault):
 
 
 def document(top, engine, top_flops, engine_flops, shift, runs, rerun):
+    top_spares = spare_counts(top_flops)
+    engine_spares = spare_counts(engine_flops)
     top_rows = []
     top_flop_count = 0
     for index in range(TOP_CHAINS):
@@ -338,14 +352,26 @@ def document(top, engine, top_flops, engine_flops, shift, runs, rerun):
         if owner == "top":
             top_flop_count += chain["length"]
             place = "top level"
+            spares = top_spares.get(index, 0)
         else:
             place = f"{literal(owner)} chain {engine_chain}"
+            spares = engine_spares.get(engine_chain, 0)
         top_rows.append([str(index), literal(chain["scan_in"]), literal(chain["scan_out"]),
-                         literal(chain["domain"]), str(chain["length"]), frequency_text(shift[chain["domain"]]),
-                         place])
+                         literal(chain["domain"]), str(chain["length"]), str(spares),
+                         frequency_text(shift[chain["domain"]]), place])
 
     engine_rows = [[str(index), literal(chain["scan_in"]), literal(chain["scan_out"]),
-                    literal(chain["domain"]), str(chain["length"])] for index, chain in sorted(engine.items())]
+                    literal(chain["domain"]), str(chain["length"]), str(engine_spares.get(index, 0))]
+                   for index, chain in sorted(engine.items())]
+    top_spare_count = sum(top_spares.values())
+    engine_spare_count = sum(engine_spares.values())
+    if top_spare_count or engine_spare_count:
+        spare_text = (f"The spare flops of the ECO provision (Wapiti-TSE design specification, section 10.7) "
+                      f"are on the chains like every other flop, {top_spare_count} at the top level and "
+                      f"{engine_spare_count} in each engine. A change that takes one into use therefore needs no "
+                      "new chain, and every shift tests them. The Spares column counts them on each chain.")
+    else:
+        spare_text = "No chain holds a spare flop."
     engine_flop_count = sum(chain["length"] for chain in engine.values())
     longest = max(chain["length"] for chain in top.values())
     load_time = max(chain["length"] * shift[chain["domain"]] for chain in top.values()) / 1000.0
@@ -455,15 +481,17 @@ def document(top, engine, top_flops, engine_flops, shift, runs, rerun):
                   "rising edge appears at ``test_scan_out[k]`` after as many rising edges as the chain has flops. "
                   f"The longest chain has {longest} flops, and a full load takes {load_time:.2f} us."),
         "",
+        paragraph(spare_text),
+        "",
         "The chains of the top level are listed below.",
         "",
-        table(["Chain", "Scan in", "Scan out", "Domain", "Length", "Shift", "Flops in"], top_rows),
+        table(["Chain", "Scan in", "Scan out", "Domain", "Length", "Spares", "Shift", "Flops in"], top_rows),
         "",
         *heading("4 Engine chains"),
         paragraph("Every engine instance has the same eight chains, listed below at the engine's own ports. "
                   "Engine chain k of ``u_engine<e>`` is top chain 8e + 8 + k."),
         "",
-        table(["Chain", "Scan in", "Scan out", "Domain", "Length"], engine_rows),
+        table(["Chain", "Scan in", "Scan out", "Domain", "Length", "Spares"], engine_rows),
         "",
         *heading("5 Shift, capture and the reset bypass"),
         paragraph("A scan test keeps ``test_bist_mode`` at 0, and ``rst_n`` and ``host_rst_n`` high through "
