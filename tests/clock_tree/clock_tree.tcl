@@ -217,6 +217,35 @@ if {![llength $host_pins]} {
     set host_words [format "host_clk %.3f skew %.3f" $host_mean $host_skew]
 }
 
+# Engine reset stage against the root gate
+# The stage's gate is of the root gate's cell, so both gates' delays
+# should track at every corner, and the stage's clock pin should land
+# among the engine's registers.
+puts $channel "\nEngine reset stage: rising edge at both gates' CLK and GCLK pins and at the"
+puts $channel "stage's clock pin, late arrivals, against the engine's register mean\n"
+puts $channel [format "%-12s %9s %9s %9s %9s %9s %9s %9s" engine "root CLK" "root GCLK" "stage CLK" "stage GCLK" \
+    "stage reg" "reg mean" offset]
+foreach engine $engines {
+    set arrivals {}
+    foreach {gate pin} {u_clock_gate.u_gate CLK u_clock_gate.u_gate GCLK \
+                        u_reset.u_balance_gate.u_gate CLK u_reset.u_balance_gate.u_gate GCLK} {
+        set found [get_pins -quiet $engine/$gate/$pin]
+        lappend arrivals [expr {$found eq "" ? "" : [insertion $found rise max]}]
+    }
+    set stage [get_pins -quiet -of_objects [get_cells -quiet $engine/u_reset.stage_q*] -filter "is_register_clock == 1"]
+    lappend arrivals [expr {[llength $stage] == 1 ? [insertion $stage rise max] : ""}]
+    set mean [figure $engine mean]
+    if {"" in $arrivals || $mean eq ""} {
+        failure "$engine: reset stage or root gate without a timed arrival"
+        continue
+    }
+    lassign $arrivals root_clk root_gclk stage_clk stage_gclk stage_register
+    dict set figures $engine gate_difference [expr {$stage_gclk - $root_gclk}]
+    dict set figures $engine stage_offset [expr {$stage_register - $mean}]
+    puts $channel [format "%-12s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %+9.3f" $engine {*}$arrivals $mean \
+        [expr {$stage_register - $mean}]]
+}
+
 puts $channel "\nSRAM clock pins\n"
 puts $channel [format "%-36s %9s %9s" pin early late]
 foreach sink [lsort -index 0 [dict get $sinks sram]] {
@@ -339,8 +368,16 @@ close $channel
 
 set label [format "clock %-5s %-12s" $mode $corner]
 set words [lmap group $groups { format "%s %s" $group [ns [figure $group mean]] }]
-set line  [format "%s mean insertion  %s    skew within %s across %s    %s    half-cycle setup %s hold %s" $label \
-    [join $words "  "] [ns $within] [ns $across] $host_words \
+set stage_words "reset stage none"
+set differences [lmap engine $engines { figure $engine gate_difference }]
+set offsets     [lmap engine $engines { figure $engine stage_offset }]
+if {"" ni $differences && "" ni $offsets} {
+    set stage_words [format "reset stage gate %+.3f to %+.3f offset %+.3f to %+.3f" \
+        [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+set line  [format "%s mean insertion  %s    skew within %s across %s    %s    %s    half-cycle setup %s hold %s" $label \
+    [join $words "  "] [ns $within] [ns $across] $host_words $stage_words \
     [ns [expr {[dict exists $worst setup] ? [dict get $worst setup] : ""}]] \
     [ns [expr {[dict exists $worst hold] ? [dict get $worst hold] : ""}]]]
 puts $line
