@@ -18,7 +18,8 @@ architecture are reviewed in the same way and added here. Two were added
 later, R9 from the model of the dispatcher pipeline and R10 from gate
 simulation from random start states. R11 to R16 came from a second review of
 the plan, and R17 to R26 from a review of the redrawn top floorplan, made from
-the requirements and the floorplan section alone before it was laid out.
+the requirements and the floorplan section alone before it was laid out. R27
+to R29 came from the review of release 1.1.
 
 The findings are listed below with their severity, their fix and the test or
 run that covers each. A row is closed when its test or run passes, and the
@@ -368,3 +369,38 @@ records.
        column, 10.12 um and 10.88 um margins).
      - This document and the floorplan check.
      - closed
+   * - R27
+     - The engine's reset stage was delayed to the gated registers by a
+       chain of ``clkbuf_1`` cells alone, in place of the root gate's
+       ``sdlclkp_4`` and the tree behind it. The two branches then differ
+       in kind, so a chain matched at ss lands elsewhere at ff.
+     - low
+     - The stage is clocked through an always open gate of the root gate's
+       cell, placed beside it, and the chain matches only the tree behind
+       the root gate (Wapiti-TSE design specification, section 8.4).
+     - ``make clock-tree``, which reports both gates and the stage's clock
+       pin of every engine at ss and ff.
+     - closed: release run
+   * - R28
+     - The top is not shown never to send a segment start to an engine
+       whose root clock gate is closed. The formal search for mutant 13
+       found such a start at engine scope, where it would be lost.
+     - medium
+     - The rule is stated (Wapiti-TSE interface specification, section
+       7.3): a start reaches an engine only after 64 cycles of open gate.
+       Each engine's RTL checks it in simulation.
+     - Every bench run. The check with a lead of 100 cycles fails the
+       workload run (shortest lead seen: 70 cycles).
+     - closed by the bench. The top is still not proved to keep the rule
+       (``make mutant-proofs``, mutant 13).
+   * - R29
+     - Neither level had spare cells, so any later fix needed new cells, a
+       placement change and a scan restitch, as release 1.1's ECO did.
+     - medium
+     - Clusters of spare gates, flops and tie cells at both levels, sized
+       and spaced as the Wapiti-TSE design specification, section 10.7,
+       derives, with the spare flops on the scan chains.
+     - ``make check-floorplan-tse_engine`` and
+       ``make check-floorplan-tse_top``, which hold the count, the mix and
+       the reach to the plan.
+     - closed: release run

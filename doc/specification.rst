@@ -541,9 +541,11 @@ case analysis.
 The top's tree carries ``clk`` from its port to the top's registers, to the
 bank clock gate of each macro and to the clock port of each engine. There the
 engine's own tree takes over: one clock buffer beside the engine's root gate
-drives the gate and the engine's reset stage, the tree is built behind the
-gate, and a chain of small clock buffers brings the reset stage, which samples
-``rst_n`` on the ungated clock, near the arrival of the gated registers. Every
+drives that gate and the reset stage's gate, an always open gate of the same
+cell beside it, and the tree is built behind the root gate. The reset stage
+samples ``rst_n`` ahead of the root gate, and a chain of small clock buffers
+behind its own gate brings it near the arrival of the gated registers. With
+one cell for both gates, the two branches track across corners. Every
 clock gate is kept at its size through repair. The insertion delays of the
 rising edge, timed on both levels as one design with their extracted
 parasitics at ss_100C_1v60, are listed below in ns. They were measured by
