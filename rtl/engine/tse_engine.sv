@@ -70,16 +70,25 @@ module tse_engine #(
   // Every start must find the root gate open for START_LEAD cycles, since
   // the top raises the enable a cycle after START and fills a whole
   // segment before the first start. A start behind a closed gate is lost.
+  // Starts are judged only once the engine has seen its reset, so that a
+  // random start state before the first reset is not judged.
   localparam int START_LEAD = 64;
 
+  bit reset_seen;
   int enabled_cycles;
 
-  always @(posedge clk) begin
-    if (segment_start && (!engine_clock_enable || enabled_cycles < START_LEAD))
-      $error("%m: segment start after %0d cycles of clock enable, %0d needed", enabled_cycles, START_LEAD);
-    enabled_cycles <= engine_clock_enable ? enabled_cycles + 1 : 0;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen     <= 1'b1;
+      enabled_cycles <= 0;
+    end else begin
+      if (reset_seen && segment_start && (!engine_clock_enable || enabled_cycles < START_LEAD))
+        $error("%m: segment start after %0d cycles of clock enable, %0d needed", enabled_cycles, START_LEAD);
+      enabled_cycles <= engine_clock_enable ? enabled_cycles + 1 : 0;
+    end
   end
 `endif
+
   // Chains are stitched after placement
   assign test_scan_out = '0;
 
