@@ -91,3 +91,25 @@ picture-$(1): runs/$(1)_layout.png
 endef
 
 $(foreach block,tse_engine tse_top,$(eval $(call picture_rule,$(block))))
+
+# Spare clusters framed in yellow on each routed level, with the diamond
+# of their reach in blue
+SPARE_REACH_tse_engine := 310
+SPARE_REACH_tse_top    := 310
+
+define spare_picture_rule
+runs/$(1)_spares.png: $(call stage_file,$(1),finish).stamp flow/lib/spare_boxes.tcl flow/lib/spare_picture.py
+	DEF=$(call stage_file,$(1),finish).def LEFS="$(PICTURE_LEFS_$(1))" BOXES=$(BUILD)/$(1)/reports/spare_clusters.txt \
+	    openroad -exit -no_splash flow/lib/spare_boxes.tcl > $(BUILD)/$(1)/logs/spare_picture.log 2>&1 || \
+	    { tail -n 20 $(BUILD)/$(1)/logs/spare_picture.log; false; }
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/lib/spare_picture.py $(call stage_file,$(1),finish).gds \
+	    $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp $(BUILD)/$(1)/reports/spare_clusters.txt \
+	    $(SPARE_REACH_$(1)) $(PICTURE_WIDTH_$(1)) $$@ >> $(BUILD)/$(1)/logs/spare_picture.log 2>&1 || \
+	    { tail -n 20 $(BUILD)/$(1)/logs/spare_picture.log; false; }
+endef
+
+$(foreach block,tse_engine tse_top,$(eval $(call spare_picture_rule,$(block))))
+
+picture-spares: runs/tse_engine_spares.png runs/tse_top_spares.png
+
+.PHONY: picture-spares
