@@ -105,8 +105,27 @@ if {$wired < $min_annotated} {
 set leaf_pins [get_pins -hierarchical -filter "is_hierarchical == false" *]
 
 # Integrated clock gates, whose outputs must all be still with no search
-# armed
-set gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp_*" *]
+# armed. A gate whose enable is tied on is always open by design (the
+# engines' reset stage gates, which clock one flop each) and is counted
+# apart.
+set gates     {}
+set tied_open {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp_*" *] {
+    set tied 0
+    set enable_net [get_nets -quiet -of_objects [get_pins [get_full_name $gate]/GATE]]
+    if {$enable_net ne ""} {
+        foreach driver [get_pins -quiet -of_objects $enable_net -filter "direction == output"] {
+            if {[string match *conb_1 [get_property [get_property $driver instance] ref_name]]} {
+                set tied 1
+            }
+        }
+    }
+    if {$tied} {
+        lappend tied_open $gate
+    } else {
+        lappend gates $gate
+    }
+}
 if {[llength $gates] == 0} {
     fail "no clock gate in $level"
 }
@@ -215,6 +234,7 @@ dict for {window values} $results {
         [expr {$cells > 0 ? 100 * $clock / $cells : 0.0}] [expr {100 * [dict get $values share]}] \
         "[dict get $values open] of [llength $gates]"]
 }
+lappend lines "always open by design (enable tied on): [llength $tied_open] gates, not counted above"
 lappend lines [format "parasitics on %.1f%% of drivers" [expr {100 * $wired}]]
 lappend lines [format "idle_over_load %.2f%%  limit %.0f%%" [expr {100 * $ratio}] [expr {100 * $idle_limit}]]
 foreach text $failures {
