@@ -509,10 +509,12 @@ if {$level eq "tse_top"} {
 # ----------------------------------------------------------------------
 
 # The plan of the specification: the cells of one cluster, the clusters
-# of each level, the reach, and the regions that each need a cluster
-# within it
+# of each level, the reach, the flop reach, the fewest spare flops of each
+# level, and the regions that each need a cluster within the reach. A
+# cluster holds its flops only where a register of the design lies within
+# the flop reach.
+set plan_flops {flop sky130_fd_sc_hd__sdfrtp_1 2}
 set plan_mix {
-    flop   sky130_fd_sc_hd__sdfrtp_1  2
     nand2  sky130_fd_sc_hd__nand2_2   5
     nor2   sky130_fd_sc_hd__nor2_4    2
     inv    sky130_fd_sc_hd__inv_2     3
@@ -522,8 +524,10 @@ set plan_mix {
     buf    sky130_fd_sc_hd__buf_4     1
     tie    sky130_fd_sc_hd__conb_1    1
 }
-set plan_clusters [dict get {tse_engine 8 tse_top 44} $level]
-set plan_reach    310.0
+set plan_clusters    [dict get {tse_engine 8 tse_top 48} $level]
+set plan_reach       310.0
+set plan_flop_reach  60.0
+set plan_least_flops [dict get {tse_engine 16 tse_top 24} $level]
 set plan_regions  [dict get {
     tse_engine {
         comparators    {g_comparator*.u_comparator.*}
@@ -561,7 +565,10 @@ foreach index [lsort -integer [dict keys $clusters]] {
     foreach {kind master count} $plan_mix {
         lappend wanted {*}[lrepeat $count "$kind $master"]
     }
-    if {[lsort $found] ne [lsort $wanted]} {
+    set with_flops $wanted
+    lassign $plan_flops kind master count
+    lappend with_flops {*}[lrepeat $count "$kind $master"]
+    if {[lsort $found] ni [list [lsort $wanted] [lsort $with_flops]]} {
         lappend wrong $index
     }
 }
@@ -570,10 +577,11 @@ set numbered {}
 for {set index 0} {$index < $plan_clusters} {incr index} {
     lappend numbered $index
 }
+set spare_flops [lsearch -all -inline -glob [lmap inst $spares {$inst getName}] spare_*_flop_*]
 result spare_cells [expr {[lsort -integer [dict keys $clusters]] eq $numbered && ![llength $wrong]
-    && [llength $spares] == $plan_clusters * $per_cluster}] \
-    [format "%d cells in %d clusters, plan %d of %d cells%s" [llength $spares] [dict size $clusters] \
-        $plan_clusters $per_cluster [expr {[llength $wrong] ? ", mix differs in [lrange $wrong 0 4]" : ""}]]
+    && [llength $spares] - [llength $spare_flops] == $plan_clusters * $per_cluster}] \
+    [format "%d gates and ties in %d clusters, plan %d of %d%s" [expr {[llength $spares] - [llength $spare_flops]}] \
+        [dict size $clusters] $plan_clusters $per_cluster [expr {[llength $wrong] ? ", mix differs in [lrange $wrong 0 4]" : ""}]]
 
 set loose [lmap inst $spares {expr {[$inst getPlacementStatus] in {FIRM LOCKED} ? [continue] : [$inst getName]}}]
 result spare_fixed [expr {[llength $spares] && ![llength $loose]}] \
@@ -719,10 +727,43 @@ foreach row [$block getRows] {
 result spare_reach [expr {[llength $centres] && [lindex $farthest 0] <= $plan_reach}] \
     [format "farthest row site %.1f um from a cluster, at %.1f %.1f um, reach %.0f um" {*}$farthest $plan_reach]
 
+# Flops: at least the planned number, and each beside a register of the
+# design on its own clock net, so that it adds a leaf to the tree and no
+# branch
+set flop_clusters {}
+set farthest_flop 0.0
+set lonely {}
+foreach name $spare_flops {
+    set flop [$block findInst $name]
+    regexp {^spare_([0-9]+)_} $name -> index
+    lappend flop_clusters $index
+    lassign [lindex $centres [lsearch -exact [lsort -integer [dict keys $clusters]] $index]] x y
+    set net [[$flop findITerm CLK] getNet]
+    set nearest 1e12
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match spare_* [$inst getName]] || [[$iterm getMTerm] getName] ne "CLK"
+                || [[$inst getMaster] findMTerm SCD] eq "NULL"} {
+                continue
+            }
+            lassign [box_of $inst] left bottom right top
+            set nearest [expr {min($nearest, abs(($left + $right) / 2 - $x) + abs(($bottom + $top) / 2 - $y))}]
+        }
+    }
+    set farthest_flop [expr {max($farthest_flop, $nearest)}]
+    if {$nearest > $plan_flop_reach} {
+        lappend lonely $name
+    }
+}
+result spare_flops [expr {[llength $spare_flops] >= $plan_least_flops && ![llength $lonely]}] \
+    [format "%d flops in %d clusters, at least %d, farthest %.1f um from a register on its clock net, flop reach %.0f um%s" \
+        [llength $spare_flops] [llength [lsort -unique $flop_clusters]] $plan_least_flops $farthest_flop $plan_flop_reach \
+        [expr {[llength $lonely] ? ", beyond: [lrange $lonely 0 3]" : ""}]]
+
 # Chains: every spare flop on a chain
-set spare_flops [llength [lsearch -all -glob [lmap inst $spares {$inst getName}] spare_*_flop_*]]
-result spare_chains [expr {$spare_flops > 0 && [tcl::mathop::+ 0 {*}$chained_spares] == $spare_flops}] \
-    "[tcl::mathop::+ 0 {*}$chained_spares] of $spare_flops spare flops on the chains, by chain [join $chained_spares { }]"
+result spare_chains [expr {[llength $spare_flops] > 0 && [tcl::mathop::+ 0 {*}$chained_spares] == [llength $spare_flops]}] \
+    "[tcl::mathop::+ 0 {*}$chained_spares] of [llength $spare_flops] spare flops on the chains, by chain [join $chained_spares { }]"
 
 puts "$passed passed, $failed failed"
 if {$failed} {

@@ -51,6 +51,33 @@ foreach blockage [$spare_block getBlockages] {
     spare_take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# Mouths of the channels between side by side blocks. The nets that
+# cross the engine row funnel into them, and their repeaters stand there,
+# so a cluster there pushes those buffers away and crowds the routes.
+set spare_mouth_side  [expr {round(60.0 * $spare_dbu)}]
+set spare_mouth_depth [expr {round(120.0 * $spare_dbu)}]
+set spare_block_boxes [lsort -integer -index 0 [lmap inst [$spare_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+foreach one $spare_block_boxes {
+    foreach other $spare_block_boxes {
+        lassign $one left bottom right top
+        lassign $other other_left other_bottom other_right other_top
+        set gap [expr {$other_left - $right}]
+        if {$gap <= 0 || $gap > round(40.0 * $spare_dbu) || $other_bottom >= $top || $bottom >= $other_top} {
+            continue
+        }
+        set low  [expr {max($bottom, $other_bottom)}]
+        set high [expr {min($top, $other_top)}]
+        spare_take [expr {$right - $spare_mouth_side}] [expr {$low - $spare_mouth_depth}] \
+            [expr {$other_left + $spare_mouth_side}] [expr {$low + $spare_mouth_depth}]
+        spare_take [expr {$right - $spare_mouth_side}] [expr {$high - $spare_mouth_depth}] \
+            [expr {$other_left + $spare_mouth_side}] [expr {$high + $spare_mouth_depth}]
+    }
+}
+
 proc spare_is_free {bottom left right} {
     global spare_taken
     if {![dict exists $spare_taken $bottom]} {
@@ -267,7 +294,8 @@ foreach inst [$spare_block getInsts] {
     }
 }
 
-proc spare_clock_net {x y} {
+# The nearest register to a point, as {distance clock_net}
+proc spare_nearest_register {x y} {
     global spare_registers
     set best {}
     foreach register $spare_registers {
@@ -277,7 +305,7 @@ proc spare_clock_net {x y} {
             set best [list $distance $net]
         }
     }
-    lindex $best 1
+    return $best
 }
 
 # Places and connects one cluster near a point and returns its centre
@@ -332,8 +360,21 @@ proc spare_build {index placed} {
     set high [odb::dbNet_create $spare_block spare_${index}_hi]
     set flops {}
     set kept  {}
+
+    # Flops go only where a register of the design stands within the
+    # flop reach, so that each adds a leaf to the clock tree and no branch.
+    # Spare flops in the edge gaps and corners of the top, far from every
+    # register, made the whole tree up to 1.2 ns later. Their sites stay
+    # free.
+    set centre [spare_centre $placed]
+    lassign [spare_nearest_register {*}$centre] register_distance clock
+    set with_flops [expr {$register_distance <= round($::spare_flop_reach * $spare_dbu)}]
+
     foreach cell $placed {
         lassign $cell name master left bottom orientation
+        if {!$with_flops && [string match *_flop_* $name]} {
+            continue
+        }
         set inst [odb::dbInst_create $spare_block $master $name]
         $inst setOrient $orientation
         $inst setLocation $left $bottom
@@ -356,8 +397,6 @@ proc spare_build {index placed} {
 
     # Flops take the clock of the nearest register of the region, so the
     # tree builder balances them as sinks of that net.
-    set centre [spare_centre $placed]
-    set clock  [spare_clock_net {*}$centre]
     foreach flop $flops {
         [$flop findITerm D] connect $low
         [$flop findITerm RESET_B] connect $high
@@ -370,8 +409,10 @@ proc spare_build {index placed} {
     # under dont_touch.
     set_dont_touch [get_cells $kept]
     set_dont_touch [get_nets [list spare_${index}_lo spare_${index}_hi]]
-    puts [format "spares: cluster %d at %.1f %.1f um, %d cells, clock %s" $index \
-        [expr {[lindex $centre 0] / double($spare_dbu)}] [expr {[lindex $centre 1] / double($spare_dbu)}] [llength $placed] [$clock getName]]
+    puts [format "spares: cluster %d at %.1f %.1f um, %d cells, %s" $index \
+        [expr {[lindex $centre 0] / double($spare_dbu)}] [expr {[lindex $centre 1] / double($spare_dbu)}] \
+        [expr {[llength $kept] + [llength $flops]}] \
+        [expr {[llength $flops] ? "[llength $flops] flops on [$clock getName]" : [format "no flop, nearest register %.1f um" [expr {$register_distance / double($spare_dbu)}]]}]]
     return $centre
 }
 

@@ -46,7 +46,8 @@ set scan_chain_domains {clk clk clk clk clk clk clk clk}
 set scan_max_length    600
 set scan_not_last      {*stage_q*}
 
-# Spare clusters: cells of one, count, reach in um, regions that get one
+# Spare clusters: cells of one, count, reach and flop reach in um, regions
+# that get one
 set spare_mix {
     flop   sky130_fd_sc_hd__sdfrtp_1  2
     nand2  sky130_fd_sc_hd__nand2_2   5
@@ -58,8 +59,9 @@ set spare_mix {
     buf    sky130_fd_sc_hd__buf_4     1
     tie    sky130_fd_sc_hd__conb_1    1
 }
-set spare_clusters 8
-set spare_reach    310.0
+set spare_clusters   8
+set spare_reach      310.0
+set spare_flop_reach 60.0
 set spare_regions {
     comparators {g_comparator*.u_comparator.*}
     sequencer   {u_sequencer.*}

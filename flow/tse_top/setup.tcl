@@ -76,7 +76,8 @@ set scan_chain_domains {clk clk clk clk clk clk clk host_clk}
 set scan_max_length    600
 set scan_not_last      {*stage1_q*}
 
-# Spare clusters: cells of one, count, reach in um, regions that get one
+# Spare clusters: cells of one, count, reach and flop reach in um, regions
+# that get one
 set spare_mix {
     flop   sky130_fd_sc_hd__sdfrtp_1  2
     nand2  sky130_fd_sc_hd__nand2_2   5
@@ -88,8 +89,9 @@ set spare_mix {
     buf    sky130_fd_sc_hd__buf_4     1
     tie    sky130_fd_sc_hd__conb_1    1
 }
-set spare_clusters 44
-set spare_reach    310.0
+set spare_clusters   48
+set spare_reach      310.0
+set spare_flop_reach 60.0
 set spare_regions {
     register_block {u_register_block.*}
     dispatcher     {u_dispatcher.*}
@@ -106,7 +108,7 @@ set spare_regions {
 set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer  sky130_fd_sc_hd__clkbuf_16
 set cts_max_skew     0.15
-set setup_margin     0.10
+set setup_margin     0.60
 set hold_margin      0.15
 
 # ----------------------------------------------------------------------
