@@ -982,17 +982,27 @@ a NOR2 also serves as an inverter with one input tied, and an AOI or OAI gate
 as a NAND2 or NOR2. Six clusters hold the 84 gates of such a change. Coverage
 asks for more: on the placement of release 1.0, the placement script needed 7
 clusters to bring every row site of the engine within the reach, and 40 at the
-top, whose rows lie in long channels and edge gaps between the macros. Each
-level's count adds about one cluster in ten to that, so that a later placement,
-which moves the region centroids, is still covered. The counts are listed
-below.
+top, whose rows lie in long channels and edge gaps between the macros. The
+engine's count adds one cluster to that. At the top, 44 clusters left a later
+placement within 1 um of the reach, so its count adds one in five, which left
+9 um in hand.
 
-============== ========= =========== ============ ============ ============
-Level          Clusters  Spare gates Spare flops  Cells        Area (um2)
-============== ========= =========== ============ ============ ============
-``tse_engine`` 8         112         16           136          1,461
-``tse_top``    44        616         88           748          8,038
-============== ========= =========== ============ ============ ============
+Two flops a cluster serve only where a register of the design lies within
+60 um of the cluster (the flop reach). Such a flop adds one leaf to the clock
+tree and no branch. A flop in the top's edge gaps and corners, far from every
+register, made the tree reach out to it, and the whole tree's latency rose by
+up to 1.2 ns. Clusters farther from every register carry the gates and the
+tie cell alone, and their flop sites stay free. Every engine cluster lies
+within the flop reach. At the top, the clusters of the data flow regions do,
+and the plan asks for at least 24 spare flops. The counts are listed below,
+the top's flops as placed in the release run.
+
+============== ========= =========== =================== ============
+Level          Clusters  Spare gates Spare flops         Tie cells
+============== ========= =========== =================== ============
+``tse_engine`` 8         112         16                  8
+``tse_top``    48        672         34 (at least 24)    48
+============== ========= =========== =================== ============
 
 A spare gate can only be reached over the wire that the change adds, so every
 row site of the core must lie within a reach of a cluster, in Manhattan
@@ -1053,7 +1063,9 @@ the centroid of the registers of each region listed below, or to the nearest
 free rows, and further clusters go where a row site lies farthest from every
 cluster, moved toward the rows that no cluster covers yet as far as that site
 stays covered. The planned count is always placed, and the flow stops if it
-does not cover the core. A cluster fills the free sites of at most four rows
+does not cover the core. No cluster stands within 60 um of an engine channel
+and 120 um of the engine row's edge, where the nets that cross the row and
+their repeaters are. A cluster fills the free sites of at most four rows
 (twelve in narrow stretches such as the edge gaps beside the macros), around
 the taps, fixed cells and placement blockages, and is fixed there. The tie
 cell keeps a free site on either side, as the placement padding of the flow
@@ -1083,12 +1095,19 @@ changes no cell of the clock tree. The spare flops join the scan chains, which
 are stitched by location after the clusters are placed. A spare flop that a
 change takes into use is then already on a chain, so the change needs no scan
 restitch, as release 1.1 did, and every shift tests every spare flop. With them
-the engine's chains hold 545 or 546 flops and the top's clk chains 462 or 463,
+the engine's chains hold 545 or 546 flops and the top's clk chains 455 or 456,
 within 600.
+
+In the engine every register, and so every spare flop, lies behind the root
+clock gate. At the top most registers run on the free-running ``clk``, so most
+spare flops there take a leaf of that tree, and those near the dispatcher's
+receive buffer or the register port take its gated net or ``host_clk``. The
+top's idle figure includes them.
 
 The floorplan check holds the placed layout of each level to this plan: the
 count and mix of the clusters, that every spare cell is fixed and every spare
-input tied, that each region's centroid lies within the reach of a cluster and
+input tied, that every spare flop lies within the flop reach of a register on
+its own clock net and that each level has at least its planned flops, that each region's centroid lies within the reach of a cluster and
 every spare flop on a chain, and the largest Manhattan distance from any row
 site to the nearest cluster centre. That distance is computed exactly, from
 the row ends and the crossings of the clusters' distance functions along each
