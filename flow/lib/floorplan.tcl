@@ -24,6 +24,17 @@ proc core_outline {area utilization height margin} {
     list $left $bottom [expr {$left + $core_width}] [expr {$bottom + $core_height}]
 }
 
+# A core of a given width and height, on whole sites and rows, with a
+# margin all round
+proc core_of_size {width height margin} {
+    global site_width row_height
+    set core_height [expr {floor(($height - 2 * $margin) / $row_height) * $row_height}]
+    set core_width  [snap $width $site_width]
+    set left        [snap $margin $site_width]
+    set bottom      [snap $margin $row_height]
+    list $left $bottom [expr {$left + $core_width}] [expr {$bottom + $core_height}]
+}
+
 proc make_rows {core margin} {
     global site_width
     lassign $core left bottom right top

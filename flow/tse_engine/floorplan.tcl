@@ -21,17 +21,22 @@ set_wire_values
 # engines, and as tall as the stack of SRAM rows, channels and engine row.
 # At 696 um both give a 1.5:1 die, the smallest for the top's channels. A
 # taller engine raises the die and with it the width, and a lower one
-# makes the engine row wider than the die. The cell area sets the width,
-# and counts the scan flops that replace the plain ones below.
+# makes the engine row wider than the die. The width of release 1.0 stands,
+# which the cell area gave at the target utilization, counting the scan
+# flops that replace the plain ones below. The top's channels of 29.90 um
+# are built on it, so the outline no longer follows the cell area, and
+# the floorplan check holds the utilization that it gives.
 set die_height 696.0
+set core_width 626.06
 set margin     4.6
 set area       [expr {[lindex [placed_area] 1] + [scan_area_increase]}]
-set core       [core_outline $area $utilization $die_height $margin]
+set core       [core_of_size $core_width $die_height $margin]
 set die        [make_rows $core $margin]
 
-puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" $area \
+puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% of the core" $area \
     [expr {[lindex $core 2] - [lindex $core 0]}] [expr {[lindex $core 3] - [lindex $core 1]}] \
-    [lindex $die 2] [lindex $die 3]]
+    [lindex $die 2] [lindex $die 3] \
+    [expr {100.0 * $area / (([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1]))}]]
 
 make_tracks_and_taps
 
