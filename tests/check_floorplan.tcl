@@ -511,8 +511,9 @@ if {$level eq "tse_top"} {
 # The plan of the specification: the cells of one cluster, the clusters
 # of each level, the reach, the flop reach, the fewest spare flops of each
 # level, and the regions that each need a cluster within the reach. A
-# cluster holds its flops only where a register of the design lies within
-# the flop reach.
+# cluster holds its flops only where a register of its clock lies within
+# the flop reach as placed. The flow decides at 60 um on the first
+# placement, which leaves 40 um for the registers' moves after it.
 set plan_flops {flop sky130_fd_sc_hd__sdfrtp_1 2}
 set plan_mix {
     nand2  sky130_fd_sc_hd__nand2_2   5
@@ -526,7 +527,7 @@ set plan_mix {
 }
 set plan_clusters    [dict get {tse_engine 8 tse_top 48} $level]
 set plan_reach       310.0
-set plan_flop_reach  60.0
+set plan_flop_reach  100.0
 set plan_least_flops [dict get {tse_engine 16 tse_top 24} $level]
 set plan_regions  [dict get {
     tse_engine {
