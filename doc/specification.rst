@@ -36,11 +36,10 @@ repeated here.
 The RTL is frozen at commit ``cf1f60d``. The outlines were drawn again after
 the freeze for a smaller top floorplan (section 10.5), with the engine's
 netlist unchanged. The engine's outline is 635.26 um x 695.52 um (0.442 mm2),
-and the top's is 2770.12 um x 1846.88 um (5.116 mm2) at 17.3% of its
-placeable area (floorplan check of flow run top-7), both
-derived in section 10. A later change to the RTL needs a
-reason from a report, a review or a failing test. The changes made since the
-freeze are listed below.
+and the top's is 2770.12 um x 1846.88 um (5.116 mm2) at 18.6% of its
+placeable area (floorplan check of the release run of 26ede2e), both derived
+in section 10. A later change to the RTL needs a reason from a report, a
+review or a failing test. The changes made since the freeze are listed below.
 
 ===================================================== ================================== =========
 Change                                                Reason                             Section
@@ -385,14 +384,14 @@ bound in place of their 0.04 ns pin limit, so that repair works to it, and
 timer takes no slew limit on a pin. The bound was set on the floorplan of RTL
 freeze, where three table address pins reached 0.296 ns with their buffers
 100 um away. The slews measured at ss_100C_1v60 on the routed design of the
-release run are listed below. They are the same in all three modes to within
-1 ps.
+release run of 26ede2e are listed below. They are the same in all three modes
+to within 1 ps.
 
 ============================================ ============ ====================================
 Inputs                                       Worst slew   Pin
 ============================================ ============ ====================================
-every address, data, mask and control input  0.138 ns     ``u_segment_bank0.u_macro/addr1[8]``
-clock pins, not held to the bound            0.252 ns     behind the bank clock gates
+every address, data, mask and control input  0.139 ns     ``u_segment_bank1.u_macro/addr1[8]``
+clock pins, not held to the bound            0.223 ns     behind the bank clock gates
 ============================================ ============ ====================================
 
 The SRAM Liberty's tables end at 0.04 ns of input and clock slew, and their
@@ -549,25 +548,33 @@ one cell for both gates, the two branches track across corners. Every
 clock gate is kept at its size through repair. The insertion delays of the
 rising edge, timed on both levels as one design with their extracted
 parasitics at ss_100C_1v60, are listed below in ns. They were measured by
-``make clock-tree`` on the routed design of the release run and are the same
-in all three modes. Skew is the spread of the late arrivals within a group,
-and the offset is the group's mean less the mean of the top's registers.
+``make clock-tree`` on the routed design of the release run of 26ede2e and are
+the same in all three modes. Skew is the spread of the late arrivals within a
+group, and the offset is the group's mean less the mean of the top's
+registers.
 
 ========================= =========== ========= ======= ======= ======= ========
 Group                     Clock pins  Earliest  Latest  Mean    Skew    Offset
 ========================= =========== ========= ======= ======= ======= ========
-``u_engine0``             4,348       4.079     4.585   4.331   0.077   -0.146
-``u_engine1``             4,348       3.952     4.445   4.197   0.077   -0.279
-``u_engine2``             4,348       4.006     4.504   4.253   0.077   -0.223
-``u_engine3``             4,348       4.105     4.614   4.358   0.077   -0.118
-SRAM clock pins           14          4.142     4.890   4.534   0.313   +0.058
-top registers             3,155       4.193     4.831   4.476   0.196   0
+``u_engine0``             4,364       4.661     5.217   4.937   0.065   -0.279
+``u_engine1``             4,364       4.701     5.261   4.979   0.065   -0.237
+``u_engine2``             4,364       4.719     5.281   4.998   0.065   -0.217
+``u_engine3``             4,364       4.717     5.279   4.995   0.065   -0.220
+SRAM clock pins           14          4.700     5.748   5.265   0.553   +0.049
+top registers             3,193       4.852     5.575   5.215   0.212   0
 ========================= =========== ========= ======= ======= ======= ========
 
-Over all groups the late arrivals spread by 0.522 ns and the group means by
-0.337 ns. The floorplan of RTL freeze clocked the top's registers about
-5.4 ns after the port. The shorter distances of the compact rows and the
-engine's tree behind its root gate bring that to 4.48 ns.
+Over all groups the late arrivals spread by 0.597 ns and the group means by
+0.328 ns. The floorplan of RTL freeze clocked the top's registers about
+5.4 ns after the port, and release 1.0, with the shorter distances of the
+compact rows and the engine's tree behind its root gate, at 4.48 ns. The tree
+of release 1.2 has 16 levels against 13 in release 1.0, with 38 more clock
+pins at the top (the 36 spare flops and the two registers of the ``HIT``
+bit), and reaches the top's registers at 5.21 ns. The reset stage's gate
+puts out its clock 0.119 ns earlier than the root gate at ss_100C_1v60 and
+0.047 ns earlier at ff_n40C_1v95, and the stage's flop is clocked 0.240 to
+0.243 ns after the mean of its engine's registers at ss and 0.012 to 0.013 ns
+after it at ff.
 
 Every path that a falling edge of ``clk`` launches or captures is a macro
 read, from ``dout1`` after the falling edge at ``clk1`` to the output register
@@ -580,18 +587,18 @@ reverse. In ``shift`` the 40 ns clock adds 14 ns to every slack.
 ====================== ======= ======== ========== ======= ======== ==========
 Macro                  Setup   ``clk1`` Register   Hold    ``clk1`` Register
 ====================== ======= ======== ========== ======= ======== ==========
-``u_segment_bank0``    4.016   4.612    4.317      6.156   4.173    4.723
-``u_segment_bank1``    3.808   4.657    4.292      6.195   4.213    4.755
-``u_segment_bank2``    3.943   4.537    4.199      6.003   4.105    4.662
-``u_segment_bank3``    3.755   4.581    4.278      6.313   4.145    4.729
-``u_index_bank0``      3.276   4.575    4.257      6.501   4.139    4.701
-``u_index_bank1``      2.710   4.423    4.253      6.657   4.001    4.673
-``u_checkpoint_table`` 2.318   4.416    4.254      6.925   3.995    4.706
+``u_segment_bank0``    3.976   5.272    4.878      6.261   4.770    5.408
+``u_segment_bank1``    3.428   5.376    4.972      6.102   4.864    5.478
+``u_segment_bank2``    4.092   5.414    4.914      6.016   4.898    5.448
+``u_segment_bank3``    3.314   5.267    4.877      6.173   4.766    5.427
+``u_index_bank0``      2.345   5.368    4.903      6.463   4.856    5.429
+``u_index_bank1``      2.127   5.267    4.903      6.362   4.766    5.424
+``u_checkpoint_table`` 2.295   5.085    4.957      6.106   4.600    5.428
 ====================== ======= ======== ========== ======= ======== ==========
 
 The output registers stand within 40 um of each macro's port 1 face (section
 10.1). These slacks rest on the typical SRAM view with a late derate of 10%
-and are estimates. A macro whose read is 2.3 ns slower than that view at ss
+and are estimates. A macro whose read is 2.1 ns slower than that view at ss
 would still meet the worst of them. ``make clock-tree`` measures both tables on
 the routed design and fails on a negative slack or on a group with no timed
 clock pin.
@@ -713,7 +720,10 @@ The engine is a 635.26 um x 695.52 um rectangle (441,835 um2). Its core holds
 the cell area after synthesis, counted with the scan flops that replace the
 plain flops after the floorplan, at the 50% starting utilization. Its height is
 chosen for the top, as section 10.4 derives, and its width then follows from
-the area. The engine's figures are listed below.
+the area. The width of release 1.0 is kept since then, because the top's
+channels are built on it, and the floorplan check holds the utilization that
+it gives (50.0% of the core in release 1.2, with the reset stage's gate and
+the spare cells). The engine's figures are listed below.
 
 ============================================== ========================
 Item                                           Value
@@ -882,9 +892,10 @@ Wapiti-TSE run records, section 2.9.
 10.6 Area and utilization
 -------------------------
 
-The areas of the outline are listed below. The macro and engine areas come
-from their LEF sizes, and the top's cell area is measured at the floorplan,
-with scan flops.
+The areas of the outline in release 1.2 are listed below. The macro and engine
+areas come from their LEF sizes, and the top's cell area is measured at the
+floorplan of the release run of 26ede2e, with scan flops and before the spare
+cells are placed.
 
 ============================================== ==========
 Item                                           Area (mm2)
@@ -899,10 +910,12 @@ die                                            5.116
 ============================================== ==========
 
 The top's utilization is its cell area over its placeable area, the rows that
-remain after the macros, the engines, their halos and the keep-outs. It is
-17.3% of 1.085 mm2 on the placed design (15.6% at the floorplan), against the
-45% starting target, and the die of 5.116 mm2 is 16% over the 4.4 mm2 goal.
-Both misses are open. The arithmetic below limits them.
+remain after the macros, the engines, their halos and the keep-outs. In the
+release run of 26ede2e it is 15.7% of 1.085 mm2 at the floorplan and 18.6% on
+the placed design with the spare cells (floorplan check), against the 45%
+starting target. Release 1.0 placed 17.3% of 1.085 mm2. The die of 5.116 mm2
+is 16% over the 4.4 mm2 goal. Both misses are open. The arithmetic below, made
+on release 1.0, limits them.
 
 - The north row needs 2,639 um of core width for its four macros, their halos
   and the edge gaps. A 4.4 mm2 die at 1.5:1 has a core of about 2,549 um x
@@ -985,10 +998,12 @@ clusters to bring every row site of the engine within the reach, and 40 at the
 top, whose rows lie in long channels and edge gaps between the macros. The
 engine's count adds one cluster to that. At the top, 44 clusters left a later
 placement within 1 um of the reach, so its count adds one in five, which left
-9 um in hand.
+14.6 um in hand in the release run of 26ede2e.
 
-Two flops a cluster serve only where a register of the design lies within
-60 um of the cluster (the flop reach). Such a flop adds one leaf to the clock
+Two flops a cluster serve only where a register of their clock lies within
+100 um of the cluster as placed (the flop reach). The flow decides on the
+first placement, at 60 um, which leaves 40 um for the moves of the registers
+in the timing-driven placement after it. Such a flop adds one leaf to the clock
 tree and no branch. A flop in the top's edge gaps and corners, far from every
 register, made the tree reach out to it, and the whole tree's latency rose by
 up to 1.2 ns. Clusters farther from every register carry the gates and the
@@ -1001,7 +1016,7 @@ the top's flops as placed in the release run.
 Level          Clusters  Spare gates Spare flops         Tie cells
 ============== ========= =========== =================== ============
 ``tse_engine`` 8         112         16                  8
-``tse_top``    48        672         34 (at least 24)    48
+``tse_top``    48        672         36 (at least 24)    48
 ============== ========= =========== =================== ============
 
 A spare gate can only be reached over the wire that the change adds, so every
@@ -1095,7 +1110,7 @@ changes no cell of the clock tree. The spare flops join the scan chains, which
 are stitched by location after the clusters are placed. A spare flop that a
 change takes into use is then already on a chain, so the change needs no scan
 restitch, as release 1.1 did, and every shift tests every spare flop. With them
-the engine's chains hold 545 or 546 flops and the top's clk chains 455 or 456,
+the engine's chains hold 545 or 546 flops and the top's clk chains 456 or 457,
 within 600.
 
 In the engine every register, and so every spare flop, lies behind the root
@@ -1123,15 +1138,19 @@ supply pins and the engines' met4 straps, and its supply is fed at their ends.
 The static IR drop is limited to 3% per rail. The drops of the two levels add,
 so the limit is split into 1.5% inside the engine and 1.5% at the top. The
 analysis takes each 512x32 macro at 4 mW and the 256x32 at 3 mW, 27 mW for all
-seven (estimate). On the routed design of the release run the drop was 0.007%
-inside the engine and 0.31% at the top, fed at both ends of every met5 strap,
-the latter an estimate because it rests on that macro power.
+seven (estimate). On the routed design of the release run of 26ede2e the
+worst rail dropped 0.008% inside the engine and 0.32% at the top, fed at both
+ends of every met5 strap, the latter an estimate because it rests on that
+macro power.
 
 With no search armed, the engine clock gates, the bank clock gates and the
 dispatcher's gate are closed. Standard-cell power in that state must stay at
 15% of full load or below. The sign-off command does not measure this target,
-so the project's own checks do: in the release run the idle state took 9.63% of
-full load at the top and 0.18% in the engine.
+so the project's own idle-power check does. In the release run of 26ede2e the
+idle state took 10.14% of full load at the top and 0.21% in the engine. The
+check also requires every clock gate to be closed while idle, except the
+always open gate of each engine's reset stage, whose enable is tied on and
+which clocks the stage's single flop.
 
 12 Test
 =======
@@ -1147,15 +1166,17 @@ specification gives the numbering.
 ====================== ============ ============== ============== ==========
 Chains                 Level        Clock          Flops, built   Limit
 ====================== ============ ============== ============== ==========
-0 to 6                 top          ``clk``        450 or 451     600 each
+0 to 6                 top          ``clk``        456 or 457     600 each
 7                      top          ``host_clk``   92             600
-8 e + 8 to 8 e + 15    engine e     ``clk``        543 or 544     600 each
+8 e + 8 to 8 e + 15    engine e     ``clk``        545 or 546     600 each
 ====================== ============ ============== ============== ==========
 
-The top holds 3,247 flops and each engine 4,348, as the chain trace of the
-routed databases counts them. The ``host_clk`` flops have a chain of their own,
-so no chain crosses clocks, and no chain ends on the first stage of a
-synchronizer. Clock gates are sky130 ``sdlclkp`` cells with
+The top holds 3,285 flops and each engine 4,364, as the chain trace of the
+routed databases of the release run of 26ede2e counts them. These include the
+spare flops (36 at the top and 16 in each engine), which are stitched with the
+other flops, so every shift tests them. The ``host_clk`` flops have a chain of
+their own, so no chain crosses clocks, and no chain ends on the first stage of
+a synchronizer. Clock gates are sky130 ``sdlclkp`` cells with
 ``test_scan_enable`` on their scan enable, so every gate is open during shift.
 
 12.2 Memory BIST
