@@ -311,7 +311,7 @@ Writes to read-only registers are ignored. Reset values are 0 unless stated.
 =============== ======================= ====== =====================================================
 Address         Name                    Access Fields
 =============== ======================= ====== =====================================================
-0x0000          ``ID``                  RO     0x5453_4501
+0x0000          ``ID``                  RO     0x5453_4502 (0x5453_4501 in releases 1.0 to 1.2)
 0x0001          ``CONTROL``             W      bit 0 ``START``; reads 0
 0x0002          ``STATUS``              RO     bit 0 ``RUNNING``, 1 ``DONE``, 2 ``BANK0_FULL``,
                                                3 ``BANK1_FULL``, 4 ``FILLING`` (bank being filled)
@@ -321,8 +321,8 @@ Address         Name                    Access Fields
 0x0006          ``INDEX_RELEASE``       W      bit 0 bank 0, bit 1 bank 1; reads 0
 0x0007          ``INDEX_COUNT``         RO     bits 9:0 bank 0 entries, bits 25:16 bank 1 entries
 0x0008          ``INTERRUPT_STATUS``    RW1C   bit 0 ``BANK0_FULL``, 1 ``BANK1_FULL``, 2 ``DONE``,
-                                               3 ``HIT`` (release 1.1)
-0x0009          ``INTERRUPT_ENABLE``    RW     bits 3:0, as ``INTERRUPT_STATUS``
+                                               3 ``HIT`` (release 1.1), 4 ``REPLAY`` (release 1.3)
+0x0009          ``INTERRUPT_ENABLE``    RW     bits 4:0, as ``INTERRUPT_STATUS``
 0x000A          ``HIT_COUNT``           RO     hits committed in this search
 0x000B          ``SEGMENT_DONE``        RO     segments committed in this search
 0x000C          ``REPLAY_COUNT``        RO     segments of this search whose predecessor ended
@@ -348,8 +348,17 @@ do for the write that fills their bank. With ``INTERRUPT_ENABLE`` bit 3 set,
 ``reg_interrupt`` rises at the second or third ``host_clk`` edge after the
 second ``clk`` edge that follows the write.
 
-Release 1.0 has no ``HIT`` bit. There, bit 3 of both registers reads 0 and
-writes to it are ignored.
+``REPLAY`` is set by each replay that the dispatcher starts, that is by each
+segment that ``REPLAY_COUNT`` counts. It is set at the ``clk`` edge at which
+``REPLAY_COUNT`` takes the new count, so both read the new value from the same
+cycle on, and replays in consecutive segments set it again while it is set.
+With ``INTERRUPT_ENABLE`` bit 4 set, ``reg_interrupt`` rises at the second or
+third ``host_clk`` edge after the ``clk`` edge that follows the one that sets
+``REPLAY``, which is the same latency as for ``HIT``.
+
+Release 1.0 has no ``HIT`` bit, and releases 1.0 to 1.2 have no ``REPLAY`` bit.
+There, those bits of both registers read 0 and writes to them are ignored, and
+``ID`` reads 0x5453_4501. Release 1.3 changes only these bits and ``ID``.
 
 6.3 Engine configuration
 ------------------------
@@ -387,7 +396,8 @@ The outcome where two requests meet on one register or memory is given below.
   search writes it is held for one cycle and returns the new value. A read of a
   word not yet written in this search returns its old content.
 - ``INTERRUPT_STATUS`` clear and a new event of the same bit in one cycle: the
-  bit stays set. For ``HIT`` the event is the index bank write of a hit.
+  bit stays set. For ``HIT`` the event is the index bank write of a hit, and
+  for ``REPLAY`` the replay that ``REPLAY_COUNT`` counts at the same edge.
 - ``INTERRUPT_ENABLE`` write and a new event in one cycle: the status bit is
   set, and ``reg_interrupt`` follows the new enable from the next cycle.
 - ``INDEX_RELEASE`` of a bank that is not full is ignored.
