@@ -602,8 +602,28 @@ proc tie_output {net} {
     return ""
 }
 
+# After a metal-only change (SPARES_USED=1) a spare is in use when its
+# output drives a load, or for a flop when D has left the tie. Such a
+# spare must have every input on a net and its output loaded.
+set spare_eco [expr {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED)}]
+
+proc spare_in_use {inst low} {
+    set master [$inst getMaster]
+    if {[$master findMTerm SCD] ne "NULL"} {
+        return [expr {[tie_output [[$inst findITerm D] getNet]] ne $low}]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set untied {}
 set pins 0
+set used [dict create]
+set unfit {}
 foreach index [dict keys $clusters] {
     set low  spare_${index}_tie_1/LO
     set high spare_${index}_tie_1/HI
@@ -613,6 +633,21 @@ foreach index [dict keys $clusters] {
             continue
         }
         set flop [expr {[$master findMTerm SCD] ne "NULL"}]
+        if {$spare_eco && [spare_in_use $inst $low]} {
+            dict lappend used $index $inst
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    lappend unfit [$inst getName]/[[$iterm getMTerm] getName]
+                } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                    lappend unfit [$inst getName]/[[$iterm getMTerm] getName]
+                }
+            }
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -645,6 +680,23 @@ foreach index [dict keys $clusters] {
 result spare_ties [expr {$pins > 0 && ![llength $untied]}] \
     "$pins inputs on their cluster's tie cell, [llength $untied] wrong [lrange $untied 0 2]"
 
+# Spares in use and the inventory left, by cluster and kind
+if {$spare_eco} {
+    set kinds [lmap {kind master count} [concat $plan_mix $plan_flops] {expr {$kind eq "tie" ? [continue] : $kind}}]
+    set used_kinds [dict create]
+    dict for {index insts} $used {
+        foreach inst $insts {
+            regexp {^spare_[0-9]+_([a-z0-9]+)_} [$inst getName] -> kind
+            dict incr used_kinds $kind
+        }
+    }
+    set total_used [tcl::mathop::+ 0 {*}[dict values $used_kinds]]
+    result spare_use [expr {$total_used > 0 && ![llength $unfit]}] \
+        [format "%d spares in use in %d clusters (%s), %d with an open pin%s" $total_used [dict size $used] \
+            [join [lmap kind $kinds {expr {[dict exists $used_kinds $kind] ? "$kind [dict get $used_kinds $kind]" : [continue]}}] {, }] \
+            [llength $unfit] [expr {[llength $unfit] ? " [lrange $unfit 0 3]" : ""}]]
+}
+
 # Cluster centres, the middle of the box around each cluster's cells
 set centres {}
 foreach index [lsort -integer [dict keys $clusters]] {
@@ -654,10 +706,13 @@ foreach index [lsort -integer [dict keys $clusters]] {
         [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] + [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]) / 2}]]
 }
 
-proc nearest_cluster {x y} {
+proc nearest_cluster {x y {among {}}} {
     global centres
+    if {![llength $among]} {
+        set among $centres
+    }
     set best 1e12
-    foreach centre $centres {
+    foreach centre $among {
         set best [expr {min($best, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
     }
     return $best
@@ -697,36 +752,85 @@ result spare_regions [expr {![llength $far]}] \
 # the distance to one centre is a V of slope one, so the farthest point
 # is a row end or a crossing of two neighbouring V's of the lower
 # envelope, which is exact in a few candidates per row.
-set farthest {-1 0 0}
-foreach row [$block getRows] {
-    lassign [box_of $row] left bottom right top
-    set y [expr {($bottom + $top) / 2}]
-    set envelope {}
-    foreach shape [lsort -real -index 0 [lmap centre $centres {list [lindex $centre 0] [expr {abs([lindex $centre 1] - $y)}]}]] {
-        lassign $shape x floor
-        while {[llength $envelope] && [lindex $envelope end 1] >= $floor + $x - [lindex $envelope end 0]} {
-            set envelope [lrange $envelope 0 end-1]
+proc farthest_site {among} {
+    global block
+    set farthest {-1 0 0}
+    foreach row [$block getRows] {
+        lassign [box_of $row] left bottom right top
+        set y [expr {($bottom + $top) / 2}]
+        set envelope {}
+        foreach shape [lsort -real -index 0 [lmap centre $among {list [lindex $centre 0] [expr {abs([lindex $centre 1] - $y)}]}]] {
+            lassign $shape x floor
+            while {[llength $envelope] && [lindex $envelope end 1] >= $floor + $x - [lindex $envelope end 0]} {
+                set envelope [lrange $envelope 0 end-1]
+            }
+            if {![llength $envelope] || $floor < [lindex $envelope end 1] + $x - [lindex $envelope end 0]} {
+                lappend envelope $shape
+            }
         }
-        if {![llength $envelope] || $floor < [lindex $envelope end 1] + $x - [lindex $envelope end 0]} {
-            lappend envelope $shape
+        set candidates [list $left $right]
+        foreach one [lrange $envelope 0 end-1] other [lrange $envelope 1 end] {
+            set crossing [expr {([lindex $one 0] - [lindex $one 1] + [lindex $other 0] + [lindex $other 1]) / 2}]
+            if {$crossing > $left && $crossing < $right} {
+                lappend candidates $crossing
+            }
+        }
+        foreach x $candidates {
+            set distance [nearest_cluster $x $y $among]
+            if {$distance > [lindex $farthest 0]} {
+                set farthest [list $distance $x $y]
+            }
         }
     }
-    set candidates [list $left $right]
-    foreach one [lrange $envelope 0 end-1] other [lrange $envelope 1 end] {
-        set crossing [expr {([lindex $one 0] - [lindex $one 1] + [lindex $other 0] + [lindex $other 1]) / 2}]
-        if {$crossing > $left && $crossing < $right} {
-            lappend candidates $crossing
-        }
-    }
-    foreach x $candidates {
-        set distance [nearest_cluster $x $y]
-        if {$distance > [lindex $farthest 0]} {
-            set farthest [list $distance $x $y]
-        }
-    }
+    return $farthest
 }
+set farthest [farthest_site $centres]
+
 result spare_reach [expr {[llength $centres] && [lindex $farthest 0] <= $plan_reach}] \
     [format "farthest row site %.1f um from a cluster, at %.1f %.1f um, reach %.0f um" {*}$farthest $plan_reach]
+
+# What a metal-only change leaves: each cluster's unused cells by kind,
+# and the reach of the clusters that still hold their full mix
+if {$spare_eco} {
+    set indices [lsort -integer [dict keys $clusters]]
+    set full {}
+    set rows {}
+    set left_kinds [dict create]
+    foreach index $indices centre $centres {
+        set counts [dict create]
+        foreach inst [dict get $clusters $index] {
+            regexp {^spare_[0-9]+_([a-z0-9]+)_} [$inst getName] -> kind
+            if {$kind eq "tie" || ([dict exists $used $index] && $inst in [dict get $used $index])} {
+                continue
+            }
+            dict incr counts $kind
+            dict incr left_kinds $kind
+        }
+        if {![dict exists $used $index]} {
+            lappend full $centre
+        }
+        lappend rows [list $index {*}$centre $counts]
+    }
+    set farthest_left [farthest_site $full]
+    result spare_left [expr {[llength $full] && [lindex $farthest_left 0] <= $plan_reach}] \
+        [format "%d of %d clusters unused, %s left, farthest row site %.1f um from an unused cluster, at %.1f %.1f um" \
+            [llength $full] [llength $indices] \
+            [join [lmap kind $kinds {expr {[dict exists $left_kinds $kind] ? "$kind [dict get $left_kinds $kind]" : "$kind 0"}}] {, }] \
+            {*}$farthest_left]
+
+    if {[info exists ::env(SPARE_REPORT)]} {
+        set channel [open $::env(SPARE_REPORT) w]
+        puts $channel [format "%-8s %9s %9s  %s" cluster x_um y_um [join [lmap kind $kinds {format %5s $kind}] { }]]
+        foreach row $rows {
+            lassign $row index x y counts
+            puts $channel [format "%-8d %9.1f %9.1f  %s" $index $x $y \
+                [join [lmap kind $kinds {format %5d [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]}] { }]]
+        }
+        puts $channel [format "%-8s %9s %9s  %s" total "" "" \
+            [join [lmap kind $kinds {format %5d [expr {[dict exists $left_kinds $kind] ? [dict get $left_kinds $kind] : 0}]}] { }]]
+        close $channel
+    }
+}
 
 # Flops: at least the planned number, and each beside a register of the
 # design on its own clock net, so that it adds a leaf to the tree and no
