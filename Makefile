@@ -89,26 +89,27 @@ lint:
 	    $(call lint_synth,$(block),$(BUILD)/lint/$(block).f,$(wildcard tb/models/*.sv)) > $(BUILD)/lint/$(block).log 2>&1 || \
 	    { cat $(BUILD)/lint/$(block).log; exit 1; };)
 
-BENCH_DESIGN := $(DESIGN_tse_top)
+BENCH_DESIGN ?= $(DESIGN_tse_top)
+BENCH_OUT    ?= $(BUILD)/bench
 
 bench:
-	@mkdir -p $(BUILD)/bench
+	@mkdir -p $(BENCH_OUT)
 	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
 	    $(call design_field,$(BENCH_DESIGN),files) $(call design_field,$(BENCH_DESIGN),bench.files) \
-	    > $(BUILD)/bench/files.f
+	    > $(BENCH_OUT)/files.f
 	@python3 -c 'import json, sys; \
 	    [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(BENCH_DESIGN) \
-	    > $(BUILD)/bench/runs.txt
+	    > $(BENCH_OUT)/runs.txt
 	@failed=0; index=0; \
 	while read -r plusargs; do \
-	    index=$$((index + 1)); log=$(BUILD)/bench/run$$index.log; \
-	    if $(call sim_run,$(BUILD)/bench/files.f,$(call design_field,$(BENCH_DESIGN),bench.top),1,$$plusargs,$$log) \
+	    index=$$((index + 1)); log=$(BENCH_OUT)/run$$index.log; \
+	    if $(call sim_run,$(BENCH_OUT)/files.f,$(call design_field,$(BENCH_DESIGN),bench.top),1,$$plusargs,$$log) \
 	        && $(call sim_passed,$$log); then \
 	        echo "pass  $$plusargs"; \
 	    else \
 	        echo "FAIL  $$plusargs  ($$log)"; failed=$$((failed + 1)); \
 	    fi; \
-	done < $(BUILD)/bench/runs.txt; \
+	done < $(BENCH_OUT)/runs.txt; \
 	echo "$$((index - failed)) passed, $$failed failed"; \
 	[[ $$failed -eq 0 ]]
 
@@ -383,7 +384,7 @@ scan-map: scan-chains-$(TOP) bist-gates $(BUILD)/$(TOP)/views.stamp
 	    --engine $(SCAN_BUILD)/tse_engine/chains.rpt --shift-sdc $(SHIFT_SDC) \
 	    --bist-pass $(BIST_BUILD)/pass.log \
 	    $(foreach run,$(BIST_FAULTS),--bist-fault $(BIST_BUILD)/$(firstword $(subst =, ,$(run))).log) \
-	    --bist-rerun $(BIST_BUILD)/rerun.log --out $(SCAN_MAP)
+	    --bist-rerun $(BIST_BUILD)/rerun.log $(if $(SPARE_MAP_$(TOP)),--spare-map $(SPARE_MAP_$(TOP))) --out $(SCAN_MAP)
 
 SIGNOFF_CHECKS += bist-gates
 HANDOFF_DOCS   += scan-map

@@ -89,6 +89,28 @@ def read_flops(report_path):
 SPARE_FLOP = re.compile(r"^spare_\d+_flop_\d+$")
 
 
+# Spare flops that a metal-only change took into use, from its mapping
+# table: register of the patch, kind, spare cell, cluster, ...
+USED_SPARE = re.compile(r"^(\S+)\s+flop\s+(spare_\d+_flop_\d+)\s+(\d+)\s")
+
+
+def read_spare_map(path, flops):
+    used = []
+    with open(path) as handle:
+        for line in handle:
+            match = USED_SPARE.match(line)
+            if match:
+                register, spare, cluster = match.groups()
+                found = [flop for flop in flops if flop["name"] == spare]
+                if len(found) != 1:
+                    raise ReportError(f"{spare} of {path} is on no chain of the top")
+                used.append(dict(register=register, spare=spare, cluster=int(cluster),
+                                 chain=found[0]["chain"], position=found[0]["position"]))
+    if not used:
+        raise ReportError(f"{path} names no spare flop in use")
+    return used
+
+
 def spare_counts(flops):
     counts = {}
     for flop in flops:
@@ -339,7 +361,7 @@ def fault_text(fault):
     return f"bit {fault['bit']} of word {fault['word']} at {fault['value']}, {MACROS[fault['words']]}"
 
 
-def document(top, engine, top_flops, engine_flops, shift, runs, rerun):
+def document(top, engine, top_flops, engine_flops, shift, runs, rerun, used_spares=()):
     top_spares = spare_counts(top_flops)
     engine_spares = spare_counts(engine_flops)
     top_rows = []
@@ -487,6 +509,7 @@ def document(top, engine, top_flops, engine_flops, shift, runs, rerun):
         "",
         table(["Chain", "Scan in", "Scan out", "Domain", "Length", "Spares", "Shift", "Flops in"], top_rows),
         "",
+        *used_text(used_spares),
         *heading("4 Engine chains"),
         paragraph("Every engine instance has the same eight chains, listed below at the engine's own ports. "
                   "Engine chain k of ``u_engine<e>`` is top chain 8e + 8 + k."),
@@ -571,6 +594,20 @@ def document(top, engine, top_flops, engine_flops, shift, runs, rerun):
     return "\n".join(parts)
 
 
+def used_text(used_spares):
+    if not used_spares:
+        return []
+    rows = [[literal(item["spare"]), literal(item["register"]), str(item["chain"]), str(item["position"])]
+            for item in sorted(used_spares, key=lambda item: (item["chain"], item["position"]))]
+    return [paragraph(f"The metal revision of release 1.3 took {len(used_spares)} spare flops into use as "
+                      "registers of the design. Each keeps its cell name, its place on its chain and its position "
+                      "from the scan input, so the chains and their lengths are those of release 1.2. They are "
+                      "listed below."),
+            "",
+            table(["Spare flop", "Register", "Chain", "Position"], rows),
+            ""]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the test port map from the layout's test reports.")
     parser.add_argument("--top", required=True, help="chain report of tse_top")
@@ -579,6 +616,7 @@ def main():
     parser.add_argument("--bist-pass", required=True, help="log of the BIST run with no stuck cell")
     parser.add_argument("--bist-fault", required=True, action="append", help="log of a BIST run with a stuck cell")
     parser.add_argument("--bist-rerun", required=True, help="log of the rerun bench")
+    parser.add_argument("--spare-map", help="mapping table of a metal-only change, whose spare flops are in use")
     parser.add_argument("--out", required=True, help="document to write")
     arguments = parser.parse_args()
 
@@ -591,7 +629,8 @@ def main():
         runs = [read_bist_log(arguments.bist_pass, False)]
         runs += [read_bist_log(path, True) for path in arguments.bist_fault]
         rerun = read_rerun_log(arguments.bist_rerun)
-        text = document(top, engine, top_flops, engine_flops, shift, runs, rerun)
+        used = read_spare_map(arguments.spare_map, top_flops) if arguments.spare_map else []
+        text = document(top, engine, top_flops, engine_flops, shift, runs, rerun, used)
     except ReportError as error:
         print(f"port map: {error}", file=sys.stderr)
         return 1
