@@ -54,6 +54,12 @@ a minimum length of 60 ns for ``host_rst_n`` in place of
 ``HIT``, bit 3 of ``INTERRUPT_STATUS`` and            change request of release 1.1      5.2
 ``INTERRUPT_ENABLE``, set when a hit is written to    (Wapiti-TSE interface
 an index bank                                         specification, section 6.2)
+``REPLAY``, bit 4 of ``INTERRUPT_STATUS`` and         change request of release 1.3      10.8
+``INTERRUPT_ENABLE``, set by each replay that         (Wapiti-TSE interface
+``REPLAY_COUNT`` counts, and ``ID`` 0x5453_4502,      specification, section 6.2), so
+made in the metal layers from spare cells             that software sees replays as
+                                                      they happen and can tell the
+                                                      metal revision from release 1.2
 ===================================================== ================================== =========
 
 2 Units
@@ -1127,6 +1133,90 @@ every spare flop on a chain, and the largest Manhattan distance from any row
 site to the nearest cluster centre. That distance is computed exactly, from
 the row ends and the crossings of the clusters' distance functions along each
 row.
+
+10.8 Metal revision of release 1.3
+----------------------------------
+
+Release 1.3 adds the ``REPLAY`` interrupt source and the new ``ID`` of the
+Wapiti-TSE interface specification, section 6.2, to the routed top of release
+1.2 in the metal layers alone. Every cell, tap and filler keeps its master
+and its place, and only wires and vias on met1 to met3 change. The RTL, model
+and bench changes are patches that make applies to a copy of the sources, so
+the base design of release 1.2 is built unchanged and the revision is made on
+its database.
+
+The patch is found by comparing the synthesized netlists of the base and the
+patched RTL. Every register input whose function changes is rebuilt over nets
+of the routed top, and every substitution is proved by a solver. The patch
+then reads no net whose release 1.2 wiring has a shape on via3 or above, since
+rerouting such a net would change those masks. A read of one takes an equal
+net of its buffer tree or the input of its inverter, and a changed register
+input on one moves up through its buffer. Three nets were avoided in this
+way. The patch is mapped onto the spare gate masters alone by synthesis, and
+each gate takes the nearest free spare of its kind within the reach, where
+the wire from a base driver weaker than the design's flop counts four times
+(drive 1) or eight times (drive 0). The two new registers take the spare flops
+of cluster 41, which are leaves of the free-running ``clk`` tree beside the
+register block, as the RTL's registers are. Their ``RESET_B`` joins the
+nearest leaf of the register block's reset tree, and they stay on their scan
+chains.
+
+The patch uses the spare cells listed below.
+
+=========== ======= ============================================================
+Kind        Count   Use
+=========== ======= ============================================================
+flop        2       ``interrupt_enable_q[4]`` and ``interrupt_status_q[4]``
+nand2       13      status set and clear, read data, interrupt
+inv         6       complements, among them the ``ID`` read select
+mux2        1       enable write
+sum         22      in clusters 0 (8), 41 (11), 36 (2) and 37 (1)
+=========== ======= ============================================================
+
+Four base pins move to the patch: ``D`` of ``interrupt_q`` and of
+``read_data_hold_q[1]``, and ``A`` of the buffers ahead of
+``read_data_hold_q[0]`` and ``read_data_hold_q[4]``. The mapping table of the
+build (``build/tse_top_eco/reports/eco_mapping.rpt``) lists each gate with
+its spare cell, its cluster and its nets.
+
+The sign-off goals of the revision were set from this patch before its first
+sign-off run. No cell is added, removed, moved or resized. Each new net,
+each base net that gains or loses a pin and each tie net that loses a load
+is routed again, and no other net.
+
+==================== ===== ===================================================
+Goal                 Bound Derivation
+==================== ===== ===================================================
+``cells_added``      0     a metal-only change
+``cells_removed``    0     a metal-only change
+``cells_moved``      0     a metal-only change
+``cells_resized``    0     a metal-only change
+``nets_rerouted``    40    20 new nets, one for each spare gate's output, 15
+                           base nets that the patch reads (among them the 4
+                           that lose a moved pin, the reset leaf and the two
+                           spare flops' outputs) and 5 tie nets that lose a
+                           load
+==================== ===== ===================================================
+
+The clusters that the patch used keep the cells listed below. The other 44
+clusters keep their full mix.
+
+======= ======= ======= ===== ===== ===== ===== ===== ===== =====
+Cluster x (um)  y (um)  nand2 nor2  inv   mux2  a21oi o21ai flop
+======= ======= ======= ===== ===== ===== ===== ===== ===== =====
+0       1009.7  229.8   0     2     0     1     1     1     2
+36      1052.0  469.2   3     2     3     1     1     1     2
+37      868.7   145.5   4     2     3     1     1     1     0
+41      1009.9  314.2   0     2     0     0     1     1     0
+all 48                  227   96    138   47    48    48    34
+======= ======= ======= ===== ===== ===== ===== ===== ===== =====
+
+Every cluster keeps its buffer and its tie cell. The farthest row site from
+a cluster with its full mix now lies 462.2 um away, at 875.9 um, 216.2 um
+beside the register block, beyond the reach of 310 um. A further change there
+takes its NAND2 and inverters from clusters 36 and 37, or reaches farther
+clusters through a spare buffer. The floorplan check reports these figures
+from the final layout, and lists the reach of what is left as a miss.
 
 11 Power
 ========
