@@ -7,9 +7,11 @@ set -u
 cd "$(dirname "$0")/.."
 
 # A file list other than tb/bench.f may be given, such as a broken copy
-# or the routed netlists, and a log folder of its own
+# or the routed netlists, a log folder of its own, and the reset check
+# bench of a patched copy of the sources
 files=${1:-tb/bench.f}
 log_dir=${2:-build/four_state}
+check_bench=${3:-tb/tse_reset_check_tb.sv}
 mkdir -p "$log_dir"
 
 if ! command -v poppy > /dev/null; then
@@ -30,7 +32,7 @@ for start in four-state random:1 random:2 random:3; do
   else
     options=(--two-state="$start" --two-state-module tse_top)
   fi
-  poppy sim -f "$files" tb/tse_reset_check_tb.sv --top tse_reset_check_tb --seed 1 --no-assert "${options[@]}" > "$log" 2>&1
+  poppy sim -f "$files" "$check_bench" --top tse_reset_check_tb --seed 1 --no-assert "${options[@]}" > "$log" 2>&1
   status=$?
   if [ $status -eq 0 ] && grep -q "^RESET CHECK PASS" "$log" && ! grep -q "RESET CHECK FAIL\|ERROR" "$log"; then
     echo "four_state: $start: pass"
