@@ -1,7 +1,7 @@
 diff --git a/tb/tse_reference_model.sv b/tb/tse_reference_model.sv
 --- a/tb/tse_reference_model.sv
 +++ b/tb/tse_reference_model.sv
-@@ -205,11 +205,12 @@
+@@ -205,11 +205,12 @@ package tse_reference_model;
    // Interrupt registers
    // ----------------------------------------------------------------------
  
@@ -15,7 +15,7 @@ diff --git a/tb/tse_reference_model.sv b/tb/tse_reference_model.sv
  
    typedef bit [INTERRUPT_BITS-1:0] interrupt_t;
  
-@@ -284,12 +285,14 @@
+@@ -284,12 +285,14 @@ package tse_reference_model;
    endfunction
  
    // Events of a whole search. HIT comes with the first hit written to an
@@ -31,10 +31,22 @@ diff --git a/tb/tse_reference_model.sv b/tb/tse_reference_model.sv
      events[INTERRUPT_BANK0_FULL] = result.hits.size() >= BANK_ENTRIES;
      events[INTERRUPT_BANK1_FULL] = result.hits.size() >= 2 * BANK_ENTRIES;
      return events;
+diff --git a/tb/tse_reset_check_tb.sv b/tb/tse_reset_check_tb.sv
+--- a/tb/tse_reset_check_tb.sv
++++ b/tb/tse_reset_check_tb.sv
+@@ -149,7 +149,7 @@ module tse_reset_check_tb;
+     reg_request = 1;
+     reading     = 1;
+     repeat (40) @(posedge host_clk);
+-    if (reg_acknowledge !== 1'b1 || reg_read_data !== 32'h5453_4501) begin
++    if (reg_acknowledge !== 1'b1 || reg_read_data !== 32'h5453_4502) begin
+       faults++;
+       $error("read of ID after reset: acknowledge %b data %h", reg_acknowledge, reg_read_data);
+     end
 diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
 --- a/tb/tse_top_tb.sv
 +++ b/tb/tse_top_tb.sv
-@@ -29,7 +29,7 @@
+@@ -29,7 +29,7 @@ module tse_top_tb;
    localparam bit [15:0] INDEX_BASE               = 16'h1000;
    localparam bit [15:0] TABLE_BASE               = 16'h2000;
  
@@ -43,7 +55,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
  
    localparam int        STATUS_RUNNING           = 0;
    localparam int        STATUS_DONE              = 1;
-@@ -454,7 +454,7 @@
+@@ -454,7 +454,7 @@ module tse_top_tb;
        write_register(START_SEGMENT_ADDRESS, {8'd0, search_segment});
        write_register(SEGMENT_COUNT_ADDRESS, search_count);
        write_register(START_STATE_ADDRESS, search_state);
@@ -52,7 +64,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
        link.clear_record();
        write_register(CONTROL_ADDRESS, 32'h1);
        read_register(STATUS_ADDRESS, status);
-@@ -507,18 +507,22 @@
+@@ -507,18 +507,22 @@ module tse_top_tb;
        consumed += BANK_ENTRIES;
      endtask
  
@@ -80,7 +92,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
        forever begin
          host.wait_interrupt(limit, seen);
          if (!seen) begin
-@@ -529,7 +533,7 @@
+@@ -529,7 +533,7 @@ module tse_top_tb;
            fail($sformatf("reg_interrupt high while INTERRUPT_STATUS is %s", hex(status)));
          end
          if (status[31:INTERRUPT_BITS] != 0) begin
@@ -89,7 +101,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
          end
          if (release_banks) begin
            bank = (consumed / BANK_ENTRIES) % 2;
-@@ -551,18 +555,42 @@
+@@ -551,18 +555,42 @@ module tse_top_tb;
              fail($sformatf("INTERRUPT_STATUS %s at DONE of a search with %0d hits, HIT %0d before it",
                             hex(status), expected.hits.size(), model_interrupt_status[INTERRUPT_HIT]));
            end
@@ -134,7 +146,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
        end
        check_search_end();
      endtask
-@@ -1174,7 +1202,7 @@
+@@ -1174,7 +1202,7 @@ module tse_top_tb;
        write_register(START_STATE_ADDRESS, 32'hFFFF_FFFF);
        expect_register(START_STATE_ADDRESS, 32'hFFFF_FFFF, "START_STATE width");
        write_register(INTERRUPT_ENABLE_ADDRESS, 32'hFFFF_FFFF);
@@ -143,7 +155,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
        write_register(START_SEGMENT_ADDRESS, 32'h5A12_3456);
        write_register(SEGMENT_COUNT_ADDRESS, 32'hA5AB_CDEF);
        write_register(START_STATE_ADDRESS, 32'h89AB_CDEF);
-@@ -1341,10 +1369,10 @@
+@@ -1341,10 +1369,10 @@ module tse_top_tb;
          fail("reg_interrupt high with INTERRUPT_ENABLE 0");
        end
        model_interrupt_status = interrupt_status_step(model_interrupt_status, search_interrupt_events(expected), '0);
@@ -156,7 +168,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
        write_register(INTERRUPT_ENABLE_ADDRESS, 32'h3);
        host.wait_cycles(10);
        if (reg_interrupt !== 1'b0) begin
-@@ -1360,7 +1388,7 @@
+@@ -1360,7 +1388,7 @@ module tse_top_tb;
        if (reg_interrupt !== 1'b0) begin
          fail("reg_interrupt high after DONE was cleared");
        end
@@ -165,7 +177,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
  
        // HIT of the earlier searches, set and cleared in the same way
        write_register(INTERRUPT_ENABLE_ADDRESS, 32'h8);
-@@ -1373,7 +1401,28 @@
+@@ -1373,7 +1401,28 @@ module tse_top_tb;
        if (reg_interrupt !== 1'b0) begin
          fail("reg_interrupt high after HIT was cleared");
        end
@@ -195,7 +207,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
        write_register(INTERRUPT_ENABLE_ADDRESS, 32'h0);
        consumed = 0;
        check_search_end();
-@@ -1476,7 +1525,7 @@
+@@ -1476,7 +1525,7 @@ module tse_top_tb;
            case (first_address)
              START_SEGMENT_ADDRESS:    write_register(first_address, 32'($urandom_range(1, 24'hFFFFFF)));
              SEGMENT_COUNT_ADDRESS:    write_register(first_address, 32'($urandom_range(1, 24'hFFFFFF)));
@@ -204,7 +216,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
            endcase
            read_register(first_address, value_before);
            host.wait_cycles($urandom_range(2));
-@@ -1635,7 +1684,7 @@
+@@ -1635,7 +1684,7 @@ module tse_top_tb;
          expect_register(START_SEGMENT_ADDRESS, {8'd0, model_start_segment}, "START_SEGMENT after host_rst_n");
          expect_register(SEGMENT_COUNT_ADDRESS, {8'd0, model_segment_count}, "SEGMENT_COUNT after host_rst_n");
          expect_register(START_STATE_ADDRESS, model_start_state, "START_STATE after host_rst_n");
@@ -213,7 +225,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
          service_search();
        end
      endtask
-@@ -1754,9 +1803,9 @@
+@@ -1754,9 +1803,9 @@ module tse_top_tb;
        end
        read_register(INTERRUPT_STATUS_ADDRESS, status);
        model_interrupt_status = interrupt_status_step(model_interrupt_status, search_interrupt_events(expected), '0);
@@ -225,7 +237,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
        end
        write_register(INTERRUPT_STATUS_ADDRESS, 32'h4);
        consumed = 0;
-@@ -2357,7 +2406,12 @@
+@@ -2357,7 +2406,12 @@ module tse_top_tb;
          link.first_beat_delay = $urandom_range(30);
          host.idle_spread      = $urandom_range(3);
          release_delay         = $urandom_range(300);
@@ -239,7 +251,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
          run_search(first, segments, state);
          hits    += expected.hits.size();
          replays += expected.replays;
-@@ -2386,6 +2440,24 @@
+@@ -2386,6 +2440,24 @@ module tse_top_tb;
        end
      endfunction
  
@@ -264,7 +276,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
      // A transfer with the time at which the request rose and the time at
      // which its acknowledge rose. Writes are mirrored.
      static task automatic timed_transfer(input bit write, input bit [15:0] address, input bit [31:0] data,
-@@ -2470,8 +2542,8 @@
+@@ -2470,8 +2542,8 @@ module tse_top_tb;
  
      static task automatic expect_interrupt_registers(input string what);
        void'(keep_assignments(0));
@@ -275,7 +287,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
      endtask
  
      // Register behaviour of HIT, and the pin from its event and the host's
-@@ -2492,49 +2564,67 @@
+@@ -2492,49 +2564,67 @@ module tse_top_tb;
        // Reset values and widths
        expect_interrupt_registers("after reset");
        write_register(INTERRUPT_ENABLE_ADDRESS, 32'hFFFF_FFFF);
@@ -356,7 +368,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
  
        // START leaves HIT clear until the first hit is written; the reads
        // that last show HIT clear and first show it set bound its write
-@@ -2577,7 +2667,7 @@
+@@ -2577,7 +2667,7 @@ module tse_top_tb;
        end
        model_interrupt_status = interrupt_status_step(model_interrupt_status, search_interrupt_events(expected), '0);
        expect_interrupt_registers("after a search with one hit");
@@ -365,7 +377,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
        expect_interrupt_registers("after clearing every bit");
        interrupt_recording = 0;
      endtask
-@@ -2605,8 +2695,8 @@
+@@ -2605,8 +2695,8 @@ module tse_top_tb;
        write_register(START_SEGMENT_ADDRESS, 32'd1400);
        write_register(SEGMENT_COUNT_ADDRESS, 32'd24);
        write_register(START_STATE_ADDRESS, 32'h0);
@@ -376,7 +388,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
        link.first_beat_delay = delay;
        link.clear_record();
        do begin
-@@ -2674,7 +2764,7 @@
+@@ -2674,7 +2764,7 @@ module tse_top_tb;
        write_register(START_SEGMENT_ADDRESS, 32'd1400);
        write_register(SEGMENT_COUNT_ADDRESS, 32'd24);
        write_register(START_STATE_ADDRESS, 32'h0);
@@ -385,7 +397,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
        link.clear_record();
        do begin
          host.align();
-@@ -2756,13 +2846,13 @@
+@@ -2756,13 +2846,13 @@ module tse_top_tb;
            fail($sformatf("reg_interrupt not raised by an enable write near the 512th write (delay %0d)", delay));
          end
        end
@@ -401,7 +413,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
      static task automatic test_hit_resets();
        bit [15:0]  first_address;
        bit [15:0]  second_address;
-@@ -2777,27 +2867,23 @@
+@@ -2777,27 +2867,23 @@ module tse_top_tb;
        void'(keep_assignments(0));
        interrupt_recording = 1;
  
@@ -438,7 +450,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
          end
  
          // Reset at a random point of a host_clk cycle
-@@ -2808,15 +2894,15 @@
+@@ -2808,15 +2894,15 @@ module tse_top_tb;
          pulse_resets(clock_reset, host_reset);
          rise_time = $realtime;
          read_register(first_address, data);
@@ -459,7 +471,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
                          "second read after a reset");
          host.wait_cycles(8);
  
-@@ -2834,8 +2920,8 @@
+@@ -2834,8 +2920,8 @@ module tse_top_tb;
            end else begin
              edges += (interrupt_times[i] > rise_time);
              if (interrupt_values[i] ? edges <= 3 : edges >= 7) begin
@@ -470,7 +482,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
              end
            end
          end
-@@ -2939,7 +3025,7 @@
+@@ -2939,7 +3025,7 @@ module tse_top_tb;
        saved_period = host_period;
        lock_host_clock(clk_period);
        load_config(hit_config());
@@ -479,7 +491,7 @@ diff --git a/tb/tse_top_tb.sv b/tb/tse_top_tb.sv
        search_interrupt_enable = 4'h4;
  
        shortest    = 0;
-@@ -2982,11 +3068,461 @@
+@@ -2982,11 +3068,461 @@ module tse_top_tb;
        lock_host_clock(saved_period);
      endtask
  

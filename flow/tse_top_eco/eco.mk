@@ -152,12 +152,12 @@ FOUR_STATE_ECO := $(BUILD)/four_state_eco
 
 .PHONY: four-state-eco check-floorplan-tse_top_eco idle-power-tse_top_eco
 
-four-state-eco: $(ECO_BUILD)/7_finish.stamp $(call stage_file,tse_engine,finish).stamp
+four-state-eco: $(ECO_BUILD)/7_finish.stamp $(call stage_file,tse_engine,finish).stamp eco-source
 	@mkdir -p $(FOUR_STATE_ECO)
 	@printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
 	    $(wildcard tb/models/*.sv) $(call stage_file,tse_engine,finish).v $(ECO_BUILD)/7_finish.v \
 	    > $(FOUR_STATE_ECO)/netlist.f
-	bash tools/four_state.sh $(FOUR_STATE_ECO)/netlist.f $(FOUR_STATE_ECO)
+	bash tools/four_state.sh $(FOUR_STATE_ECO)/netlist.f $(FOUR_STATE_ECO) $(ECO_BUILD)/src/tb/tse_reset_check_tb.sv
 
 # The floorplan, scan and spare targets on the final ECO layout, with the
 # spares in use and the inventory that is left
@@ -239,13 +239,12 @@ ci: ci-signoff-tse_top_eco early-synth-tse_top_eco
 # and a closer view of the change
 runs/tse_top_eco_layout.png runs/tse_top_eco_cells.png &: $(ECO_BUILD)/7_finish.stamp flow/tse_top_eco/picture.tcl \
         flow/tse_top_eco/picture.py
-	DEF=$(ECO_BUILD)/7_finish.def LEFS="$(PICTURE_LEFS_tse_top)" ECO_NETS=$(ECO_BUILD)/reports/eco_nets.txt \
-	    CELL_BOXES=$(ECO_BUILD)/reports/picture_cells.txt NET_BOXES=$(ECO_BUILD)/reports/picture_wires.txt \
+	DEF=$(ECO_BUILD)/7_finish.def LEFS="$(PICTURE_LEFS_tse_top)" CELL_BOXES=$(ECO_BUILD)/reports/picture_cells.txt \
 	    openroad -exit -no_splash flow/tse_top_eco/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1 || \
 	    { tail -n 20 $(ECO_BUILD)/logs/picture.log; false; }
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/tse_top_eco/picture.py $(ECO_BUILD)/7_finish.gds \
 	    $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp $(ECO_BUILD)/reports/picture_cells.txt \
-	    $(ECO_BUILD)/reports/picture_wires.txt runs/tse_top_eco_layout.png runs/tse_top_eco_cells.png \
+	    $(ECO_BUILD)/7_finish.def $(ECO_BUILD)/reports/eco_nets.txt runs/tse_top_eco_layout.png runs/tse_top_eco_cells.png \
 	    >> $(ECO_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/picture.log; false; }
 
 .PHONY: picture-tse_top_eco
