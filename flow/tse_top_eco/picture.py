@@ -2,12 +2,13 @@
 # picture.py            Spares in use and rerouted nets on the ECO top
 # ----------------------------------------------------------------------
 
+import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-gds, lyp, cell_file, net_file, whole_png, close_png = sys.argv[1:7]
+gds, lyp, cell_file, def_file, net_file, whole_png, close_png = sys.argv[1:8]
 
 layout = db.Layout()
 layout.read(gds)
@@ -23,9 +24,38 @@ def read_boxes(path, layer):
     return boxes
 
 
+# The wire segments of the rerouted nets, from their routing in the DEF
+WIDTHS = {"met1": 0.14, "met2": 0.14, "met3": 0.3}
+
+
+def read_wires(path, names, layer):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    wires = []
+    for entry in re.finditer(r"\n\s*- (\S+) (.*?);", nets, re.S):
+        if entry.group(1) not in names:
+            continue
+        names.discard(entry.group(1))
+        for segment in re.finditer(r"(met[1-3]) \( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)", entry.group(2)):
+            layer_name, x0, y0, x1, y1 = segment.groups()
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            start = db.DPoint(int(x0) / units, int(y0) / units)
+            end = db.DPoint(int(x1) / units, int(y1) / units)
+            half = WIDTHS[layer_name] / 2
+            box = db.DBox(start, end).enlarged(half, half)
+            wires.append(box)
+            top.shapes(layer).insert(box)
+    if names:
+        sys.exit(f"picture: no routing in the DEF for {sorted(names)[:3]}")
+    return wires
+
+
 # Spares in use filled in red, the rerouted wires drawn in cyan
 cells = read_boxes(cell_file, layout.layer(db.LayerInfo(255, 0, "spares_used")))
-wires = read_boxes(net_file, layout.layer(db.LayerInfo(255, 2, "eco_wires")))
+wanted = {line.strip() for line in open(net_file) if line.strip()}
+wires = read_wires(def_file, wanted, layout.layer(db.LayerInfo(255, 2, "eco_wires")))
 if not cells or not wires:
     sys.exit("picture: no spare in use or no rerouted wire listed")
 around = cells[0]

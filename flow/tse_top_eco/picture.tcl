@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# picture.tcl           Spares in use and rerouted nets, for the pictures
+# picture.tcl           Boxes of the spares in use, for the pictures
 # ----------------------------------------------------------------------
 
 foreach lef $::env(LEFS) {
@@ -36,23 +36,4 @@ foreach inst [$block getInsts] {
         puts $channel [join [microns [$inst getBBox]] " "]
     }
 }
-close $channel
-
-# Every wire and via shape of the rerouted nets
-set channel [open $::env(NET_BOXES) w]
-set shape  [odb::dbShape]
-set shapes [odb::dbWireShapeItr]
-foreach name [split [string trim [read [set list [open $::env(ECO_NETS)]]]] \n] {
-    set net [$block findNet [string trim $name]]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-        error "picture: no wiring for $name"
-    }
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-        if {![$shape isVia]} {
-            puts $channel [join [microns [$shape getBox]] " "]
-        }
-    }
-}
-close $list
 close $channel
