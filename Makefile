@@ -613,7 +613,8 @@ SIGNOFF_CHECKS += mutant-proofs
 
 # A hardened block signs off before the level that places it. The levels'
 # own checks join SIGNOFF_CHECKS in their make fragments. The hand-off
-# documents are written last, from the reports of the checks.
+# documents are written from the reports of the checks, and a revision's
+# fragment adds its own checks and documents after them (SIGNOFF_LAST).
 define signoff_rule
 signoff-$(1): $(1) $(foreach sub,$(SUBBLOCKS_$(1)),signoff-$(sub))
 	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1)
@@ -621,7 +622,7 @@ endef
 
 $(foreach block,$(BLOCKS),$(eval $(call signoff_rule,$(block))))
 
-signoff: $(addprefix signoff-,$(BLOCKS)) $(SIGNOFF_CHECKS) $(HANDOFF_DOCS)
+signoff: $(addprefix signoff-,$(BLOCKS)) $(SIGNOFF_CHECKS) $(HANDOFF_DOCS) $(SIGNOFF_LAST)
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -211,7 +211,9 @@ mutant-proofs-eco:
 eco-checks: signoff-tse_top_eco
 	$(MAKE) -k TOP=tse_top_eco $(ECO_CHECKS) $(HANDOFF_DOCS)
 
-signoff: eco-checks
+# The revision's checks come after those of the base top, so that the
+# hand-off documents are written last, from the revision
+SIGNOFF_LAST += eco-checks
 
 # ----------------------------------------------------------------------
 # Continuous integration
