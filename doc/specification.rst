@@ -60,6 +60,11 @@ an index bank                                         specification, section 6.2
 made in the metal layers from spare cells             that software sees replays as
                                                       they happen and can tell the
                                                       metal revision from release 1.2
+the same ``REPLAY`` bit and ``ID`` taken into the     change request of release 1.3;     5.2
+base RTL (``tse_dispatcher``, ``tse_register_block``, both levels are laid out afresh
+``tse_top``), with the bench of release 1.3           for release 1.4, so the change
+                                                      leaves the metal revision for
+                                                      the RTL, as ``HIT`` did
 ===================================================== ================================== =========
 
 2 Units

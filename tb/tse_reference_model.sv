@@ -205,11 +205,12 @@ package tse_reference_model;
   // Interrupt registers
   // ----------------------------------------------------------------------
 
-  localparam int INTERRUPT_BITS       = 4;
+  localparam int INTERRUPT_BITS       = 5;
   localparam int INTERRUPT_BANK0_FULL = 0;
   localparam int INTERRUPT_BANK1_FULL = 1;
   localparam int INTERRUPT_DONE       = 2;
   localparam int INTERRUPT_HIT        = 3;
+  localparam int INTERRUPT_REPLAY     = 4;
 
   typedef bit [INTERRUPT_BITS-1:0] interrupt_t;
 
@@ -284,12 +285,14 @@ package tse_reference_model;
   endfunction
 
   // Events of a whole search. HIT comes with the first hit written to an
-  // index bank, a full flag with the 512th entry of its bank.
+  // index bank, REPLAY with the first replay that REPLAY_COUNT counts, a
+  // full flag with the 512th entry of its bank.
   function automatic interrupt_t search_interrupt_events(input search_result_t result);
     interrupt_t events;
     events                       = '0;
     events[INTERRUPT_DONE]       = 1;
     events[INTERRUPT_HIT]        = result.hits.size() != 0;
+    events[INTERRUPT_REPLAY]     = result.replays != 0;
     events[INTERRUPT_BANK0_FULL] = result.hits.size() >= BANK_ENTRIES;
     events[INTERRUPT_BANK1_FULL] = result.hits.size() >= 2 * BANK_ENTRIES;
     return events;

@@ -149,7 +149,7 @@ module tse_reset_check_tb;
     reg_request = 1;
     reading     = 1;
     repeat (40) @(posedge host_clk);
-    if (reg_acknowledge !== 1'b1 || reg_read_data !== 32'h5453_4501) begin
+    if (reg_acknowledge !== 1'b1 || reg_read_data !== 32'h5453_4502) begin
       faults++;
       $error("read of ID after reset: acknowledge %b data %h", reg_acknowledge, reg_read_data);
     end

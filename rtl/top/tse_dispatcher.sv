@@ -24,6 +24,7 @@ module tse_dispatcher (
   output logic [1:0]       event_bank_full,
   output logic             event_done,
   output logic             event_hit,
+  output logic             event_replay,
   input  logic [1:0]       index_release,
 
   input  logic             memory_read_valid,
@@ -476,6 +477,7 @@ module tse_dispatcher (
   assign hit_count          = hit_count_q;
   assign segment_done_count = segment_done_count_q;
   assign replay_count       = replay_count_q;
+  assign event_replay       = count_replay && !search_start;
   assign event_done         = event_done_q;
   // A hit is written to an index bank in the cycle after its commit
   assign event_hit          = hit_committed_q;

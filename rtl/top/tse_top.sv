@@ -94,6 +94,7 @@ module tse_top (
   logic [1:0]  event_bank_full;
   logic        event_done;
   logic        event_hit;
+  logic        event_replay;
 
   tse_register_block u_register_block (
     .host_clk             (host_clk),
@@ -135,6 +136,7 @@ module tse_top (
     .event_bank_full      (event_bank_full),
     .event_done           (event_done),
     .event_hit            (event_hit),
+    .event_replay         (event_replay),
     .bist_mode            (test_bist_mode)
   );
 
@@ -284,6 +286,7 @@ module tse_top (
     .event_bank_full      (event_bank_full),
     .event_done           (event_done),
     .event_hit            (event_hit),
+    .event_replay         (event_replay),
     .index_release        (index_release),
     .memory_read_valid    (memory_read_valid),
     .memory_read_select   (memory_read_select),
