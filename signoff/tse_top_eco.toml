@@ -1,198 +1,0 @@
-# ----------------------------------------------------------------------
-# tse_top_eco.toml      Sign-off of the release 1.3 top
-# ----------------------------------------------------------------------
-
-# The top after the metal-only REPLAY and ID change on the routed release
-# 1.2 top, with the top's limits and feed points. Everything but the
-# design, the files, the [frozen] table and the goals is as in the top's
-# own configuration.
-include  = ["signoff/tse_top.limits.toml", "signoff/tse_top.power.toml"]
-design   = "designs/tse_top_eco.json"
-patience = 3
-
-[vars]
-eco_build      = "build/tse_top_eco"
-start_build    = "build/tse_top"
-engine_views   = "build/tse_engine/views"
-engine_signoff = "build/signoff/tse_engine"
-
-# The netlist of the patched RTL, whose cones the ECO built from spares
-[files]
-synth = "$eco_build/synth/tse_top.v"
-def   = "$eco_build/7_finish.def"
-gds   = "$eco_build/7_finish.gds"
-
-# ----------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------
-
-# The routed release 1.2 top is the start. Every cell stays in its place,
-# fill included, and only wires and vias on met1 to met3 change.
-[frozen]
-start  = "$start_build/7_finish.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["via3", "met4", "via4", "met5"]
-
-# Bounds of the design specification, section 10.8, set from the patch
-# before the first sign-off run of the revision
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 40
-
-# ----------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/tse_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/tse_top.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/tse_top.sdc"]
-
-# ----------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------
-
-# The SRAMs are read through the run-time copies of their views, with
-# antenna values on the inputs and without the 0.04 ns pin limit. Only a
-# typical view exists, so it stands in at every corner.
-[[macro]]
-name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef   = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-gds   = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
-lib   = { slow = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", typical = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
-
-[[macro]]
-name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef   = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-gds   = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
-lib   = { slow = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", typical = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", fast = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
-
-# The engine is hardened by its own flow and placed four times. Its own
-# sign-off, in which drc and lvs passed on the same GDS, vouches for its
-# inside.
-[[macro]]
-name   = "tse_engine"
-lef    = "$engine_views/tse_engine.lef"
-gds    = "$engine_views/tse_engine.gds"
-lib    = { slow = "$engine_views/tse_engine_ss_100C_1v60.lib", typical = "$engine_views/tse_engine_tt_025C_1v80.lib", fast = "$engine_views/tse_engine_ff_n40C_1v95.lib" }
-report = "$engine_signoff/report.json"
-
-# ----------------------------------------------------------------------
-# Timing
-# ----------------------------------------------------------------------
-
-# Scan and BIST ports: the tester's timing, a sixth of the main clock,
-# since their registers lie anywhere on the die
-[[timing.port]]
-name      = "test_*"
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-driver    = "sky130_fd_sc_hd__buf_2"
-load_ff   = 20
-
-# In scan shift the link and the register port keep their functional
-# budgets, now against the 40 ns shift clocks.
-[[timing.port]]
-name      = "trace_*"
-modes     = ["shift"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.4]
-driver    = "sky130_fd_sc_hd__buf_2"
-load_ff   = 20
-
-[[timing.port]]
-name      = "reg_*"
-modes     = ["shift"]
-input_ns  = [0.0, 8.0]
-output_ns = [0.0, 8.0]
-driver    = "sky130_fd_sc_hd__buf_2"
-load_ff   = 20
-
-[[timing.macro_pin]]
-name   = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
-reason = "the SRAM Liberty limits these pins to 0.04 ns, the last index of its own tables, which no cell meets. Sign-off holds them to the SDC's 1.0 ns, and the project's SRAM slew check holds every SRAM input to the tighter bound that the SDC sets for them"
-
-# ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-
-[[inserted]]
-hold   = { test_scan_enable = 0 }
-ports  = ["test_scan_in", "test_scan_out"]
-stage  = "layout"
-reason = "the flops become scan flops after the floorplan and are stitched into eight top chains after placement"
-
-# ----------------------------------------------------------------------
-# Clock crossings
-# ----------------------------------------------------------------------
-
-# Both reset pins are asserted asynchronously and released through a
-# two-stage synchronizer in each domain they clear. In test mode the
-# synchronizers pass the pin, which the shift mode's entry below covers.
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "host_rst_n"]
-modes  = ["func", "bist"]
-reason = "reset pins, released through the synchronizers of each domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "host_rst_n"]
-modes  = ["shift"]
-reason = "in scan shift every synchronizer output and engine reset leaf selects the reset pin, which the tester holds high"
-
-# The register request crosses from host_clk to clk, and done and the
-# interrupt back, each through a two-flop synchronizer.
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_register_block.host_request_q", "u_register_block.done_q", "u_register_block.interrupt_q"]
-reason = "four-phase register handshake and level interrupt, one bit each"
-
-# Each domain's released reset reaches the other side of the handshake
-# through a two-flop synchronizer on that side's clock, and clears its
-# stages at an edge.
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reset_synchronizer.stage2_q", "u_register_block.u_host_reset_synchronizer.stage2_q"]
-reason = "the handshake reset of the domain not in reset, asserted through that domain's own synchronizer"
-
-# Address, write data and read data are held from the request until done
-# returns, and are taken only after the synchronized strobe.
-[[crossing]]
-scheme = "qualified"
-from   = ["u_register_block.host_write_q", "u_register_block.host_address_q", "u_register_block.host_data_q", "u_register_block.read_data_hold_q"]
-reason = "register access held stable while its request or done crosses"
-
-# ----------------------------------------------------------------------
-# Faults
-# ----------------------------------------------------------------------
-
-# A stuck bit in one macro's model must turn the passing BIST run to fail.
-[[fault]]
-patch = "tests/faults/sram_stuck_bit.patch"
-fails = "bench"
