@@ -77,12 +77,3 @@ equiv_run = rm -rf $(4) && mkdir -p $(4)/in && \
     sed -e "/^\#/d; s|@LIBS@|$(call quoted_list,$(5))|" tools/eqcheck/$(1).yaml > $(4)/job.yaml && \
     cd $$(realpath $(4)) && { $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
     tail -n 5 equiv.log; exit $$status; }
-
-# ----------------------------------------------------------------------
-# Spare mapping
-# ----------------------------------------------------------------------
-
-# A patch module mapped onto the gate masters of the spare clusters alone.
-# $(1) Verilog, $(2) module, $(3) mapped netlist, $(4) masters
-spare_map_run = SPARE_SOURCE=$(1) SPARE_TOP=$(2) SPARE_OUT=$(3) SPARE_MASTERS="$(strip $(4))" THREADS=$(THREADS) \
-                $(SYNTH) tools/spare_map.tcl > $(dir $(3))spare_map.log 2>&1
