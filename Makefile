@@ -4,7 +4,14 @@
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
-BUILD       ?= build
+
+# Speed grade. make GRADE=100 builds and signs off the 100 MHz grade in a
+# build folder of its own, from its own design descriptions
+# (designs/LEVEL_100.json) and sign-off configurations
+# (signoff/LEVEL_100.toml). Without GRADE, the main design is built.
+GRADE       ?=
+GRADE_TAG   := $(if $(GRADE),_$(GRADE))
+BUILD       ?= build$(if $(GRADE),/grade$(GRADE))
 BLOCKS      := tse_engine tse_top
 CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
@@ -24,8 +31,8 @@ all: views
 
 # Each level's RTL, bench and constraints are listed once, in its design
 # description, which sign-off reads as well.
-DESIGN_tse_engine ?= designs/tse_engine.json
-DESIGN_tse_top    ?= designs/tse_top.json
+DESIGN_tse_engine ?= designs/tse_engine$(GRADE_TAG).json
+DESIGN_tse_top    ?= designs/tse_top$(GRADE_TAG).json
 
 design_field = $(shell python3 -c 'import json, sys; \
     d = json.load(open(sys.argv[1])); \
@@ -33,6 +40,17 @@ design_field = $(shell python3 -c 'import json, sys; \
     print(" ".join(d) if isinstance(d, list) else d)' $(1) $(2) 2>/dev/null)
 
 rtl_files   = $(call design_field,$(DESIGN_$(1)),files)
+
+# The main period, clk's in the top's design description. It is the one
+# setting that both levels' constraints, the benches and the own checks
+# take the period from, as CLK_PERIOD, which the sign-off configurations
+# set for their modes too. Both levels' descriptions must agree.
+main_period = $(shell python3 -c 'import json, sys; \
+    print(*[c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"])' $(1) 2>/dev/null)
+export CLK_PERIOD := $(call main_period,$(DESIGN_tse_top))
+ifneq ($(CLK_PERIOD),$(call main_period,$(DESIGN_tse_engine)))
+$(error clk is $(CLK_PERIOD) ns in $(DESIGN_tse_top) and $(call main_period,$(DESIGN_tse_engine)) ns in $(DESIGN_tse_engine))
+endif
 
 # The top that the top's own checks and the hand-off documents take. A
 # later ECO of the top names its own, whose checks then write to folders
@@ -56,7 +74,7 @@ block_views = $(foreach sub,$(SUBBLOCKS_$(1)),$(BUILD)/$(sub)/views/$(sub).lef \
 # $(1) stamp, $(2) inputs, $(3) recipe
 define hashed
 	@mkdir -p $(dir $(1)) && \
-	hash=$$({ echo "$(TOOL_VERSIONS) $(THREADS)"; sha256sum $(sort $(2)); } | sha256sum | cut -c1-64); \
+	hash=$$({ echo "$(TOOL_VERSIONS) $(THREADS) $(CLK_PERIOD)"; sha256sum $(sort $(2)); } | sha256sum | cut -c1-64); \
 	if [[ -f $(1) && "$$(cat $(1))" == "$$hash" ]]; then \
 	    echo "$(notdir $(basename $(1))): inputs unchanged"; \
 	else \
@@ -98,7 +116,7 @@ bench:
 	    $(call design_field,$(BENCH_DESIGN),files) $(call design_field,$(BENCH_DESIGN),bench.files) \
 	    > $(BENCH_OUT)/files.f
 	@python3 -c 'import json, sys; \
-	    [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(BENCH_DESIGN) \
+	    [print(run, "+period_ns=$(CLK_PERIOD)") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(BENCH_DESIGN) \
 	    > $(BENCH_OUT)/runs.txt
 	@failed=0; index=0; \
 	while read -r plusargs; do \
@@ -289,7 +307,7 @@ equiv-$(1): $(call stage_file,$(1),place).stamp
 	    $(EQUIV_LIBS_$(1)),$(SUBBLOCKS_$(1)),$(SCAN_OUTPUTS_$(1)))
 
 early-$(1): $(call stage_file,$(1),place).stamp
-	signoff run signoff/$(1).toml --early $(call stage_file,$(1),place).def --out $(BUILD)/signoff-$(1)-early
+	signoff run signoff/$(1)$(GRADE_TAG).toml --early $(call stage_file,$(1),place).def --out $(BUILD)/signoff-$(1)-early
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call equiv_rule,$(block))))
@@ -362,9 +380,10 @@ bist-gates: $(call stage_file,tse_engine,finish).stamp $(call stage_file,$(TOP),
 	for run in pass= $(BIST_FAULTS) rerun=; do \
 	    name=$${run%%=*}; fault=$${run#*=}; log=$(BIST_BUILD)/$$name.log; \
 	    if [[ $$name == rerun ]]; then \
-	        files=$(BIST_BUILD)/rerun.f; top=bist_rerun_tb; plusargs=; \
+	        files=$(BIST_BUILD)/rerun.f; top=bist_rerun_tb; plusargs=+period_ns=$(CLK_PERIOD); \
 	    else \
-	        files=$(BIST_BUILD)/bench.f; top=bist_result_tb; plusargs="+test=bist$${fault:+ +sram_fault=$$fault}"; \
+	        files=$(BIST_BUILD)/bench.f; top=bist_result_tb; \
+	        plusargs="+test=bist$${fault:+ +sram_fault=$$fault} +period_ns=$(CLK_PERIOD)"; \
 	    fi; \
 	    if $(call sim_run,$$files,$$top,1,$$plusargs,$$log) && $(call sim_passed,$$log); then \
 	        echo "pass  $$name  $$(grep -E '^(FIGURE|BIST) ' $$log | paste -sd ' ')"; \
@@ -435,7 +454,7 @@ idle-power-$(1): $(BUILD)/$(1)/views.stamp $(foreach sub,$(SUBBLOCKS_$(1)),$(BUI
 	    $(IDLE_NETLISTS_$(1)) $(IDLE_BENCH_$(1)) > $(IDLE_BUILD)/$(1)/files.f
 	@for window in idle load; do \
 	    log=$(IDLE_BUILD)/$(1)/$$$$window.log; rm -f $(IDLE_BUILD)/$(1)/$$$$window.vcd; \
-	    if ! { $$(call sim_run,$(IDLE_BUILD)/$(1)/files.f,$(IDLE_TOP_$(1)),1,$(IDLE_PLUSARGS_$(1)) +window=$$$$window \
+	    if ! { $$(call sim_run,$(IDLE_BUILD)/$(1)/files.f,$(IDLE_TOP_$(1)),1,$(IDLE_PLUSARGS_$(1)) +window=$$$$window +period_ns=$(CLK_PERIOD) \
 	        +vcd=$(IDLE_BUILD)/$(1)/$$$$window.vcd,$$$$log) && grep "^WINDOW $$$$window " $$$$log; }; then \
 	        tail -n 20 $$$$log; exit 1; \
 	    fi; \
@@ -594,7 +613,7 @@ SIGNOFF_CHECKS += sram-slew
 # The lemmas that some proofs assume are proved first, on one copy of their
 # own scope (tests/mutants/scopes.toml).
 MUTANT_CSV     ?= $(BUILD)/signoff/tse_top/mutants/mutants.csv
-MUTANT_DESIGN  ?= designs/tse_top.json
+MUTANT_DESIGN  ?= $(DESIGN_tse_top)
 MUTANT_OUT     ?= $(BUILD)/mutant_proofs
 MUTANT_JOBS    ?= 6
 MUTANT_TIMEOUT ?= 1200
@@ -617,7 +636,7 @@ SIGNOFF_CHECKS += mutant-proofs
 # fragment adds its own checks and documents after them (SIGNOFF_LAST).
 define signoff_rule
 signoff-$(1): $(1) $(foreach sub,$(SUBBLOCKS_$(1)),signoff-$(sub))
-	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1)
+	signoff run signoff/$(1)$(GRADE_TAG).toml -j $(THREADS) --out $(BUILD)/signoff/$(1)
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call signoff_rule,$(block))))

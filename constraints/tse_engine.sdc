@@ -14,10 +14,18 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Clock
 # ----------------------------------------------------------------------
 
+# The main period is one setting, CLK_PERIOD from the environment, which
+# the speed grade's configurations and make GRADE=100 set, and 12 ns
+# otherwise. Everything below that follows the period is derived from it.
 # The flow also times a mode of its own, free, in which the test inputs
 # are left free, so that repair sees the scan enable tree and the shift
 # paths at the functional period.
-set period [dict get {func 12.0 shift 40.0 free 12.0} $mode]
+if {[info exists ::env(CLK_PERIOD)]} {
+    set main_period $::env(CLK_PERIOD)
+} else {
+    set main_period 12.0
+}
+set period [dict get [dict create func $main_period shift 40.0 free $main_period] $mode]
 
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.30 [get_clocks clk]
@@ -59,29 +67,44 @@ set_load 0.020 [all_outputs]
 # ----------------------------------------------------------------------
 
 # The outside has half the period at every port, counted from the mean
-# clock arrival at the engine's registers.
+# clock arrival at the engine's registers, and at least the floor of the
+# port's group below in the functional modes. Each floor is the time that
+# the routed top of release 1.3 took outside the engine's ports at 12 ns
+# (the Wapiti-TSE port budgets, section 1.1), which is wire and buffers
+# and does not shrink with the period, plus about 0.6 ns. At 12 ns half
+# the period exceeds every floor, so the floors bind only at a shorter
+# period (design specification, section 10.9).
 set outside [at_mean_arrival clk]
 set budget  [expr {$period * 0.5}]
+set floors  [dict create data_inputs 5.8 data_outputs 4.9 control_inputs 4.3 test_inputs 5.2 test_outputs 5.8]
+set budgets [dict create]
+dict for {group floor} $floors {
+    if {$mode eq "shift"} {
+        dict set budgets $group $budget
+    } else {
+        dict set budgets $group [expr {max($budget, $floor)}]
+    }
+}
 
 # Registered interfaces: sample, segment, config and hit
 set data_inputs  [get_ports {sample_* segment_* config_* hit_ready}]
 set data_outputs [get_ports {hit_valid hit_data[*] engine_pause engine_busy}]
 
-set_input_delay  {*}$outside -max $budget $data_inputs
+set_input_delay  {*}$outside -max [dict get $budgets data_inputs] $data_inputs
 set_input_delay  {*}$outside -min 0.0     $data_inputs
-set_output_delay {*}$outside -max $budget $data_outputs
+set_output_delay {*}$outside -max [dict get $budgets data_outputs] $data_outputs
 set_output_delay {*}$outside -min 0.0     $data_outputs
 
 # Root clock gate enable and the reset from the top's reset tree
 set control_inputs [get_ports {engine_clock_enable rst_n}]
 
-set_input_delay  {*}$outside -max $budget $control_inputs
+set_input_delay  {*}$outside -max [dict get $budgets control_inputs] $control_inputs
 set_input_delay  {*}$outside -min 0.0     $control_inputs
 
 # Test inputs and the scan chains
 set test_inputs [get_ports {test_mode test_scan_enable test_scan_in[*]}]
 
-set_input_delay  {*}$outside -max $budget $test_inputs
+set_input_delay  {*}$outside -max [dict get $budgets test_inputs] $test_inputs
 set_input_delay  {*}$outside -min 0.0     $test_inputs
-set_output_delay {*}$outside -max $budget [get_ports {test_scan_out[*]}]
+set_output_delay {*}$outside -max [dict get $budgets test_outputs] [get_ports {test_scan_out[*]}]
 set_output_delay {*}$outside -min 0.0     [get_ports {test_scan_out[*]}]

@@ -18,11 +18,19 @@ if {$tse_mode ni {func shift bist flow}} {
 # Clocks
 # ----------------------------------------------------------------------
 
+# The main period is one setting, CLK_PERIOD from the environment, which
+# the speed grade's configurations and make GRADE=100 set, and 12 ns
+# otherwise. The crossing and reset-pin bounds below follow it.
+if {[info exists ::env(CLK_PERIOD)]} {
+    set main_clk_period $::env(CLK_PERIOD)
+} else {
+    set main_clk_period 12.0
+}
 if {$tse_mode eq "shift"} {
     set clk_period      40.0
     set host_clk_period 40.0
 } else {
-    set clk_period      12.0
+    set clk_period      $main_clk_period
     set host_clk_period 20.0
 }
 
@@ -158,15 +166,15 @@ if {$tse_mode eq "flow"} {
 
 # The register handshake crosses through two-flop synchronizers, with
 # address, data and read data held while they cross. Each crossing path is
-# bounded by one clk period, so held data is in place before the synchronized
+# bounded by one functional clk period, so held data is in place before the synchronized
 # strobe that samples it. The host domain's reset, which the clk side of the
 # handshake samples, crosses here too.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
+set_max_delay $main_clk_period -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
 # Hold between asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]
 # Read data, done, interrupt and the clk domain's reset back to host_clk,
 # bounded as above.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
+set_max_delay $main_clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
 # Hold between asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]
 
@@ -177,6 +185,6 @@ set_input_delay -clock clk      0.0 [get_ports rst_n]
 set_input_delay -clock host_clk 0.0 [get_ports host_rst_n]
 # Each pin reaches the first synchronizer stages, and in test mode every flop,
 # within one clk period.
-set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_n host_rst_n}]
+set_max_delay $main_clk_period -ignore_clock_latency -from [get_ports {rst_n host_rst_n}]
 # Hold means nothing for an asynchronous pin.
 set_false_path -hold -from [get_ports {rst_n host_rst_n}]

@@ -1223,6 +1223,88 @@ takes its NAND2 and inverters from clusters 36 and 37, or reaches farther
 clusters through a spare buffer. The floorplan check reports these figures
 from the final layout, and lists the reach of what is left as a miss.
 
+10.9 Speed grade of release 1.4
+-------------------------------
+
+The memory controller's faster grade runs DDR3-800, whose quarter-rate user
+clock is 100 MHz, so the link's peak becomes 1,600 MB/s. Release 1.4 closes
+both levels with ``clk`` at 10 ns from the same RTL. A design that meets
+10 ns meets every limit of the requirements at 12 ns too, since a limit's
+period is the longest allowed. Until both levels close, the grade is built
+by ``make GRADE=100`` in ``build/grade100/`` from its own design descriptions
+and sign-off configurations, and the main configurations stay at 12 ns. Both
+levels' constraints take the main period from one setting (``CLK_PERIOD``),
+and the crossing and reset-pin bounds and the engine's port budgets follow
+it. The targets of the grade are listed below. Those beyond the
+specification's limits are goals of the grade's configurations.
+
+=================================== =====================================================
+Target                              Value at 100 MHz
+=================================== =====================================================
+``clk`` in ``func`` and ``bist``    10 ns (goal ``period_ns`` at most 10), setup
+                                    uncertainty 0.3 ns, hold 0.05 ns, 5% OCV, setup at
+                                    ss_100C_1v60, hold at ff_n40C_1v95
+``host_clk``, scan shift            20 ns and 40 ns, as at 12 ns
+trace link                          input delay 5.0 ns, read-request output delay
+                                    5.4 ns, against ``clk``
+register port and interrupt         8 ns on ``host_clk``
+link throughput without replays     at least 1,584 MB/s, 99% of 1,600 (goal
+                                    ``bench_link_mbytes_per_s``)
+replay                              at most one segment of one engine
+BIST at speed                       at most 20,000 cycles
+comparators                         16 per engine
+idle power, static IR drop          15% of full load, 1.5% a level, from 100 MHz
+                                    activity
+scan chains                         8 per engine instance and 8 at the top, at most
+                                    600 flops each
+engine die                          at most 445,000 um2, channels at most 30 um
+top outline                         at most that of release 1.2, 2770.12 x 1846.88 um
+spare cells                         the ECO provision of section 10.7
+=================================== =====================================================
+
+Three rules of the pipeline stay fixed. The sequencer updates its level and
+count in one cycle per sample. The bank read address reaches the comparator
+input in at most six cycles, which the replay schedule assumes (section 6).
+The hit queue's pause loop (section 4.2) holds at most 15 entries against the
+reserve of 16. The loop of release 1.3 counts 15 with both repeater stages
+that section 6 allows, so at most two stages in all may be added in the read
+path or behind the comparator input, and each one added there takes one of
+them. A larger reserve would change the interface specification.
+
+The engine's port budgets at 10 ns are set from the routed pair of release
+1.3 (Wapiti-TSE port budgets, section 1.1). The time that the top takes
+outside the engine's ports is wire and buffers, which do not shrink with the
+period, so half of 10 ns would fail at once for the data inputs and the test
+outputs. Each group's budget is therefore the larger of half the period and a
+floor of the group's release 1.3 latest time plus about 0.6 ns, as listed
+below in ns. The engine keeps the rest of the period inside.
+
+=============== ============== ====== ============ ======================
+Group           Latest at 1.3  Floor  Budget at 10 Engine's part at 10
+=============== ============== ====== ============ ======================
+data inputs     5.171          5.8    5.8          4.2
+data outputs    4.299          4.9    5.0          5.0
+control inputs  3.633          4.3    5.0          5.0
+test inputs     4.557          5.2    5.2          4.8
+test outputs    5.118          5.8    5.8          4.2
+=============== ============== ====== ============ ======================
+
+At 12 ns half the period (6.0 ns) exceeds every floor, so the budgets of the
+main design are unchanged. In ``shift`` every group keeps half of 40 ns.
+
+The engine's area is nearly used up. Its cells fill about half of a core
+whose die lies 3,165 um2 under the limit of 445,000 um2, and the top's engine
+row has 9 um to spare, 2.25 um for each engine. Widening the engine by that
+much gives 1,565 um2 of die, or about 780 um2 of cells at the starting
+utilization of 50%, while one register stage on the range field of all 16
+comparators alone is 256 flops, 6,700 to 8,000 um2. The engine's area budget
+at 10 ns is therefore its release 1.3 cell area plus 780 um2, in the outline
+of release 1.2. Fixes that add no flop per comparator come first: a field
+select held decoded with the configuration, restructured logic, sizing and
+placement. Where these are not enough, the miss that is listed is a denser
+engine core in the same die, held to the floorplan check's utilization bound
+of 55%, so that the die limit and the top's engine row stay as they are.
+
 11 Power
 ========
 

@@ -6,7 +6,8 @@
 
 module idle_power_engine_tb;
 
-  localparam real PERIOD        = 12.0;
+  // clk's period, +period_ns=... as the top-level testbench takes it
+  real            PERIOD        = 12.0;
   localparam int  WINDOW_CYCLES = 1024;
   localparam int  SEGMENT       = 256;
 
@@ -40,7 +41,10 @@ module idle_power_engine_tb;
   wire         engine_busy;
   wire  [7:0]  test_scan_out;
 
-  always #(PERIOD / 2.0) clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", PERIOD));
+    forever #(PERIOD / 2.0) clk = ~clk;
+  end
 
   tse_engine dut (
     .clk                     (clk),

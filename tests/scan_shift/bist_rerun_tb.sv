@@ -6,7 +6,8 @@
 
 module bist_rerun_tb;
 
-  localparam real CLK_PERIOD   = 12.0;
+  // clk's period, +period_ns=... as the top-level testbench takes it
+  real            CLK_PERIOD   = 12.0;
   localparam real HOST_PERIOD  = 20.0;
   localparam real RESET_LENGTH = 100.0;
   localparam int  CYCLE_LIMIT  = 20000;
@@ -25,7 +26,10 @@ module bist_rerun_tb;
   logic test_bist_done;
   logic test_bist_fail;
 
-  always #(CLK_PERIOD / 2.0) clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", CLK_PERIOD));
+    forever #(CLK_PERIOD / 2.0) clk = ~clk;
+  end
 
   initial begin
     #(3.0);

@@ -4,14 +4,16 @@
 
 # Clocks (name, period in ns) and case analysis (port, value) of each
 # level and mode, as the Wapiti-TSE design specification gives them in
-# sections 8.1 and 8.3
-set expected {
-    tse_top     func    {clk 12.0  host_clk 20.0}    {test_mode 0  test_scan_enable 0  test_bist_mode 0}
+# sections 8.1 and 8.3. The main period is the build's CLK_PERIOD, which
+# make sets from the design description, and 12 ns without it.
+set main [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 12.0}]
+set expected [subst {
+    tse_top     func    {clk $main  host_clk 20.0}    {test_mode 0  test_scan_enable 0  test_bist_mode 0}
     tse_top     shift   {clk 40.0  host_clk 40.0}    {test_mode 1  test_scan_enable 1  test_bist_mode 0}
-    tse_top     bist    {clk 12.0  host_clk 20.0}    {test_mode 0  test_scan_enable 0  test_bist_mode 1}
-    tse_engine  func    {clk 12.0}                   {test_mode 0  test_scan_enable 0}
+    tse_top     bist    {clk $main  host_clk 20.0}    {test_mode 0  test_scan_enable 0  test_bist_mode 1}
+    tse_engine  func    {clk $main}                   {test_mode 0  test_scan_enable 0}
     tse_engine  shift   {clk 40.0}                   {test_mode 1  test_scan_enable 1}
-}
+}]
 
 set srams {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 
