@@ -65,6 +65,15 @@ base RTL (``tse_dispatcher``, ``tse_register_block``, both levels are laid out a
 ``tse_top``), with the bench of release 1.3           for release 1.4, so the change
                                                       leaves the metal revision for
                                                       the RTL, as ``HIT`` did
+the dispatcher's receive register takes ``hit_data``  the 10 ns trial of release 1.4:    10.9
+in every cycle, not only with ``hit_valid``, which    ``hit_valid`` fanned out to 34
+only ``input_valid_q`` qualifies                      enables and the top took 6.224 ns
+                                                      of the engine's 5.0 ns output
+                                                      budget
+the trace writer's bank write data register takes     the 10 ns trial of release 1.4:    10.9
+the rotated beat in every cycle, since the banks      ``trace_valid`` fanned out to 137
+ignore it without a write                             enables, leaving 0.332 ns of the
+                                                      link's input budget
 ===================================================== ================================== =========
 
 2 Units

@@ -176,9 +176,10 @@ module tse_dispatcher (
         count_q         <= '0;
         ready_q         <= 1'b0;
       end else begin
+        // Only input_valid_q qualifies the data, so it is taken in every
+        // cycle and hit_valid drives one flop instead of 34 enables.
         input_valid_q <= hit_valid[e];
-        if (hit_valid[e])
-          input_data_q <= hit_data[e];
+        input_data_q  <= hit_data[e];
 
         if (input_valid_q)
           write_pointer_q <= write_pointer_q == LAST_SLOT ? 3'd0 : write_pointer_q + 3'd1;

@@ -297,10 +297,12 @@ module tse_trace_writer (
     end else begin
       write_enable_q <= data_beat;
       write_last_q   <= segment_last;
-      if (data_beat) begin
+      if (data_beat)
         write_address_q <= {write_half, beat_q};
-        write_data_q    <= rotated;
-      end
+
+      // The banks ignore the data without a write, so it is taken in every
+      // cycle and the late trace_valid enables no data flop.
+      write_data_q <= rotated;
     end
   end
 
