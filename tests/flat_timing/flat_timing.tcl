@@ -539,6 +539,42 @@ foreach {direction pins} [list into $engine_inputs out_of $engine_outputs] {
 close $channel
 
 # ----------------------------------------------------------------------
+# Path groups
+# ----------------------------------------------------------------------
+
+# The worst setup path of each part of the data flow, for the run records.
+# A group whose query finds no path is written as such, never as a slack.
+set macro_pins [get_pins -quiet u_*.u_macro/*]
+set groups [list \
+    engine_internal [list -from [get_pins -quiet u_engine*/*/CLK] -to [get_pins -quiet u_engine*/*/D]] \
+    engine_inputs   [list -through $engine_inputs] \
+    engine_outputs  [list -through $engine_outputs] \
+    link_inputs     [list -from [get_ports -quiet {trace_*}]] \
+    link_outputs    [list -to [get_ports -quiet {trace_*}]] \
+    crossbar        [list -to [get_pins -quiet u_crossbar.*/D]] \
+    dispatcher      [list -to [get_pins -quiet u_dispatcher.*/D]] \
+    bank_control    [list -to [get_pins -quiet u_bank_control.*/D]] \
+    sram_reads      [list -through [get_pins -quiet u_*.u_macro/dout*]] \
+    sram_inputs     [list -to [lmap pin $macro_pins { if {[get_property $pin direction] ne "input"} continue; set pin }]] \
+    register_block  [list -to [get_pins -quiet u_register_block.*/D]] \
+    bist            [list -to [get_pins -quiet u_bist.*/D]]]
+set channel [open $reports/groups.rpt w]
+puts $channel [format "%-16s %9s  %s" group setup path]
+foreach {group query} $groups {
+    set end {}
+    catch {
+        set end [worst_end [find_timing_paths {*}$query -path_delay max -group_path_count 1 -endpoint_path_count 1]]
+    }
+    if {$end eq ""} {
+        puts $channel [format "%-16s %9s  %s" $group none "no path"]
+        continue
+    }
+    puts $channel [format "%-16s %9.3f  %s -> %s" $group [get_property $end slack] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+}
+close $channel
+
+# ----------------------------------------------------------------------
 # Clock latency
 # ----------------------------------------------------------------------
 
