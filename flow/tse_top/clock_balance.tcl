@@ -1,0 +1,222 @@
+# ----------------------------------------------------------------------
+# clock_balance.tcl     Top branches delayed to the engine registers
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Engine insertion delay
+# ----------------------------------------------------------------------
+
+# The engine's view gives the delay from its clk pin to its registers as
+# min and max clock tree path tables over the pin's slew. Their mean at
+# the slew that the trunk gives is the engine's insertion.
+proc liberty_tree_path {file pin type} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin\")" $text]
+    set end   [string first "pin(" $text [expr {$start + 1}]]
+    set body  [string range $text $start $end]
+    set arc  [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"} $type]
+    if {$start < 0 || ![regexp $arc $body -> template values]} {
+        error "clock_balance: no ${type}_clock_tree_path on $pin in $file"
+    }
+    set axis [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"} $template]
+    if {![regexp $axis $text -> index]} {
+        error "clock_balance: no template $template in $file"
+    }
+    list [split $index ,] [split $values ,]
+}
+
+proc table_value {table slew} {
+    lassign $table index values
+    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+set engine_liberty [dict get $macros tse_engine lib $slow_corner]
+set engine_pins    [lmap inst $engines {get_pins [$inst getName]/clk}]
+
+# Late arrivals at the slow corner carry the constraints' late derate,
+# which the engine's registers get too.
+set late_derate 1.05
+
+proc late_mean {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+proc engine_insertion {} {
+    global engine_liberty engine_pins
+    set slew 0.0
+    foreach pin $engine_pins {
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    expr {([table_value [liberty_tree_path $engine_liberty clk min] $slew] +
+           [table_value [liberty_tree_path $engine_liberty clk max] $slew]) / 2}
+}
+
+# ----------------------------------------------------------------------
+# Delay cells
+# ----------------------------------------------------------------------
+
+# A branch that arrives early gets delay cells in front of its tap, its
+# gate or the top buffer, longest first. A cell is kept if it leaves the
+# branch no more than the tolerance late, or else closer to its target
+# than before. Each cell is first tried and taken back.
+set delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_1
+}
+set tolerance 0.04
+set delays    {}
+
+# A delay cell stands at the pin that it drives, since an engine's origin
+# lies far from its clock pin.
+proc add_delay {cell input name} {
+    set pin  [get_pins $input]
+    set load [get_cells -of_objects $pin]
+    set net  [get_nets -of_objects $pin]
+    set box  [[[[ord::get_db_block] findInst [get_full_name $load]] findITerm [get_property $pin lib_pin_name]] getBBox]
+    set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set y    [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    unset_dont_touch $net
+    unset_dont_touch $load
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name $name -net_name $name]
+    set_dont_touch $net
+    if {![get_property $load is_memory]} {
+        set_dont_touch $load
+    }
+    set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+    return $buffer
+}
+
+proc delay_branch {input pins target name} {
+    global delay_cells tolerance delays
+    set added {}
+    while {[llength $added] < 12} {
+        estimate_parasitics -placement
+        set short [expr {$target - [late_mean $pins]}]
+        if {$short < $tolerance} {
+            break
+        }
+        set best {}
+        foreach cell $delay_cells {
+            begin_trial
+            add_delay $cell $input ${name}_delay
+            estimate_parasitics -placement
+            set left [expr {$target - [late_mean $pins]}]
+            end_trial -undo
+            if {$left > -$tolerance} {
+                set best [list $left $cell]
+                break
+            }
+            if {abs($left) < abs($short) && ($best eq {} || abs($left) < abs([lindex $best 0]))} {
+                set best [list $left $cell]
+            }
+        }
+        if {$best eq {}} {
+            break
+        }
+        set buffer [add_delay [lindex $best 1] $input ${name}_delay]
+        lappend added [get_full_name $buffer]
+        lappend delays $buffer
+    }
+    estimate_parasitics -placement
+    return [list [late_mean $pins] [llength $added]]
+}
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+
+# The top registers are timed by tap and by register gate, each bank by
+# the read port clock of its SRAM against its 32 output registers.
+set branches {}
+dict for {group pins} $tap_sinks {
+    lappend branches [list tap_$group [get_full_name [get_pins clock_tap_$group/A]] $pins]
+}
+dict for {gate pins} $gate_sinks {
+    lappend branches [list [lindex [split $gate .] 0] [get_full_name [get_pins $gate/CLK]] $pins]
+}
+
+# Routed and extracted, the top branches came out 0.10 to 0.15 ns later
+# against the engine registers than this estimate had them, because
+# their long channel wires carry more coupling than the engine branch.
+# They therefore aim 0.10 ns early.
+set route_allowance 0.10
+
+estimate_parasitics -placement
+set engine_arrival [late_mean $engine_pins]
+set insertion      [engine_insertion]
+set target         [expr {$engine_arrival + $late_derate * $insertion - $route_allowance}]
+set latest         [tcl::mathfunc::max {*}[lmap branch $branches {late_mean [lindex $branch 2]}]]
+puts [format "clock_balance: engine pins %.3f ns, engine insertion %.3f ns, top target %.3f ns, latest top branch %.3f ns" \
+    $engine_arrival $insertion $target $latest]
+
+# Where a top branch cannot be made early enough, the engines wait for it.
+if {$latest > $target + $tolerance} {
+    set target $latest
+    foreach pin $engine_pins {
+        lassign [delay_branch [get_full_name $pin] [list [get_full_name $pin]] \
+            [expr {$target + $route_allowance - $late_derate * $insertion}] \
+            [get_full_name [get_cells -of_objects $pin]]] arrival count
+        puts [format "clock_balance: %-28s %2d delay cells, %.3f ns" [get_full_name $pin] $count $arrival]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Shared delay, then each branch
+# ----------------------------------------------------------------------
+
+# The delay that every top branch needs stands in front of the top buffer,
+# where all of them share it. It brings the latest branch to the target.
+set latest_branch [lindex [lsort -real -decreasing -index 0 \
+    [lmap branch $branches {list [late_mean [lindex $branch 2]] $branch}]] 0 1]
+lassign [delay_branch [get_full_name [get_pins clock_top/A]] [lindex $latest_branch 2] $target clock_top] arrival count
+puts [format "clock_balance: %-28s %2d delay cells, %s at %.3f ns" clock_top $count [lindex $latest_branch 0] $arrival]
+
+foreach branch $branches {
+    lassign $branch name input pins
+    lassign [delay_branch $input $pins $target $name] arrival count
+    puts [format "clock_balance: %-28s %2d delay cells, %4d pins at %.3f ns" $name $count [llength $pins] $arrival]
+}
+
+# Each SRAM's read port clock lands with its output registers, which
+# share its branch down to the distribution node.
+dict for {macro gate} $bank_gates {
+    set wrapper [lindex [split $macro .] 0]
+    set registers {}
+    foreach pin [get_pins -of_objects [get_cells $wrapper.read_data_q*] -filter "is_register_clock == 1"] {
+        lappend registers [get_full_name $pin]
+    }
+    if {[llength $registers] != 32} {
+        error "clock_balance: [llength $registers] output registers of $wrapper, 32 expected"
+    }
+    set read_clock [list $macro/clk1]
+    lassign [delay_branch [get_full_name [get_pins [$gate getName]/CLK]] $read_clock [late_mean $registers] $wrapper] \
+        arrival count
+    puts [format "clock_balance: %-28s %2d delay cells, clk1 at %.3f ns, output registers %.3f ns" \
+        $wrapper $count $arrival [late_mean $registers]]
+}
+
+# ----------------------------------------------------------------------
+# Fix in place
+# ----------------------------------------------------------------------
+
+detailed_placement
+foreach buffer $delays {
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    $inst setPlacementStatus FIRM
+    set_dont_touch $buffer
+}
