@@ -557,44 +557,175 @@ case analysis.
 8.4 Clock tree
 --------------
 
-The top's tree carries ``clk`` from its port to the top's registers, to the
-bank clock gate of each macro and to the clock port of each engine. There the
-engine's own tree takes over: one clock buffer beside the engine's root gate
-drives that gate and the reset stage's gate, an always open gate of the same
-cell beside it, and the tree is built behind the root gate. The reset stage
-samples ``rst_n`` ahead of the root gate, and a chain of small clock buffers
-behind its own gate brings it near the arrival of the gated registers. With
-one cell for both gates, the two branches track across corners. Every
-clock gate is kept at its size through repair. The insertion delays of the
-rising edge, timed on both levels as one design with their extracted
-parasitics at ss_100C_1v60, are listed below in ns. They were measured by
-``make clock-tree`` on the routed design of the release run of 26ede2e and are
-the same in all three modes. Skew is the spread of the late arrivals within a
-group, and the offset is the group's mean less the mean of the top's
+The top's tree of ``clk`` is a trunk that the clock script builds from the
+floorplan, and the tree builder is used only below the trunk's taps. A root
+buffer at the ``clk`` pin drives two branches, which both run to the middle of
+the engine row in the dispatcher channel. The engine branch ends at the four
+engine clock pins. The top branch is delayed by the engine's own insertion
+and feeds the top registers and the bank clock gates. Every trunk cell is a
+``sky130_fd_sc_hd__clkbuf_16`` at a place that the script takes from the
+floorplan. It is legalized once and then fixed, and repair leaves it alone,
+with its net above the taps. The trunk cells are listed below.
+
+========================== ================================================ ==========================================
+Cell                       Place                                            Drives
+========================== ================================================ ==========================================
+``clock_root``             12 um inside the ``clk`` pin                     ``clock_top``, ``clock_center``
+``clock_center``           middle of the four engine clock pins, two rows   ``clock_engine_west``, ``clock_engine_east``
+                           below the engine row
+``clock_engine_west``,     middle of the clock pins of engines 0 and 1, or  two engine clock pins
+``clock_engine_east``      of engines 2 and 3, at the same height
+``clock_top``              middle of the engine row, middle of the          ``clock_south``, ``clock_north``
+                           dispatcher channel
+``clock_south``            beside ``clock_top``                             the two south nodes and the dispatcher's
+                                                                            receive buffer gate
+``clock_north``            crossbar channel, over the gap between engines   the two north nodes
+                           1 and 2
+``clock_south_west`` and   each channel, over or under the middle of an     the taps and bank gates nearest to it
+three more nodes           engine pair
+``clock_tap_``\ *group*    centroid of the group's registers                the tree of the group
+========================== ================================================ ==========================================
+
+The top registers are grouped by where placement put them, as listed below
+with their counts in the netlist of the trial. A group of fewer than 40
+registers joins the nearest group of its channel, which takes in the east
+ends of both channels.
+
+================================= ===========================================
+Group                             Clock pins
+================================= ===========================================
+``bay``                           492
+``dispatcher_0`` to ``_2``        284, 397 and 397
+``crossbar_0`` to ``_2``          93, 88 and 154
+``west_column``                   150
+receive buffer gate               1,142 behind ``u_dispatcher.u_clock_gate``
+================================= ===========================================
+
+Each bank clock gate stands 12 um outside the face of its SRAM that carries
+``clk1``, level with the pin, and hangs on the node nearest to it. It thus
+shares the trunk with the output registers of its bank down to that node. The
+receive buffer gate stands at the centroid of its registers and hangs on
+``clock_south``, one level above the taps, because its own tree is one level
+deeper. The tree builder works on the tap nets, on the nets behind the eight
+gates and on ``host_clk``, whose tree is built as before, with up to 30
+registers in a leaf cluster.
+
+After the tree is built, a balance step times every branch at ss_100C_1v60
+with the placed parasitics. The engine's insertion is read from its slow
+Liberty view, as the mean of the min and max clock tree path of its ``clk``
+pin at the slew of the engine pins. The top branches aim at the engine pins'
+arrival plus that insertion, less 0.10 ns, which routing adds to the long
+channel wires of the top branches and not to the engine branch. Delay cells
+are put in front of ``clock_top`` for the delay that every top branch needs,
+then in front of each tap and the receive buffer gate, until the branch lies
+within 0.04 ns of its aim or a further cell would leave it further off. The
+cells are taken longest first from ``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``,
+``clkdlybuf4s15_2``, ``clkbuf_2`` and ``clkbuf_1``, so the step is about
+0.2 ns. Each bank gate is delayed in the same way until the ``clk1`` pin of its
+SRAM lands on the mean of its 32 output registers, for the half-cycle reads.
+Where a top branch arrives too late to meet its aim, the engine pins get the
+delay cells instead. The number of cells between the ``clk`` port and a clock
+pin is listed below.
+
+================================= ============= ======================================
+Clock pins                        Cells         Made of
+================================= ============= ======================================
+engine clock ports                3             root, centre, engine node
+top registers                     7 to 9        root, top, channel buffer, node, tap,
+                                                tree of three levels, 0 to 2 delay cells
+SRAM clock pins                   9             root, top, channel buffer, node, 1 or 2
+                                                delay cells, gate, buffer of the tree
+================================= ============= ======================================
+
+The tree of release 1.2 had 16 to 17 cells ahead of the top registers, and its
+insertion moved by more than 1 ns between near-identical netlists. In the
+trial at 10 ns it had 17 to 19, and in a rebuild after a small change of the
+RTL 11 or 12.
+
+The insertion delay at ss_100C_1v60 is derived below, stage by stage, from the
+cells' Liberty tables with the wire lengths of the planned trunk at the
+flow's clock wire capacitance of 0.215 fF per um, lumped on the driver, and no
+derate. The load is that of the wire and the input pins. The top branch is
+shown for the group ``dispatcher_1``, and the tree below its tap as the tree
+builder is expected to build it for 397 registers: a root buffer, five
+buffers and three leaves under each, with 28 registers on a leaf.
+
+================================= ================= ========== =========== =========== ===========
+Stage                             Drives            Wire (um)  Load (pF)   Delay (ns)  Arrival
+================================= ================= ========== =========== =========== ===========
+``clk`` port, ``buf_2`` driving   root              14         0.011       0.072       0.072
+cell of the constraints
+``clock_root``                    2 trunk cells     742        0.174       0.415       0.487
+``clock_center``                  2 trunk cells     1,331      0.301       0.625       1.112
+``clock_engine_west``             2 engine pins     689        0.169       0.551       1.663
+engine's own tree, at 0.26 ns     engine registers                         2.435       4.098
+slew (min 2.377, max 2.493)
+``clock_top``                     2 trunk cells     810        0.189       0.509       0.996
+``clock_south``                   2 nodes, 1 gate   1,535      0.349       0.684       1.680
+``clock_south_west``              3 taps, 1 gate    970        0.235       0.662       2.342
+``clock_tap_dispatcher_1``        tree root         15         0.011       0.341       2.683
+tree root                         5 buffers         400        0.123       0.338       3.021
+tree buffer                       3 leaves          200        0.065       0.345       3.366
+tree leaf                         28 registers      150        0.098       0.342       3.708
+================================= ================= ========== =========== =========== ===========
+
+The engine registers are therefore clocked 4.10 ns after the port. The
+``dispatcher_1`` path reaches its registers in 3.71 ns unaided, so the balance
+step gives it one ``clkbuf_2`` (0.29 ns) to reach its aim of 4.00 ns in the
+placed estimate, and routing brings it to 4.10 ns. The top registers and the
+SRAM clock pins, which are balanced to them, are therefore also derived at
+4.10 ns.
+
+The insertion delays of the rising edge, timed on both levels as one design
+with their extracted parasitics at ss_100C_1v60, are listed below in ns,
+beside the derivation. They were measured by ``make GRADE=100 clock-tree
+FLAT_FROM=flow`` on the routed design of the 100 MHz grade (section 10.9),
+built from the netlist of its trial, and are the same in all three modes. Skew is the spread of the late arrivals
+within a group, and the offset is the group's mean less the mean of the top's
 registers.
 
-========================= =========== ========= ======= ======= ======= ========
-Group                     Clock pins  Earliest  Latest  Mean    Skew    Offset
-========================= =========== ========= ======= ======= ======= ========
-``u_engine0``             4,364       4.661     5.217   4.937   0.065   -0.279
-``u_engine1``             4,364       4.701     5.261   4.979   0.065   -0.237
-``u_engine2``             4,364       4.719     5.281   4.998   0.065   -0.217
-``u_engine3``             4,364       4.717     5.279   4.995   0.065   -0.220
-SRAM clock pins           14          4.700     5.748   5.265   0.553   +0.049
-top registers             3,193       4.852     5.575   5.215   0.212   0
-========================= =========== ========= ======= ======= ======= ========
+=================== =========== ========= ======= ======= ======= ======== ========== ==========
+Group               Clock pins  Earliest  Latest  Mean    Skew    Offset   Derived    Deviation
+=================== =========== ========= ======= ======= ======= ======== ========== ==========
+``u_engine0``       4,364       3.917     4.451   4.204   0.121   -0.060   4.10       +2.5%
+``u_engine1``       4,364       3.916     4.450   4.204   0.121   -0.061   4.10       +2.5%
+``u_engine2``       4,364       3.966     4.505   4.256   0.121   -0.009   4.10       +3.8%
+``u_engine3``       4,364       3.965     4.503   4.255   0.121   -0.010   4.10       +3.8%
+SRAM clock pins     14          3.561     4.426   4.051   0.490   -0.214   4.10       -1.2%
+top registers       3,197       3.742     4.571   4.265   0.435   0        4.10       +4.0%
+=================== =========== ========= ======= ======= ======= ======== ========== ==========
 
-Over all groups the late arrivals spread by 0.597 ns and the group means by
-0.328 ns. The floorplan of RTL freeze clocked the top's registers about
-5.4 ns after the port, and release 1.0, with the shorter distances of the
-compact rows and the engine's tree behind its root gate, at 4.48 ns. The tree
-of release 1.2 has 16 levels against 13 in release 1.0, with 38 more clock
-pins at the top (the 36 spare flops and the two registers of the ``HIT``
-bit), and reaches the top's registers at 5.21 ns. The reset stage's gate
-puts out its clock 0.119 ns earlier than the root gate at ss_100C_1v60 and
-0.047 ns earlier at ff_n40C_1v95, and the stage's flop is clocked 0.240 to
-0.243 ns after the mean of its engine's registers at ss and 0.012 to 0.013 ns
-after it at ff.
+Over all groups the late arrivals spread by 0.635 ns and the group means by
+0.214 ns. At ff_n40C_1v95 the means are 1.503 to 1.519 ns for the engines,
+1.422 ns for the SRAM clock pins and 1.514 ns for the top registers. The tree
+of the flow before this structure, on the same netlist, clocked the top
+registers at 5.717 ns at ss and 2.081 ns at ff. The tree is wider within each
+group than before (0.435 ns against 0.340 ns at the top registers), because
+every group has its own tree and delay cells, and routing does not add the
+same to each.
+
+A small change of the netlist moves no trunk cell but the taps, which follow
+the centroids of their groups, and every branch is balanced again to an aim
+that the trunk sets. Between two builds that differ by a few registers, the
+mean insertion of each group at ss may therefore move by at most 0.15 ns. Of
+this, 0.10 ns is left for the routing of the trunk wires in the channels,
+whose coupling varies (``clock_center`` carried 0.26 pF in one build of this
+structure and 0.36 pF in another), and 0.05 ns for the delay cells.
+
+The constraints set no slew limit on clock paths, so the design's bound of
+1.0 ns applies to them. The trunk's slews at ss stay under 0.7 ns.
+
+Inside each engine its own tree takes over: one clock buffer beside the
+engine's root gate drives that gate and the reset stage's gate, an always open
+gate of the same cell beside it, and the tree is built behind the root gate.
+The reset stage samples ``rst_n`` ahead of the root gate, and a chain of small
+clock buffers behind its own gate brings it near the arrival of the gated
+registers. With one cell for both gates, the two branches track across
+corners. Every clock gate is kept at its size through repair. On the design
+above, the reset stage's gate puts out its clock 0.120 ns earlier than the
+root gate at ss_100C_1v60 and 0.044 ns earlier at ff_n40C_1v95, and the
+stage's flop is clocked 0.125 to 0.127 ns after the mean of its engine's
+registers at ss and 0.014 to 0.015 ns before it at ff.
 
 Every path that a falling edge of ``clk`` launches or captures is a macro
 read, from ``dout1`` after the falling edge at ``clk1`` to the output register
@@ -602,26 +733,24 @@ on the next rising edge. The worst slack of each macro's reads in ``func`` and
 ``bist`` on the same design is listed below in ns, with the insertion delays
 of the falling edge at ``clk1`` and of the rising edge at the capturing
 register. Setup takes the late launch and the early capture, hold the
-reverse. In ``shift`` the 40 ns clock adds 14 ns to every slack.
+reverse. In ``shift`` the 40 ns clock adds 15 ns to every slack.
 
 ====================== ======= ======== ========== ======= ======== ==========
 Macro                  Setup   ``clk1`` Register   Hold    ``clk1`` Register
 ====================== ======= ======== ========== ======= ======== ==========
-``u_segment_bank0``    3.976   5.272    4.878      6.261   4.770    5.408
-``u_segment_bank1``    3.428   5.376    4.972      6.102   4.864    5.478
-``u_segment_bank2``    4.092   5.414    4.914      6.016   4.898    5.448
-``u_segment_bank3``    3.314   5.267    4.877      6.173   4.766    5.427
-``u_index_bank0``      2.345   5.368    4.903      6.463   4.856    5.429
-``u_index_bank1``      2.127   5.267    4.903      6.362   4.766    5.424
-``u_checkpoint_table`` 2.295   5.085    4.957      6.106   4.600    5.428
+``u_segment_bank0``    3.366   3.906    3.937      4.845   3.534    4.376
+``u_segment_bank1``    2.919   3.962    3.940      5.058   3.585    4.419
+``u_segment_bank2``    3.281   3.829    3.770      5.147   3.464    4.154
+``u_segment_bank3``    3.476   4.042    4.119      4.800   3.657    4.557
+``u_index_bank0``      3.226   4.064    4.093      4.876   3.677    4.502
+``u_index_bank1``      3.452   3.988    4.066      5.151   3.609    4.482
+``u_checkpoint_table`` 3.171   3.745    3.770      5.127   3.388    4.159
 ====================== ======= ======== ========== ======= ======== ==========
 
 The output registers stand within 40 um of each macro's port 1 face (section
 10.1). These slacks rest on the typical SRAM view with a late derate of 10%
-and are estimates. A macro whose read is 2.1 ns slower than that view at ss
-would still meet the worst of them. ``make clock-tree`` measures both tables on
-the routed design and fails on a negative slack or on a group with no timed
-clock pin.
+and are estimates. ``make clock-tree`` measures both tables on the routed
+design and fails on a negative slack or on a group with no timed clock pin.
 
 9 Boundaries and port budgets
 =============================
