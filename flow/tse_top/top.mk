@@ -27,7 +27,7 @@ $(BUILD)/tse_top/synth/synth.stamp: $(SRAM_VIEWS)/views.stamp
 # ----------------------------------------------------------------------
 
 # Each level's placed layout against the floorplan and scan targets
-CHECK_FLOORPLAN = LEVEL=$(1) DEF=$(call stage_file,$(1),place).def \
+CHECK_FLOORPLAN = LEVEL=$(1) DEF=$(call stage_file,$(1),place).def BUILD_ROOT=$(BUILD) \
     openroad -exit -no_splash tests/check_floorplan.tcl
 
 check-floorplan-tse_top: $(call stage_file,tse_top,place).stamp
