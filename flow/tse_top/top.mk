@@ -38,6 +38,14 @@ check-floorplan-tse_engine: $(call stage_file,tse_engine,place).stamp
 
 SIGNOFF_CHECKS += check-floorplan-tse_engine check-floorplan-tse_top
 
+# Reach and spacing of the spare clusters at the build's period, from the
+# slow Liberty and both routed netlists, into the specification
+spare-reach: $(call stage_file,tse_engine,finish).stamp $(call stage_file,tse_top,finish).stamp
+	python3 tests/spares/reach.py --doc doc/specification.rst \
+	    $(foreach block,tse_engine tse_top,--netlist $(block)=$(call stage_file,$(block),finish).v)
+
+.PHONY: spare-reach
+
 # ----------------------------------------------------------------------
 # Supply feed points
 # ----------------------------------------------------------------------
