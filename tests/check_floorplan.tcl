@@ -525,7 +525,7 @@ set plan_mix {
     buf    sky130_fd_sc_hd__buf_4     1
     tie    sky130_fd_sc_hd__conb_1    1
 }
-set plan_clusters    [dict get {tse_engine 8 tse_top 48} $level]
+set plan_clusters    [dict get {tse_engine 8 tse_top 60} $level]
 set plan_reach       310.0
 set plan_flop_reach  100.0
 set plan_least_flops [dict get {tse_engine 16 tse_top 24} $level]
@@ -543,6 +543,11 @@ set plan_regions  [dict get {
         trace_writer   {u_trace_writer.*}
     }
 } $level]
+
+# The region where function changes land, the spacing of its clusters,
+# and the spares that the change of release 1.3 took there
+set plan_dense [dict create tse_top {register_block {u_register_block.*} 75.0}]
+set plan_patch {nand2 13 inv 6 mux2 1 flop 2}
 
 # Spare cells by cluster and kind, from their names
 set clusters [dict create]
@@ -573,16 +578,21 @@ foreach index [lsort -integer [dict keys $clusters]] {
         lappend wrong $index
     }
 }
+# Clusters beyond the plan are those that the dense region added after
+# the chains were stitched, so they hold no flops.
 set per_cluster [tcl::mathop::+ {*}[lmap {kind master count} $plan_mix {set count}]]
 set numbered {}
-for {set index 0} {$index < $plan_clusters} {incr index} {
+for {set index 0} {$index < max($plan_clusters, [dict size $clusters])} {incr index} {
     lappend numbered $index
 }
 set spare_flops [lsearch -all -inline -glob [lmap inst $spares {$inst getName}] spare_*_flop_*]
-result spare_cells [expr {[lsort -integer [dict keys $clusters]] eq $numbered && ![llength $wrong]
-    && [llength $spares] - [llength $spare_flops] == $plan_clusters * $per_cluster}] \
-    [format "%d gates and ties in %d clusters, plan %d of %d%s" [expr {[llength $spares] - [llength $spare_flops]}] \
-        [dict size $clusters] $plan_clusters $per_cluster [expr {[llength $wrong] ? ", mix differs in [lrange $wrong 0 4]" : ""}]]
+set late_flops  [lmap name $spare_flops {
+    expr {[regexp {^spare_([0-9]+)_} $name -> index] && $index >= $plan_clusters ? $name : [continue]}}]
+result spare_cells [expr {[lsort -integer [dict keys $clusters]] eq $numbered && ![llength $wrong] && ![llength $late_flops]
+    && [llength $spares] - [llength $spare_flops] == [dict size $clusters] * $per_cluster}] \
+    [format "%d gates and ties in %d clusters, plan %d and %d added, %d each%s" [expr {[llength $spares] - [llength $spare_flops]}] \
+        [dict size $clusters] $plan_clusters [expr {max(0, [dict size $clusters] - $plan_clusters)}] $per_cluster \
+        [expr {[llength $wrong] ? ", mix differs in [lrange $wrong 0 4]" : ""}][expr {[llength $late_flops] ? ", flops in added clusters" : ""}]]
 
 set loose [lmap inst $spares {expr {[$inst getPlacementStatus] in {FIRM LOCKED} ? [continue] : [$inst getName]}}]
 result spare_fixed [expr {[llength $spares] && ![llength $loose]}] \
@@ -788,6 +798,93 @@ set farthest [farthest_site $centres]
 
 result spare_reach [expr {[llength $centres] && [lindex $farthest 0] <= $plan_reach}] \
     [format "farthest row site %.1f um from a cluster, at %.1f %.1f um, reach %.0f um" {*}$farthest $plan_reach]
+
+# Dense region: every register within the spacing of a cluster, and
+# the clusters within the spacing holding the spares of two changes of
+# release 1.3. After one such change, which takes its spares from the
+# clusters nearest the region's centroid, every row site still lies
+# within the reach of a cluster with its full mix.
+if {[dict exists $plan_dense $level]} {
+    lassign [dict get $plan_dense $level] region patterns spacing
+    set indices [lsort -integer [dict keys $clusters]]
+    set registers {}
+    foreach inst $cells {
+        if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lassign [box_of $inst] left bottom right top
+                lappend registers [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+                break
+            }
+        }
+    }
+    set serving  {}
+    set open     0
+    set farthest 0.0
+    foreach register $registers {
+        lassign $register x y
+        set nearest 1e12
+        foreach index $indices centre $centres {
+            set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+            if {$distance <= $spacing && $index ni $serving} {
+                lappend serving $index
+            }
+            set nearest [expr {min($nearest, $distance)}]
+        }
+        set farthest [expr {max($farthest, $nearest)}]
+        if {$nearest > $spacing} {
+            incr open
+        }
+    }
+
+    proc kind_counts {insts} {
+        set counts [dict create]
+        foreach inst $insts {
+            regexp {^spare_[0-9]+_([a-z0-9]+)_} [$inst getName] -> kind
+            dict incr counts $kind
+        }
+        return $counts
+    }
+    set held [kind_counts [concat {*}[lmap index $serving {dict get $clusters $index}]]]
+    set short {}
+    foreach {kind count} $plan_patch {
+        set have [expr {[dict exists $held $kind] ? [dict get $held $kind] : 0}]
+        if {$have < 2 * $count} {
+            lappend short "$kind $have of [expr {2 * $count}]"
+        }
+    }
+    result spare_dense [expr {[llength $registers] && !$open && ![llength $short]}] \
+        [format "%d registers of %s, farthest %.1f um from a cluster, spacing %.0f um, %d open, %d clusters within it%s" \
+            [llength $registers] $region $farthest $spacing $open [llength $serving] \
+            [expr {[llength $short] ? ", short of two changes: [join $short {, }]" : ", with the spares of two changes"}]]
+
+    set middle_x [expr {[llength $registers] ? [tcl::mathop::+ 0 {*}[lmap point $registers {lindex $point 0}]] / [llength $registers] : 0}]
+    set middle_y [expr {[llength $registers] ? [tcl::mathop::+ 0 {*}[lmap point $registers {lindex $point 1}]] / [llength $registers] : 0}]
+    set order [lsort -real -index 1 [lmap index $indices centre $centres {
+        list $index [expr {abs([lindex $centre 0] - $middle_x) + abs([lindex $centre 1] - $middle_y)}] $centre}]]
+    set needed $plan_patch
+    set taken  {}
+    set rest   {}
+    foreach entry $order {
+        lassign $entry index distance centre
+        if {[tcl::mathop::+ 0 {*}[dict values $needed]] > 0} {
+            lappend taken $index
+            dict for {kind count} [kind_counts [dict get $clusters $index]] {
+                if {[dict exists $needed $kind]} {
+                    dict set needed $kind [expr {max(0, [dict get $needed $kind] - $count)}]
+                }
+            }
+        } else {
+            lappend rest $centre
+        }
+    }
+    set after [expr {[llength $rest] ? [farthest_site $rest] : {1e12 0 0}}]
+    result spare_after_change [expr {[tcl::mathop::+ 0 {*}[dict values $needed]] == 0 && [lindex $after 0] <= $plan_reach}] \
+        [format "a change of release 1.3's size takes clusters %s, farthest row site then %.1f um from a full cluster, at %.1f %.1f um, reach %.0f um" \
+            [join $taken ,] {*}$after $plan_reach]
+}
 
 # What a metal-only change leaves: each cluster's unused cells by kind,
 # and the reach of the clusters that still hold their full mix

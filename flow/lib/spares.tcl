@@ -309,13 +309,13 @@ proc spare_nearest_register {x y} {
 }
 
 # Places and connects one cluster near a point and returns its centre
-proc spare_cluster {index x y} {
+proc spare_cluster {index x y {flops_allowed 1}} {
     global spare_dbu
     set placed [spare_pack_near $x $y [spare_cells $index]]
     if {![llength $placed]} {
         error "spares: no room for cluster $index near [expr {$x / double($spare_dbu)}] [expr {$y / double($spare_dbu)}] um"
     }
-    spare_build $index $placed
+    spare_build $index $placed $flops_allowed
 }
 
 # Cells of one cluster, the tie cell first and then by width
@@ -354,7 +354,7 @@ proc spare_pack_near {x y cells} {
 }
 
 # Creates, fixes and connects the placed cells of one cluster
-proc spare_build {index placed} {
+proc spare_build {index placed {flops_allowed 1}} {
     global spare_block spare_enable spare_dbu
     set low  [odb::dbNet_create $spare_block spare_${index}_lo]
     set high [odb::dbNet_create $spare_block spare_${index}_hi]
@@ -368,7 +368,7 @@ proc spare_build {index placed} {
     # free.
     set centre [spare_centre $placed]
     lassign [spare_nearest_register {*}$centre] register_distance clock
-    set with_flops [expr {$register_distance <= round($::spare_flop_reach * $spare_dbu)}]
+    set with_flops [expr {$flops_allowed && $register_distance <= round($::spare_flop_reach * $spare_dbu)}]
 
     foreach cell $placed {
         lassign $cell name master left bottom orientation
@@ -412,7 +412,8 @@ proc spare_build {index placed} {
     puts [format "spares: cluster %d at %.1f %.1f um, %d cells, %s" $index \
         [expr {[lindex $centre 0] / double($spare_dbu)}] [expr {[lindex $centre 1] / double($spare_dbu)}] \
         [expr {[llength $kept] + [llength $flops]}] \
-        [expr {[llength $flops] ? "[llength $flops] flops on [$clock getName]" : [format "no flop, nearest register %.1f um" [expr {$register_distance / double($spare_dbu)}]]}]]
+        [expr {[llength $flops] ? "[llength $flops] flops on [$clock getName]" : !$flops_allowed ? "no flop, after the chains" :
+            [format "no flop, nearest register %.1f um" [expr {$register_distance / double($spare_dbu)}]]}]]
     return $centre
 }
 
@@ -430,9 +431,106 @@ proc spare_centre {placed} {
 # Clusters by region, then by farthest uncovered point
 # ----------------------------------------------------------------------
 
+# A level may name the region where function changes land, with a
+# spacing and a fewest count of clusters (spare_dense). Every register of
+# that region gets a cluster within the spacing, the wire that most base
+# drivers carry as a further branch, so that a change there can read
+# their nets without a repeater.
+set spare_dense_region ""
+if {[info exists spare_dense]} {
+    lassign $spare_dense spare_dense_region spare_dense_spacing spare_dense_least
+}
+
+# Clusters for the registers of a region that lie beyond the spacing of
+# every cluster. Each goes to the middle of the open registers within the
+# spacing of one of them, the one whose middle covers the most. Further
+# clusters up to the fewest go to the register farthest from the region's
+# clusters.
+proc spare_cover {region patterns least with_flops} {
+    global spare_block spare_dbu spare_dense_spacing spare_centres spare_index
+    set spacing [expr {round($spare_dense_spacing * $spare_dbu)}]
+    set registers {}
+    foreach inst [$spare_block getInsts] {
+        if {![is_scan_flop $inst]} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend registers [inst_center $inst]
+                break
+            }
+        }
+    }
+    if {![llength $registers]} {
+        error "spares: no register of region $region ($patterns)"
+    }
+
+    set open [lmap register $registers {
+        lassign $register x y
+        set covered 0
+        foreach centre $spare_centres {
+            if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) <= $spacing} {
+                set covered 1
+                break
+            }
+        }
+        expr {$covered ? [continue] : $register}
+    }]
+    set first $spare_index
+    while {[llength $open]} {
+        set best {-1 0 0}
+        foreach register $open {
+            lassign $register x y
+            set near [lmap other $open {
+                expr {abs([lindex $other 0] - $x) + abs([lindex $other 1] - $y) <= $spacing ? $other : [continue]}}]
+            set middle_x [expr {round([tcl::mathop::+ {*}[lmap point $near {lindex $point 0}]] / double([llength $near]))}]
+            set middle_y [expr {round([tcl::mathop::+ {*}[lmap point $near {lindex $point 1}]] / double([llength $near]))}]
+            set covered 0
+            foreach other $open {
+                if {abs([lindex $other 0] - $middle_x) + abs([lindex $other 1] - $middle_y) <= $spacing} {
+                    incr covered
+                }
+            }
+            if {$covered > [lindex $best 0]} {
+                set best [list $covered $middle_x $middle_y]
+            }
+        }
+        lassign [spare_cluster $spare_index {*}[lrange $best 1 2] $with_flops] centre_x centre_y
+        lappend spare_centres [list $centre_x $centre_y]
+        set left [lmap point $open {
+            expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y) <= $spacing ? [continue] : $point}}]
+        if {[llength $left] == [llength $open]} {
+            error "spares: cluster $spare_index of region $region lies beyond $spare_dense_spacing um of every open register"
+        }
+        set open $left
+        incr spare_index
+    }
+
+    while {$spare_index - $first < $least} {
+        set farthest {-1 0 0}
+        foreach register $registers {
+            lassign $register x y
+            set distance [tcl::mathfunc::min {*}[lmap centre [lrange $spare_centres $first end] {
+                expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}}]]
+            if {$distance > [lindex $farthest 0]} {
+                set farthest [list $distance $x $y]
+            }
+        }
+        lappend spare_centres [spare_cluster $spare_index {*}[lrange $farthest 1 2] $with_flops]
+        incr spare_index
+    }
+    puts [format "spares: region %s, %d registers, %d clusters added, each register within %.0f um of one" \
+        $region [llength $registers] [expr {$spare_index - $first}] $spare_dense_spacing]
+}
+
 set spare_centres {}
 set spare_index   0
 foreach {region patterns} $spare_regions {
+    if {$region eq $spare_dense_region} {
+        spare_cover $region $patterns $spare_dense_least 1
+        continue
+    }
+
     set xs {}
     set ys {}
     foreach inst [$spare_block getInsts] {
@@ -454,6 +552,10 @@ foreach {region patterns} $spare_regions {
         [expr {$x / double($spare_dbu)}] [expr {$y / double($spare_dbu)}]]
     lappend spare_centres [spare_cluster $spare_index $x $y]
     incr spare_index
+}
+
+if {$spare_index > $spare_clusters} {
+    error "spares: the regions take $spare_index clusters, over the plan of $spare_clusters"
 }
 
 # Each further cluster covers the row point farthest from the others.

@@ -89,7 +89,7 @@ set spare_mix {
     buf    sky130_fd_sc_hd__buf_4     1
     tie    sky130_fd_sc_hd__conb_1    1
 }
-set spare_clusters   48
+set spare_clusters   60
 set spare_reach      310.0
 set spare_flop_reach 60.0
 set spare_regions {
@@ -100,6 +100,12 @@ set spare_regions {
     crossbar       {u_crossbar.*}
     trace_writer   {u_trace_writer.*}
 }
+
+# Function changes land in the register block, so each of its registers
+# gets a cluster within 70 um, and the block at least six clusters. The
+# plan's spacing is 75 um, and the 5 um between are left for the moves of
+# legalization and repair.
+set spare_dense {register_block 70.0 6}
 
 # ----------------------------------------------------------------------
 # Clock tree
