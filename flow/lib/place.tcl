@@ -29,13 +29,14 @@ scan_stitch $scan_chain_domains test_scan_in test_scan_out $scan_max_length $sca
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
-# Registers move far in this placement, so those of the dense region now
-# beyond the spacing get further clusters. These carry no flops, since
-# the chains are stitched.
+# Registers move far in this placement. Those of the dense region now
+# beyond the spacing get further clusters, which carry no flops since the
+# chains are stitched, and the spare flops are settled again.
 if {$spare_dense_region ne ""} {
     spare_cover $spare_dense_region [dict get $spare_regions $spare_dense_region] 0 0
     global_connect
 }
+spare_settle_flops
 
 # A level may ask for one tie cell beside each of its constant loads. A
 # constant net has no timing, so repair never buffers it for slew, and one

@@ -279,9 +279,13 @@ set spare_enable [[$spare_block findBTerm test_scan_enable] getNet]
 # Registers of the design, whose clock nets the spare flops share. The
 # reset stages and first synchronizer stages are left out, since they
 # sit on the ungated clock or beside the clock pin.
-set spare_registers {}
-foreach inst [$spare_block getInsts] {
-    if {[is_scan_flop $inst] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+proc spare_find_registers {} {
+    global spare_block scan_not_last
+    set registers {}
+    foreach inst [$spare_block getInsts] {
+        if {![is_scan_flop $inst] || [[$inst findITerm CLK] getNet] eq "NULL" || [string match spare_* [$inst getName]]} {
+            continue
+        }
         set barred 0
         foreach pattern $scan_not_last {
             if {[string match $pattern [$inst getName]]} {
@@ -289,10 +293,12 @@ foreach inst [$spare_block getInsts] {
             }
         }
         if {!$barred} {
-            lappend spare_registers [list {*}[inst_center $inst] [[$inst findITerm CLK] getNet]]
+            lappend registers [list {*}[inst_center $inst] [[$inst findITerm CLK] getNet]]
         }
     }
+    return $registers
 }
+set spare_registers [spare_find_registers]
 
 # The nearest register to a point, as {distance clock_net}
 proc spare_nearest_register {x y} {
@@ -306,6 +312,103 @@ proc spare_nearest_register {x y} {
         }
     }
     return $best
+}
+
+# The clock port behind a clock net, through clock gates and buffers
+proc spare_clock_port {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set input "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                foreach name {CLK A} {
+                    if {[set found [[$iterm getInst] findITerm $name]] ne "NULL"} {
+                        set input $found
+                        break
+                    }
+                }
+            }
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# After the timing-driven placement, which moves registers far from
+# where the spare flops were given their nets, each spare flop takes the
+# clock net of the nearest register among the nets of its own clock port,
+# so that its chain keeps one clock. A spare flop with no such register
+# within the flop reach any more is taken out of its chain and removed,
+# and its sites stay free, as in a cluster without flops.
+proc spare_settle_flops {} {
+    global spare_block spare_registers spare_dbu spare_flop_reach
+    set spare_registers [spare_find_registers]
+    set reach [expr {round($spare_flop_reach * $spare_dbu)}]
+    set ports [dict create]
+    set moved {}
+    set removed {}
+    foreach inst [$spare_block getInsts] {
+        if {![string match spare_*_flop_* [$inst getName]]} {
+            continue
+        }
+        set clock [[$inst findITerm CLK] getNet]
+        if {![dict exists $ports [$clock getName]]} {
+            dict set ports [$clock getName] [spare_clock_port $clock]
+        }
+        lassign [inst_center $inst] x y
+        set best {}
+        foreach register $spare_registers {
+            lassign $register register_x register_y net
+            if {![dict exists $ports [$net getName]]} {
+                dict set ports [$net getName] [spare_clock_port $net]
+            }
+            if {[dict get $ports [$net getName]] ne [dict get $ports [$clock getName]]} {
+                continue
+            }
+            set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+            if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance $net]
+            }
+        }
+
+        if {![llength $best] || [lindex $best 0] > $reach} {
+            set chain [[$inst findITerm SCD] getNet]
+            set out   [[$inst findITerm Q] getNet]
+            foreach iterm [$out getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $chain
+                }
+            }
+            set held {}
+            foreach pin {D RESET_B} {
+                set net [[$inst findITerm $pin] getNet]
+                if {$net ne "NULL" && [$net isDoNotTouch]} {
+                    $net setDoNotTouch 0
+                    lappend held $net
+                }
+            }
+            lappend removed [$inst getName]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $out
+            foreach net $held {
+                $net setDoNotTouch 1
+            }
+        } elseif {[lindex $best 1] ne $clock} {
+            [$inst findITerm CLK] disconnect
+            [$inst findITerm CLK] connect [lindex $best 1]
+            lappend moved [$inst getName]
+        }
+    }
+    puts "spares: [llength $moved] spare flops moved to a nearer register's clock net, [llength $removed] removed\
+        [lrange $removed 0 7]"
 }
 
 # Places and connects one cluster near a point and returns its centre
