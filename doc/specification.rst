@@ -1147,33 +1147,43 @@ clusters to bring every row site of the engine within the reach, and 40 at the
 top, whose rows lie in long channels and edge gaps between the macros. The
 engine's count adds one cluster to that. At the top, 44 clusters left a later
 placement within 1 um of the reach, so its count adds one in five, which left
-14.6 um in hand in the release run of 26ede2e.
+14.6 um in hand in the release run of 26ede2e. Of those 48, 47 served the core
+outside the register block, which now gets clusters of its own (section
+10.7.2), so the top plans 60, and the register block takes 13 of them in the
+layout of the 100 MHz grade.
 
-Two flops a cluster serve only where a register of their clock lies within
-100 um of the cluster as placed (the flop reach). The flow decides on the
-first placement, at 60 um, which leaves 40 um for the moves of the registers
-in the timing-driven placement after it. Such a flop adds one leaf to the clock
-tree and no branch. A flop in the top's edge gaps and corners, far from every
-register, made the tree reach out to it, and the whole tree's latency rose by
-up to 1.2 ns. Clusters farther from every register carry the gates and the
-tie cell alone, and their flop sites stay free. Every engine cluster lies
-within the flop reach. At the top, the clusters of the data flow regions do,
-and the plan asks for at least 24 spare flops. The counts are listed below,
-the top's flops as placed in the release run.
+Two flops a cluster serve only where a register of their clock lies within 100
+um of the cluster as placed (the flop reach). The flow decides on the first
+placement, at 60 um, and again after the timing-driven placement, which moves
+registers far (section 10.7.3). Each spare flop then takes the clock net of
+the nearest register of its own clock port, so its chain keeps one clock, and
+a spare flop with no such register within 60 um is taken out of its chain and
+removed (six in the layout of the 100 MHz grade, and two at 12 ns). The 40 um
+left to the flop reach cover legalization and repair. Such a flop adds one
+leaf to the clock tree and no branch. A flop in the top's edge gaps and
+corners, far from every register, made the tree reach out to it, and the whole
+tree's latency rose by up to 1.2 ns. Clusters farther from every register
+carry the gates and the tie cell alone, and their flop sites stay free. Every
+engine cluster lies within the flop reach. At the top, the clusters of the
+data flow regions do, and the plan asks for at least 24 spare flops. The
+counts are listed below, the top's as placed in the layout of the 100 MHz
+grade, with the clusters that the register block adds after the timing-driven
+placement.
 
-============== ========= =========== =================== ============
-Level          Clusters  Spare gates Spare flops         Tie cells
-============== ========= =========== =================== ============
-``tse_engine`` 8         112         16                  8
-``tse_top``    48        672         36 (at least 24)    48
-============== ========= =========== =================== ============
+============== ================ =========== =================== ============
+Level          Clusters         Spare gates Spare flops         Tie cells
+============== ================ =========== =================== ============
+``tse_engine`` 8                112         16                  8
+``tse_top``    60 and 4 added   896         60 (at least 24)    64
+============== ================ =========== =================== ============
 
 A spare gate can only be reached over the wire that the change adds, so every
 row site of the core must lie within a reach of a cluster, in Manhattan
 distance. The reach is the longest wire that every cell of a change can drive
 within the 1.0 ns transition limit of the constraints at ss_100C_1v60, and
 within the 12 ns period less the 0.3 ns setup uncertainty under the 5% late
-derate. The wire takes the resistance of met2 (0.893 ohm/um) and the
+derate, at the 10 ns period of the 100 MHz grade, which covers 12 ns as well.
+The wire takes the resistance of met2 (0.893 ohm/um) and the
 capacitance of met3 (0.215 fF/um) from the flow's estimates, the worse of the
 two layers that a change routes on. Each cell drives the whole capacitance of
 its wire and of the largest input of the cluster's gates (9.3 fF), the wire
@@ -1186,8 +1196,11 @@ reaches farther. The second table times a change at the reach as a register of
 the region, four spare gates in series and a register of the region, with each
 of its five wires as long as the reach, as if each gate took its input from the
 region and gave its output back to it. Each gate stage is the slowest kind of
-the cluster. Both tables are generated from the Liberty of the slow corner by
-``tests/spares/reach.py``.
+the cluster. The third and fourth tables apply the same model to the cells
+that drive the nets of the routed netlists (section 10.7.1). The tables are
+generated from the Liberty of the slow corner by ``tests/spares/reach.py``,
+which ``make GRADE=100 spare-reach`` runs at the grade's period on both routed
+netlists.
 
 .. The tables up to the next comment are generated by tests/spares/reach.py.
 
@@ -1204,7 +1217,7 @@ Kind                          _1 (um) _2 (um) _4 (um) Drive
 ``buf``                       205     565     1010    4
 ============================= ======= ======= ======= =====
 
-The flop's wire of 310 um, rounded down to 10 um, gives the reach of 310 um. The path of a fix with 4 spare gates at that reach is listed below. With up to 7 gates in series it still meets the period, so the transition limit and not the period sets the reach.
+The flop's wire of 310 um, rounded down to 10 um, gives the reach of 310 um. The path of a fix with 4 spare gates at that reach is listed below, at a period of 10 ns. With up to 5 gates in series it still meets the period, so the transition limit and not the period sets the reach.
 
 ===================================== ========= ========= ========== ===============
 Stage                                 Wire (um) Load (fF) Delay (ns) Transition (ns)
@@ -1216,14 +1229,97 @@ Stage                                 Wire (um) Load (fF) Delay (ns) Transition 
 ``mux2_2``                            310       68.2      1.171      0.564
 sum with the late derate of 1.05      1550                6.555
 setup of the capturing register                           0.632
-required, 12 ns less 0.3 ns and setup                     11.068
-slack                                                     4.513
+required, 10 ns less 0.3 ns and setup                     9.068
+slack                                                     2.513
 ===================================== ========= ========= ========== ===============
+
+The drive-0 cells of the routed netlists and the longest wire that each carries as a further branch of its net are listed below.
+
+============ ============== =========== =========
+Cell         ``tse_engine`` ``tse_top`` Wire (um)
+============ ============== =========== =========
+``o311ai_0`` 0              1           0
+``a21boi_0`` 2              6           30
+``o21ai_0``  542            299         30
+``or2_0``    33             12          130
+``and2_0``   85             90          140
+============ ============== =========== =========
+
+95.5% of the 36457 cells that drive a net in the routed netlists carry 75 um or more, the spacing of the clusters where changes land. On 220 um the model gives an ``o21ai_0`` a transition of 3.03 ns at the far end. All driving cells by their longest wire are listed below.
+
+============ ============== =========== =====================================
+Wire (um)    ``tse_engine`` ``tse_top`` Commonest
+============ ============== =========== =====================================
+under 75     974            660         ``o21ai_0``, ``a221oi_1``, ``nor3_1``
+75 to 310    9294           7360        ``a22o_1``, ``nand2_1``, ``a22oi_1``
+310 and over 7183           10986       ``sdfrtp_1``, ``inv_2``, ``buf_2``
+============ ============== =========== =====================================
 
 .. End of the generated tables.
 
-The clusters are placed after the first global placement. One cluster goes to
-the centroid of the registers of each region listed below, or to the nearest
+10.7.1 Weak base drivers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reach takes every wire of a change to be driven by a cell at least as
+strong as the design's flop. A change also hangs wires on the nets of the base
+design, whose drivers can be far weaker. In release 1.3 an ``o21ai_0`` of the
+base drove 220 um to a spare NAND2 and reached a transition of 2.97 ns at ss,
+which the model above reproduces. The drive-0 cells carry 30 um to 140 um, and
+some drive-1 cells with stacked inputs (``a221oi_1``, ``nor4_1``) carry less,
+so the drive number alone does not rank a base driver. The rule below replaces
+the weighting of the wire by drive that release 1.3 used (section 10.8).
+
+A change may hang a wire on a base net no longer than the longest wire of the
+net's driver, found in the slow Liberty as above. Where the wire must be
+longer, the change reads the net at a strong driver of its tree instead: an
+equal net of its buffer tree, the input of its inverter for the complement,
+or the driving gate rebuilt from its own inputs on spare gates (an
+``o21ai_0`` on a spare ``o21ai_4``, an ``and2_0`` on a NAND2 and an
+inverter). A spare buffer or inverter serves as a repeater only where a
+cluster lies within the driver's own wire, which a drive-0 driver rarely has.
+Because 95% of the driving cells carry 75 um or more, clusters within 75 um of
+the registers where changes land let a change read nearly every net there
+directly. Each read of a weaker net costs one or two spare gates more.
+
+10.7.2 Register block
+~~~~~~~~~~~~~~~~~~~~~
+
+Function changes land in the register block, and both changes on record were
+made there. The change of release 1.3 took 13 NAND2, 6 inverters, 1 MUX2 and
+2 flops, and it used up the NAND2 and inverters of the two clusters beside the
+block, which left a row site 462.2 um from a cluster with its full mix. The
+register block therefore gets a cluster within 75 um of each of its registers,
+and at least six clusters, because 26 NAND2 for two such changes at five a
+cluster need six. The mix of a cluster stays as it is. The plan asks for the
+following at the register block:
+
+- every register of the block lies within 75 um of a cluster centre,
+- the clusters within 75 um of the block's registers hold at least 26 NAND2,
+  12 inverters, 2 MUX2 and 4 flops, the spares of two changes of release
+  1.3's size,
+- with the clusters that one such change takes set aside, taken in order of
+  distance from the block's centroid until they hold its spares, every row
+  site still lies within the reach of a cluster with its full mix.
+
+In the layout of the 100 MHz grade, 18 clusters lie within 75 um of the
+block's 334 registers, the farthest register is 72.2 um from a cluster, and
+with clusters 60, 6 and 62 set aside the farthest row site is 289.8 um from
+a cluster with its full mix.
+
+10.7.3 Placement
+~~~~~~~~~~~~~~~~
+
+The clusters are placed after the first global placement. The register block's
+clusters come first. Each goes to the middle of the block's registers within
+70 um of one register not yet covered, the one whose middle covers the most,
+until every register is covered, and further ones up to six go to the register
+farthest from them. The flow spaces them at 70 um, which leaves 5 um of the
+plan's 75 um for legalization and repair. The registers move far in the
+timing-driven placement that follows (70 um at the median and up to 275 um in
+the 100 MHz grade), so the flow covers the block once more after it. The
+clusters that it adds carry no flops, since the chains are stitched by then,
+and their number follows from the layout. One cluster then goes to the
+centroid of the registers of each other region listed below, or to the nearest
 free rows, and further clusters go where a row site lies farthest from every
 cluster, moved toward the rows that no cluster covers yet as far as that site
 stays covered. The planned count is always placed, and the flow stops if it
@@ -1258,9 +1354,9 @@ balances it as a sink like any other, so a later change that uses the flop
 changes no cell of the clock tree. The spare flops join the scan chains, which
 are stitched by location after the clusters are placed. A spare flop that a
 change takes into use is then already on a chain, so the change needs no scan
-restitch, as release 1.1 did, and every shift tests every spare flop. With them
-the engine's chains hold 545 or 546 flops and the top's clk chains 456 or 457,
-within 600.
+restitch, as release 1.1 did, and every shift tests every spare flop. With
+them the engine's chains hold 545 or 546 flops and the top's clk chains 458 to
+461, within 600.
 
 In the engine every register, and so every spare flop, lies behind the root
 clock gate. At the top most registers run on the free-running ``clk``, so most
@@ -1269,7 +1365,8 @@ receive buffer or the register port take its gated net or ``host_clk``. The
 top's idle figure includes them.
 
 The floorplan check holds the placed layout of each level to this plan: the
-count and mix of the clusters, that every spare cell is fixed and every spare
+count and mix of the clusters (the planned count, and any that the register
+block adds without flops), the register block's items of section 10.7.2, that every spare cell is fixed and every spare
 input tied, that every spare flop lies within the flop reach of a register on
 its own clock net and that each level has at least its planned flops, that each region's centroid lies within the reach of a cluster and
 every spare flop on a chain, and the largest Manhattan distance from any row
