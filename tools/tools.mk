@@ -42,7 +42,7 @@ sim_passed = [[ "$$(grep -v '^$(SIM):' $(1) | tail -n 1)" == "BENCH PASS" ]]
 # ----------------------------------------------------------------------
 
 # $(1) block, $(2) file list, $(3) output folder
-synth_run = BLOCK=$(1) SYNTH_FILES=$(2) SYNTH_OUT=$(3) THREADS=$(THREADS) \
+synth_run = BLOCK=$(1) SYNTH_FILES=$(2) SYNTH_OUT=$(3) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) \
             $(SYNTH) tools/synth.tcl > $(3)/synth.log 2>&1
 
 # ----------------------------------------------------------------------
