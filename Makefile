@@ -4,14 +4,7 @@
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
-
-# Speed grade. make GRADE=100 builds and signs off the 100 MHz grade in a
-# build folder of its own, from its own design descriptions
-# (designs/LEVEL_100.json) and sign-off configurations
-# (signoff/LEVEL_100.toml). Without GRADE, the main design is built.
-GRADE       ?=
-GRADE_TAG   := $(if $(GRADE),_$(GRADE))
-BUILD       ?= build$(if $(GRADE),/grade$(GRADE))
+BUILD       ?= build
 BLOCKS      := tse_engine tse_top
 CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
@@ -31,8 +24,8 @@ all: views
 
 # Each level's RTL, bench and constraints are listed once, in its design
 # description, which sign-off reads as well.
-DESIGN_tse_engine ?= designs/tse_engine$(GRADE_TAG).json
-DESIGN_tse_top    ?= designs/tse_top$(GRADE_TAG).json
+DESIGN_tse_engine ?= designs/tse_engine.json
+DESIGN_tse_top    ?= designs/tse_top.json
 
 design_field = $(shell python3 -c 'import json, sys; \
     d = json.load(open(sys.argv[1])); \
@@ -43,8 +36,8 @@ rtl_files   = $(call design_field,$(DESIGN_$(1)),files)
 
 # The main period, clk's in the top's design description. It is the one
 # setting that both levels' constraints, the benches and the own checks
-# take the period from, as CLK_PERIOD, which the sign-off configurations
-# set for their modes too. Both levels' descriptions must agree.
+# take the period from, as CLK_PERIOD. Both levels' descriptions must
+# agree.
 main_period = $(shell python3 -c 'import json, sys; \
     print(*[c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"])' $(1) 2>/dev/null)
 export CLK_PERIOD := $(call main_period,$(DESIGN_tse_top))
@@ -307,7 +300,7 @@ equiv-$(1): $(call stage_file,$(1),place).stamp
 	    $(EQUIV_LIBS_$(1)),$(SUBBLOCKS_$(1)),$(SCAN_OUTPUTS_$(1)))
 
 early-$(1): $(call stage_file,$(1),place).stamp
-	signoff run signoff/$(1)$(GRADE_TAG).toml --early $(call stage_file,$(1),place).def --out $(BUILD)/signoff-$(1)-early
+	signoff run signoff/$(1).toml --early $(call stage_file,$(1),place).def --out $(BUILD)/signoff-$(1)-early
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call equiv_rule,$(block))))
@@ -636,7 +629,7 @@ SIGNOFF_CHECKS += mutant-proofs
 # fragment adds its own checks and documents after them (SIGNOFF_LAST).
 define signoff_rule
 signoff-$(1): $(1) $(foreach sub,$(SUBBLOCKS_$(1)),signoff-$(sub))
-	signoff run signoff/$(1)$(GRADE_TAG).toml -j $(THREADS) --out $(BUILD)/signoff/$(1)
+	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1)
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call signoff_rule,$(block))))

@@ -15,15 +15,15 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # ----------------------------------------------------------------------
 
 # The main period is one setting, CLK_PERIOD from the environment, which
-# the speed grade's configurations and make GRADE=100 set, and 12 ns
-# otherwise. Everything below that follows the period is derived from it.
+# make takes from the design description, and 10 ns without it.
+# Everything below that follows the period is derived from it.
 # The flow also times a mode of its own, free, in which the test inputs
 # are left free, so that repair sees the scan enable tree and the shift
 # paths at the functional period.
 if {[info exists ::env(CLK_PERIOD)]} {
     set main_period $::env(CLK_PERIOD)
 } else {
-    set main_period 12.0
+    set main_period 10.0
 }
 set period [dict get [dict create func $main_period shift 40.0 free $main_period] $mode]
 
@@ -71,9 +71,8 @@ set_load 0.020 [all_outputs]
 # port's group below in the functional modes. Each floor is the time that
 # the routed top of release 1.3 took outside the engine's ports at 12 ns
 # (the Wapiti-TSE port budgets, section 1.1), which is wire and buffers
-# and does not shrink with the period, plus about 0.6 ns. At 12 ns half
-# the period exceeds every floor, so the floors bind only at a shorter
-# period (design specification, section 10.9).
+# and does not shrink with the period, plus about 0.6 ns (design
+# specification, section 9.1).
 set outside [at_mean_arrival clk]
 set budget  [expr {$period * 0.5}]
 set floors  [dict create data_inputs 5.8 data_outputs 4.9 control_inputs 4.3 test_inputs 5.2 test_outputs 5.8]

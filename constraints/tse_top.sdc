@@ -19,12 +19,12 @@ if {$tse_mode ni {func shift bist flow}} {
 # ----------------------------------------------------------------------
 
 # The main period is one setting, CLK_PERIOD from the environment, which
-# the speed grade's configurations and make GRADE=100 set, and 12 ns
-# otherwise. The crossing and reset-pin bounds below follow it.
+# make takes from the design description, and 10 ns without it. The
+# crossing and reset-pin bounds below follow it.
 if {[info exists ::env(CLK_PERIOD)]} {
     set main_clk_period $::env(CLK_PERIOD)
 } else {
-    set main_clk_period 12.0
+    set main_clk_period 10.0
 }
 if {$tse_mode eq "shift"} {
     set clk_period      40.0

@@ -10,7 +10,7 @@
     "rtl/engine/tse_engine.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 12.0, "target_ns": 12.0}],
+  "clocks": [{"port": "clk", "period_ns": 10.0, "target_ns": 10.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "tse_top_tb",

@@ -10,6 +10,12 @@ synth = "build/tse_engine/synth/tse_engine.v"
 def   = "build/tse_engine/7_finish.def"
 gds   = "build/tse_engine/7_finish.gds"
 
+# clk at 100 MHz in func, the period of release 1.4 (design specification,
+# section 10.9)
+[[goal]]
+figure = "period_ns"
+max    = 10.0
+
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
@@ -26,13 +32,14 @@ sdc  = ["constraints/tse_engine.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------
 
-# Half of each period is the outside's, counted from the mean clock
-# arrival at the engine's registers.
+# At least half of each period is the outside's, counted from the mean
+# clock arrival at the engine's registers. The constraints give some
+# groups more in func (design specification, section 9.1).
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 6.0]
-output_ns = [0.0, 6.0]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 driver    = "sky130_fd_sc_hd__buf_2"
 load_ff   = 20
 against   = "mean"

@@ -24,6 +24,20 @@ def   = "$top_build/7_finish.def"
 gds   = "$top_build/7_finish.gds"
 
 # ----------------------------------------------------------------------
+# Goals of release 1.4
+# ----------------------------------------------------------------------
+
+# clk at 100 MHz in func and bist (design specification, section 10.9)
+[[goal]]
+figure = "period_ns"
+max    = 10.0
+
+# Link throughput without replays, 99% of the 1,600 MB/s of a 10 ns clk
+[[goal]]
+figure = "bench_link_mbytes_per_s"
+min    = 1584
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 

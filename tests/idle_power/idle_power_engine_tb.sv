@@ -7,7 +7,7 @@
 module idle_power_engine_tb;
 
   // clk's period, +period_ns=... as the top-level testbench takes it
-  real            PERIOD        = 12.0;
+  real            PERIOD        = 10.0;
   localparam int  WINDOW_CYCLES = 1024;
   localparam int  SEGMENT       = 256;
 

@@ -7,7 +7,7 @@
 module bist_rerun_tb;
 
   // clk's period, +period_ns=... as the top-level testbench takes it
-  real            CLK_PERIOD   = 12.0;
+  real            CLK_PERIOD   = 10.0;
   localparam real HOST_PERIOD  = 20.0;
   localparam real RESET_LENGTH = 100.0;
   localparam int  CYCLE_LIMIT  = 20000;

@@ -15,7 +15,7 @@ PREFIX = "sky130_fd_sc_hd__"
 
 # Period less setup uncertainty, late derate and slew limit of the
 # constraints. The period is the build's main period, which make exports.
-PERIOD = float(os.environ.get("CLK_PERIOD") or 12.0)
+PERIOD = float(os.environ.get("CLK_PERIOD") or 10.0)
 UNCERTAINTY = 0.30
 LATE_DERATE = 1.05
 MAX_TRANSITION = 1.0

@@ -5,8 +5,8 @@
 # Clocks (name, period in ns) and case analysis (port, value) of each
 # level and mode, as the Wapiti-TSE design specification gives them in
 # sections 8.1 and 8.3. The main period is the build's CLK_PERIOD, which
-# make sets from the design description, and 12 ns without it.
-set main [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 12.0}]
+# make sets from the design description, and 10 ns without it.
+set main [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 10.0}]
 set expected [subst {
     tse_top     func    {clk $main  host_clk 20.0}    {test_mode 0  test_scan_enable 0  test_bist_mode 0}
     tse_top     shift   {clk 40.0  host_clk 40.0}    {test_mode 1  test_scan_enable 1  test_bist_mode 0}

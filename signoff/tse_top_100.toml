@@ -1,191 +1,0 @@
-# ----------------------------------------------------------------------
-# tse_top_100.toml      Sign-off of the top level, 100 MHz grade
-# ----------------------------------------------------------------------
-
-# The speed grade of release 1.4: the top's limits and feed points, clk
-# at 10 ns in its design description and modes, and the grade's goals
-# (design specification, section 10.9). make GRADE=100 builds it in
-# build/grade100.
-
-# The supply feed points follow the floorplan and are generated with it
-# (make power-sources).
-include  = ["signoff/tse_top.limits.toml", "signoff/tse_top.power.toml"]
-design   = "designs/tse_top_100.json"
-# The prover gives each mutant 20 s of processor time whatever the patience,
-# as its proof commands show at patience 3, 6 and 60, so a higher patience
-# decides none of the top's five undecided mutants (signoff/pending).
-patience = 3
-
-# The top's build, the engine's views and the engine's own sign-off, as
-# make signoff writes them; a trial run may name others
-[vars]
-top_build      = "build/grade100/tse_top"
-engine_views   = "build/grade100/tse_engine/views"
-engine_signoff = "build/grade100/signoff/tse_engine"
-sram_views     = "build/grade100/views"
-
-[files]
-synth = "$top_build/synth/tse_top.v"
-def   = "$top_build/7_finish.def"
-gds   = "$top_build/7_finish.gds"
-
-# ----------------------------------------------------------------------
-# Goals of the grade
-# ----------------------------------------------------------------------
-
-# clk at 100 MHz, in func and bist
-[[goal]]
-figure = "period_ns"
-max    = 10.0
-
-# Link throughput without replays, 99% of the 1,600 MB/s of a 10 ns clk
-[[goal]]
-figure = "bench_link_mbytes_per_s"
-min    = 1584
-
-# ----------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------
-
-# The constraints take the main period from CLK_PERIOD.
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/tse_top.sdc"]
-vars = { CLK_PERIOD = "10.0" }
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/tse_top.sdc"]
-vars = { CLK_PERIOD = "10.0" }
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/tse_top.sdc"]
-vars = { CLK_PERIOD = "10.0" }
-
-# ----------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------
-
-# The SRAMs are read through the run-time copies of their views, with
-# antenna values on the inputs and without the 0.04 ns pin limit. Only a
-# typical view exists, so it stands in at every corner.
-[[macro]]
-name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef   = "$sram_views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-gds   = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
-lib   = { slow = "$sram_views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", typical = "$sram_views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "$sram_views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
-
-[[macro]]
-name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef   = "$sram_views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-gds   = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds"
-lib   = { slow = "$sram_views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", typical = "$sram_views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", fast = "$sram_views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
-
-# The engine is hardened by its own flow and placed four times. Its own
-# sign-off, in which drc and lvs passed on the same GDS, vouches for its
-# inside.
-[[macro]]
-name   = "tse_engine"
-lef    = "$engine_views/tse_engine.lef"
-gds    = "$engine_views/tse_engine.gds"
-lib    = { slow = "$engine_views/tse_engine_ss_100C_1v60.lib", typical = "$engine_views/tse_engine_tt_025C_1v80.lib", fast = "$engine_views/tse_engine_ff_n40C_1v95.lib" }
-report = "$engine_signoff/report.json"
-
-# ----------------------------------------------------------------------
-# Timing
-# ----------------------------------------------------------------------
-
-# Scan and BIST ports: the tester's timing, a sixth of the main clock,
-# since their registers lie anywhere on the die
-[[timing.port]]
-name      = "test_*"
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-driver    = "sky130_fd_sc_hd__buf_2"
-load_ff   = 20
-
-# In scan shift the link and the register port keep their functional
-# budgets, now against the 40 ns shift clocks.
-[[timing.port]]
-name      = "trace_*"
-modes     = ["shift"]
-input_ns  = [0.0, 5.0]
-output_ns = [0.0, 5.4]
-driver    = "sky130_fd_sc_hd__buf_2"
-load_ff   = 20
-
-[[timing.port]]
-name      = "reg_*"
-modes     = ["shift"]
-input_ns  = [0.0, 8.0]
-output_ns = [0.0, 8.0]
-driver    = "sky130_fd_sc_hd__buf_2"
-load_ff   = 20
-
-[[timing.macro_pin]]
-name   = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
-reason = "the SRAM Liberty limits these pins to 0.04 ns, the last index of its own tables, which no cell meets. Sign-off holds them to the SDC's 1.0 ns, and the project's SRAM slew check holds every SRAM input to the tighter bound that the SDC sets for them"
-
-# ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-
-[[inserted]]
-hold   = { test_scan_enable = 0 }
-ports  = ["test_scan_in", "test_scan_out"]
-stage  = "layout"
-reason = "the flops become scan flops after the floorplan and are stitched into eight top chains after placement"
-
-# ----------------------------------------------------------------------
-# Clock crossings
-# ----------------------------------------------------------------------
-
-# Both reset pins are asserted asynchronously and released through a
-# two-stage synchronizer in each domain they clear. In test mode the
-# synchronizers pass the pin, which the shift mode's entry below covers.
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "host_rst_n"]
-modes  = ["func", "bist"]
-reason = "reset pins, released through the synchronizers of each domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "host_rst_n"]
-modes  = ["shift"]
-reason = "in scan shift every synchronizer output and engine reset leaf selects the reset pin, which the tester holds high"
-
-# The register request crosses from host_clk to clk, and done and the
-# interrupt back, each through a two-flop synchronizer.
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_register_block.host_request_q", "u_register_block.done_q", "u_register_block.interrupt_q"]
-reason = "four-phase register handshake and level interrupt, one bit each"
-
-# Each domain's released reset reaches the other side of the handshake
-# through a two-flop synchronizer on that side's clock, and clears its
-# stages at an edge.
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reset_synchronizer.stage2_q", "u_register_block.u_host_reset_synchronizer.stage2_q"]
-reason = "the handshake reset of the domain not in reset, asserted through that domain's own synchronizer"
-
-# Address, write data and read data are held from the request until done
-# returns, and are taken only after the synchronized strobe.
-[[crossing]]
-scheme = "qualified"
-from   = ["u_register_block.host_write_q", "u_register_block.host_address_q", "u_register_block.host_data_q", "u_register_block.read_data_hold_q"]
-reason = "register access held stable while its request or done crosses"
-
-# ----------------------------------------------------------------------
-# Faults
-# ----------------------------------------------------------------------
-
-# A stuck bit in one macro's model must turn the passing BIST run to fail.
-[[fault]]
-patch = "tests/faults/sram_stuck_bit.patch"
-fails = "bench"
