@@ -28,11 +28,15 @@ The clocks and resets are listed in the table below.
 ============== ===== ========== ==========================================================
 Port           Dir   Period     Use
 ============== ===== ========== ==========================================================
-``clk``        in    12.0 ns    main clock: trace link, banks, engines, dispatcher, BIST
+``clk``        in    10.0 ns    main clock: trace link, banks, engines, dispatcher, BIST
 ``host_clk``   in    20.0 ns    register port, asynchronous to ``clk``
 ``rst_n``      in    --         reset of the ``clk`` domain, active low
 ``host_rst_n`` in    --         reset of the ``host_clk`` domain, active low
 ============== ===== ========== ==========================================================
+
+The period of ``clk`` is its shortest. The design also meets its timing and
+the reset lengths below with ``clk`` at 12 ns, the clock of a DDR3-667 memory
+controller.
 
 Both resets are asserted asynchronously in their own domain and released there
 through a two-stage synchronizer. The domain leaves reset at the second rising

@@ -12,7 +12,7 @@ Wapiti-TSE design specification
 Wapiti-TSE searches trace that the protocol analyzer has already captured for
 trigger patterns. The host arms a search over the register port. The memory
 controller then returns the stored trace, 32 channels per sample and four
-samples per 12 ns cycle, over a 128-bit valid/ready link. The top level writes
+samples per 10 ns cycle, over a 128-bit valid/ready link. The top level writes
 the samples into four segment banks, and a rotating crossbar gives each of four
 engines one sample per cycle from a segment of its own. Each engine evaluates
 sixteen pattern comparators and a four-level trigger sequencer and queues its
@@ -29,7 +29,9 @@ The design has two levels. The top level ``tse_top`` contains the trace link,
 the seven SRAMs, the crossbar, the dispatcher, the register block and the memory
 BIST. The engine ``tse_engine`` contains no SRAM. It is hardened once and placed
 four times as ``u_engine0`` to ``u_engine3``. The design is built in sky130 with
-the ``sky130_fd_sc_hd`` library at 83.33 MHz. Ports, registers and the behaviour
+the ``sky130_fd_sc_hd`` library at 100 MHz (release 1.4), the speed grade of
+the faster memory controller, and meets every limit at 83.33 MHz too. Ports,
+registers and the behaviour
 seen at them are specified in the Wapiti-TSE interface specification and are not
 repeated here.
 
@@ -180,12 +182,14 @@ no preceding sample.
 3.3 Throughput and stagger
 --------------------------
 
-The link carries 16 bytes per cycle at 83.33 MHz, which is 1,333 MB/s. This is
-the peak of the DDR3-667 memory behind the controller (667 MT/s on 16 bits),
-whose quarter-rate user clock is the main clock. The four engines take four
-samples per cycle together, which is the same rate, so without replays the link
-never waits for them. The bench goal of 1,320 MB/s is 99% of the peak and allows
-41 idle cycles in the 4,096 beats of a 64-segment workload.
+The link carries 16 bytes per cycle at 100 MHz, which is 1,600 MB/s. This is
+the peak of the DDR3-800 memory behind the faster controller (800 MT/s on 16
+bits), whose quarter-rate user clock is the main clock. With the DDR3-667
+controller of releases 1.0 to 1.3 the clock is 83.33 MHz and the peak 1,333
+MB/s. The four engines take four samples per cycle together, which is the same
+rate, so without replays the link never waits for them. The bench goal of
+1,584 MB/s is 99% of the peak and allows 41 idle cycles in the 4,096 beats of a
+64-segment workload.
 
 A segment is 64 beats, so at full rate a segment is complete every 64 cycles,
 and an engine needs 256 cycles to evaluate one. Each engine starts a segment as
@@ -218,20 +222,23 @@ free-half rule passes part of it to the link as a stall. A stall cycle is a
 it. The bench measures the costs listed below (``test=replays``, sign-off's
 simulator).
 
-====================================================== ================================= ==========
-Case                                                   Figure                            Link stall
-====================================================== ================================= ==========
-lone replay, the only one of a 34-segment search       ``replay_lone_stall_cycles``      15
-later replay, 16 to 40 segments after an earlier one   ``replay_later_stall_cycles``     131.8
-replays of the replay run, chains of two and three     ``link_stall_cycles_per_replay``  125.5
-====================================================== ================================= ==========
+====================================================== ================================= ========== ==========
+Case                                                   Figure                            At 10 ns   At 12 ns
+====================================================== ================================= ========== ==========
+lone replay, the only one of a 34-segment search       ``replay_lone_stall_cycles``      17         15
+later replay, 16 to 40 segments after an earlier one   ``replay_later_stall_cycles``     132.0      131.8
+replays of the replay run, chains of two and three     ``link_stall_cycles_per_replay``  125.6      125.5
+====================================================== ================================= ========== ==========
 
 A lone replay costs 15 link cycles, against the 64 of one engine segment
 (256 engine cycles). The speculative pass of segment r is dropped when the
 replay starts, 204 cycles after it began, so the engine loses 204 cycles. The
 half of r + 8 is needed 190 cycles after the half that the replay holds would
 have been free, and the registered ``trace_ready`` adds one, so the link
-stalls for 204 - 190 + 1 = 15 cycles.
+stalls for 204 - 190 + 1 = 15 cycles at 12 ns. The bench measures 17 at
+10 ns, with the same RTL. The two further cycles were not traced to their
+cause. The likely one is the bench's register writes on the 20 ns
+``host_clk``, which fall on other ``clk`` cycles at 10 ns.
 
 The first replay uses up that slack of 190 cycles, and the engines and the
 link run at the same rate afterwards, so the slack never returns within a
@@ -356,15 +363,15 @@ from the macro to the bank output register has half a cycle. The BIST
 multiplexers on address, data and enables lie between the address register and
 the macro pins, inside the wrapper, so they sit in the full-cycle input paths
 and the wrapper keeps them next to the macro. The budget of the half-cycle read
-at 12 ns is derived below.
+at 10 ns is derived below.
 
 ================================================================ ==========
 Item                                                             ns
 ================================================================ ==========
-half period, falling edge to the next rising edge                6.00
+half period, falling edge to the next rising edge                5.00
 setup uncertainty                                                -0.30
 macro output delay after the falling edge, typical view          -0.53
-remainder                                                        5.17
+remainder                                                        4.17
 ================================================================ ==========
 
 The remainder must cover the wire to the bank output register, its setup and
@@ -431,7 +438,7 @@ sign-off configuration and the locked limits.
 ============== ============== ============ ========= =================== ===================
 Clock          Port           func, bist   shift     Setup uncertainty   Hold uncertainty
 ============== ============== ============ ========= =================== ===================
-``clk``        ``clk``        12.0 ns      40.0 ns   0.3 ns              0.05 ns
+``clk``        ``clk``        10.0 ns      40.0 ns   0.3 ns              0.05 ns
 ``host_clk``   ``host_clk``   20.0 ns      40.0 ns   0.5 ns              0.05 ns
 ============== ============== ============ ========= =================== ===================
 
@@ -761,13 +768,28 @@ design and fails on a negative slack or on a group with no timed clock pin.
 The engine's ports are grouped as the Wapiti-TSE interface specification,
 section 7, lists them. The ports of the ``sample_``, ``segment_``, ``config_``
 and ``hit_`` groups, ``engine_pause`` and ``engine_busy`` are registered on both
-sides of the boundary. A path between the two registers has one cycle, 11.7 ns
+sides of the boundary. A path between the two registers has one cycle, 9.7 ns
 after setup uncertainty, for the launch, the wire, the buffers and the setup.
-The engine's constraints give the
-outside 50% of the period, 6.0 ns, as input and output delay, and the inside
-keeps the other 5.7 ns for the wire from the pin to its register. The inside
-needs far less, so the split is moved toward the outside once the top's placed
-wire delays are known.
+The engine's constraints give the outside at least half of the period as input
+and output delay, counted from the mean clock arrival at the engine's
+registers. The time that the top takes outside the ports is wire and buffers,
+which do not shrink with the period, so each group's budget is the larger of
+half the period and a floor set from the routed pair of release 1.3 at 12 ns
+(Wapiti-TSE port budgets of that release, section 1.1): the group's latest
+time there plus about 0.6 ns. The budgets at 10 ns are listed below in ns.
+
+=============== ============== ====== ============ ======================
+Group           Latest at 1.3  Floor  Budget       Engine's part
+=============== ============== ====== ============ ======================
+data inputs     5.171          5.8    5.8          3.9
+data outputs    4.299          4.9    5.0          4.7
+control inputs  3.633          4.3    5.0          4.7
+test inputs     4.557          5.2    5.2          4.5
+test outputs    5.118          5.8    5.8          3.9
+=============== ============== ====== ============ ======================
+
+The engine's part is the period less the setup uncertainty and the budget. In
+``shift`` every group keeps half of 40 ns.
 
 The other ports are not registered at the boundary. ``engine_clock_enable``
 drives the latch of the root clock gate at the engine's clock port directly,
@@ -788,8 +810,8 @@ die after setup uncertainty.
 =================== ====== ============ ============ ==========
 Ports               Edge   Clock        Outside      Inside
 =================== ====== ============ ============ ==========
-``trace_`` inputs   west   ``clk``      5.0 ns       6.7 ns
-``trace_`` outputs  west   ``clk``      5.4 ns       6.3 ns
+``trace_`` inputs   west   ``clk``      5.0 ns       4.7 ns
+``trace_`` outputs  west   ``clk``      5.4 ns       4.3 ns
 ``reg_`` both ways  south  ``host_clk`` 8.0 ns       11.5 ns
 ``test_``           south  ``clk``      by the flow  by the flow
 =================== ====== ============ ============ ==========
@@ -1463,15 +1485,16 @@ from the final layout, and lists the reach of what is left as a miss.
 
 The memory controller's faster grade runs DDR3-800, whose quarter-rate user
 clock is 100 MHz, so the link's peak becomes 1,600 MB/s. Release 1.4 closes
-both levels with ``clk`` at 10 ns from the same RTL. A design that meets
-10 ns meets every limit of the requirements at 12 ns too, since a limit's
-period is the longest allowed. Until both levels close, the grade is built
-by ``make GRADE=100`` in ``build/grade100/`` from its own design descriptions
-and sign-off configurations, and the main configurations stay at 12 ns. Both
-levels' constraints take the main period from one setting (``CLK_PERIOD``),
-and the crossing and reset-pin bounds and the engine's port budgets follow
-it. The targets of the grade are listed below. Those beyond the
-specification's limits are goals of the grade's configurations.
+both levels with ``clk`` at 10 ns from the RTL of release 1.3 with the two
+changes of section 1 that its trial called for. A design that meets 10 ns
+meets every limit of the requirements at 12 ns too, since a limit's period is
+the longest allowed. The grade was first built in configurations of its own
+beside the 12 ns design, and became the one design once both levels closed.
+Both levels' constraints take the main period from one setting
+(``CLK_PERIOD``, which make takes from the design descriptions), and the
+crossing and reset-pin bounds and the engine's port budgets (section 9.1)
+follow it. The targets are listed below. Those beyond the specification's
+limits are goals of the sign-off configurations.
 
 =================================== =====================================================
 Target                              Value at 100 MHz
@@ -1506,26 +1529,8 @@ that section 6 allows, so at most two stages in all may be added in the read
 path or behind the comparator input, and each one added there takes one of
 them. A larger reserve would change the interface specification.
 
-The engine's port budgets at 10 ns are set from the routed pair of release
-1.3 (Wapiti-TSE port budgets, section 1.1). The time that the top takes
-outside the engine's ports is wire and buffers, which do not shrink with the
-period, so half of 10 ns would fail at once for the data inputs and the test
-outputs. Each group's budget is therefore the larger of half the period and a
-floor of the group's release 1.3 latest time plus about 0.6 ns, as listed
-below in ns. The engine keeps the rest of the period inside.
-
-=============== ============== ====== ============ ======================
-Group           Latest at 1.3  Floor  Budget at 10 Engine's part at 10
-=============== ============== ====== ============ ======================
-data inputs     5.171          5.8    5.8          4.2
-data outputs    4.299          4.9    5.0          5.0
-control inputs  3.633          4.3    5.0          5.0
-test inputs     4.557          5.2    5.2          4.8
-test outputs    5.118          5.8    5.8          4.2
-=============== ============== ====== ============ ======================
-
-At 12 ns half the period (6.0 ns) exceeds every floor, so the budgets of the
-main design are unchanged. In ``shift`` every group keeps half of 40 ns.
+The engine's port budgets at 10 ns were set from the routed pair of release
+1.3 before the first 10 ns run, as section 9.1 lists them.
 
 The engine's area is nearly used up. Its cells fill about half of a core
 whose die lies 3,165 um2 under the limit of 445,000 um2, and the top's engine
@@ -1539,6 +1544,15 @@ select held decoded with the configuration, restructured logic, sizing and
 placement. Where these are not enough, the miss that is listed is a denser
 engine core in the same die, held to the floorplan check's utilization bound
 of 55%, so that the die limit and the top's engine row stay as they are.
+
+The trial at 10 ns (run records, section 2.17) needed no stage in the read
+path and no change of the engine's RTL. The engine met 10 ns with its
+comparators as they are, and its repair took 2,019 um2 of cells more than
+at 12 ns, beyond the budget of 780 um2. The engine is therefore the denser
+core in the same die that was named for this case, at 53.0% of its core as
+placed against 52.6% at 12 ns, within the check's bound. At the top, two
+data registers behind a late valid lost their enables (section 1), which
+added nothing.
 
 11 Power
 ========
