@@ -847,7 +847,44 @@ if {[dict exists $plan_dense $level]} {
         }
         return $counts
     }
-    set held [kind_counts [concat {*}[lmap index $serving {dict get $clusters $index}]]]
+    # The clock that reaches a flop's CLK pin through buffers and
+    # inverters: a port name, or gated behind a clock gate
+    proc clock_source {inst} {
+        set net [[$inst findITerm CLK] getNet]
+        for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+            set driver {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+                return [expr {[llength $ports] ? [lindex $ports 0] : "none"}]
+            }
+            set master [[$driver getMaster] getName]
+            if {[string match *dlclkp* $master]} {
+                return gated
+            }
+            if {![regexp {__(clk)?(buf|inv|dlybuf|dlyinv)} $master]} {
+                return $master
+            }
+            set inputs [lmap iterm [$driver getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                $iterm getNet
+            }]
+            set net [lindex $inputs 0]
+        }
+        return none
+    }
+
+    # A new register of a function change runs on the free-running clk, as
+    # both of release 1.3's did, so only such spare flops count as flops.
+    set serving_cells [concat {*}[lmap index $serving {dict get $clusters $index}]]
+    set held [kind_counts [lmap inst $serving_cells {
+        if {[string match *_flop_* [$inst getName]] && [clock_source $inst] ne "clk"} continue
+        set inst
+    }]]
     set short {}
     foreach {kind count} $plan_patch {
         set have [expr {[dict exists $held $kind] ? [dict get $held $kind] : 0}]
@@ -855,9 +892,10 @@ if {[dict exists $plan_dense $level]} {
             lappend short "$kind $have of [expr {2 * $count}]"
         }
     }
+    set clk_flops [expr {[dict exists $held flop] ? [dict get $held flop] : 0}]
     result spare_dense [expr {[llength $registers] && !$open && ![llength $short]}] \
-        [format "%d registers of %s, farthest %.1f um from a cluster, spacing %.0f um, %d open, %d clusters within it%s" \
-            [llength $registers] $region $farthest $spacing $open [llength $serving] \
+        [format "%d registers of %s, farthest %.1f um from a cluster, spacing %.0f um, %d open, %d clusters within it, %d spare flops on clk%s" \
+            [llength $registers] $region $farthest $spacing $open [llength $serving] $clk_flops \
             [expr {[llength $short] ? ", short of two changes: [join $short {, }]" : ", with the spares of two changes"}]]
 
     set middle_x [expr {[llength $registers] ? [tcl::mathop::+ 0 {*}[lmap point $registers {lindex $point 0}]] / [llength $registers] : 0}]
