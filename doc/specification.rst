@@ -173,7 +173,9 @@ before it is read. No half is read before its 64 beats are written, so a bank
 never sees a read and a write of one address in the same cycle.
 
 The writer keeps the sample written just before each segment in a boundary
-register beside its half (eight registers of 32 bits). The engine receives it
+register beside its half (eight registers of 32 bits). It takes that sample
+from the link when the last beat of the segment before is accepted, into a
+register of its own, and never from the bank write data. The engine receives it
 with the start of a pass as the preceding sample for the edge terms. A search
 that starts at segment s > 0 requests one beat early, from beat 64 s - 1, and
 only the last sample of that beat is kept. A search that starts at sample 0 has
@@ -1163,7 +1165,8 @@ sum                            38                                          84
 By kind these are 39 NAND2, 22 inverters, 16 NOR2, 6 AOI and 1 OAI gate, so
 the cluster carries NAND2, inverters and NOR2 in about that ratio. A NAND2 or
 a NOR2 also serves as an inverter with one input tied, and an AOI or OAI gate
-as a NAND2 or NOR2. Six clusters hold the 84 gates of such a change. Coverage
+as a NAND2 or NOR2. Seven clusters hold the 84 gates of such a change, since
+the buffer stands in for none of them. Coverage
 asks for more: on the placement of release 1.0, the placement script needed 7
 clusters to bring every row site of the engine within the reach, and 40 at the
 top, whose rows lie in long channels and edge gaps between the macros. The
@@ -1279,6 +1282,11 @@ under 75     974            660         ``o21ai_0``, ``a221oi_1``, ``nor3_1``
 
 .. End of the generated tables.
 
+The slack holds for a change that a register launches. A change that reads a
+combinational net of the base has less time, by that net's arrival, so a
+change reading a net later than about 4 ns at ss cannot take four gates at the
+reach. The ECO flow therefore times every path through a patch.
+
 10.7.1 Weak base drivers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1317,8 +1325,8 @@ following at the register block:
 
 - every register of the block lies within 75 um of a cluster centre,
 - the clusters within 75 um of the block's registers hold at least 26 NAND2,
-  12 inverters, 2 MUX2 and 4 flops, the spares of two changes of release
-  1.3's size,
+  12 inverters, 2 MUX2 and 4 flops on the free-running ``clk``, the spares of
+  two changes of release 1.3's size,
 - with the clusters that one such change takes set aside, taken in order of
   distance from the block's centroid until they hold its spares, every row
   site still lies within the reach of a cluster with its full mix.
@@ -1524,10 +1532,13 @@ Three rules of the pipeline stay fixed. The sequencer updates its level and
 count in one cycle per sample. The bank read address reaches the comparator
 input in at most six cycles, which the replay schedule assumes (section 6).
 The hit queue's pause loop (section 4.2) holds at most 15 entries against the
-reserve of 16. The loop of release 1.3 counts 15 with both repeater stages
-that section 6 allows, so at most two stages in all may be added in the read
-path or behind the comparator input, and each one added there takes one of
-them. A larger reserve would change the interface specification.
+reserve of 16. Every register of the loop counts, from the engine's
+``engine_pause`` register through the top's pause register, the read issue
+and the read path to the comparator, sequencer and queue write. The loop of
+release 1.3 counts 15 with both repeater stages that section 6 allows, so at
+most two stages in all may be added anywhere in the loop, on ``engine_pause``
+as in the read path, and each one takes one of them. A larger reserve would
+change the interface specification.
 
 The engine's port budgets at 10 ns were set from the routed pair of release
 1.3 before the first 10 ns run, as section 9.1 lists them.
@@ -1537,13 +1548,15 @@ whose die lies 3,165 um2 under the limit of 445,000 um2, and the top's engine
 row has 9 um to spare, 2.25 um for each engine. Widening the engine by that
 much gives 1,565 um2 of die, or about 780 um2 of cells at the starting
 utilization of 50%, while one register stage on the range field of all 16
-comparators alone is 256 flops, 6,700 to 8,000 um2. The engine's area budget
-at 10 ns is therefore its release 1.3 cell area plus 780 um2, in the outline
-of release 1.2. Fixes that add no flop per comparator come first: a field
-select held decoded with the configuration, restructured logic, sizing and
-placement. Where these are not enough, the miss that is listed is a denser
-engine core in the same die, held to the floorplan check's utilization bound
-of 55%, so that the die limit and the top's engine row stay as they are.
+comparators alone is 256 flops, 6,700 to 8,000 um2, and a range field select
+held decoded with the configuration (17 offsets in place of 5 bits) 192
+flops. The engine's area budget at 10 ns is therefore its release 1.3 cell
+area plus 780 um2, the cells that the widest outline the row allows would
+take at 50%. Fixes that add no flop come first: restructured logic, sizing
+and placement. Where these are not enough, the engine keeps the outline of
+release 1.2 and the miss that is listed is a denser engine core in that die,
+held to the floorplan check's utilization bound of 55%, so that the die limit
+and the top's engine row stay as they are.
 
 The trial at 10 ns (run records, section 2.17) needed no stage in the read
 path and no change of the engine's RTL. The engine met 10 ns with its
