@@ -19,7 +19,10 @@ later, R9 from the model of the dispatcher pipeline and R10 from gate
 simulation from random start states. R11 to R16 came from a second review of
 the plan, and R17 to R26 from a review of the redrawn top floorplan, made from
 the requirements and the floorplan section alone before it was laid out. R27
-to R29 came from the review of release 1.1.
+to R29 came from the review of release 1.1, and R30 to R40 from the review
+of the 100 MHz plan of release 1.4, its port budgets, pipeline rules, clock
+structure and spare plan, made from the requirements and the specification
+alone.
 
 The findings are listed below with their severity, their fix and the test or
 run that covers each. A row is closed when its test or run passes, and the
@@ -404,3 +407,109 @@ records.
        ``make check-floorplan-tse_top``, which hold the count, the mix and
        the reach to the plan.
      - closed: release run
+   * - R30
+     - The engine's port floors at 10 ns (release 1.3's latest time plus
+       0.6 ns) are not evidence for a new layout: in the 10 ns trial the
+       top took 6.224 ns of ``hit_valid``'s 5.0 ns, and the new trunk
+       changes the clock offset between the engines and the top's
+       registers, with 5% OCV on about 3.6 ns of unshared path a side.
+     - high
+     - The floors stand as the split, and the routed 10 ns pair is held
+       to them: the trial's ``hit_valid`` miss was removed at its cause
+       (specification, section 1), and flat timing of the final layout
+       with the trunk and OCV gives every group's use and margin.
+     - ``make flat-timing`` and ``make budgets`` on the release build
+       (Wapiti-TSE port budgets, section 1).
+     - closed: release run
+   * - R31
+     - The budget table of section 10.9 gave the engine the period less
+       the budget, leaving out the 0.3 ns of setup uncertainty.
+     - low
+     - The table moved to section 9.1 with the engine's part as the
+       period less the uncertainty and the budget.
+     - This document.
+     - closed
+   * - R32
+     - The bound of 0.15 ns on how far the insertion may move between two
+       builds is below what the structure allows: a delay cell step of
+       about 0.2 ns leaves up to 0.1 ns a branch, and the coupling on the
+       untrimmed engine branch (0.26 against 0.36 pF on ``clock_center``)
+       moves it about 0.1 ns more.
+     - medium
+     - The bound is stated from those two terms (specification, section
+       8.4).
+     - The run records, section 2.18, which measure the movement between
+       two builds that differ by a small netlist change.
+     - closed
+   * - R33
+     - If the boundary sample were taken from the bank write data
+       register, which now loads in every cycle, a stall or a gap in
+       ``trace_valid`` at a segment boundary would overwrite it.
+     - medium
+     - None needed: the sample is taken from the link into a register of
+       its own when the last beat of a segment is accepted. The
+       specification, section 3.2, now says so.
+     - The bench's replay, stall and resume runs (``test=replays``,
+       ``test=start_resume``, ``test=random``).
+     - closed
+   * - R34
+     - The pause-loop rule counted only stages in the read path or behind
+       the comparator input, so a stage on ``engine_pause`` across the
+       engine row would have been allowed and overfilled the queue.
+     - medium
+     - Every register of the loop counts (specification, section 10.9).
+       Release 1.4 adds none.
+     - The hit queue's overflow assertion in every bench run, with
+       ``test=full_banks`` pausing the engines.
+     - closed
+   * - R35
+     - The engine's area budget of 780 um2 came from widening the engine
+       but was stated in the old outline, and a decoded field select costs
+       192 flops, not none.
+     - low
+     - The budget and the listed miss are restated (specification,
+       section 10.9).
+     - This document, and the floorplan check's utilization item.
+     - closed
+   * - R36
+     - Six clusters do not hold the 84 gates of one change: a cluster has
+       13 logic gates, since its buffer stands in for none.
+     - low
+     - Seven (specification, section 10.7).
+     - This document.
+     - closed
+   * - R37
+     - The register block's dense clusters counted spare flops on any
+       clock, though a function change's new registers run on ``clk``.
+     - low
+     - Only spare flops whose clock traces to the ``clk`` port count.
+     - ``make check-floorplan-tse_top`` (``spare_dense``), seen to fail
+       when no flop counts.
+     - closed: release run
+   * - R38
+     - Cell and flop counts of sections 8.4 and 10.7 come from different
+       builds and do not reconcile with the chain lengths.
+     - low
+     - Both sections take their counts from the release run.
+     - This document.
+     - closed: release run
+   * - R39
+     - Figures that do not scale with the clock, the idle ratio and the
+       SRAM power behind the IR drop, may be worse at 12 ns than at 10 ns.
+     - low
+     - The idle check also runs with ``clk`` at 12 ns on the 10 ns
+       layout, and the SRAM power stays the requirements' figure, marked
+       as an estimate.
+     - ``make idle-power CLK_PERIOD=12.0`` on the release build (run
+       records, section 2.19).
+     - closed: release run
+   * - R40
+     - The spare reach's slack holds only for a change that a register
+       launches. A change reading a combinational net that arrives late
+       has less.
+     - low
+     - Stated in the specification, section 10.7: a metal revision times
+       every path through its patch, as release 1.3's connection stage
+       did.
+     - This document.
+     - closed

@@ -1285,7 +1285,8 @@ under 75     974            660         ``o21ai_0``, ``a221oi_1``, ``nor3_1``
 The slack holds for a change that a register launches. A change that reads a
 combinational net of the base has less time, by that net's arrival, so a
 change reading a net later than about 4 ns at ss cannot take four gates at the
-reach. The ECO flow therefore times every path through a patch.
+reach. A metal revision must therefore time every path through its patch,
+as the connection stage of release 1.3 did.
 
 10.7.1 Weak base drivers
 ~~~~~~~~~~~~~~~~~~~~~~~~
