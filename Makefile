@@ -571,6 +571,21 @@ clock-tree: $(SRAM_VIEWS)/views.stamp $(FLAT_INPUTS)
 
 SIGNOFF_CHECKS += clock-tree
 
+# Insertion delay of the top derived from a netlist of the trunk with one
+# path through each tree, timed at ss with the planned wire. It prints
+# the derivation's tables.
+DERIVATION_BUILD      := $(BUILD)/clock_derivation
+DERIVATION_ENGINE_LIB ?= $(BUILD)/tse_engine/views/tse_engine_ss_100C_1v60.lib
+
+.PHONY: clock-derivation
+
+clock-derivation:
+	@mkdir -p $(DERIVATION_BUILD)
+	@DERIVATION_ENGINE_LIB=$(DERIVATION_ENGINE_LIB) DERIVATION_SRAM_VIEWS=$(SRAM_VIEWS) \
+	    sta -no_init -no_splash -threads $(THREADS) -exit tests/clock_tree/derivation.tcl \
+	    > $(DERIVATION_BUILD)/derivation.log 2>&1 || { tail -n 5 $(DERIVATION_BUILD)/derivation.log; false; }
+	@sed -n '/^Trunk at/,$$p' $(DERIVATION_BUILD)/derivation.log
+
 # ----------------------------------------------------------------------
 # SRAM input slew
 # ----------------------------------------------------------------------
