@@ -29,6 +29,30 @@ scan_stitch $scan_chain_domains test_scan_in test_scan_out $scan_max_length $sca
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# The placer and the legalizer take a region only as a guide, so a member
+# left outside its region moves to the region's nearest point, after the
+# placement and again before the legalization.
+proc region_snap {} {
+    set moved 0
+    foreach region [[ord::get_db_block] getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                lassign [$inst getLocation] x y
+                set master [$inst getMaster]
+                set new_x  [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+                set new_y  [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+                if {$new_x != $x || $new_y != $y} {
+                    $inst setLocation $new_x $new_y
+                    incr moved
+                }
+            }
+        }
+    }
+    puts "place: $moved region members moved into their regions"
+}
+region_snap
+
 # Registers move far in this placement. Those of the dense region now
 # beyond the spacing get further clusters, which carry no flops since the
 # chains are stitched, and the spare flops are settled again.
@@ -55,6 +79,7 @@ buffer_ports
 repair_design -slew_margin 20 -cap_margin 20 {*}$::repair_design_options
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
+region_snap
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -500,6 +500,12 @@ foreach inst [concat [dict get $found segment_bank] [dict get $found index_bank]
 puts "floorplan: $pin_buffers SRAM inputs buffered at their pins"
 
 # ----------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------
+
+scan_swap test_scan_enable
+
+# ----------------------------------------------------------------------
 # Bank output registers
 # ----------------------------------------------------------------------
 
@@ -507,7 +513,8 @@ puts "floorplan: $pin_buffers SRAM inputs buffered at their pins"
 # the falling clock edge, so the register must stand beside the port 1
 # face. The placer would otherwise pull a bank's registers toward the
 # crossbar, across the engine row. A region of rows within 40 um of the
-# face beyond the halo holds them.
+# face beyond the halo holds them. The scan swap makes new instances, so
+# the regions are made after it.
 set read_depth 40.0
 foreach inst [concat [dict get $found segment_bank] [dict get $found index_bank] [dict get $found table]] {
     set wrapper [lindex [split [$inst getName] .] 0]
@@ -538,10 +545,8 @@ foreach inst [concat [dict get $found segment_bank] [dict get $found index_bank]
 }
 
 # ----------------------------------------------------------------------
-# Scan flops and results
+# Results
 # ----------------------------------------------------------------------
-
-scan_swap test_scan_enable
 
 set placeable 0.0
 foreach row [$db_block getRows] {
