@@ -807,7 +807,32 @@ result spare_reach [expr {[llength $centres] && [lindex $farthest 0] <= $plan_re
 if {[dict exists $plan_dense $level]} {
     lassign [dict get $plan_dense $level] region patterns spacing
     set indices [lsort -integer [dict keys $clusters]]
+
+    # Channel mouths between side by side blocks, where no cluster may
+    # stand: 60 um to either side of the gap and 120 um into and out of
+    # the row at each edge. Registers there are left out.
+    set blocks [lmap inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        box_of $inst
+    }]
+    set mouths {}
+    foreach one $blocks {
+        foreach other $blocks {
+            lassign $one left bottom right top
+            lassign $other other_left other_bottom other_right other_top
+            set gap [expr {$other_left - $right}]
+            if {$gap <= 0 || $gap > 40.0 || $other_bottom >= $top || $bottom >= $other_top} {
+                continue
+            }
+            foreach edge [list [expr {max($bottom, $other_bottom)}] [expr {min($top, $other_top)}]] {
+                lappend mouths [list [expr {$right - 60.0}] [expr {$edge - 120.0}] \
+                    [expr {$other_left + 60.0}] [expr {$edge + 120.0}]]
+            }
+        }
+    }
+
     set registers {}
+    set in_mouths 0
     foreach inst $cells {
         if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
             continue
@@ -815,7 +840,20 @@ if {[dict exists $plan_dense $level]} {
         foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {
                 lassign [box_of $inst] left bottom right top
-                lappend registers [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+                set x [expr {($left + $right) / 2}]
+                set y [expr {($bottom + $top) / 2}]
+                set inside 0
+                foreach mouth $mouths {
+                    lassign $mouth mouth_left mouth_bottom mouth_right mouth_top
+                    if {$x >= $mouth_left && $x <= $mouth_right && $y >= $mouth_bottom && $y <= $mouth_top} {
+                        set inside 1
+                    }
+                }
+                if {$inside} {
+                    incr in_mouths
+                } else {
+                    lappend registers [list $x $y]
+                }
                 break
             }
         }
@@ -894,8 +932,8 @@ if {[dict exists $plan_dense $level]} {
     }
     set clk_flops [expr {[dict exists $held flop] ? [dict get $held flop] : 0}]
     result spare_dense [expr {[llength $registers] && !$open && ![llength $short]}] \
-        [format "%d registers of %s, farthest %.1f um from a cluster, spacing %.0f um, %d open, %d clusters within it, %d spare flops on clk%s" \
-            [llength $registers] $region $farthest $spacing $open [llength $serving] $clk_flops \
+        [format "%d registers of %s (%d more in channel mouths), farthest %.1f um from a cluster, spacing %.0f um, %d open, %d clusters within it, %d spare flops on clk%s" \
+            [llength $registers] $region $in_mouths $farthest $spacing $open [llength $serving] $clk_flops \
             [expr {[llength $short] ? ", short of two changes: [join $short {, }]" : ", with the spares of two changes"}]]
 
     set middle_x [expr {[llength $registers] ? [tcl::mathop::+ 0 {*}[lmap point $registers {lindex $point 0}]] / [llength $registers] : 0}]

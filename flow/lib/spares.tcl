@@ -56,6 +56,7 @@ foreach blockage [$spare_block getBlockages] {
 # so a cluster there pushes those buffers away and crowds the routes.
 set spare_mouth_side  [expr {round(60.0 * $spare_dbu)}]
 set spare_mouth_depth [expr {round(120.0 * $spare_dbu)}]
+set spare_mouths      {}
 set spare_block_boxes [lsort -integer -index 0 [lmap inst [$spare_block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -71,10 +72,12 @@ foreach one $spare_block_boxes {
         }
         set low  [expr {max($bottom, $other_bottom)}]
         set high [expr {min($top, $other_top)}]
-        spare_take [expr {$right - $spare_mouth_side}] [expr {$low - $spare_mouth_depth}] \
-            [expr {$other_left + $spare_mouth_side}] [expr {$low + $spare_mouth_depth}]
-        spare_take [expr {$right - $spare_mouth_side}] [expr {$high - $spare_mouth_depth}] \
-            [expr {$other_left + $spare_mouth_side}] [expr {$high + $spare_mouth_depth}]
+        foreach edge [list $low $high] {
+            set mouth [list [expr {$right - $spare_mouth_side}] [expr {$edge - $spare_mouth_depth}] \
+                [expr {$other_left + $spare_mouth_side}] [expr {$edge + $spare_mouth_depth}]]
+            spare_take {*}$mouth
+            lappend spare_mouths $mouth
+        }
     }
 }
 
@@ -550,7 +553,7 @@ if {[info exists spare_dense]} {
 # clusters up to the fewest go to the register farthest from the region's
 # clusters.
 proc spare_cover {region patterns least with_flops} {
-    global spare_block spare_dbu spare_dense_spacing spare_centres spare_index
+    global spare_block spare_dbu spare_dense_spacing spare_centres spare_index spare_mouths
     set spacing [expr {round($spare_dense_spacing * $spare_dbu)}]
     set registers {}
     foreach inst [$spare_block getInsts] {
@@ -566,6 +569,28 @@ proc spare_cover {region patterns least with_flops} {
     }
     if {![llength $registers]} {
         error "spares: no register of region $region ($patterns)"
+    }
+
+    # A register of the region that the placer put in a channel mouth,
+    # where no cluster may stand, is left to the clusters beside the mouth.
+    set in_mouths 0
+    set registers [lmap register $registers {
+        lassign $register x y
+        set inside 0
+        foreach mouth $spare_mouths {
+            lassign $mouth left bottom right top
+            if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+                set inside 1
+            }
+        }
+        if {$inside} {
+            incr in_mouths
+            continue
+        }
+        set register
+    }]
+    if {$in_mouths} {
+        puts "spares: region $region, $in_mouths registers in channel mouths left out"
     }
 
     set open [lmap register $registers {
