@@ -562,7 +562,9 @@ proc spare_cover {region patterns least with_flops} {
         }
         foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {
-                lappend registers [inst_center $inst]
+                # Before legalization a register may stand over a block, so
+                # it counts at the row point where the legalizer puts it.
+                lappend registers [spare_nearest_row_point {*}[inst_center $inst]]
                 break
             }
         }
@@ -628,7 +630,7 @@ proc spare_cover {region patterns least with_flops} {
         set left [lmap point $open {
             expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y) <= $spacing ? [continue] : $point}}]
         if {[llength $left] == [llength $open]} {
-            error "spares: cluster $spare_index of region $region lies beyond $spare_dense_spacing um of every open register"
+            error "spares: cluster $spare_index of region $region lies beyond $spare_dense_spacing um of every open register, aimed at [expr {[lindex $best 1] / double($spare_dbu)}] [expr {[lindex $best 2] / double($spare_dbu)}] um for [lindex $best 0] of them"
         }
         set open $left
         incr spare_index
