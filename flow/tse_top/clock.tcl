@@ -116,14 +116,15 @@ set center_x [expr {($west_x + $east_x) / 2}]
 # the queries above.
 set trunk {}
 
-# insert_buffer numbers the names that it is given, so the cell and its
-# net are renamed to the plain name.
+# insert_buffer numbers the names that it is given, so the cell is
+# renamed to the plain name and its net to that name with _net. A net
+# named as a cell is read as that cell's pins in the parasitics.
 proc trunk_buffer {name loads x y} {
     global trunk trunk_cell db_block
     set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $loads -location [list $x $y] \
-        -buffer_name $name -net_name $name -load_pins_on_diff_nets]
+        -buffer_name $name -net_name ${name}_net -load_pins_on_diff_nets]
     set inst [$db_block findInst [get_full_name $buffer]]
-    [[$inst findITerm X] getNet] rename $name
+    [[$inst findITerm X] getNet] rename ${name}_net
     $inst rename $name
     set buffer [get_cells $name]
     lappend trunk $buffer

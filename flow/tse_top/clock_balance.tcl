@@ -92,7 +92,7 @@ proc add_delay {cell input name} {
     unset_dont_touch $net
     unset_dont_touch $load
     set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
-        -buffer_name $name -net_name $name]
+        -buffer_name $name -net_name ${name}_net]
     set_dont_touch $net
     if {![get_property $load is_memory]} {
         set_dont_touch $load
