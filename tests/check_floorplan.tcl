@@ -748,6 +748,20 @@ foreach {region patterns} $plan_regions {
     }
     set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
     set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+
+    # A region that spreads around a block can have its centroid over the
+    # block, so the centroid counts at the nearest point of a row.
+    set best {}
+    foreach row [$block getRows] {
+        lassign [rect_of [$row getBBox]] left bottom right top
+        set row_x [expr {min(max($x, $left), $right)}]
+        set row_y [expr {($bottom + $top) / 2}]
+        set gap   [expr {abs($row_x - $x) + abs($row_y - $y)}]
+        if {$best eq {} || $gap < [lindex $best 0]} {
+            set best [list $gap $row_x $row_y]
+        }
+    }
+    lassign $best gap x y
     set distance [nearest_cluster $x $y]
     set worst [expr {max($worst, $distance)}]
     if {$distance > $plan_reach} {

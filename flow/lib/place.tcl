@@ -54,12 +54,14 @@ proc region_snap {} {
 region_snap
 
 # Registers move far in this placement. Those of the dense region now
-# beyond the spacing get further clusters, which carry no flops since the
-# chains are stitched, and the spare flops are settled again.
+# beyond the spacing, and regions whose centroid moved beyond the reach,
+# get further clusters, which carry no flops since the chains are
+# stitched, and the spare flops are settled again.
 if {$spare_dense_region ne ""} {
     spare_cover $spare_dense_region [dict get $spare_regions $spare_dense_region] 0 0
-    global_connect
 }
+spare_regions_again
+global_connect
 spare_settle_flops
 
 # A level may ask for one tie cell beside each of its constant loads. A

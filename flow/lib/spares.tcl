@@ -653,6 +653,41 @@ proc spare_cover {region patterns least with_flops} {
         $region [llength $registers] [expr {$spare_index - $first}] $spare_dense_spacing]
 }
 
+# After the timing-driven placement a region's centroid, at its nearest
+# row point, may have moved beyond the reach of every cluster. It then
+# gets a further cluster, which carries no flops since the chains are
+# stitched.
+proc spare_regions_again {} {
+    global spare_regions spare_dense_region spare_block spare_centres spare_index spare_reach_dbu spare_dbu
+    foreach {region patterns} $spare_regions {
+        if {$region eq $spare_dense_region} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach inst [$spare_block getInsts] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    lassign [inst_center $inst] x y
+                    lappend xs $x
+                    lappend ys $y
+                    break
+                }
+            }
+        }
+        lassign [spare_nearest_row_point [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]] x y
+        set nearest [tcl::mathfunc::min {*}[lmap centre $spare_centres {
+            expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}}]]
+        if {$nearest > $spare_reach_dbu} {
+            puts [format "spares: region %s, centroid %.1f %.1f um, %.1f um from a cluster, one added" $region \
+                [expr {$x / double($spare_dbu)}] [expr {$y / double($spare_dbu)}] [expr {$nearest / double($spare_dbu)}]]
+            lappend spare_centres [spare_cluster $spare_index $x $y 0]
+            incr spare_index
+        }
+    }
+}
+
 set spare_centres {}
 set spare_index   0
 foreach {region patterns} $spare_regions {
