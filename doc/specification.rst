@@ -596,26 +596,28 @@ three more nodes           engine pair
 ========================== ================================================ ==========================================
 
 The top registers are grouped by where placement put them, as listed below
-with their counts in the netlist of the trial. A group of fewer than 40
-registers joins the nearest group of its channel, which takes in the east
-ends of both channels.
+with their counts in the release netlist. A group of fewer than 40 registers
+joins the nearest group of its channel. The east end of the crossbar channel
+holds 34 and joins ``crossbar_2``, while the east end of the dispatcher
+channel holds 120 and has a tap of its own.
 
 ================================= ===========================================
 Group                             Clock pins
 ================================= ===========================================
-``bay``                           492
-``dispatcher_0`` to ``_2``        284, 397 and 397
-``crossbar_0`` to ``_2``          93, 88 and 154
-``west_column``                   150
-receive buffer gate               1,142 behind ``u_dispatcher.u_clock_gate``
+``bay``                           418
+``dispatcher_0`` to ``_3``        231, 391, 361 and 120
+``crossbar_0`` to ``_2``          142, 117 and 155
+``west_column``                   146
+receive buffer gate               1,136 behind ``u_dispatcher.u_clock_gate``
 ================================= ===========================================
 
 Each bank clock gate stands 12 um outside the face of its SRAM that carries
 ``clk1``, level with the pin, and hangs on the node nearest to it. It thus
 shares the trunk with the output registers of its bank down to that node. The
 receive buffer gate stands at the centroid of its registers and hangs on
-``clock_south``, one level above the taps, because its own tree is one level
-deeper. The tree builder works on the tap nets, on the nets behind the eight
+``clock_south``, one level above the taps, to leave room for a tree deeper
+than a tap's. In the release build its tree has three levels, as the bay's
+has, and the balance step delays it by two cells. The tree builder works on the tap nets, on the nets behind the eight
 gates and on ``host_clk``, whose tree is built as before, with up to 30
 registers in a leaf cluster.
 
@@ -641,18 +643,18 @@ Clock pins                        Cells         Made of
 ================================= ============= ======================================
 engine clock ports                3             root, centre, engine node, and a delay
                                                 cell when the engines wait
-top registers                     7 to 10       root, top, channel buffer, node, tap,
-                                                tree of two to five levels, delay cells
-receive buffer registers          8             root, top, ``clock_south``, gate, tree
-                                                of four levels, delay cells
+top registers                     7 to 9        root, top, channel buffer, node, tap,
+                                                tree of two to four levels, delay cells
+receive buffer registers          7             root, top, ``clock_south``, gate, tree
+                                                of three levels, delay cells
 SRAM clock pins                   8             root, top, channel buffer, node, gate,
                                                 tree of three levels, delay cells
 ================================= ============= ======================================
 
 The tree of release 1.2 had 16 to 17 cells ahead of the top registers, and its
-insertion moved by more than 1 ns between near-identical netlists. In the
-trial at 10 ns it had 17 to 19, and in a rebuild after a small change of the
-RTL 11 or 12.
+insertion moved by more than 1 ns between near-identical netlists. Built in
+the same way at 10 ns it had 17 to 19, and in a rebuild after a small change
+of the RTL 11 or 12.
 
 The insertion delay at ss_100C_1v60 is derived from the structure by a static
 timing run on a netlist of the trunk that carries one path through each tree.
@@ -662,9 +664,11 @@ the half perimeter of its driver and loads at the places that the clock script
 gives on the placement of the release netlist, at the clock layer's 0.215 fF
 per um, lumped on the driver, with no derate. The trees below the taps and
 gates are not fixed by the clock script, so each is taken with the levels,
-mean fanout and mean wire per level that the tree builder gave on the same
-placement. The engine's insertion is the mean of the min and max clock tree
-paths of its slow Liberty view at the slew of its ``clk`` pin. The trunk is
+mean fanout, mean wire and most frequent cell per level that the tree builder
+gave on the same placement, as ``tests/clock_tree/tree_paths.tcl`` lists them
+from the database after the clock tree. The engine's insertion is the mean of
+the min and max clock tree paths of its slow Liberty view at the slew of its
+``clk`` pin. The trunk is
 listed below stage by stage, with the arrival at each cell's output.
 
 .. The tables up to the next comment are generated by tests/clock_tree/derivation.tcl.
@@ -672,18 +676,18 @@ listed below stage by stage, with the arrival at each cell's output.
 ====================== ======= ========== ========== ========== ============
 Stage                  Fanout  Wire (um)  Load (pF)  Delay (ns) Arrival (ns)
 ====================== ======= ========== ========== ========== ============
-``clk`` port           1       12         0.010      0.070      0.070
-``clock_root``         2       748        0.177      0.414      0.484
-``clock_center``       2       1330       0.302      0.626      1.110
-``clock_engine_west``  2       677        0.167      0.560      1.670
-``clock_top``          2       814        0.191      0.512      0.996
-``clock_south``        3       1498       0.342      0.676      1.671
-``clock_north``        2       1351       0.306      0.639      1.635
-``clock_south_west``   4       935        0.229      0.650      2.321
-``clock_south_east``   3       1073       0.247      0.668      2.340
-``clock_north_west``   5       1559       0.367      0.771      2.406
-``clock_north_east``   3       990        0.229      0.628      2.263
-engine's own tree      -       -          -          2.441      4.111
+``clk`` port           1       14         0.011      0.072      0.072
+``clock_root``         2       748        0.177      0.416      0.487
+``clock_center``       2       1332       0.302      0.626      1.114
+``clock_engine_west``  2       677        0.167      0.561      1.674
+``clock_top``          2       809        0.190      0.510      0.998
+``clock_south``        3       1528       0.348      0.682      1.679
+``clock_north``        2       1349       0.306      0.638      1.635
+``clock_south_west``   4       977        0.238      0.663      2.342
+``clock_south_east``   4       1004       0.240      0.665      2.344
+``clock_north_west``   5       1560       0.368      0.771      2.407
+``clock_north_east``   3       921        0.214      0.613      2.248
+engine's own tree      -       -          -          2.441      4.115
 ====================== ======= ========== ========== ========== ============
 
 Each branch of the top is listed below from its trunk node to its registers,
@@ -693,83 +697,93 @@ counted from the ``clk`` port.
 ================= ====================== ========== ====== ============
 Branch            Node                   Node (ns)  Cells  Arrival (ns)
 ================= ====================== ========== ====== ============
-bay               ``clock_south_west``   2.321      9      4.356
-dispatcher_0      ``clock_south_west``   2.321      8      3.665
-dispatcher_1      ``clock_south_west``   2.321      8      3.689
-dispatcher_2      ``clock_south_east``   2.340      8      3.684
-crossbar_0        ``clock_north_west``   2.406      7      3.601
-crossbar_1        ``clock_north_west``   2.406      10     4.503
-crossbar_2        ``clock_north_east``   2.263      8      3.665
-west_column       ``clock_north_west``   2.406      7      3.640
-receive           ``clock_south``        1.671      8      3.648
-segment_bank0     ``clock_north_west``   2.406      8      3.989
-segment_bank1     ``clock_north_west``   2.406      8      3.951
-segment_bank2     ``clock_north_east``   2.263      8      3.794
-segment_bank3     ``clock_south_west``   2.321      8      3.839
-index_bank0       ``clock_south_east``   2.340      8      3.891
-index_bank1       ``clock_south_east``   2.340      8      3.869
-checkpoint_table  ``clock_north_east``   2.263      8      3.673
+bay               ``clock_south_west``   2.342      8      3.965
+dispatcher_0      ``clock_south_west``   2.342      8      3.604
+dispatcher_1      ``clock_south_west``   2.342      8      3.718
+dispatcher_2      ``clock_south_east``   2.344      8      3.717
+dispatcher_3      ``clock_south_east``   2.344      7      3.289
+crossbar_0        ``clock_north_west``   2.407      7      3.669
+crossbar_1        ``clock_north_west``   2.407      9      4.286
+crossbar_2        ``clock_north_east``   2.248      8      3.738
+west_column       ``clock_north_west``   2.407      7      3.489
+receive           ``clock_south``        1.679      7      3.419
+segment_bank0     ``clock_north_west``   2.407      8      3.978
+segment_bank1     ``clock_north_west``   2.407      8      3.991
+segment_bank2     ``clock_north_east``   2.248      8      3.766
+segment_bank3     ``clock_south_west``   2.342      8      3.841
+index_bank0       ``clock_south_east``   2.344      8      3.873
+index_bank1       ``clock_south_east``   2.344      8      3.848
+checkpoint_table  ``clock_north_east``   2.248      8      3.695
 ================= ====================== ========== ====== ============
 
 .. End of the generated tables.
 
 The balance step reaches the later of two aims. The engine branch clocks the
-engine registers at 4.111 ns (1.670 ns at the engine pins and 2.441 ns inside).
-The latest top branch, ``crossbar_1`` at 4.503 ns, needs the routing allowance
-of 0.10 ns on top, which gives 4.603 ns. The top branch therefore binds by
-0.49 ns, and the engine pins get the delay cells.
+engine registers at 4.115 ns (1.674 ns at the engine pins and 2.441 ns inside).
+The latest top branch, ``crossbar_1`` at 4.286 ns, needs the routing allowance
+of 0.10 ns on top, which gives 4.386 ns. The top branch therefore binds by
+0.27 ns, and the engine pins get the delay cells.
 
 Two things make ``crossbar_1`` late. Its node, ``clock_north_west``, is reached
 through ``clock_top`` and ``clock_north``, which crosses the engine row in the
-gap between engines 1 and 2 (805 um), and it drives the widest net of the
-trunk, so the north taps start 2.41 ns after the port, 0.74 ns after the
-engine pins. Its tree then has five levels where ``crossbar_0`` has two, because
-nine output registers of ``u_segment_bank1`` stand above the north SRAM row,
-about 430 um from the macro's ``dout1`` face, and the tree builder reaches them
-through a branch of their own. The tree costs 2.10 ns from the tap's input,
-against 1.20 ns for ``crossbar_0``. The bay is the next latest branch
-(4.356 ns). Its tree has four levels, since it takes in two output registers
-of ``u_index_bank1`` that stand in the gap between the index banks, about
-850 um east of the bay.
+gap between engines 1 and 2 (800 um), and it drives the widest net of the
+trunk, so the north taps start 2.41 ns after the port, 0.73 ns after the
+engine pins. Its tree then has four levels where ``crossbar_0`` has two,
+because 20 sample registers of ``u_crossbar`` and one register of ``u_bist``
+stand in the strip above the north SRAM row, about 480 um above the crossbar
+channel, and the tree builder reaches them through a branch of their own. The
+tree costs 1.88 ns from the tap's input, against 1.26 ns for ``crossbar_0``.
+The bay is the next latest branch (3.965 ns). Its tree has three levels, since
+it takes in about 30 registers of ``u_dispatcher`` in the strip below
+``u_index_bank0``, 270 to 540 um east of the bay, and two registers in the gap
+between the index banks, about 800 um east.
 
 The engines, the SRAM clock pins and the top registers are therefore all
-derived at 4.60 ns.
+derived at 4.39 ns.
 
 The insertion delays of the rising edge, timed on both levels as one design
 with their extracted parasitics at ss_100C_1v60, are listed below in ns,
-beside the derivation. They were measured by ``make GRADE=100 clock-tree
-FLAT_FROM=flow`` on the routed design of the 100 MHz grade (section 10.9),
-built from the netlist of its trial, and are the same in all three modes. Skew is the spread of the late arrivals
-within a group, and the offset is the group's mean less the mean of the top's
-registers.
+beside the derivation. They are measured by ``make clock-tree`` on the
+sign-off netlists and parasitics of the release build that ``make signoff``
+makes, and are the same in all three modes. Skew is the spread of the late
+arrivals within a group, and the offset is the group's mean less the mean of
+the top's registers.
 
 =================== =========== ========= ======= ======= ======= ======== ========== ==========
 Group               Clock pins  Earliest  Latest  Mean    Skew    Offset   Derived    Deviation
 =================== =========== ========= ======= ======= ======= ======== ========== ==========
-``u_engine0``       4,364       3.917     4.451   4.204   0.121   -0.060   4.60       -8.6%
-``u_engine1``       4,364       3.916     4.450   4.204   0.121   -0.061   4.60       -8.6%
-``u_engine2``       4,364       3.966     4.505   4.256   0.121   -0.009   4.60       -7.5%
-``u_engine3``       4,364       3.965     4.503   4.255   0.121   -0.010   4.60       -7.5%
-SRAM clock pins     14          3.561     4.426   4.051   0.490   -0.214   4.60       -11.9%
-top registers       3,197       3.742     4.571   4.265   0.435   0        4.60       -7.3%
+``u_engine0``       4,364       4.072     4.709   4.454   0.208   +0.052   4.39       +1.6%
+``u_engine1``       4,364       4.070     4.706   4.451   0.208   +0.049   4.39       +1.5%
+``u_engine2``       4,364       4.125     4.767   4.509   0.208   +0.108   4.39       +2.8%
+``u_engine3``       4,364       4.125     4.767   4.509   0.208   +0.107   4.39       +2.8%
+SRAM clock pins     14          3.867     4.813   4.325   0.538   -0.077   4.39       -1.4%
+top registers       3,217       4.009     4.849   4.401   0.418   0        4.39       +0.3%
 =================== =========== ========= ======= ======= ======= ======== ========== ==========
 
-Over all groups the late arrivals spread by 0.635 ns and the group means by
-0.214 ns. At ff_n40C_1v95 the means are 1.503 to 1.519 ns for the engines,
-1.422 ns for the SRAM clock pins and 1.514 ns for the top registers. The tree
-of the flow before this structure, on the same netlist, clocked the top
-registers at 5.717 ns at ss and 2.081 ns at ff. The tree is wider within each
-group than before (0.435 ns against 0.340 ns at the top registers), because
-every group has its own tree and delay cells, and routing does not add the
-same to each.
+Every group lies within 3% of the derived 4.386 ns. Over all groups the late
+arrivals spread by 0.575 ns and the group means by 0.184 ns. At ff_n40C_1v95
+the means are 1.633 to 1.641 ns for the engines, 1.541 ns for the SRAM clock
+pins and 1.589 ns for the top registers, and the late arrivals spread by
+0.220 ns. The tree builder's own structure, which this one replaced, clocked
+the top registers of an earlier 10 ns netlist at 5.717 ns at ss and 2.081 ns
+at ff. The tree is wider within each group than that one (0.418 ns against
+0.340 ns at the top registers), because every group has its own tree and
+delay cells, and routing does not add the same to each.
 
 A small change of the netlist moves no trunk cell but the taps, which follow
 the centroids of their groups, and every branch is balanced again to an aim
 that the trunk sets. Between two builds that differ by a few registers, the
-mean insertion of each group at ss may therefore move by at most 0.15 ns. Of
-this, 0.10 ns is left for the routing of the trunk wires in the channels,
-whose coupling varies (``clock_center`` carried 0.26 pF in one build of this
-structure and 0.36 pF in another), and 0.05 ns for the delay cells.
+mean insertion of each group at ss may move by up to about 0.3 ns. The
+delay cells come in steps of about 0.2 ns, so each balanced branch can land up
+to 0.1 ns either side of its aim, and two builds can differ by 0.2 ns on that
+account alone. The engine branch is timed on the placement and not trimmed
+after routing, whose coupling on its trunk wires varies (``clock_center``
+carried 0.26 pF in one build of this structure and 0.36 pF in another), and
+that moves it by about 0.1 ns more. Two builds of this structure that differ
+by a small netlist change, measured before the bank output registers were held
+in their regions, moved the mean of the top registers by -0.034 ns, that of
+the engines by +0.042 and +0.002 ns and that of the SRAM clock pins by
++0.091 ns at ss, and every group by at most 0.034 ns at ff.
 
 The constraints set no slew limit on clock paths, so the design's bound of
 1.0 ns applies to them. The trunk's slews at ss stay under 0.7 ns.
@@ -781,10 +795,10 @@ The reset stage samples ``rst_n`` ahead of the root gate, and a chain of small
 clock buffers behind its own gate brings it near the arrival of the gated
 registers. With one cell for both gates, the two branches track across
 corners. Every clock gate is kept at its size through repair. On the design
-above, the reset stage's gate puts out its clock 0.120 ns earlier than the
-root gate at ss_100C_1v60 and 0.044 ns earlier at ff_n40C_1v95, and the
-stage's flop is clocked 0.125 to 0.127 ns after the mean of its engine's
-registers at ss and 0.014 to 0.015 ns before it at ff.
+above, the reset stage's gate puts out its clock 0.126 ns earlier than the
+root gate at ss_100C_1v60 and 0.049 ns earlier at ff_n40C_1v95, and the
+stage's flop is clocked 0.047 to 0.050 ns after the mean of its engine's
+registers at ss and 0.046 to 0.047 ns before it at ff.
 
 Every path that a falling edge of ``clk`` launches or captures is a macro
 read, from ``dout1`` after the falling edge at ``clk1`` to the output register
@@ -797,13 +811,13 @@ reverse. In ``shift`` the 40 ns clock adds 15 ns to every slack.
 ====================== ======= ======== ========== ======= ======== ==========
 Macro                  Setup   ``clk1`` Register   Hold    ``clk1`` Register
 ====================== ======= ======== ========== ======= ======== ==========
-``u_segment_bank0``    3.366   3.906    3.937      4.845   3.534    4.376
-``u_segment_bank1``    2.919   3.962    3.940      5.058   3.585    4.419
-``u_segment_bank2``    3.281   3.829    3.770      5.147   3.464    4.154
-``u_segment_bank3``    3.476   4.042    4.119      4.800   3.657    4.557
-``u_index_bank0``      3.226   4.064    4.093      4.876   3.677    4.502
-``u_index_bank1``      3.452   3.988    4.066      5.151   3.609    4.482
-``u_checkpoint_table`` 3.171   3.745    3.770      5.127   3.388    4.159
+``u_segment_bank0``    3.579   4.284    4.315      4.773   3.876    4.770
+``u_segment_bank1``    3.227   4.336    4.055      4.792   3.923    4.845
+``u_segment_bank2``    3.358   4.171    4.036      4.978   3.774    4.460
+``u_segment_bank3``    3.479   4.204    4.146      4.898   3.804    4.568
+``u_index_bank0``      3.506   4.147    4.125      4.833   3.752    4.581
+``u_index_bank1``      3.552   4.176    4.179      4.819   3.778    4.618
+``u_checkpoint_table`` 3.580   4.035    4.022      5.147   3.651    4.431
 ====================== ======= ======== ========== ======= ======== ==========
 
 The output registers stand within 40 um of each macro's port 1 face (section

@@ -23,33 +23,34 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports clk]
 
 # Lower left corners in um, as the clock script places the trunk on the
 # placement of the release netlist. The taps follow the centroids of
-# their groups, the engine entries are the engines' clk pins.
+# their groups. The port and engine entries are pin centres.
 set places {
-    clk_port                 {1283.9    1.6}
+    clk_port                 {1283.6    0.2}
     clock_root               {1283.9   13.6}
-    clock_top                {1441.6  533.1}
+    clock_top                {1436.6  538.6}
     clock_center             {1441.6  603.8}
-    clock_engine_west        { 776.5  603.8}
-    clock_engine_east        {2106.8  603.8}
+    clock_engine_west        { 776.9  603.8}
+    clock_engine_east        {2108.6  603.8}
     u_engine0                { 443.7  615.6}
     u_engine1                {1108.8  615.6}
     u_engine2                {1774.0  615.6}
     u_engine3                {2439.2  615.6}
-    clock_south              {1432.9  538.6}
-    clock_north              {1438.4 1338.2}
-    clock_south_west         { 780.2  538.6}
-    clock_south_east         {2106.8  538.6}
+    clock_south              {1445.8  538.6}
+    clock_north              {1439.3 1338.2}
+    clock_south_west         { 776.5  538.6}
+    clock_south_east         {2108.2  535.8}
     clock_north_west         { 766.4 1346.4}
-    clock_north_east         {2109.6 1338.2}
-    clock_tap_bay            {1173.9  285.6}
-    clock_tap_dispatcher_0   { 507.8  554.9}
-    clock_tap_dispatcher_1   {1116.4  541.3}
-    clock_tap_dispatcher_2   {1742.9  549.4}
-    clock_tap_crossbar_0     { 463.7 1335.5}
-    clock_tap_crossbar_1     {1100.8 1338.2}
-    clock_tap_crossbar_2     {1805.0 1338.2}
-    clock_tap_west_column    {  59.8 1218.6}
-    u_dispatcher_gate        { 978.4  367.2}
+    clock_north_east         {2106.8 1338.2}
+    clock_tap_bay            {1216.2  258.4}
+    clock_tap_dispatcher_0   { 535.9  554.9}
+    clock_tap_dispatcher_1   {1087.9  544.0}
+    clock_tap_dispatcher_2   {1807.3  544.0}
+    clock_tap_dispatcher_3   {2169.8  535.8}
+    clock_tap_crossbar_0     { 420.0 1338.2}
+    clock_tap_crossbar_1     {1117.3 1338.2}
+    clock_tap_crossbar_2     {1873.6 1338.2}
+    clock_tap_west_column    {  42.3 1234.9}
+    u_dispatcher_gate        { 977.5  342.7}
     u_segment_bank0_gate     { 718.5 1379.0}
     u_segment_bank1_gate     {1458.7 1373.6}
     u_segment_bank2_gate     {2198.8 1373.6}
@@ -70,7 +71,8 @@ set trunk {
     clock_south       {clock_south clock_south_west clock_south_east u_dispatcher_gate}
     clock_north       {clock_north clock_north_west clock_north_east}
     clock_south_west  {clock_south_west clock_tap_bay clock_tap_dispatcher_0 clock_tap_dispatcher_1 u_segment_bank3_gate}
-    clock_south_east  {clock_south_east clock_tap_dispatcher_2 u_index_bank0_gate u_index_bank1_gate}
+    clock_south_east  {clock_south_east clock_tap_dispatcher_2 clock_tap_dispatcher_3 u_index_bank0_gate
+                       u_index_bank1_gate}
     clock_north_west  {clock_north_west clock_tap_crossbar_0 clock_tap_crossbar_1 clock_tap_west_column
                        u_segment_bank0_gate u_segment_bank1_gate}
     clock_north_east  {clock_north_east clock_tap_crossbar_2 u_checkpoint_table_gate}
@@ -82,37 +84,40 @@ set trunk {
 
 # One path through each tree, as the tree builder built it on the same
 # placement: for each level the net, its mean fanout and its mean wire in
-# um. The last level drives registers or an SRAM clock pin.
+# um. The last level drives registers or an SRAM clock pin. The levels
+# are listed by tests/clock_tree/tree_paths.tcl on the clock tree database.
 set trees {
-    bay              {clock_tap_bay 1 407 bay_tree[1] 3 974 bay_tree[2] 2 142 bay_tree[3] 8.7 383 bay_leaf 8.5 69}
-    dispatcher_0     {clock_tap_dispatcher_0 1 17 dispatcher_0_tree[1] 1 58 dispatcher_0_tree[2] 10 449
-                      dispatcher_0_leaf 28.6 141}
-    dispatcher_1     {clock_tap_dispatcher_1 1 12 dispatcher_1_tree[1] 6 483 dispatcher_1_tree[2] 5.7 174
-                      dispatcher_1_leaf 14.2 86}
-    dispatcher_2     {clock_tap_dispatcher_2 1 47 dispatcher_2_tree[1] 4 353 dispatcher_2_tree[2] 4.8 183
-                      dispatcher_2_leaf 19.9 109}
-    crossbar_0       {clock_tap_crossbar_0 1 17 crossbar_0_tree 8 629 crossbar_0_leaf 10.5 94}
-    crossbar_1       {clock_tap_crossbar_1 1 68 crossbar_1_tree[1] 2 620 crossbar_1_tree[2] 1.5 285
-                      crossbar_1_tree[3] 2 162 crossbar_1_tree[4] 1.7 82 crossbar_1_leaf 10.3 93}
-    crossbar_2       {clock_tap_crossbar_2 1 122 crossbar_2_tree[1] 3 518 crossbar_2_tree[2] 3.7 226
-                      crossbar_2_leaf 13.2 113}
-    west_column      {clock_tap_west_column 1 106 west_column_tree 12 571 west_column_leaf 13 108}
-    receive          {gate_receive 1 7 receive_tree[1] 3 620 receive_tree[2] 2.7 317 receive_tree[3] 9.9 360
-                      receive_leaf 14.4 89}
-    segment_bank0    {gate_segment_bank0 1 9 segment_bank0_tree[1] 1 549 segment_bank0_tree[2] 2 410
-                      segment_bank0_clock 1 375}
-    segment_bank1    {gate_segment_bank1 1 17 segment_bank1_tree[1] 1 601 segment_bank1_tree[2] 2 154
-                      segment_bank1_clock 1 490}
-    segment_bank2    {gate_segment_bank2 1 8 segment_bank2_tree[1] 1 559 segment_bank2_tree[2] 2 441
-                      segment_bank2_clock 1 387}
-    segment_bank3    {gate_segment_bank3 1 10 segment_bank3_tree[1] 1 553 segment_bank3_tree[2] 2 412
-                      segment_bank3_clock 1 375}
-    index_bank0      {gate_index_bank0 1 14 index_bank0_tree[1] 1 550 index_bank0_tree[2] 2 466
-                      index_bank0_clock 1 375}
-    index_bank1      {gate_index_bank1 1 10 index_bank1_tree[1] 1 544 index_bank1_tree[2] 2 420
-                      index_bank1_clock 1 386}
-    checkpoint_table {gate_checkpoint_table 1 7 checkpoint_table_tree[1] 1 516 checkpoint_table_tree[2] 2 129
-                      checkpoint_table_clock 1 440}
+    bay              {clock_tap_bay               1  131   bay_tree[1]                 4  763   bay_tree[2]               9.5  454
+                      bay_leaf                   11   89}
+    dispatcher_0     {clock_tap_dispatcher_0      1    8   dispatcher_0_tree[1]        4  281   dispatcher_0_tree[2]      3.8  161
+                      dispatcher_0_leaf        15.4  101}
+    dispatcher_1     {clock_tap_dispatcher_1      1   19   dispatcher_1_tree[1]        3  407   dispatcher_1_tree[2]        5  265
+                      dispatcher_1_leaf        26.1  142}
+    dispatcher_2     {clock_tap_dispatcher_2      1    9   dispatcher_2_tree[1]        5  496   dispatcher_2_tree[2]      4.2  163
+                      dispatcher_2_leaf        17.2  119}
+    dispatcher_3     {clock_tap_dispatcher_3      1    5   dispatcher_3_tree          10  209   dispatcher_3_leaf          12   64}
+    crossbar_0       {clock_tap_crossbar_0        1  131   crossbar_0_tree            10  619   crossbar_0_leaf          14.2  131}
+    crossbar_1       {clock_tap_crossbar_1        1   75   crossbar_1_tree[1]          3  882   crossbar_1_tree[2]        1.3  299
+                      crossbar_1_tree[3]          3  173   crossbar_1_leaf           9.8  109}
+    crossbar_2       {clock_tap_crossbar_2        1    6   crossbar_2_tree[1]          5  883   crossbar_2_tree[2]        4.2  148
+                      crossbar_2_leaf           7.4   91}
+    west_column      {clock_tap_west_column       1   13   west_column_tree           10  322   west_column_leaf         14.6   81}
+    receive          {gate_receive                1   18   receive_tree[1]             5  525   receive_tree[2]           8.4  505
+                      receive_leaf               27  150}
+    segment_bank0    {gate_segment_bank0          1   12   segment_bank0_tree[1]       1  566   segment_bank0_tree[2]       2  148
+                      segment_bank0_clock         1  493}
+    segment_bank1    {gate_segment_bank1          1   17   segment_bank1_tree[1]       1  594   segment_bank1_tree[2]       2  140
+                      segment_bank1_clock         1  497}
+    segment_bank2    {gate_segment_bank2          1    7   segment_bank2_tree[1]       1  566   segment_bank2_tree[2]       2  427
+                      segment_bank2_clock         1  379}
+    segment_bank3    {gate_segment_bank3          1    4   segment_bank3_tree[1]       1  572   segment_bank3_tree[2]       2  148
+                      segment_bank3_clock         1  494}
+    index_bank0      {gate_index_bank0            1   16   index_bank0_tree[1]         1  549   index_bank0_tree[2]         2  409
+                      index_bank0_clock           1  376}
+    index_bank1      {gate_index_bank1            1   10   index_bank1_tree[1]         1  571   index_bank1_tree[2]         2  140
+                      index_bank1_clock           1  499}
+    checkpoint_table {gate_checkpoint_table       1    7   checkpoint_table_tree[1]    1  521   checkpoint_table_tree[2]    2  129
+                      checkpoint_table_clock      1  440}
 }
 
 # ----------------------------------------------------------------------
