@@ -18,6 +18,9 @@ detailed_placement
 # A block's clock script may name the nets that get a tree, for example
 # only the net behind a root clock gate.
 set cts_net_options [expr {[info exists cts_nets] ? [list -clk_nets $cts_nets] : {}}]
+if {[info exists cts_max_slew]} {
+    lappend cts_net_options -max_slew $cts_max_slew
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew {*}$cts_net_options
 set_propagated_clock [all_clocks]
 

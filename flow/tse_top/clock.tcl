@@ -354,8 +354,11 @@ foreach buffer $trunk {
 
 # The tree builder works only below the taps and the gates, and on
 # host_clk, whose tree is built as before. Leaf clusters of up to 30
-# registers keep the trees below most taps to three levels.
+# registers keep the trees below most taps to three levels. The builder's
+# own slew aim of 163 ps at ss left 51 register clock pins at 155 ps at
+# tt, over sign-off's 150 ps, so the top aims at 130 ps.
 set_cts_config -sink_clustering_size 30
+set cts_max_slew 0.13
 set cts_nets [concat \
     [lmap tap [dict values $taps] {get_full_name [get_nets -of_objects [output_pin $tap]]}] \
     [lmap gate [concat [dict values $bank_gates] $register_gates] {[[$gate findITerm GCLK] getNet] getName}] \
