@@ -178,6 +178,34 @@ proc gap_repeaters {} {
     llength $repeated
 }
 
+# A diode that antenna repair put at the far end of a detour keeps its
+# net running there, so a diode whose pin misses the slew limit is taken
+# out and its net routed again. Antenna repair adds a diode again where the
+# new route needs one.
+proc remove_missed_diodes {} {
+    global build_dir
+    set removed 0
+    set channel [open $build_dir/reports/eco.limits.rpt]
+    foreach line [split [read $channel] "\n"] {
+        if {![regexp {^(\S+)/DIODE\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm DIODE] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr removed
+    }
+    close $channel
+    puts "eco: $removed diodes taken out of nets over the slew limit"
+    return $removed
+}
+
 # Sign-off counts an engine pin's gate area below the router's count, and
 # read some nets at up to 1.56 times the router's ratio. Every net within
 # 40% of its limit therefore gets a diode. A diode can tip a long net over
@@ -191,9 +219,21 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set limit_misses [eco_misses]
     puts [format "eco: pass %d, setup %.3f ns, hold %.3f ns, %d slew, load or fanout misses" \
         $pass [worst_slack -max] [worst_slack -min] $limit_misses]
-    if {$limit_misses == 0 || $pass == 3 || [gap_repeaters] == 0} {
+    if {$limit_misses == 0 || $pass == 3} {
         break
     }
+    gap_repeaters
+
+    # Sign-off's extraction reads long nets a few percent slower than the
+    # router's, so the nets that the pass touched are repaired with the
+    # margin of the rounds above.
+    global_route -start_incremental
+    remove_missed_diodes
+    repair_design -slew_margin 10 -cap_margin 10 {*}$::repair_design_options
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/eco.drc.rpt \
+        -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
     if {[check_antennas -report_file $build_dir/reports/eco.antenna.rpt] > 0} {
         repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
         detailed_route -output_drc $build_dir/reports/eco.drc.rpt \
