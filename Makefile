@@ -422,7 +422,12 @@ SIGNOFF_CHECKS += four-state
 # window with no search armed and once at full load. Both windows are then
 # priced at the typical corner with the extracted parasitics, and every
 # hardened block from its own netlist and SPEF.
-IDLE_BUILD := $(BUILD)/idle
+IDLE_BUILD  ?= $(BUILD)/idle
+
+# The activity runs at the main period unless IDLE_PERIOD names another,
+# as in make idle-power IDLE_PERIOD=12.0 IDLE_BUILD=build/idle12 for the
+# idle ratio with clk at 12 ns on the same layout.
+IDLE_PERIOD ?= $(CLK_PERIOD)
 
 typical_spef = $(BUILD)/$(1)/views/$(1)_tt_025C_1v80.spef
 
@@ -447,7 +452,7 @@ idle-power-$(1): $(BUILD)/$(1)/views.stamp $(foreach sub,$(SUBBLOCKS_$(1)),$(BUI
 	    $(IDLE_NETLISTS_$(1)) $(IDLE_BENCH_$(1)) > $(IDLE_BUILD)/$(1)/files.f
 	@for window in idle load; do \
 	    log=$(IDLE_BUILD)/$(1)/$$$$window.log; rm -f $(IDLE_BUILD)/$(1)/$$$$window.vcd; \
-	    if ! { $$(call sim_run,$(IDLE_BUILD)/$(1)/files.f,$(IDLE_TOP_$(1)),1,$(IDLE_PLUSARGS_$(1)) +window=$$$$window +period_ns=$(CLK_PERIOD) \
+	    if ! { $$(call sim_run,$(IDLE_BUILD)/$(1)/files.f,$(IDLE_TOP_$(1)),1,$(IDLE_PLUSARGS_$(1)) +window=$$$$window +period_ns=$(IDLE_PERIOD) \
 	        +vcd=$(IDLE_BUILD)/$(1)/$$$$window.vcd,$$$$log) && grep "^WINDOW $$$$window " $$$$log; }; then \
 	        tail -n 20 $$$$log; exit 1; \
 	    fi; \
