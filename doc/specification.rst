@@ -1238,8 +1238,8 @@ engine's count adds one cluster to that. At the top, 44 clusters left a later
 placement within 1 um of the reach, so its count adds one in five, which left
 14.6 um in hand in the release run of 26ede2e. Of those 48, 47 served the core
 outside the register block, which now gets clusters of its own (section
-10.7.2), so the top plans 60, and the register block takes 13 of them in the
-layout of the 100 MHz grade.
+10.7.2), so the top plans 60, and the register block takes 12 of them in the
+layout of release 1.4.
 
 Two flops a cluster serve only where a register of their clock lies within 100
 um of the cluster as placed (the flop reach). The flow decides on the first
@@ -1247,7 +1247,7 @@ placement, at 60 um, and again after the timing-driven placement, which moves
 registers far (section 10.7.3). Each spare flop then takes the clock net of
 the nearest register of its own clock port, so its chain keeps one clock, and
 a spare flop with no such register within 60 um is taken out of its chain and
-removed (six in the layout of the 100 MHz grade, and two at 12 ns). The 40 um
+removed (two in the layout of release 1.4). The 40 um
 left to the flop reach cover legalization and repair. Such a flop adds one
 leaf to the clock tree and no branch. A flop in the top's edge gaps and
 corners, far from every register, made the tree reach out to it, and the whole
@@ -1255,15 +1255,15 @@ tree's latency rose by up to 1.2 ns. Clusters farther from every register
 carry the gates and the tie cell alone, and their flop sites stay free. Every
 engine cluster lies within the flop reach. At the top, the clusters of the
 data flow regions do, and the plan asks for at least 24 spare flops. The
-counts are listed below, the top's as placed in the layout of the 100 MHz
-grade, with the clusters that the register block adds after the timing-driven
+counts are listed below, the top's as placed in the layout of release 1.4,
+with the clusters that the register block adds after the timing-driven
 placement.
 
 ============== ================ =========== =================== ============
 Level          Clusters         Spare gates Spare flops         Tie cells
 ============== ================ =========== =================== ============
 ``tse_engine`` 8                112         16                  8
-``tse_top``    60 and 4 added   896         60 (at least 24)    64
+``tse_top``    60 and 8 added   952         64 (at least 24)    68
 ============== ================ =========== =================== ============
 
 A spare gate can only be reached over the wire that the change adds, so every
@@ -1397,10 +1397,14 @@ following at the register block:
   distance from the block's centroid until they hold its spares, every row
   site still lies within the reach of a cluster with its full mix.
 
-In the layout of the 100 MHz grade, 18 clusters lie within 75 um of the
-block's 334 registers, the farthest register is 72.2 um from a cluster, and
-with clusters 60, 6 and 62 set aside the farthest row site is 289.8 um from
-a cluster with its full mix.
+In the layout of release 1.4, 22 clusters lie within 75 um of the block's
+334 registers and hold 22 spare flops on ``clk``, the farthest register is
+69.2 um from a cluster, and with clusters 63, 60 and 6 set aside the farthest
+row site is 291.3 um from a cluster with its full mix (floorplan check of the
+release run of 53d512b). A register that the placer puts in the mouth of a
+channel between engines, where no cluster may stand, is left to the
+clusters beside the mouth, and the check reports how many; the release
+layout has none.
 
 10.7.3 Placement
 ~~~~~~~~~~~~~~~~
@@ -1412,9 +1416,13 @@ until every register is covered, and further ones up to six go to the register
 farthest from them. The flow spaces them at 70 um, which leaves 5 um of the
 plan's 75 um for legalization and repair. The registers move far in the
 timing-driven placement that follows (70 um at the median and up to 275 um in
-the 100 MHz grade), so the flow covers the block once more after it. The
-clusters that it adds carry no flops, since the chains are stitched by then,
-and their number follows from the layout. One cluster then goes to the
+the 100 MHz grade), so the flow covers the block once more after it, and
+adds a cluster at each region's centroid that has moved beyond the reach. A
+register or a centroid counts at its nearest row point, since before the
+legalization it may stand over a block. The clusters added after the
+timing-driven placement carry no flops, since the chains are stitched by
+then, and their number follows from the layout: 8 in release 1.4, for 68 at
+the top in all. One cluster then goes to the
 centroid of the registers of each other region listed below, or to the nearest
 free rows, and further clusters go where a row site lies farthest from every
 cluster, moved toward the rows that no cluster covers yet as far as that site
@@ -1451,8 +1459,8 @@ changes no cell of the clock tree. The spare flops join the scan chains, which
 are stitched by location after the clusters are placed. A spare flop that a
 change takes into use is then already on a chain, so the change needs no scan
 restitch, as release 1.1 did, and every shift tests every spare flop. With
-them the engine's chains hold 545 or 546 flops and the top's clk chains 458 to
-461, within 600.
+them the engine's chains hold 545 or 546 flops and the top's clk chains 457 to
+460, within 600 (release run of 53d512b).
 
 In the engine every register, and so every spare flop, lies behind the root
 clock gate. At the top most registers run on the free-running ``clk``, so most
