@@ -616,10 +616,11 @@ Each bank clock gate stands 12 um outside the face of its SRAM that carries
 shares the trunk with the output registers of its bank down to that node. The
 receive buffer gate stands at the centroid of its registers and hangs on
 ``clock_south``, one level above the taps, to leave room for a tree deeper
-than a tap's. In the release build its tree has three levels, as the bay's
-has, and the balance step delays it by two cells. The tree builder works on the tap nets, on the nets behind the eight
-gates and on ``host_clk``, whose tree is built as before, with up to 30
-registers in a leaf cluster.
+than a tap's. In the release build its tree has five levels, one more than the
+bay's, and the balance step delays it by two cells. The tree builder works on
+the tap nets, on the nets behind the eight gates and on ``host_clk``, whose
+tree is built as before, with up to 30 registers in a leaf cluster and a slew
+aim of 0.13 ns.
 
 After the tree is built, a balance step times every branch at ss_100C_1v60
 with the placed parasitics. The engine's insertion is read from its slow
@@ -636,20 +637,22 @@ cells are taken longest first from ``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``,
 SRAM lands on the mean of its 32 output registers, for the half-cycle reads.
 Where a top branch arrives too late to meet its aim, the engine pins get the
 delay cells instead. The number of cells between the ``clk`` port and a clock
-pin is listed below.
+pin in the release build is listed below, with the delay cells that the
+balance step added apart.
 
-================================= ============= ======================================
-Clock pins                        Cells         Made of
-================================= ============= ======================================
-engine clock ports                3             root, centre, engine node, and a delay
-                                                cell when the engines wait
-top registers                     7 to 9        root, top, channel buffer, node, tap,
-                                                tree of two to four levels, delay cells
-receive buffer registers          7             root, top, ``clock_south``, gate, tree
-                                                of three levels, delay cells
-SRAM clock pins                   8             root, top, channel buffer, node, gate,
-                                                tree of three levels, delay cells
-================================= ============= ======================================
+================================= ======= ============ ======================================
+Clock pins                        Cells   Delay cells  Made of
+================================= ======= ============ ======================================
+engine clock ports                3       1 or 2       root, centre, engine node
+top registers                     7 to 10 0 to 3       root, top, channel buffer, node, tap,
+                                                       tree of two to five levels
+receive buffer registers          9       2            root, top, ``clock_south``, gate, tree
+                                                       of five levels
+segment and index bank clock      9       1 or 2       root, top, channel buffer, node, gate,
+pins                                                   tree of four levels
+checkpoint table clock pins       7       2            root, top, channel buffer, node, gate,
+                                                       tree of two levels
+================================= ======= ============ ======================================
 
 The tree of release 1.2 had 16 to 17 cells ahead of the top registers, and its
 insertion moved by more than 1 ns between near-identical netlists. Built in
@@ -697,76 +700,84 @@ counted from the ``clk`` port.
 ================= ====================== ========== ====== ============
 Branch            Node                   Node (ns)  Cells  Arrival (ns)
 ================= ====================== ========== ====== ============
-bay               ``clock_south_west``   2.342      8      3.965
-dispatcher_0      ``clock_south_west``   2.342      8      3.604
-dispatcher_1      ``clock_south_west``   2.342      8      3.718
-dispatcher_2      ``clock_south_east``   2.344      8      3.717
-dispatcher_3      ``clock_south_east``   2.344      7      3.289
-crossbar_0        ``clock_north_west``   2.407      7      3.669
-crossbar_1        ``clock_north_west``   2.407      9      4.286
-crossbar_2        ``clock_north_east``   2.248      8      3.738
-west_column       ``clock_north_west``   2.407      7      3.489
-receive           ``clock_south``        1.679      7      3.419
-segment_bank0     ``clock_north_west``   2.407      8      3.978
-segment_bank1     ``clock_north_west``   2.407      8      3.991
-segment_bank2     ``clock_north_east``   2.248      8      3.766
-segment_bank3     ``clock_south_west``   2.342      8      3.841
-index_bank0       ``clock_south_east``   2.344      8      3.873
-index_bank1       ``clock_south_east``   2.344      8      3.848
-checkpoint_table  ``clock_north_east``   2.248      8      3.695
+bay               ``clock_south_west``   2.342      9      4.281
+dispatcher_0      ``clock_south_west``   2.342      8      3.716
+dispatcher_1      ``clock_south_west``   2.342      8      3.631
+dispatcher_2      ``clock_south_east``   2.344      8      3.734
+dispatcher_3      ``clock_south_east``   2.344      7      3.296
+crossbar_0        ``clock_north_west``   2.407      8      3.813
+crossbar_1        ``clock_north_west``   2.407      10     4.576
+crossbar_2        ``clock_north_east``   2.248      8      3.729
+west_column       ``clock_north_west``   2.407      7      3.510
+receive           ``clock_south``        1.679      9      3.869
+segment_bank0     ``clock_north_west``   2.407      9      4.208
+segment_bank1     ``clock_north_west``   2.407      9      4.229
+segment_bank2     ``clock_north_east``   2.248      9      3.968
+segment_bank3     ``clock_south_west``   2.342      9      4.069
+index_bank0       ``clock_south_east``   2.344      9      4.087
+index_bank1       ``clock_south_east``   2.344      9      4.081
+checkpoint_table  ``clock_north_east``   2.248      7      3.640
 ================= ====================== ========== ====== ============
 
 .. End of the tables of tests/clock_tree/derivation.tcl.
 
 The balance step reaches the later of two aims. The engine branch clocks the
 engine registers at 4.115 ns (1.674 ns at the engine pins and 2.441 ns inside).
-The latest top branch, ``crossbar_1`` at 4.286 ns, needs the routing allowance
-of 0.10 ns on top, which gives 4.386 ns. The top branch therefore binds by
-0.27 ns, and the engine pins get the delay cells.
+The latest top branch, ``crossbar_1`` at 4.576 ns, needs the routing allowance
+of 0.10 ns on top, which gives 4.676 ns. The top branch therefore binds by
+0.56 ns, and the engine pins get the delay cells.
 
 Two things make ``crossbar_1`` late. Its node, ``clock_north_west``, is reached
 through ``clock_top`` and ``clock_north``, which crosses the engine row in the
 gap between engines 1 and 2 (800 um), and it drives the widest net of the
 trunk, so the north taps start 2.41 ns after the port, 0.73 ns after the
-engine pins. Its tree then has four levels where ``crossbar_0`` has two,
+engine pins. Its tree then has five levels where ``crossbar_0`` has three,
 because 20 sample registers of ``u_crossbar`` and one register of ``u_bist``
 stand in the strip above the north SRAM row, about 480 um above the crossbar
 channel, and the tree builder reaches them through a branch of their own. The
-tree costs 1.88 ns from the tap's input, against 1.26 ns for ``crossbar_0``.
-The bay is the next latest branch (3.965 ns). Its tree has three levels, since
+tree costs 2.17 ns from the tap's input, against 1.41 ns for ``crossbar_0``.
+The bay is the next latest branch (4.281 ns). Its tree has four levels, since
 it takes in about 30 registers of ``u_dispatcher`` in the strip below
 ``u_index_bank0``, 270 to 540 um east of the bay, and two registers in the gap
-between the index banks, about 800 um east.
+between the index banks, about 800 um east. These two trees have the longest
+first nets below a tap (807 and 715 um), and at the slew aim of 0.13 ns the
+tree builder puts a ``clkbuf_4`` with a single load on every branch of their
+first split, which adds a level to each.
 
 The engines, the SRAM clock pins and the top registers are therefore all
-derived at 4.39 ns.
+derived at 4.68 ns.
 
 The insertion delays of the rising edge, timed on both levels as one design
 with their extracted parasitics at ss_100C_1v60, are listed below in ns,
 beside the derivation. They are measured by ``make clock-tree`` on the
-sign-off netlists and parasitics of the release build that ``make signoff``
-makes, and are the same in all three modes. Skew is the spread of the late
-arrivals within a group, and the offset is the group's mean less the mean of
-the top's registers.
+sign-off netlists and parasitics in the release run of commit 53d512b, and are
+the same in all three modes. Skew is the spread of the late arrivals within a
+group, and the offset is the group's mean less the mean of the top's
+registers.
 
 =================== =========== ========= ======= ======= ======= ======== ========== ==========
 Group               Clock pins  Earliest  Latest  Mean    Skew    Offset   Derived    Deviation
 =================== =========== ========= ======= ======= ======= ======== ========== ==========
-``u_engine0``       4,364       4.072     4.709   4.454   0.208   +0.052   4.39       +1.6%
-``u_engine1``       4,364       4.070     4.706   4.451   0.208   +0.049   4.39       +1.5%
-``u_engine2``       4,364       4.125     4.767   4.509   0.208   +0.108   4.39       +2.8%
-``u_engine3``       4,364       4.125     4.767   4.509   0.208   +0.107   4.39       +2.8%
-SRAM clock pins     14          3.867     4.813   4.325   0.538   -0.077   4.39       -1.4%
-top registers       3,217       4.009     4.849   4.401   0.418   0        4.39       +0.3%
+``u_engine0``       4,364       4.079     4.717   4.461   0.208   -0.186   4.68       -4.6%
+``u_engine1``       4,364       4.224     4.877   4.613   0.208   -0.034   4.68       -1.3%
+``u_engine2``       4,364       4.081     4.719   4.463   0.208   -0.184   4.68       -4.6%
+``u_engine3``       4,364       4.232     4.886   4.622   0.208   -0.025   4.68       -1.2%
+SRAM clock pins     14          4.039     5.027   4.516   0.564   -0.131   4.68       -3.4%
+top registers       3,217       4.234     5.078   4.647   0.398   0        4.68       -0.6%
 =================== =========== ========= ======= ======= ======= ======== ========== ==========
 
-Every group lies within 3% of the derived 4.386 ns. Over all groups the late
-arrivals spread by 0.575 ns and the group means by 0.184 ns. At ff_n40C_1v95
-the means are 1.633 to 1.641 ns for the engines, 1.541 ns for the SRAM clock
-pins and 1.589 ns for the top registers, and the late arrivals spread by
-0.220 ns. The tree builder's own structure, which this one replaced, clocked
+Every group lies within 5% of the derived 4.676 ns, and every group is
+early. The balance step timed ``crossbar_1`` at 4.445 ns on the placed
+parasitics, 0.13 ns earlier than the derivation's lumped wire gives, and
+aimed the other branches at that. Engines 0 and 2 come closest to the limit,
+4.6% early. The step gave their clock ports one delay cell where engines 1 and
+3 got two, which leaves their means 0.15 ns earlier. Over all groups the late
+arrivals spread by 0.614 ns and the group means by 0.186 ns. At ff_n40C_1v95
+the means are 1.631 to 1.687 ns for the engines, 1.616 ns for the SRAM clock
+pins and 1.676 ns for the top registers, and the late arrivals spread by
+0.247 ns. The tree builder's own structure, which this one replaced, clocked
 the top registers of an earlier 10 ns netlist at 5.717 ns at ss and 2.081 ns
-at ff. The tree is wider within each group than that one (0.418 ns against
+at ff. The tree is wider within each group than that one (0.398 ns against
 0.340 ns at the top registers), because every group has its own tree and
 delay cells, and routing does not add the same to each.
 
@@ -786,7 +797,14 @@ the engines by +0.042 and +0.002 ns and that of the SRAM clock pins by
 +0.091 ns at ss, and every group by at most 0.034 ns at ff.
 
 The constraints set no slew limit on clock paths, so the design's bound of
-1.0 ns applies to them. The trunk's slews at ss stay under 0.7 ns.
+1.0 ns applies to them. Sign-off holds every register clock pin to 0.15 ns at
+tt_025C_1v80. The tree builder's own aim of 0.163 ns at ss left register clock
+pins of the dispatcher at 0.155 ns at tt, so the top's trees below the taps
+and gates now aim at 0.13 ns. On the sign-off netlists and parasitics of the
+release run, the top's register and SRAM clock pins reach at most 0.138 ns at
+ss and 0.087 ns at tt, and the trunk's nets reach 0.695 ns at ss (at the far
+end of ``clock_north_west``) and 0.406 ns at tt. These slews were read once on
+the flat design, and no check of the project repeats them.
 
 Inside each engine its own tree takes over: one clock buffer beside the
 engine's root gate drives that gate and the reset stage's gate, an always open
@@ -797,8 +815,8 @@ registers. With one cell for both gates, the two branches track across
 corners. Every clock gate is kept at its size through repair. On the design
 above, the reset stage's gate puts out its clock 0.126 ns earlier than the
 root gate at ss_100C_1v60 and 0.049 ns earlier at ff_n40C_1v95, and the
-stage's flop is clocked 0.047 to 0.050 ns after the mean of its engine's
-registers at ss and 0.046 to 0.047 ns before it at ff.
+stage's flop is clocked 0.048 to 0.056 ns after the mean of its engine's
+registers at ss and 0.044 to 0.047 ns before it at ff.
 
 Every path that a falling edge of ``clk`` launches or captures is a macro
 read, from ``dout1`` after the falling edge at ``clk1`` to the output register
@@ -811,13 +829,13 @@ reverse. In ``shift`` the 40 ns clock adds 15 ns to every slack.
 ====================== ======= ======== ========== ======= ======== ==========
 Macro                  Setup   ``clk1`` Register   Hold    ``clk1`` Register
 ====================== ======= ======== ========== ======= ======== ==========
-``u_segment_bank0``    3.579   4.284    4.315      4.773   3.876    4.770
-``u_segment_bank1``    3.227   4.336    4.055      4.792   3.923    4.845
-``u_segment_bank2``    3.358   4.171    4.036      4.978   3.774    4.460
-``u_segment_bank3``    3.479   4.204    4.146      4.898   3.804    4.568
-``u_index_bank0``      3.506   4.147    4.125      4.833   3.752    4.581
-``u_index_bank1``      3.552   4.176    4.179      4.819   3.778    4.618
-``u_checkpoint_table`` 3.580   4.035    4.022      5.147   3.651    4.431
+``u_segment_bank0``    3.442   4.596    4.471      4.897   4.158    4.942
+``u_segment_bank1``    3.313   4.475    4.282      4.668   4.049    5.073
+``u_segment_bank2``    3.517   4.241    4.262      4.796   3.837    4.710
+``u_segment_bank3``    3.398   4.473    4.382      4.888   4.047    4.830
+``u_index_bank0``      3.345   4.545    4.395      4.891   4.112    4.902
+``u_index_bank1``      3.470   4.406    4.321      4.872   3.987    4.777
+``u_checkpoint_table`` 3.641   4.161    4.255      4.995   3.765    4.703
 ====================== ======= ======== ========== ======= ======== ==========
 
 The output registers stand within 40 um of each macro's port 1 face (section

@@ -87,37 +87,37 @@ set trunk {
 # um. The last level drives registers or an SRAM clock pin. The levels
 # are listed by tests/clock_tree/tree_paths.tcl on the clock tree database.
 set trees {
-    bay              {clock_tap_bay               1  131   bay_tree[1]                 4  763   bay_tree[2]               9.5  454
-                      bay_leaf                   11   89}
-    dispatcher_0     {clock_tap_dispatcher_0      1    8   dispatcher_0_tree[1]        4  281   dispatcher_0_tree[2]      3.8  161
-                      dispatcher_0_leaf        15.4  101}
-    dispatcher_1     {clock_tap_dispatcher_1      1   19   dispatcher_1_tree[1]        3  407   dispatcher_1_tree[2]        5  265
-                      dispatcher_1_leaf        26.1  142}
-    dispatcher_2     {clock_tap_dispatcher_2      1    9   dispatcher_2_tree[1]        5  496   dispatcher_2_tree[2]      4.2  163
-                      dispatcher_2_leaf        17.2  119}
-    dispatcher_3     {clock_tap_dispatcher_3      1    5   dispatcher_3_tree          10  209   dispatcher_3_leaf          12   64}
-    crossbar_0       {clock_tap_crossbar_0        1  131   crossbar_0_tree            10  619   crossbar_0_leaf          14.2  131}
-    crossbar_1       {clock_tap_crossbar_1        1   75   crossbar_1_tree[1]          3  882   crossbar_1_tree[2]        1.3  299
-                      crossbar_1_tree[3]          3  173   crossbar_1_leaf           9.8  109}
-    crossbar_2       {clock_tap_crossbar_2        1    6   crossbar_2_tree[1]          5  883   crossbar_2_tree[2]        4.2  148
-                      crossbar_2_leaf           7.4   91}
-    west_column      {clock_tap_west_column       1   13   west_column_tree           10  322   west_column_leaf         14.6   81}
-    receive          {gate_receive                1   18   receive_tree[1]             5  525   receive_tree[2]           8.4  505
-                      receive_leaf               27  150}
-    segment_bank0    {gate_segment_bank0          1   12   segment_bank0_tree[1]       1  566   segment_bank0_tree[2]       2  148
-                      segment_bank0_clock         1  493}
-    segment_bank1    {gate_segment_bank1          1   17   segment_bank1_tree[1]       1  594   segment_bank1_tree[2]       2  140
-                      segment_bank1_clock         1  497}
-    segment_bank2    {gate_segment_bank2          1    7   segment_bank2_tree[1]       1  566   segment_bank2_tree[2]       2  427
-                      segment_bank2_clock         1  379}
-    segment_bank3    {gate_segment_bank3          1    4   segment_bank3_tree[1]       1  572   segment_bank3_tree[2]       2  148
-                      segment_bank3_clock         1  494}
-    index_bank0      {gate_index_bank0            1   16   index_bank0_tree[1]         1  549   index_bank0_tree[2]         2  409
-                      index_bank0_clock           1  376}
-    index_bank1      {gate_index_bank1            1   10   index_bank1_tree[1]         1  571   index_bank1_tree[2]         2  140
-                      index_bank1_clock           1  499}
-    checkpoint_table {gate_checkpoint_table       1    7   checkpoint_table_tree[1]    1  521   checkpoint_table_tree[2]    2  129
-                      checkpoint_table_clock      1  440}
+    bay              {clock_tap_bay               1   16   bay_tree[1]                 5  715   bay_tree[2]                 1  163
+                      bay_tree[3]               6.8  422   bay_leaf                 12.3   96}
+    dispatcher_0     {clock_tap_dispatcher_0      1  103   dispatcher_0_tree[1]        3  421   dispatcher_0_tree[2]      5.7  213
+                      dispatcher_0_leaf        13.6   93}
+    dispatcher_1     {clock_tap_dispatcher_1      1    8   dispatcher_1_tree[1]        6  261   dispatcher_1_tree[2]      4.8  184
+                      dispatcher_1_leaf        13.5   92}
+    dispatcher_2     {clock_tap_dispatcher_2      1    9   dispatcher_2_tree[1]        4  491   dispatcher_2_tree[2]        7  211
+                      dispatcher_2_leaf        12.9  102}
+    dispatcher_3     {clock_tap_dispatcher_3      1    4   dispatcher_3_tree           7  182   dispatcher_3_leaf        17.1   92}
+    crossbar_0       {clock_tap_crossbar_0        1   10   crossbar_0_tree[1]          3  410   crossbar_0_tree[2]          4  279
+                      crossbar_0_leaf          11.8  105}
+    crossbar_1       {clock_tap_crossbar_1        1   79   crossbar_1_tree[1]          3  807   crossbar_1_tree[2]          1  138
+                      crossbar_1_tree[3]        1.7  167   crossbar_1_tree[4]        3.4  191   crossbar_1_leaf           6.9   73}
+    crossbar_2       {clock_tap_crossbar_2        1  198   crossbar_2_tree[1]          4  608   crossbar_2_tree[2]        4.8  298
+                      crossbar_2_leaf           8.2   75}
+    west_column      {clock_tap_west_column       1    3   west_column_tree           16  359   west_column_leaf          9.1   55}
+    receive          {gate_receive                1   66   receive_tree[1]             2  168   receive_tree[2]           2.5  400
+                      receive_tree[3]           2.4  269   receive_tree[4]          11.5  310   receive_leaf              8.2   56}
+    segment_bank0    {gate_segment_bank0          1   12   segment_bank0_tree[1]       1  487   segment_bank0_tree[2]       2  374
+                      segment_bank0_tree[3]       1  313   segment_bank0_clock         1   84}
+    segment_bank1    {gate_segment_bank1          1   21   segment_bank1_tree[1]       1  512   segment_bank1_tree[2]       2  370
+                      segment_bank1_tree[3]       1  323   segment_bank1_clock         1   75}
+    segment_bank2    {gate_segment_bank2          1    7   segment_bank2_tree[1]       1  499   segment_bank2_tree[2]       2  370
+                      segment_bank2_tree[3]       1  304   segment_bank2_clock         1   93}
+    segment_bank3    {gate_segment_bank3          1    4   segment_bank3_tree[1]       1  490   segment_bank3_tree[2]       2  375
+                      segment_bank3_tree[3]       1  313   segment_bank3_clock         1   84}
+    index_bank0      {gate_index_bank0            1   16   index_bank0_tree[1]         1  484   index_bank0_tree[2]         2  377
+                      index_bank0_tree[3]         1  318   index_bank0_clock           1   78}
+    index_bank1      {gate_index_bank1            1    7   index_bank1_tree[1]         1  502   index_bank1_tree[2]         2  374
+                      index_bank1_tree[3]         1  320   index_bank1_clock           1   78}
+    checkpoint_table {gate_checkpoint_table       1  187   checkpoint_table_tree       2  829   checkpoint_table_clock      1   88}
 }
 
 # ----------------------------------------------------------------------

@@ -69,31 +69,37 @@ module clock_derivation (
     sky130_fd_sc_hd__sdlclkp_4 u_dispatcher_gate (.CLK(clock_south), .GATE(1'b1), .SCE(1'b0), .GCLK(gate_receive));
 
     // Bank trees, one path to clk1
-    wire [2:1] segment_bank0_tree, segment_bank1_tree, segment_bank2_tree, segment_bank3_tree;
-    wire [2:1] index_bank0_tree, index_bank1_tree, checkpoint_table_tree;
+    wire [3:1] segment_bank0_tree, segment_bank1_tree, segment_bank2_tree, segment_bank3_tree;
+    wire [3:1] index_bank0_tree, index_bank1_tree;
+    wire checkpoint_table_tree;
     wire segment_bank0_clock, segment_bank1_clock, segment_bank2_clock, segment_bank3_clock;
     wire index_bank0_clock, index_bank1_clock, checkpoint_table_clock;
-    sky130_fd_sc_hd__clkbuf_16 segment_bank0_tree1    (.A(gate_segment_bank0),       .X(segment_bank0_tree[1]));
-    sky130_fd_sc_hd__clkbuf_8  segment_bank0_tree2    (.A(segment_bank0_tree[1]),    .X(segment_bank0_tree[2]));
-    sky130_fd_sc_hd__clkbuf_16 segment_bank0_tree3    (.A(segment_bank0_tree[2]),    .X(segment_bank0_clock));
-    sky130_fd_sc_hd__clkbuf_16 segment_bank1_tree1    (.A(gate_segment_bank1),       .X(segment_bank1_tree[1]));
-    sky130_fd_sc_hd__clkbuf_8  segment_bank1_tree2    (.A(segment_bank1_tree[1]),    .X(segment_bank1_tree[2]));
-    sky130_fd_sc_hd__clkbuf_16 segment_bank1_tree3    (.A(segment_bank1_tree[2]),    .X(segment_bank1_clock));
-    sky130_fd_sc_hd__clkbuf_16 segment_bank2_tree1    (.A(gate_segment_bank2),       .X(segment_bank2_tree[1]));
-    sky130_fd_sc_hd__clkbuf_16 segment_bank2_tree2    (.A(segment_bank2_tree[1]),    .X(segment_bank2_tree[2]));
-    sky130_fd_sc_hd__clkbuf_16 segment_bank2_tree3    (.A(segment_bank2_tree[2]),    .X(segment_bank2_clock));
-    sky130_fd_sc_hd__clkbuf_16 segment_bank3_tree1    (.A(gate_segment_bank3),       .X(segment_bank3_tree[1]));
-    sky130_fd_sc_hd__clkbuf_8  segment_bank3_tree2    (.A(segment_bank3_tree[1]),    .X(segment_bank3_tree[2]));
-    sky130_fd_sc_hd__clkbuf_16 segment_bank3_tree3    (.A(segment_bank3_tree[2]),    .X(segment_bank3_clock));
-    sky130_fd_sc_hd__clkbuf_16 index_bank0_tree1      (.A(gate_index_bank0),         .X(index_bank0_tree[1]));
-    sky130_fd_sc_hd__clkbuf_16 index_bank0_tree2      (.A(index_bank0_tree[1]),      .X(index_bank0_tree[2]));
-    sky130_fd_sc_hd__clkbuf_16 index_bank0_tree3      (.A(index_bank0_tree[2]),      .X(index_bank0_clock));
-    sky130_fd_sc_hd__clkbuf_16 index_bank1_tree1      (.A(gate_index_bank1),         .X(index_bank1_tree[1]));
-    sky130_fd_sc_hd__clkbuf_8  index_bank1_tree2      (.A(index_bank1_tree[1]),      .X(index_bank1_tree[2]));
-    sky130_fd_sc_hd__clkbuf_16 index_bank1_tree3      (.A(index_bank1_tree[2]),      .X(index_bank1_clock));
-    sky130_fd_sc_hd__clkbuf_16 checkpoint_table_tree1 (.A(gate_checkpoint_table),    .X(checkpoint_table_tree[1]));
-    sky130_fd_sc_hd__clkbuf_8  checkpoint_table_tree2 (.A(checkpoint_table_tree[1]), .X(checkpoint_table_tree[2]));
-    sky130_fd_sc_hd__clkbuf_16 checkpoint_table_tree3 (.A(checkpoint_table_tree[2]), .X(checkpoint_table_clock));
+    sky130_fd_sc_hd__clkbuf_16 segment_bank0_tree1    (.A(gate_segment_bank0),    .X(segment_bank0_tree[1]));
+    sky130_fd_sc_hd__clkbuf_16 segment_bank0_tree2    (.A(segment_bank0_tree[1]), .X(segment_bank0_tree[2]));
+    sky130_fd_sc_hd__clkbuf_16 segment_bank0_tree3    (.A(segment_bank0_tree[2]), .X(segment_bank0_tree[3]));
+    sky130_fd_sc_hd__clkbuf_16 segment_bank0_tree4    (.A(segment_bank0_tree[3]), .X(segment_bank0_clock));
+    sky130_fd_sc_hd__clkbuf_16 segment_bank1_tree1    (.A(gate_segment_bank1),    .X(segment_bank1_tree[1]));
+    sky130_fd_sc_hd__clkbuf_16 segment_bank1_tree2    (.A(segment_bank1_tree[1]), .X(segment_bank1_tree[2]));
+    sky130_fd_sc_hd__clkbuf_16 segment_bank1_tree3    (.A(segment_bank1_tree[2]), .X(segment_bank1_tree[3]));
+    sky130_fd_sc_hd__clkbuf_16 segment_bank1_tree4    (.A(segment_bank1_tree[3]), .X(segment_bank1_clock));
+    sky130_fd_sc_hd__clkbuf_16 segment_bank2_tree1    (.A(gate_segment_bank2),    .X(segment_bank2_tree[1]));
+    sky130_fd_sc_hd__clkbuf_16 segment_bank2_tree2    (.A(segment_bank2_tree[1]), .X(segment_bank2_tree[2]));
+    sky130_fd_sc_hd__clkbuf_16 segment_bank2_tree3    (.A(segment_bank2_tree[2]), .X(segment_bank2_tree[3]));
+    sky130_fd_sc_hd__clkbuf_16 segment_bank2_tree4    (.A(segment_bank2_tree[3]), .X(segment_bank2_clock));
+    sky130_fd_sc_hd__clkbuf_16 segment_bank3_tree1    (.A(gate_segment_bank3),    .X(segment_bank3_tree[1]));
+    sky130_fd_sc_hd__clkbuf_16 segment_bank3_tree2    (.A(segment_bank3_tree[1]), .X(segment_bank3_tree[2]));
+    sky130_fd_sc_hd__clkbuf_16 segment_bank3_tree3    (.A(segment_bank3_tree[2]), .X(segment_bank3_tree[3]));
+    sky130_fd_sc_hd__clkbuf_16 segment_bank3_tree4    (.A(segment_bank3_tree[3]), .X(segment_bank3_clock));
+    sky130_fd_sc_hd__clkbuf_16 index_bank0_tree1      (.A(gate_index_bank0),      .X(index_bank0_tree[1]));
+    sky130_fd_sc_hd__clkbuf_16 index_bank0_tree2      (.A(index_bank0_tree[1]),   .X(index_bank0_tree[2]));
+    sky130_fd_sc_hd__clkbuf_16 index_bank0_tree3      (.A(index_bank0_tree[2]),   .X(index_bank0_tree[3]));
+    sky130_fd_sc_hd__clkbuf_16 index_bank0_tree4      (.A(index_bank0_tree[3]),   .X(index_bank0_clock));
+    sky130_fd_sc_hd__clkbuf_16 index_bank1_tree1      (.A(gate_index_bank1),      .X(index_bank1_tree[1]));
+    sky130_fd_sc_hd__clkbuf_16 index_bank1_tree2      (.A(index_bank1_tree[1]),   .X(index_bank1_tree[2]));
+    sky130_fd_sc_hd__clkbuf_16 index_bank1_tree3      (.A(index_bank1_tree[2]),   .X(index_bank1_tree[3]));
+    sky130_fd_sc_hd__clkbuf_16 index_bank1_tree4      (.A(index_bank1_tree[3]),   .X(index_bank1_clock));
+    sky130_fd_sc_hd__clkbuf_16 checkpoint_table_tree1 (.A(gate_checkpoint_table), .X(checkpoint_table_tree));
+    sky130_fd_sc_hd__clkbuf_8  checkpoint_table_tree2 (.A(checkpoint_table_tree), .X(checkpoint_table_clock));
     sky130_sram_2kbyte_1rw1r_32x512_8 u_segment_bank0    (.clk1(segment_bank0_clock));
     sky130_sram_2kbyte_1rw1r_32x512_8 u_segment_bank1    (.clk1(segment_bank1_clock));
     sky130_sram_2kbyte_1rw1r_32x512_8 u_segment_bank2    (.clk1(segment_bank2_clock));
@@ -103,15 +109,16 @@ module clock_derivation (
     sky130_sram_1kbyte_1rw1r_32x256_8 u_checkpoint_table (.clk1(checkpoint_table_clock));
 
     // Register trees, one path to a leaf
-    wire [2:1] bay_tree;
+    wire [3:1] bay_tree;
     sky130_fd_sc_hd__clkbuf_16 bay_tree1          (.A(clock_tap_bay),          .X(bay_tree[1]));
-    sky130_fd_sc_hd__clkbuf_16 bay_tree2          (.A(bay_tree[1]),            .X(bay_tree[2]));
-    sky130_fd_sc_hd__clkbuf_8  bay_tree3          (.A(bay_tree[2]),            .X(bay_leaf));
+    sky130_fd_sc_hd__clkbuf_4  bay_tree2          (.A(bay_tree[1]),            .X(bay_tree[2]));
+    sky130_fd_sc_hd__clkbuf_16 bay_tree3          (.A(bay_tree[2]),            .X(bay_tree[3]));
+    sky130_fd_sc_hd__clkbuf_16 bay_tree4          (.A(bay_tree[3]),            .X(bay_leaf));
 
     wire [2:1] dispatcher_0_tree;
     sky130_fd_sc_hd__clkbuf_16 dispatcher_0_tree1 (.A(clock_tap_dispatcher_0), .X(dispatcher_0_tree[1]));
     sky130_fd_sc_hd__clkbuf_16 dispatcher_0_tree2 (.A(dispatcher_0_tree[1]),   .X(dispatcher_0_tree[2]));
-    sky130_fd_sc_hd__clkbuf_8  dispatcher_0_tree3 (.A(dispatcher_0_tree[2]),   .X(dispatcher_0_leaf));
+    sky130_fd_sc_hd__clkbuf_16 dispatcher_0_tree3 (.A(dispatcher_0_tree[2]),   .X(dispatcher_0_leaf));
 
     wire [2:1] dispatcher_1_tree;
     sky130_fd_sc_hd__clkbuf_16 dispatcher_1_tree1 (.A(clock_tap_dispatcher_1), .X(dispatcher_1_tree[1]));
@@ -121,34 +128,38 @@ module clock_derivation (
     wire [2:1] dispatcher_2_tree;
     sky130_fd_sc_hd__clkbuf_16 dispatcher_2_tree1 (.A(clock_tap_dispatcher_2), .X(dispatcher_2_tree[1]));
     sky130_fd_sc_hd__clkbuf_16 dispatcher_2_tree2 (.A(dispatcher_2_tree[1]),   .X(dispatcher_2_tree[2]));
-    sky130_fd_sc_hd__clkbuf_8  dispatcher_2_tree3 (.A(dispatcher_2_tree[2]),   .X(dispatcher_2_leaf));
+    sky130_fd_sc_hd__clkbuf_16 dispatcher_2_tree3 (.A(dispatcher_2_tree[2]),   .X(dispatcher_2_leaf));
 
     wire dispatcher_3_tree;
     sky130_fd_sc_hd__clkbuf_16 dispatcher_3_tree1 (.A(clock_tap_dispatcher_3), .X(dispatcher_3_tree));
-    sky130_fd_sc_hd__clkbuf_8  dispatcher_3_tree2 (.A(dispatcher_3_tree),      .X(dispatcher_3_leaf));
+    sky130_fd_sc_hd__clkbuf_16 dispatcher_3_tree2 (.A(dispatcher_3_tree),      .X(dispatcher_3_leaf));
 
-    wire crossbar_0_tree;
-    sky130_fd_sc_hd__clkbuf_16 crossbar_0_tree1   (.A(clock_tap_crossbar_0),   .X(crossbar_0_tree));
-    sky130_fd_sc_hd__clkbuf_8  crossbar_0_tree2   (.A(crossbar_0_tree),        .X(crossbar_0_leaf));
+    wire [2:1] crossbar_0_tree;
+    sky130_fd_sc_hd__clkbuf_16 crossbar_0_tree1   (.A(clock_tap_crossbar_0),   .X(crossbar_0_tree[1]));
+    sky130_fd_sc_hd__clkbuf_16 crossbar_0_tree2   (.A(crossbar_0_tree[1]),     .X(crossbar_0_tree[2]));
+    sky130_fd_sc_hd__clkbuf_16 crossbar_0_tree3   (.A(crossbar_0_tree[2]),     .X(crossbar_0_leaf));
 
-    wire [3:1] crossbar_1_tree;
+    wire [4:1] crossbar_1_tree;
     sky130_fd_sc_hd__clkbuf_16 crossbar_1_tree1   (.A(clock_tap_crossbar_1),   .X(crossbar_1_tree[1]));
-    sky130_fd_sc_hd__clkbuf_16 crossbar_1_tree2   (.A(crossbar_1_tree[1]),     .X(crossbar_1_tree[2]));
+    sky130_fd_sc_hd__clkbuf_4  crossbar_1_tree2   (.A(crossbar_1_tree[1]),     .X(crossbar_1_tree[2]));
     sky130_fd_sc_hd__clkbuf_16 crossbar_1_tree3   (.A(crossbar_1_tree[2]),     .X(crossbar_1_tree[3]));
-    sky130_fd_sc_hd__clkbuf_8  crossbar_1_tree4   (.A(crossbar_1_tree[3]),     .X(crossbar_1_leaf));
+    sky130_fd_sc_hd__clkbuf_16 crossbar_1_tree4   (.A(crossbar_1_tree[3]),     .X(crossbar_1_tree[4]));
+    sky130_fd_sc_hd__clkbuf_8  crossbar_1_tree5   (.A(crossbar_1_tree[4]),     .X(crossbar_1_leaf));
 
     wire [2:1] crossbar_2_tree;
     sky130_fd_sc_hd__clkbuf_16 crossbar_2_tree1   (.A(clock_tap_crossbar_2),   .X(crossbar_2_tree[1]));
     sky130_fd_sc_hd__clkbuf_16 crossbar_2_tree2   (.A(crossbar_2_tree[1]),     .X(crossbar_2_tree[2]));
-    sky130_fd_sc_hd__clkbuf_4  crossbar_2_tree3   (.A(crossbar_2_tree[2]),     .X(crossbar_2_leaf));
+    sky130_fd_sc_hd__clkbuf_16 crossbar_2_tree3   (.A(crossbar_2_tree[2]),     .X(crossbar_2_leaf));
 
     wire west_column_tree;
     sky130_fd_sc_hd__clkbuf_16 west_column_tree1  (.A(clock_tap_west_column),  .X(west_column_tree));
     sky130_fd_sc_hd__clkbuf_8  west_column_tree2  (.A(west_column_tree),       .X(west_column_leaf));
 
-    wire [2:1] receive_tree;
+    wire [4:1] receive_tree;
     sky130_fd_sc_hd__clkbuf_16 receive_tree1      (.A(gate_receive),           .X(receive_tree[1]));
     sky130_fd_sc_hd__clkbuf_16 receive_tree2      (.A(receive_tree[1]),        .X(receive_tree[2]));
-    sky130_fd_sc_hd__clkbuf_16 receive_tree3      (.A(receive_tree[2]),        .X(receive_leaf));
+    sky130_fd_sc_hd__clkbuf_16 receive_tree3      (.A(receive_tree[2]),        .X(receive_tree[3]));
+    sky130_fd_sc_hd__clkbuf_16 receive_tree4      (.A(receive_tree[3]),        .X(receive_tree[4]));
+    sky130_fd_sc_hd__clkbuf_8  receive_tree5      (.A(receive_tree[4]),        .X(receive_leaf));
 
 endmodule
