@@ -582,7 +582,13 @@ SIGNOFF_CHECKS += clock-tree
 DERIVATION_BUILD      := $(BUILD)/clock_derivation
 DERIVATION_ENGINE_LIB ?= $(BUILD)/tse_engine/views/tse_engine_ss_100C_1v60.lib
 
-.PHONY: clock-derivation
+.PHONY: clock-derivation clock-tree-paths
+
+# One path through each tree below the taps and gates of the routed top,
+# which the derivation's tree table holds
+clock-tree-paths: $(call stage_file,tse_top,cts).stamp
+	@$(call pnr_run,tse_top,tree_paths,tests/clock_tree/tree_paths.tcl,TREE_DB=$(call stage_file,tse_top,cts).odb)
+	@grep -v -E '^(\[|generated-by|read )' $(BUILD)/tse_top/logs/tree_paths.log
 
 clock-derivation:
 	@mkdir -p $(DERIVATION_BUILD)

@@ -668,7 +668,7 @@ gives on the placement of the release netlist, at the clock layer's 0.215 fF
 per um, lumped on the driver, with no derate. The trees below the taps and
 gates are not fixed by the clock script, so each is taken with the levels,
 mean fanout, mean wire and most frequent cell per level that the tree builder
-gave on the same placement, as ``tests/clock_tree/tree_paths.tcl`` lists them
+gave on the same placement, as ``make clock-tree-paths`` lists them
 from the database after the clock tree. The engine's insertion is the mean of
 the min and max clock tree paths of its slow Liberty view at the slew of its
 ``clk`` pin. The trunk is
