@@ -14,61 +14,85 @@ macros and four instances (``u_engine0`` to ``u_engine3``) of the engine
 partition ``tse_engine``. The engine is hardened once and placed four times.
 Both levels are delivered as views, which ``make views`` writes from the
 routed databases to ``build/tse_top/views/`` and ``build/tse_engine/views/``.
-These notes describe release 1.3. Its top is the routed top of release 1.2
-with the ``REPLAY`` interrupt source and ``ID`` 0x5453_4502 of the Wapiti-TSE
-interface specification, section 6.2, made in the metal layers from the
-top's spare cells. Its views are written to ``build/tse_top_eco/views/``
-under the name ``tse_top``. The engine is that of release 1.2.
+These notes describe release 1.4, the 100 MHz grade. Both levels were laid out
+afresh from the RTL, which now holds the ``REPLAY`` interrupt source and
+``ID`` 0x5453_4502 that release 1.3 made in the metal layers, together with
+the two changes that the Wapiti-TSE design specification, section 1, lists for
+this grade. Every figure in these notes is taken from the release run of
+53d512b.
 
-Against release 1.2 a chip sees two changes. The register map gains bit 4
-of ``INTERRUPT_STATUS`` and ``INTERRUPT_ENABLE`` and the new ``ID``, which
-software reads to tell the revision. The masks li1, mcon, met1, via, met2,
-via2 and met3 of the top change, as the rerouted nets and the connections to
-the spare cells' pins need. Every cell of both levels keeps its master and
-its place, taps and fill included, and via3, met4, via4 and met5 are those of
-release 1.2. The top's outline, pins, pin order, supply pins and scan chains
-are unchanged, so a chip that integrated release 1.2 keeps its floorplan, its
-grid and its routing to the top, and takes the new GDS and views.
+A chip that integrated release 1.2 or 1.3 sees the changes listed below.
 
-Release 1.2 had laid both levels out again from the RTL with the ``HIT``
-interrupt, which release 1.1 had added to the routed top of release 1.0 by an
-ECO. Against the abstract of release 1.0, the top's register port, clock and
-reset pins stand in their places, the 194 ``trace_`` pins on the west edge
-stand 54.4 um further south, and the 85 test pins on the south edge
-(``test_scan_in``, ``test_scan_out``, ``test_mode``, ``test_scan_enable`` and
-``test_bist_*``) stand two met2 tracks (1.84 um) further west. A chip that
-integrated release 1.0 or 1.1 keeps its floorplan and grid, and must route
-again to the trace and test pins.
+============================== ============================================ =====================================
+Item                           Release 1.4                                  Against releases 1.2 and 1.3
+============================== ============================================ =====================================
+``clk`` period                 10 ns (100 MHz)                              12 ns before, still met at 12 ns
+Register map                   ``REPLAY`` (bit 4) and ``ID`` 0x5453_4502    as release 1.3, and new against 1.2
+Masks                          every layer of both levels                   new layout
+Outlines                       top 2770.12 um x 1846.88 um, engine          unchanged
+                               635.26 um x 695.52 um
+Engine and macro places        section 6                                    unchanged
+Supply pins                    ``VPWR`` and ``VGND`` on met5 at the top     unchanged, shape for shape
+                               and on met4 in the engine
+Register, clock, reset and     south edge, met2                             unchanged
+test pins of the top
+``trace_`` pins of the top     west edge, met3, 194 pins                    54.4 um further north, in the same
+                                                                            order and pitch
+Engine signal pins             met2 on the north and south faces            same faces, new places along them
+Spare cells                    68 clusters at the top, 8 in the engine      new plan, no spare cell in use
+============================== ============================================ =====================================
 
-Both levels carry clusters of spare cells, 8 in the engine and 48 at the top,
-so that a later change can be made in the metal layers alone. The clusters are
-fixed in place, the inputs of their free gates are tied and the outputs left
-open. Their cells, count and placement are given in the Wapiti-TSE design
-specification, section 10.7. The 16 spare flops of each engine and the 36 of
-the top are on the scan chains, so a change that takes one of them into use
-needs no new scan stitching.
+A chip that integrated release 1.2 or 1.3 therefore keeps its floorplan, its
+grid and its routing to the top's south edge, and must route again to the
+trace pins on the west edge. In the engine, the sample group on the north face
+stands 144.44 um further east. Its south face now runs from west to east
+through the hit group, the control group, the test pins with ``clk`` and
+``rst_n``, and the segment and configuration groups, where release 1.3 began
+with the segment and configuration groups. A chip takes the GDS and the views
+of both levels from this release together, because the views of one release do
+not match the layout of another. The register map is that of release 1.3, and
+``ID`` still reads 0x5453_4502, so software sees no difference between the two
+releases.
 
-The revision of release 1.3 took 22 of the top's spare cells in four
-clusters: 13 NAND2, 6 inverters, 1 MUX2 and the 2 spare flops of cluster 41,
-which now hold ``interrupt_enable_q[4]`` and ``interrupt_status_q[4]`` (design
-specification, section 10.8). What those clusters keep is listed below, and
-the other 44 clusters keep their full mix.
+A chip may keep ``clk`` at 12 ns, the period of releases 1.0 to 1.3. The top's
+port delays are fixed in ns (section 5), so the longer period only adds setup
+slack. The idle power limit is the one target that does not follow the
+period, because the idle power hardly changes with the period while the full
+load falls with it. The idle check therefore priced the release layout at both
+periods, with the results listed below against the limit of 15%.
 
-======= ======= ======= ===== ===== ===== ===== ===== ===== =====
-Cluster x (um)  y (um)  nand2 nor2  inv   mux2  a21oi o21ai flop
-======= ======= ======= ===== ===== ===== ===== ===== ===== =====
-0       1009.7  229.8   0     2     0     1     1     1     2
-36      1052.0  469.2   3     2     3     1     1     1     2
-37      868.7   145.5   4     2     3     1     1     1     0
-41      1009.9  314.2   0     2     0     0     1     1     0
-all 48                  227   96    138   47    48    48    34
-======= ======= ======= ===== ===== ===== ===== ===== ===== =====
+============== ======= ============== =================== ============
+Level          Period  Idle (mW)      Full load (mW)      Idle share
+============== ======= ============== =================== ============
+``tse_top``    10 ns   20.240         188.596             10.73%
+``tse_top``    12 ns   20.121         160.392             12.54%
+``tse_engine`` 10 ns   0.069          36.351              0.19%
+``tse_engine`` 12 ns   0.062          30.297              0.20%
+============== ======= ============== =================== ============
 
-Every cluster keeps its buffer and tie cell. The farthest row site from a
-cluster with its full mix lies 462.2 um from one, beside the register block,
-where the reach of the provision is 310 um. A later change there takes its
-NAND2 and inverters from clusters 36 and 37, or reaches farther through a
-spare buffer.
+Both levels carry clusters of spare cells, so that a later change can be made
+in the metal layers alone. The clusters are fixed in place, the inputs of
+their gates and flops are tied to the cluster's tie cell, and the gate outputs
+are left open. Their cells and placement are given in the Wapiti-TSE design
+specification, section 10.7. The release holds the spare cells listed below,
+and none of them is in use.
+
+============== ========= ============ ============ ==========
+Level          Clusters  Spare gates  Spare flops  Tie cells
+============== ========= ============ ============ ==========
+``tse_engine`` 8         112          16           8
+``tse_top``    68        952          64           68
+============== ========= ============ ============ ==========
+
+The top's 60 planned clusters were placed after the first global placement, 12
+of them at the register block, where function changes land. The timing-driven
+placement then moved that block's registers, so the flow added 8 clusters
+without flops around it, after which each of the block's 334 registers lies
+within 70 um of a cluster. Spare flops stand only where a register of their
+clock is near, in all 8 clusters of the engine and in 32 of the top. All of
+them are on the scan chains, so a change that takes one into use needs no new
+scan stitching. No row site lies farther than 294.2 um from a cluster in the
+engine, or 291.3 um at the top, within the reach of 310 um.
 
 The timing views of each corner are written in a session of their own, so
 that the fast view never carries the slow corner's clock to output delay. Each
@@ -92,7 +116,7 @@ The views are built for timing and assembly as listed below.
 - The parasitics and the timing views come from the layout flow's own
   extraction with the kit's RC rules of each corner. Sign-off extracts the
   same layout again with its own tool, which reads less wire capacitance
-  (engine 154.6 pF against 171.8 pF at ss, top 484.4 pF against 488.1 pF), so
+  (engine 156.4 pF against 173.8 pF at ss, top 505.9 pF against 506.9 pF), so
   the slack that the views give is somewhat smaller than sign-off's. The
   views' slack is listed below, and sign-off's follows the table.
 
@@ -101,36 +125,36 @@ The views of the release are listed below.
 .. views-table-begin
 
 This table is generated by ``tests/views/views_table.py`` from the build
-of the run ``d2ca59e``.
+of the run ``53d512b``.
 
 ================================ ============== ===================== ============== =========
 File                             Level          Kind                  Corner or mode Size (kB)
 ================================ ============== ===================== ============== =========
-``tse_engine.gds``               ``tse_engine`` layout                                  28,006
-``tse_engine.lef``               ``tse_engine`` abstract                                    93
-``tse_engine.v``                 ``tse_engine`` netlist                                  3,164
-``tse_engine_powered.v``         ``tse_engine`` netlist with supplies                    8,446
-``tse_engine_ss_100C_1v60.lib``  ``tse_engine`` timing                ss_100C_1v60         523
-``tse_engine_tt_025C_1v80.lib``  ``tse_engine`` timing                tt_025C_1v80         609
-``tse_engine_ff_n40C_1v95.lib``  ``tse_engine`` timing                ff_n40C_1v95         609
-``tse_engine_ss_100C_1v60.spef`` ``tse_engine`` parasitics            ss_100C_1v60      34,685
-``tse_engine_tt_025C_1v80.spef`` ``tse_engine`` parasitics            tt_025C_1v80      34,020
-``tse_engine_ff_n40C_1v95.spef`` ``tse_engine`` parasitics            ff_n40C_1v95      33,161
+``tse_engine.gds``               ``tse_engine`` layout                                  28,081
+``tse_engine.lef``               ``tse_engine`` abstract                                    92
+``tse_engine.v``                 ``tse_engine`` netlist                                  3,153
+``tse_engine_powered.v``         ``tse_engine`` netlist with supplies                    8,407
+``tse_engine_ss_100C_1v60.lib``  ``tse_engine`` timing                ss_100C_1v60         522
+``tse_engine_tt_025C_1v80.lib``  ``tse_engine`` timing                tt_025C_1v80         606
+``tse_engine_ff_n40C_1v95.lib``  ``tse_engine`` timing                ff_n40C_1v95         608
+``tse_engine_ss_100C_1v60.spef`` ``tse_engine`` parasitics            ss_100C_1v60      34,847
+``tse_engine_tt_025C_1v80.spef`` ``tse_engine`` parasitics            tt_025C_1v80      34,231
+``tse_engine_ff_n40C_1v95.spef`` ``tse_engine`` parasitics            ff_n40C_1v95      33,369
 ``tse_engine_func.sdc``          ``tse_engine`` constraints           func                  99
-``tse_engine_shift.sdc``         ``tse_engine`` constraints           shift                100
-``tse_top.gds``                  ``tse_top``    layout                                  96,195
-``tse_top.lef``                  ``tse_top``    abstract                                   183
-``tse_top.v``                    ``tse_top``    netlist                                  2,756
-``tse_top_powered.v``            ``tse_top``    netlist with supplies                   17,523
-``tse_top_ss_100C_1v60.lib``     ``tse_top``    timing                ss_100C_1v60         906
-``tse_top_tt_025C_1v80.lib``     ``tse_top``    timing                tt_025C_1v80       1,043
-``tse_top_ff_n40C_1v95.lib``     ``tse_top``    timing                ff_n40C_1v95       1,068
-``tse_top_ss_100C_1v60.spef``    ``tse_top``    parasitics            ss_100C_1v60      46,613
-``tse_top_tt_025C_1v80.spef``    ``tse_top``    parasitics            tt_025C_1v80      44,268
-``tse_top_ff_n40C_1v95.spef``    ``tse_top``    parasitics            ff_n40C_1v95      42,060
-``tse_top_func.sdc``             ``tse_top``    constraints           func                 173
-``tse_top_shift.sdc``            ``tse_top``    constraints           shift                173
-``tse_top_bist.sdc``             ``tse_top``    constraints           bist                 173
+``tse_engine_shift.sdc``         ``tse_engine`` constraints           shift                 99
+``tse_top.gds``                  ``tse_top``    layout                                  96,261
+``tse_top.lef``                  ``tse_top``    abstract                                   175
+``tse_top.v``                    ``tse_top``    netlist                                  2,876
+``tse_top_powered.v``            ``tse_top``    netlist with supplies                   17,618
+``tse_top_ss_100C_1v60.lib``     ``tse_top``    timing                ss_100C_1v60         899
+``tse_top_tt_025C_1v80.lib``     ``tse_top``    timing                tt_025C_1v80       1,047
+``tse_top_ff_n40C_1v95.lib``     ``tse_top``    timing                ff_n40C_1v95       1,061
+``tse_top_ss_100C_1v60.spef``    ``tse_top``    parasitics            ss_100C_1v60      46,361
+``tse_top_tt_025C_1v80.spef``    ``tse_top``    parasitics            tt_025C_1v80      43,873
+``tse_top_ff_n40C_1v95.spef``    ``tse_top``    parasitics            ff_n40C_1v95      41,423
+``tse_top_func.sdc``             ``tse_top``    constraints           func                 174
+``tse_top_shift.sdc``            ``tse_top``    constraints           shift                174
+``tse_top_bist.sdc``             ``tse_top``    constraints           bist                 174
 ================================ ============== ===================== ============== =========
 
 Each mode's constraints, read with the level's netlist, its parasitics
@@ -140,18 +164,18 @@ slack listed below in ns, at the slow and the fast corner.
 ============== ===== =================== ================== =================== ==================
 Level          Mode  Setup, ss_100C_1v60 Hold, ss_100C_1v60 Setup, ff_n40C_1v95 Hold, ff_n40C_1v95
 ============== ===== =================== ================== =================== ==================
-``tse_engine`` func                0.762              0.434               4.551              0.074
-``tse_engine`` shift              14.762              0.434              17.957              0.074
-``tse_top``    func                1.366              0.605               4.190              0.131
-``tse_top``    shift               4.686              0.605               9.383              0.131
-``tse_top``    bist                1.366              0.605               4.190              0.131
+``tse_engine`` func                0.609              0.168               3.198              0.081
+``tse_engine`` shift              15.971              0.168              18.385              0.081
+``tse_top``    func                0.352              0.530               3.306              0.134
+``tse_top``    shift               3.939              0.603               7.833              0.134
+``tse_top``    bist                0.352              0.530               3.306              0.134
 ============== ===== =================== ================== =================== ==================
 
 .. views-table-end
 
-Sign-off's own extraction of the same layout gives the top +1.447 ns of
-setup slack at ss and +0.130 ns of hold slack at ff, and the engine +0.972 ns
-and +0.076 ns, as the worst over every mode.
+Sign-off's own extraction of the same layout gives the top +0.431 ns of
+setup slack at ss and +0.130 ns of hold slack at ff, and the engine +0.790 ns
+and +0.085 ns, as the worst over every mode.
 
 The engine's views serve only inside ``tse_top``. A chip integrates
 ``tse_top`` through its own views, and its ``tse_engine`` views are needed to
@@ -181,18 +205,19 @@ SRAM supplies      ``vccd1``, ``vssd1``, joined to    none
 The static IR drop is limited to 3% per rail from the top's supply feed
 points to any cell. The chip's own grid up to those points is outside that
 limit. The limits of the two levels split it as listed below, against the
-drops measured at the typical corner in the release run of d2ca59e, with the
-switching activity of the workload.
+drops measured at the typical corner in the release run of 53d512b, with the
+switching activity of the workload at 10 ns.
 
 ================== =========== =============== ============== ====================================
 Level              Limit       ``VPWR`` drop   ``VGND`` drop  Fed at
 ================== =========== =============== ============== ====================================
-``tse_engine``     1.5%        0.0067%         0.0083%        every met4 supply pin (39 and 36)
-``tse_top``        1.5%        0.260%          0.317%         both ends of every met5 strap (134
+``tse_engine``     1.5%        0.0076%         0.0089%        every met4 supply pin (39 and 36)
+``tse_top``        1.5%        0.299%          0.361%         both ends of every met5 strap (134
                                                               and 142 points)
 ================== =========== =============== ============== ====================================
 
-The two levels together use 0.33% of the 3%.
+The two levels together use 0.37% of the 3%. The top's worst drop is on
+``VGND`` at the pins of ``u_engine1``.
 
 The top's analysis draws each engine's current at its pins, and the engine's
 own analysis feeds it at every met4 supply pin, which the top's met5 straps
@@ -204,24 +229,24 @@ and 2371.10 um). A chip must feed the top at those points, or along the
 straps, to keep the top's figure.
 
 The power behind the drop is listed below. It is that of the release run of
-d2ca59e at the typical corner on the workload.
+53d512b at the typical corner on the workload, with ``clk`` at 10 ns.
 
 ================================= ============ ===================================================
 Part                              Power        Basis
 ================================= ============ ===================================================
-top standard cells                26.1 mW      extracted parasitics, workload activity
-each engine                       18.4 mW      the engine's own sign-off run on its workload
-seven SRAMs                       37.9 mW      27 mW taken for active macros (4 mW for each
-                                               512x32, 3 mW for the 256x32), added to 10.9 mW
+top standard cells                33.2 mW      extracted parasitics, workload activity
+each engine                       20.9 mW      the engine's own sign-off run on its workload
+seven SRAMs                       39.3 mW      27 mW taken for active macros (4 mW for each
+                                               512x32, 3 mW for the 256x32), added to 12.3 mW
                                                from their typical Liberty at the workload's
                                                activity
-total                             137.6 mW
+total                             156.1 mW
 ================================= ============ ===================================================
 
 The engine figure is the mean over its workload. In the full-load window of
-the idle-power check an engine's standard cells draw 30.4 mW, 1.65 times as
+the idle-power check an engine's standard cells draw 36.4 mW, 1.74 times as
 much. The drop grows at most in proportion to the currents, so with every
-engine at that power the top's drop would stay under 0.53%, within its 1.5%.
+engine at that power the top's drop would stay under 0.63%, within its 1.5%.
 The SRAM power is an estimate, so the top's drop is an estimate too (section
 8).
 
@@ -231,37 +256,49 @@ The SRAM power is an estimate, so the top's drop is an estimate too (section
 The clocks are listed below with their insertion delay from the port to the
 registers. The delays are those of the rising edge at ss_100C_1v60, timed on
 both levels as one design with their extracted parasitics by ``make
-clock-tree`` in the release run of d2ca59e, and are the same in every mode.
+clock-tree`` in the release run of 53d512b, and are the same in every mode.
 
 ============== ================ =========== =========================== ==================
 Clock port     Period           Registers   Insertion delay, mean       Skew, late
                                             (earliest to latest)        arrivals
 ============== ================ =========== =========================== ==================
-``clk``        12 ns, 40 ns in  3,193 top   5.216 ns (4.852 to 5.575)   0.212 ns
-               shift            17,456 in   4.937 to 4.998 ns by        0.065 ns in each
-                                engines     engine (4.661 to 5.281)     engine
-                                14 SRAM     5.265 ns (4.700 to 5.748)   0.553 ns
+``clk``        10 ns, 40 ns in  3,217 top   4.647 ns (4.234 to 5.078)   0.398 ns
+               shift            17,456 in   4.461 to 4.622 ns by        0.208 ns in each
+                                engines     engine (4.079 to 4.886)     engine
+                                14 SRAM     4.516 ns (4.039 to 5.027)   0.564 ns
                                 clock pins
-``host_clk``   20 ns, 40 ns in  92 top      1.004 ns (0.944 to 1.080)   0.036 ns
+``host_clk``   20 ns, 40 ns in  98 top      0.984 ns (0.931 to 1.036)   0.007 ns
                shift
 ============== ================ =========== =========================== ==================
 
 Over every ``clk`` register and SRAM clock pin the late arrivals spread by
-0.597 ns. At ff_n40C_1v95 the group means of ``clk`` lie between 1.819 and
-1.927 ns and their late arrivals spread by 0.266 ns, and ``host_clk`` reaches
-its registers after 0.388 ns. Each engine's clock port is reached 2.448 to
-2.514 ns after the top's ``clk`` port, and the engine's own tree adds 2.475 to
-2.489 ns to the mean of its registers. ``clk`` and ``host_clk`` are
-asynchronous, and every crossing between them is synchronized inside the top.
-A chip tree must therefore balance neither clock against the other, but must
-allow for the 5.2 ns of ``clk`` when it times the top's ports.
+0.614 ns, and the group means by 0.186 ns. At ff_n40C_1v95 the group means of
+``clk`` lie between 1.616 and 1.687 ns and their late arrivals spread by
+0.247 ns, and ``host_clk`` reaches its registers after 0.365 ns. Each
+engine's clock port is reached 2.148 to 2.316 ns after the top's ``clk`` port,
+and the engine's own tree adds 2.305 to 2.313 ns to the mean of its
+registers. ``clk`` and ``host_clk`` are asynchronous, and every crossing
+between them is synchronized inside the top. A chip tree must therefore
+balance neither clock against the other, but must allow for the 4.6 ns of
+``clk`` when it times the top's ports.
+
+The top's ``clk`` tree is a trunk of ``clkbuf_16`` cells that the clock script
+places from the floorplan and fixes. A root buffer beside the ``clk`` pin
+drives an engine branch to the four engine clock pins and a top branch through
+the dispatcher and crossbar channels, which ends in one tap for each group of
+top registers and in the bank clock gates. The tree builder works only below
+the taps and gates, and delay cells then bring every branch, the engine branch
+included, to one aim, so the top's registers, the SRAM clock pins and the
+engines' registers are clocked within 0.19 ns of one another in the mean. The Wapiti-TSE design
+specification, section 8.4, gives the structure.
 
 Every port budget of either level counts from the mean clock arrival at that
 level's registers, not from the clock port. The resolved constraints name one
 register clock pin for each budget (``-reference_pin``), so the budgets hold
 only where the clock is propagated through the delivered netlist and
 parasitics. Both SRAM reads of each cycle are half-cycle paths launched by the
-falling edge at the macro's clock pin. Their slack is given in section 8.
+falling edge at the macro's clock pin, with 5 ns of the 10 ns period. Their
+slack is given in section 8.
 
 4 Resets
 ========
@@ -316,30 +353,39 @@ through them. The Wapiti-TSE test port map gives the rules.
 5 Port budgets
 ==============
 
-The engine was closed with half of the 12 ns period outside every port, and the
-top with 5.0 ns outside its link inputs, 5.4 ns outside its link outputs and
-8.0 ns outside its register port, each counted from the mean clock arrival at
-the level's registers. The Wapiti-TSE port budgets give every port group's
-budget, the time that the routed design takes of it in each mode at
-ss_100C_1v60, and the margin. Their smallest margins in func, from the flat
-timing of the release run of d2ca59e, are listed below.
+The engine was closed with the larger of half the 10 ns period and a floor of
+its port group outside every port, counted from the mean clock arrival at its
+registers. The floors are the times that the top took outside the ports in
+release 1.3, with about 0.6 ns added (Wapiti-TSE design specification,
+section 9.1). The top was closed with 5.0 ns outside its link inputs, 5.4 ns
+outside its link outputs and 8.0 ns outside its register port, each counted
+from the mean clock arrival at its registers. The Wapiti-TSE port budgets give
+every port group's budget, the time that the routed design takes of it in each
+mode at ss_100C_1v60, and the margin. Their smallest margins in func, from the
+flat timing of the release run of 53d512b, are listed below.
 
-========================== ======================= =========== =========== ==========
-Port group                 Set by                  Budget      Used        Margin
-========================== ======================= =========== =========== ==========
-engine data inputs         ``config_data``         6.000 ns    5.171 ns    0.829 ns
-engine data outputs        ``hit_valid``           6.000 ns    4.299 ns    1.701 ns
-engine scan inputs         ``test_scan_in``        6.000 ns    4.557 ns    1.443 ns
-engine scan outputs        ``test_scan_out``       6.000 ns    5.118 ns    0.882 ns
-top link inputs            ``trace_valid``         6.700 ns    5.191 ns    1.509 ns
-top link outputs           ``trace_request_count`` 6.300 ns    3.769 ns    2.531 ns
-top register inputs        ``reg_address``         11.500 ns   1.658 ns    9.842 ns
-========================== ======================= =========== =========== ==========
+=========================== ============================ ========= ========== ========== ==========
+Port group                  Set by                       Floor     Budget     Used       Margin
+=========================== ============================ ========= ========== ========== ==========
+engine data inputs          ``sample_data``              5.8 ns    5.800 ns   4.522 ns   1.278 ns
+engine data outputs         ``hit_data``                 4.9 ns    5.000 ns   3.728 ns   1.272 ns
+engine control inputs       ``rst_n``                    4.3 ns    5.000 ns   3.313 ns   1.687 ns
+engine scan inputs          ``test_scan_in``             5.2 ns    5.200 ns   4.682 ns   0.518 ns
+engine scan outputs         ``test_scan_out``            5.8 ns    5.800 ns   4.856 ns   0.944 ns
+top link inputs             ``trace_valid``                        4.700 ns   4.034 ns   0.666 ns
+top link outputs            ``trace_request_beat[16]``             4.300 ns   3.534 ns   0.766 ns
+top register inputs         ``reg_request``                        11.500 ns  1.620 ns   9.880 ns
+top register outputs        ``reg_read_data[16]``                  11.500 ns  2.062 ns   9.438 ns
+=========================== ============================ ========= ========== ========== ==========
 
 For the engine the budget is the time outside its ports, and for the top the
 time left inside its ports after the delay outside and the setup uncertainty.
 The top's figures are timed under its delivered constraints, whose port delays
-count from the register that they name. None of these worst paths runs through an SRAM.
+count from the register that they name. The smallest hold margins are 0.120 ns
+at the engine's data inputs and 0.131 ns at the top's register inputs, both at
+ff_n40C_1v95. None of these worst paths runs through an SRAM. Timed flat across
+both levels, func has +0.427 ns of setup slack at ss_100C_1v60 and +0.131 ns
+of hold slack at ff_n40C_1v95.
 
 6 Placement of the engines
 ==========================
@@ -370,14 +416,16 @@ its met4 straps would then run parallel to the met5 straps and never meet them.
 ======
 
 Scan is inserted by the flow in both levels. The design has 40 chains, eight
-of the top's own flops and eight through each engine, the longest with 546
-flops, shifted at 40 ns on both clocks. Every spare flop of both levels is on
-a chain, and the two that release 1.3 took into use stay on theirs. The
-memory BIST tests all seven macros in parallel when
-``test_bist_mode`` is 1 at the release of ``rst_n``. The chains, the test
-inputs' rules, the BIST sequence and the reset bypass are
-given in the Wapiti-TSE test port map, which ``make scan-map`` generates
-from the routed layouts and which lists the spare flops in use.
+of the top's own flops and eight through each engine, shifted at 40 ns on both
+clocks. The top's seven ``clk`` chains hold 457 to 460 flops and its
+``host_clk`` chain 98, and each engine's chains hold 545 or 546, so the
+longest chain has 546 flops. Every spare flop of both levels (64 at the top
+and 16 in each engine) is on a chain, and none of them is in use. The memory
+BIST tests all seven macros in parallel when ``test_bist_mode`` is 1 at the
+release of ``rst_n``, and finished in 6,162 cycles in the release run. The
+chains, the test inputs' rules, the BIST sequence and the reset bypass are
+given in the Wapiti-TSE test port map, which ``make scan-map`` generates from
+the routed layouts.
 
 8 Memories and estimates
 ========================
@@ -386,23 +434,25 @@ The seven SRAMs are sky130 OpenRAM macros that come with a typical timing view
 only (1.8 V, 25 C). That view stands in at every corner with a 10% derate each
 way, and its power and the IR drop rest on the assumed macro power of section
 2. Every figure that rests on an SRAM view is therefore an estimate. These are
-listed below, as measured in the release run of d2ca59e.
+listed below, as measured in the release run of 53d512b.
 
 ========================================== ============================ ================================
 Figure                                     Value at the release         Rests on
 ========================================== ============================ ================================
-Worst half-cycle SRAM read, setup          2.127 ns slack, func, ss     typical Liberty, 10% derate
-(``u_index_bank1``)
-Worst SRAM read, hold                      6.227 ns slack, func, ff     typical Liberty, 10% derate
-(``u_segment_bank2``)
-Worst SRAM input slew                      0.139 ns at ss, bound 0.35   Liberty tables, which end at
-                                                                        0.04 ns, so setup and hold of
+Worst half-cycle SRAM read, setup          3.313 ns slack, func, ss     typical Liberty, 10% derate
+(``u_segment_bank1``)
+Worst SRAM read, hold                      5.127 ns slack, func, ff     typical Liberty, 10% derate
+(``u_segment_bank1``)
+Worst path into an SRAM, setup             2.122 ns slack, func, ss     typical Liberty, 10% derate
+(``csb0`` of ``u_segment_bank2``)
+Worst SRAM input slew                      0.138 ns at ss, bound 0.35   Liberty tables, which end at
+(``din0[16]`` of ``u_index_bank0``)                                     0.04 ns, so setup and hold of
                                                                         the macro are extrapolated
-Top power on the workload                  137.6 mW, tt                 4 mW or 3 mW for each macro
-IR drop at the top                         0.317% ``VGND``, 0.260%      the same macro power
+Top power on the workload                  156.1 mW, tt                 4 mW or 3 mW for each macro
+IR drop at the top                         0.361% ``VGND``, 0.299%      the same macro power
                                            ``VPWR``
-Port budget figures that run through an    see the Wapiti-TSE port      typical Liberty, 10% derate
-SRAM                                       budgets
+Port budget figures that run through an    none of the worst paths      typical Liberty, 10% derate
+SRAM                                       (Wapiti-TSE port budgets)
 ========================================== ============================ ================================
 
 The flow reads run-time copies of the SRAM views that add antenna gate area
@@ -411,9 +461,11 @@ no cell meets. These copies are not part of the delivery. A timer that reads
 the kit's own SRAM Liberty with the delivered views therefore reports input
 pins of all seven macros over that limit. Sign-off lists the 152
 ``addr0``, ``addr1`` and ``wmask0`` pins that carry it and holds them to the
-constraints' general limit of 1.0 ns instead. Every SRAM input other than the clocks is also driven by a
-buffer on the nearest site outside the macro's halo and is held to 0.35 ns.
-The timer takes no slew limit on a single pin, so that bound is not in the
-delivered SDC. It is a value of the top's source constraints that ``make
-sram-slew`` checks on the routed design. A chip that has characterized views
-of these macros at ss and ff should time the top again with them.
+constraints' general limit of 1.0 ns instead. Every SRAM input other than the
+clocks is also driven by a buffer on the nearest site outside the macro's halo
+and is held to 0.35 ns. The timer takes no slew limit on a single pin, so that
+bound is not in the delivered SDC. It is a value of the top's source
+constraints that ``make sram-slew`` checks on the routed design, where the 397
+SRAM input pins stay within it and the clock pins see at most 0.132 ns. A chip
+that has characterized views of these macros at ss and ff should time the top
+again with them.
