@@ -942,6 +942,50 @@ foreach key [lsort [dict keys $port_rows]] {
 close $channel
 
 # ----------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------
+
+# The register handshake between clk and host_clk and the reset pins are
+# bounded by set_max_delay with hold false, so only setup is reported.
+# One that finds no path, or a path without its bound, fails, since the
+# bound would then be checked nowhere. It was seen to fail on the func
+# constraints at 12 ns with the host_clk to clk bound taken out.
+set crossings [list \
+    host_clk_to_clk [list -from [get_clocks host_clk] -to [get_clocks clk]] \
+    clk_to_host_clk [list -from [get_clocks clk] -to [get_clocks host_clk]] \
+    reset_pins      [list -from [get_ports {rst_n host_rst_n}]]]
+set crossing_words {}
+set channel [open $reports/crossings.rpt w]
+puts $channel [format "%-16s %8s %9s  %s" crossing bound setup path]
+foreach {crossing query} $crossings {
+    set end [worst_end [find_timing_paths {*}$query -path_delay max -group_path_count 1 -endpoint_path_count 1]]
+    if {$end eq ""} {
+        failure "$crossing: no path timed"
+        puts $channel [format "%-16s %8s %9s  %s" $crossing none none "no path"]
+        lappend crossing_words "$crossing none"
+        continue
+    }
+    set start [get_full_name [get_property $end startpoint]]
+    set bound [expr {[$end is_path_delay] ? [path_bound $end $start] : ""}]
+    if {$bound eq ""} {
+        failure "$crossing: worst path $start is not under a set_max_delay bound"
+    }
+    puts $channel [format "%-16s %8s %9.3f  %s -> %s" $crossing [ns $bound] [get_property $end slack] \
+        $start [get_full_name [get_property $end endpoint]]]
+    lappend crossing_words [format "%s %.3f bound %s" $crossing [get_property $end slack] [ns $bound]]
+}
+puts $channel ""
+foreach {crossing query} $crossings {
+    puts $channel "# Worst setup paths, [string map {_ { }} $crossing]\n"
+    with_output_to_variable text {
+        report_checks {*}$query -path_delay max -group_path_count $path_count -sort_by_slack \
+            -format full_clock_expanded -fields {slew cap fanout} -digits 3
+    }
+    puts $channel $text
+}
+close $channel
+
+# ----------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------
 
@@ -953,7 +997,8 @@ set lines [list \
     [format "%s into engines setup %s hold %s    out of engines setup %s hold %s" $label \
         [ns [lookup $boundary into max]] [ns [lookup $boundary into min]] \
         [ns [lookup $boundary out_of max]] [ns [lookup $boundary out_of min]]] \
-    "$label clk mean arrival  [join [lmap region [lsort [dict keys $means]] { format "%s %.3f" $region [dict get $means $region] }] {  }]"]
+    "$label clk mean arrival  [join [lmap region [lsort [dict keys $means]] { format "%s %.3f" $region [dict get $means $region] }] {  }]" \
+    "$label crossings  [join $crossing_words {  }]"]
 
 puts [join $lines "\n"]
 puts "$label $physical fill and tap cells without a model, $unloaded unloaded drivers without parasitics"
