@@ -505,11 +505,13 @@ FLAT_SPEF    = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
 FLAT_INPUTS  =
 endif
 
-# $(1) mode, $(2) corner
-flat_run = $(call pnr_run,flat$(TOP_TAG),$(1)_$(2),tests/flat_timing/flat_timing.tcl,SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) \
+# $(1) mode, $(2) corner, and for a run at another period $(3) the tag of
+# its folders, $(4) the folder of its mode constraints, $(5) its period
+flat_run = $(call pnr_run,flat$(TOP_TAG)$(3),$(1)_$(2),tests/flat_timing/flat_timing.tcl,SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) \
     FLAT_TOP_NETLIST=$(call FLAT_NETLIST,$(TOP)) FLAT_TOP_SPEF=$(call FLAT_SPEF,$(TOP),$(2)) \
     FLAT_ENGINE_NETLIST=$(call FLAT_NETLIST,tse_engine) FLAT_ENGINE_SPEF=$(call FLAT_SPEF,tse_engine,$(2)) \
-    FLAT_SRAM_VIEWS=$(SRAM_VIEWS) FLAT_SDC=$(BUILD)/$(TOP)/views/tse_top_$(1).sdc FLAT_REPORTS=$(FLAT_BUILD)/$(1)/$(2))
+    FLAT_SRAM_VIEWS=$(SRAM_VIEWS) FLAT_SDC=$(or $(4),$(BUILD)/$(TOP)/views)/tse_top_$(1).sdc \
+    FLAT_REPORTS=$(FLAT_BUILD)$(3)/$(1)/$(2) $(if $(5),CLK_PERIOD=$(5)))
 
 .PHONY: flat-timing
 
@@ -561,15 +563,18 @@ flat_design = FLAT_TOP_NETLIST=$(call FLAT_NETLIST,$(TOP)) FLAT_TOP_SPEF=$(call 
     FLAT_ENGINE_NETLIST=$(call FLAT_NETLIST,tse_engine) FLAT_ENGINE_SPEF=$(call FLAT_SPEF,tse_engine,$(1)) \
     FLAT_SRAM_VIEWS=$(SRAM_VIEWS) FLAT_SDC=constraints/tse_top.sdc
 
+# $(1) mode, $(2) corner, and for a run at another period $(3) the tag of
+# its folders, $(4) its period
+clock_run = $(call pnr_run,clock_tree$(TOP_TAG)$(3),$(1)_$(2),tests/clock_tree/clock_tree.tcl,SIGNOFF_MODE=$(1) \
+    SIGNOFF_CORNER=$(2) $(call flat_design,$(2)) CLOCK_REPORTS=$(CLOCK_BUILD)$(3)/$(1)/$(2) $(if $(4),CLK_PERIOD=$(4)))
+
 .PHONY: clock-tree
 
 clock-tree: $(SRAM_VIEWS)/views.stamp $(FLAT_INPUTS)
 	@rm -rf $(CLOCK_BUILD) && mkdir -p $(CLOCK_BUILD)/logs
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CLOCK_CORNERS),\
-	    $(call pnr_run,clock_tree$(TOP_TAG),$(mode)_$(corner),tests/clock_tree/clock_tree.tcl,SIGNOFF_MODE=$(mode) \
-	        SIGNOFF_CORNER=$(corner) $(call flat_design,$(corner)) CLOCK_REPORTS=$(CLOCK_BUILD)/$(mode)/$(corner)) \
-	    || failed=1;)) \
+	    $(call clock_run,$(mode),$(corner)) || failed=1;)) \
 	cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_BUILD)/$(mode)/$(corner)/summary.txt)) \
 	    2>/dev/null || true; \
 	exit $$failed
@@ -606,19 +611,85 @@ clock-derivation:
 SLEW_BUILD  := $(BUILD)/sram_slew$(TOP_TAG)
 SLEW_CORNER := ss_100C_1v60
 
+# $(1) mode, and for a run at another period $(2) the tag of its folders,
+# $(3) its period
+slew_run = $(call pnr_run,sram_slew$(TOP_TAG)$(2),$(1),tests/sram_slew/sram_slew.tcl,SIGNOFF_MODE=$(1) \
+    SIGNOFF_CORNER=$(SLEW_CORNER) $(call flat_design,$(SLEW_CORNER)) SLEW_REPORTS=$(SLEW_BUILD)$(2)/$(1) \
+    $(if $(3),CLK_PERIOD=$(3)))
+
 .PHONY: sram-slew
 
 sram-slew: $(SRAM_VIEWS)/views.stamp $(FLAT_INPUTS)
 	@rm -rf $(SLEW_BUILD) && mkdir -p $(SLEW_BUILD)/logs
 	@failed=0; \
-	$(foreach mode,$(FLAT_MODES),\
-	    $(call pnr_run,sram_slew$(TOP_TAG),$(mode),tests/sram_slew/sram_slew.tcl,SIGNOFF_MODE=$(mode) \
-	        SIGNOFF_CORNER=$(SLEW_CORNER) $(call flat_design,$(SLEW_CORNER)) SLEW_REPORTS=$(SLEW_BUILD)/$(mode)) \
-	    || failed=1;) \
+	$(foreach mode,$(FLAT_MODES),$(call slew_run,$(mode)) || failed=1;) \
 	cat $(foreach mode,$(FLAT_MODES),$(SLEW_BUILD)/$(mode)/summary.txt) 2>/dev/null || true; \
 	exit $$failed
 
 SIGNOFF_CHECKS += sram-slew
+
+# ----------------------------------------------------------------------
+# Timing at another period
+# ----------------------------------------------------------------------
+
+# The routed pair of this build timed with clk at TIMING_PERIOD, by
+# default the requirements' 12 ns, in every mode at both corners, with the
+# clock tree check and the SRAM slew. The top's mode constraints are
+# written again from its routed layout at that period, by the views
+# stage's script, so that the crossing and reset-pin bounds follow it as
+# in the main flow. Every result goes to folders tagged with the period
+# (flat_12p0), and no stamp or file of the main flow is written.
+TIMING_PERIOD ?= 12.0
+PERIOD_TAG    := _$(subst .,p,$(TIMING_PERIOD))
+PERIOD_TOP    := $(BUILD)/$(TOP)$(PERIOD_TAG)
+
+# The option reads the files below as they stand and makes none of them,
+# so it runs on a build folder that holds only these, and after make
+# views or make signoff elsewhere. The constraints' writer reads the views
+# of the slow corner.
+PERIOD_SPEF   := $(BUILD)/$(TOP)/views/tse_top_ss_100C_1v60.spef
+PERIOD_INPUTS := $(call stage_file,$(TOP),finish).odb $(PERIOD_SPEF) \
+    $(BUILD)/tse_engine/views/tse_engine.lef $(BUILD)/tse_engine/views/tse_engine_ss_100C_1v60.lib \
+    $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/$(sram).lef $(SRAM_VIEWS)/$(sram)_TT_1p8V_25C.lib) \
+    $(foreach block,tse_engine $(TOP),$(call FLAT_NETLIST,$(block)) \
+        $(foreach corner,$(FLAT_CORNERS),$(call FLAT_SPEF,$(block),$(corner))))
+
+# Every crossing and reset-pin bound of the written constraints must be
+# the period, or CLK_PERIOD did not reach them.
+period_bounds = python3 -c 'import re, sys; \
+    text = re.sub(r"\\\n\s*", " ", open(sys.argv[1]).read()); \
+    clocks = re.findall(r"create_clock -name (\S+) -period (\S+)", text); \
+    bounds = re.findall(r"set_max_delay .*? (\S+)$$", text, re.M); \
+    print(sys.argv[2], *[" ".join(clock) for clock in clocks], "bounds", *bounds); \
+    sys.exit(not bounds or any(abs(float(bound) - float(sys.argv[3])) > 1e-6 for bound in bounds))' $(1) $(2) $(3)
+
+.PHONY: flat-timing-period
+
+flat-timing-period: $(PERIOD_INPUTS)
+	@rm -rf $(PERIOD_TOP) $(foreach folder,$(FLAT_BUILD) $(CLOCK_BUILD) $(SLEW_BUILD),$(folder)$(PERIOD_TAG))
+	@mkdir -p $(PERIOD_TOP)/views $(PERIOD_TOP)/logs \
+	    $(foreach folder,$(FLAT_BUILD) $(CLOCK_BUILD) $(SLEW_BUILD),$(folder)$(PERIOD_TAG)/logs)
+	@ln -s $(abspath $(call stage_file,$(TOP),finish).odb) $(call stage_file,$(TOP)$(PERIOD_TAG),finish).odb
+	@ln -s $(abspath $(PERIOD_SPEF)) $(PERIOD_TOP)/views/
+	@$(foreach mode,$(FLAT_MODES),\
+	    $(call pnr_run,$(TOP)$(PERIOD_TAG),sdc_$(mode),flow/lib/views.tcl,BLOCK=tse_top VIEW=sdc_$(mode) \
+	        CLK_PERIOD=$(TIMING_PERIOD)); \
+	    $(call period_bounds,$(PERIOD_TOP)/views/tse_top_$(mode).sdc,$(mode),$(TIMING_PERIOD));)
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	    $(call flat_run,$(mode),$(corner),$(PERIOD_TAG),$(PERIOD_TOP)/views,$(TIMING_PERIOD)) || failed=1;)) \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(CLOCK_CORNERS),\
+	    $(call clock_run,$(mode),$(corner),$(PERIOD_TAG),$(TIMING_PERIOD)) || failed=1;)) \
+	$(foreach mode,$(FLAT_MODES),$(call slew_run,$(mode),$(PERIOD_TAG),$(TIMING_PERIOD)) || failed=1;) \
+	cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)$(PERIOD_TAG)/$(mode)/$(corner)/summary.txt)) \
+	    2>/dev/null | grep -E ' (setup .* tns|crossings) ' || true; \
+	cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_BUILD)$(PERIOD_TAG)/$(mode)/$(corner)/summary.txt) \
+	    $(SLEW_BUILD)$(PERIOD_TAG)/$(mode)/summary.txt) 2>/dev/null || true; \
+	exit $$failed
+
+# The release run times its layout at 12 ns too, in about a minute, and
+# writes nothing that the checks at CLK_PERIOD read.
+SIGNOFF_CHECKS += flat-timing-period
 
 # ----------------------------------------------------------------------
 # Mutant proofs
