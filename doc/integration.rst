@@ -26,7 +26,8 @@ A chip that integrated release 1.2 or 1.3 sees the changes listed below.
 ============================== ============================================ =====================================
 Item                           Release 1.4                                  Against releases 1.2 and 1.3
 ============================== ============================================ =====================================
-``clk`` period                 10 ns (100 MHz)                              12 ns before, still met at 12 ns
+``clk`` period                 10 ns (100 MHz)                              12 ns before, met at 12 ns in flat
+                                                                            timing (run flat-12ns-53d512b)
 Register map                   ``REPLAY`` (bit 4) and ``ID`` 0x5453_4502    as release 1.3, and new against 1.2
 Masks                          every layer of both levels                   new layout
 Outlines                       top 2770.12 um x 1846.88 um, engine          unchanged

@@ -30,8 +30,8 @@ the seven SRAMs, the crossbar, the dispatcher, the register block and the memory
 BIST. The engine ``tse_engine`` contains no SRAM. It is hardened once and placed
 four times as ``u_engine0`` to ``u_engine3``. The design is built in sky130 with
 the ``sky130_fd_sc_hd`` library at 100 MHz (release 1.4), the speed grade of
-the faster memory controller, and meets every limit at 83.33 MHz too. Ports,
-registers and the behaviour
+the faster memory controller. Its layout also meets flat timing at 83.33 MHz
+(run flat-12ns-53d512b, section 10.9). Ports, registers and the behaviour
 seen at them are specified in the Wapiti-TSE interface specification and are not
 repeated here.
 
@@ -1586,9 +1586,12 @@ from the final layout, and lists the reach of what is left as a miss.
 The memory controller's faster grade runs DDR3-800, whose quarter-rate user
 clock is 100 MHz, so the link's peak becomes 1,600 MB/s. Release 1.4 closes
 both levels with ``clk`` at 10 ns from the RTL of release 1.3 with the two
-changes of section 1 that its trial called for. A design that meets 10 ns
-meets every limit of the requirements at 12 ns too, since a limit's period is
-the longest allowed. The grade was first built in configurations of its own
+changes of section 1 that its trial called for. The release layout was also
+timed with ``clk`` at 12 ns (``make flat-timing-period``), flat across both
+levels in every mode at ss and ff with the same parasitics, the half-cycle
+reads and the crossings included. It meets every check there, with setup
++2.427 ns and hold +0.131 ns (run flat-12ns-53d512b in the Wapiti-TSE run
+records). The grade was first built in configurations of its own
 beside the 12 ns design, and became the one design once both levels closed.
 Both levels' constraints take the main period from one setting
 (``CLK_PERIOD``, which make takes from the design descriptions), and the

@@ -26,14 +26,18 @@ $(BUILD)/tse_top/synth/synth.stamp: $(SRAM_VIEWS)/views.stamp
 # Floorplan and scan checks
 # ----------------------------------------------------------------------
 
-# Each level's placed layout against the floorplan and scan targets
-CHECK_FLOORPLAN = LEVEL=$(1) DEF=$(call stage_file,$(1),place).def BUILD_ROOT=$(BUILD) \
+# Each level's placed layout against the floorplan and scan targets.
+# CHECK_STAGE names another stage's layout to read, as in make
+# check-floorplan-tse_top CHECK_STAGE=floorplan for the utilization before
+# placement; only the placed layout is judged.
+CHECK_STAGE ?= place
+CHECK_FLOORPLAN = LEVEL=$(1) DEF=$(call stage_file,$(1),$(CHECK_STAGE)).def BUILD_ROOT=$(BUILD) \
     openroad -exit -no_splash tests/check_floorplan.tcl
 
-check-floorplan-tse_top: $(call stage_file,tse_top,place).stamp
+check-floorplan-tse_top: $(call stage_file,tse_top,$(CHECK_STAGE)).stamp
 	$(call CHECK_FLOORPLAN,tse_top)
 
-check-floorplan-tse_engine: $(call stage_file,tse_engine,place).stamp
+check-floorplan-tse_engine: $(call stage_file,tse_engine,$(CHECK_STAGE)).stamp
 	$(call CHECK_FLOORPLAN,tse_engine)
 
 SIGNOFF_CHECKS += check-floorplan-tse_engine check-floorplan-tse_top
