@@ -22,7 +22,8 @@ the requirements and the floorplan section alone before it was laid out. R27
 to R29 came from the review of release 1.1, and R30 to R40 from the review
 of the 100 MHz plan of release 1.4, its port budgets, pipeline rules, clock
 structure and spare plan, made from the requirements and the specification
-alone.
+alone. R41 to R43 came from the review of release 1.4, and R44 from the
+proofs of the top's surviving mutants in release 1.5.
 
 The findings are listed below with their severity, their fix and the test or
 run that covers each. A row is closed when its test or run passes, and the
@@ -513,3 +514,46 @@ records.
        did.
      - This document.
      - closed
+   * - R41
+     - The README stated that the 10 ns design meets its timing at
+       83.33 MHz, and no run of the release commit showed it.
+     - low
+     - ``make flat-timing-period`` times the routed pair with ``clk`` at
+       12 ns: the top's mode constraints written again at that period,
+       flat timing in every mode at ss and ff, the half-cycle reads, the
+       crossings and the SRAM slew. It is one of the sign-off checks.
+     - Run flat-12ns-53d512b (run records, section 2.21) and the release
+       run of release 1.5.
+     - closed: release run
+   * - R42
+     - The README compared the engine's placed utilization, 53.0%, with
+       the 50% starting target, which applies to the floorplan.
+     - low
+     - The README gives the figure at the floorplan stage and the placed
+       one apart for both levels, each read by the floorplan check
+       (``CHECK_STAGE=floorplan`` for the first).
+     - ``make check-floorplan-tse_engine`` and
+       ``make check-floorplan-tse_top``, with and without
+       ``CHECK_STAGE=floorplan``, on the release build.
+     - closed: release run
+   * - R43
+     - The top's trunk nets reach 0.695 ns of slew at ss at the far end of
+       ``clock_north_west`` (design specification, section 8.4). The figure
+       was read once, and nothing checks it.
+     - low
+     - None in this release. It is listed in the README as a known
+       weakness of the clock structure. No limit of the specification
+       applies to a trunk net beyond the library's 1.0 ns.
+     - Nothing.
+     - open
+   * - R44
+     - The own proof of mutant 14 (the checkpoint table's clock enable
+       stuck on) stayed undecided at 20 minutes, so the table's extra
+       edges were not shown harmless to what the host and the BIST read.
+     - low
+     - The BIST's mismatch register is a proved and merged point of the
+       proof, beside the register block's hold register, and the scope's
+       three readers of the table data are each shown needed (run records,
+       section 2.22).
+     - ``make mutant-proofs``: mutant 14 proved in 23.2 s with abc pdr.
+     - closed: release run
