@@ -13,6 +13,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 import tomllib
 
@@ -764,13 +765,15 @@ def run_proof(job, timeout):
         return "proved", elapsed, ""
     if re.search(r"DONE \(FAIL", log):
         failed = re.findall(r"Assert failed in \S+: (\S+)", log) or re.findall(r"(check_\w+)", log)
-        return "counterexample", elapsed, ", ".join(sorted(set(failed))[:4])
+        steps = re.findall(r"failed assertion .* at\s+step (\d+)", log) or re.findall(r"asserted in frame (\d+)", log)
+        details = sorted(set(failed))[:4] + ([f"trace of {int(steps[-1]) + 1} cycles"] if steps else [])
+        return "counterexample", elapsed, ", ".join(details)
     return "undecided", elapsed, (re.findall(r"DONE \((\w+)", log) or ["no result"])[0]
 
 
 SBY = """\
 [options]
-mode prove
+mode {mode}
 multiclock off
 {options}
 
@@ -839,28 +842,124 @@ def write_inputs_list(job, miter_ports):
 
 def keep_set(names, netlist):
     wrappers = {name.split(".")[0] for name in netlist.nets if name.endswith(".u_model.csb0")}
-    checkers = {name.split(".")[0] for name in netlist.nets if name.startswith(("u_lemma_", "u_environment_"))}
+    checkers = {name.split(".")[0] for name in netlist.nets
+                if name.startswith(("u_lemma_", "u_environment_", "u_guarantee_"))}
     return set(names) | RESET_LOGIC | wrappers | checkers
 
 
-def solve(job, miter, engine, timeout):
+def solve(job, miter, engine, timeout, depth=None):
     os.makedirs(job, exist_ok=True)
     miter.module["attributes"]["top"] = "00000000000000000000000000000001"
     with open(os.path.join(job, "miter.json"), "w") as handle:
         json.dump({"creator": "tests/mutants/mutant_proofs.py", "modules": {"miter": miter.module}}, handle)
     options = "aigsmt z3" if engine.startswith("abc") else ""
+
+    # A search to a depth only looks for a counterexample, so its pass is
+    # bounded and never counts as a proof. It gives the counterexample as
+    # a witness only, since a trace of every net over that many cycles
+    # takes long to write.
+    mode = "prove"
+    if depth is not None:
+        mode = "bmc"
+        options = ("aigsmt none" if engine.startswith("abc") else "") + f"\ndepth {depth}"
     with open(os.path.join(job, "proof.sby"), "w") as handle:
-        handle.write(SBY.format(engine=engine, options=options))
+        handle.write(SBY.format(mode=mode, engine=engine, options=options))
     result, elapsed, detail = run_proof(job, timeout)
+    if depth is not None and result == "proved":
+        result, detail = "bounded", f"no counterexample within {depth} cycles"
     inputs = write_inputs_list(job, set(miter.module["ports"])) if result == "counterexample" else None
     return result, elapsed, detail, inputs
 
 
-def prove(row, change, scope, lemmas, environment, design, job, timeout):
+def changed_cells(gold, gate):
+    """Cells of the mutated design that differ from the original, added cells left out."""
+    changed = []
+    for name, cell in gate.cells.items():
+        other = gold.cells.get(name)
+        if other is None:
+            if not name.startswith("$mutant$"):
+                raise ProofError(f"the mutated design has a new cell {name}")
+            continue
+        if (cell["type"], cell["parameters"], cell["connections"]) != \
+                (other["type"], other["parameters"], other["connections"]):
+            changed.append(name)
+    return changed
+
+
+class Guarantees:
+    """Each guarantee is proved once, on one copy of the unmodified design."""
+
+    def __init__(self, table, environment, design, out, timeout):
+        self.table = table
+        self.environment = environment
+        self.design = design
+        self.out = out
+        self.timeout = timeout
+        self.results = {}
+        self.lock = threading.Lock()
+        self.running = {}
+
+    def holds(self, name):
+        holds = self.table[name]["holds"]
+        return [holds] if isinstance(holds, str) else list(holds)
+
+    def check_place(self, name, netlist, cells):
+        # The proof cut every instance outside the guarantee's scope, so it
+        # holds for any logic there, the change included. A changed cell in
+        # the kept logic or at the top level refuses the guarantee.
+        keep = keep_set(self.table[name]["keep"], netlist)
+        for cell in cells:
+            scope = scope_of(cell, netlist.cells[cell])
+            if scope == "" or scope in keep:
+                raise ProofError(f"guarantee {name} keeps {cell}, which the change reaches")
+
+    def prove(self, name):
+        with self.lock:
+            if name not in self.running:
+                self.running[name] = threading.Event()
+                owner = True
+            else:
+                owner = False
+            done = self.running[name]
+        if not owner:
+            done.wait()
+            return self.results[name]
+        try:
+            guarantee = self.table[name]
+            netlist = Netlist(copy.deepcopy(self.design))
+            enable_clock_gates(netlist)
+            host = set(netlist.ports["host_clk"]["bits"])
+            assumed = []
+            for rule in guarantee.get("environment", []):
+                if rule not in self.environment:
+                    raise ProofError(f"no environment rule {rule}")
+                assumed.append(self.environment[rule]["holds"])
+            single = Miter(netlist, netlist, keep_set(guarantee["keep"], netlist), host, set(), compare=False,
+                           asserted=self.holds(name), assumed=assumed)
+            single.build(netlist.ports)
+            engine = guarantee.get("engine", "abc pdr")
+            result, elapsed, detail, inputs = solve(os.path.join(self.out, f"guarantee_{name}"), single, engine,
+                                                    guarantee.get("timeout", self.timeout), guarantee.get("depth"))
+            self.results[name] = {"label": f"guarantee_{name}", "engine": engine, "result": result,
+                                  "seconds": elapsed, "detail": detail, "inputs": inputs}
+        except ProofError as error:
+            self.results[name] = {"label": f"guarantee_{name}", "engine": "-", "result": "not built",
+                                  "seconds": 0.0, "detail": str(error), "inputs": None}
+        finally:
+            done.set()
+        return self.results[name]
+
+
+def prove(row, change, scope, lemmas, environment, guarantees, design, job, timeout):
     os.makedirs(job, exist_ok=True)
     gold = Netlist(copy.deepcopy(design))
     gate = Netlist(copy.deepcopy(design))
     where, mutated = apply_mutation(gate, change)
+    changed = changed_cells(gold, gate)
+    for name in scope.get("guarantees", []):
+        if name not in guarantees.table:
+            raise ProofError(f"no guarantee {name}")
+        guarantees.check_place(name, gold, changed)
     enable_clock_gates(gold)
     enable_clock_gates(gate)
     host = set(gold.ports["host_clk"]["bits"])
@@ -879,6 +978,10 @@ def prove(row, change, scope, lemmas, environment, design, job, timeout):
         lemma = lemmas[name]
         if not keep_set(lemma["keep"], gold) <= keep:
             raise ProofError(f"lemma {name} needs {lemma['keep']}, outside the proof's scope")
+        for kind in ("environment", "guarantees"):
+            missing = set(lemma.get(kind, [])) - set(scope.get(kind, []))
+            if missing:
+                raise ProofError(f"lemma {name} rests on {sorted(missing)[0]}, which the scope does not assume")
         used.append(lemma)
     assumed = [lemma["holds"] for lemma in used]
 
@@ -890,13 +993,33 @@ def prove(row, change, scope, lemmas, environment, design, job, timeout):
         entry["steps"].append({"label": f"environment_{name}", "engine": "-", "result": "assumed",
                                "seconds": 0.0, "detail": environment[name]["reason"]})
 
+    # Guarantees of the unmodified design, proved at their own scope on the
+    # environment rules that they list. The engine's own half still runs
+    # after a guarantee fails, so that the report shows both, but the
+    # mutant then counts as not proved.
+    for name in scope.get("guarantees", []):
+        proof = guarantees.prove(name)
+        for rule in guarantees.table[name].get("environment", []):
+            label = f"environment_{rule}"
+            if rule in environment and all(step["label"] != label for step in entry["steps"]):
+                entry["steps"].append({"label": label, "engine": "-", "result": "assumed", "seconds": 0.0,
+                                       "detail": environment[rule]["reason"]})
+        entry["steps"].append({key: proof[key] for key in ("label", "engine", "result", "seconds", "detail")})
+        entry["seconds"] += proof["seconds"]
+        if proof["result"] != "proved" and entry["result"] == "proved":
+            entry["result"] = "guarantee not proved"
+            entry["detail"] = f"{proof['label']}: {proof['detail']}"
+            entry["inputs"] = proof["inputs"]
+        assumed.extend(guarantees.holds(name))
+
     def step(label, miter, step_engine):
         miter.build(gold.ports)
-        result, elapsed, detail, inputs = solve(os.path.join(job, label), miter, step_engine, timeout)
+        result, elapsed, detail, inputs = solve(os.path.join(job, label), miter, step_engine,
+                                                scope.get("timeout", timeout))
         entry["steps"].append({"label": label, "engine": step_engine, "result": result, "seconds": elapsed,
                                "detail": detail})
         entry["seconds"] += elapsed
-        if result != "proved":
+        if result != "proved" and entry["result"] == "proved":
             entry["result"] = {"miter": result, "points": "point not proved"}.get(label, "lemma not proved")
             entry["detail"] = detail
             entry["inputs"] = inputs
@@ -906,14 +1029,20 @@ def prove(row, change, scope, lemmas, environment, design, job, timeout):
         return Miter(gold, gate, keep, host, mutated, assumed=assumed, points=checked,
                      merged=[point for point in points if isinstance(point, str)])
 
-    # Lemmas on one copy, on the mutant too where its copy is not shared
+    # Lemmas on one copy, on the mutant too where its copy is not shared.
+    # A lemma may rest on environment rules and guarantees of the scope,
+    # which the miter assumes as well.
     probe = miter(points)
     probe.build(gold.ports)
     for lemma in used:
         lemma_keep = keep_set(lemma["keep"], gold)
         copies = [("original", gold)] + ([] if probe.is_shared(lemma["holds"]) else [("mutant", gate)])
+        resting = [environment[name]["holds"] for name in lemma.get("environment", [])]
+        for name in lemma.get("guarantees", []):
+            resting.extend(guarantees.holds(name))
         for label, netlist in copies:
-            single = Miter(netlist, netlist, lemma_keep, host, set(), compare=False, asserted=[lemma["holds"]])
+            single = Miter(netlist, netlist, lemma_keep, host, set(), compare=False, asserted=[lemma["holds"]],
+                           assumed=resting)
             if not step(f"lemma_{lemma['name']}_{label}", single, lemma.get("engine", "abc pdr")):
                 return entry
 
@@ -949,6 +1078,11 @@ def load_lemmas(path):
         return {lemma["name"]: lemma for lemma in tomllib.load(handle).get("lemma", [])}
 
 
+def load_guarantees(path):
+    with open(path, "rb") as handle:
+        return {guarantee["name"]: guarantee for guarantee in tomllib.load(handle).get("guarantee", [])}
+
+
 def load_environment(path):
     with open(path, "rb") as handle:
         return {rule["name"]: rule for rule in tomllib.load(handle).get("environment", [])}
@@ -980,6 +1114,8 @@ def main():
     environment = load_environment(arguments.scopes)
     files = json.load(open(arguments.design))["files"]
     design = read_design(arguments.design, arguments.out)
+    guarantees = Guarantees(load_guarantees(arguments.scopes), environment, design,
+                            os.path.abspath(arguments.out), arguments.timeout)
 
     results, failures = [], []
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
@@ -994,8 +1130,8 @@ def main():
                 continue
             scope = choose_scope(change, scopes)
             job = os.path.join(os.path.abspath(arguments.out), f"mutant{row['number']}")
-            futures[pool.submit(prove, row["number"], change, scope, lemmas, environment, design, job,
-                                 arguments.timeout)] = row
+            futures[pool.submit(prove, row["number"], change, scope, lemmas, environment, guarantees, design,
+                                 job, arguments.timeout)] = row
         for future in concurrent.futures.as_completed(futures):
             row = futures[future]
             try:
