@@ -951,6 +951,24 @@ class Guarantees:
 
 
 def prove(row, change, scope, lemmas, environment, guarantees, design, job, timeout):
+    entry = prove_own(row, change, scope, lemmas, environment, guarantees, design, job, timeout)
+    own_result = (entry["result"], entry["detail"], entry["inputs"])
+    collected = []
+    for name in scope.get("guarantees", []):
+        proof = guarantees.prove(name)
+        collected.append({key: proof[key] for key in ("label", "engine", "result", "seconds", "detail")})
+        entry["seconds"] += proof["seconds"]
+        if proof["result"] != "proved" and own_result is not None:
+            entry["result"] = "guarantee not proved"
+            entry["detail"] = f"{proof['label']}: {proof['detail']}"
+            entry["inputs"] = proof["inputs"]
+            own_result = None
+    place = entry.pop("guarantee_place", len(entry["steps"]))
+    entry["steps"][place:place] = collected
+    return entry
+
+
+def prove_own(row, change, scope, lemmas, environment, guarantees, design, job, timeout):
     os.makedirs(job, exist_ok=True)
     gold = Netlist(copy.deepcopy(design))
     gate = Netlist(copy.deepcopy(design))
@@ -994,23 +1012,17 @@ def prove(row, change, scope, lemmas, environment, guarantees, design, job, time
                                "seconds": 0.0, "detail": environment[name]["reason"]})
 
     # Guarantees of the unmodified design, proved at their own scope on the
-    # environment rules that they list. The engine's own half still runs
-    # after a guarantee fails, so that the report shows both, but the
-    # mutant then counts as not proved.
+    # environment rules that they list, while the mutant's own half runs.
+    # Their steps are reported ahead of it, and a guarantee that is not
+    # proved stands as the mutant's result whatever its own half gives.
     for name in scope.get("guarantees", []):
-        proof = guarantees.prove(name)
         for rule in guarantees.table[name].get("environment", []):
             label = f"environment_{rule}"
             if rule in environment and all(step["label"] != label for step in entry["steps"]):
                 entry["steps"].append({"label": label, "engine": "-", "result": "assumed", "seconds": 0.0,
                                        "detail": environment[rule]["reason"]})
-        entry["steps"].append({key: proof[key] for key in ("label", "engine", "result", "seconds", "detail")})
-        entry["seconds"] += proof["seconds"]
-        if proof["result"] != "proved" and entry["result"] == "proved":
-            entry["result"] = "guarantee not proved"
-            entry["detail"] = f"{proof['label']}: {proof['detail']}"
-            entry["inputs"] = proof["inputs"]
         assumed.extend(guarantees.holds(name))
+    entry["guarantee_place"] = len(entry["steps"])
 
     def step(label, miter, step_engine):
         miter.build(gold.ports)
@@ -1047,9 +1059,8 @@ def prove(row, change, scope, lemmas, environment, guarantees, design, job, time
                 return entry
 
     # Points first, alone, then the outputs with the points merged
-    if points and not step("points", miter(points), engine):
-        return entry
-    step("miter", miter(), engine)
+    if not points or step("points", miter(points), engine):
+        step("miter", miter(), engine)
     return entry
 
 
@@ -1117,8 +1128,11 @@ def main():
     guarantees = Guarantees(load_guarantees(arguments.scopes), environment, design,
                             os.path.abspath(arguments.out), arguments.timeout)
 
+    # Guarantees start as soon as a scope names them, beside the mutants
     results, failures = [], []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+    started = set()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(guarantees.table))) as guarantee_pool, \
+            concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = {}
         for row in survivors:
             try:
@@ -1129,6 +1143,10 @@ def main():
                                  "detail": str(error), "scope": "-", "engine": "-", "seconds": 0.0})
                 continue
             scope = choose_scope(change, scopes)
+            for name in scope.get("guarantees", []):
+                if name in guarantees.table and name not in started:
+                    started.add(name)
+                    guarantee_pool.submit(guarantees.prove, name)
             job = os.path.join(os.path.abspath(arguments.out), f"mutant{row['number']}")
             futures[pool.submit(prove, row["number"], change, scope, lemmas, environment, guarantees, design,
                                  job, arguments.timeout)] = row
