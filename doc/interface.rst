@@ -500,6 +500,15 @@ samples are written, at least 64 link cycles later. A start that met a closed
 gate would be lost. Every engine checks the rule in simulation, and a start
 that breaks it fails the run.
 
+The top also keeps an engine quiet while its gate is closed. No
+``sample_valid`` or ``segment_start`` reaches the engine while
+``engine_clock_enable`` is low or in the six cycles before it falls. After a
+sample or a start, the enable falls only in a cycle three cycles after one in
+which ``engine_busy`` was low, with no sample or start since, because a
+search ends only when every engine reports that it is idle. An engine whose
+gate closed with a pass in progress or entries queued would hold them until
+its gate opened again.
+
 8 Test
 ======
 
