@@ -554,7 +554,8 @@ class Miter:
                 field = len(gold_bits) // len(when)
                 for index, condition in enumerate(when):
                     part = slice(index * field, (index + 1) * field)
-                    self.check(f"point {net}[{index}]", gold_bits[part], gate_bits[part], [condition])
+                    self.check(f"point {net}[{index}] when {point['when']}", gold_bits[part], gate_bits[part],
+                               [condition])
             self.finish_checks()
             return len(cut_names), len(self.points), len(shared_start)
 
