@@ -395,8 +395,10 @@ records.
        Each engine's RTL checks it in simulation.
      - Every bench run. The check with a lead of 100 cycles fails the
        workload run (shortest lead seen: 70 cycles).
-     - closed by the bench. The top is still not proved to keep the rule
-       (``make mutant-proofs``, mutant 13).
+     - closed by the bench. The top is still not proved to keep the rule:
+       ``make mutant-proofs`` proves mutant 13's engine half and the
+       configuration window at top scope, and leaves the start and drain
+       rules undecided (run records, section 2.23).
    * - R29
      - Neither level had spare cells, so any later fix needed new cells, a
        placement change and a scan restitch, as release 1.1's ECO did.
