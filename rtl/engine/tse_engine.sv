@@ -166,6 +166,7 @@ module tse_engine #(
   ) u_config (
     .clk                  (gated_clk),
     .reset_n              (reset_n),
+    .test_scan_enable     (test_scan_enable),
     .write                (config_write_q),
     .address              (config_address_q),
     .data                 (config_data_q),

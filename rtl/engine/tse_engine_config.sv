@@ -7,6 +7,7 @@ module tse_engine_config #(
 ) (
   input  logic                                clk,
   input  logic                                reset_n,
+  input  logic                                test_scan_enable,
 
   input  logic                                write,
   input  logic [7:0]                          address,
@@ -43,10 +44,22 @@ module tse_engine_config #(
     logic [15:0] high_q;
     logic [4:0]  offset_q;
     logic        enable_q;
+    logic        comparator_clk;
 
     assign selected = write && !address[7] && address[6:3] == 4'(c);
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    // The registers load only between searches, so their clock runs only
+    // in the cycles that write them. The gate also opens in reset, since
+    // the internal reset comes from a flop and a gate that stayed closed
+    // would keep a random start state in the fields that are never written.
+    tse_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (selected || !reset_n),
+      .test_enable (test_scan_enable),
+      .gated_clk   (comparator_clk)
+    );
+
+    always_ff @(posedge comparator_clk or negedge reset_n) begin
       if (!reset_n) begin
         value_q  <= '0;
         mask_q   <= '0;
@@ -56,7 +69,7 @@ module tse_engine_config #(
         high_q   <= '0;
         offset_q <= '0;
         enable_q <= 1'b0;
-      end else if (selected) begin
+      end else begin
         case (address[2:0])
           3'd0: value_q <= data;
           3'd1: mask_q <= data;
@@ -90,6 +103,20 @@ module tse_engine_config #(
   // Sequencer levels
   // ----------------------------------------------------------------------
 
+  // One gate serves the four levels and the last level. It opens on any
+  // write to the sequencer's part of the map, and in reset.
+  logic sequencer_write;
+  logic sequencer_clk;
+
+  assign sequencer_write = write && (address[7:4] == 4'h8 || address == 8'h90);
+
+  tse_clock_gate u_sequencer_clock_gate (
+    .clk         (clk),
+    .enable      (sequencer_write || !reset_n),
+    .test_enable (test_scan_enable),
+    .gated_clk   (sequencer_clk)
+  );
+
   // Count and timeout are kept as the limits that the sequencer compares
   // its old count and timer with, which keeps an adder out of its loop.
   for (genvar l = 0; l < 4; l++) begin : g_level
@@ -102,7 +129,7 @@ module tse_engine_config #(
 
     assign selected = write && address[7:4] == 4'h8 && address[3:2] == 2'(l);
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge sequencer_clk or negedge reset_n) begin
       if (!reset_n) begin
         select_q         <= '0;
         all_q            <= 1'b0;
@@ -138,7 +165,7 @@ module tse_engine_config #(
 
   logic [1:0] last_level_q;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge sequencer_clk or negedge reset_n) begin
     if (!reset_n)
       last_level_q <= '0;
     else if (write && address == 8'h90)

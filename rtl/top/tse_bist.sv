@@ -5,6 +5,7 @@
 module tse_bist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_scan_enable,
   input  logic         bist_mode,
   output logic [6:0]   bist_write_enable,
   output logic [8:0]   bist_write_address,
@@ -21,6 +22,23 @@ module tse_bist (
   localparam LAST_STEP    = 9'd511;
   localparam LAST_ELEMENT = 3'd5;
   localparam DRAIN_CYCLES = 3'd4;
+
+  // ----------------------------------------------------------------------
+  // Clock
+  // ----------------------------------------------------------------------
+
+  // The controller is clocked in BIST mode and in reset. On leaving BIST
+  // mode its clock runs on until every control register is clear again,
+  // so that the next entry starts from the reset state.
+  logic bist_clk;
+  logic active;
+
+  tse_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (bist_mode || active || !rst_n),
+    .test_enable (test_scan_enable),
+    .gated_clk   (bist_clk)
+  );
 
   // ----------------------------------------------------------------------
   // March C- sequence
@@ -61,7 +79,7 @@ module tse_bist (
   // Element and address sequence. One idle cycle separates two elements,
   // so that the first read of an element never meets the last write of
   // the one before on the same address.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       running_q    <= 1'b0;
       gap_q        <= 1'b0;
@@ -124,7 +142,7 @@ module tse_bist (
   logic              write_even_q;
   logic              write_odd_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable_q       <= '0;
       read_address_q      <= 9'd0;
@@ -146,7 +164,7 @@ module tse_bist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable_q  <= '0;
       write_address_q <= 9'd0;
@@ -184,7 +202,7 @@ module tse_bist (
   logic [MACROS-1:0] mismatch_q;
   logic              fail_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare1_q       <= '0;
       compare2_q       <= '0;
@@ -204,7 +222,7 @@ module tse_bist (
 
   assign expected = {16{expected_odd2_q, expected_even2_q}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch_q <= '0;
       fail_q     <= 1'b0;
@@ -218,6 +236,10 @@ module tse_bist (
       fail_q <= fail_q || mismatch_q != '0;
     end
   end
+
+  assign active = running_q || gap_q || done_q || drain_q != 3'd0 || read_enable_q != '0
+                || stage_write_q || write_enable_q != '0 || compare1_q != '0 || compare2_q != '0
+                || mismatch_q != '0 || fail_q;
 
   assign bist_done = bist_mode && done_q;
   assign bist_fail = bist_mode && done_q && fail_q;

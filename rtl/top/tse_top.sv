@@ -334,6 +334,7 @@ module tse_top (
   tse_bist u_bist (
     .clk                (clk),
     .rst_n              (clk_rst_n),
+    .test_scan_enable   (test_scan_enable),
     .bist_mode          (test_bist_mode),
     .bist_write_enable  (bist_write_enable),
     .bist_write_address (bist_write_address),
