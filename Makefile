@@ -629,6 +629,61 @@ sram-slew: $(SRAM_VIEWS)/views.stamp $(FLAT_INPUTS)
 SIGNOFF_CHECKS += sram-slew
 
 # ----------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------
+
+# Slew at every pin of each level's clock network, in every mode of its
+# sign-off configuration at every corner, against the clock-path limit
+# of the mode's constraints. Sign-off's netlist and parasitics are read,
+# and the top reads the engine through its timing views. The layouts are
+# taken from the build folder CLOCK_SLEW_LAYOUTS, which is only read, so
+# that another build can be checked in place.
+CLOCK_SLEW_BUILD   := $(BUILD)/clock_slew$(TOP_TAG)
+CLOCK_SLEW_LEVELS  := tse_engine $(TOP)
+CLOCK_SLEW_LAYOUTS ?= $(BUILD)
+
+# Modes of a sign-off configuration, and the constraints of one mode
+# $(1) configuration, $(2) mode
+signoff_modes = $(shell python3 -c 'import sys, tomllib; \
+    print(*[mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb")).get("mode", [])])' $(1) 2>/dev/null)
+signoff_sdc   = $(shell python3 -c 'import sys, tomllib; \
+    modes = tomllib.load(open(sys.argv[1], "rb")).get("mode", []); \
+    sdc = [mode["sdc"] for mode in modes if mode["name"] == sys.argv[2]]; \
+    print(*([sdc[0]] if sdc and isinstance(sdc[0], str) else sdc[0] if sdc else []))' $(1) $(2) 2>/dev/null)
+
+# $(1) level, $(2) corner, $(3) build folder of the layouts
+clock_slew_liberty = $(call CELL_LIB,$(2)) $(if $(filter tse_top%,$(1)),$(3)/tse_engine/views/tse_engine_$(2).lib \
+    $(foreach sram,$(SRAMS),$(3)/views/$(sram)_TT_1p8V_25C.lib))
+
+# $(1) level, $(2) mode, $(3) corner, $(4) build folder of the layouts,
+# $(5) constraints, $(6) report folder, $(7) folder of the logs in BUILD,
+# and $(8) a name for the log in place of level, mode and corner
+clock_slew_run = $(call pnr_run,$(strip $(7)),$(or $(strip $(8)),$(1)_$(2)_$(3)),tests/clock_slew/clock_slew.tcl,\
+    SLEW_LEVEL=$(1) SLEW_DESIGN=$(patsubst tse_top%,tse_top,$(1)) SIGNOFF_MODE=$(2) SIGNOFF_CORNER=$(3) \
+    SLEW_NETLIST=$(4)/signoff/$(1)/layout/final.v SLEW_SPEF=$(4)/signoff/$(1)/parasitics/$(3).spef \
+    SLEW_LIBERTY="$(strip $(call clock_slew_liberty,$(1),$(3),$(4)))" SLEW_SDC="$(strip $(5))" SLEW_REPORTS=$(strip $(6)))
+
+clock_slew_reports = $(foreach level,$(CLOCK_SLEW_LEVELS),$(foreach mode,$(call signoff_modes,signoff/$(level).toml),\
+    $(foreach corner,$(CORNERS),$(CLOCK_SLEW_BUILD)/$(level)/$(mode)/$(corner))))
+
+.PHONY: clock-slew
+
+clock-slew: $(if $(filter $(BUILD),$(CLOCK_SLEW_LAYOUTS)),$(SRAM_VIEWS)/views.stamp $(BUILD)/$(TOP)/views.stamp)
+	@rm -rf $(CLOCK_SLEW_BUILD) && mkdir -p $(CLOCK_SLEW_BUILD)/logs
+	@failed=0; \
+	$(foreach level,$(CLOCK_SLEW_LEVELS),\
+	    $(if $(call signoff_modes,signoff/$(level).toml),,\
+	        echo "clock-slew $(level): signoff/$(level).toml names no mode"; failed=1;) \
+	    $(foreach mode,$(call signoff_modes,signoff/$(level).toml),$(foreach corner,$(CORNERS),\
+	        $(call clock_slew_run,$(level),$(mode),$(corner),$(CLOCK_SLEW_LAYOUTS),\
+	            $(call signoff_sdc,signoff/$(level).toml,$(mode)),$(CLOCK_SLEW_BUILD)/$(level)/$(mode)/$(corner),\
+	            clock_slew$(TOP_TAG)) || failed=1;))) \
+	cat $(addsuffix /summary.txt,$(clock_slew_reports)) 2>/dev/null || true; \
+	exit $$failed
+
+SIGNOFF_CHECKS += clock-slew
+
+# ----------------------------------------------------------------------
 # Timing at another period
 # ----------------------------------------------------------------------
 
