@@ -666,7 +666,7 @@ clock_slew_run = $(call pnr_run,$(strip $(7)),$(or $(strip $(8)),$(1)_$(2)_$(3))
 clock_slew_reports = $(foreach level,$(CLOCK_SLEW_LEVELS),$(foreach mode,$(call signoff_modes,signoff/$(level).toml),\
     $(foreach corner,$(CORNERS),$(CLOCK_SLEW_BUILD)/$(level)/$(mode)/$(corner))))
 
-.PHONY: clock-slew
+.PHONY: clock-slew clock-slew-bad-inputs
 
 clock-slew: $(if $(filter $(BUILD),$(CLOCK_SLEW_LAYOUTS)),$(SRAM_VIEWS)/views.stamp $(BUILD)/$(TOP)/views.stamp)
 	@rm -rf $(CLOCK_SLEW_BUILD) && mkdir -p $(CLOCK_SLEW_BUILD)/logs
@@ -682,6 +682,28 @@ clock-slew: $(if $(filter $(BUILD),$(CLOCK_SLEW_LAYOUTS)),$(SRAM_VIEWS)/views.st
 	exit $$failed
 
 SIGNOFF_CHECKS += clock-slew
+
+# The check on bad inputs, on the routed top of release 1.5 in the build
+# folder that CLOCK_SLEW_LAYOUTS names, in func at ss. Under its own
+# constraints with a clock-path limit of 0.40 ns added, the far end of
+# the trunk net of clock_north_west must be over the limit. Without the
+# limit the check must find nothing to judge against, and with that
+# trunk cell's arcs disabled it must miss register clock pins.
+CLOCK_SLEW_BAD := $(BUILD)/clock_slew_bad
+
+bad_slew_run = $(call clock_slew_run,$(TOP),func,ss_100C_1v60,$(CLOCK_SLEW_LAYOUTS),$(1),$(CLOCK_SLEW_BAD)/$(2),\
+    clock_slew_bad,$(2))
+
+clock-slew-bad-inputs:
+	rm -rf $(CLOCK_SLEW_BAD) && mkdir -p $(CLOCK_SLEW_BAD)/logs
+	sed '/-clock_path/d' tests/cases/clock_slew_top.sdc > $(CLOCK_SLEW_BAD)/no_limit.sdc
+	! cmp -s tests/cases/clock_slew_top.sdc $(CLOCK_SLEW_BAD)/no_limit.sdc
+	! $(call bad_slew_run,tests/cases/clock_slew_top.sdc,limit)
+	grep -E ' over: \S+ +[0-9.]+ on clock_north_west_net$$' $(CLOCK_SLEW_BAD)/limit/summary.txt
+	! $(call bad_slew_run,$(CLOCK_SLEW_BAD)/no_limit.sdc,no_limit)
+	grep -E 'set no clock-path limit on clk ' $(CLOCK_SLEW_BAD)/no_limit/clock_slew.rpt
+	! $(call bad_slew_run,tests/cases/clock_slew_top.sdc tests/cases/clock_slew_cut.sdc,cut)
+	grep -E '^[0-9]+ of [0-9]+ register and macro clock pins reached by a clock' $(CLOCK_SLEW_BAD)/cut/clock_slew.rpt
 
 # ----------------------------------------------------------------------
 # Timing at another period
