@@ -818,6 +818,25 @@ root gate at ss_100C_1v60 and 0.049 ns earlier at ff_n40C_1v95, and the
 stage's flop is clocked 0.048 to 0.056 ns after the mean of its engine's
 registers at ss and 0.044 to 0.047 ns before it at ff.
 
+``make clock-slew`` reads the slew of both edges at every pin of each level's
+clock network, in every mode of the level's sign-off configuration at all
+three corners, on the sign-off netlist and parasitics. Each pin is held to
+the clock-path limit (``set_max_transition -clock_path``) that the mode's
+constraints leave on its clock, as the timer writes them back. The network is
+the timer's own, traced with the mode's case analysis from the clock ports
+through buffers, delay cells, inverters, clock gates and any other logic to
+the register and macro clock pins. The top reads the engines through their
+timing views, so each engine's ``clk`` pin is a macro clock pin there, and the
+engine's own run covers the tree inside.
+
+The check fails on a pin over its limit and on a clock without such a limit.
+It also fails on an ideal clock, a pin without a slew, a clock net without its
+parasitics, a load or gate output left outside the network, and a count of
+reached register and macro clock pins below the design's. On the release 1.5
+top with a limit of 0.40 ns it fails at ss_100C_1v60 on 16 trunk pins, the
+worst at 0.695 ns at the far end of ``clock_north_west``
+(``make clock-slew-bad-inputs`` on the release build of 4213a27).
+
 Every path that a falling edge of ``clk`` launches or captures is a macro
 read, from ``dout1`` after the falling edge at ``clk1`` to the output register
 on the next rising edge. The worst slack of each macro's reads in ``func`` and
