@@ -5,6 +5,7 @@
 module tse_bank_control (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_scan_enable,
 
   input  logic             search_start,
 
@@ -204,15 +205,35 @@ module tse_bank_control (
   logic [ENGINES-1:0]       segment_pass_tag_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      segment_start_q <= '0;
+    else
+      segment_start_q <= start;
+  end
+
+  // The context registers load only at pass starts, which need a written
+  // half or a started pass, so their clock runs only while a search has
+  // one of those. The gate is closed with no search armed.
+  logic context_clock_enable;
+  logic context_clk;
+
+  assign context_clock_enable = half_written != '0 || started_q != '0 || !rst_n;
+
+  tse_clock_gate u_context_clock_gate (
+    .clk         (clk),
+    .enable      (context_clock_enable),
+    .test_enable (test_scan_enable),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
-      segment_start_q           <= '0;
       segment_start_state_q     <= '0;
       segment_preceding_q       <= '0;
       segment_preceding_valid_q <= '0;
       segment_replay_q          <= '0;
       segment_pass_tag_q        <= '0;
     end else begin
-      segment_start_q <= start;
       for (int e = 0; e < ENGINES; e++) begin
         if (start[e]) begin
           segment_start_state_q[e]     <= begin_replay[e] || pass_decided[e] ? head_start_state : 32'd0;
@@ -315,6 +336,10 @@ module tse_bank_control (
         // Reads only from a fully written half
         if (issue[e])
           assert (half_written[issue_half[e]]);
+
+        // Every pass start finds the context gate open
+        if (start[e])
+          assert (context_clock_enable);
 
         // A pass starts on a group boundary between groups
         if (start[e] && active_q[e])

@@ -157,6 +157,7 @@ module tse_top (
   tse_trace_writer u_trace_writer (
     .clk                  (clk),
     .rst_n                (clk_rst_n),
+    .test_scan_enable     (test_scan_enable),
     .search_start         (search_start),
     .search_start_segment (search_start_segment),
     .search_segment_count (search_segment_count),
@@ -210,6 +211,7 @@ module tse_top (
   tse_bank_control u_bank_control (
     .clk                     (clk),
     .rst_n                   (clk_rst_n),
+    .test_scan_enable        (test_scan_enable),
     .search_start            (search_start),
     .half_written            (half_written),
     .boundary_sample         (boundary_sample),

@@ -5,6 +5,7 @@
 module tse_trace_writer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_scan_enable,
 
   input  logic             search_start,
   input  logic [23:0]      search_start_segment,
@@ -121,6 +122,23 @@ module tse_trace_writer (
 
   assign ready         = ready_q && cancel_done_q;
 
+  // Link clock
+  // The link state, the bank address and data and the boundary samples
+  // load only at a search start or with an accepted beat, which needs
+  // ready_q, so their clock runs only then. The gate is closed with no
+  // search armed.
+  logic link_clock_enable;
+  logic link_clk;
+
+  assign link_clock_enable = ready_q || search_start || !rst_n;
+
+  tse_clock_gate u_link_clock_gate (
+    .clk         (clk),
+    .enable      (link_clock_enable),
+    .test_enable (test_scan_enable),
+    .gated_clk   (link_clk)
+  );
+
   // The first beat of a resumed search carries only the preceding sample
   assign accept        = trace_valid && ready;
   assign data_beat     = accept && !preamble_q;
@@ -220,7 +238,7 @@ module tse_trace_writer (
   // Link state
   // ----------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge link_clk or negedge rst_n) begin
     if (!rst_n) begin
       link_active_q    <= 1'b0;
       beats_left_q     <= '0;
@@ -290,18 +308,25 @@ module tse_trace_writer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_enable_q  <= 1'b0;
-      write_address_q <= '0;
-      write_data_q    <= '0;
-      write_last_q    <= 1'b0;
+      write_enable_q <= 1'b0;
+      write_last_q   <= 1'b0;
     end else begin
       write_enable_q <= data_beat;
       write_last_q   <= segment_last;
+    end
+  end
+
+  always_ff @(posedge link_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_address_q <= '0;
+      write_data_q    <= '0;
+    end else begin
       if (data_beat)
         write_address_q <= {write_half, beat_q};
 
       // The banks ignore the data without a write, so it is taken in every
-      // cycle and the late trace_valid enables no data flop.
+      // cycle of the link clock and the late trace_valid enables no data
+      // flop.
       write_data_q <= rotated;
     end
   end
@@ -320,7 +345,7 @@ module tse_trace_writer (
   logic [7:0]       boundary_valid_q;
   logic [7:0][31:0] boundary_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge link_clk or negedge rst_n) begin
     if (!rst_n) begin
       preceding_valid_q <= 1'b0;
       preceding_q       <= '0;
@@ -332,7 +357,7 @@ module tse_trace_writer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge link_clk or negedge rst_n) begin
     if (!rst_n) begin
       boundary_valid_q <= '0;
       boundary_q       <= '0;
@@ -394,6 +419,10 @@ module tse_trace_writer (
         assert (free_count_q != 4'd0 && !written_q[write_half]);
       if (data_beat)
         assert (!written_q[write_half]);
+
+      // Every accepted beat finds the link gate open
+      if (accept)
+        assert (link_clock_enable);
 
       // Releases name one busy half at a time
       assert ($onehot0(half_release));
