@@ -472,6 +472,65 @@ idle-power: $(addprefix idle-power-,$(BLOCKS))
 SIGNOFF_CHECKS += idle-power
 
 # ----------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------
+
+# The standard-cell power of the idle-power windows split by category,
+# unit and register group, with the share of cycles in which each group
+# is written. It is a report, not a check, and reads the dumps that make
+# idle-power left. Figures name the run given as RUN.
+BREAKDOWN_BUILD := $(BUILD)/power_breakdown
+BREAKDOWN_VCDS  := $(foreach block,$(BLOCKS),$(IDLE_BUILD)/$(block)/idle.vcd $(IDLE_BUILD)/$(block)/load.vcd)
+
+# $(1) level, $(2) folder, $(3) idle dump, $(4) load dump
+breakdown_power = $(call pnr_run,power_breakdown/$(2),instances,tests/power_breakdown/power_breakdown.tcl,\
+    BREAKDOWN_LEVEL=$(1) BREAKDOWN_OUT=$(BREAKDOWN_BUILD)/$(2) BREAKDOWN_SCOPE=$(IDLE_SCOPE_$(1)) \
+    BREAKDOWN_NETLISTS="$(IDLE_NETLISTS_$(1))" BREAKDOWN_SPEF=$(call typical_spef,$(1)) \
+    BREAKDOWN_BLOCK_SPEFS="$(foreach sub,$(SUBBLOCKS_$(1)),$(sub)=$(call typical_spef,$(sub)))" \
+    BREAKDOWN_IDLE_VCD=$(3) BREAKDOWN_LOAD_VCD=$(4) CLK_PERIOD=$(IDLE_PERIOD))
+
+breakdown_report = python3 tests/power_breakdown/power_breakdown.py --level $(1) --data $(BREAKDOWN_BUILD)/$(2) \
+    $(foreach netlist,$(IDLE_NETLISTS_$(1)),--netlist $(netlist)) --liberty $(call CELL_LIB,tt_025C_1v80) \
+    $(if $(SUBBLOCKS_$(1)),$(foreach sram,$(SRAMS),--liberty $(SRAM_VIEWS)/$(sram)_TT_1p8V_25C.lib)) \
+    --scope $(IDLE_SCOPE_$(1)) --idle-vcd $(3) --load-vcd $(4) --run "$(RUN)"
+
+.PHONY: power-breakdown power-breakdown-bad-input $(addprefix power-breakdown-,$(BLOCKS))
+
+define breakdown_rule
+power-breakdown-$(1): $(IDLE_BUILD)/$(1)/idle.vcd $(IDLE_BUILD)/$(1)/load.vcd
+	@rm -rf $(BREAKDOWN_BUILD)/$(1) && mkdir -p $(BREAKDOWN_BUILD)/$(1)/logs
+	@$$(call breakdown_power,$(1),$(1),$(IDLE_BUILD)/$(1)/idle.vcd,$(IDLE_BUILD)/$(1)/load.vcd)
+	@$$(call breakdown_report,$(1),$(1),$(IDLE_BUILD)/$(1)/idle.vcd,$(IDLE_BUILD)/$(1)/load.vcd) \
+	    > $(BREAKDOWN_BUILD)/$(1)/logs/report.log 2>&1 || { tail -n 5 $(BREAKDOWN_BUILD)/$(1)/logs/report.log; false; }
+	@cat $(BREAKDOWN_BUILD)/$(1)/breakdown.rpt
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call breakdown_rule,$(block))))
+
+power-breakdown: $(addprefix power-breakdown-,$(BLOCKS))
+
+$(BREAKDOWN_VCDS):
+	@echo "power-breakdown: $@ is missing, run make idle-power first"; false
+
+# Both steps must refuse a dump in which the clock does not run, rather
+# than price every clocked cell at nothing. The engine's idle dump is
+# copied with every value change after its initial values taken out
+# (tests/cases/vcd_held_still.awk), and the report step is also given it
+# beside the engine's own files.
+BREAKDOWN_BAD := $(BREAKDOWN_BUILD)/bad_input
+
+power-breakdown-bad-input: $(IDLE_BUILD)/tse_engine/idle.vcd $(IDLE_BUILD)/tse_engine/load.vcd
+	@rm -rf $(BREAKDOWN_BAD) && mkdir -p $(BREAKDOWN_BAD)/logs
+	awk -f tests/cases/vcd_held_still.awk $(IDLE_BUILD)/tse_engine/idle.vcd > $(BREAKDOWN_BAD)/idle.vcd
+	! cmp -s $(IDLE_BUILD)/tse_engine/idle.vcd $(BREAKDOWN_BAD)/idle.vcd
+	! $(call breakdown_power,tse_engine,bad_input,$(BREAKDOWN_BAD)/idle.vcd,$(IDLE_BUILD)/tse_engine/load.vcd)
+	grep 'no clock activity' $(BREAKDOWN_BAD)/logs/instances.log
+	test -f $(BREAKDOWN_BUILD)/tse_engine/cells.tsv || { echo "run make power-breakdown-tse_engine first"; false; }
+	! $(call breakdown_report,tse_engine,tse_engine,$(BREAKDOWN_BAD)/idle.vcd,$(IDLE_BUILD)/tse_engine/load.vcd) \
+	    > $(BREAKDOWN_BAD)/logs/report.log 2>&1
+	grep 'no clock activity' $(BREAKDOWN_BAD)/logs/report.log
+
+# ----------------------------------------------------------------------
 # Level fragments
 # ----------------------------------------------------------------------
 
