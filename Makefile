@@ -415,6 +415,54 @@ four-state:
 SIGNOFF_CHECKS += four-state
 
 # ----------------------------------------------------------------------
+# Clock gates against patched copies
+# ----------------------------------------------------------------------
+
+# Each check runs the RTL and a copy with one patch of tests/faults
+# applied. The real RTL must pass every run and the copy must fail one.
+FAULT_BUILD := $(BUILD)/faults
+
+# $(1) patch, $(2) folder. The copy's file list names its own sources.
+patched_copy = rm -rf $(2) && mkdir -p $(2) && cp -r rtl $(2)/rtl && patch -s -d $(2) -p1 < $(1)
+
+# $(1) file list, $(2) folder of the copy
+patched_list = sed 's\#^rtl/\#$(2)/rtl/\#' $(1)
+
+# The locked bench's workload from random starts of tse_top. An engine
+# whose reset stage starts low sees no falling reset edge, so its
+# configuration registers clear only at an edge of their gated clock.
+RANDOM_STARTS   ?= 1 2 3
+CONFIG_GATE_OUT := $(FAULT_BUILD)/config_gate
+
+.PHONY: config-gate-random
+
+config-gate-random:
+	@$(call patched_copy,tests/faults/config_gate_without_reset.patch,$(CONFIG_GATE_OUT)/patched)
+	@$(call patched_list,tb/bench.f,$(CONFIG_GATE_OUT)/patched) > $(CONFIG_GATE_OUT)/patched.f
+	@failed=0; patched_failed=0; \
+	for start in $(RANDOM_STARTS); do \
+	    for copy in real patched; do \
+	        files=$$([[ $$copy == real ]] && echo tb/bench.f || echo $(CONFIG_GATE_OUT)/patched.f); \
+	        log=$(CONFIG_GATE_OUT)/$${copy}_random_$$start.log; \
+	        if $(call sim_run,$$files,tse_top_tb,1,--two-state=random:$$start --two-state-module tse_top \
+	            +test=workload +period_ns=$(CLK_PERIOD),$$log) && $(call sim_passed,$$log); then \
+	            result=pass; \
+	        elif grep -q '^BENCH FAIL' $$log; then \
+	            result=FAIL; \
+	        else \
+	            result=ERROR; \
+	        fi; \
+	        echo "$$result  $$copy random:$$start  $$(grep -m 1 '^BENCH FAIL' $$log)"; \
+	        [[ $$copy == patched && $$result == FAIL ]] && patched_failed=$$((patched_failed + 1)); \
+	        [[ $$result == ERROR || $$copy == real && $$result != pass ]] && failed=1; \
+	    done; \
+	done; \
+	echo "patched copy failed $$patched_failed of $(words $(RANDOM_STARTS)) random starts"; \
+	[[ $$failed -eq 0 && $$patched_failed -gt 0 ]]
+
+SIGNOFF_CHECKS += config-gate-random
+
+# ----------------------------------------------------------------------
 # Idle power
 # ----------------------------------------------------------------------
 
