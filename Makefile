@@ -462,6 +462,37 @@ config-gate-random:
 
 SIGNOFF_CHECKS += config-gate-random
 
+# BIST mode left and entered again without reset, with and without a
+# stuck cell, with the controller's registers read after each exit. The
+# copy whose gate closes as the mode falls must fail.
+BIST_EXIT_OUT := $(FAULT_BUILD)/bist_exit
+BIST_EXIT_TB  := tests/bist_exit/bist_exit_tb.sv
+
+.PHONY: bist-exit
+
+bist-exit:
+	@$(call patched_copy,tests/faults/bist_gate_without_active.patch,$(BIST_EXIT_OUT)/patched)
+	@printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= -DBIST_EXIT_INSIDE $(SCAN_KIT_MODELS) $(call rtl_files,tse_top) \
+	    $(wildcard tb/models/*.sv) $(BIST_EXIT_TB) > $(BIST_EXIT_OUT)/real.f
+	@$(call patched_list,$(BIST_EXIT_OUT)/real.f,$(BIST_EXIT_OUT)/patched) > $(BIST_EXIT_OUT)/patched.f
+	@failed=0; \
+	for run in real:pass real:table=256:200:17:0 real:bank=512:300:5:1 patched:pass; do \
+	    copy=$${run%%:*}; fault=$${run#*:}; name=$${fault%%=*}; log=$(BIST_EXIT_OUT)/$${copy}_$$name.log; \
+	    plusargs="+period_ns=$(CLK_PERIOD)$$([[ $$fault == pass ]] || echo " +sram_fault=$${fault#*=}")"; \
+	    if $(call sim_run,$(BIST_EXIT_OUT)/$$copy.f,bist_exit_tb,1,$$plusargs,$$log) && $(call sim_passed,$$log); then \
+	        result=pass; \
+	    elif grep -q '^BENCH FAIL' $$log; then \
+	        result=FAIL; \
+	    else \
+	        result=ERROR; \
+	    fi; \
+	    echo "$$result  $$copy $$name  $$(grep -m 1 -E '^(FIGURE|BENCH FAIL)' $$log)"; \
+	    [[ $$copy == real && $$result == pass || $$copy == patched && $$result == FAIL ]] || failed=1; \
+	done; \
+	exit $$failed
+
+SIGNOFF_CHECKS += bist-exit
+
 # ----------------------------------------------------------------------
 # Idle power
 # ----------------------------------------------------------------------
