@@ -171,6 +171,19 @@ from   = ["u_register_block.host_write_q", "u_register_block.host_address_q", "u
 reason = "register access held stable while its request or done crosses"
 
 # ----------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------
+
+# BIST mode left and entered again without reset. The locked bench leaves
+# it only through rst_n, so the controller's own clear on leaving runs here
+# alone.
+[[extra_bench]]
+top      = "bist_exit_tb"
+files    = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+            "tests/bist_exit/bist_exit_tb.sv"]
+plusargs = ["+test=exit"]
+
+# ----------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------
 
