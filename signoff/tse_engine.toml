@@ -54,6 +54,17 @@ load_ff   = 20
 against   = "mean"
 
 # ----------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------
+
+# Configuration writes and replay starts beside samples at the engine's own
+# pins, which the top never lets meet, so its bench cannot time them
+[[extra_bench]]
+top      = "engine_timing_tb"
+files    = ["tests/engine_timing/engine_timing_tb.sv"]
+plusargs = ["+test=timing"]
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
