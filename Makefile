@@ -129,13 +129,14 @@ bench:
 # ----------------------------------------------------------------------
 
 # Stage scripts, and the scripts that each sources beside the setup
-STAGES := floorplan place cts groute droute eco finish
+STAGES := floorplan place cts groute droute downsize eco finish
 
 script_floorplan = flow/$(1)/floorplan.tcl
 script_place     = flow/lib/place.tcl
 script_cts       = flow/lib/cts.tcl
 script_groute    = flow/lib/route.tcl
 script_droute    = flow/lib/route.tcl
+script_downsize  = flow/lib/downsize.tcl
 script_eco       = flow/$(1)/eco.tcl
 script_finish    = flow/lib/finish.tcl
 
@@ -150,15 +151,17 @@ index_place      := 2
 index_cts        := 3
 index_groute     := 4
 index_droute     := 5
-index_eco        := 6
-index_finish     := 7
+index_downsize   := 6
+index_eco        := 7
+index_finish     := 8
 
-previous_place   := floorplan
-previous_cts     := place
-previous_groute  := cts
-previous_droute  := groute
-previous_eco     := droute
-previous_finish  := eco
+previous_place    := floorplan
+previous_cts      := place
+previous_groute   := cts
+previous_droute   := groute
+previous_downsize := droute
+previous_eco      := downsize
+previous_finish   := eco
 
 stage_file   = $(BUILD)/$(1)/$(index_$(2))_$(2)
 

@@ -7,8 +7,8 @@ design  = "designs/tse_engine.json"
 
 [files]
 synth = "build/tse_engine/synth/tse_engine.v"
-def   = "build/tse_engine/7_finish.def"
-gds   = "build/tse_engine/7_finish.gds"
+def   = "build/tse_engine/8_finish.def"
+gds   = "build/tse_engine/8_finish.gds"
 
 # clk at 100 MHz in func, the period of release 1.4 (design specification,
 # section 10.9)

@@ -20,8 +20,8 @@ engine_signoff = "build/signoff/tse_engine"
 
 [files]
 synth = "$top_build/synth/tse_top.v"
-def   = "$top_build/7_finish.def"
-gds   = "$top_build/7_finish.gds"
+def   = "$top_build/8_finish.def"
+gds   = "$top_build/8_finish.gds"
 
 # ----------------------------------------------------------------------
 # Goals of release 1.4

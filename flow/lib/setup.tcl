@@ -159,7 +159,7 @@ proc extract_corners {corners spef_prefix} {
 # Stage files
 # ----------------------------------------------------------------------
 
-set stage_order {floorplan place cts groute droute eco finish}
+set stage_order {floorplan place cts groute droute downsize eco finish}
 
 proc stage_path {name} {
     global build_dir stage_order
