@@ -103,10 +103,14 @@ set step_slack    0.25
 set round_size    400
 set slack_target  $setup_margin
 
-# One size down about doubles a driver's output slew, and the routes of
-# the touched nets move it by some percent, so a driver is taken down
-# only while its slew lies under 40% of the kit's 1.5 ns limit at ss.
+# One size down can treble a driver's output slew, and sign-off's
+# extraction reads a few percent above the flow's, so a driver is taken
+# down only while its slew lies under 40% of the kit's 1.5 ns limit at
+# ss, and given back where it then passes 80% of it. A buffer taken from
+# size 2 to 1 without the second bound reached the limits to 0.1%, and
+# sign-off read it 1 ps and 0.2 fF over them.
 set slew_ceiling  0.6
+set slew_after    1.2
 
 proc smaller_cell {master} {
     if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} {
@@ -189,6 +193,20 @@ proc limit_cells {file} {
     lsort -unique $cells
 }
 
+# Cells of a round whose outputs now pass the slew bound
+proc slow_cells {round} {
+    global slew_after
+    set cells {}
+    foreach name [dict keys $round] {
+        foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+            if {[get_property $pin slew_max] > $slew_after} {
+                lappend cells $name
+            }
+        }
+    }
+    return $cells
+}
+
 proc take_back {round names} {
     set taken 0
     foreach name $names {
@@ -229,6 +247,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
                 dict set round $name $master
             }
         }
+        take_back $round [slow_cells $round]
         if {[limit_misses $build_dir/reports/downsize.limits.rpt] > $limits_before} {
             take_back $round [limit_cells $build_dir/reports/downsize.limits.rpt]
         }
@@ -240,7 +259,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             take_back $round [dict keys $round]
             continue
         }
-        incr accepted [dict size $round]
+        dict for {name master} $round {
+            if {[get_property [get_cells $name] ref_name] ne $master} {
+                incr accepted
+            }
+        }
     }
     puts "downsize: pass $pass, [llength $candidates] candidates, $accepted cells one size down"
     if {$accepted == 0} {
