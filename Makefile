@@ -722,6 +722,23 @@ clock-tree: $(SRAM_VIEWS)/views.stamp $(FLAT_INPUTS)
 
 SIGNOFF_CHECKS += clock-tree
 
+# The check of the engines' clock groups on a bad input: the top's
+# constraints with the configuration gate of one comparator in engine 0
+# made 1.2 ns slower, so that its group lies far behind the engine's
+# root-level registers. The check must fail on that group alone.
+CLOCK_BAD_BUILD := $(BUILD)/clock_tree_bad_input
+
+.PHONY: clock-tree-bad-input
+
+clock-tree-bad-input: $(SRAM_VIEWS)/views.stamp $(FLAT_INPUTS)
+	@rm -rf $(CLOCK_BAD_BUILD) && mkdir -p $(CLOCK_BAD_BUILD)/logs
+	! $(call pnr_run,clock_tree_bad_input,func_ss_100C_1v60,tests/clock_tree/clock_tree.tcl,SIGNOFF_MODE=func \
+	    SIGNOFF_CORNER=ss_100C_1v60 $(call flat_design,ss_100C_1v60) FLAT_SDC=tests/cases/clock_tree_late_group.sdc \
+	    CLOCK_REPORTS=$(CLOCK_BAD_BUILD))
+	grep -E '^clock: u_engine0: u_config.g_comparator\[3\].u_clock_gate at \+[0-9.]+ ns from the root-level' \
+	    $(CLOCK_BAD_BUILD)/logs/func_ss_100C_1v60.log
+	test "$$(grep -c '^clock: ' $(CLOCK_BAD_BUILD)/logs/func_ss_100C_1v60.log)" -eq 1
+
 # Insertion delay of the top derived from a netlist of the trunk with one
 # path through each tree, timed at ss with the planned wire. It prints
 # the derivation's tables.

@@ -246,6 +246,99 @@ foreach engine $engines {
         [expr {$stage_register - $mean}]]
 }
 
+# Groups behind the clock gates below each engine's root gate
+# Every register is traced back through the clock buffers and delay cells
+# to the nearest clock gate. The mean of each group behind a gate of the
+# engine's configuration registers is compared with the mean of the
+# registers behind the root gate itself, at the corner of this run. The
+# groups hold about two thirds of an engine's registers, so sign-off's
+# 0.3 ns bound on the port registers against the mean would fail at an
+# offset of about 0.46 ns, and the check allows half of that.
+set group_limit 0.25
+set gate_of_net [dict create]
+
+proc gate_behind {pin} {
+    global gate_of_net
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return {}
+    }
+    set key [get_full_name $net]
+    if {[dict exists $gate_of_net $key]} {
+        return [dict get $gate_of_net $key]
+    }
+    set found  {}
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output && is_hierarchical == false"]
+    if {[llength $driver] == 1} {
+        set cell [get_cells -of_objects $driver]
+        if {[string match *dlclkp* [get_property $cell ref_name]]} {
+            set found [get_full_name $cell]
+        } else {
+            set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+            if {[llength $inputs] == 1} {
+                set found [gate_behind $inputs]
+            }
+        }
+    }
+    dict set gate_of_net $key $found
+    return $found
+}
+
+puts $channel "\nEngine clock groups: registers by the nearest clock gate, mean and spread"
+puts $channel "of late arrivals, and each group's mean less that of the root-level registers\n"
+puts $channel [format "%-12s %-40s %6s %9s %9s %9s" engine group pins mean skew offset]
+set group_offsets {}
+foreach engine $engines {
+    set root  $engine/u_clock_gate.u_gate
+    set stage $engine/u_reset.u_balance_gate.u_gate
+    set members [dict create]
+    set loose   0
+    foreach sink [dict get $sinks $engine] {
+        lassign $sink name early late
+        set gate [gate_behind [get_pins $name]]
+        if {$gate eq ""} {
+            incr loose
+        } elseif {$gate ne $stage} {
+            dict lappend members [expr {$gate eq $root ? "root" : $gate}] [list $early $late]
+        }
+    }
+    if {$loose} {
+        failure "$engine: $loose clock pins behind no clock gate"
+    }
+    if {![dict exists $members root] || [dict size $members] < 2} {
+        failure "$engine: no registers behind a clock gate below the root gate"
+        continue
+    }
+    set group_means [dict create]
+    dict for {group pairs} $members {
+        set late [lmap pair $pairs {lindex $pair 1}]
+        set sum  0.0
+        foreach pair $pairs {
+            set sum [expr {$sum + ([lindex $pair 0] + [lindex $pair 1]) / 2.0}]
+        }
+        dict set group_means $group [list [llength $pairs] [expr {$sum / [llength $pairs]}] \
+            [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]]
+    }
+    set root_mean [lindex [dict get $group_means root] 1]
+    foreach group [concat root [lsort -dictionary [lsearch -all -inline -not -exact [dict keys $group_means] root]]] {
+        lassign [dict get $group_means $group] pins mean skew
+        set offset [expr {$mean - $root_mean}]
+        set label  [expr {$group eq "root" ? "root level" : [regsub {^[^/]+/(.*)\.u_gate$} $group {\1}]}]
+        if {$group ne "root"} {
+            lappend group_offsets $offset
+            if {[gate_behind [get_pins $group/CLK]] ne $root} {
+                failure "$engine: $label is not clocked from the root gate"
+            }
+            if {abs($offset) > $group_limit} {
+                failure [format "%s: %s at %+.3f ns from the root-level registers, over %.2f ns" \
+                    $engine $label $offset $group_limit]
+            }
+        }
+        puts $channel [format "%-12s %-40s %6d %9.3f %9.3f %9s" $engine $label $pins $mean $skew \
+            [expr {$group eq "root" ? "" : [format %+.3f $offset]}]]
+    }
+}
+
 puts $channel "\nSRAM clock pins\n"
 puts $channel [format "%-36s %9s %9s" pin early late]
 foreach sink [lsort -index 0 [dict get $sinks sram]] {
@@ -376,8 +469,13 @@ if {"" ni $differences && "" ni $offsets} {
         [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] \
         [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
-set line  [format "%s mean insertion  %s    skew within %s across %s    %s    %s    half-cycle setup %s hold %s" $label \
-    [join $words "  "] [ns $within] [ns $across] $host_words $stage_words \
+set group_words "engine groups none"
+if {[llength $group_offsets]} {
+    set group_words [format "engine groups %d offset %+.3f to %+.3f" [llength $group_offsets] \
+        [tcl::mathfunc::min {*}$group_offsets] [tcl::mathfunc::max {*}$group_offsets]]
+}
+set line  [format "%s mean insertion  %s    skew within %s across %s    %s    %s    %s    half-cycle setup %s hold %s" \
+    $label [join $words "  "] [ns $within] [ns $across] $host_words $stage_words $group_words \
     [ns [expr {[dict exists $worst setup] ? [dict get $worst setup] : ""}]] \
     [ns [expr {[dict exists $worst hold] ? [dict get $worst hold] : ""}]]]
 puts $line
