@@ -76,6 +76,21 @@ the trace writer's bank write data register takes     the 10 ns trial of release
 the rotated beat in every cycle, since the banks      ``trace_valid`` fanned out to 137
 ignore it without a write                             enables, leaving 0.332 ns of the
                                                       link's input budget
+a clock gate for each comparator's configuration      the power breakdown of release      11
+registers and one for the sequencer levels, opened    1.5 (Wapiti-TSE run records,
+by their decoded configuration write, in reset and    section 2.25): the configuration
+in shift                                              registers took 20.4 of the
+                                                      engine's 36.351 mW at load and
+                                                      are never written in a search
+a clock gate for the BIST controller, open in BIST    the same breakdown: 0.74 mW of      12.2
+mode, in reset and until its control registers are    the top's 20.24 mW idle
+clear again
+a clock gate for the trace writer's link registers    the same breakdown: with the        11
+(link state, bank address and data, boundary          gates above, the top's idle ratio
+samples), open with ``ready_q``, at a search start    was predicted at 18.5%, and these
+and in reset, and one for the bank control's pass     registers took 5.9 mW of its
+context registers, open while a half is written or    idle power
+a pass is started
 ===================================================== ================================== =========
 
 2 Units
