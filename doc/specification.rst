@@ -823,15 +823,60 @@ the flat design, and no check of the project repeats them.
 
 Inside each engine its own tree takes over: one clock buffer beside the
 engine's root gate drives that gate and the reset stage's gate, an always open
-gate of the same cell beside it, and the tree is built behind the root gate.
-The reset stage samples ``rst_n`` ahead of the root gate, and a chain of small
-clock buffers behind its own gate brings it near the arrival of the gated
-registers. With one cell for both gates, the two branches track across
-corners. Every clock gate is kept at its size through repair. On the design
-above, the reset stage's gate puts out its clock 0.126 ns earlier than the
-root gate at ss_100C_1v60 and 0.049 ns earlier at ff_n40C_1v95, and the
-stage's flop is clocked 0.048 to 0.056 ns after the mean of its engine's
-registers at ss and 0.044 to 0.047 ns before it at ff.
+gate of the same cell beside it. The reset stage samples ``rst_n`` ahead of
+the root gate, and a chain of small clock buffers behind its own gate brings
+it near the arrival of the gated registers. With one cell for both gates, the
+two branches track across corners. Every clock gate is kept at its size
+through repair. On the design above, the reset stage's gate puts out its
+clock 0.126 ns earlier than the root gate at ss_100C_1v60 and 0.049 ns
+earlier at ff_n40C_1v95, and the stage's flop is clocked 0.048 to 0.056 ns
+after the mean of its engine's registers at ss and 0.044 to 0.047 ns before
+it at ff.
+
+Below the root gate the engine has 17 group gates of the same cell, one for
+the configuration registers of each comparator and one for the four
+sequencer levels and the last level. About two thirds of the engine's
+registers sit behind them, and they are clocked only in the cycles that
+write them. Each configuration register lies beside the bit slice of the
+comparator logic that it feeds, so every group spans most of the engine. The
+root gate drives two ``sky130_fd_sc_hd__clkbuf_16`` beside it, which head
+the two branches listed below.
+
+========================== ==================================== ====================================
+Branch                     Tree                                 Clock pins (release 1.6 netlist)
+========================== ==================================== ====================================
+``clock_register_branch``  built by the tree builder, slew aim  1,503 root-level registers
+                           0.14 ns at ss
+``clock_group_branch``     built by the tree builder to the     17 group gates, each at the centroid
+                           gates                                of its registers
+behind each group gate     two levels built by the clock        166 to 168 for a comparator, 194
+                           script                               for the sequencer
+========================== ==================================== ====================================
+
+Behind each group gate the clock script halves the group's registers across
+the longer side of their box until no part holds more than 16. A
+``clkbuf_16`` at the centroid of each part drives it, and ``clkbuf_16``
+cells beside the gate drive up to four of these leaves each. The tree
+builder gave such a spread group three levels, and the groups then arrived
+up to 0.47 ns apart. With two levels the groups lie within 0.11 ns of each
+other on the placement.
+
+The balance step then brings both branches together at ss on the placed
+parasitics. Routed and extracted, the groups came out about 0.1 ns later
+against the root-level registers than the placement had them. Every path
+between a group and the root level runs from a configuration register into
+the comparators or the sequencer, or from the configuration inputs into a
+configuration register, and an early group helps both, so the groups aim
+0.10 ns ahead of the root-level registers. Delay cells go behind the
+register branch buffer and behind the gate of every group that is early,
+where they run only while the gate is open. ``make clock-tree`` traces every
+engine register back to its nearest clock gate and lists each group's mean
+against the mean of the root-level registers at both corners. It fails
+where a group lies more than 0.25 ns from them, where a register is behind
+no gate, and where a group gate is not clocked from the root gate. The
+groups hold about two thirds of the registers, so an offset of about
+0.46 ns would take the port registers 0.3 ns from the engine's mean, which
+sign-off's clock check does not allow, and the bound is half of that.
 
 ``make clock-slew`` reads the slew of both edges at every pin of each level's
 clock network, in every mode of the level's sign-off configuration at all
@@ -1719,6 +1764,29 @@ idle state took 10.14% of full load at the top and 0.21% in the engine. The
 check also requires every clock gate to be closed while idle, except the
 always open gate of each engine's reset stage, whose enable is tied on and
 which clocks the stage's single flop.
+
+The configuration registers of the comparators and the sequencer load only
+between searches, and the 17 group gates of section 8.4 keep them still at
+full load. In the engine's idle-power check the standard-cell power at full
+load fell from 36.351 mW in release 1.5 to 16.599 mW at tt, and that of its
+clock tree from 10.660 mW to 4.612 mW (run engine-gates-3). The idle state
+takes 0.46% of full load.
+
+After detailed routing both levels pass a downsizing stage. On the
+extracted parasitics of both corners, every cell off the clock network
+whose outputs keep the setup margin of the flow (0.10 ns) and 0.25 ns more
+in every scene, and whose output slew stays under 0.6 ns at ss, goes one
+drive strength down. The cells are taken in rounds of 400 from the most
+slack to the least. A round gives back the cells of every path that then
+falls under the margin and of every net that breaks a slew or load limit,
+and the whole round where that is not enough. The changed cells are
+legalized with all others locked, and their nets are routed again. The
+ECO stage then repairs what is left. A cell whose output slew passes 1.2 ns
+at ss after the change is given back too, since sign-off's extraction reads
+a few percent above the flow's. In the engine the stage resized 1,113 cells
+and saved 1,957 um2 of cell area, 0.8%, but only 0.070 mW of the power at
+full load (0.4%), because the clock tree and the registers take most of it
+(run engine-gates-3 against the same layout without the stage).
 
 12 Test
 =======
