@@ -140,7 +140,7 @@ script_downsize  = flow/lib/downsize.tcl
 script_eco       = flow/$(1)/eco.tcl
 script_finish    = flow/lib/finish.tcl
 
-sourced_floorplan = flow/lib/floorplan.tcl flow/lib/scan.tcl
+sourced_floorplan = flow/lib/floorplan.tcl flow/lib/scan.tcl $(wildcard flow/$(1)/pin_places.tcl)
 sourced_place     = flow/lib/scan.tcl flow/lib/spares.tcl
 sourced_cts       = flow/$(1)/clock.tcl $(wildcard flow/$(1)/clock_balance.tcl)
 sourced_finish    = flow/lib/stream.py

@@ -46,19 +46,23 @@ make_tracks_and_taps
 
 # Samples come from the crossbar on the north side. Segment context,
 # configuration, hits and handshakes face the dispatcher and the register
-# block on the south side, so no bus crosses the engine row. Clock and reset enter at the middle of the south
-# edge, next to the root clock gate.
-set middle [expr {[lindex $die 2] / 2}]
+# block on the south side, so no bus crosses the engine row. Clock and
+# reset enter at the middle of the south edge, next to the root clock gate.
+# The pin placer put them so for the netlist of release 1.5, and the top's
+# floorplan is drawn around those places, so later netlists keep them from
+# a table generated from that floorplan.
+source flow/tse_engine/pin_places.tcl
 
-pin_group top    {sample_*}
-pin_group bottom {segment_*}
-pin_group bottom {config_*}
-pin_group bottom {clk rst_n} [format %.1f-%.1f [expr {$middle - 8}] [expr {$middle + 8}]]
-pin_group bottom {hit_*}
-pin_group bottom {engine_*}
-pin_group bottom {test_*}
-
-place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+set placed {}
+foreach {name layer x y width height} $pin_places {
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -force_to_die_boundary
+    lappend placed $name
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+        error "floorplan: pin [$bterm getName] has no place in the pin table"
+    }
+}
 
 # ----------------------------------------------------------------------
 # Power grid
