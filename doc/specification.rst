@@ -1772,6 +1772,23 @@ load fell from 36.351 mW in release 1.5 to 16.599 mW at tt, and that of its
 clock tree from 10.660 mW to 4.612 mW (run engine-gates-3). The idle state
 takes 0.46% of full load.
 
+At the top the configuration gates cut the load by about 80 mW but leave the
+idle state as it was, since the engines' root gates already stop those
+registers there. The power breakdown of release 1.5 (Wapiti-TSE run records,
+section 2.25) therefore predicted an idle ratio of 18.5% at the top with the
+configuration and BIST gates and a rebuilt trunk, over the 15% limit. The
+trace writer's link registers and the bank control's pass context registers
+took 5.9 mW of the idle power and load only while a search runs, so both
+were put behind gates of their own, which opens only then (section 1). The
+prediction with them is 13.7%.
+
+The project's own sign-off configurations hold the sign-off command's
+power on the workload to goals taken from the aims of release 1.6: the
+engine at least 20% below release 1.5's 20.895 mW, 16.7 mW or less, and the
+top at least 10% below its 156.1 mW, 140.4 mW or less. The idle-power check
+prices the same aims on its own full-load window, 29.08 mW for the engine
+and 169.74 mW for the top.
+
 After detailed routing both levels pass a downsizing stage. On the
 extracted parasitics of both corners, every cell off the clock network
 whose outputs keep the setup margin of the flow (0.10 ns) and 0.25 ns more

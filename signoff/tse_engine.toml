@@ -16,6 +16,13 @@ gds   = "build/tse_engine/8_finish.gds"
 figure = "period_ns"
 max    = 10.0
 
+# Sign-off's power on the workload at least 20% below release 1.5's
+# 20.895 mW, from the configuration gates of release 1.6 (design
+# specification, section 11)
+[[goal]]
+figure = "power_mw"
+max    = 16.7
+
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------

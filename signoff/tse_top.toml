@@ -37,6 +37,13 @@ max    = 10.0
 figure = "bench_link_mbytes_per_s"
 min    = 1584
 
+# Sign-off's power on the workload at least 10% below release 1.5's
+# 156.1 mW, from the clock gates of release 1.6 (design specification,
+# section 11)
+[[goal]]
+figure = "power_mw"
+max    = 140.4
+
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
