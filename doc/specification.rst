@@ -1779,7 +1779,7 @@ section 2.25) therefore predicted an idle ratio of 18.5% at the top with the
 configuration and BIST gates and a rebuilt trunk, over the 15% limit. The
 trace writer's link registers and the bank control's pass context registers
 took 5.9 mW of the idle power and load only while a search runs, so both
-were put behind gates of their own, which opens only then (section 1). The
+were put behind gates of their own, which open only then (section 1). The
 prediction with them is 13.7%.
 
 The project's own sign-off configurations hold the sign-off command's
