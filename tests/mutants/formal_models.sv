@@ -2,8 +2,9 @@
 // formal_models.sv      Proof models of the SRAM macros and clock gate
 // ----------------------------------------------------------------------
 
-// Clock gate cell, kept as a box. The proof turns every flop behind it
-// into a flop on the gate's clock with enable GATE | SCE.
+// Clock gate cell, kept as a box. The proof turns every flop behind one
+// or more gates into a flop on the first gate's clock, enabled by the AND
+// of GATE | SCE over the gates in its path.
 (* blackbox *)
 module sky130_fd_sc_hd__sdlclkp_4 (
   input  wire CLK,

@@ -254,7 +254,7 @@ def apply_mutation(netlist, change):
 # ----------------------------------------------------------------------
 
 def enable_clock_gates(netlist):
-    """Flops behind a gate cell take the gate's clock and the enable GATE | SCE."""
+    """Flops behind gate cells take the root clock and the AND of GATE | SCE of every gate on the chain."""
     gates = {}
     for name, cell in list(netlist.cells.items()):
         if cell["type"].startswith("sky130_fd_sc_hd__sdlclkp"):
@@ -267,16 +267,48 @@ def enable_clock_gates(netlist):
                              {"A": connections["GATE"], "B": connections["SCE"], "Y": enable},
                              {"A": "input", "B": "input", "Y": "output"}, scope_of(name, cell))
             gates[connections["GCLK"][0]] = (connections["CLK"][0], enable[0], name)
+
+    # Chains. A gate whose clock is another gate's output takes the root
+    # clock and the AND of both enables. Its latch is transparent while
+    # that output is low, also while the outer gate is closed, so at each
+    # edge of the root clock it holds the enable of that edge, as a single
+    # gate's latch does.
+    clocks = {bit for port in netlist.ports.values() if port["direction"] == "input"
+              for bit in port["bits"] if isinstance(bit, int)}
+    chains = {}
+    for output in gates:
+        path, clock = [], output
+        while clock in gates and clock not in chains:
+            if clock in path:
+                raise ProofError(f"clock gate {gates[output][2]} lies in a loop of gates")
+            path.append(clock)
+            clock = gates[clock][0]
+        root, enable = chains[clock] if clock in chains else (clock, None)
+        if root not in clocks:
+            raise ProofError(f"clock gate {gates[path[-1]][2]} is clocked by a net that is no input of the design")
+        for gate_output in reversed(path):
+            _, own, name = gates[gate_output]
+            if enable is not None:
+                both = netlist.new_bits(1)
+                netlist.add_cell(f"{name}$chain", "$and",
+                                 {"A_SIGNED": width_parameter(0), "B_SIGNED": width_parameter(0),
+                                  "A_WIDTH": width_parameter(1), "B_WIDTH": width_parameter(1),
+                                  "Y_WIDTH": width_parameter(1)},
+                                 {"A": [enable], "B": [own], "Y": both},
+                                 {"A": "input", "B": "input", "Y": "output"},
+                                 scope_of(name, netlist.cells[name]))
+                own = both[0]
+            chains[gate_output] = (root, own)
+            enable = own
+
     count = 0
     for name, cell in list(netlist.cells.items()):
         if cell["type"] not in FLOP_TYPES:
             continue
         clock = cell["connections"]["CLK"][0]
-        if clock not in gates:
+        if clock not in chains:
             continue
-        source, enable, _ = gates[clock]
-        if source in gates:
-            raise ProofError(f"gate behind gate at {name}")
+        source, enable = chains[clock]
         cell["connections"]["CLK"] = [source]
         if "EN" in cell["connections"]:
             both = netlist.new_bits(1)
