@@ -23,6 +23,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 # compares the accesses of the two designs.
 RESET_LOGIC = {"u_reset_synchronizer", "u_reset_tree"}
 FLOP_TYPES = {"$dff", "$dffe", "$aldff", "$aldffe", "$adff", "$adffe"}
+# Solver processes at once, the guarantees' included (--jobs)
+SOLVER_SLOTS = threading.BoundedSemaphore(4)
 
 
 class ProofError(Exception):
@@ -781,18 +783,20 @@ def choose_scope(change, scopes):
 
 
 def run_proof(job, timeout):
-    # The solver runs in a process group of its own, which a time-out ends
-    start = time.time()
-    with open(os.path.join(job, "sby.log"), "w") as log_file:
-        process = subprocess.Popen(["sby", "-f", "proof.sby"], cwd=job, stdout=log_file,
-                                   stderr=subprocess.STDOUT, start_new_session=True)
-        try:
-            process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, 15)
-            process.wait()
-            return "undecided", time.time() - start, f"no answer within {timeout} s"
-    elapsed = time.time() - start
+    # The solver runs in a process group of its own, which a time-out ends.
+    # Its time and limit start once it has a slot.
+    with SOLVER_SLOTS:
+        start = time.time()
+        with open(os.path.join(job, "sby.log"), "w") as log_file:
+            process = subprocess.Popen(["sby", "-f", "proof.sby"], cwd=job, stdout=log_file,
+                                       stderr=subprocess.STDOUT, start_new_session=True)
+            try:
+                process.wait(timeout=timeout)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, 15)
+                process.wait()
+                return "undecided", time.time() - start, f"no answer within {timeout} s"
+        elapsed = time.time() - start
     log = open(os.path.join(job, "sby.log")).read()
     if re.search(r"DONE \(PASS", log):
         return "proved", elapsed, ""
@@ -1138,7 +1142,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--scopes", default=os.path.join(HERE, "scopes.toml"))
     parser.add_argument("--out", required=True)
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=4, help="solver processes at once")
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--only", default="", help="comma-separated mutant numbers")
     arguments = parser.parse_args()
@@ -1147,6 +1151,8 @@ def main():
         if not os.path.isfile(path):
             print(f"mutant-proofs: {path} is missing")
             return 1
+    global SOLVER_SLOTS
+    SOLVER_SLOTS = threading.BoundedSemaphore(max(1, arguments.jobs))
     shutil.rmtree(arguments.out, ignore_errors=True)
     os.makedirs(arguments.out)
 
