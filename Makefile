@@ -958,9 +958,9 @@ SIGNOFF_CHECKS += mutant-proofs
 # guarantee keeps, so it must be refused.
 MUTANT_BAD_OUT ?= $(BUILD)/mutant_proofs_bad
 
-.PHONY: mutant-proofs-bad-inputs
+.PHONY: mutant-proofs-bad-inputs mutant-proofs-bad-chains
 
-mutant-proofs-bad-inputs:
+mutant-proofs-bad-inputs: mutant-proofs-bad-chains
 	rm -rf $(MUTANT_BAD_OUT) && mkdir -p $(MUTANT_BAD_OUT)
 	sed "s/segment_last  = data_beat \&\& beat_q == LAST_BEAT;/segment_last  = data_beat \&\& beat_q == 6'd60;/" \
 	    rtl/top/tse_trace_writer.sv > $(MUTANT_BAD_OUT)/tse_trace_writer.sv
@@ -973,6 +973,52 @@ mutant-proofs-bad-inputs:
 	grep -E '^ +13  guarantee not proved' $(MUTANT_BAD_OUT)/proofs/report.txt
 	grep -E 'guarantee_segment_start_bounded +counterexample' $(MUTANT_BAD_OUT)/proofs/report.txt
 	grep -E 'guarantee segment_start_bounded keeps' $(MUTANT_BAD_OUT)/proofs/report.txt
+
+# The gate chain step on bad inputs (tests/cases/mutant_nested_gate_bad.toml).
+# On the design as it is, the configuration lemma must hold and comparator
+# 5's gate tied open must give a counterexample. With the configuration
+# gates on the free clock the lemma must fail. A gate clocked by its own
+# output, or by a register, must be refused.
+MUTANT_CHAIN_OUT  ?= $(BUILD)/mutant_proofs_bad_chains
+MUTANT_CHAIN_CASE := --csv tests/cases/mutant_nested_gate_bad.csv --scopes tests/cases/mutant_nested_gate_bad.toml \
+                     --jobs 1 --timeout $(MUTANT_TIMEOUT)
+MUTANT_CHAIN_LEMMA := "tests/cases/mutant_nested_gate_lemma.sv"
+
+mutant-proofs-bad-chains:
+	rm -rf $(MUTANT_CHAIN_OUT) && mkdir -p $(MUTANT_CHAIN_OUT)/free $(MUTANT_CHAIN_OUT)/loop $(MUTANT_CHAIN_OUT)/register
+
+	sed 's#"rtl/engine/tse_engine.sv"#&, $(MUTANT_CHAIN_LEMMA)#' $(DESIGN_tse_top) > $(MUTANT_CHAIN_OUT)/as_is.json
+	! python3 tests/mutants/mutant_proofs.py $(MUTANT_CHAIN_CASE) --design $(MUTANT_CHAIN_OUT)/as_is.json \
+	    --out $(MUTANT_CHAIN_OUT)/as_is_proofs
+	grep -E 'lemma_configuration_held_original +proved' $(MUTANT_CHAIN_OUT)/as_is_proofs/report.txt
+	grep -E '^ +1  point not proved' $(MUTANT_CHAIN_OUT)/as_is_proofs/report.txt
+
+	sed '/ u_config (/,/);/s/(gated_clk)/(clk)/' rtl/engine/tse_engine.sv > $(MUTANT_CHAIN_OUT)/free/tse_engine.sv
+	! cmp -s rtl/engine/tse_engine.sv $(MUTANT_CHAIN_OUT)/free/tse_engine.sv
+	sed 's#"rtl/engine/tse_engine.sv"#"$(abspath $(MUTANT_CHAIN_OUT))/free/tse_engine.sv", $(MUTANT_CHAIN_LEMMA)#' \
+	    $(DESIGN_tse_top) > $(MUTANT_CHAIN_OUT)/free.json
+	! python3 tests/mutants/mutant_proofs.py $(MUTANT_CHAIN_CASE) --design $(MUTANT_CHAIN_OUT)/free.json \
+	    --out $(MUTANT_CHAIN_OUT)/free_proofs
+	grep -E 'lemma_configuration_held_original +counterexample' $(MUTANT_CHAIN_OUT)/free_proofs/report.txt
+	grep -E '^ +1  lemma not proved' $(MUTANT_CHAIN_OUT)/free_proofs/report.txt
+
+	sed '/u_sequencer_clock_gate (/,/);/s/(clk)/(sequencer_clk)/' rtl/engine/tse_engine_config.sv \
+	    > $(MUTANT_CHAIN_OUT)/loop/tse_engine_config.sv
+	! cmp -s rtl/engine/tse_engine_config.sv $(MUTANT_CHAIN_OUT)/loop/tse_engine_config.sv
+	sed -e 's#"rtl/engine/tse_engine_config.sv"#"$(abspath $(MUTANT_CHAIN_OUT))/loop/tse_engine_config.sv"#' \
+	    -e 's#"rtl/engine/tse_engine.sv"#&, $(MUTANT_CHAIN_LEMMA)#' $(DESIGN_tse_top) > $(MUTANT_CHAIN_OUT)/loop.json
+	! python3 tests/mutants/mutant_proofs.py $(MUTANT_CHAIN_CASE) --design $(MUTANT_CHAIN_OUT)/loop.json \
+	    --out $(MUTANT_CHAIN_OUT)/loop_proofs
+	grep -E 'u_sequencer_clock_gate.u_gate lies in a loop of gates' $(MUTANT_CHAIN_OUT)/loop_proofs/report.txt
+
+	sed '/ u_config (/,/);/s/(gated_clk)/(config_write_q)/' rtl/engine/tse_engine.sv \
+	    > $(MUTANT_CHAIN_OUT)/register/tse_engine.sv
+	! cmp -s rtl/engine/tse_engine.sv $(MUTANT_CHAIN_OUT)/register/tse_engine.sv
+	sed 's#"rtl/engine/tse_engine.sv"#"$(abspath $(MUTANT_CHAIN_OUT))/register/tse_engine.sv", $(MUTANT_CHAIN_LEMMA)#' \
+	    $(DESIGN_tse_top) > $(MUTANT_CHAIN_OUT)/register.json
+	! python3 tests/mutants/mutant_proofs.py $(MUTANT_CHAIN_CASE) --design $(MUTANT_CHAIN_OUT)/register.json \
+	    --out $(MUTANT_CHAIN_OUT)/register_proofs
+	grep -E 'is clocked by a net that is no input of the design' $(MUTANT_CHAIN_OUT)/register_proofs/report.txt
 
 # ----------------------------------------------------------------------
 # Sign-off
