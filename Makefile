@@ -955,7 +955,8 @@ SIGNOFF_CHECKS += mutant-proofs
 # last beat of a segment at beat 60, the first segment start can follow
 # only 63 cycles of clock enable, so the start rule must give a
 # counterexample and mutant 13 must fail. Mutant 1 lies in logic that the
-# guarantee keeps, so it must be refused.
+# guarantee keeps, so it must be refused. Both are taken from the case's own
+# list, since mutant 13 no longer comes up in the top's draw.
 MUTANT_BAD_OUT ?= $(BUILD)/mutant_proofs_bad
 
 .PHONY: mutant-proofs-bad-inputs mutant-proofs-bad-chains
@@ -967,9 +968,9 @@ mutant-proofs-bad-inputs: mutant-proofs-bad-chains
 	! cmp -s rtl/top/tse_trace_writer.sv $(MUTANT_BAD_OUT)/tse_trace_writer.sv
 	sed 's#"rtl/top/tse_trace_writer.sv"#"$(abspath $(MUTANT_BAD_OUT))/tse_trace_writer.sv"#' \
 	    $(DESIGN_tse_top) > $(MUTANT_BAD_OUT)/tse_top.json
-	! python3 tests/mutants/mutant_proofs.py --csv $(MUTANT_CSV) --design $(MUTANT_BAD_OUT)/tse_top.json \
-	    --scopes tests/cases/mutant_guarantee_bad.toml --out $(MUTANT_BAD_OUT)/proofs --only 1,13 --jobs 2 \
-	    --timeout $(MUTANT_TIMEOUT)
+	! python3 tests/mutants/mutant_proofs.py --csv tests/cases/mutant_guarantee_bad.csv \
+	    --design $(MUTANT_BAD_OUT)/tse_top.json --scopes tests/cases/mutant_guarantee_bad.toml \
+	    --out $(MUTANT_BAD_OUT)/proofs --jobs 2 --timeout $(MUTANT_TIMEOUT)
 	grep -E '^ +13  guarantee not proved' $(MUTANT_BAD_OUT)/proofs/report.txt
 	grep -E 'guarantee_segment_start_bounded +counterexample' $(MUTANT_BAD_OUT)/proofs/report.txt
 	grep -E 'guarantee segment_start_bounded keeps' $(MUTANT_BAD_OUT)/proofs/report.txt
