@@ -319,6 +319,20 @@ module tse_environment_bist_mode_static (
 
 endmodule
 
+// test_scan_enable is held low. Shift is a function of the scan flops that
+// replace the RTL's flops after the floorplan (Wapiti-TSE design
+// specification, section 12.1). The RTL has no scan path, so with the pin
+// high it loads functional data that the netlist never loads. This is
+// assumed, not proved.
+module tse_environment_scan_enable_held (
+  input  logic test_scan_enable,
+  (* keep *) output logic holds
+);
+
+  assign holds = !test_scan_enable;
+
+endmodule
+
 // The entries of one engine, as its pins show them. An end marker closes
 // the oldest pass whose sample at offset 255 has reached the engine and
 // whose marker is still owed, and it carries that pass's tag. A pass takes
@@ -430,6 +444,7 @@ bind tse_trace_writer  tse_lemma_boundary_written u_lemma_boundary_written (.*, 
 bind tse_bank_control  tse_lemma_pass_half_seen   u_lemma_pass_half_seen   (.*, .holds());
 bind tse_engine        tse_lemma_gated_idle       u_lemma_gated_idle       (.*, .holds());
 bind tse_top           tse_environment_bist_mode_static u_environment_bist_mode_static (.*, .holds());
+bind tse_top           tse_environment_scan_enable_held u_environment_scan_enable_held (.*, .holds());
 bind tse_top           tse_guarantee_segment_start u_guarantee_segment_start0 (
   .clk, .rst_n, .segment_start (segment_start[0]), .engine_clock_enable, .holds ());
 bind tse_top           tse_guarantee_segment_start u_guarantee_segment_start1 (
