@@ -39,6 +39,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
+# Every pin of the clock network is held to the limit that the design
+# specification, section 8.5, derives for both levels, at every corner.
+set clock_path_max_slew 0.22
+set_max_transition -clock_path $clock_path_max_slew [all_clocks]
+
 # ----------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------

@@ -65,6 +65,13 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 # included, is held to this bound instead.
 set_max_transition 1.0 [current_design]
 
+# Every pin of the clock network is held to this limit at every corner:
+# trunk, trees, gates, and the register and SRAM clock pins. It is
+# derived from the cells' Liberty in the design specification, section
+# 8.5, and the top's trunk is built to it at ss.
+set clock_path_max_slew 0.22
+set_max_transition -clock_path $clock_path_max_slew [all_clocks]
+
 # Every SRAM input other than the clocks is driven by a pin buffer and is
 # held to this tighter bound. The timer takes no slew limit on a pin, so
 # make sram-slew checks it on the routed design. The routed pins reach
