@@ -63,6 +63,118 @@ proc engine_insertion {} {
 }
 
 # ----------------------------------------------------------------------
+# Tree drivers
+# ----------------------------------------------------------------------
+
+# The tree builder meets its slew aim at the registers, but a buffer of
+# an upper level can drive several leaf buffers far apart, and reached
+# 0.32 ns at ss in release 1.5. Each tree buffer whose net is slower
+# than the aim at the placed parasitics is sized up a step. A net that
+# even a clkbuf_16 drives too slowly is split once: loads spread wider
+# than their distance from the driver are halved along their longer
+# side, and each half, or the loads together where they lie bunched far
+# away, get a clkbuf_16 halfway to their centroid. The aim leaves 0.05 ns
+# of the clock path limit for routing.
+set tree_sizes     {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set tree_slew_aim  0.17
+
+proc net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
+proc slow_tree_buffers {} {
+    global tree_sizes tree_slew_aim
+    set slow {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set step [lsearch -exact $tree_sizes [[$inst getMaster] getName]]
+        if {$step < 0 || [string match clock_* [$inst getName]]} {
+            continue
+        }
+        set output [get_pins [$inst getName]/X]
+        if {[llength [get_property $output clocks]] && [net_slew [get_nets -of_objects $output]] > $tree_slew_aim} {
+            lappend slow [list $inst $step]
+        }
+    }
+    return $slow
+}
+
+proc pin_place {pin} {
+    set box [[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] \
+        findITerm [get_property $pin lib_pin_name]] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc mean_place {places} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach place $places {
+        set sum_x [expr {$sum_x + [lindex $place 0]}]
+        set sum_y [expr {$sum_y + [lindex $place 1]}]
+    }
+    list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
+}
+
+proc split_tree_net {inst} {
+    set name   [$inst getName]
+    set loads  [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
+    set places [lmap pin $loads {pin_place $pin}]
+    set center [mean_place $places]
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    lassign [lmap value [$inst getLocation] {expr {$value / double($::dbu)}}] x y
+    set distance [expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)}]
+    if {[llength $loads] > 1 && $width + $height > $distance} {
+        set axis [expr {$width >= $height ? 0 : 1}]
+        set order [lsort -real -index 1 [lmap pin $loads place $places {list $pin [lindex $place $axis] $place}]]
+        set half [expr {[llength $order] / 2}]
+        set parts [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]]
+    } else {
+        set parts [list [lmap pin $loads place $places {list $pin 0 $place}]]
+    }
+    set index 0
+    foreach part $parts {
+        set place [mean_place [lmap entry $part {lindex $entry 2}]]
+        set place [list [expr {([lindex $place 0] + $x) / 2}] [expr {([lindex $place 1] + $y) / 2}]]
+        insert_buffer -buffer_cell [lindex $::tree_sizes end] -load_pins [lmap entry $part {lindex $entry 0}] \
+            -location $place -buffer_name ${name}_split[incr index] -net_name ${name}_split${index}_net
+    }
+}
+
+set split {}
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach entry [slow_tree_buffers] {
+        lassign $entry inst step
+        if {$step < [llength $tree_sizes] - 1} {
+            replace_cell [get_cells [$inst getName]] [lindex $tree_sizes [expr {$step + 1}]]
+            incr changed
+        } elseif {![string match *_split* [$inst getName]] && [$inst getName] ni $split} {
+            lappend split [$inst getName]
+            split_tree_net $inst
+            incr changed
+        }
+    }
+    detailed_placement
+    puts "clock_balance: round $round, $changed tree buffers sized up or split"
+    if {$changed == 0} {
+        break
+    }
+}
+estimate_parasitics -placement
+foreach entry [slow_tree_buffers] {
+    set name [[lindex $entry 0] getName]
+    puts [format "clock_balance: %-36s %.3f ns over the tree aim" $name [net_slew [get_nets -of_objects [get_pins $name/X]]]]
+}
+puts "clock_balance: [llength $split] tree nets split"
+
+# ----------------------------------------------------------------------
 # Delay cells
 # ----------------------------------------------------------------------
 
