@@ -29,6 +29,43 @@ foreach {layer adjustment} $route_adjustment {
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Every input port drives one buffer, as sign-off asks. Timing repair
+# after the clock tree can take the port buffer out and hang a register
+# on the port, as it did with rst_n, so the ports are buffered again.
+proc buffer_bare_ports {} {
+    set block [ord::get_db_block]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        if {[llength $loads] == 1} {
+            set cell [get_lib_cells -quiet */[[[[lindex $loads 0] getInst] getMaster] getName]]
+            if {$cell ne "" && [get_property [lindex $cell 0] is_buffer]} {
+                continue
+            }
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_6 \
+            -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+            -location [list $x $y] -buffer_name port_buffer -net_name port_buffer
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr count
+    }
+    puts "eco: $count input ports buffered again"
+}
+
 for {set round 1} {$round <= 3} {incr round} {
     extract_corners [list $slow_corner $fast_corner] $build_dir/reports/eco
     set setup_slack  [worst_slack -max]
@@ -40,6 +77,9 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     global_route -start_incremental
+    if {$round == 1} {
+        buffer_bare_ports
+    }
     repair_design -slew_margin 10 -cap_margin 10 {*}$::repair_design_options
     repair_timing -setup -setup_margin 0.0
     repair_timing -hold -hold_margin 0.02
@@ -214,22 +254,26 @@ proc remove_missed_diodes {} {
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 40
 detailed_route -output_drc $build_dir/reports/eco.drc.rpt \
     -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+# Sign-off's extraction read two long resistive nets 11% and 13% slower
+# than this stage's (1.11 ns for 1.0 ns, and 1.001 ns for 0.885 ns). The
+# passes therefore look for nets within 15% of the constraints' 1.0 ns,
+# give those across the engine row their gap repeaters and repair the
+# rest with the same margin.
 for {set pass 1} {$pass <= 3} {incr pass} {
     extract_corners [list $slow_corner $fast_corner] $build_dir/reports/eco
+    set_max_transition 0.85 [current_design]
     set limit_misses [eco_misses]
-    puts [format "eco: pass %d, setup %.3f ns, hold %.3f ns, %d slew, load or fanout misses" \
+    set_max_transition 1.0 [current_design]
+    puts [format "eco: pass %d, setup %.3f ns, hold %.3f ns, %d slew, load or fanout misses with a 15%% margin" \
         $pass [worst_slack -max] [worst_slack -min] $limit_misses]
     if {$limit_misses == 0 || $pass == 3} {
         break
     }
     gap_repeaters
 
-    # Sign-off's extraction reads long nets a few percent slower than the
-    # router's, so the nets that the pass touched are repaired with the
-    # margin of the rounds above.
     global_route -start_incremental
     remove_missed_diodes
-    repair_design -slew_margin 10 -cap_margin 10 {*}$::repair_design_options
+    repair_design -slew_margin 15 -cap_margin 10 {*}$::repair_design_options
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build_dir/reports/eco.drc.rpt \
