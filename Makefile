@@ -747,15 +747,18 @@ DERIVATION_ENGINE_LIB ?= $(BUILD)/tse_engine/views/tse_engine_ss_100C_1v60.lib
 
 .PHONY: clock-derivation clock-tree-paths
 
-# One path through each tree below the taps and gates of the routed top,
-# which the derivation's tree table holds
+# The trunk's cells, places and nets and one path through each tree of
+# the clock stage's database, written to tests/clock_tree/structure.tcl
+# for the derivation and committed with the run named by RUN
 clock-tree-paths: $(call stage_file,tse_top,cts).stamp
-	@$(call pnr_run,tse_top,tree_paths,tests/clock_tree/tree_paths.tcl,TREE_DB=$(call stage_file,tse_top,cts).odb)
-	@grep -v -E '^(\[|generated-by|read )' $(BUILD)/tse_top/logs/tree_paths.log
+	@$(call pnr_run,tse_top,tree_paths,tests/clock_tree/tree_paths.tcl,TREE_DB=$(call stage_file,tse_top,cts).odb \
+	    STRUCTURE_OUT=tests/clock_tree/structure.tcl RUN=$(RUN))
+	@grep '^tree_paths:' $(BUILD)/tse_top/logs/tree_paths.log
 
 clock-derivation:
 	@mkdir -p $(DERIVATION_BUILD)
 	@DERIVATION_ENGINE_LIB=$(DERIVATION_ENGINE_LIB) DERIVATION_SRAM_VIEWS=$(SRAM_VIEWS) \
+	    DERIVATION_NETLIST=$(DERIVATION_BUILD)/derivation.v \
 	    sta -no_init -no_splash -threads $(THREADS) -exit tests/clock_tree/derivation.tcl \
 	    > $(DERIVATION_BUILD)/derivation.log 2>&1 || { tail -n 5 $(DERIVATION_BUILD)/derivation.log; false; }
 	@sed -n '/^Trunk at/,$$p' $(DERIVATION_BUILD)/derivation.log
