@@ -745,7 +745,7 @@ clock-tree-bad-input: $(SRAM_VIEWS)/views.stamp $(FLAT_INPUTS)
 DERIVATION_BUILD      := $(BUILD)/clock_derivation
 DERIVATION_ENGINE_LIB ?= $(BUILD)/tse_engine/views/tse_engine_ss_100C_1v60.lib
 
-.PHONY: clock-derivation clock-tree-paths
+.PHONY: clock-derivation clock-tree-paths clock-slew-basis
 
 # The trunk's cells, places and nets and one path through each tree of
 # the clock stage's database, written to tests/clock_tree/structure.tcl
@@ -754,6 +754,11 @@ clock-tree-paths: $(call stage_file,tse_top,cts).stamp
 	@$(call pnr_run,tse_top,tree_paths,tests/clock_tree/tree_paths.tcl,TREE_DB=$(call stage_file,tse_top,cts).odb \
 	    STRUCTURE_OUT=tests/clock_tree/structure.tcl RUN=$(RUN))
 	@grep '^tree_paths:' $(BUILD)/tse_top/logs/tree_paths.log
+
+# The clock cells' Liberty figures from which the design specification,
+# section 8.5, derives the clock path limit and the trunk's drive limits
+clock-slew-basis:
+	@python3 tests/clock_tree/slew_basis.py
 
 clock-derivation:
 	@mkdir -p $(DERIVATION_BUILD)
