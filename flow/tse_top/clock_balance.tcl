@@ -268,23 +268,25 @@ dict for {gate pins} $gate_sinks {
 # They therefore aim 0.10 ns early.
 set route_allowance 0.10
 
+# The repeaters reach the four engine pins after different numbers of
+# stages, so the engines are first brought to the latest of them.
 estimate_parasitics -placement
-set engine_arrival [late_mean $engine_pins]
+set engine_arrival [tcl::mathfunc::max {*}[lmap pin $engine_pins {late_mean [list $pin]}]]
 set insertion      [engine_insertion]
 set target         [expr {$engine_arrival + $late_derate * $insertion - $route_allowance}]
 set latest         [tcl::mathfunc::max {*}[lmap branch $branches {late_mean [lindex $branch 2]}]]
-puts [format "clock_balance: engine pins %.3f ns, engine insertion %.3f ns, top target %.3f ns, latest top branch %.3f ns" \
+puts [format "clock_balance: latest engine pin %.3f ns, engine insertion %.3f ns, top target %.3f ns, latest top branch %.3f ns" \
     $engine_arrival $insertion $target $latest]
 
 # Where a top branch cannot be made early enough, the engines wait for it.
 if {$latest > $target + $tolerance} {
     set target $latest
-    foreach pin $engine_pins {
-        lassign [delay_branch [get_full_name $pin] [list [get_full_name $pin]] \
-            [expr {$target + $route_allowance - $late_derate * $insertion}] \
-            [get_full_name [get_cells -of_objects $pin]]] arrival count
-        puts [format "clock_balance: %-28s %2d delay cells, %.3f ns" [get_full_name $pin] $count $arrival]
-    }
+}
+set engine_target [expr {$target + $route_allowance - $late_derate * $insertion}]
+foreach pin $engine_pins {
+    lassign [delay_branch [get_full_name $pin] [list [get_full_name $pin]] $engine_target \
+        [get_full_name [get_cells -of_objects $pin]]] arrival count
+    puts [format "clock_balance: %-28s %2d delay cells, %.3f ns" [get_full_name $pin] $count $arrival]
 }
 
 # ----------------------------------------------------------------------
