@@ -194,6 +194,15 @@ proc gap_repeaters {} {
         }
         set x      [expr {double([lindex $xs 0]) / $dbu}]
         set load   [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {[$load isDoNotTouch]} {
+            continue
+        }
+        # Two repeaters cost about 1 ns, so a net that keeps the limit itself
+        # is left alone where its path has less slack than that and more.
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= $::slew_limit && [get_property $pin slack_max] < $::gap_repeater_slack} {
+            continue
+        }
         set load_y [lindex [$load getLocation] 1]
         set ends   [list [expr {double($row_bottom - $reach) / $dbu}] [expr {double($row_top + $reach) / $dbu}]]
         if {$load_y < $row_bottom} {
@@ -227,7 +236,8 @@ proc remove_missed_diodes {} {
     set removed 0
     set channel [open $build_dir/reports/eco.limits.rpt]
     foreach line [split [read $channel] "\n"] {
-        if {![regexp {^(\S+)/DIODE\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        if {![regexp {^(\S+)/DIODE\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> name slew] ||
+            $slew <= $::slew_limit} {
             continue
         }
         set inst [[ord::get_db_block] findInst $name]
@@ -256,14 +266,16 @@ detailed_route -output_drc $build_dir/reports/eco.drc.rpt \
     -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
 # Sign-off's extraction read two long resistive nets 11% and 13% slower
 # than this stage's (1.11 ns for 1.0 ns, and 1.001 ns for 0.885 ns). The
-# passes therefore look for nets within 15% of the constraints' 1.0 ns,
-# give those across the engine row their gap repeaters and repair the
-# rest with the same margin.
+# passes therefore look for nets within 15% of the constraints' 1.0 ns and
+# give those across the engine row their gap repeaters, where their paths
+# can take the delay.
+set slew_limit         1.0
+set gap_repeater_slack 1.5
 for {set pass 1} {$pass <= 3} {incr pass} {
     extract_corners [list $slow_corner $fast_corner] $build_dir/reports/eco
-    set_max_transition 0.85 [current_design]
+    set_max_transition [expr {0.85 * $slew_limit}] [current_design]
     set limit_misses [eco_misses]
-    set_max_transition 1.0 [current_design]
+    set_max_transition $slew_limit [current_design]
     puts [format "eco: pass %d, setup %.3f ns, hold %.3f ns, %d slew, load or fanout misses with a 15%% margin" \
         $pass [worst_slack -max] [worst_slack -min] $limit_misses]
     if {$limit_misses == 0 || $pass == 3} {
@@ -273,7 +285,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 
     global_route -start_incremental
     remove_missed_diodes
-    repair_design -slew_margin 15 -cap_margin 10 {*}$::repair_design_options
+    repair_design -slew_margin 10 -cap_margin 10 {*}$::repair_design_options
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build_dir/reports/eco.drc.rpt \
