@@ -559,12 +559,16 @@ foreach inst [concat $trunk $split_gates] {
 }
 set_dont_touch [get_nets $trunk_nets]
 
-# The trunk nets are routed at twice the width and spacing. Routed at the
-# default rule, two of them came out 30% over their estimated load, a
-# third of it coupling, and the crossings carry 1.2 kohm.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The trunk nets are routed at twice the spacing, since at the default
+# rule two of them came out 30% over their estimated load, a third of it
+# coupling. The crossings, which carried 1.2 kohm, are routed at twice the
+# width too. Double width elsewhere added more capacitance than it took
+# off in coupling.
+create_ndr -name clock_trunk -spacing *2
+create_ndr -name clock_crossing -width *2 -spacing *2
+set crossing_names [lmap net $crossing_nets {$net getName}]
 foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net $net
+    assign_ndr -ndr [expr {$net in $crossing_names ? "clock_crossing" : "clock_trunk"}] -net $net
 }
 
 # Legalization moves the repeaters a little, so each net's load is
