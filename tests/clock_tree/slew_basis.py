@@ -111,7 +111,7 @@ def main():
                                                           "sky130A/libs.ref/sky130_fd_sc_hd/lib"))
     parser.add_argument("--register-limit", type=float, default=0.150,
                         help="sign-off's clock pin slew at the typical corner, ns")
-    parser.add_argument("--aim", type=float, default=0.19, help="trunk slew aim at ss, ns")
+    parser.add_argument("--aim", type=float, default=0.18, help="trunk slew aim at ss, ns")
     arguments = parser.parse_args()
 
     libraries = {}
