@@ -582,60 +582,95 @@ case analysis.
 --------------
 
 The top's tree of ``clk`` is a trunk that the clock script builds from the
-floorplan, and the tree builder is used only below the trunk's taps. A root
-buffer at the ``clk`` pin drives two branches, which both run to the middle of
-the engine row in the dispatcher channel. The engine branch ends at the four
-engine clock pins. The top branch is delayed by the engine's own insertion
-and feeds the top registers and the bank clock gates. Every trunk cell is a
-``sky130_fd_sc_hd__clkbuf_16`` at a place that the script takes from the
-floorplan. It is legalized once and then fixed, and repair leaves it alone,
-with its net above the taps. The trunk cells are listed below.
+floorplan, and the tree builder is used only below the trunk's taps and
+gates. A root buffer at the ``clk`` pin feeds, through a repeater in the bay,
+two buffers in the middle of the dispatcher channel. ``clock_center`` heads
+the engine branch, which ends at the four engine clock pins. ``clock_top``
+heads the top branch, which feeds the south side of the engine row through
+``clock_south``, the register gates on that side directly, and the north side
+through a crossing of the engine row in the gap nearest its middle.
 
-========================== ================================================ ==========================================
-Cell                       Place                                            Drives
-========================== ================================================ ==========================================
-``clock_root``             12 um inside the ``clk`` pin                     ``clock_top``, ``clock_center``
-``clock_center``           middle of the four engine clock pins, two rows   ``clock_engine_west``, ``clock_engine_east``
-                           below the engine row
-``clock_engine_west``,     middle of the clock pins of engines 0 and 1, or  two engine clock pins
-``clock_engine_east``      of engines 2 and 3, at the same height
-``clock_top``              middle of the engine row, middle of the          ``clock_south``, ``clock_north``
-                           dispatcher channel
-``clock_south``            beside ``clock_top``                             the two south nodes and the dispatcher's
-                                                                            receive buffer gate
-``clock_north``            crossbar channel, over the gap between engines   the two north nodes
-                           1 and 2
-``clock_south_west`` and   each channel, over or under the middle of an     the taps and bank gates nearest to it
-three more nodes           engine pair
-``clock_tap_``\ *group*    centroid of the group's registers                the tree of the group
-========================== ================================================ ==========================================
+Every trunk net is held to the load that its driver carries within the
+trunk's slew aim of 0.18 ns at ss_100C_1v60 (section 8.5). The clock script
+puts repeaters in from the far end of each net toward its driver, each as near
+the driver as its own net allows, so a long way becomes a chain of full spans
+and the loads on one way share its repeaters. The way between two places runs
+along the middle of the channel, clear of the macros' pin buffers, and leaves
+it straight across to each end, so that it never crosses a macro or an engine.
+The trunk cells are legalized once and then fixed, and repair leaves them
+and their nets alone. The trunk nets are routed at twice the spacing of their
+layers, and the crossings at twice the width too. The kinds of trunk cell are
+listed below.
+
+=============================== =========================================== ==========================================
+Cell                            Place                                       Drives
+=============================== =========================================== ==========================================
+``clock_root``                  12 um inside the ``clk`` pin                ``clock_top`` and ``clock_center``,
+                                                                            through a repeater
+``clock_top``                   middle of the four engine clock pins,       ``clock_south``, ``clock_cross`` and the
+                                middle of the dispatcher channel            register gates south of the engine row
+``clock_center``                beside ``clock_top``, three rows below the  the four engine clock pins
+                                engine row
+``clock_south``                 beside ``clock_top``                        the taps and bank gates south of the
+                                                                            engine row
+``clock_cross``                 two rows below the engine row, under the    the wire across the engine row
+                                gap nearest its middle
+``clock_north``                 one row above the engine row, over the      the taps and bank gates north of the
+                                same gap                                    engine row
+*driver*\ ``_``\ *n*            on the way from its driver to its loads,    the loads beyond it on that way
+                                a span from the far end
+``clock_tap_``\ *group*         centroid of the group's registers           the tree of the group
+``clock_host_root``             12 um inside the ``host_clk`` pin           the tree of ``host_clk``
+=============================== =========================================== ==========================================
+
+Every trunk cell is a ``sky130_fd_sc_hd__clkbuf_16`` but the two of a
+crossing. No cell may stand in the gaps between the engines (section 10.1), so
+a crossing is a single net of about 720 um. A ``clkinv_16``, the strongest
+clock driver of the library, drives it into the 6.8 fF input of a
+``bufinv_16``, and the two inversions keep the clock's polarity.
 
 The top registers are grouped by where placement put them, as listed below
 with their counts in the release netlist. A group of fewer than 40 registers
-joins the nearest group of its channel. The east end of the crossbar channel
-holds 34 and joins ``crossbar_2``, while the east end of the dispatcher
-channel holds 120 and has a tap of its own.
+joins the nearest group of its channel, as the east ends of both channels do.
 
 ================================= ===========================================
 Group                             Clock pins
 ================================= ===========================================
-``bay``                           418
-``dispatcher_0`` to ``_3``        231, 391, 361 and 120
-``crossbar_0`` to ``_2``          142, 117 and 155
-``west_column``                   146
-receive buffer gate               1,136 behind ``u_dispatcher.u_clock_gate``
+``bay``                           480
+``dispatcher_0`` to ``_2``        201, 429 and 368
+``crossbar_0`` to ``_2``          110, 110 and 149
+``west_column``                   149
+receive buffer gate               1,135 behind ``u_dispatcher.u_clock_gate``
+BIST controller                   79 south and 6 north of the engine row,
+                                  behind ``u_bist.u_clock_gate``
 ================================= ===========================================
 
 Each bank clock gate stands 12 um outside the face of its SRAM that carries
-``clk1``, level with the pin, and hangs on the node nearest to it. It thus
-shares the trunk with the output registers of its bank down to that node. The
-receive buffer gate stands at the centroid of its registers and hangs on
-``clock_south``, one level above the taps, to leave room for a tree deeper
-than a tap's. In the release build its tree has five levels, one more than the
-bay's, and the balance step delays it by two cells. The tree builder works on
-the tap nets, on the nets behind the eight gates and on ``host_clk``, whose
-tree is built as before, with up to 30 registers in a leaf cluster and a slew
-aim of 0.13 ns.
+``clk1``, level with the pin, and is a load of its side's distribution like a
+tap. The receive buffer gate stands at the centroid of its registers. Its
+tree is deeper than a tap's, so it hangs on ``clock_top`` itself, one level
+above the taps, with repeaters of its own.
+
+The BIST controller's registers lie on both sides of the engine row, beside
+the SRAM ports that they drive and the read data that they compare. A tree
+across the row would need a repeater in a gap, so the controller's gate
+stands at the centroid of the larger side, the south one, and drives a tap
+there and, through a crossing of its own (``clock_bist_crossing`` and
+``clock_bist_receiver``), a tap on the north side. The gate hangs on ``clock_top`` as the receive buffer gate does,
+and each of its taps is a branch of the balance step. The tree builder works
+on the tap nets, on the nets behind the bank gates and the receive buffer gate
+and behind ``clock_host_root``, with up to 30 registers in a leaf cluster and
+a slew aim of 0.13 ns.
+
+The tree builder meets its aim at the registers, but an upper level of its
+tree can drive several leaf buffers far apart, which reached 0.32 ns at ss in
+release 1.5. Before the delay cells, the balance step therefore sizes up
+every tree buffer whose net is slower than 0.17 ns at ss on the placed
+parasitics, and splits once each net that a ``clkbuf_16`` cannot bring under
+that. Loads spread wider than their distance from the driver are halved along
+their longer side, and each half, or the loads together where they lie
+bunched far away, get a ``clkbuf_16`` halfway to their centroid. In the
+release build 35 nets were split.
 
 After the tree is built, a balance step times every branch at ss_100C_1v60
 with the placed parasitics. The engine's insertion is read from its slow
@@ -644,182 +679,188 @@ pin at the slew of the engine pins. The top branches aim at the engine pins'
 arrival plus that insertion, less 0.10 ns, which routing adds to the long
 channel wires of the top branches and not to the engine branch. Delay cells
 are put in front of ``clock_top`` for the delay that every top branch needs,
-then in front of each tap and the receive buffer gate, until the branch lies
-within 0.04 ns of its aim or a further cell would leave it further off. The
-cells are taken longest first from ``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``,
+then in front of each tap and gate, until the branch lies within 0.04 ns of
+its aim or a further cell would leave it further off. The cells are taken
+longest first from ``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``,
 ``clkdlybuf4s15_2``, ``clkbuf_2`` and ``clkbuf_1``, so the step is about
-0.2 ns. Each bank gate is delayed in the same way until the ``clk1`` pin of its
-SRAM lands on the mean of its 32 output registers, for the half-cycle reads.
-Where a top branch arrives too late to meet its aim, the engine pins get the
-delay cells instead. The number of cells between the ``clk`` port and a clock
-pin in the release build is listed below, with the delay cells that the
-balance step added apart.
+0.2 ns. Each bank gate is delayed in the same way until the ``clk1`` pin of
+its SRAM lands on the mean of its 32 output registers, for the half-cycle
+reads. Where a top branch arrives too late to meet its aim, the engine pins
+get the delay cells instead. The number of cells between the ``clk`` port and
+a clock pin in the release build is listed below, with the delay cells that
+the balance step added apart.
 
-================================= ======= ============ ======================================
-Clock pins                        Cells   Delay cells  Made of
-================================= ======= ============ ======================================
-engine clock ports                3       1 or 2       root, centre, engine node
-top registers                     7 to 10 0 to 3       root, top, channel buffer, node, tap,
-                                                       tree of two to five levels
-receive buffer registers          9       2            root, top, ``clock_south``, gate, tree
-                                                       of five levels
-segment and index bank clock      9       1 or 2       root, top, channel buffer, node, gate,
-pins                                                   tree of four levels
-checkpoint table clock pins       7       2            root, top, channel buffer, node, gate,
-                                                       tree of two levels
-================================= ======= ============ ======================================
+================================= ======== ============ ======================================
+Clock pins                        Cells    Delay cells  Made of
+================================= ======== ============ ======================================
+engine clock ports                5 to 7   0 to 2       root, repeater, centre, two to four
+                                                        repeaters
+top registers                     10 to 13 0 to 3       root, repeater, top, south or
+                                                        crossing, up to four repeaters, tap,
+                                                        tree of three to five levels
+receive buffer registers          12       1            root, repeater, top, two repeaters,
+                                                        gate, tree of six levels
+segment and index bank clock      12 to 14 0 or 1       root, repeater, top, south or
+pins                                                    crossing, repeaters, gate, tree of
+                                                        five levels
+checkpoint table clock pins       14       0            as the banks
+================================= ======== ============ ======================================
 
-The tree of release 1.2 had 16 to 17 cells ahead of the top registers, and its
-insertion moved by more than 1 ns between near-identical netlists. Built in
-the same way at 10 ns it had 17 to 19, and in a rebuild after a small change
-of the RTL 11 or 12.
+The trunk of releases 1.4 and 1.5 had one ``clkbuf_16`` for each node and
+spans of up to 1,560 um, and reached 0.695 ns at ss at the far end of
+``clock_north_west``. The repeaters add stages, but each stage drives a
+third of the load, so the engine pins are reached after 1.43 to 2.09 ns
+at ss where they were reached after 1.674 ns, and the north side's
+distribution starts after the crossing at 1.73 ns where
+``clock_north_west`` put out its clock at 2.407 ns.
 
 The insertion delay at ss_100C_1v60 is derived from the structure by a static
 timing run on a netlist of the trunk that carries one path through each tree.
-``make clock-derivation`` runs it from ``tests/clock_tree/derivation.tcl`` and
-its netlist, and prints the two tables below. The wire of each trunk net is
-the half perimeter of its driver and loads at the places that the clock script
-gives on the placement of the release netlist, at the clock layer's 0.215 fF
-per um, lumped on the driver, with no derate. The trees below the taps and
-gates are not fixed by the clock script, so each is taken with the levels,
-mean fanout, mean wire and most frequent cell per level that the tree builder
-gave on the same placement, as ``make clock-tree-paths`` lists them
-from the database after the clock tree. The engine's insertion is the mean of
-the min and max clock tree paths of its slow Liberty view at the slew of its
-``clk`` pin. The trunk is
-listed below stage by stage, with the arrival at each cell's output.
+``make clock-tree-paths`` writes the structure from the database after the
+clock tree into ``tests/clock_tree/structure.tcl``: every trunk cell with its
+place, every trunk net with its loads, and for every tree the levels, mean
+fanout, mean wire, most frequent cell and clock pins of each level. ``make
+clock-derivation`` builds the netlist from it and prints the tables below. The
+wire of each trunk net is the half perimeter of its driver and loads, at the
+clock layer's 0.215 fF per um, lumped on the driver, with no derate. A branch
+arrives at the mean of its clock pins, each at the level on which it hangs.
+The engine's insertion is the mean of the min and max clock tree paths of its
+slow Liberty view at the slew of its ``clk`` pin. The trunk is listed below
+net by net, with the slew at its loads and their arrival.
 
 .. The tables up to the next comment are generated by tests/clock_tree/derivation.tcl.
 
-====================== ======= ========== ========== ========== ============
-Stage                  Fanout  Wire (um)  Load (pF)  Delay (ns) Arrival (ns)
-====================== ======= ========== ========== ========== ============
-``clk`` port           1       14         0.011      0.072      0.072
-``clock_root``         2       748        0.177      0.416      0.487
-``clock_center``       2       1332       0.302      0.626      1.114
-``clock_engine_west``  2       677        0.167      0.561      1.674
-``clock_top``          2       809        0.190      0.510      0.998
-``clock_south``        3       1528       0.348      0.682      1.679
-``clock_north``        2       1349       0.306      0.638      1.635
-``clock_south_west``   4       977        0.238      0.663      2.342
-``clock_south_east``   4       1004       0.240      0.665      2.344
-``clock_north_west``   5       1560       0.368      0.771      2.407
-``clock_north_east``   3       921        0.214      0.613      2.248
-engine's own tree      -       -          -          2.441      4.115
-====================== ======= ========== ========== ========== ============
+============================ ========== ======= ========== ========== ========== ============
+Net                          Driver     Fanout  Wire (um)  Load (pF)  Slew (ns)  Loads (ns)
+============================ ========== ======= ========== ========== ========== ============
+``clk`` port                 port       1       17         0.011      0.109      0.075
+``clock_root``               clkbuf_16  1       345        0.082      0.156      0.390
+``clock_root_1``             clkbuf_16  2       387        0.099      0.180      0.744
+``clock_center``             clkbuf_16  2       268        0.073      0.144      1.081
+``clock_top``                clkbuf_16  3       88         0.076      0.147      1.084
+``clock_cross``              clkinv_16  1       723        0.162      0.185      1.305
+``clock_south``              clkbuf_16  2       184        0.055      0.118      1.386
+``clock_center_5``           clkbuf_16  1       246        0.061      0.126      1.389
+``clock_top_2``              clkbuf_16  2       221        0.060      0.125      1.391
+``clock_center_4``           clkbuf_16  2       360        0.097      0.176      1.428
+``clock_south_7``            clkbuf_16  1       250        0.062      0.127      1.683
+``clock_south_6``            clkbuf_16  2       371        0.096      0.175      1.720
+``clock_center_3``           clkbuf_16  2       360        0.097      0.177      1.727
+``gate_bist``                sdlclkp_4  1       16         0.011      0.100      1.728
+``clock_north``              bufinv_16  2       182        0.055      0.116      1.728
+``clock_top_1``              clkbuf_16  1       452        0.101      0.183      1.734
+``clock_center_2``           clkbuf_16  1       405        0.098      0.179      1.791
+``clock_south_5``            clkbuf_16  3       364        0.098      0.178      2.024
+``clock_bist_gate_1``        clkbuf_16  2       111        0.073      0.143      2.028
+``clock_north_9``            clkbuf_16  3       341        0.093      0.172      2.058
+``clock_north_8``            clkbuf_16  2       376        0.097      0.176      2.061
+``clock_south_4``            clkbuf_16  2       399        0.102      0.183      2.086
+``clock_center_1``           clkbuf_16  1       409        0.099      0.180      2.091
+``clock_bist_crossing``      clkinv_16  1       728        0.164      0.186      2.248
+``clock_south_3``            clkbuf_16  1       340        0.081      0.154      2.369
+``clock_north_7``            clkbuf_16  2       387        0.099      0.179      2.419
+``clock_north_5``            clkbuf_16  2       387        0.095      0.174      2.421
+``clock_north_6``            clkbuf_16  1       433        0.101      0.182      2.422
+``clock_south_2``            clkbuf_16  2       341        0.085      0.160      2.438
+``clock_bist_receiver``      bufinv_16  1       340        0.081      0.152      2.699
+``clock_south_1``            clkbuf_16  1       475        0.106      0.190      2.730
+``clock_north_4``            clkbuf_16  1       377        0.089      0.165      2.774
+``clock_north_3``            clkbuf_16  2       400        0.098      0.178      2.787
+``clock_north_2``            clkbuf_16  1       479        0.107      0.191      2.793
+``clock_north_1``            clkbuf_16  1       428        0.100      0.181      3.133
+============================ ========== ======= ========== ========== ========== ============
 
-Each branch of the top is listed below from its trunk node to its registers,
-or to the ``clk1`` pin for a bank, before any delay cell is added. Cells are
-counted from the ``clk`` port.
+The engine branch is listed below, each engine from its clock pin to the mean
+of its registers.
 
-================= ====================== ========== ====== ============
-Branch            Node                   Node (ns)  Cells  Arrival (ns)
-================= ====================== ========== ====== ============
-bay               ``clock_south_west``   2.342      9      4.281
-dispatcher_0      ``clock_south_west``   2.342      8      3.716
-dispatcher_1      ``clock_south_west``   2.342      8      3.631
-dispatcher_2      ``clock_south_east``   2.344      8      3.734
-dispatcher_3      ``clock_south_east``   2.344      7      3.296
-crossbar_0        ``clock_north_west``   2.407      8      3.813
-crossbar_1        ``clock_north_west``   2.407      10     4.576
-crossbar_2        ``clock_north_east``   2.248      8      3.729
-west_column       ``clock_north_west``   2.407      7      3.510
-receive           ``clock_south``        1.679      9      3.869
-segment_bank0     ``clock_north_west``   2.407      9      4.208
-segment_bank1     ``clock_north_west``   2.407      9      4.229
-segment_bank2     ``clock_north_east``   2.248      9      3.968
-segment_bank3     ``clock_south_west``   2.342      9      4.069
-index_bank0       ``clock_south_east``   2.344      9      4.087
-index_bank1       ``clock_south_east``   2.344      9      4.081
-checkpoint_table  ``clock_north_east``   2.248      7      3.640
-================= ====================== ========== ====== ============
+========== ====== ========== ========== =========== ==============
+Engine     Cells  Pin (ns)   Slew (ns)  Inside (ns) Registers (ns)
+========== ====== ========== ========== =========== ==============
+u_engine0  7      2.091      0.180      2.708       4.800
+u_engine1  6      1.727      0.177      2.707       4.434
+u_engine2  5      1.428      0.176      2.706       4.134
+u_engine3  6      1.791      0.179      2.708       4.499
+========== ====== ========== ========== =========== ==============
+
+Each top branch is listed below from the trunk cell that feeds it to the mean
+of its clock pins, before any delay cell is added. Cells are counted from the
+``clk`` port to the last level.
+
+================= ============================ ========== ====== ====== ========== ==========
+Branch            Feed                         Feed (ns)  Cells  Pins   Mean (ns)  Last (ns)
+================= ============================ ========== ====== ====== ========== ==========
+bay               ``clock_south_6``            1.720      11     480    3.338      3.338
+bist_north        ``clock_bist_receiver``      2.699      10     6      3.169      3.169
+bist_south        ``clock_bist_gate_1``        2.028      10     79     3.160      3.160
+crossbar_0        ``clock_north_3``            2.787      12     110    4.004      4.004
+crossbar_1        ``clock_north_7``            2.419      12     110    3.772      3.772
+crossbar_2        ``clock_north_8``            2.061      12     149    3.699      3.699
+dispatcher_0      ``clock_south_2``            2.438      11     201    3.580      3.580
+dispatcher_1      ``clock_south_4``            2.086      12     429    3.678      3.798
+dispatcher_2      ``clock_south_5``            2.024      11     368    3.456      3.456
+west_column       ``clock_north_1``            3.133      13     149    4.218      4.218
+checkpoint_table  ``clock_north_2``            2.793      14     2      4.644      4.644
+receive           ``clock_top_1``              1.734      12     1135   3.914      4.029
+index_bank0       ``clock_south_5``            2.024      12     2      3.925      3.925
+index_bank1       ``clock_south_1``            2.730      14     2      4.626      4.626
+segment_bank0     ``clock_north_3``            2.787      14     2      4.683      4.683
+segment_bank1     ``clock_north_9``            2.058      12     2      3.951      3.951
+segment_bank2     ``clock_north_5``            2.421      13     2      4.315      4.315
+segment_bank3     ``clock_south_2``            2.438      13     2      4.327      4.327
+================= ============================ ========== ====== ====== ========== ==========
 
 .. End of the tables of tests/clock_tree/derivation.tcl.
 
-The balance step reaches the later of two aims. The engine branch clocks the
-engine registers at 4.115 ns (1.674 ns at the engine pins and 2.441 ns inside).
-The latest top branch, ``crossbar_1`` at 4.576 ns, needs the routing allowance
-of 0.10 ns on top, which gives 4.676 ns. The top branch therefore binds by
-0.56 ns, and the engine pins get the delay cells.
-
-Two things make ``crossbar_1`` late. Its node, ``clock_north_west``, is reached
-through ``clock_top`` and ``clock_north``, which crosses the engine row in the
-gap between engines 1 and 2 (800 um), and it drives the widest net of the
-trunk, so the north taps start 2.41 ns after the port, 0.73 ns after the
-engine pins. Its tree then has five levels where ``crossbar_0`` has three,
-because 20 sample registers of ``u_crossbar`` and one register of ``u_bist``
-stand in the strip above the north SRAM row, about 480 um above the crossbar
-channel, and the tree builder reaches them through a branch of their own. The
-tree costs 2.17 ns from the tap's input, against 1.41 ns for ``crossbar_0``.
-The bay is the next latest branch (4.281 ns). Its tree has four levels, since
-it takes in about 30 registers of ``u_dispatcher`` in the strip below
-``u_index_bank0``, 270 to 540 um east of the bay, and two registers in the gap
-between the index banks, about 800 um east. These two trees have the longest
-first nets below a tap (807 and 715 um), and at the slew aim of 0.13 ns the
-tree builder puts a ``clkbuf_4`` with a single load on every branch of their
-first split, which adds a level to each.
-
-The engines, the SRAM clock pins and the top registers are therefore all
-derived at 4.68 ns.
+The engine branch sets the aim. Its repeaters reach the four engine pins
+after five to seven cells, 1.43 to 2.09 ns after the port, and the balance
+step delays the earlier three to the latest, so every engine's registers
+are derived at 4.800 ns. The latest top branch, ``west_column`` at 4.218 ns,
+lies 0.48 ns earlier even with the routing allowance, so every top branch
+is delayed to the engines and the top registers and the SRAM clock pins
+are derived at 4.800 ns too. The engine's own insertion of 2.71 ns, 0.30 ns
+more than in release 1.5, comes from the group gates behind its root gate.
+The crossing puts the north side's first repeaters at 1.73 ns, where
+``clock_north_west`` of release 1.5 put out its clock at 2.41 ns, and the
+trunk's derived slews stay within 0.191 ns.
 
 The insertion delays of the rising edge, timed on both levels as one design
 with their extracted parasitics at ss_100C_1v60, are listed below in ns,
 beside the derivation. They are measured by ``make clock-tree`` on the
-sign-off netlists and parasitics in the release run of commit 53d512b, and are
-the same in all three modes. Skew is the spread of the late arrivals within a
-group, and the offset is the group's mean less the mean of the top's
-registers.
+sign-off netlists and parasitics of run trunk-10, and are the same in all three
+modes. Skew is the spread of the late arrivals within a group, and the offset
+is the group's mean less the mean of the top's registers.
 
 =================== =========== ========= ======= ======= ======= ======== ========== ==========
 Group               Clock pins  Earliest  Latest  Mean    Skew    Offset   Derived    Deviation
 =================== =========== ========= ======= ======= ======= ======== ========== ==========
-``u_engine0``       4,364       4.079     4.717   4.461   0.208   -0.186   4.68       -4.6%
-``u_engine1``       4,364       4.224     4.877   4.613   0.208   -0.034   4.68       -1.3%
-``u_engine2``       4,364       4.081     4.719   4.463   0.208   -0.184   4.68       -4.6%
-``u_engine3``       4,364       4.232     4.886   4.622   0.208   -0.025   4.68       -1.2%
-SRAM clock pins     14          4.039     5.027   4.516   0.564   -0.131   4.68       -3.4%
-top registers       3,217       4.234     5.078   4.647   0.398   0        4.68       -0.6%
+``u_engine0``       4,364       4.399     5.157   4.775   0.295   -0.030   4.80       -0.5%
+``u_engine1``       4,364       4.440     5.202   4.818   0.295   +0.013   4.80       +0.4%
+``u_engine2``       4,364       4.463     5.227   4.842   0.295   +0.037   4.80       +0.9%
+``u_engine3``       4,364       4.366     5.120   4.740   0.295   -0.065   4.80       -1.3%
+SRAM clock pins     14          4.478     5.493   4.926   0.543   +0.121   4.80       +2.6%
+top registers       3,216       4.432     5.181   4.805   0.283   0        4.80       +0.1%
 =================== =========== ========= ======= ======= ======= ======== ========== ==========
 
-Every group lies within 5% of the derived 4.676 ns, and every group is
-early. The balance step timed ``crossbar_1`` at 4.445 ns on the placed
-parasitics, 0.13 ns earlier than the derivation's lumped wire gives, and
-aimed the other branches at that. Engines 0 and 2 come closest to the limit,
-4.6% early. The step gave their clock ports one delay cell where engines 1 and
-3 got two, which leaves their means 0.15 ns earlier. Over all groups the late
-arrivals spread by 0.614 ns and the group means by 0.186 ns. At ff_n40C_1v95
-the means are 1.631 to 1.687 ns for the engines, 1.616 ns for the SRAM clock
-pins and 1.676 ns for the top registers, and the late arrivals spread by
-0.247 ns. The tree builder's own structure, which this one replaced, clocked
-the top registers of an earlier 10 ns netlist at 5.717 ns at ss and 2.081 ns
-at ff. The tree is wider within each group than that one (0.398 ns against
-0.340 ns at the top registers), because every group has its own tree and
-delay cells, and routing does not add the same to each.
+Every group lies within 3% of the derived 4.800 ns. The engines' means
+lie within 0.10 ns of each other, as the balance step brought their pins
+together. The SRAM clock pins come latest, 0.12 ns after the top registers,
+since the bank trees reach ``clk0`` across the macro from the gate at the
+``clk1`` face, and the balance step cannot make a late bank tree earlier.
+Over all groups the late arrivals spread by 0.667 ns and the group means
+by 0.186 ns. At ff_n40C_1v95 the means are 1.737 to 1.762 ns for the
+engines, 1.807 ns for the SRAM clock pins and 1.759 ns for the top
+registers, and the late arrivals spread by 0.270 ns.
 
-A small change of the netlist moves no trunk cell but the taps, which follow
-the centroids of their groups, and every branch is balanced again to an aim
-that the trunk sets. Between two builds that differ by a few registers, the
-mean insertion of each group at ss may move by up to about 0.3 ns. The
-delay cells come in steps of about 0.2 ns, so each balanced branch can land up
-to 0.1 ns either side of its aim, and two builds can differ by 0.2 ns on that
-account alone. The engine branch is timed on the placement and not trimmed
-after routing, whose coupling on its trunk wires varies (``clock_center``
-carried 0.26 pF in one build of this structure and 0.36 pF in another), and
-that moves it by about 0.1 ns more. Two builds of this structure that differ
-by a small netlist change, measured before the bank output registers were held
-in their regions, moved the mean of the top registers by -0.034 ns, that of
-the engines by +0.042 and +0.002 ns and that of the SRAM clock pins by
-+0.091 ns at ss, and every group by at most 0.034 ns at ff.
+A small change of the netlist moves no trunk cell but the taps and the
+repeaters whose loads they are, and every branch is balanced again to an aim
+that the trunk sets. The delay cells come in steps of about 0.2 ns, so each
+balanced branch can land up to 0.1 ns either side of its aim, and two builds
+can differ by 0.2 ns on that account alone. The engine branch is timed on the
+placement and not trimmed after routing, whose coupling on its trunk wires
+varies, and that moves it by about 0.1 ns more.
 
-The constraints set no slew limit on clock paths, so the design's bound of
-1.0 ns applies to them. Sign-off holds every register clock pin to 0.15 ns at
-tt_025C_1v80. The tree builder's own aim of 0.163 ns at ss left register clock
-pins of the dispatcher at 0.155 ns at tt, so the top's trees below the taps
-and gates now aim at 0.13 ns. On the sign-off netlists and parasitics of the
-release run, the top's register and SRAM clock pins reach at most 0.138 ns at
-ss and 0.087 ns at tt, and the trunk's nets reach 0.695 ns at ss (at the far
-end of ``clock_north_west``) and 0.406 ns at tt. These slews were read once on
-the flat design, and no check of the project repeats them.
+The clock path limit of section 8.5 holds every pin of the tree, and the
+slews that the routed design reaches are given there.
 
 Inside each engine its own tree takes over: one clock buffer beside the
 engine's root gate drives that gate and the reset stage's gate, an always open
@@ -908,19 +949,141 @@ reverse. In ``shift`` the 40 ns clock adds 15 ns to every slack.
 ====================== ======= ======== ========== ======= ======== ==========
 Macro                  Setup   ``clk1`` Register   Hold    ``clk1`` Register
 ====================== ======= ======== ========== ======= ======== ==========
-``u_segment_bank0``    3.442   4.596    4.471      4.897   4.158    4.942
-``u_segment_bank1``    3.313   4.475    4.282      4.668   4.049    5.073
-``u_segment_bank2``    3.517   4.241    4.262      4.796   3.837    4.710
-``u_segment_bank3``    3.398   4.473    4.382      4.888   4.047    4.830
-``u_index_bank0``      3.345   4.545    4.395      4.891   4.112    4.902
-``u_index_bank1``      3.470   4.406    4.321      4.872   3.987    4.777
-``u_checkpoint_table`` 3.641   4.161    4.255      4.995   3.765    4.703
+``u_segment_bank0``    2.820   5.413    4.587      5.604   4.898    5.082
+``u_segment_bank1``    3.127   5.094    4.658      5.183   4.609    5.157
+``u_segment_bank2``    3.182   4.987    4.548      5.101   4.512    5.121
+``u_segment_bank3``    3.089   5.014    4.523      5.285   4.537    5.008
+``u_index_bank0``      2.984   5.106    4.677      5.179   4.620    5.154
+``u_index_bank1``      2.879   5.291    4.626      5.742   4.787    5.115
+``u_checkpoint_table`` 3.052   5.217    4.606      5.616   4.721    5.091
 ====================== ======= ======== ========== ======= ======== ==========
 
 The output registers stand within 40 um of each macro's port 1 face (section
 10.1). These slacks rest on the typical SRAM view with a late derate of 10%
 and are estimates. ``make clock-tree`` measures both tables on the routed
 design and fails on a negative slack or on a group with no timed clock pin.
+
+8.5 Clock path slew
+-------------------
+
+Every pin of the clock network at both levels, from the ``clk`` and
+``host_clk`` ports through the trunk, the trees and the clock gates to the
+register and SRAM clock pins, is held to 0.22 ns at every corner. Both levels'
+constraints set the limit with ``set_max_transition -clock_path`` on all
+clocks and keep its value in the variable ``clock_path_max_slew``. The top's
+trunk is built to meet it at ss_100C_1v60, the slowest corner.
+
+The limit is set by the register clock pins. Sign-off holds every register
+clock pin to 0.15 ns at tt_025C_1v80. The slew at such a pin is the output
+transition of the tree buffer that drives it, and for the same load that
+transition is 1.50 to 1.79 times as large at ss_100C_1v60 as at
+tt_025C_1v80. The smallest ratio, 1.497 for a ``clkbuf_16`` with 0.2 pF or
+more, makes 0.15 ns at tt equal to 0.225 ns at ss. A limit of 0.22 ns at ss
+therefore keeps every register clock pin within sign-off's bound at tt,
+and a looser one would let a pin pass the limit and fail sign-off. The
+ratios are listed below, at input slews of 0.20 ns at ss and 0.13 ns at tt.
+
+.. The tables up to the next comment are generated by tests/clock_tree/slew_basis.py.
+
+============ ====== ====== ====== ====== ====== ====== ======
+Cell         0.01   0.02   0.05   0.1    0.15   0.2    0.3
+============ ====== ====== ====== ====== ====== ====== ======
+clkbuf_4     1.67   1.63   1.59   1.56   1.56   1.55   1.55
+clkbuf_8     1.66   1.62   1.58   1.55   1.54   1.53   1.53
+clkbuf_16    1.63   1.60   1.55   1.53   1.51   1.50   1.50
+sdlclkp_4    1.79   1.72   1.64   1.59   1.58   1.58   1.57
+============ ====== ====== ====== ====== ====== ====== ======
+
+At the limit the clock cells stay well inside their characterized range.
+The delay of every clock cell grows by 0.07 to 0.08 ns at ss when its input
+slew rises from 0.05 ns to 0.22 ns, and by 0.25 to 0.29 ns when it rises to
+0.70 ns, as the trunk of release 1.5 had at its far end. The difference
+between a cell's falling and rising delay, which the half-cycle SRAM reads
+see, stays within 0.06 ns at 0.22 ns and at every corner, but for the
+``bufinv_16`` of a crossing, whose difference the ``clkinv_16`` ahead of it
+partly cancels. The growth is listed below for the cells of the trunk, the
+trees, the gates and the delay cells and for the register, each at a load
+that it carries in the tree.
+
+================ ====== ======== ====== ========= ======== ====== ========= ======== ====== =========
+Cell             Load   ss +0.22 +0.70  fall-rise tt +0.22 +0.70  fall-rise ff +0.22 +0.70  fall-rise
+================ ====== ======== ====== ========= ======== ====== ========= ======== ====== =========
+clkbuf_16        0.1    0.080    0.286  +0.019    0.067    0.204  +0.029    0.051    0.133  +0.042
+clkbuf_4         0.03   0.079    0.287  +0.001    0.068    0.203  +0.017    0.052    0.131  +0.032
+clkinv_16        0.15   0.076    0.254  +0.009    0.066    0.191  -0.019    0.051    0.128  -0.035
+bufinv_16        0.1    0.078    0.249  -0.052    0.057    0.156  -0.075    0.037    0.090  -0.092
+sdlclkp_4        0.05   0.072    0.268  -0.041    0.062    0.201  +0.023    0.049    0.130  +0.047
+clkdlybuf4s50_2  0.01   0.076    0.253  +0.013    0.061    0.172  +0.014    0.045    0.111  +0.023
+sdfrtp_1         0.005  0.078    0.250  +0.060    0.049    0.118  +0.025    0.020    0.017  +0.017
+================ ====== ======== ====== ========= ======== ====== ========= ======== ====== =========
+
+The register's setup and hold constraints are indexed at clock slews of 0.01,
+2.5 and 5.0 ns only, so between 0.01 and 2.5 ns they are a straight line and
+show no shape of their own. Over 0.05 to 0.22 ns they move by less than
+0.05 ns at every corner, as listed below.
+
+====================== ======= ======= ======= ======= ======= ======= ======= ======= =======
+Arc                    ss 0.05 ss 0.22 ss 0.7  tt 0.05 tt 0.22 tt 0.7  ff 0.05 ff 0.22 ff 0.7
+====================== ======= ======= ======= ======= ======= ======= ======= ======= =======
+sdfrtp_1 D setup       0.677   0.635   0.516   0.328   0.295   0.231   0.198   0.196   0.206
+sdfrtp_1 D hold        -0.212  -0.191  -0.131  -0.106  -0.093  -0.075  -0.060  -0.067  -0.101
+====================== ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+The trunk aims at 0.18 ns at ss, 0.04 ns under the limit for what routing and
+coupling add to the estimate. The clock script counts the wire at 0.21 fF per
+um of a rectilinear spanning tree over a net's driver and loads, and holds
+each driver to the load at which its output transition reaches the aim with
+the aim at its input, as listed below. A crossing cannot take a repeater, so
+its ``clkinv_16`` is given the load of 0.19 ns, 0.166 pF.
+
+============ =========== ========== ==========
+Cell         Input (pF)  Load (pF)  Delay (ns)
+============ =========== ========== ==========
+clkbuf_16    0.0075      0.099      0.366
+bufinv_16    0.0068      0.100      0.469
+clkinv_16    0.0383      0.155      0.218
+sdlclkp_4    0.0040      0.031      0.431
+============ =========== ========== ==========
+
+.. End of the tables of tests/clock_tree/slew_basis.py.
+
+``make clock-slew-basis`` prints these tables from the kit's Liberty files.
+
+The SRAM views' clock tables end at 0.04 ns, so they give no basis for any
+limit above that, and every SRAM figure at the slews of the tree is
+extrapolated and an estimate. The SRAM clock pins are clock network pins, so
+the limit holds them too, tighter than the 1.0 ns of the constraints and the
+0.5 ns default of the SRAM Liberty that held them before. The address and mask
+pins stay under the sign-off configuration's ``[[timing.macro_pin]]`` entry
+and the bound of section 7, as before.
+
+The worst slews on the flat routed design of run trunk-10, in the functional
+mode, are listed below by kind of pin against those of release 1.5. The other
+two modes give the same figures. The engines are those of run
+engine-gates-3, whose layout and views the top takes.
+
+============================ ======================== ========================
+Pins                         Release 1.5, ss/tt/ff    trunk-10, ss/tt/ff
+============================ ======================== ========================
+trunk and delay cells        0.695, 0.406, 0.289      0.206, 0.127, 0.092
+top trees                    0.347, 0.202, 0.143      0.195, 0.121, 0.089
+top clock gates              0.175, 0.099, 0.069      0.166, 0.105, 0.075
+top register clock pins      0.138, 0.087, 0.065      0.140, 0.087, 0.064
+SRAM clock pins              0.132, 0.076, 0.054      0.141, 0.088, 0.064
+antenna diodes on clock nets 0.294, 0.179, 0.127      0.095, 0.057, 0.042
+engine trees                 0.287, 0.180, 0.134      0.266, 0.166, 0.121
+engine clock gates           0.224, 0.130, 0.092      0.238, 0.140, 0.101
+engine register clock pins   0.160, 0.101, 0.075      0.243, 0.150, 0.108
+============================ ======================== ========================
+
+Every pin of the top meets the limit at every corner, with 0.014 ns left
+at the worst trunk pin, the input of ``clock_north_1`` at the end of a
+428 um span, and 0.025 ns at the worst tree pin. The engines of the nested gates do not. At ss 744 of their
+pins are over the limit, up to 0.266 ns at the inputs of the leaf buffers
+behind the group gates, 0.238 ns at the group gates' outputs and 0.243 ns at
+register clock pins. The last reads 0.150 ns at tt, exactly sign-off's bound,
+as the ratio above predicts, and the engine's own tree must come under the
+limit before either level signs off against it.
 
 9 Boundaries and port budgets
 =============================

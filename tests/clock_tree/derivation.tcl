@@ -327,7 +327,7 @@ set engine_aim [expr {max([lindex $latest 1] + $allowance, $engine_clock)}]
 puts "Trunk at ss_100C_1v60, wire lumped on the driver, no derate\n"
 puts [table {28 10 7 10 10 10 12} {Net Driver Fanout {Wire (um)} {Load (pF)} {Slew (ns)} {Loads (ns)}} $trunk_rows]
 puts "\nEngine branch\n"
-puts [table {10 6 10 10 10 12} {Engine Cells {Pin (ns)} {Slew (ns)} {Inside (ns)} {Registers (ns)}} $engine_rows]
+puts [table {10 6 10 10 11 14} {Engine Cells {Pin (ns)} {Slew (ns)} {Inside (ns)} {Registers (ns)}} $engine_rows]
 puts "\nBranches from the trunk cell that feeds them, without delay cells\n"
 puts [table {17 28 10 6 6 10 10} {Branch Feed {Feed (ns)} Cells Pins {Mean (ns)} {Last (ns)}} $branch_rows]
 puts ""
