@@ -890,17 +890,24 @@ Branch                     Tree                                 Clock pins (rele
                            0.14 ns at ss
 ``clock_group_branch``     built by the tree builder to the     17 group gates, each at the centroid
                            gates                                of its registers
-behind each group gate     two levels built by the clock        166 to 168 for a comparator, 194
+behind each group gate     three levels built by the clock      166 to 168 for a comparator, 194
                            script                               for the sequencer
 ========================== ==================================== ====================================
 
 Behind each group gate the clock script halves the group's registers across
-the longer side of their box until no part holds more than 16. A
-``clkbuf_16`` at the centroid of each part drives it, and ``clkbuf_16``
-cells beside the gate drive up to four of these leaves each. The tree
-builder gave such a spread group three levels, and the groups then arrived
-up to 0.47 ns apart. With two levels the groups lie within 0.11 ns of each
-other on the placement.
+the longer side of their box until no part holds more than 16 or spans more
+than 200 um (half the perimeter of its box). A ``clkbuf_16`` at the
+centroid of each part drives it. Root ``clkbuf_16`` cells drive up to four
+of these leaves each, from two thirds of the way between the gate and the
+middle of their leaves, and ``clkbuf_16`` cells beside the gate drive up to
+three roots each. The tree builder's own trees for such spread groups
+arrived up to 0.47 ns apart. A first script tree, with the roots beside the
+gate driving the leaves directly, kept the groups within 0.11 ns of each
+other but drove nets across half the engine and reached 0.271 ns at ss
+against the clock path limit of 0.22 ns (section 8.5). In the present tree
+no net spans the engine, the gate drives few inputs, and the engine's clock
+nets keep to met3 and met4, where the long spans were 0.02 ns faster than
+with met2.
 
 The balance step then brings both branches together at ss on the placed
 parasitics. Routed and extracted, the groups came out about 0.1 ns later

@@ -46,7 +46,7 @@ proc make_rows {core margin} {
 proc make_tracks_and_taps {} {
     global platform_dir min_route_layer max_route_layer
     source $platform_dir/make_tracks.tcl
-    set_routing_layers -signal $min_route_layer-$max_route_layer -clock met2-$max_route_layer
+    set_routing_layers -signal $min_route_layer-$max_route_layer -clock $::clock_min_layer-$max_route_layer
     tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 }
 

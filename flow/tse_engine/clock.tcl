@@ -158,25 +158,31 @@ puts "clock: [llength $group_gates] group gates behind clock_group_branch, [llen
 # A comparator's configuration registers lie beside the bit slices that
 # they feed, so each group spans most of the engine. Its registers are cut
 # in halves across the longer side of their box until no part holds more
-# than the leaf size, a buffer at the centroid of each part drives it, and
-# buffers beside the gate drive up to four leaves each. The tree behind a
-# gate thus has two levels, where the tree builder gave such a group three,
-# and the root-level branch needs that much less delay to match the groups.
-set group_leaf_size   16
-set group_root_fanout 4
-set group_buffer      sky130_fd_sc_hd__clkbuf_16
+# than the leaf size or spans more than the leaf span, and a buffer at the
+# centroid of each part drives it. Roots drive up to four leaves each, two
+# thirds of the way from the gate to the middle of their leaves, and
+# buffers beside the gate drive up to three roots each. No net of the tree
+# thus spans the engine, which holds it to the clock path limit at ss, and
+# the gate and the balance step's delay cells drive few inputs.
+set group_leaf_size     16
+set group_leaf_span     200.0
+set group_root_fanout   4
+set group_driver_fanout 3
+set group_buffer        sky130_fd_sc_hd__clkbuf_16
 
-proc split_leaves {members size} {
-    if {[llength $members] <= $size} {
-        return [list $members]
-    }
+proc split_leaves {members size {span 1e9}} {
     set xs [lmap member $members {lindex $member 1}]
     set ys [lmap member $members {lindex $member 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $members] <= 1 || ([llength $members] <= $size && $width + $height <= $span)} {
+        return [list $members]
+    }
+    set axis   [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -real -index $axis $members]
     set half   [expr {[llength $sorted] / 2}]
-    concat [split_leaves [lrange $sorted 0 [expr {$half - 1}]] $size] [split_leaves [lrange $sorted $half end] $size]
+    concat [split_leaves [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_leaves [lrange $sorted $half end] $size $span]
 }
 
 proc centroid_of {members} {
@@ -197,17 +203,25 @@ foreach group_gate $group_gates {
             [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
     }
     set leaves {}
-    foreach part [split_leaves $members $group_leaf_size] {
+    foreach part [split_leaves $members $group_leaf_size $group_leaf_span] {
         set place [centroid_of $part]
         set leaf  [insert_buffer -buffer_cell $group_buffer -load_pins [lmap member $part {lindex $member 0}] \
             -location $place -buffer_name clock_group_leaf -net_name clock_group_leaf]
         lappend leaves [list [get_pins [get_full_name $leaf]/A] {*}$place]
     }
     lassign [$group_gate getLocation] x y
+    set roots {}
     foreach part [split_leaves $leaves $group_root_fanout] {
-        insert_buffer -buffer_cell $group_buffer -load_pins [lmap leaf $part {lindex $leaf 0}] \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_group_root \
-            -net_name clock_group_root
+        lassign [centroid_of $part] part_x part_y
+        set place [list [expr {($x / 1000.0 + 2 * $part_x) / 3}] [expr {($y / 1000.0 + 2 * $part_y) / 3}]]
+        set root [insert_buffer -buffer_cell $group_buffer -load_pins [lmap leaf $part {lindex $leaf 0}] \
+            -location $place -buffer_name clock_group_root -net_name clock_group_root]
+        lappend roots [list [get_pins [get_full_name $root]/A] {*}$place]
+    }
+    foreach part [split_leaves $roots $group_driver_fanout] {
+        insert_buffer -buffer_cell $group_buffer -load_pins [lmap root $part {lindex $root 0}] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_group_driver \
+            -net_name clock_group_driver
     }
     puts [format "clock: %-44s %2d leaves of at most %d registers" [$group_gate getName] [llength $leaves] \
         $group_leaf_size]

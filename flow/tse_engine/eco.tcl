@@ -21,7 +21,7 @@ puts [format "eco: extracted setup %.3f ns, hold %.3f ns, %d slew or load misses
     $setup_slack $hold_slack $limit_misses]
 
 if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
-    set_routing_layers -signal $min_route_layer-$max_route_layer -clock met2-$max_route_layer
+    set_routing_layers -signal $min_route_layer-$max_route_layer -clock $::clock_min_layer-$max_route_layer
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     global_route -start_incremental
     repair_design -slew_margin 5 -cap_margin 5 {*}$::repair_design_options

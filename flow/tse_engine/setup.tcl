@@ -31,6 +31,10 @@ set dont_use {
 
 set utilization      0.50
 set min_route_layer  met1
+# Clock nets keep to met3 and met4. On met2 and up, the longest spans of
+# the group trees came out 0.02 ns slower at ss and missed the clock path
+# limit.
+set clock_min_layer  met3
 set max_route_layer  met4
 
 # ----------------------------------------------------------------------

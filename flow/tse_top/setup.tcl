@@ -61,6 +61,7 @@ set dont_use {
 
 # The outline follows from the macro and engine sizes in floorplan.tcl.
 set min_route_layer  met1
+set clock_min_layer  met2
 set max_route_layer  met5
 
 # ----------------------------------------------------------------------
