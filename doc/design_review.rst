@@ -23,7 +23,10 @@ to R29 came from the review of release 1.1, and R30 to R40 from the review
 of the 100 MHz plan of release 1.4, its port budgets, pipeline rules, clock
 structure and spare plan, made from the requirements and the specification
 alone. R41 to R43 came from the review of release 1.4, and R44 from the
-proofs of the top's surviving mutants in release 1.5.
+proofs of the top's surviving mutants in release 1.5. R45 to R49 came from
+the review of the power plan of release 1.6 (clock gates on the engine's
+configuration registers and the BIST controller, a clock path limit and a
+downsizing stage), made from the requirements and the plan alone.
 
 The findings are listed below with their severity, their fix and the test or
 run that covers each. A row is closed when its test or run passes, and the
@@ -543,11 +546,13 @@ records.
        ``clock_north_west`` (design specification, section 8.4). The figure
        was read once, and nothing checks it.
      - low
-     - None in this release. It is listed in the README as a known
-       weakness of the clock structure. No limit of the specification
-       applies to a trunk net beyond the library's 1.0 ns.
-     - Nothing.
-     - open
+     - Release 1.6 sets a clock path limit of 0.22 ns in both levels'
+       constraints (design specification, section 8.5) and rebuilds the
+       trunk from repeaters to meet it at ss (run records, section 2.28).
+     - ``make clock-slew`` reads every clock network pin of both levels in
+       every mode at every corner and fails on one over the limit. It fails
+       on release 1.5's top at 0.695 ns (``make clock-slew-bad-inputs``).
+     - closed: release run
    * - R44
      - The own proof of mutant 14 (the checkpoint table's clock enable
        stuck on) stayed undecided at 20 minutes, so the table's extra
@@ -558,4 +563,72 @@ records.
        three readers of the table data are each shown needed (run records,
        section 2.22).
      - ``make mutant-proofs``: mutant 14 proved in 23.2 s with abc pdr.
+     - closed: release run
+   * - R45
+     - A gate opened only by configuration writes stays closed through
+       reset, and the engine's internal reset comes from a flop. A gate
+       simulation from a random start then keeps random configuration in
+       fields that the locked bench never writes (comparator 0's rise and
+       fall, level 0's timeout), and the hits differ from the model.
+     - high
+     - Every new gate's enable is ORed with its domain's internal reset, as
+       the root gate's is (design specification, section 1).
+     - ``make config-gate-random``: the workload passes from three random
+       starts, and a copy without the reset term fails two of them
+       (``HIT_COUNT`` 0x14 and 0x20 against 0x2b). Sign-off's gate
+       simulation from random starts passes at both levels.
+     - closed: release run
+   * - R46
+     - A gate opened by register writes runs in the idle window, where the
+       locked bench writes ``START_SEGMENT``, ``SEGMENT_COUNT``,
+       ``START_STATE`` and ``INTERRUPT_ENABLE``, and fails the rule that
+       every gate stays closed while idle (design specification, section
+       11).
+     - medium
+     - No new gate opens on a register write. The register block keeps the
+       free clock, and the new gates at the top open only in BIST mode, with
+       an accepted trace beat or a search start, or while a half is written
+       or a pass started. The idle rule stays as it was.
+     - The idle-power check, which fails on any gate open in the idle
+       window.
+     - closed: release run
+   * - R47
+     - The own mutant-proof flow refused a gate behind a gate and would
+       flatten the whole top with its engines, so the nested gates left all
+       five survivor proofs unbuilt.
+     - medium
+     - A flop behind a chain of gates takes the root clock and the AND of
+       every gate's enable along the chain, each latched as the cell does.
+       A loop of gates, or a gate clocked by no design input, is refused
+       (run records, section 2.26).
+     - ``make mutant-proofs-bad-chains`` (an open comparator gate gives a
+       counterexample, wrong nestings are refused) and ``make
+       mutant-proofs``, which proves the top's three survivors of the new
+       draw, 1, 14 and 93.
+     - closed: release run
+   * - R48
+     - About 65% of the engine's flops move one gate level down. With the
+       tree builder alone the group trees arrive up to 0.47 ns apart, so the
+       port registers leave sign-off's 300 ps window around the engine's
+       mean, and the engine's Liberty insertion, which the top's balance
+       step aims at, moves.
+     - medium
+     - Script-built group trees and a balance step that aims every group
+       0.10 ns ahead of the root-level registers (design specification,
+       section 8.4). The top's derivation takes the new insertion.
+     - Sign-off's clocks check, and ``make clock-tree``, which lists each
+       group's offset and fails over 0.25 ns (``make
+       clock-tree-bad-input`` fails on a late group).
+     - closed: release run
+   * - R49
+     - The engines take 145.4 of the top's 188.6 mW at load and almost none
+       of its 20.24 mW idle. Gating their configuration registers cuts the
+       top's load but not its idle, so the idle ratio rises to a predicted
+       18.5%, over the 15% limit, and trunk repeaters add to the idle.
+     - high
+     - Two further gates at the top, on the trace writer's link registers
+       and the bank control's pass context registers, which took 5.9 mW of
+       the idle power and load only while a search runs. Predicted ratio
+       13.7% (run records, section 2.25).
+     - The idle-power check at the top.
      - closed: release run
