@@ -13,6 +13,9 @@ load_previous_stage
 # nets, so the repair repeats, three rounds at most, until one finds none.
 # The first round always runs, with a 10% margin, since sign-off's
 # extraction reads long nets a few percent slower than the router's.
+# Setup is repaired to a margin for the same reason: the trace link's
+# input paths read 0.17 ns slower in sign-off than in the flow.
+set eco_setup_margin 0.20
 proc eco_misses {} {
     global build_dir
     set limits $build_dir/reports/eco.limits.rpt
@@ -81,7 +84,7 @@ for {set round 1} {$round <= 3} {incr round} {
         buffer_bare_ports
     }
     repair_design -slew_margin 10 -cap_margin 10 {*}$::repair_design_options
-    repair_timing -setup -setup_margin 0.0
+    repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin 0.02
     detailed_placement
     global_route -end_incremental

@@ -29,13 +29,17 @@ module tse_bist (
 
   // The controller is clocked in BIST mode and in reset. On leaving BIST
   // mode its clock runs on until every control register is clear again,
-  // so that the next entry starts from the reset state.
+  // so that the next entry starts from the reset state. The gate takes
+  // that state from a register, one edge late, since the gate's clock is
+  // early and the wide OR of the control registers missed it. The register
+  // also takes BIST mode, so that a run cut after one edge still clears.
   logic bist_clk;
   logic active;
+  logic active_q;
 
   tse_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (bist_mode || active || !rst_n),
+    .enable      (bist_mode || active_q || !rst_n),
     .test_enable (test_scan_enable),
     .gated_clk   (bist_clk)
   );
@@ -240,6 +244,13 @@ module tse_bist (
   assign active = running_q || gap_q || done_q || drain_q != 3'd0 || read_enable_q != '0
                 || stage_write_q || write_enable_q != '0 || compare1_q != '0 || compare2_q != '0
                 || mismatch_q != '0 || fail_q;
+
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n)
+      active_q <= 1'b0;
+    else
+      active_q <= bist_mode || active;
+  end
 
   assign bist_done = bist_mode && done_q;
   assign bist_fail = bist_mode && done_q && fail_q;
