@@ -165,12 +165,11 @@ if {$tse_mode eq "flow"} {
     # The test inputs change only between test steps, never within a cycle,
     # so their nets are repaired for load and slew but not padded for hold.
     set_false_path -hold -from $static_inputs
-    # For the same reason no setup is timed from them. Timed, test_mode
+    # For the same reason no setup is timed from test_mode. Timed, it
     # reached the clock gates' enables and the host registers through the
     # reset bypass, with misses that no repair can mend, and held the repair
-    # of the real paths. The sign-off modes hold these inputs by case
-    # analysis.
-    set_false_path -setup -from $static_inputs
+    # of the real paths. The sign-off modes hold it by case analysis.
+    set_false_path -setup -from [get_ports test_mode]
 }
 
 # ----------------------------------------------------------------------
