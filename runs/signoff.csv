@@ -4,18 +4,18 @@ tse_engine,bench_link_mbytes_per_s,1600
 tse_engine,bench_link_stall_cycles_per_replay,125.8
 tse_engine,bench_replay_later_stall_cycles,132
 tse_engine,bench_replay_lone_stall_cycles,17
-tse_engine,cell_area_um2,233282
+tse_engine,cell_area_um2,242285
 tse_engine,core_area_um2,429127
 tse_engine,die_area_um2,441836
 tse_engine,excepted_endpoints,0
 tse_engine,exceptions,4
-tse_engine,hold_slack_ns,0.083507
+tse_engine,hold_slack_ns,0.130768
 tse_engine,period_ns,10
-tse_engine,power_mw,9.459
-tse_engine,setup_slack_ns,0.520266
+tse_engine,power_mw,9.68859
+tse_engine,setup_slack_ns,0.482131
 tse_engine,synth_cells,16691
 tse_engine,timed_endpoints,26244
-tse_engine,wire_length_um,877614
+tse_engine,wire_length_um,896145
 tse_top,bench_bist_cycles,6162
 tse_top,bench_link_mbytes_per_s,1600
 tse_top,bench_link_stall_cycles_per_replay,125.8
