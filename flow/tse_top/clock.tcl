@@ -192,9 +192,10 @@ proc input_iterm {inst} {
 # Each trunk net is held to the load that its driver carries within the
 # slew aim of 0.18 ns at ss_100C_1v60, 0.04 ns under the clock path limit
 # for what routing and coupling add (design specification, section 8.5).
-# The wire counts at 0.21 fF per um of a rectilinear spanning tree over
-# the driver and its loads, as extraction gave the long trunk nets of
-# release 1.5. Loads are in pF. A crossing of the engine row cannot take
+# The wire counts at 0.25 fF per um of a rectilinear spanning tree over
+# the driver and its loads. Extraction gave 0.21 fF on the long trunk nets
+# of release 1.5, but routed trunk nets of release 1.6 carried up to 30%
+# more than that count, and one reached 0.236 ns at ss. Loads are in pF. A crossing of the engine row cannot take
 # a repeater, so its inverter is given the load of 0.19 ns.
 set drive_limit {
     sky130_fd_sc_hd__clkbuf_16  0.099
@@ -202,7 +203,7 @@ set drive_limit {
     sky130_fd_sc_hd__clkinv_16  0.166
     sky130_fd_sc_hd__sdlclkp_4  0.031
 }
-set wire_capacitance 0.00021
+set wire_capacitance 0.00025
 
 # A load that lies within this much of the straight way through a
 # repeater is taken over by it.

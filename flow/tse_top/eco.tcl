@@ -300,6 +300,27 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
 }
 
+# The diodes and gap repeaters of the passes can cost a path its setup
+# slack, so a last round repairs setup on the extracted design and routes
+# the touched nets again.
+extract_corners [list $slow_corner $fast_corner] $build_dir/reports/eco
+if {[worst_slack -max] < $eco_setup_margin} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin 0.02
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/eco.drc.rpt \
+        -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+    if {[check_antennas -report_file $build_dir/reports/eco.antenna.rpt] > 0} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+        detailed_route -output_drc $build_dir/reports/eco.drc.rpt \
+            -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+    }
+    extract_corners [list $slow_corner $fast_corner] $build_dir/reports/eco
+    puts [format "eco: last round, setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+}
+
 set antennas [check_antennas -report_file $build_dir/reports/eco.antenna.rpt]
 if {$antennas > 0} {
     error "eco: $antennas antenna violations left"
