@@ -21,16 +21,16 @@ tse_top,bench_link_mbytes_per_s,1600
 tse_top,bench_link_stall_cycles_per_replay,125.8
 tse_top,bench_replay_later_stall_cycles,132
 tse_top,bench_replay_lone_stall_cycles,17
-tse_top,cell_area_um2,219738
+tse_top,cell_area_um2,226234
 tse_top,core_area_um2,5.01886e+06
 tse_top,die_area_um2,5.11608e+06
-tse_top,excepted_endpoints,6554
+tse_top,excepted_endpoints,6562
 tse_top,exceptions,11
-tse_top,hold_slack_ns,0.130279
+tse_top,hold_slack_ns,0.076779
 tse_top,max_delays_ns,10
 tse_top,period_ns,10
-tse_top,power_mw,156.097
-tse_top,setup_slack_ns,0.430616
-tse_top,synth_cells,9720
-tse_top,timed_endpoints,32095
-tse_top,wire_length_um,2.53425e+06
+tse_top,power_mw,108.963
+tse_top,setup_slack_ns,0.267903
+tse_top,synth_cells,9744
+tse_top,timed_endpoints,32102
+tse_top,wire_length_um,2.43266e+06
