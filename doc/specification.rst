@@ -1921,26 +1921,26 @@ supply pins and the engines' met4 straps, and its supply is fed at their ends.
 The static IR drop is limited to 3% per rail. The drops of the two levels add,
 so the limit is split into 1.5% inside the engine and 1.5% at the top. The
 analysis takes each 512x32 macro at 4 mW and the 256x32 at 3 mW, 27 mW for all
-seven (estimate). On the routed design of the release run of 26ede2e the
-worst rail dropped 0.008% inside the engine and 0.32% at the top, fed at both
+seven (estimate). On the routed design of the release run of db1343d the
+worst rail dropped 0.010% inside the engine and 0.27% at the top, fed at both
 ends of every met5 strap, the latter an estimate because it rests on that
 macro power.
 
 With no search armed, the engine clock gates, the bank clock gates and the
 dispatcher's gate are closed. Standard-cell power in that state must stay at
 15% of full load or below. The sign-off command does not measure this target,
-so the project's own idle-power check does. In the release run of 26ede2e the
-idle state took 10.14% of full load at the top and 0.21% in the engine. The
-check also requires every clock gate to be closed while idle, except the
+so the project's own idle-power check does. In the release run of db1343d the
+idle state took 12.73% of full load at the top (14.249 mW against 111.934 mW)
+and 0.50% in the engine (0.084 mW against 16.940 mW). The check also requires every clock gate to be closed while idle, except the
 always open gate of each engine's reset stage, whose enable is tied on and
 which clocks the stage's single flop.
 
 The configuration registers of the comparators and the sequencer load only
 between searches, and the 17 group gates of section 8.4 keep them still at
 full load. In the engine's idle-power check the standard-cell power at full
-load fell from 36.351 mW in release 1.5 to 16.599 mW at tt, and that of its
-clock tree from 10.660 mW to 4.612 mW (run engine-gates-3). The idle state
-takes 0.46% of full load.
+load fell from 36.351 mW in release 1.5 to 16.940 mW at tt, and that of its
+clock tree from 10.660 mW to 4.944 mW (release run of db1343d, with the group
+trees of section 8.4).
 
 At the top the configuration gates cut the load by about 80 mW but leave the
 idle state as it was, since the engines' root gates already stop those
@@ -1950,7 +1950,8 @@ configuration and BIST gates and a rebuilt trunk, over the 15% limit. The
 trace writer's link registers and the bank control's pass context registers
 took 5.9 mW of the idle power and load only while a search runs, so both
 were put behind gates of their own, which open only then (section 1). The
-prediction with them is 13.7%.
+prediction with them is 13.7%, and the release run of db1343d measured 12.73%,
+with the top's full load at 111.934 mW, 40.6% below release 1.5.
 
 The project's own sign-off configurations hold the sign-off command's
 power on the workload to goals taken from the aims of release 1.6: the
