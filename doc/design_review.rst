@@ -603,9 +603,10 @@ records.
        (run records, section 2.26).
      - ``make mutant-proofs-bad-chains`` (an open comparator gate gives a
        counterexample, wrong nestings are refused) and ``make
-       mutant-proofs``, which proves the top's three survivors of the new
-       draw, 1, 14 and 93.
-     - closed: release run
+       mutant-proofs``, which builds every survivor's proof and proves 1, 14
+       and 94 of the top's four.
+     - open: the nested gates are modelled, but survivor 92, the BIST
+       gate's enable stuck on, is undecided at 1,200 s (release run)
    * - R48
      - About 65% of the engine's flops move one gate level down. With the
        tree builder alone the group trees arrive up to 0.47 ns apart, so the

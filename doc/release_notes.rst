@@ -27,6 +27,7 @@ one of the project's own checks fails.
 ======= =========== ======= =============== ============ ============================== ==============
 Release Commit      ``clk`` Release run     tse_engine   tse_top                        Time, exit
 ======= =========== ======= =============== ============ ============================== ==============
+1.6     ``db1343d`` 10 ns   release-db1343d PASS (29)    OPEN (31) on the die area      57 min, 2
 1.5     ``4213a27`` 10 ns   release-4213a27 PASS (29)    OPEN (31) on the die area      66 min, 2
 1.4     ``53d512b`` 10 ns   release-53d512b PASS (29)    OPEN (31) on the die area      54 min, 2
 1.3     ``d2ca59e`` 12 ns   release-d2ca59e PASS (29)    OPEN (31), revision OPEN (32), 89 min, 2
@@ -45,7 +46,86 @@ release (runs engine-release-5 to engine-release-10). The ECOs of releases
 the releases after them, whose RTL holds their changes. Release 1.3 is the
 last release at 12 ns and stays buildable at its commit.
 
-2 Release 1.5
+2 Release 1.6
+=============
+
+Release 1.6 is commit ``db1343d``, the design at 100 MHz with its power
+taken down at the same function, period and outline. Both levels were laid
+out again. It takes in the findings R45 to R49 of the Wapiti-TSE design
+review and closes R43.
+
+2.1 Changes
+-----------
+
+- A power breakdown of release 1.5 split both levels' power by category,
+  unit and register group (``make power-breakdown``, Wapiti-TSE run
+  records, section 2.25). Clocking took 86% of the engine's 36.351 mW at
+  full load, and the configuration registers alone 20.4 mW, though no
+  search writes them.
+- Each comparator's configuration registers and the sequencer settings now
+  run behind a clock gate of their own, opened by their decoded write, in
+  reset and in shift (R45). Their trees are built by the clock script and
+  balanced against the root-level registers (R48, run records, section
+  2.26).
+- At the top, the BIST controller, the trace writer's link registers and
+  the bank control's pass context registers run behind gates that open only
+  in BIST mode or while a search runs (R46). Without the last two the
+  top's idle ratio was predicted at 18.5% (R49).
+- Both levels' constraints hold every clock network pin to 0.22 ns, derived
+  from the clock cells' Liberty (Wapiti-TSE design specification, section
+  8.5). The top's trunk is built from repeaters to that limit (run records,
+  section 2.28), and ``make clock-slew`` checks every clock pin in every
+  mode at every corner (R43).
+- A downsizing stage after routing sizes cells down on paths with slack
+  (run records, section 2.27). It saved 0.8% of the engine's cell area and
+  0.4% of its power, and kept no smaller cell at the top.
+- The own mutant proofs model nested clock gates (R47). The top's draw on
+  the new RTL has three survivors, 1, 14 and 93, all proved. Mutant 13 is
+  no longer drawn.
+- The engine's pins keep their places of release 1.5 from a generated
+  table, so the top's floorplan stays.
+
+2.2 Release run
+---------------
+
+The power of both levels in the idle-power check (tt, workload windows at
+10 ns) and in sign-off is listed below against release 1.5.
+
+=============================== ================ ================
+Figure                          release-4213a27  release-db1343d
+=============================== ================ ================
+engine, full load               36.351 mW        16.940 mW
+engine, idle over full load     0.19%            0.50%
+top, full load                  188.596 mW       112.033 mW
+top, idle                       20.240 mW        14.318 mW
+top, idle over full load        10.73%           12.78%
+engine, sign-off power          20.895 mW        9.689 mW
+top, sign-off power             156.1 mW         108.96 mW
+=============================== ================ ================
+
+The release run of ``db1343d`` took 57 minutes. ``tse_engine`` is SIGNOFF
+PASS with 29 checks, and ``signoff run --release`` passes on the same build
+(run engine-release-11). ``tse_top`` is SIGNOFF OPEN with 31 checks passed, on
+the die area alone. CI passed on ``db1343d`` in 15 minutes. Three of the
+project's own checks fail, so make exits 2, and ``signoff/pending`` lists each.
+
+- ``make clock-slew`` finds index bank 0's tree at 0.226 ns at ss at two pins
+  against the limit of 0.22 ns. Every other clock pin of both levels meets
+  it, the engine's worst at 0.209 ns.
+- The floorplan check finds spare cluster 14 with one spare flop, where the
+  plan allows none or two. Placement removed its twin, which had no register
+  on its clock port's nets within 100 um.
+- ``make mutant-proofs`` proves 1, 14 and 94 of the top's four survivors.
+  Survivor 92, the BIST controller's gate enable stuck on, stays undecided at
+  1,200 s. The draw moved with the BIST gate's registered state, which came
+  after the draw that the proofs were first run on.
+
+Flat timing passes in every mode at ss and ff, with setup +0.265 ns and hold
++0.055 ns at 10 ns, and setup +2.281 ns at 12 ns. The idle-power check, the
+BIST, scan, four-state, random-start and BIST exit checks pass. Excerpts are
+in ``runs/release-db1343d.txt`` and ``runs/release-db1343d-engine-release.txt``.
+
+3 Release 1.5
 =============
 
 Release 1.5 is commit ``4213a27``, the design at 100 MHz. It is the layout
@@ -54,7 +134,7 @@ mutant survivors with the project's own proofs, times the layout at 12 ns in
 the release run, and takes in the findings R41 to R44 of the Wapiti-TSE
 design review.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 - Mutant 14, the checkpoint table's clock enable stuck on, is proved. Its
@@ -79,7 +159,7 @@ design review.
 - The README gives the starting utilization at the floorplan stage and as
   placed, and lists the slew of the top's clock trunk as a known weakness.
 
-2.2 Release run
+3.2 Release run
 ---------------
 
 The release run, release-4213a27, was ``make -k signoff`` with four threads
@@ -129,7 +209,7 @@ mutant 13                       counterexample at        engine half proved, top
 run time                        54 min                   66 min
 =============================== ======================== ========================
 
-Every other figure is that of release 1.4 (section 3.2). The floorplan check
+Every other figure is that of release 1.4 (section 4.2). The floorplan check
 read the starting utilization on the release build at the floorplan stage
 (``make check-floorplan-LEVEL CHECK_STAGE=floorplan``) and as placed. The
 engine is at 50.1% and 53.0%, the top at 13.8% and 18.7%.
@@ -143,7 +223,7 @@ What was not checked is listed below.
 - No check counts the two bank output registers that stand outside their
   regions.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
 Release 1.4 is commit ``53d512b``, the 100 MHz grade of the release 1.3
@@ -151,7 +231,7 @@ function for the DDR3-800 memory controller, whose quarter-rate user clock
 is 100 MHz (Wapiti-TSE design specification, section 10.9). Both levels
 were laid out afresh at 10 ns.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 - The testbench is now locked with the specification's limits. It is the
@@ -180,7 +260,7 @@ were laid out afresh at 10 ns.
 - A review of the plan's changes found eleven faults, R30 to R40 of the
   Wapiti-TSE design review, each with its fix and covering run.
 
-3.2 Release run
+4.2 Release run
 ---------------
 
 The release run, release-53d512b, built both levels from the RTL at 10 ns in
@@ -219,14 +299,14 @@ same die (53.0% of its core as placed). The balance step of the top's clock
 waits on the slowest top branch, so the engines are delayed by one or two
 delay cells each. The 12 ns implementation of release 1.3 was not rebuilt.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 is commit ``d2ca59e``. It changes the routed release 1.2 top in
 the metal layers alone, as a chip would be changed once its base layers are
 made (Wapiti-TSE design specification, section 10.8).
 
-4.1 Changes
+5.1 Changes
 -----------
 
 - The change request gives ``INTERRUPT_STATUS`` and ``INTERRUPT_ENABLE`` a
@@ -247,7 +327,7 @@ made (Wapiti-TSE design specification, section 10.8).
   The spares left, by cluster and kind, are in the Wapiti-TSE design
   specification, section 10.8, and the Wapiti-TSE integration notes.
 
-4.2 Release run
+5.2 Release run
 ---------------
 
 The release run, release-d2ca59e, rebuilt release 1.2 and the revision
@@ -285,7 +365,7 @@ cyan (``make picture-tse_top_eco`` at its commit). The Wapiti-TSE run
 records, section 2.16, give the runs that set the method, the figures
 before and after, and what failed or went unchecked.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 Release 1.2 is commit ``26ede2e``. It takes the ``HIT`` interrupt of release
@@ -294,7 +374,7 @@ formal search for mutant 9 gave. It adds spare cells to both levels and takes
 in three findings of the review of release 1.1 (Wapiti-TSE design review, R27
 to R29). Both levels were laid out again in the outlines of release 1.0.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 - Spare cells are placed in clusters of 14 gates (NAND2, NOR2, inverters,
@@ -309,7 +389,7 @@ to R29). Both levels were laid out again in the outlines of release 1.0.
 - Every engine checks in simulation that a segment start finds its root gate
   open for at least 64 cycles.
 
-5.2 Release run
+6.2 Release run
 ---------------
 
 The release run, release-26ede2e, was ``make -k signoff`` in a clean clone
@@ -343,7 +423,7 @@ The top's clusters are framed in yellow, with the diamond of each cluster's
 The Wapiti-TSE run records, section 2.15, give the engine's picture, the
 trial runs that set the plan, and the figures before and after.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 is commit ``2e22f19``. It added the ``HIT`` bit to
@@ -376,7 +456,7 @@ cells added                                40
 nets rerouted                             131
 ===================== =========== ===========
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit ``9f43d8c``, both levels from RTL freeze at 12 ns. Its

@@ -1930,7 +1930,7 @@ With no search armed, the engine clock gates, the bank clock gates and the
 dispatcher's gate are closed. Standard-cell power in that state must stay at
 15% of full load or below. The sign-off command does not measure this target,
 so the project's own idle-power check does. In the release run of db1343d the
-idle state took 12.73% of full load at the top (14.249 mW against 111.934 mW)
+idle state took 12.78% of full load at the top (14.318 mW against 112.033 mW)
 and 0.50% in the engine (0.084 mW against 16.940 mW). The check also requires every clock gate to be closed while idle, except the
 always open gate of each engine's reset stage, whose enable is tied on and
 which clocks the stage's single flop.
@@ -1950,8 +1950,8 @@ configuration and BIST gates and a rebuilt trunk, over the 15% limit. The
 trace writer's link registers and the bank control's pass context registers
 took 5.9 mW of the idle power and load only while a search runs, so both
 were put behind gates of their own, which open only then (section 1). The
-prediction with them is 13.7%, and the release run of db1343d measured 12.73%,
-with the top's full load at 111.934 mW, 40.6% below release 1.5.
+prediction with them is 13.7%, and the release run of db1343d measured 12.78%,
+with the top's full load at 112.033 mW, 40.6% below release 1.5.
 
 The project's own sign-off configurations hold the sign-off command's
 power on the workload to goals taken from the aims of release 1.6: the
