@@ -32,6 +32,7 @@
       "tb/tse_reference_model.sv",
       "tb/tse_host_driver.sv",
       "tb/tse_link_driver.sv",
+      "tb/tse_memory_write_check.sv",
       "tb/tse_top_tb.sv"
     ],
     "inc": [],
@@ -40,6 +41,7 @@
     "plusargs": [
       "+test=workload",
       "+test=replays",
+      "+test=hit_bursts",
       "+test=full_banks",
       "+test=start_resume",
       "+test=registers",

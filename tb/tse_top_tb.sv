@@ -793,6 +793,90 @@ module tse_top_tb;
     endtask
 
     // ----------------------------------------------------------------------
+    // Test: hit bursts
+    // ----------------------------------------------------------------------
+
+    // Two segments with hits on the first samples of the second, every
+    // segment ending idle. Returns the clk cycles from the last beat to the
+    // host_clk edge at which the DONE interrupt is seen.
+    static task automatic burst_done_latency(input bit [23:0] first_segment, input int hits, output int latency);
+      bit      seen;
+      realtime rise_time;
+      void'(keep_assignments(0));
+      clean_trace(first_segment, 2);
+      for (int j = 0; j < hits; j++) begin
+        place_pattern(first_segment + 24'd1, j, 0);
+      end
+      prepare_search(first_segment, 2, 32'h0);
+      if (expected.hits.size() != hits || expected.replays != 0) begin
+        fail("bench: burst trace gives other hits or replays");
+      end
+      write_register(INTERRUPT_STATUS_ADDRESS, 32'h1F);
+      start_search();
+      host.wait_interrupt(20000, seen);
+      rise_time = $realtime - host.output_delay;
+      if (!seen) begin
+        fail($sformatf("no DONE interrupt for the search of segment %0d", first_segment));
+      end
+      if (link.stall_cycles != 0) begin
+        fail($sformatf("%0d stall cycles in a two-segment search with %0d hits", link.stall_cycles, hits));
+      end
+      latency = int'($floor((rise_time - link.last_beat_time) / clk_period));
+      write_register(INTERRUPT_STATUS_ADDRESS, 32'h1F);
+      consumed = 0;
+      check_search_end();
+    endtask
+
+    // Hits on the first 32 samples of each of segments 1 to 12 of a
+    // 24-segment search: 384 hits, 6% of the samples, fewer than one per
+    // four samples in every segment, no replay and no full bank. The link
+    // keeps its full rate, and a burst in the last segment does not delay
+    // DONE beyond the read group of a search without hits.
+    static task automatic test_hit_bursts();
+      bit [23:0] first;
+      int        quiet;
+      int        burst;
+      int        margin;
+      void'(keep_assignments(0));
+
+      first = 24'd700;
+      load_config(hit_config());
+      clean_trace(first, 24);
+      for (int s = 1; s <= 12; s++) begin
+        for (int j = 0; j < 32; j++) begin
+          place_pattern(first + 24'(s), j, 0);
+        end
+      end
+      prepare_search(first, 24, 32'h0);
+      if (expected.hits.size() != 384 || expected.replays != 0) begin
+        fail($sformatf("bench: burst trace gives %0d hits and %0d replays", expected.hits.size(), expected.replays));
+      end
+      start_search();
+      service_search();
+      $display("hit bursts: 24 segments, %0d hits, %0d beats, %0d stall cycles, %0.1f MB/s",
+               expected.hits.size(), link.beats_accepted, link.stall_cycles, link_mbytes_per_s());
+      if (link.stall_cycles != 0) begin
+        fail($sformatf("trace_ready low for %0d cycles of a search without replays or full banks, with 32 hits early in each of 12 segments",
+                       link.stall_cycles));
+      end
+
+      // DONE follows the last beat by a fixed latency within one read
+      // group, and the interrupt's synchronizer adds up to two host_clk
+      // cycles between two searches
+      search_interrupt_enable = 4'h4;
+      burst_done_latency(24'd900, 0, quiet);
+      burst_done_latency(24'd910, 32, burst);
+      search_interrupt_enable = 4'h7;
+      margin = 3 + int'($ceil(2.0 * host_period / clk_period));
+      $display("hit bursts: DONE interrupt %0d clk cycles after the last beat without hits, %0d with 32 hits early in the last segment",
+               quiet, burst);
+      if (burst > quiet + margin) begin
+        fail($sformatf("DONE interrupt %0d clk cycles after the last beat with 32 hits early in the last segment, against %0d without hits",
+                       burst, quiet));
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
     // Test: replays
     // ----------------------------------------------------------------------
 
@@ -3542,6 +3626,7 @@ module tse_top_tb;
           test_hit_resets();
         end
         "bist":          test_bist();
+        "hit_bursts":    test_hit_bursts();
         "random":        test_random();
         default:         fail({"unknown test ", test_name});
       endcase
@@ -3578,6 +3663,32 @@ module tse_top_tb;
     end
   end
 
+  // ----------------------------------------------------------------------
+  // Write ports of the result memories
+  // ----------------------------------------------------------------------
+
+  // A checker bound to each macro model watches its write port
+  realtime clk_rise_time     = -1.0;
+  logic    bist_mode_at_edge = 1'b1;
+  string   memory_failure    = "";
+
+  always @(posedge clk) begin
+    clk_rise_time     = $realtime;
+    bist_mode_at_edge = test_bist_mode;
+  end
+
+  bind sky130_sram_2kbyte_1rw1r_32x512_8 tse_memory_write_check #(.ADDRESS_BITS(9)) u_write_check (
+    .csb0  (csb0),
+    .addr0 (addr0),
+    .din0  (din0)
+  );
+
+  bind sky130_sram_1kbyte_1rw1r_32x256_8 tse_memory_write_check #(.ADDRESS_BITS(8)) u_write_check (
+    .csb0  (csb0),
+    .addr0 (addr0),
+    .din0  (din0)
+  );
+
   // First failure seen by a driver ends the run
   always @(posedge clk) begin
     if (link.failure != "") begin
@@ -3585,6 +3696,9 @@ module tse_top_tb;
     end
     if (host.failure != "") begin
       bench::fail(host.failure);
+    end
+    if (memory_failure != "") begin
+      bench::fail(memory_failure);
     end
     if (reset_acted && !test_bist_mode && (test_bist_done !== 1'b0 || test_bist_fail !== 1'b0)) begin
       bench::fail("test_bist_done or test_bist_fail not 0 with test_bist_mode at 0");
