@@ -63,17 +63,10 @@ module tse_dispatcher (
 
   localparam int         ENGINES        = 4;
   localparam int         SEGMENT_SLOTS  = 8;
+  localparam int         RECEIVE_SLOTS  = 7;
+  localparam logic [2:0] LAST_SLOT      = 3'(RECEIVE_SLOTS - 1);
+  localparam logic [3:0] READY_LIMIT    = 4'd3;
   localparam logic [9:0] LAST_ENTRY     = 10'd511;
-
-  // Receive buffer of each engine: a head register and a store of 64
-  // narrow entries behind it, 65 slots in all, with the upper 24 bits of
-  // each stored end state in an end store of eight
-  localparam int         STORE_SLOTS    = 64;
-  localparam int         STORE_GROUPS   = 8;
-  localparam int         GROUP_SLOTS    = STORE_SLOTS / STORE_GROUPS;
-  localparam int         END_SLOTS      = 8;
-  localparam logic [6:0] READY_LIMIT    = 7'(STORE_SLOTS + 1 - 4);
-  localparam logic [3:0] END_LIMIT      = 4'(END_SLOTS - 4);
 
   // Entry fields
   localparam int         END_BIT        = 33;
@@ -154,179 +147,80 @@ module tse_dispatcher (
 
   // An engine sends at most one entry, three cycles after each cycle with
   // hit_ready high. Ready asks for room for four more entries beyond all
-  // that is held, the pin register included, both in the 65 slots and in
-  // the end store, so neither overflows and the pin register always moves
-  // on. The 61 entries that may be held with ready high cover the hits of
-  // a segment with fewer than 64, which wait for its confirmation, ahead
-  // of an end marker.
-  //
-  // The oldest entry stands in the head register, which the commit point
-  // reads. The next ones stand in the store, in the order of arrival. An
-  // entry moves from the pin register into the head register when the
-  // store is empty and the head is free, so an entry reaches the head in
-  // the cycle after the pin register as before. A hit keeps only its
-  // offset in the store, since its bits 31:8 are 0, and an end marker
-  // keeps bits 7:0 of its state there and bits 31:8 in the end store.
+  // that is held, the pin register included, so the seven slots never
+  // overflow and the pin register always moves on.
   logic [ENGINES-1:0]       entry_valid;
   logic [ENGINES-1:0][33:0] entry;
   logic [ENGINES-1:0]       pop;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_receive
-    logic                          input_valid_q;
-    logic [33:0]                   input_data_q;
-    logic                          head_valid_q;
-    logic [33:0]                   head_q;
-    logic [5:0]                    store_write_q;
-    logic [5:0]                    store_read_q;
-    logic [6:0]                    store_count_q;
-    logic [2:0]                    end_write_q;
-    logic [2:0]                    end_read_q;
-    logic [3:0]                    end_count_q;
-    logic                          ready_q;
+    logic                           input_valid_q;
+    logic [33:0]                    input_data_q;
+    logic [RECEIVE_SLOTS-1:0][33:0] slot_q;
+    logic [2:0]                     write_pointer_q;
+    logic [2:0]                     read_pointer_q;
+    logic [2:0]                     count_q;
+    logic                           ready_q;
 
-    logic [STORE_SLOTS-1:0][9:0]   store;
-    logic [END_SLOTS-1:0][23:0]    end_store;
-    logic [9:0]                    store_head;
-    logic [23:0]                   end_head;
-    logic                          head_free;
-    logic                          store_empty;
-    logic                          take_store;
-    logic                          take_input;
-    logic                          push_store;
-    logic                          push_end;
-    logic                          pop_end;
-    logic [6:0]                    held;
-    logic [3:0]                    ends_held;
+    logic [3:0]                     held;
+    logic [33:0]                    head_slot;
 
-    assign store_head  = store[store_read_q];
-    assign end_head    = end_store[end_read_q];
-    assign head_free   = !head_valid_q || pop[e];
-    assign store_empty = store_count_q == 7'd0;
-    assign take_store  = head_free && !store_empty;
-    assign take_input  = head_free && store_empty && input_valid_q;
-    assign push_store  = input_valid_q && !take_input;
-    assign push_end    = push_store && input_data_q[END_BIT];
-    assign pop_end     = take_store && store_head[9];
-
-    assign held      = store_count_q + 7'(head_valid_q) + 7'(input_valid_q) - 7'(pop[e]);
-    assign ends_held = end_count_q + 4'(push_end) - 4'(pop_end);
+    assign held = 4'(count_q) + 4'(input_valid_q) - 4'(pop[e]);
 
     always_ff @(posedge buffer_clk or negedge rst_n) begin
       if (!rst_n) begin
-        input_valid_q <= 1'b0;
-        input_data_q  <= '0;
-        head_valid_q  <= 1'b0;
-        head_q        <= '0;
-        store_write_q <= '0;
-        store_read_q  <= '0;
-        store_count_q <= '0;
-        end_write_q   <= '0;
-        end_read_q    <= '0;
-        end_count_q   <= '0;
-        ready_q       <= 1'b0;
+        input_valid_q   <= 1'b0;
+        input_data_q    <= '0;
+        write_pointer_q <= '0;
+        read_pointer_q  <= '0;
+        count_q         <= '0;
+        ready_q         <= 1'b0;
       end else begin
         // Only input_valid_q qualifies the data, so it is taken in every
         // cycle and hit_valid drives one flop instead of 34 enables.
         input_valid_q <= hit_valid[e];
         input_data_q  <= hit_data[e];
 
-        if (take_store) begin
-          head_valid_q <= 1'b1;
-          head_q       <= store_head[9] ? {store_head[9:8], end_head, store_head[7:0]}
-                                        : {store_head[9:8], 24'd0, store_head[7:0]};
-        end else if (take_input) begin
-          head_valid_q <= 1'b1;
-          head_q       <= input_data_q;
-        end else if (pop[e]) begin
-          head_valid_q <= 1'b0;
+        if (input_valid_q)
+          write_pointer_q <= write_pointer_q == LAST_SLOT ? 3'd0 : write_pointer_q + 3'd1;
+        if (pop[e])
+          read_pointer_q <= read_pointer_q == LAST_SLOT ? 3'd0 : read_pointer_q + 3'd1;
+        count_q <= count_q + 3'(input_valid_q) - 3'(pop[e]);
+
+        ready_q <= held <= READY_LIMIT;
+      end
+    end
+
+    always_ff @(posedge buffer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_q <= '0;
+      end else begin
+        for (int i = 0; i < RECEIVE_SLOTS; i++) begin
+          if (input_valid_q && write_pointer_q == 3'(i))
+            slot_q[i] <= input_data_q;
         end
-
-        store_write_q <= store_write_q + 6'(push_store);
-        store_read_q  <= store_read_q + 6'(take_store);
-        store_count_q <= store_count_q + 7'(push_store) - 7'(take_store);
-        end_write_q   <= end_write_q + 3'(push_end);
-        end_read_q    <= end_read_q + 3'(pop_end);
-        end_count_q   <= ends_held;
-
-        ready_q <= held <= READY_LIMIT && ends_held <= END_LIMIT;
       end
     end
 
-    // The store has no reset, since its count qualifies every slot. Each
-    // group of eight slots has a clock gate, open while an entry waits in
-    // the pin register and the write pointer is in the group, so a store
-    // clock runs only in the cycles that can write it.
-    for (genvar g = 0; g < STORE_GROUPS; g++) begin : g_group
-      logic store_clock_enable;
-      logic store_clk;
-
-      assign store_clock_enable = input_valid_q && store_write_q[5:3] == 3'(g);
-
-      tse_clock_gate u_clock_gate (
-        .clk         (clk),
-        .enable      (store_clock_enable),
-        .test_enable (test_scan_enable),
-        .gated_clk   (store_clk)
-      );
-
-      for (genvar i = 0; i < GROUP_SLOTS; i++) begin : g_slot
-        logic [9:0] slot_q;
-
-        always_ff @(posedge store_clk) begin
-          if (push_store && store_write_q == 6'(g * GROUP_SLOTS + i))
-            slot_q <= {input_data_q[END_BIT], input_data_q[TAG_BIT], input_data_q[7:0]};
-        end
-
-        assign store[g * GROUP_SLOTS + i] = slot_q;
-      end
-
-      // Every write finds its group's gate open
-      always @(posedge clk) begin
-        if (push_store && store_write_q[5:3] == 3'(g))
-          assert (store_clock_enable);
+    always_comb begin
+      head_slot = slot_q[0];
+      for (int i = 1; i < RECEIVE_SLOTS; i++) begin
+        if (read_pointer_q == 3'(i))
+          head_slot = slot_q[i];
       end
     end
 
-    // The end store, with a gate of its own, open while an end marker
-    // waits in the pin register
-    logic end_clock_enable;
-    logic end_clk;
-
-    assign end_clock_enable = input_valid_q && input_data_q[END_BIT];
-
-    tse_clock_gate u_end_clock_gate (
-      .clk         (clk),
-      .enable      (end_clock_enable),
-      .test_enable (test_scan_enable),
-      .gated_clk   (end_clk)
-    );
-
-    for (genvar i = 0; i < END_SLOTS; i++) begin : g_end
-      logic [23:0] end_q;
-
-      always_ff @(posedge end_clk) begin
-        if (push_end && end_write_q == 3'(i))
-          end_q <= input_data_q[31:8];
-      end
-
-      assign end_store[i] = end_q;
-    end
-
-    assign entry_valid[e] = head_valid_q;
-    assign entry[e]       = head_q;
+    assign entry_valid[e] = count_q != 3'd0;
+    assign entry[e]       = head_slot;
     assign hit_ready[e]   = ready_q;
 
-    // No overflow of the store or the end store, no pop of an empty head,
-    // and every write of the end store finds its gate open
+    // No receive buffer overflow
     always @(posedge buffer_clk or negedge rst_n) begin
       if (!rst_n) begin
       end else begin
-        assert (8'(store_count_q) + 8'(push_store) <= 8'(STORE_SLOTS));
-        assert (5'(end_count_q) + 5'(push_end) <= 5'(END_SLOTS));
+        assert (4'(count_q) + 4'(input_valid_q) <= 4'(RECEIVE_SLOTS));
         if (pop[e])
-          assert (head_valid_q);
-        if (push_end)
-          assert (end_clock_enable);
+          assert (count_q != 3'd0);
       end
     end
   end
