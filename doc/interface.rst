@@ -56,6 +56,8 @@ The effect of each reset is given below.
 
 - ``rst_n`` clears the whole ``clk`` domain: configuration, registers, banks'
   control, dispatcher and engines. A running search ends without a result.
+  ``rst_n`` leaves every word of the index banks and the checkpoint table as
+  the last write before it left it.
   While it is low every ``trace_`` output is low. After it the link first
   cancels the beats that the controller may still owe (section 4.3).
 - ``host_rst_n`` clears only the host side of the register port. A running
@@ -143,7 +145,7 @@ A write of 1 to ``CONTROL.START`` with no search running starts a search of
 ``SEGMENT_COUNT`` segments from segment ``START_SEGMENT`` (s). The top raises
 ``trace_request_valid`` with the beat address and count below and holds them
 until ``trace_request_ready`` is seen high at a clock edge. Each search makes one
-request. Beat b holds samples 4b to 4b+3, and segment s holds beats 64s to
+request. ``START_SEGMENT`` + ``SEGMENT_COUNT`` must not exceed 2\ :sup:`24`. Beat b holds samples 4b to 4b+3, and segment s holds beats 64s to
 64s+63.
 
 ================ ========================== ==========================
@@ -171,9 +173,10 @@ a search. ``trace_ready`` is low when no search is running, after the last beat,
 during ``rst_n`` and until the cancel after it is accepted, in BIST mode, and at
 the first beat of a segment while no segment half is free. A half is freed only
 when its segment is confirmed and its last pass has read its last sample, so
-trace is never overwritten before it is read. Without replays and without full
-index banks, ``trace_ready`` stays high from the first to the last beat of the
-search.
+trace is never overwritten before it is read. ``trace_ready`` rises with
+``trace_request_valid``. Without replays and without full index banks, and
+while no segment of the search has 64 or more hits, wherever in the segment they
+fall, ``trace_ready`` stays high from the first to the last beat of the search.
 
 4.3 Cancel after reset
 ----------------------
@@ -256,7 +259,7 @@ each sample, in order::
     count     = C + occurred
     advance   = occurred and count >= max(COUNT[L], 1)
     if advance and L == LAST:   hit at this sample, next state idle
-    elif advance:               next state (L + 1, 0, 0)
+    elif advance:               next state ((L + 1) mod 4, 0, 0)
     else:
         started = L != 0 or count != 0
         timer   = started ? min(T + 1, 65535) : 0
@@ -285,11 +288,15 @@ is done when its last segment is committed: ``STATUS.DONE`` and
 
 The engines read in groups of four cycles, which count from the ``clk`` edge at
 which the ``clk`` domain leaves reset (section 2). Without link stalls, replays
-or full banks, ``STATUS.DONE`` is therefore set at a fixed phase of that
-grid: at the first ``clk`` edge that is at least 270 edges after the edge that
-accepts the search's last trace beat and is 4k + 1 edges after the domain
-leaves reset, or one edge later when the search's last sample is a hit.
-``INTERRUPT_STATUS.DONE`` is set at the next edge.
+or full banks, and while no segment of the search has 64 or more hits,
+``STATUS.DONE`` is therefore set at a fixed phase of that grid: at the first
+``clk`` edge that is at least 270 edges after the edge that accepts the search's
+last trace beat and is 4k + 1 edges after the domain leaves reset, or one edge
+later when the search's last sample is a hit. With 61 to 63 hits in the last
+segment, ``STATUS.DONE`` can come up to three edges later than this, because the
+commit point spends three cycles on each segment besides its hits.
+``INTERRUPT_STATUS.DONE`` is set at the next edge. ``STATUS.RUNNING`` falls at
+the edge that sets ``STATUS.DONE``.
 
 6 Register port
 ===============
@@ -329,8 +336,9 @@ Address         Name                    Access Fields
 0x0009          ``INTERRUPT_ENABLE``    RW     bits 4:0, as ``INTERRUPT_STATUS``
 0x000A          ``HIT_COUNT``           RO     hits committed in this search
 0x000B          ``SEGMENT_DONE``        RO     segments committed in this search
-0x000C          ``REPLAY_COUNT``        RO     segments of this search whose predecessor ended
-                                               away from idle, so that it ran from that state
+0x000C          ``REPLAY_COUNT``        RO     segments of this search after the first whose
+                                               predecessor ended away from idle, whether or not
+                                               a pass of theirs was abandoned
 0x0100-0x0190   engine configuration    W      section 6.3, written to all engines; reads 0
 0x1000-0x11FF   index bank 0            RO     entry at offset 0 to 511
 0x1200-0x13FF   index bank 1            RO     entry at offset 0 to 511
@@ -348,17 +356,16 @@ write of 1 to it or by ``rst_n``. ``START`` leaves every bit as it is, so
 software that wants the events of one search alone clears them before its
 ``START``. ``HIT`` is set in the cycle in which a hit is written to an index
 bank, and reads 1 from the next cycle on, as ``BANK0_FULL`` and ``BANK1_FULL``
-do for the write that fills their bank. With ``INTERRUPT_ENABLE`` bit 3 set,
-``reg_interrupt`` rises at the second or third ``host_clk`` edge after the
-second ``clk`` edge that follows the write.
+do for the write that fills their bank.
 
-``REPLAY`` is set by each replay that the dispatcher starts, that is by each
-segment that ``REPLAY_COUNT`` counts. It is set at the ``clk`` edge at which
-``REPLAY_COUNT`` takes the new count, so both read the new value from the same
-cycle on, and replays in consecutive segments set it again while it is set.
-With ``INTERRUPT_ENABLE`` bit 4 set, ``reg_interrupt`` rises at the second or
-third ``host_clk`` edge after the ``clk`` edge that follows the one that sets
-``REPLAY``, which is the same latency as for ``HIT``.
+``REPLAY`` is set by each segment that ``REPLAY_COUNT`` counts. It is set at the
+``clk`` edge at which ``REPLAY_COUNT`` takes the new count, so both read the new
+value from the same cycle on, and replays in consecutive segments set it again
+while it is set.
+
+With its ``INTERRUPT_ENABLE`` bit set, ``reg_interrupt`` rises at the second or
+third ``host_clk`` edge after the ``clk`` edge that follows the one that sets an
+``INTERRUPT_STATUS`` bit.
 
 Release 1.0 has no ``HIT`` bit, and releases 1.0 to 1.2 have no ``REPLAY`` bit.
 There, those bits of both registers read 0 and writes to them are ignored, and
@@ -467,14 +474,15 @@ The top makes its start check in every cycle on the registered commit point,
 not only when an end marker commits. A segment whose pass starts in the cycle
 its predecessor's end marker commits is therefore still checked and, if needed,
 replayed. A segment that reaches the commit point before its pass has started
-is started once from the known end state, with no replay.
+is started once from the known end state, and no pass is abandoned.
 
 7.2 Hit queue and handshake
 ---------------------------
 
-The queue holds 32 entries. A hit entry has bit 33 at 0 and the offset in bits
-7:0. An end marker has bit 33 at 1 and the end state in bits 31:0. Bit 32 is the
-pass tag. ``engine_pause`` is high while fewer than 16 entries are free.
+The queue holds 80 entries. A hit entry has bit 33 at 0, bits 31:8 at 0 and the
+offset in bits 7:0. An end marker has bit 33 at 1 and the end state in bits 31:0. Bit 32 is the
+pass tag. ``engine_pause`` is high while fewer than 16 entries are free, and
+while three end markers are queued.
 
 ``hit_valid`` is high for one cycle per entry, with no per-entry acknowledge. The
 engine registers ``hit_ready`` and sends an entry only in a cycle after it saw

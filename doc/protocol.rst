@@ -158,7 +158,7 @@ halves per engine          2                 1                 2
 segments per search        5                 3                 any
 samples per segment        2                 4                 256
 segment contents           4                 3                 any
-hit queue, reserve         3, 2              4, 2              32, 16
+hit queue, reserve         3, 2              4, 2              80, 16
 receive buffer             2                 4                 RTL
 ``hit_ready`` margin       none              4                 4
 index bank entries         1                 1                 512
@@ -241,8 +241,8 @@ Test: segment s - 1 ends non-idle (the sequencer at level 1 after sample
 cycle before, at or after the commit of segment s - 1's end marker. Sweep the
 link stall before the last beat of segment s over 0 to 300 cycles in steps of
 one. Every run must set ``STATUS.DONE`` with the reference model's hits and
-checkpoints. ``REPLAY_COUNT`` is 1 where segment s started before that
-commit and 0 where it started after it.
+checkpoints. ``REPLAY_COUNT`` is 1 wherever segment s starts, before, at or
+after that commit.
 
 6 Decisions
 ===========
@@ -254,8 +254,10 @@ the models were written. Both models hold them.
    end state, and every other pass starts idle. The first segment of a search
    therefore starts from ``START_STATE``, and a segment that reaches the
    commit point before its pass starts is started once from the known state,
-   with no replay.
-#. ``REPLAY_COUNT`` counts replay starts, that is, passes abandoned.
+   and no pass is abandoned.
+#. ``REPLAY_COUNT`` counts the segments of a search after the first whose
+   predecessor ended away from idle, whether or not a pass of theirs was
+   abandoned.
 #. The pass tag changes only at a replay. Every other pass of an engine takes
    the engine's current expected tag. One bit is enough, because a second
    replay on one engine needs every earlier segment committed, and every

@@ -91,6 +91,16 @@ samples), open with ``ready_q``, at a search start    was predicted at 18.5%, an
 and in reset, and one for the bank control's pass     registers took 5.9 mW of its
 context registers, open while a half is written or    idle power
 a pass is started
+the engine's hit queue deepened from 32 to 80         hits early in consecutive          4.2
+entries of 10 bits, with the end states' bits 31:8    segments throttled the link with
+in an end store of four, and a pause while three end  no replay and no full bank
+states are queued                                     (bench test ``hit_bursts``: 2,069
+                                                      refused beats, 682.0 MB/s)
+the dispatcher's write and read enables, addresses    ``rst_n`` cleared them between     8.2
+and data of the index banks' and checkpoint table's   ``clk`` edges at the macro pins
+ports lose their asynchronous reset                   (bench tests ``resets_clk`` and
+                                                      ``resets_both``, memory write
+                                                      check)
 ===================================================== ================================== =========
 
 2 Units
@@ -105,7 +115,7 @@ Unit                   Level  Function                                          
 ``tse_comparator``     engine value and mask, rise and fall, range on a field    600 each
 ``tse_engine_config``  engine configuration registers, written by broadcast      3,500
 ``tse_sequencer``      engine four levels, occurrence counter, timer             900
-``tse_hit_queue``      engine 32 entries with end markers and pass tags          1,400
+``tse_hit_queue``      engine 80 entries with end markers and pass tags          1,400
 ``tse_trace_writer``   top    beats to bank port 0, half allocation, boundary    2,000
                               samples, cancel after reset
 ``tse_bank_control``   top    read address rotation, port 1 capture, bank clock  1,400
@@ -128,7 +138,7 @@ may be set between 8 and 16 to bring the engine nearest 16,000 cells. It
 changes the area only, because an engine evaluates one sample per cycle
 whatever the count. Trial synthesis at the slow corner gave 14,972 cells with
 16 comparators, the count nearest the target, so ``COMPARATORS`` is 16
-(Wapiti-TSE run records, section 2.1). The engine as built has about 15,000
+(Wapiti-TSE run records, section 2.1). The engine as built has about 16,700
 cells after synthesis and the top about 10,000. The locked limits allow 32,000
 cells per engine and 24,000 at the top.
 
@@ -231,7 +241,11 @@ segment s needs the end state of segment s - 1, whose last read comes 64 cycles
 before the last read of s. The end marker reaches the dispatcher through the
 read path, the comparator and sequencer stages, the queue and the two boundary
 registers in about a dozen cycles when no hits are queued ahead of it
-(estimate), so the engine never waits for confirmation at full rate.
+(estimate), which is about 200 samples into the pass of s. The hits that s
+makes before then cannot be committed, and wait in its engine's hit queue,
+which takes 64 entries before it pauses the engine (section 4.2). The engine
+therefore never waits for confirmation at full rate while no segment has 64 or
+more hits (section 5.2).
 
 A replay costs its engine at most one segment time of 256 cycles, and the
 free-half rule passes part of it to the link as a stall. A stall cycle is a
@@ -286,11 +300,28 @@ table. The idle state is all zeros.
 4.2 Hit queue and reserve
 -------------------------
 
-The hit queue holds 32 entries of 34 bits. A hit entry carries the sample
-offset, an end marker carries the end state after sample 255, and every entry
-carries a one-bit pass tag. The engine raises ``engine_pause`` while fewer than
-16 entries are free, and the top then stops issuing reads after the current
-group of four.
+The hit queue holds 80 entries. A hit entry carries the sample offset, an end
+marker carries the end state after sample 255, and every entry carries a
+one-bit pass tag. The engine raises ``engine_pause`` while fewer than 16
+entries are free, and the top then stops issuing reads after the current group
+of four. The 64 entries below the reserve hold the hits that a segment makes
+before its confirmation (section 3.3).
+
+A hit's bits 31:8 are 0, so the queue keeps them apart. Its parts are listed
+below.
+
+============= ======= ==== ========================================================
+Part          Entries Bits Content
+============= ======= ==== ========================================================
+entries       80      10   end bit, tag, and the offset or bits 7:0 of the end state
+end store     4       24   bits 31:8 of each queued end state
+output        1       34   entry sent to the top, with ``hit_valid``
+============= ======= ==== ========================================================
+
+An engine has at most two passes' end markers queued, since it starts a pass
+only once its last one is confirmed. The engine also pauses while three end
+states are queued, so that with the one end marker of the pause loop the end
+store never overflows.
 
 The reserve of 16 follows from the entries that can still arrive once the free
 count has fallen below it. The count below assumes both repeater stages of
@@ -341,9 +372,20 @@ replayed, so each queue holds its segments in commit order.
 Hits of confirmed segments are committed as 32-bit sample numbers
 ``{segment[23:0], offset[7:0]}`` at up to one per cycle. The 24-bit segment
 number covers 2\ :sup:`32` samples (16 GiB of trace), which matches the 30-bit
-beat address of the link request. The link delivers four samples per cycle, so a
-search keeps the full link rate only while hits average fewer than one per four
-samples (estimate, before the queues' depth is counted).
+beat address of the link request. The link delivers four samples per cycle, so
+commits keep up with the link while hits average fewer than one per four
+samples.
+
+A segment's hits wait for its confirmation in its engine's hit queue and in the
+dispatcher's receive buffer for that engine, which holds at most seven, so
+about 71 entries fit before the engine pauses. A segment with fewer than 64
+hits thus never pauses its engine, however early in the segment its hits fall.
+Besides its hits, the commit point spends three cycles on each segment (the end
+marker, the load of the next commit point and its tag), so consecutive segments
+of 62 or 63 hits fall one or two cycles each behind the link. An index bank
+holds 512 hits, so a search without a full bank has at most eight such
+segments, and the queues take up that delay (bench tests ``hit_bursts`` and
+``hit_bound``).
 
 The two index banks are a ping-pong of 512 entries each. When the filling bank
 is full and the host has not released the other, commits stop, the queues fill,
@@ -556,6 +598,16 @@ open while their domain is in reset. A simulated flop whose asynchronous reset
 is low from the start sees no reset edge and clears only at a clock edge, which
 a closed gate never gives. With the gates open, gate simulation from a random
 start state clears every flop within the minimum reset length.
+
+The index banks and the checkpoint table keep every word through ``rst_n``.
+The dispatcher's registers that drive their write ports (enables, addresses and
+data), and the read enables that with the write enables open the wrappers'
+clock gates, therefore have no reset and change only at ``clk`` edges. The
+reset clears the commit and read decisions that they follow, so the enables
+fall at the first ``clk`` edge of a reset. Cleared asynchronously, they had
+reached the macro pins between edges, where a macro could take its select with
+some address or data bits already cleared and write a wrong word, an older
+checkpoint among them, and a gate's latch could close on a changing enable.
 
 When ``test_mode`` is 1, every synchronizer output and every leaf of the engine
 reset tree selects the raw reset pin, so shift data never resets a flop. The

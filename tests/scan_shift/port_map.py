@@ -355,6 +355,11 @@ def reset_rows(top_flops, engine_flops):
     return rows
 
 
+def ordinal(number):
+    suffix = "th" if number % 100 in (11, 12, 13) else {1: "st", 2: "nd", 3: "rd"}.get(number % 10, "th")
+    return f"{number:,}{suffix}"
+
+
 def fault_text(fault):
     if fault is None:
         return "none"
@@ -560,14 +565,17 @@ def document(top, engine, top_flops, engine_flops, shift, runs, rerun, used_spar
              "done 0, fail 0"],
             ["run", f"``rst_n`` released after its minimum length, ``clk`` at {period_text(bist_period)}",
              "done 0, fail 0"],
-            ["result", f"{cycles:,} cycles after the first ``clk`` edge with ``rst_n`` high",
+            ["result", f"set at the {ordinal(cycles - 1)} ``clk`` edge after the first edge with ``rst_n`` high, "
+                       f"first sampled high at the {ordinal(cycles)}",
              "done 1, fail valid"],
             ["rerun", "``rst_n`` low for its minimum length, then released", "done 0, fail 0"],
             ["leave", "``rst_n`` low, ``test_bist_mode`` to 0, ``rst_n`` released", "done 0, fail 0"],
         ]),
         "",
         paragraph(f"``test_bist_done`` rises {cycles:,} ``clk`` cycles ({bist_time:.2f} us) after the first rising "
-                  "edge of ``clk`` that sees ``rst_n`` high. ``test_bist_fail`` rises at the same edge when a "
+                  f"edge of ``clk`` that sees ``rst_n`` high. It changes at the {ordinal(cycles - 1)} edge after "
+                  f"that first edge, so the {ordinal(cycles)} is the first that samples it high. "
+                  "``test_bist_fail`` rises at the same edge when a "
                   "word read from any SRAM differed from the word that the march wrote there. It is 0 before "
                   "``test_bist_done`` rises and is valid only while ``test_bist_done`` is 1. Both outputs hold "
                   "until ``rst_n`` falls or ``test_bist_mode`` falls. A rerun asserts ``rst_n`` again with "
