@@ -190,6 +190,17 @@ files    = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/models/sky130_
             "tests/bist_exit/bist_exit_tb.sv"]
 plusargs = ["+test=exit"]
 
+# Up to 63 hits in a segment, early, late or spread, must leave every beat
+# accepted at once and DONE at its stated latency. The run with 128 hits in
+# a segment only prints its stall cycles.
+[[extra_bench]]
+top      = "hit_bound_tb"
+files    = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+            "tb/tse_reference_model.sv", "tb/tse_host_driver.sv", "tb/tse_link_driver.sv",
+            "tests/hit_bound/hit_bound_tb.sv"]
+plusargs = ["+test=early", "+test=late", "+test=spread", "+test=done_latency", "+test=done_latency +host_locked",
+            "+test=over_bound"]
+
 # ----------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------
