@@ -123,6 +123,44 @@ proc nearest_gap {x} {
     lindex [lsort -real -index 0 [lmap gap $::gaps {list [expr {abs($gap - $x)}] $gap}]] 0 1
 }
 
+# A crossing runs on met4, where the top's supply straps stand every
+# 27.14 um, and one can stand in the middle of a gap. There the router
+# wound a crossing around the strap and the gap's other nets, 137 um longer,
+# and it missed the clock path limit. Each crossing therefore takes its own
+# lane in the gap, 2 um clear of any strap, nearest the middle first.
+set gap_straps {}
+foreach net [$db_block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "met4"} {
+                lappend gap_straps [list [microns [$box xMin]] [microns [$box xMax]]]
+            }
+        }
+    }
+}
+set used_lanes {}
+
+proc crossing_lane {x} {
+    set gap [nearest_gap $x]
+    foreach offset {0 -4 4 -8 8} {
+        set lane [expr {$gap + $offset}]
+        set clear [expr {$lane ni $::used_lanes}]
+        foreach span $::gap_straps {
+            if {$lane > [lindex $span 0] - 2.0 && $lane < [lindex $span 1] + 2.0} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            lappend ::used_lanes $lane
+            return $lane
+        }
+    }
+    error "clock: no free lane for a crossing in the gap at $gap um"
+}
+
 # South of the engine row a load is reached from the dispatcher channel,
 # otherwise from the crossbar channel. The west column counts as north.
 proc side {y} {
@@ -493,7 +531,7 @@ foreach gate $register_gates {
         dict set taps ${group}_$part $tap
         dict set tap_sinks ${group}_$part [lmap iterm $part_members {get_full_name [sta_pin $iterm]}]
     }
-    set gap_x [nearest_gap [expr {($x + [lindex [centroid [dict get $members $far]] 0]) / 2}]]
+    set gap_x [crossing_lane [expr {($x + [lindex [centroid [dict get $members $far]] 0]) / 2}]]
     lassign [expr {$near eq "south" ? [list $engine_pin_y $receiver_y] : [list $receiver_y $engine_pin_y]}] from_y to_y
     set receiver [trunk_inverter clock_${group}_receiver $receiver_cell \
         [list [[dict get $taps ${group}_$far] findITerm A]] $gap_x $to_y]
@@ -512,7 +550,7 @@ foreach gate $register_gates {
 # buffer above it.
 set south [trunk_buffer clock_south [lmap iterm [dict get $side_loads south] {sta_pin $iterm}] \
     [expr {$center_x + 15.0}] $dispatcher_y]
-set cross_x [nearest_gap $center_x]
+set cross_x [crossing_lane $center_x]
 set north [trunk_inverter clock_north $receiver_cell [dict get $side_loads north] $cross_x $receiver_y]
 set cross [trunk_inverter clock_cross $crossing_cell [list [$north findITerm A]] $cross_x $engine_pin_y]
 lappend crossing_nets [[$north findITerm A] getNet]

@@ -26,7 +26,7 @@ proc eco_misses {} {
     return $misses
 }
 
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock met2-$max_route_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $::clock_min_layer-$max_route_layer
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -339,7 +339,7 @@ proc cut_rows_under {boxes} {
 cut_rows_under $keep_outs
 
 source $platform_dir/make_tracks.tcl
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock met2-$max_route_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $::clock_min_layer-$max_route_layer
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
 # The placer fills the channels between the SRAMs of one row first, and

@@ -60,8 +60,12 @@ set dont_use {
 # ----------------------------------------------------------------------
 
 # The outline follows from the macro and engine sizes in floorplan.tcl.
+# Clock nets above the leaves start at met3, so that a crossing of the
+# engine row runs on met4, the one upright layer left: the BIST crossing
+# had run 709 um on met2, at 2.7 times met4's sheet resistance and half
+# its width.
 set min_route_layer  met1
-set clock_min_layer  met2
+set clock_min_layer  met3
 set max_route_layer  met5
 
 # ----------------------------------------------------------------------
