@@ -143,6 +143,7 @@ script_finish    = flow/lib/finish.tcl
 sourced_floorplan = flow/lib/floorplan.tcl flow/lib/scan.tcl $(wildcard flow/$(1)/pin_places.tcl)
 sourced_place     = flow/lib/scan.tcl flow/lib/spares.tcl
 sourced_cts       = flow/$(1)/clock.tcl $(wildcard flow/$(1)/clock_balance.tcl)
+sourced_downsize  = $(wildcard flow/$(1)/downsize.tcl)
 sourced_finish    = flow/lib/stream.py
 
 # Stage order: each reads the database of the one before

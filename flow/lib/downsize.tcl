@@ -105,12 +105,17 @@ set slack_target  $setup_margin
 
 # One size down can treble a driver's output slew, and sign-off's
 # extraction reads a few percent above the flow's, so a driver is taken
-# down only while its slew lies under 40% of the kit's 1.5 ns limit at
-# ss, and given back where it then passes 80% of it. A buffer taken from
+# down only while its slew lies under 40% of the data slew limit at ss,
+# and given back where it then passes 80% of it. A buffer taken from
 # size 2 to 1 without the second bound reached the limits to 0.1%, and
-# sign-off read it 1 ps and 0.2 fF over them.
-set slew_ceiling  0.6
-set slew_after    1.2
+# sign-off read it 1 ps and 0.2 fF over them. The limit is the kit's
+# 1.5 ns unless the level's downsize settings give its constraints' own.
+set data_slew_limit 1.5
+if {[file exists flow/$block/downsize.tcl]} {
+    source flow/$block/downsize.tcl
+}
+set slew_ceiling  [expr {0.4 * $data_slew_limit}]
+set slew_after    [expr {0.8 * $data_slew_limit}]
 
 proc smaller_cell {master} {
     if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} {
