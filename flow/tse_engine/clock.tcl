@@ -161,7 +161,10 @@ puts "clock: [llength $group_gates] group gates behind clock_group_branch, [llen
 # than the leaf size or spans more than the leaf span, and a buffer at the
 # centroid of each part drives it. Roots drive up to four leaves each, two
 # thirds of the way from the gate to the middle of their leaves, and
-# buffers beside the gate drive up to three roots each. No net of the tree
+# buffers beside the gate drive up to three roots each. A gate drives at
+# most three of those buffers, each 7.5 fF at its input. With four,
+# comparator 2's gate output reached 0.226 ns at ss, so a group with
+# more takes one buffer more between the gate and them. No net of the tree
 # thus spans the engine, which holds it to the clock path limit at ss, and
 # the gate and the balance step's delay cells drive few inputs.
 set group_leaf_size     16
@@ -218,10 +221,17 @@ foreach group_gate $group_gates {
             -location $place -buffer_name clock_group_root -net_name clock_group_root]
         lappend roots [list [get_pins [get_full_name $root]/A] {*}$place]
     }
+    set drivers {}
     foreach part [split_leaves $roots $group_driver_fanout] {
-        insert_buffer -buffer_cell $group_buffer -load_pins [lmap root $part {lindex $root 0}] \
+        set driver [insert_buffer -buffer_cell $group_buffer -load_pins [lmap root $part {lindex $root 0}] \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_group_driver \
-            -net_name clock_group_driver
+            -net_name clock_group_driver]
+        lappend drivers [get_pins [get_full_name $driver]/A]
+    }
+    if {[llength $drivers] > 3} {
+        insert_buffer -buffer_cell $group_buffer -load_pins $drivers \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_group_fanout \
+            -net_name clock_group_fanout
     }
     puts [format "clock: %-44s %2d leaves of at most %d registers" [$group_gate getName] [llength $leaves] \
         $group_leaf_size]
