@@ -24,6 +24,13 @@ proc failure {text} {
     puts "clock-slew: $text"
 }
 
+# The net on a pin, or nothing for an open pin, which the timer gives as
+# an empty list or as NULL
+proc pin_net {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    expr {$net in {"" NULL} ? "" : $net}
+}
+
 # A slew that the timer gave, not a missing, zero or infinite one
 proc timed {value} {
     expr {[string is double -strict $value] && $value > 0.0 && $value < 1e6}
@@ -191,12 +198,20 @@ foreach pin [get_pins -hierarchical *] {
     }
 }
 
+# Antenna repair can hang a gate with an open output on a clock net as a
+# load. That output drives nothing and has no slew to judge, so it is
+# listed apart and left out of the network.
+set open_outputs {}
 foreach pin $leaf_pins {
     if {![sta::is_clock $pin]} {
         continue
     }
     set name     [get_full_name $pin]
     set instance [get_cells -of_objects $pin]
+    if {[get_property $pin direction] eq "output" && [pin_net $pin] eq ""} {
+        lappend open_outputs $name
+        continue
+    }
     if {[dict exists $sinks $name]} {
         set kind [expr {[get_property $instance is_macro] || [get_property $instance is_memory] ? "macro" : "register"}]
     } elseif {[get_property $instance is_clock_gate]} {
@@ -234,7 +249,7 @@ set outside {}
 dict for {name entry} $network {
     lassign $entry pin kind
     if {$kind eq "port" || [get_property $pin direction] eq "output"} {
-        set net [get_nets -quiet -of_objects $pin]
+        set net [pin_net $pin]
         if {$net eq ""} {
             continue
         }
@@ -245,7 +260,7 @@ dict for {name entry} $network {
         }
     } elseif {$kind in {buffer inverter gate}} {
         foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
-            if {![dict exists $network [get_full_name $output]]} {
+            if {![dict exists $network [get_full_name $output]] && [get_full_name $output] ni $open_outputs} {
                 lappend outside [get_full_name $output]
             }
         }
@@ -309,7 +324,7 @@ dict for {name entry} $network {
         set limit  [expr {min($rise_limit, $fall_limit)}]
         set margin [expr {min($rise_limit - $rise, $fall_limit - $fall)}]
     }
-    set net [get_nets -quiet -of_objects $pin]
+    set net [pin_net $pin]
     set net [expr {$net eq "" ? "-" : [get_full_name $net]}]
     lappend entries [list $name $kind [expr {max($rise, $fall)}] $rise $fall $limit $margin $net]
 }
@@ -388,6 +403,7 @@ foreach {kind label} $kinds {
 puts $channel [format "%-32s %7d" "all pins read" [llength $entries]]
 puts $channel [format "\n%d of %d register, latch and macro clock pins of the design reached" \
     [llength $reached] [dict size $sinks]]
+puts $channel "[llength $open_outputs] open outputs of loads on clock nets, left out[expr {[llength $open_outputs] ? ": [lrange $open_outputs 0 4]" : ""}]"
 
 puts $channel "\nPins over the limit: [llength $over]\n"
 set header [format "%-44s %-8s %7s %7s %7s %7s %8s  %s" pin kind worst rise fall limit margin net]
