@@ -119,12 +119,12 @@ proc slew_miss_pins {} {
 # database units. The router jogs a crossing by a few tracks, so vertical
 # pieces within one 40 um column, on any layer, are joined, and a crossing
 # spans the whole row. The columns are tried at two offsets, so that a
-# crossing on a column boundary is found in the other. The decoder's
+# crossing on a column boundary is found in the other. A crossing of the
+# west column jogged by 37 um, so 80 um columns are tried last. The decoder's
 # opcodes 0 to 3 start a path, 4 and 5 give a point on it and 12 ends the
 # wire.
 proc gap_crossings {net bottom top} {
     set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
-    set column [expr {round(40.0 * $dbu)}]
     set pieces {}
     set decoder [odb::dbWireDecoder]
     $decoder begin [$net getWire]
@@ -143,7 +143,8 @@ proc gap_crossings {net bottom top} {
         }
         set last $point
     }
-    foreach offset [list 0 [expr {$column / 2}]] {
+    foreach {column offset} [list [expr {round(40.0 * $dbu)}] 0 [expr {round(40.0 * $dbu)}] [expr {round(20.0 * $dbu)}] \
+                                  [expr {round(80.0 * $dbu)}] 0 [expr {round(80.0 * $dbu)}] [expr {round(40.0 * $dbu)}]] {
         set columns [dict create]
         foreach piece $pieces {
             dict lappend columns [expr {([lindex $piece 2] + $offset) / $column}] $piece
@@ -200,10 +201,11 @@ proc gap_repeaters {} {
         if {[$load isDoNotTouch]} {
             continue
         }
-        # Two repeaters cost about 1 ns, so a net that keeps the limit itself
-        # is left alone where its path has less slack than that and more.
+        # Two repeaters cost about 1 ns, so a net that keeps 90% of the limit
+        # is left alone where its path has less slack than that and more. A
+        # net left at 0.99 ns read 1.05 ns in sign-off.
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        if {$slew <= $::slew_limit && [get_property $pin slack_max] < $::gap_repeater_slack} {
+        if {$slew <= 0.9 * $::slew_limit && [get_property $pin slack_max] < $::gap_repeater_slack} {
             continue
         }
         set load_y [lindex [$load getLocation] 1]
@@ -271,17 +273,17 @@ detailed_route -output_drc $build_dir/reports/eco.drc.rpt \
 # than this stage's (1.11 ns for 1.0 ns, and 1.001 ns for 0.885 ns). The
 # passes therefore look for nets within 15% of the constraints' 1.0 ns and
 # give those across the engine row their gap repeaters, where their paths
-# can take the delay.
+# can take the delay. Up to five passes run.
 set slew_limit         1.0
 set gap_repeater_slack 1.5
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= 5} {incr pass} {
     extract_corners [list $slow_corner $fast_corner] $build_dir/reports/eco
     set_max_transition [expr {0.85 * $slew_limit}] [current_design]
     set limit_misses [eco_misses]
     set_max_transition $slew_limit [current_design]
     puts [format "eco: pass %d, setup %.3f ns, hold %.3f ns, %d slew, load or fanout misses with a 15%% margin" \
         $pass [worst_slack -max] [worst_slack -min] $limit_misses]
-    if {$limit_misses == 0 || $pass == 3} {
+    if {$limit_misses == 0 || $pass == 5} {
         break
     }
     gap_repeaters
