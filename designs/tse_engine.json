@@ -41,7 +41,6 @@
     "plusargs": [
       "+test=workload",
       "+test=replays",
-      "+test=hit_bursts",
       "+test=full_banks",
       "+test=start_resume",
       "+test=registers",

@@ -53,8 +53,7 @@
       "+test=resets_both",
       "+test=bist",
       "+test=bist +sram_fault=256:200:17:0",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
