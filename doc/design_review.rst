@@ -26,7 +26,10 @@ alone. R41 to R43 came from the review of release 1.4, and R44 from the
 proofs of the top's surviving mutants in release 1.5. R45 to R49 came from
 the review of the power plan of release 1.6 (clock gates on the engine's
 configuration registers and the BIST controller, a clock path limit and a
-downsizing stage), made from the requirements and the plan alone.
+downsizing stage), made from the requirements and the plan alone. R50 and
+R51 are defects of release 1.6 found against the requirements and the
+interface specification, and R52 came from the bench of the link-rate bound
+that followed R50.
 
 The findings are listed below with their severity, their fix and the test or
 run that covers each. A row is closed when its test or run passes, and the
@@ -633,3 +636,52 @@ records.
        13.7% (run records, section 2.25).
      - The idle-power check at the top.
      - closed: release run
+   * - R50
+     - Hits early in consecutive segments throttle the link with no replay
+       and no full bank. A segment's hits wait for its predecessor's end
+       marker, about 200 samples into its pass, in about 20 entries of the
+       hit queue and the receive buffer. With more, the engine pauses, its
+       end marker and the next confirmation come late, and the delays add
+       up until the free-half rule holds ``trace_ready`` low: 2,069 refused
+       beats with 32 early hits in each of 12 segments.
+     - high
+     - The engine's hit queue holds 80 entries of 10 bits with the end
+       states' upper 24 bits in an end store of four, and pauses at 64, so
+       a segment with fewer than 64 hits never pauses its engine (design
+       specification, sections 3.3, 4.2 and 5.2). The zero-stall rule of
+       the interface specification, section 4.2, and its DONE rule of
+       section 5.3 hold while no segment has 64 or more hits.
+     - The locked bench's ``test=hit_bursts`` (no stall, DONE within three
+       cycles and two ``host_clk`` cycles of a search without hits), and the
+       extra bench ``tests/hit_bound`` (63 hits early, late and spread in
+       12 to 16 segments), which fails on release 1.6's queue.
+     - closed: release run
+   * - R51
+     - ``rst_n`` clears the dispatcher's write registers of the index banks
+       and the checkpoint table asynchronously, and with them the enables of
+       the wrappers' clock gates. Between ``clk`` edges a macro can take its
+       select with some address or data bits already cleared and write a
+       wrong word, an older checkpoint among them.
+     - high
+     - The write enables, addresses and data, and the read enables, have no
+       reset and change only at ``clk`` edges. The reset clears the commit
+       and read decisions that they follow (design specification, section
+       8.2).
+     - The locked bench's memory write check, bound to each index bank and
+       the checkpoint table, in ``test=resets_clk`` and
+       ``test=resets_both``, which fail on release 1.6.
+     - closed: release run
+   * - R52
+     - The DONE rule of the interface specification, section 5.3, does not
+       hold exactly up to 63 hits in the last segment. The commit point
+       spends three cycles on each segment besides its hits, so with 61, 62
+       or 63 early hits in the last segment DONE comes one, two or three
+       edges late.
+     - low
+     - Section 5.3 states the delay of up to three edges for 61 to 63 hits
+       in the last segment. The commit point is unchanged, since its tag
+       cycle belongs to the start check of the dispatcher protocol models.
+     - ``tests/hit_bound``, ``test=done_latency`` with ``host_clk`` locked to
+       ``clk``, which allows the three edges for 61 to 63 hits and the rule's
+       own edge otherwise.
+     - closed: stated, not removed

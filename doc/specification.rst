@@ -258,7 +258,7 @@ Case                                                   Figure                   
 ====================================================== ================================= ========== ==========
 lone replay, the only one of a 34-segment search       ``replay_lone_stall_cycles``      17         15
 later replay, 16 to 40 segments after an earlier one   ``replay_later_stall_cycles``     132.0      131.8
-replays of the replay run, chains of two and three     ``link_stall_cycles_per_replay``  125.6      125.5
+replays of the replay run, chains of two and three     ``link_stall_cycles_per_replay``  125.6      125.4
 ====================================================== ================================= ========== ==========
 
 A lone replay costs 15 link cycles, against the 64 of one engine segment
