@@ -14,22 +14,26 @@ macros and four instances (``u_engine0`` to ``u_engine3``) of the engine
 partition ``tse_engine``. The engine is hardened once and placed four times.
 Both levels are delivered as views, which ``make views`` writes from the
 routed databases to ``build/tse_top/views/`` and ``build/tse_engine/views/``.
-These notes describe releases 1.4 to 1.6, the 100 MHz grade. Both levels were
+These notes describe releases 1.4 to 1.7, the 100 MHz grade. Both levels were
 laid out afresh for release 1.4 from the RTL, which now holds the ``REPLAY``
 interrupt source and ``ID`` 0x5453_4502 that release 1.3 made in the metal
 layers, together with the two changes that the Wapiti-TSE design
 specification, section 1, lists for this grade. Release 1.5 rebuilt the same
-layout from the same RTL. Release 1.6 lays out both levels again with clock
-gates that cut their power, a clock path limit and a repeater trunk, in the
-same outlines and with the engine's pins in the same places; its ports,
-register map and supply pins are unchanged, but its views and masks are new.
-The idle-power table, the power behind the drop and the clock insertion
-below are those of the release run of db1343d, and the view table, the port
-budgets and the test port map are written from that run. The other figures
-are those of the release run of 53d512b. The release run of db1343d measured
-them again, and they were not brought into these notes. Its
+layout from the same RTL. Release 1.6 laid out both levels again with clock
+gates that cut their power, a clock path limit and a repeater trunk. Its
 interface specification states in section 7.3 how the top keeps an engine
 quiet while the engine's clock gate is closed, which the design already did.
+Release 1.7 changes the engine's hit queue and the write registers of the
+top's dispatcher, and lays out both levels again. Releases 1.6 and 1.7 keep
+the outlines and the places of the engine's pins, and leave the ports, the
+register map and the supply pins unchanged, but each has new views and
+masks. The interface specification of release 1.7 adds the bound on the link
+rate (section 4.2), the delay of ``DONE`` (section 5.3) and what ``rst_n``
+leaves in the memories (section 2).
+
+The figures in these notes are those of the release run of 5a3617d, and the
+view table, the port budgets and the test port map are written from that
+run.
 
 A chip that integrated release 1.2 or 1.3 sees the changes listed below.
 
@@ -37,7 +41,7 @@ A chip that integrated release 1.2 or 1.3 sees the changes listed below.
 Item                           Release 1.4                                  Against releases 1.2 and 1.3
 ============================== ============================================ =====================================
 ``clk`` period                 10 ns (100 MHz)                              12 ns before, met at 12 ns in flat
-                                                                            timing (run flat-12ns-53d512b)
+                                                                            timing (release run of 5a3617d)
 Register map                   ``REPLAY`` (bit 4) and ``ID`` 0x5453_4502    as release 1.3, and new against 1.2
 Masks                          every layer of both levels                   new layout
 Outlines                       top 2770.12 um x 1846.88 um, engine          unchanged
@@ -69,16 +73,18 @@ A chip may keep ``clk`` at 12 ns, the period of releases 1.0 to 1.3. The top's
 port delays are fixed in ns (section 5), so the longer period only adds setup
 slack. The idle power limit is the one target that does not follow the
 period, because the idle power hardly changes with the period while the full
-load falls with it. The idle check priced the layout of release 1.6 at 10 ns,
-with the results listed below against the limit of 15%. At 12 ns it was last
-run on release 1.5, where the top's idle took 12.54% of full load, and it was
-not run again on release 1.6.
+load falls with it. The idle check priced the layout of release 1.7 at 10 ns
+and at 12 ns, with the results listed below against the limit of 15%. At
+12 ns the top's idle takes 15.56% of full load, over the limit, so a chip
+that keeps ``clk`` at 12 ns misses the idle target with this release.
 
 ============== ======= ============== =================== ============
 Level          Period  Idle (mW)      Full load (mW)      Idle share
 ============== ======= ============== =================== ============
-``tse_top``    10 ns   14.318         112.033             12.78%
-``tse_engine`` 10 ns   0.084          16.940              0.50%
+``tse_top``    10 ns   14.109         105.213             13.41%
+``tse_top``    12 ns   13.989         89.888              15.56%
+``tse_engine`` 10 ns   0.086          15.563              0.55%
+``tse_engine`` 12 ns   0.076          12.974              0.59%
 ============== ======= ============== =================== ============
 
 Both levels carry clusters of spare cells, so that a later change can be made
@@ -92,18 +98,18 @@ and none of them is in use.
 Level          Clusters  Spare gates  Spare flops  Tie cells
 ============== ========= ============ ============ ==========
 ``tse_engine`` 8         112          16           8
-``tse_top``    68        952          64           68
+``tse_top``    68        952          60           68
 ============== ========= ============ ============ ==========
 
-The top's 60 planned clusters were placed after the first global placement, 12
+The top's 60 planned clusters were placed after the first global placement, 11
 of them at the register block, where function changes land. The timing-driven
 placement then moved that block's registers, so the flow added 8 clusters
 without flops around it, after which each of the block's 334 registers lies
-within 70 um of a cluster. Spare flops stand only where a register of their
-clock is near, in all 8 clusters of the engine and in 32 of the top. All of
+within 62.4 um of a cluster. Spare flops stand only where a register of their
+clock is near, in all 8 clusters of the engine and in 30 of the top. All of
 them are on the scan chains, so a change that takes one into use needs no new
-scan stitching. No row site lies farther than 294.2 um from a cluster in the
-engine, or 291.3 um at the top, within the reach of 310 um.
+scan stitching. No row site lies farther than 289.1 um from a cluster in the
+engine, or 284.4 um at the top, within the reach of 310 um.
 
 The timing views of each corner are written in a session of their own, so
 that the fast view never carries the slow corner's clock to output delay. Each
@@ -127,45 +133,45 @@ The views are built for timing and assembly as listed below.
 - The parasitics and the timing views come from the layout flow's own
   extraction with the kit's RC rules of each corner. Sign-off extracts the
   same layout again with its own tool, which reads less wire capacitance
-  (engine 156.4 pF against 173.8 pF at ss, top 505.9 pF against 506.9 pF), so
-  the slack that the views give is somewhat smaller than sign-off's. The
-  views' slack is listed below, and sign-off's follows the table.
+  (engine 149.9 pF against 166.6 pF at ss, top 480.1 pF against 481.7 pF), so
+  the views and sign-off give somewhat different slack. The views' slack is
+  listed below, and sign-off's follows the table.
 
 The views of the release are listed below.
 
 .. views-table-begin
 
 This table is generated by ``tests/views/views_table.py`` from the build
-of the run ``db1343d``.
+of the run ``5a3617d``.
 
 ================================ ============== ===================== ============== =========
 File                             Level          Kind                  Corner or mode Size (kB)
 ================================ ============== ===================== ============== =========
-``tse_engine.gds``               ``tse_engine`` layout                                  29,661
-``tse_engine.lef``               ``tse_engine`` abstract                                    97
-``tse_engine.v``                 ``tse_engine`` netlist                                  3,351
-``tse_engine_powered.v``         ``tse_engine`` netlist with supplies                    8,728
+``tse_engine.gds``               ``tse_engine`` layout                                  26,896
+``tse_engine.lef``               ``tse_engine`` abstract                                    94
+``tse_engine.v``                 ``tse_engine`` netlist                                  3,031
+``tse_engine_powered.v``         ``tse_engine`` netlist with supplies                    8,267
 ``tse_engine_ss_100C_1v60.lib``  ``tse_engine`` timing                ss_100C_1v60         526
-``tse_engine_tt_025C_1v80.lib``  ``tse_engine`` timing                tt_025C_1v80         614
-``tse_engine_ff_n40C_1v95.lib``  ``tse_engine`` timing                ff_n40C_1v95         614
-``tse_engine_ss_100C_1v60.spef`` ``tse_engine`` parasitics            ss_100C_1v60      36,323
-``tse_engine_tt_025C_1v80.spef`` ``tse_engine`` parasitics            tt_025C_1v80      35,598
-``tse_engine_ff_n40C_1v95.spef`` ``tse_engine`` parasitics            ff_n40C_1v95      34,587
+``tse_engine_tt_025C_1v80.lib``  ``tse_engine`` timing                tt_025C_1v80         613
+``tse_engine_ff_n40C_1v95.lib``  ``tse_engine`` timing                ff_n40C_1v95         609
+``tse_engine_ss_100C_1v60.spef`` ``tse_engine`` parasitics            ss_100C_1v60      31,917
+``tse_engine_tt_025C_1v80.spef`` ``tse_engine`` parasitics            tt_025C_1v80      31,278
+``tse_engine_ff_n40C_1v95.spef`` ``tse_engine`` parasitics            ff_n40C_1v95      30,448
 ``tse_engine_func.sdc``          ``tse_engine`` constraints           func                  99
 ``tse_engine_shift.sdc``         ``tse_engine`` constraints           shift                 99
-``tse_top.gds``                  ``tse_top``    layout                                  98,234
-``tse_top.lef``                  ``tse_top``    abstract                                   168
-``tse_top.v``                    ``tse_top``    netlist                                  2,916
-``tse_top_powered.v``            ``tse_top``    netlist with supplies                   17,581
-``tse_top_ss_100C_1v60.lib``     ``tse_top``    timing                ss_100C_1v60         897
-``tse_top_tt_025C_1v80.lib``     ``tse_top``    timing                tt_025C_1v80       1,032
-``tse_top_ff_n40C_1v95.lib``     ``tse_top``    timing                ff_n40C_1v95       1,057
-``tse_top_ss_100C_1v60.spef``    ``tse_top``    parasitics            ss_100C_1v60      46,204
-``tse_top_tt_025C_1v80.spef``    ``tse_top``    parasitics            tt_025C_1v80      43,846
-``tse_top_ff_n40C_1v95.spef``    ``tse_top``    parasitics            ff_n40C_1v95      41,485
-``tse_top_func.sdc``             ``tse_top``    constraints           func                 175
-``tse_top_shift.sdc``            ``tse_top``    constraints           shift                175
-``tse_top_bist.sdc``             ``tse_top``    constraints           bist                 175
+``tse_top.gds``                  ``tse_top``    layout                                  94,665
+``tse_top.lef``                  ``tse_top``    abstract                                   188
+``tse_top.v``                    ``tse_top``    netlist                                  2,873
+``tse_top_powered.v``            ``tse_top``    netlist with supplies                   17,566
+``tse_top_ss_100C_1v60.lib``     ``tse_top``    timing                ss_100C_1v60         903
+``tse_top_tt_025C_1v80.lib``     ``tse_top``    timing                tt_025C_1v80       1,047
+``tse_top_ff_n40C_1v95.lib``     ``tse_top``    timing                ff_n40C_1v95       1,069
+``tse_top_ss_100C_1v60.spef``    ``tse_top``    parasitics            ss_100C_1v60      44,619
+``tse_top_tt_025C_1v80.spef``    ``tse_top``    parasitics            tt_025C_1v80      42,276
+``tse_top_ff_n40C_1v95.spef``    ``tse_top``    parasitics            ff_n40C_1v95      39,998
+``tse_top_func.sdc``             ``tse_top``    constraints           func                 176
+``tse_top_shift.sdc``            ``tse_top``    constraints           shift                176
+``tse_top_bist.sdc``             ``tse_top``    constraints           bist                 176
 ================================ ============== ===================== ============== =========
 
 Each mode's constraints, read with the level's netlist, its parasitics
@@ -175,18 +181,18 @@ slack listed below in ns, at the slow and the fast corner.
 ============== ===== =================== ================== =================== ==================
 Level          Mode  Setup, ss_100C_1v60 Hold, ss_100C_1v60 Setup, ff_n40C_1v95 Hold, ff_n40C_1v95
 ============== ===== =================== ================== =================== ==================
-``tse_engine`` func                0.198              0.241               3.129              0.130
-``tse_engine`` shift              15.637              0.241              18.224              0.130
-``tse_top``    func                0.235              0.417               3.262              0.080
-``tse_top``    shift               0.952              0.417               6.721              0.080
-``tse_top``    bist                0.177              0.417               3.262              0.080
+``tse_engine`` func                0.133              0.585               3.105              0.129
+``tse_engine`` shift              15.325              0.581              18.166              0.129
+``tse_top``    func                0.142              0.483               3.156              0.137
+``tse_top``    shift               1.110              0.610               6.899              0.137
+``tse_top``    bist                0.142              0.483               3.156              0.137
 ============== ===== =================== ================== =================== ==================
 
 .. views-table-end
 
-Sign-off's own extraction of the same layout gives the top +0.431 ns of
-setup slack at ss and +0.130 ns of hold slack at ff, and the engine +0.790 ns
-and +0.085 ns, as the worst over every mode.
+Sign-off's own extraction of the same layout gives the top +0.087 ns of
+setup slack at ss and +0.132 ns of hold slack at ff, and the engine +0.349 ns
+and +0.130 ns, as the worst over every mode.
 
 The engine's views serve only inside ``tse_top``. A chip integrates
 ``tse_top`` through its own views, and its ``tse_engine`` views are needed to
@@ -216,19 +222,19 @@ SRAM supplies      ``vccd1``, ``vssd1``, joined to    none
 The static IR drop is limited to 3% per rail from the top's supply feed
 points to any cell. The chip's own grid up to those points is outside that
 limit. The limits of the two levels split it as listed below, against the
-drops measured at the typical corner in the release run of 53d512b, with the
-switching activity of the workload at 10 ns.
+drops measured at the typical corner, with the switching activity of the
+workload at 10 ns.
 
 ================== =========== =============== ============== ====================================
 Level              Limit       ``VPWR`` drop   ``VGND`` drop  Fed at
 ================== =========== =============== ============== ====================================
-``tse_engine``     1.5%        0.0076%         0.0089%        every met4 supply pin (39 and 36)
-``tse_top``        1.5%        0.299%          0.361%         both ends of every met5 strap (134
+``tse_engine``     1.5%        0.0062%         0.0096%        every met4 supply pin (39 and 36)
+``tse_top``        1.5%        0.247%          0.265%         both ends of every met5 strap (134
                                                               and 142 points)
 ================== =========== =============== ============== ====================================
 
-The two levels together use 0.37% of the 3%. The top's worst drop is on
-``VGND`` at the pins of ``u_engine1``.
+The two levels together use 0.27% of the 3%. The top's worst drop is on
+``VGND`` at a clock buffer of the crossbar just north of ``u_engine1``.
 
 The top's analysis draws each engine's current at its pins, and the engine's
 own analysis feeds it at every met4 supply pin, which the top's met5 straps
@@ -239,25 +245,25 @@ y = 18.7 um (x = 118.88, 335.60, 1394.46, 1638.32, 1720.14, 1801.16, 2127.24
 and 2371.10 um). A chip must feed the top at those points, or along the
 straps, to keep the top's figure.
 
-The power behind the drop is listed below. It is that of the release run of
-db1343d at the typical corner on the workload, with ``clk`` at 10 ns.
+The power behind the drop is listed below. It is that of the typical corner
+on the workload, with ``clk`` at 10 ns.
 
 ================================= ============ ===================================================
 Part                              Power        Basis
 ================================= ============ ===================================================
-top standard cells                30.9 mW      extracted parasitics, workload activity
-each engine                       9.7 mW       the engine's own sign-off run on its workload
+top standard cells                30.6 mW      extracted parasitics, workload activity
+each engine                       8.8 mW       the engine's own sign-off run on its workload
 seven SRAMs                       39.3 mW      27 mW taken for active macros (4 mW for each
                                                512x32, 3 mW for the 256x32), added to 12.3 mW
                                                from their typical Liberty at the workload's
                                                activity
-total                             109.0 mW
+total                             105.0 mW
 ================================= ============ ===================================================
 
 The engine figure is the mean over its workload. In the full-load window of
-the idle-power check an engine's standard cells draw 16.9 mW, 1.75 times as
+the idle-power check an engine's standard cells draw 15.6 mW, 1.78 times as
 much. The drop grows at most in proportion to the currents, so with every
-engine at that power the top's drop would stay under 0.47%, within its 1.5%.
+engine at that power the top's drop would stay under 0.48%, within its 1.5%.
 The SRAM power is an estimate, so the top's drop is an estimate too (section
 8).
 
@@ -267,33 +273,34 @@ The SRAM power is an estimate, so the top's drop is an estimate too (section
 The clocks are listed below with their insertion delay from the port to the
 registers. The delays are those of the rising edge at ss_100C_1v60, timed on
 both levels as one design with their extracted parasitics by ``make
-clock-tree`` in the release run of db1343d, and are the same in every mode.
+clock-tree``, and are the same in every mode.
 
 ============== ================ =========== =========================== ==================
 Clock port     Period           Registers   Insertion delay, mean       Skew, late
                                             (earliest to latest)        arrivals
 ============== ================ =========== =========================== ==================
-``clk``        10 ns, 40 ns in  3,215 top   5.982 ns (5.533 to 6.672)   0.557 ns
-               shift            17,456 in   5.894 to 6.053 ns by        0.276 ns in each
-                                engines     engine (5.447 to 6.464)     engine
-                                14 SRAM     5.982 ns (5.472 to 6.484)   0.436 ns
+``clk``        10 ns, 40 ns in  3,216 top   5.483 ns (5.031 to 6.241)   0.680 ns
+               shift            16,736 in   5.415 to 5.486 ns by        0.325 ns in each
+                                engines     engine (4.987 to 5.911)     engine
+                                14 SRAM     5.394 ns (4.993 to 5.760)   0.242 ns
                                 clock pins
-``host_clk``   20 ns, 40 ns in  98 top      0.970 ns (0.917 to 1.022)   0.008 ns
+``host_clk``   20 ns, 40 ns in  96 top      0.963 ns (0.910 to 1.015)   0.009 ns
                shift
 ============== ================ =========== =========================== ==================
 
 Over every ``clk`` register and SRAM clock pin the late arrivals spread by
-0.652 ns, and the group means by 0.160 ns. At ff_n40C_1v95 the group means of
-``clk`` lie between 2.158 and 2.214 ns and their late arrivals spread by
-0.236 ns, and ``host_clk`` reaches its registers after 0.373 ns. Each
-engine's clock port is reached 2.716 to 3.170 ns after the top's ``clk``
-port, and the engine's own tree adds 2.883 to 2.892 ns to the mean of its
+0.729 ns, and the group means by 0.092 ns. At ff_n40C_1v95 the group means of
+``clk`` lie between 1.989 and 2.017 ns and their late arrivals spread by
+0.278 ns, and ``host_clk`` reaches its registers after 0.371 ns. Each
+engine's clock port is reached 2.059 to 2.359 ns after the top's ``clk``
+port, and the engine's own tree adds 3.126 to 3.140 ns to the mean of its
 registers. ``clk`` and ``host_clk`` are asynchronous, and every crossing
 between them is synchronized inside the top. A chip tree must therefore
-balance neither clock against the other, but must allow for the 6.0 ns of
+balance neither clock against the other, but must allow for the 5.5 ns of
 ``clk`` when it times the top's ports. Every clock network pin of both levels
-is held to 0.22 ns of slew (Wapiti-TSE design specification, section 8.5);
-at the top, two pins of index bank 0's tree reach 0.226 ns at ss.
+is held to 0.22 ns of slew (Wapiti-TSE design specification, section 8.5),
+and both levels meet that limit at all three corners. The worst pins, at
+ss_100C_1v60, reach 0.207 ns at the top and 0.217 ns in the engine.
 
 The top's ``clk`` tree is a trunk of ``clkbuf_16`` cells and repeaters that
 the clock script places from the floorplan and fixes. A root buffer beside the ``clk`` pin
@@ -302,7 +309,7 @@ the dispatcher and crossbar channels, which ends in one tap for each group of
 top registers and in the bank clock gates. The tree builder works only below
 the taps and gates, and delay cells then bring every branch, the engine branch
 included, to one aim, so the top's registers, the SRAM clock pins and the
-engines' registers are clocked within 0.16 ns of one another in the mean. The Wapiti-TSE design
+engines' registers are clocked within 0.09 ns of one another in the mean. The Wapiti-TSE design
 specification, section 8.4, gives the structure.
 
 Every port budget of either level counts from the mean clock arrival at that
@@ -375,30 +382,30 @@ outside its link outputs and 8.0 ns outside its register port, each counted
 from the mean clock arrival at its registers. The Wapiti-TSE port budgets give
 every port group's budget, the time that the routed design takes of it in each
 mode at ss_100C_1v60, and the margin. Their smallest margins in func, from the
-flat timing of the release run of 53d512b, are listed below.
+flat timing of both levels, are listed below.
 
 =========================== ============================ ========= ========== ========== ==========
 Port group                  Set by                       Floor     Budget     Used       Margin
 =========================== ============================ ========= ========== ========== ==========
-engine data inputs          ``sample_data``              5.8 ns    5.800 ns   4.522 ns   1.278 ns
-engine data outputs         ``hit_data``                 4.9 ns    5.000 ns   3.728 ns   1.272 ns
-engine control inputs       ``rst_n``                    4.3 ns    5.000 ns   3.313 ns   1.687 ns
-engine scan inputs          ``test_scan_in``             5.2 ns    5.200 ns   4.682 ns   0.518 ns
-engine scan outputs         ``test_scan_out``            5.8 ns    5.800 ns   4.856 ns   0.944 ns
-top link inputs             ``trace_valid``                        4.700 ns   4.034 ns   0.666 ns
-top link outputs            ``trace_request_beat[16]``             4.300 ns   3.534 ns   0.766 ns
-top register inputs         ``reg_request``                        11.500 ns  1.620 ns   9.880 ns
-top register outputs        ``reg_read_data[16]``                  11.500 ns  2.062 ns   9.438 ns
+engine data inputs          ``config_data``              5.8 ns    5.800 ns   4.531 ns   1.269 ns
+engine data outputs         ``hit_data``                 4.9 ns    5.000 ns   3.113 ns   1.887 ns
+engine control inputs       ``engine_clock_enable``      4.3 ns    5.000 ns   3.497 ns   1.503 ns
+engine scan inputs          ``test_scan_in``             5.2 ns    5.200 ns   4.698 ns   0.502 ns
+engine scan outputs         ``test_scan_out``            5.8 ns    5.800 ns   5.112 ns   0.688 ns
+top link inputs             ``trace_valid``                        4.700 ns   4.602 ns   0.098 ns
+top link outputs            ``trace_request_beat[9]``              4.300 ns   3.839 ns   0.461 ns
+top register inputs         ``reg_request``                        11.500 ns  1.599 ns   9.901 ns
+top register outputs        ``reg_read_data[2]``                   11.500 ns  2.275 ns   9.225 ns
 =========================== ============================ ========= ========== ========== ==========
 
 For the engine the budget is the time outside its ports, and for the top the
 time left inside its ports after the delay outside and the setup uncertainty.
 The top's figures are timed under its delivered constraints, whose port delays
-count from the register that they name. The smallest hold margins are 0.120 ns
-at the engine's data inputs and 0.131 ns at the top's register inputs, both at
-ff_n40C_1v95. None of these worst paths runs through an SRAM. Timed flat across
-both levels, func has +0.427 ns of setup slack at ss_100C_1v60 and +0.131 ns
-of hold slack at ff_n40C_1v95.
+count from the register that they name. The smallest hold margins are 0.081 ns
+at the engine's data inputs and 0.133 ns at the top's ``host_clk`` scan input,
+both at ff_n40C_1v95. None of these worst paths runs through an SRAM. Timed
+flat across both levels, func has +0.098 ns of setup slack at ss_100C_1v60
+and +0.130 ns of hold slack at ff_n40C_1v95.
 
 6 Placement of the engines
 ==========================
@@ -430,9 +437,9 @@ its met4 straps would then run parallel to the met5 straps and never meet them.
 
 Scan is inserted by the flow in both levels. The design has 40 chains, eight
 of the top's own flops and eight through each engine, shifted at 40 ns on both
-clocks. The top's seven ``clk`` chains hold 457 to 460 flops and its
-``host_clk`` chain 98, and each engine's chains hold 545 or 546, so the
-longest chain has 546 flops. Every spare flop of both levels (64 at the top
+clocks. The top's seven ``clk`` chains hold 458 to 460 flops and its
+``host_clk`` chain 96, and each engine's chains hold 523, so the
+longest chain has 523 flops. Every spare flop of both levels (60 at the top
 and 16 in each engine) is on a chain, and none of them is in use. The memory
 BIST tests all seven macros in parallel when ``test_bist_mode`` is 1 at the
 release of ``rst_n``, and finished in 6,162 cycles in the release run. The
@@ -447,22 +454,22 @@ The seven SRAMs are sky130 OpenRAM macros that come with a typical timing view
 only (1.8 V, 25 C). That view stands in at every corner with a 10% derate each
 way, and its power and the IR drop rest on the assumed macro power of section
 2. Every figure that rests on an SRAM view is therefore an estimate. These are
-listed below, as measured in the release run of 53d512b.
+listed below.
 
 ========================================== ============================ ================================
 Figure                                     Value at the release         Rests on
 ========================================== ============================ ================================
-Worst half-cycle SRAM read, setup          3.313 ns slack, func, ss     typical Liberty, 10% derate
+Worst half-cycle SRAM read, setup          2.837 ns slack, func, ss     typical Liberty, 10% derate
+(``u_index_bank0``)
+Worst SRAM read, hold                      5.160 ns slack, func, ff     typical Liberty, 10% derate
 (``u_segment_bank1``)
-Worst SRAM read, hold                      5.127 ns slack, func, ff     typical Liberty, 10% derate
-(``u_segment_bank1``)
-Worst path into an SRAM, setup             2.122 ns slack, func, ss     typical Liberty, 10% derate
-(``csb0`` of ``u_segment_bank2``)
+Worst path into an SRAM, setup             3.337 ns slack, func, ss     typical Liberty, 10% derate
+(``addr1[7]`` of ``u_checkpoint_table``)
 Worst SRAM input slew                      0.138 ns at ss, bound 0.35   Liberty tables, which end at
-(``din0[16]`` of ``u_index_bank0``)                                     0.04 ns, so setup and hold of
+(``addr1[0]`` of ``u_segment_bank0``)                                   0.04 ns, so setup and hold of
                                                                         the macro are extrapolated
-Top power on the workload                  109.0 mW, tt (db1343d)       4 mW or 3 mW for each macro
-IR drop at the top                         0.361% ``VGND``, 0.299%      the same macro power
+Top power on the workload                  105.0 mW, tt                 4 mW or 3 mW for each macro
+IR drop at the top                         0.265% ``VGND``, 0.247%      the same macro power
                                            ``VPWR``
 Port budget figures that run through an    none of the worst paths      typical Liberty, 10% derate
 SRAM                                       (Wapiti-TSE port budgets)
@@ -479,6 +486,6 @@ clocks is also driven by a buffer on the nearest site outside the macro's halo
 and is held to 0.35 ns. The timer takes no slew limit on a single pin, so that
 bound is not in the delivered SDC. It is a value of the top's source
 constraints that ``make sram-slew`` checks on the routed design, where the 397
-SRAM input pins stay within it and the clock pins see at most 0.132 ns. A chip
+SRAM input pins stay within it and the clock pins see at most 0.140 ns. A chip
 that has characterized views of these macros at ss and ff should time the top
 again with them.
