@@ -28,8 +28,9 @@ the review of the power plan of release 1.6 (clock gates on the engine's
 configuration registers and the BIST controller, a clock path limit and a
 downsizing stage), made from the requirements and the plan alone. R50 and
 R51 are defects of release 1.6 found against the requirements and the
-interface specification, and R52 came from the bench of the link-rate bound
-that followed R50.
+interface specification, R52 came from the bench of the link-rate bound
+that followed R50, and R53 from the update of the integration notes to
+release 1.7.
 
 The findings are listed below with their severity, their fix and the test or
 run that covers each. A row is closed when its test or run passes, and the
@@ -685,3 +686,16 @@ records.
        ``clk``, which allows the three edges for 61 to 63 hits and the rule's
        own edge otherwise.
      - closed: stated, not removed
+   * - R53
+     - The idle limit does not follow the period: the top's idle power
+       hardly falls with a longer clock while its full load does. Release
+       1.7's smaller load at 10 ns (105.2 against 112.0 mW) left the top at
+       13.41% there, but at 12 ns, the requirements' clock, its idle takes
+       15.56% of the full load.
+     - high
+     - None yet. Cutting the top's idle by 0.5 mW at 12 ns needs more of its
+       free-running registers behind gates or a lighter free-running tree,
+       and a layout.
+     - ``make idle-power IDLE_PERIOD=12.0`` on the release build, which
+       fails (13.989 mW idle, 89.888 mW load).
+     - open

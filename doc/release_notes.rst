@@ -27,6 +27,9 @@ one of the project's own checks fails.
 ======= =========== ======= =============== ============ ============================== ==============
 Release Commit      ``clk`` Release run     tse_engine   tse_top                        Time, exit
 ======= =========== ======= =============== ============ ============================== ==============
+1.7     ``5a3617d`` 10 ns   release-5a3617d OPEN (28) on OPEN (29) on the bench item,   71 min, 2
+                                            the bench    the die area and the engine
+                                            item         report
 1.6     ``db1343d`` 10 ns   release-db1343d PASS (29)    OPEN (31) on the die area      57 min, 2
 1.5     ``4213a27`` 10 ns   release-4213a27 PASS (29)    OPEN (31) on the die area      66 min, 2
 1.4     ``53d512b`` 10 ns   release-53d512b PASS (29)    OPEN (31) on the die area      54 min, 2
@@ -40,13 +43,89 @@ Release Commit      ``clk`` Release run     tse_engine   tse_top                
                                                          die area
 ======= =========== ======= =============== ============ ============================== ==============
 
-The engine passed the release bars of ``signoff run --release`` in every
-release (runs engine-release-5 to engine-release-10). The ECOs of releases
+The engine passed the release bars of ``signoff run --release`` in releases
+1.0 to 1.6 (runs engine-release-5 to engine-release-11). In release 1.7 it
+fails them on the locked bench's binds alone (run engine-release-12). The ECOs of releases
 1.1 and 1.3 and their scripts stand at their commits. They were retired from
 the releases after them, whose RTL holds their changes. Release 1.3 is the
 last release at 12 ns and stays buildable at its commit.
 
-2 Release 1.6
+2 Release 1.7
+=============
+
+Release 1.7 is commit ``5a3617d``. It mends two defects of release 1.6 in the
+RTL and lays out both levels again in the same outlines, with the engine's
+pins in the same places. It takes in the findings R50 to R52 of the
+Wapiti-TSE design review.
+
+2.1 Changes
+-----------
+
+- Hits early in consecutive segments no longer throttle the link (R50).
+  The engine's hit queue holds 80 entries of 10 bits, with bits 31:8 of the
+  end states in an end store of four, and pauses with fewer than 16 entries
+  free or three end states queued. A segment with fewer than 64 hits thus
+  never pauses its engine while it waits for its confirmation. The locked
+  bench's ``test=hit_bursts`` now runs at the top, and the extra bench
+  ``tests/hit_bound`` runs 63 hits early, late and spread.
+- ``rst_n`` leaves the index banks and the checkpoint table as the last
+  write left them (R51). The dispatcher's write and read enables,
+  addresses and data of their ports have no reset and change only at
+  ``clk`` edges. The locked bench's memory write check watches every write
+  input of those macros.
+- The interface specification states the link-rate bound in section 4.2,
+  the same condition for the DONE rule of section 5.3 and its delay of up
+  to three edges with 61 to 63 hits in the last segment (R52), and what
+  ``rst_n`` leaves in the memories in section 2. It also states eight points
+  that it left open: the count of ``REPLAY_COUNT`` and the ``REPLAY`` bit,
+  the wrap of a level 3 advance, the fall of ``STATUS.RUNNING``, one
+  interrupt latency for every bit, ``trace_ready`` at the start of a search,
+  bits 31:8 of a hit entry and the limit of ``START_SEGMENT`` plus
+  ``SEGMENT_COUNT``. The test port map says at which edge
+  ``test_bist_done`` changes.
+- The layout flow gives each crossing of the engine row its own met4 lane
+  clear of the supply straps, routes the top's upper clock nets from met3,
+  keeps each engine group gate to three driver buffers, bounds downsizing by
+  each level's own slew limit, and gives gap repeaters to every net over 90%
+  of the slew limit (Wapiti-TSE run records, section 2.30).
+- The top's bench keeps twelve runs, the most that sign-off allows, and runs
+  the locked bench's second random seed as an extra bench.
+
+2.2 Release run
+---------------
+
+The figures of both levels in the release run are listed below against
+release 1.6. Power is the idle-power check's at tt on the workload windows
+and sign-off's on the whole workload.
+
+=============================== ================ ================
+Figure                          release-db1343d  release-5a3617d
+=============================== ================ ================
+hit_bursts, refused beats       2,069            0
+engine, setup and hold          +0.482, +0.131   +0.349, +0.130
+top, setup and hold             +0.268, +0.077   +0.087, +0.132
+flat, setup at 10 and 12 ns     +0.265, +2.281   +0.098, +2.098
+engine, full load               16.940 mW        15.563 mW
+top, full load                  112.033 mW       105.213 mW
+top, idle over full load        12.78%           13.41%
+worst clock pin slew, top       0.226 ns         0.207 ns
+engine cells after synthesis    16,691           14,677
+=============================== ================ ================
+
+The release run of ``5a3617d`` took 71 minutes. ``tse_engine`` is SIGNOFF
+OPEN with 28 checks passed and ``tse_top`` SIGNOFF OPEN with 29, both on the
+locked bench's two binds of its memory write check into the SRAM models,
+which sign-off's design check counts as reaching inside the design. The top
+is also open on the die area and on the engine's open report. ``signoff run
+--release`` fails on the engine for the same bench item (run
+engine-release-12). Every own check passes but the proof of the top's
+surviving mutant 92, which stays undecided, so make exits 2. The idle check
+at 12 ns, run afterwards on the same build, finds the top's idle at 15.56%
+of full load, over the 15% limit (R53), against 13.41% at 10 ns. CI on
+``5a3617d`` stopped at the engine's equivalence job, which now starts from
+a reset, and passed on the documentation commit that follows the release.
+
+3 Release 1.6
 =============
 
 Release 1.6 is commit ``db1343d``, the design at 100 MHz with its power
@@ -54,7 +133,7 @@ taken down at the same function, period and outline. Both levels were laid
 out again. It takes in the findings R45 to R49 of the Wapiti-TSE design
 review and closes R43.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 - A power breakdown of release 1.5 split both levels' power by category,
@@ -85,7 +164,7 @@ review and closes R43.
 - The engine's pins keep their places of release 1.5 from a generated
   table, so the top's floorplan stays.
 
-2.2 Release run
+3.2 Release run
 ---------------
 
 The power of both levels in the idle-power check (tt, workload windows at
@@ -125,7 +204,7 @@ Flat timing passes in every mode at ss and ff, with setup +0.265 ns and hold
 BIST, scan, four-state, random-start and BIST exit checks pass. Excerpts are
 in ``runs/release-db1343d.txt`` and ``runs/release-db1343d-engine-release.txt``.
 
-3 Release 1.5
+4 Release 1.5
 =============
 
 Release 1.5 is commit ``4213a27``, the design at 100 MHz. It is the layout
@@ -134,7 +213,7 @@ mutant survivors with the project's own proofs, times the layout at 12 ns in
 the release run, and takes in the findings R41 to R44 of the Wapiti-TSE
 design review.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 - Mutant 14, the checkpoint table's clock enable stuck on, is proved. Its
@@ -159,7 +238,7 @@ design review.
 - The README gives the starting utilization at the floorplan stage and as
   placed, and lists the slew of the top's clock trunk as a known weakness.
 
-3.2 Release run
+4.2 Release run
 ---------------
 
 The release run, release-4213a27, was ``make -k signoff`` with four threads
@@ -223,7 +302,7 @@ What was not checked is listed below.
 - No check counts the two bank output registers that stand outside their
   regions.
 
-4 Release 1.4
+5 Release 1.4
 =============
 
 Release 1.4 is commit ``53d512b``, the 100 MHz grade of the release 1.3
@@ -231,7 +310,7 @@ function for the DDR3-800 memory controller, whose quarter-rate user clock
 is 100 MHz (Wapiti-TSE design specification, section 10.9). Both levels
 were laid out afresh at 10 ns.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 - The testbench is now locked with the specification's limits. It is the
@@ -260,7 +339,7 @@ were laid out afresh at 10 ns.
 - A review of the plan's changes found eleven faults, R30 to R40 of the
   Wapiti-TSE design review, each with its fix and covering run.
 
-4.2 Release run
+5.2 Release run
 ---------------
 
 The release run, release-53d512b, built both levels from the RTL at 10 ns in
@@ -299,14 +378,14 @@ same die (53.0% of its core as placed). The balance step of the top's clock
 waits on the slowest top branch, so the engines are delayed by one or two
 delay cells each. The 12 ns implementation of release 1.3 was not rebuilt.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
 Release 1.3 is commit ``d2ca59e``. It changes the routed release 1.2 top in
 the metal layers alone, as a chip would be changed once its base layers are
 made (Wapiti-TSE design specification, section 10.8).
 
-5.1 Changes
+6.1 Changes
 -----------
 
 - The change request gives ``INTERRUPT_STATUS`` and ``INTERRUPT_ENABLE`` a
@@ -327,7 +406,7 @@ made (Wapiti-TSE design specification, section 10.8).
   The spares left, by cluster and kind, are in the Wapiti-TSE design
   specification, section 10.8, and the Wapiti-TSE integration notes.
 
-5.2 Release run
+6.2 Release run
 ---------------
 
 The release run, release-d2ca59e, rebuilt release 1.2 and the revision
@@ -365,7 +444,7 @@ cyan (``make picture-tse_top_eco`` at its commit). The Wapiti-TSE run
 records, section 2.16, give the runs that set the method, the figures
 before and after, and what failed or went unchecked.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 is commit ``26ede2e``. It takes the ``HIT`` interrupt of release
@@ -374,7 +453,7 @@ formal search for mutant 9 gave. It adds spare cells to both levels and takes
 in three findings of the review of release 1.1 (Wapiti-TSE design review, R27
 to R29). Both levels were laid out again in the outlines of release 1.0.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 - Spare cells are placed in clusters of 14 gates (NAND2, NOR2, inverters,
@@ -389,7 +468,7 @@ to R29). Both levels were laid out again in the outlines of release 1.0.
 - Every engine checks in simulation that a segment start finds its root gate
   open for at least 64 cycles.
 
-6.2 Release run
+7.2 Release run
 ---------------
 
 The release run, release-26ede2e, was ``make -k signoff`` in a clean clone
@@ -423,7 +502,7 @@ The top's clusters are framed in yellow, with the diamond of each cluster's
 The Wapiti-TSE run records, section 2.15, give the engine's picture, the
 trial runs that set the plan, and the figures before and after.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 is commit ``2e22f19``. It added the ``HIT`` bit to
@@ -456,7 +535,7 @@ cells added                                40
 nets rerouted                             131
 ===================== =========== ===========
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 is commit ``9f43d8c``, both levels from RTL freeze at 12 ns. Its
