@@ -693,9 +693,13 @@ records.
        13.41% there, but at 12 ns, the requirements' clock, its idle takes
        15.56% of the full load.
      - high
-     - None yet. Cutting the top's idle by 0.5 mW at 12 ns needs more of its
-       free-running registers behind gates or a lighter free-running tree,
-       and a layout.
+     - None yet. The power breakdown at 12 ns (run records, section 2.31)
+       puts 1.09 mW of the idle on the crossbar's 128 sample registers,
+       which load only with a read, and about 1.7 mW on the seven bank
+       output registers and 0.5 mW on the dispatcher's write registers, all
+       on the free clock. A gate on the crossbar's registers alone, opened
+       by a read or the reset, would take the share to about 14.5%; it
+       needs a layout and a release run.
      - ``make idle-power IDLE_PERIOD=12.0`` on the release build, which
        fails (13.989 mW idle, 89.888 mW load).
      - open
