@@ -123,7 +123,7 @@ surviving mutant 92, which stays undecided, so make exits 2. The idle check
 at 12 ns, run afterwards on the same build, finds the top's idle at 15.56%
 of full load, over the 15% limit (R53), against 13.41% at 10 ns. CI on
 ``5a3617d`` stopped at the engine's equivalence job, which now starts from
-a reset, and passed on the documentation commit that follows the release.
+a reset, and passed on ``c87280a`` in 20 minutes.
 
 3 Release 1.6
 =============
