@@ -132,7 +132,10 @@ module tse_dispatcher (
   // ----------------------------------------------------------------------
 
   // Buffer clock, running during a search and during reset, so that a
-  // reset that starts low, with no falling edge, still clears the buffers
+  // reset that starts low, with no falling edge, still clears the buffers.
+  // The address and data registers of the index bank and checkpoint table
+  // writes share it, since they load only with a commit, and a commit
+  // comes only while a search runs.
   logic buffer_clock_enable;
   logic buffer_clk;
 
@@ -411,17 +414,21 @@ module tse_dispatcher (
   // wrappers' clock gates. They have no reset, so that they change only
   // at clk edges and rst_n leaves every stored word as the last write
   // left it. The reset clears the commit decisions that they follow, so
-  // the enables fall at the first clk edge of a reset. The address and
-  // data registers load only with a write.
+  // the enables fall at the first clk edge of a reset. The enables run on
+  // the free-running clock. The address and data registers load only with
+  // a write, so they run on the buffer clock, which passes every edge of
+  // a search, the edge of its last commit included.
   always_ff @(posedge clk) begin
     index_write_enable_q[0] <= commit_hit && !filling_q;
     index_write_enable_q[1] <= commit_hit && filling_q;
+    table_write_enable_q    <= commit_end;
+  end
+
+  always_ff @(posedge buffer_clk) begin
     if (commit_hit) begin
       index_write_address_q <= bank_count_q[filling_q][8:0];
       index_write_data_q    <= {head_segment_q, current[7:0]};
     end
-
-    table_write_enable_q <= commit_end;
     if (commit_end) begin
       table_write_address_q <= head_segment_q[7:0];
       table_write_data_q    <= current[31:0];
@@ -560,6 +567,11 @@ module tse_dispatcher (
       // The commit point is reported only while a search runs
       if (head_valid_q)
         assert (running_q);
+
+      // Every write's address and data reach their registers through an
+      // open buffer clock gate
+      if (commit_hit || commit_end)
+        assert (buffer_clock_enable);
     end
   end
 

@@ -29,6 +29,8 @@ module tse_sram_512x32 (
   logic [31:0] port1_data;
   logic [31:0] unused_port0_data;
   logic [31:0] read_data_q;
+  logic        output_clock_enable_q;
+  logic        output_clk;
 
   // Macro clock gate
   tse_clock_gate u_clock_gate (
@@ -60,9 +62,25 @@ module tse_sram_512x32 (
     .dout1  (port1_data)
   );
 
-  // Bank output register on the free-running clock. The macro drives dout1
-  // after the falling edge, so this is a half-cycle path.
+  // Bank output register. The macro drives dout1 after the falling edge
+  // of the edge that latched a read, so this is a half-cycle path. The
+  // register takes the word only at the edge after a read, through a gate
+  // that a flop on the free-running clock opens for that one edge, and
+  // holds it in every other cycle. Like the output register, that flop
+  // has no reset: a read port that was not selected at the last edge
+  // leaves it low after the first edge.
   always_ff @(posedge clk) begin
+    output_clock_enable_q <= !port1_select_n;
+  end
+
+  tse_clock_gate u_output_clock_gate (
+    .clk         (clk),
+    .enable      (output_clock_enable_q),
+    .test_enable (test_scan_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     read_data_q <= port1_data;
   end
 

@@ -237,15 +237,16 @@ module tse_top (
   );
 
   tse_crossbar u_crossbar (
-    .clk            (clk),
-    .rst_n          (clk_rst_n),
-    .phase          (phase),
-    .bank_read_data (bank_read_data),
-    .read_valid     (read_valid),
-    .read_first     (read_first),
-    .sample_valid   (sample_valid),
-    .sample_data    (sample_data),
-    .sample_first   (sample_first)
+    .clk              (clk),
+    .rst_n            (clk_rst_n),
+    .test_scan_enable (test_scan_enable),
+    .phase            (phase),
+    .bank_read_data   (bank_read_data),
+    .read_valid       (read_valid),
+    .read_first       (read_first),
+    .sample_valid     (sample_valid),
+    .sample_data      (sample_data),
+    .sample_first     (sample_first)
   );
 
   // ----------------------------------------------------------------------
