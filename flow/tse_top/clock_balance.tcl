@@ -258,8 +258,10 @@ set branches {}
 dict for {group pins} $tap_sinks {
     lappend branches [list tap_$group [get_full_name [get_pins clock_tap_$group/A]] $pins]
 }
+# A branch is named by its gate's path, since a module can hold several.
 dict for {gate pins} $gate_sinks {
-    lappend branches [list [lindex [split $gate .] 0] [get_full_name [get_pins $gate/CLK]] $pins]
+    set name [string trim [string map {. _ [ _ ] _} [regsub {\.u_gate$} $gate {}]] _]
+    lappend branches [list $name [get_full_name [get_pins $gate/CLK]] $pins]
 }
 
 # Routed and extracted, the top branches came out 0.10 to 0.15 ns later
