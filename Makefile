@@ -504,12 +504,11 @@ SIGNOFF_CHECKS += bist-exit
 # Each level's routed netlist runs its activity bench twice, once for the
 # window with no search armed and once at full load. Both windows are then
 # priced at the typical corner with the extracted parasitics, and every
-# hardened block from its own netlist and SPEF.
+# hardened block from its own netlist and SPEF. The layout tool logs under
+# BUILD, so IDLE_BUILD must lie inside it.
 IDLE_BUILD  ?= $(BUILD)/idle
 
-# The activity runs at the main period unless IDLE_PERIOD names another,
-# as in make idle-power IDLE_PERIOD=12.0 IDLE_BUILD=build/idle12 for the
-# idle ratio with clk at 12 ns on the same layout.
+# The activity runs at the main period unless IDLE_PERIOD names another.
 IDLE_PERIOD ?= $(CLK_PERIOD)
 
 typical_spef = $(BUILD)/$(1)/views/$(1)_tt_025C_1v80.spef
@@ -540,7 +539,7 @@ idle-power-$(1): $(BUILD)/$(1)/views.stamp $(foreach sub,$(SUBBLOCKS_$(1)),$(BUI
 	        tail -n 20 $$$$log; exit 1; \
 	    fi; \
 	done
-	@$$(call pnr_run,idle/$(1),power,tests/idle_power/idle_power.tcl,POWER_LEVEL=$(1) \
+	@$$(call pnr_run,$(patsubst $(BUILD)/%,%,$(IDLE_BUILD))/$(1),power,tests/idle_power/idle_power.tcl,POWER_LEVEL=$(1) \
 	    POWER_REPORT=$(IDLE_BUILD)/$(1)/idle_power.rpt POWER_SCOPE=$(IDLE_SCOPE_$(1)) \
 	    POWER_NETLISTS="$(IDLE_NETLISTS_$(1))" POWER_SPEF=$(call typical_spef,$(1)) \
 	    POWER_BLOCK_SPEFS="$(foreach sub,$(SUBBLOCKS_$(1)),$(sub)=$(call typical_spef,$(sub)))" \
@@ -553,6 +552,19 @@ $(foreach block,$(BLOCKS),$(eval $(call idle_rule,$(block))))
 idle-power: $(addprefix idle-power-,$(BLOCKS))
 
 SIGNOFF_CHECKS += idle-power
+
+# A chip may keep clk at the requirements' 12 ns, where the full load falls
+# and the idle power hardly does, so the ratio is checked there too, on
+# the same layout and in a folder of its own.
+IDLE_SLOW_PERIOD ?= 12.0
+
+.PHONY: idle-power-slow
+
+idle-power-slow:
+	@$(MAKE) --no-print-directory idle-power IDLE_PERIOD=$(IDLE_SLOW_PERIOD) \
+	    IDLE_BUILD=$(IDLE_BUILD)_$(subst .,p,$(IDLE_SLOW_PERIOD))
+
+SIGNOFF_CHECKS += idle-power-slow
 
 # ----------------------------------------------------------------------
 # Power breakdown
