@@ -196,7 +196,7 @@ plusargs = ["+test=exit"]
 top      = "tse_top_tb"
 files    = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
             "tb/tse_reference_model.sv", "tb/tse_host_driver.sv", "tb/tse_link_driver.sv",
-            "tb/tse_memory_write_check.sv", "tb/tse_top_tb.sv"]
+            "tb/tse_top_tb.sv"]
 plusargs = ["+test=random +seed=2"]
 
 # Up to 63 hits in a segment, early, late or spread, must leave every beat

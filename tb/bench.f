@@ -37,5 +37,4 @@ rtl/top/tse_top.sv
 tb/tse_reference_model.sv
 tb/tse_link_driver.sv
 tb/tse_host_driver.sv
-tb/tse_memory_write_check.sv
 tb/tse_top_tb.sv

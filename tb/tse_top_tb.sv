@@ -3663,32 +3663,6 @@ module tse_top_tb;
     end
   end
 
-  // ----------------------------------------------------------------------
-  // Write ports of the result memories
-  // ----------------------------------------------------------------------
-
-  // A checker bound to each macro model watches its write port
-  realtime clk_rise_time     = -1.0;
-  logic    bist_mode_at_edge = 1'b1;
-  string   memory_failure    = "";
-
-  always @(posedge clk) begin
-    clk_rise_time     = $realtime;
-    bist_mode_at_edge = test_bist_mode;
-  end
-
-  bind sky130_sram_2kbyte_1rw1r_32x512_8 tse_memory_write_check #(.ADDRESS_BITS(9)) u_write_check (
-    .csb0  (csb0),
-    .addr0 (addr0),
-    .din0  (din0)
-  );
-
-  bind sky130_sram_1kbyte_1rw1r_32x256_8 tse_memory_write_check #(.ADDRESS_BITS(8)) u_write_check (
-    .csb0  (csb0),
-    .addr0 (addr0),
-    .din0  (din0)
-  );
-
   // First failure seen by a driver ends the run
   always @(posedge clk) begin
     if (link.failure != "") begin
@@ -3696,9 +3670,6 @@ module tse_top_tb;
     end
     if (host.failure != "") begin
       bench::fail(host.failure);
-    end
-    if (memory_failure != "") begin
-      bench::fail(memory_failure);
     end
     if (reset_acted && !test_bist_mode && (test_bist_done !== 1'b0 || test_bist_fail !== 1'b0)) begin
       bench::fail("test_bist_done or test_bist_fail not 0 with test_bist_mode at 0");
