@@ -292,9 +292,8 @@ or full banks, and while no segment of the search has 64 or more hits,
 ``STATUS.DONE`` is therefore set at a fixed phase of that grid: at the first
 ``clk`` edge that is at least 270 edges after the edge that accepts the search's
 last trace beat and is 4k + 1 edges after the domain leaves reset, or one edge
-later when the search's last sample is a hit. With 61 to 63 hits in the last
-segment, ``STATUS.DONE`` can come up to three edges later than this, because the
-commit point spends three cycles on each segment besides its hits.
+later when the search's last sample is a hit. ``STATUS.DONE`` can come up to
+three edges later than this for each segment of the search with 61 to 63 hits.
 ``INTERRUPT_STATUS.DONE`` is set at the next edge. ``STATUS.RUNNING`` falls at
 the edge that sets ``STATUS.DONE``.
 

@@ -356,7 +356,7 @@ module hit_bound_tb;
       return edge_number;
     endfunction
 
-    // The commit point spends three cycles on each segment besides its
+    // The commit point spends four cycles on each segment besides its
     // hits, so with 61 to 63 hits in the last segment DONE may come up to
     // three edges late
     static function automatic int done_allowance();
