@@ -259,8 +259,10 @@ dict for {group pins} $tap_sinks {
     lappend branches [list tap_$group [get_full_name [get_pins clock_tap_$group/A]] $pins]
 }
 # A branch is named by its gate's path, since a module can hold several.
+# Only letters, digits and underscores are kept, because the name goes
+# into cell and net names, and an escaped bracket breaks the parasitics.
 dict for {gate pins} $gate_sinks {
-    set name [string trim [string map {. _ [ _ ] _} [regsub {\.u_gate$} $gate {}]] _]
+    set name [string trim [regsub -all {[^A-Za-z0-9_]+} [regsub {\.u_gate$} $gate {}] _] _]
     lappend branches [list $name [get_full_name [get_pins $gate/CLK]] $pins]
 }
 
