@@ -494,9 +494,14 @@ dict for {name gate} $bank_gates {
 }
 
 # A register gate stands at the centroid of its registers, and the tree
-# builder works on its net. Its tree is deeper than a tap's, so a gate
-# south of the engine row hangs on the top buffer itself, one level above
-# the taps, where its own repeaters give it the shortest way. The BIST controller's registers lie on both
+# builder works on its net. A large gate's tree is deeper than a tap's, so
+# such a gate south of the engine row hangs on the top buffer itself, one
+# level above the taps, where its own repeaters give it the shortest way.
+# A gate of at most two leaf clusters, such as a bank output gate beside
+# its SRAM, is a load of its side's distribution like a tap; hung on the
+# top buffer, the three south ones took four more repeaters into the
+# middle of the dispatcher channel, and one trunk net there was routed
+# 549 um for about 330 and reached 0.238 ns at ss. The BIST controller's registers lie on both
 # sides of the engine row, beside the SRAMs that they test, and a tree
 # across the row would need a repeater in a gap. Such a gate stands with
 # the larger side and drives a tap there and a crossing to a tap on the
@@ -504,6 +509,7 @@ dict for {name gate} $bank_gates {
 set gate_sinks     [dict create]
 set split_gates    {}
 set crossing_nets  {}
+set small_gate     60
 foreach gate $register_gates {
     set name [lindex [split [$gate getName] .] 0]
     set members [dict create south {} north {}]
@@ -515,10 +521,11 @@ foreach gate $register_gates {
     lassign [centroid [dict get $members $near]] x y
     $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $gate setPlacementStatus PLACED
-    if {$near eq "north"} {
-        dict lappend side_loads north [$gate findITerm CLK]
+    set alone [expr {![llength [dict get $members $far]]}]
+    if {$near eq "north" || ($alone && [llength [dict get $members $near]] <= $small_gate)} {
+        dict lappend side_loads $near [$gate findITerm CLK]
     }
-    if {![llength [dict get $members $far]]} {
+    if {$alone} {
         dict set gate_sinks [$gate getName] [lmap iterm [dict get $members $near] {get_full_name [sta_pin $iterm]}]
         continue
     }
