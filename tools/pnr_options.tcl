@@ -10,3 +10,11 @@ set ::repair_design_options {-case_ports}
 # A metal-only revision adds no cell, so the detailed router must cure
 # antennas with metal bridges alone, where it would otherwise add diodes.
 set ::eco_route_options {-bridge_antennas}
+
+# Nets held to a range of routing layers in global and detailed routing.
+# The router's clock layer range leaves out every net that reaches a
+# register or macro clock pin, so the top's trunk nets to the engines and
+# the gates could take met1 and met2. Another tool may leave this empty.
+proc ::keep_route_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
