@@ -161,6 +161,21 @@ proc extract_corners {corners spef_prefix} {
 
 set stage_order {floorplan place cts groute droute downsize eco finish}
 
+# A level that builds its own clock trunk names its nets (trunk_nets), and
+# every routing stage holds them to the clock layers.
+proc keep_trunk_layers {} {
+    global trunk_nets max_route_layer
+    if {![info exists trunk_nets]} {
+        return
+    }
+    set nets [get_nets -quiet $trunk_nets]
+    if {![llength $nets]} {
+        error "route: no net matches $trunk_nets"
+    }
+    ::keep_route_layers $nets $::clock_min_layer-$max_route_layer
+    puts "route: [llength $nets] trunk nets held to $::clock_min_layer-$max_route_layer"
+}
+
 proc stage_path {name} {
     global build_dir stage_order
     return $build_dir/[expr {[lsearch -exact $stage_order $name] + 1}]_$name
