@@ -11,10 +11,11 @@ set ::repair_design_options {-case_ports}
 # antennas with metal bridges alone, where it would otherwise add diodes.
 set ::eco_route_options {-bridge_antennas}
 
-# Nets held to a range of routing layers in global and detailed routing.
-# The router's clock layer range leaves out every net that reaches a
-# register or macro clock pin, so the top's trunk nets to the engines and
-# the gates could take met1 and met2. Another tool may leave this empty.
-proc ::keep_route_layers {nets layers} {
-    set_net_routing -layers $layers $nets
+# A net held to a range of routing layers and a greatest length in global
+# and detailed routing; such nets are routed first. The router's clock
+# layer range leaves out every net that reaches a register or macro clock
+# pin, so the top's trunk nets to the engines and the gates could take
+# met1 and met2. Another tool may leave this empty.
+proc ::keep_route {net layers length} {
+    set_net_routing -layers $layers -max_length $length $net
 }
