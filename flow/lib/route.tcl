@@ -7,7 +7,7 @@ source flow/lib/setup.tcl
 load_previous_stage
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $::clock_min_layer-$max_route_layer
-keep_trunk_layers
+keep_trunk_routes
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }

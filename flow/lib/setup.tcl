@@ -162,18 +162,57 @@ proc extract_corners {corners spef_prefix} {
 set stage_order {floorplan place cts groute droute downsize eco finish}
 
 # A level that builds its own clock trunk names its nets (trunk_nets), and
-# every routing stage holds them to the clock layers.
-proc keep_trunk_layers {} {
-    global trunk_nets max_route_layer
+# every routing stage holds them to the clock layers and to a length
+# near the rectilinear spanning tree of their pins. Its own estimate of
+# each net's load counts that tree, and the router had taken trunk nets
+# through the channels 55% longer.
+proc keep_trunk_routes {} {
+    global trunk_nets trunk_detour max_route_layer
     if {![info exists trunk_nets]} {
         return
     }
-    set nets [get_nets -quiet $trunk_nets]
-    if {![llength $nets]} {
+    set block [ord::get_db_block]
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set count 0
+    foreach net [$block getNets] {
+        if {![string match $trunk_nets [$net getName]]} {
+            continue
+        }
+        set points [lmap iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+        }]
+        set span [spanning_length $points]
+        ::keep_route [get_nets [$net getName]] $::clock_min_layer-$max_route_layer \
+            [expr {[lindex $trunk_detour 0] * $span + [lindex $trunk_detour 1]}]
+        incr count
+    }
+    if {!$count} {
         error "route: no net matches $trunk_nets"
     }
-    ::keep_route_layers $nets $::clock_min_layer-$max_route_layer
-    puts "route: [llength $nets] trunk nets held to $::clock_min_layer-$max_route_layer"
+    puts "route: $count trunk nets held to $::clock_min_layer-$max_route_layer and [lindex $trunk_detour 0] times their span plus [lindex $trunk_detour 1] um"
+}
+
+proc spanning_length {points} {
+    set inside  [lrange $points 0 0]
+    set outside [lrange $points 1 end]
+    set length  0.0
+    while {[llength $outside]} {
+        set best {}
+        foreach point $outside {
+            foreach other $inside {
+                set distance [expr {abs([lindex $point 0] - [lindex $other 0]) + abs([lindex $point 1] - [lindex $other 1])}]
+                if {$best eq {} || $distance < [lindex $best 0]} {
+                    set best [list $distance $point]
+                }
+            }
+        }
+        set length [expr {$length + [lindex $best 0]}]
+        lappend inside [lindex $best 1]
+        set index [lsearch -exact $outside [lindex $best 1]]
+        set outside [lreplace $outside $index $index]
+    }
+    return $length
 }
 
 proc stage_path {name} {

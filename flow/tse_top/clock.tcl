@@ -257,27 +257,6 @@ proc manhattan {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-proc spanning_length {points} {
-    set inside  [lrange $points 0 0]
-    set outside [lrange $points 1 end]
-    set length 0.0
-    while {[llength $outside]} {
-        set best {}
-        foreach point $outside {
-            foreach other $inside {
-                set distance [manhattan $point $other]
-                if {$best eq {} || $distance < [lindex $best 0]} {
-                    set best [list $distance $point]
-                }
-            }
-        }
-        set length [expr {$length + [lindex $best 0]}]
-        lappend inside [lindex $best 1]
-        set outside [lreplace $outside [set index [lsearch -exact $outside [lindex $best 1]]] $index]
-    }
-    return $length
-}
-
 # A load is a list of its iterm, its place and its capacitance.
 proc net_load {place loads} {
     set points [list $place]

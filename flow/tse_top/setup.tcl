@@ -119,9 +119,12 @@ set spare_dense {register_block 70.0 6}
 set cts_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # The trunk's nets, which the clock script names, route on the clock
-# layers. Left to the signal layers, the net to engine 0's clock pin took
-# 280 um of met1 around a congested channel and read 0.232 ns at ss.
+# layers and within 15% and 20 um of their pins' spanning tree. Left to
+# the signal layers, the net to engine 0's clock pin took 280 um of met1
+# around a congested channel and read 0.232 ns at ss, and on the clock
+# layers alone a net of 326 um was routed 506 um and read 0.220 ns.
 set trunk_nets       {clock_*_net}
+set trunk_detour     {1.15 20.0}
 set cts_root_buffer  sky130_fd_sc_hd__clkbuf_16
 set cts_max_skew     0.15
 set setup_margin     0.60
