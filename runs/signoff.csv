@@ -21,16 +21,16 @@ tse_top,bench_link_mbytes_per_s,1600
 tse_top,bench_link_stall_cycles_per_replay,125.8
 tse_top,bench_replay_later_stall_cycles,132
 tse_top,bench_replay_lone_stall_cycles,17
-tse_top,cell_area_um2,222492
+tse_top,cell_area_um2,219870
 tse_top,core_area_um2,5.01886e+06
 tse_top,die_area_um2,5.11608e+06
-tse_top,excepted_endpoints,6398
+tse_top,excepted_endpoints,6408
 tse_top,exceptions,11
-tse_top,hold_slack_ns,0.132486
+tse_top,hold_slack_ns,0.140019
 tse_top,max_delays_ns,10
 tse_top,period_ns,10
-tse_top,power_mw,104.961
-tse_top,setup_slack_ns,0.087389
-tse_top,synth_cells,9640
-tse_top,timed_endpoints,32086
-tse_top,wire_length_um,2.44597e+06
+tse_top,power_mw,104.193
+tse_top,setup_slack_ns,0.140744
+tse_top,synth_cells,9531
+tse_top,timed_endpoints,32150
+tse_top,wire_length_um,2.40546e+06
