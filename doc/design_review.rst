@@ -607,10 +607,13 @@ records.
        (run records, section 2.26).
      - ``make mutant-proofs-bad-chains`` (an open comparator gate gives a
        counterexample, wrong nestings are refused) and ``make
-       mutant-proofs``, which builds every survivor's proof and proves 1, 14
-       and 94 of the top's four.
-     - open: the nested gates are modelled, but survivor 92, the BIST
-       gate's enable stuck on, is undecided at 1,200 s (release run)
+       mutant-proofs``, which builds every survivor's proof. On the draw of
+       release 1.8 it proves 1 and 92 (the BIST gate's enable stuck on, in
+       883 s) of the top's four.
+     - open: survivors 12 (index bank 0's output gate enable stuck on) and
+       94 (the table write address loaded without a commit) end in
+       counterexamples on scopes that leave the dispatcher's search inputs
+       or the host side free (run records, section 2.32)
    * - R48
      - About 65% of the engine's flops move one gate level down. With the
        tree builder alone the group trees arrive up to 0.47 ns apart, so the
@@ -668,23 +671,29 @@ records.
        reset and change only at ``clk`` edges. The reset clears the commit
        and read decisions that they follow (design specification, section
        8.2).
-     - The locked bench's memory write check, bound to each index bank and
-       the checkpoint table, in ``test=resets_clk`` and
-       ``test=resets_both``, which fail on release 1.6.
+     - The RTL of the dispatcher's write and read enables, addresses and
+       data for the index banks and the checkpoint table, which have no
+       reset and change only at ``clk`` edges. The equivalence proofs of
+       the final netlists against that RTL, and the locked bench's
+       ``test=resets_clk`` and ``test=resets_both``, in which no port shows
+       the race. Both tests fail on release 1.6.
      - closed: release run
    * - R52
      - The DONE rule of the interface specification, section 5.3, does not
-       hold exactly up to 63 hits in the last segment. The commit point
-       spends three cycles on each segment besides its hits, so with 61, 62
-       or 63 early hits in the last segment DONE comes one, two or three
-       edges late.
+       hold exactly with 61 to 63 hits in a segment. The commit point spends
+       four cycles on each segment besides its hits, so consecutive segments
+       of 61, 62 or 63 hits fall one, two or three cycles each behind the
+       link, and DONE comes that much later for each of them.
      - low
-     - Section 5.3 states the delay of up to three edges for 61 to 63 hits
-       in the last segment. The commit point is unchanged, since its tag
+     - Section 5.3 states the delay of up to three edges for each segment
+       with 61 to 63 hits. The commit point is unchanged, since its tag
        cycle belongs to the start check of the dispatcher protocol models.
      - ``tests/hit_bound``, ``test=done_latency`` with ``host_clk`` locked to
-       ``clk``, which allows the three edges for 61 to 63 hits and the rule's
-       own edge otherwise.
+       ``clk``, which allows the three edges for 61 to 63 hits in the last
+       segment and the rule's own edge otherwise. The delay of runs of such
+       segments and the fourth cycle (the refill of the next engine's
+       receive buffer) were traced cycle by cycle once, with a probe of the
+       dispatcher that is not kept, and no bench checks runs of them.
      - closed: stated, not removed
    * - R53
      - The idle limit does not follow the period: the top's idle power
@@ -693,13 +702,14 @@ records.
        13.41% there, but at 12 ns, the requirements' clock, its idle takes
        15.56% of the full load.
      - high
-     - None yet. The power breakdown at 12 ns (run records, section 2.31)
-       puts 1.09 mW of the idle on the crossbar's 128 sample registers,
-       which load only with a read, and about 1.7 mW on the seven bank
-       output registers and 0.5 mW on the dispatcher's write registers, all
-       on the free clock. A gate on the crossbar's registers alone, opened
-       by a read or the reset, would take the share to about 14.5%; it
-       needs a layout and a release run.
-     - ``make idle-power IDLE_PERIOD=12.0`` on the release build, which
-       fails (13.989 mW idle, 89.888 mW load).
-     - open
+     - The registers that load only with a read or a commit are taken off
+       the free-running clock: each engine's crossbar sample register has a
+       gate that a read opens, each bank output register one that a flop
+       opens at the edge after a read of its macro, and the dispatcher's
+       write addresses and data run on the receive buffer clock (design
+       specification, section 11). Run top-idle-5 gives 10.87% at 10 ns and
+       12.64% at 12 ns.
+     - ``make idle-power-slow``, the idle check at 12 ns, which ``make
+       signoff`` now runs beside the one at 10 ns. It fails on the release
+       build of 5a3617d (15.56%).
+     - closed: release run

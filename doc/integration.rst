@@ -14,7 +14,7 @@ macros and four instances (``u_engine0`` to ``u_engine3``) of the engine
 partition ``tse_engine``. The engine is hardened once and placed four times.
 Both levels are delivered as views, which ``make views`` writes from the
 routed databases to ``build/tse_top/views/`` and ``build/tse_engine/views/``.
-These notes describe releases 1.4 to 1.7, the 100 MHz grade. Both levels were
+These notes describe releases 1.4 to 1.8, the 100 MHz grade. Both levels were
 laid out afresh for release 1.4 from the RTL, which now holds the ``REPLAY``
 interrupt source and ``ID`` 0x5453_4502 that release 1.3 made in the metal
 layers, together with the two changes that the Wapiti-TSE design
@@ -24,12 +24,16 @@ gates that cut their power, a clock path limit and a repeater trunk. Its
 interface specification states in section 7.3 how the top keeps an engine
 quiet while the engine's clock gate is closed, which the design already did.
 Release 1.7 changes the engine's hit queue and the write registers of the
-top's dispatcher, and lays out both levels again. Releases 1.6 and 1.7 keep
-the outlines and the places of the engine's pins, and leave the ports, the
-register map and the supply pins unchanged, but each has new views and
-masks. The interface specification of release 1.7 adds the bound on the link
-rate (section 4.2), the delay of ``DONE`` (section 5.3) and what ``rst_n``
-leaves in the memories (section 2).
+top's dispatcher, and lays out both levels again. Release 1.8 puts the top's
+registers that load only with a read or a commit behind clock gates, so that
+the idle power holds its limit with ``clk`` at 12 ns, and lays out the top
+again. Its engine is that of release 1.7, layout and views alike. Releases
+1.6 to 1.8 keep the outlines and the places of the engine's pins, and leave
+the ports, the register map and the supply pins unchanged, but each has new
+views and masks of the top. The interface specification of release 1.7 adds
+the bound on the link rate (section 4.2), the delay of ``DONE`` (section 5.3)
+and what ``rst_n`` leaves in the memories (section 2), and that of release
+1.8 gives the delay of ``DONE`` for each segment with 61 to 63 hits.
 
 The figures in these notes are those of the release run of 5a3617d, and the
 view table, the port budgets and the test port map are written from that
@@ -73,16 +77,16 @@ A chip may keep ``clk`` at 12 ns, the period of releases 1.0 to 1.3. The top's
 port delays are fixed in ns (section 5), so the longer period only adds setup
 slack. The idle power limit is the one target that does not follow the
 period, because the idle power hardly changes with the period while the full
-load falls with it. The idle check priced the layout of release 1.7 at 10 ns
-and at 12 ns, with the results listed below against the limit of 15%. At
-12 ns the top's idle takes 15.56% of full load, over the limit, so a chip
-that keeps ``clk`` at 12 ns misses the idle target with this release.
+load falls with it. The idle check prices the layout at 10 ns and at 12 ns,
+with the results listed below against the limit of 15% (run top-idle-5 for
+the top, the release run of 5a3617d for the engine, whose layout is
+unchanged).
 
 ============== ======= ============== =================== ============
 Level          Period  Idle (mW)      Full load (mW)      Idle share
 ============== ======= ============== =================== ============
-``tse_top``    10 ns   14.109         105.213             13.41%
-``tse_top``    12 ns   13.989         89.888              15.56%
+``tse_top``    10 ns   11.477         105.549             10.87%
+``tse_top``    12 ns   11.334         89.705              12.64%
 ``tse_engine`` 10 ns   0.086          15.563              0.55%
 ``tse_engine`` 12 ns   0.076          12.974              0.59%
 ============== ======= ============== =================== ============

@@ -50,7 +50,38 @@ fails them on the locked bench's binds alone (run engine-release-12). The ECOs o
 the releases after them, whose RTL holds their changes. Release 1.3 is the
 last release at 12 ns and stays buildable at its commit.
 
-2 Release 1.7
+2 Release 1.8
+=============
+
+Release 1.8 takes the top's registers that load only with a read or a
+commit off the free-running clock, so that the idle power holds its limit
+with ``clk`` at 12 ns as well as at 10 ns, and lays out the top again in the
+same outline. The engine is that of release 1.7,
+and its layout repeats exactly. It takes in the findings R51 to R53 of the
+Wapiti-TSE design review.
+
+2.1 Changes
+-----------
+
+- Each engine's crossbar sample register has a clock gate that a read or
+  the reset opens, each bank output register a gate that a flop opens at
+  the edge after a read of its macro, and the dispatcher's write addresses
+  and data run on the receive buffer clock (R53). ``make signoff`` runs the
+  idle check at 12 ns (``idle-power-slow``) beside the one at 10 ns.
+- The locked top-level testbench no longer binds a memory write check into
+  the SRAM models, so sign-off's design check passes its bench items at
+  both levels. ``tb/tse_memory_write_check.sv`` is gone from the tree and
+  every bench list (R51).
+- The interface specification, section 5.3, gives the delay of ``DONE`` for
+  each segment of the search with 61 to 63 hits, and the design
+  specification, section 5.2, the four cycles that the commit point spends
+  on each segment besides its hits (R52).
+- The top's clock script hangs register gates of at most 60 registers on
+  their side's distribution like a tap, and every routing stage holds the
+  trunk nets to met3-met5 and to 1.15 times the spanning tree of their pins
+  plus 20 um (Wapiti-TSE run records, section 2.32).
+
+3 Release 1.7
 =============
 
 Release 1.7 is commit ``5a3617d``. It mends two defects of release 1.6 in the
@@ -58,7 +89,7 @@ RTL and lays out both levels again in the same outlines, with the engine's
 pins in the same places. It takes in the findings R50 to R52 of the
 Wapiti-TSE design review.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 - Hits early in consecutive segments no longer throttle the link (R50).
@@ -91,7 +122,7 @@ Wapiti-TSE design review.
 - The top's bench keeps twelve runs, the most that sign-off allows, and runs
   the locked bench's second random seed as an extra bench.
 
-2.2 Release run
+3.2 Release run
 ---------------
 
 The figures of both levels in the release run are listed below against
@@ -125,7 +156,7 @@ of full load, over the 15% limit (R53), against 13.41% at 10 ns. CI on
 ``5a3617d`` stopped at the engine's equivalence job, which now starts from
 a reset, and passed on ``c87280a`` in 20 minutes.
 
-3 Release 1.6
+4 Release 1.6
 =============
 
 Release 1.6 is commit ``db1343d``, the design at 100 MHz with its power
@@ -133,7 +164,7 @@ taken down at the same function, period and outline. Both levels were laid
 out again. It takes in the findings R45 to R49 of the Wapiti-TSE design
 review and closes R43.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 - A power breakdown of release 1.5 split both levels' power by category,
@@ -164,7 +195,7 @@ review and closes R43.
 - The engine's pins keep their places of release 1.5 from a generated
   table, so the top's floorplan stays.
 
-3.2 Release run
+4.2 Release run
 ---------------
 
 The power of both levels in the idle-power check (tt, workload windows at
@@ -204,7 +235,7 @@ Flat timing passes in every mode at ss and ff, with setup +0.265 ns and hold
 BIST, scan, four-state, random-start and BIST exit checks pass. Excerpts are
 in ``runs/release-db1343d.txt`` and ``runs/release-db1343d-engine-release.txt``.
 
-4 Release 1.5
+5 Release 1.5
 =============
 
 Release 1.5 is commit ``4213a27``, the design at 100 MHz. It is the layout
@@ -213,7 +244,7 @@ mutant survivors with the project's own proofs, times the layout at 12 ns in
 the release run, and takes in the findings R41 to R44 of the Wapiti-TSE
 design review.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 - Mutant 14, the checkpoint table's clock enable stuck on, is proved. Its
@@ -238,7 +269,7 @@ design review.
 - The README gives the starting utilization at the floorplan stage and as
   placed, and lists the slew of the top's clock trunk as a known weakness.
 
-4.2 Release run
+5.2 Release run
 ---------------
 
 The release run, release-4213a27, was ``make -k signoff`` with four threads
@@ -302,7 +333,7 @@ What was not checked is listed below.
 - No check counts the two bank output registers that stand outside their
   regions.
 
-5 Release 1.4
+6 Release 1.4
 =============
 
 Release 1.4 is commit ``53d512b``, the 100 MHz grade of the release 1.3
@@ -310,7 +341,7 @@ function for the DDR3-800 memory controller, whose quarter-rate user clock
 is 100 MHz (Wapiti-TSE design specification, section 10.9). Both levels
 were laid out afresh at 10 ns.
 
-5.1 Changes
+6.1 Changes
 -----------
 
 - The testbench is now locked with the specification's limits. It is the
@@ -339,7 +370,7 @@ were laid out afresh at 10 ns.
 - A review of the plan's changes found eleven faults, R30 to R40 of the
   Wapiti-TSE design review, each with its fix and covering run.
 
-5.2 Release run
+6.2 Release run
 ---------------
 
 The release run, release-53d512b, built both levels from the RTL at 10 ns in
@@ -378,14 +409,14 @@ same die (53.0% of its core as placed). The balance step of the top's clock
 waits on the slowest top branch, so the engines are delayed by one or two
 delay cells each. The 12 ns implementation of release 1.3 was not rebuilt.
 
-6 Release 1.3
+7 Release 1.3
 =============
 
 Release 1.3 is commit ``d2ca59e``. It changes the routed release 1.2 top in
 the metal layers alone, as a chip would be changed once its base layers are
 made (Wapiti-TSE design specification, section 10.8).
 
-6.1 Changes
+7.1 Changes
 -----------
 
 - The change request gives ``INTERRUPT_STATUS`` and ``INTERRUPT_ENABLE`` a
@@ -406,7 +437,7 @@ made (Wapiti-TSE design specification, section 10.8).
   The spares left, by cluster and kind, are in the Wapiti-TSE design
   specification, section 10.8, and the Wapiti-TSE integration notes.
 
-6.2 Release run
+7.2 Release run
 ---------------
 
 The release run, release-d2ca59e, rebuilt release 1.2 and the revision
@@ -444,7 +475,7 @@ cyan (``make picture-tse_top_eco`` at its commit). The Wapiti-TSE run
 records, section 2.16, give the runs that set the method, the figures
 before and after, and what failed or went unchecked.
 
-7 Release 1.2
+8 Release 1.2
 =============
 
 Release 1.2 is commit ``26ede2e``. It takes the ``HIT`` interrupt of release
@@ -453,7 +484,7 @@ formal search for mutant 9 gave. It adds spare cells to both levels and takes
 in three findings of the review of release 1.1 (Wapiti-TSE design review, R27
 to R29). Both levels were laid out again in the outlines of release 1.0.
 
-7.1 Changes
+8.1 Changes
 -----------
 
 - Spare cells are placed in clusters of 14 gates (NAND2, NOR2, inverters,
@@ -468,7 +499,7 @@ to R29). Both levels were laid out again in the outlines of release 1.0.
 - Every engine checks in simulation that a segment start finds its root gate
   open for at least 64 cycles.
 
-7.2 Release run
+8.2 Release run
 ---------------
 
 The release run, release-26ede2e, was ``make -k signoff`` in a clean clone
@@ -502,7 +533,7 @@ The top's clusters are framed in yellow, with the diamond of each cluster's
 The Wapiti-TSE run records, section 2.15, give the engine's picture, the
 trial runs that set the plan, and the figures before and after.
 
-8 Release 1.1
+9 Release 1.1
 =============
 
 Release 1.1 is commit ``2e22f19``. It added the ``HIT`` bit to
@@ -535,8 +566,8 @@ cells added                                40
 nets rerouted                             131
 ===================== =========== ===========
 
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
 Release 1.0 is commit ``9f43d8c``, both levels from RTL freeze at 12 ns. Its
 release run, release-9f43d8c, was ``make -k signoff`` with four threads in a

@@ -99,8 +99,12 @@ states are queued                                     (bench test ``hit_bursts``
 the dispatcher's write and read enables, addresses    ``rst_n`` cleared them between     8.2
 and data of the index banks' and checkpoint table's   ``clk`` edges at the macro pins
 ports lose their asynchronous reset                   (bench tests ``resets_clk`` and
-                                                      ``resets_both``, memory write
-                                                      check)
+                                                      ``resets_both``)
+a clock gate for each engine's crossbar sample        the idle check at 12 ns: the       11
+register, open with a read and in reset, one for each top's idle took 15.56% of full
+bank output register, open at the edge after a read,  load (Wapiti-TSE design review,
+and the dispatcher's write addresses and data on the  R53)
+receive buffer clock
 ===================================================== ================================== =========
 
 2 Units
@@ -380,9 +384,11 @@ A segment's hits wait for its confirmation in its engine's hit queue and in the
 dispatcher's receive buffer for that engine, which holds at most seven, so
 about 71 entries fit before the engine pauses. A segment with fewer than 64
 hits thus never pauses its engine, however early in the segment its hits fall.
-Besides its hits, the commit point spends three cycles on each segment (the end
-marker, the load of the next commit point and its tag), so consecutive segments
-of 62 or 63 hits fall one or two cycles each behind the link. An index bank
+Besides its hits, the commit point spends four cycles on each segment (the end
+marker, the load of the next commit point, its tag, and one cycle in which the
+next engine's receive buffer, drained from full, waits for its refill), so
+consecutive segments of 61, 62 or 63 hits fall one, two or three cycles each
+behind the link. An index bank
 holds 512 hits, so a search without a full bank has at most eight such
 segments, and the queues take up that delay (bench tests ``hit_bursts`` and
 ``hit_bound``).
@@ -434,10 +440,11 @@ remainder                                                        4.17
 ================================================================ ==========
 
 The remainder must cover the wire to the bank output register, its setup and
-the slower macro at ss. The macro's clock pins are behind the bank clock gate,
-while the bank output register runs on the ungated clock, so the gate's
-insertion delay adds to this path unless the clock tree balances the macro pins
-against the register. The macro timing views are typical only (1.8 V, 25 C), so
+the slower macro at ss. The macro's clock pins are behind the bank clock gate
+and the bank output register behind a gate of its own, which a flop on the
+free-running clock opens at the edge after each read. The difference of the
+two gates' insertion delays adds to this path unless the clock tree balances
+the macro pins against the register. The macro timing views are typical only (1.8 V, 25 C), so
 this budget and every figure based on an SRAM view in this document is an
 estimate.
 
@@ -651,7 +658,11 @@ along the middle of the channel, clear of the macros' pin buffers, and leaves
 it straight across to each end, so that it never crosses a macro or an engine.
 The trunk cells are legalized once and then fixed, and repair leaves them
 and their nets alone. The trunk nets are routed at twice the spacing of their
-layers, and the crossings at twice the width too. The kinds of trunk cell are
+layers, and the crossings at twice the width too. Every routing stage holds
+them to met3-met5 and to 1.15 times the spanning tree of their pins plus
+20 um, the length that the load estimate counts, because the router had
+taken trunk nets to the engines and gates onto met1 and through the
+channels up to 84% longer (Wapiti-TSE run records, section 2.32). The kinds of trunk cell are
 listed below.
 
 =============================== =========================================== ==========================================
@@ -660,15 +671,16 @@ Cell                            Place                                       Driv
 ``clock_root``                  12 um inside the ``clk`` pin                ``clock_top`` and ``clock_center``,
                                                                             through a repeater
 ``clock_top``                   middle of the four engine clock pins,       ``clock_south``, ``clock_cross`` and the
-                                middle of the dispatcher channel            register gates south of the engine row
+                                middle of the dispatcher channel            large register gates south of the engine
+                                                                            row
 ``clock_center``                beside ``clock_top``, three rows below the  the four engine clock pins
                                 engine row
-``clock_south``                 beside ``clock_top``                        the taps and bank gates south of the
-                                                                            engine row
+``clock_south``                 beside ``clock_top``                        the taps, bank gates and small register
+                                                                            gates south of the engine row
 ``clock_cross``                 two rows below the engine row, under the    the wire across the engine row
                                 gap nearest its middle
-``clock_north``                 one row above the engine row, over the      the taps and bank gates north of the
-                                same gap                                    engine row
+``clock_north``                 one row above the engine row, over the      the taps, bank gates and register gates
+                                same gap                                    north of the engine row
 *driver*\ ``_``\ *n*            on the way from its driver to its loads,    the loads beyond it on that way
                                 a span from the far end
 ``clock_tap_``\ *group*         centroid of the group's registers           the tree of the group
@@ -682,37 +694,51 @@ clock driver of the library, drives it into the 6.8 fF input of a
 ``bufinv_16``, and the two inversions keep the clock's polarity.
 
 The top registers are grouped by where placement put them, as listed below
-with their counts in the release netlist. A group of fewer than 40 registers
-joins the nearest group of its channel, as the east ends of both channels do.
+with their counts in the release netlist, spare flops included. A group of
+fewer than 40 registers joins the nearest group of its channel where that
+channel has one of 40 or more. The registers behind a register gate form that
+gate's group instead.
 
-================================= ===========================================
-Group                             Clock pins
-================================= ===========================================
-``bay``                           480
-``dispatcher_0`` to ``_2``        201, 429 and 368
-``crossbar_0`` to ``_2``          110, 110 and 149
-``west_column``                   149
-receive buffer gate               1,135 behind ``u_dispatcher.u_clock_gate``
-BIST controller                   79 south and 6 north of the engine row,
-                                  behind ``u_bist.u_clock_gate``
-================================= ===========================================
+======================================= ===========================================
+Group                                   Clock pins
+======================================= ===========================================
+``bay``                                 424
+``dispatcher_1``                        266
+``crossbar_0`` to ``_2``                31, 7 and 36
+``west_column``                         33
+receive buffer gate                     1,221 behind ``u_dispatcher.u_clock_gate``
+trace writer link gate                  315 south and 163 north of the engine row,
+                                        behind ``u_trace_writer.u_link_clock_gate``
+pass context gate                       273 behind
+                                        ``u_bank_control.u_context_clock_gate``
+BIST controller                         72 south and 16 north of the engine row,
+                                        behind ``u_bist.u_clock_gate``
+crossbar sample gates                   32 to 35 each, behind
+                                        ``u_crossbar.g_sample[e].u_clock_gate``
+bank output gates                       32 to 34 each, behind the
+                                        ``u_output_clock_gate`` of each wrapper
+======================================= ===========================================
 
 Each bank clock gate stands 12 um outside the face of its SRAM that carries
 ``clk1``, level with the pin, and is a load of its side's distribution like a
-tap. The receive buffer gate stands at the centroid of its registers. Its
-tree is deeper than a tap's, so it hangs on ``clock_top`` itself, one level
-above the taps, with repeaters of its own.
+tap. A register gate stands at the centroid of its registers. A large
+gate's tree is deeper than a tap's, so a gate of more than 60 registers south
+of the engine row hangs on ``clock_top`` itself, one level above the taps,
+with repeaters of its own. Smaller gates, such as the bank output gates
+beside their SRAMs, and the gates north of the row are loads of their side's
+distribution like a tap.
 
 The BIST controller's registers lie on both sides of the engine row, beside
 the SRAM ports that they drive and the read data that they compare. A tree
 across the row would need a repeater in a gap, so the controller's gate
 stands at the centroid of the larger side, the south one, and drives a tap
 there and, through a crossing of its own (``clock_bist_crossing`` and
-``clock_bist_receiver``), a tap on the north side. The gate hangs on ``clock_top`` as the receive buffer gate does,
-and each of its taps is a branch of the balance step. The tree builder works
-on the tap nets, on the nets behind the bank gates and the receive buffer gate
-and behind ``clock_host_root``, with up to 30 registers in a leaf cluster and
-a slew aim of 0.13 ns.
+``clock_bist_receiver``), a tap on the north side. The trace writer's link
+gate is split in the same way. Such a gate hangs on ``clock_top`` as the
+receive buffer gate does, and each of its taps is a branch of the balance
+step. The tree builder works on the tap nets, on the nets behind the bank
+gates and the register gates and behind ``clock_host_root``, with up to 30
+registers in a leaf cluster and a slew aim of 0.13 ns.
 
 The tree builder meets its aim at the registers, but an upper level of its
 tree can drive several leaf buffers far apart, which reached 0.32 ns at ss in
@@ -1783,9 +1809,9 @@ them the engine's chains hold 545 or 546 flops and the top's clk chains 457 to
 
 In the engine every register, and so every spare flop, lies behind the root
 clock gate. At the top most registers run on the free-running ``clk``, so most
-spare flops there take a leaf of that tree, and those near the dispatcher's
-receive buffer or the register port take its gated net or ``host_clk``. The
-top's idle figure includes them.
+spare flops there take a leaf of that tree. Those whose nearest register lies
+behind a register gate take that gate's net, and those near the register port
+take ``host_clk``. The top's idle figure includes them.
 
 The floorplan check holds the placed layout of each level to this plan: the
 count and mix of the clusters (the planned count, and any that the register
@@ -1979,13 +2005,16 @@ ends of every met5 strap, the latter an estimate because it rests on that
 macro power.
 
 With no search armed, the engine clock gates, the bank clock gates and the
-dispatcher's gate are closed. Standard-cell power in that state must stay at
-15% of full load or below. The sign-off command does not measure this target,
-so the project's own idle-power check does. In the release run of db1343d the
-idle state took 12.78% of full load at the top (14.318 mW against 112.033 mW)
-and 0.50% in the engine (0.084 mW against 16.940 mW). The check also requires every clock gate to be closed while idle, except the
-always open gate of each engine's reset stage, whose enable is tied on and
-which clocks the stage's single flop.
+top's register gates are closed. Standard-cell power in that state must stay
+at 15% of full load or below, with ``clk`` at 10 ns and at the requirements'
+12 ns, where the full load is smaller and the idle power hardly changes. The
+sign-off command does not measure this target, so the project's own
+idle-power check does, at both periods. On the layout of run top-idle-5 the
+idle state took 10.87% of full load at the top at 10 ns (11.477 mW against
+105.549 mW) and 12.64% at 12 ns (11.334 mW against 89.705 mW), and 0.55% and
+0.59% in the engine. The check also requires every clock gate to be closed
+while idle, except the always open gate of each engine's reset stage, whose
+enable is tied on and which clocks the stage's single flop.
 
 The configuration registers of the comparators and the sequencer load only
 between searches, and the 17 group gates of section 8.4 keep them still at
@@ -2004,6 +2033,18 @@ took 5.9 mW of the idle power and load only while a search runs, so both
 were put behind gates of their own, which open only then (section 1). The
 prediction with them is 13.7%, and the release run of db1343d measured 12.78%,
 with the top's full load at 112.033 mW, 40.6% below release 1.5.
+
+Release 1.7's smaller full load left the top at 15.56% with ``clk`` at 12 ns.
+Of the registers still on the free-running clock, three kinds load only with
+a read or a commit: the crossbar's sample registers (1.09 mW of the idle at
+12 ns), the bank output registers (about 1.7 mW) and the dispatcher's write
+addresses and data (0.5 mW). Each engine's sample register now has a gate
+that a read opens, and each bank output register one that a flop opens at
+the edge after a read of its macro. The write addresses and data run on the
+receive buffer clock, which passes every edge of a search. The enables of
+the write and read ports stay on the free-running clock, so that they fall
+after a write or a read, and the path from bank read address to comparator
+input keeps its four cycles (section 6).
 
 The project's own sign-off configurations hold the sign-off command's
 power on the workload to goals taken from the aims of release 1.6: the
