@@ -35,7 +35,7 @@ the bound on the link rate (section 4.2), the delay of ``DONE`` (section 5.3)
 and what ``rst_n`` leaves in the memories (section 2), and that of release
 1.8 gives the delay of ``DONE`` for each segment with 61 to 63 hits.
 
-The figures in these notes are those of the release run of 5a3617d, and the
+The figures in these notes are those of the release run of 2b13e03, and the
 view table, the port budgets and the test port map are written from that
 run.
 
@@ -45,7 +45,7 @@ A chip that integrated release 1.2 or 1.3 sees the changes listed below.
 Item                           Release 1.4                                  Against releases 1.2 and 1.3
 ============================== ============================================ =====================================
 ``clk`` period                 10 ns (100 MHz)                              12 ns before, met at 12 ns in flat
-                                                                            timing (release run of 5a3617d)
+                                                                            timing (release run of 2b13e03)
 Register map                   ``REPLAY`` (bit 4) and ``ID`` 0x5453_4502    as release 1.3, and new against 1.2
 Masks                          every layer of both levels                   new layout
 Outlines                       top 2770.12 um x 1846.88 um, engine          unchanged
@@ -58,7 +58,7 @@ test pins of the top
 ``trace_`` pins of the top     west edge, met3, 194 pins                    54.4 um further north, in the same
                                                                             order and pitch
 Engine signal pins             met2 on the north and south faces            same faces, new places along them
-Spare cells                    68 clusters at the top, 8 in the engine      new plan, no spare cell in use
+Spare cells                    69 clusters at the top, 8 in the engine      new plan, no spare cell in use
 ============================== ============================================ =====================================
 
 A chip that integrated release 1.2 or 1.3 therefore keeps its floorplan, its
@@ -78,9 +78,8 @@ port delays are fixed in ns (section 5), so the longer period only adds setup
 slack. The idle power limit is the one target that does not follow the
 period, because the idle power hardly changes with the period while the full
 load falls with it. The idle check prices the layout at 10 ns and at 12 ns,
-with the results listed below against the limit of 15% (run top-idle-5 for
-the top, the release run of 5a3617d for the engine, whose layout is
-unchanged).
+with the results listed below against the limit of 15% (release run of
+2b13e03).
 
 ============== ======= ============== =================== ============
 Level          Period  Idle (mW)      Full load (mW)      Idle share
@@ -102,18 +101,19 @@ and none of them is in use.
 Level          Clusters  Spare gates  Spare flops  Tie cells
 ============== ========= ============ ============ ==========
 ``tse_engine`` 8         112          16           8
-``tse_top``    68        952          60           68
+``tse_top``    69        966          56           69
 ============== ========= ============ ============ ==========
 
-The top's 60 planned clusters were placed after the first global placement, 11
+The top's 60 planned clusters were placed after the first global placement, 19
 of them at the register block, where function changes land. The timing-driven
-placement then moved that block's registers, so the flow added 8 clusters
-without flops around it, after which each of the block's 334 registers lies
-within 62.4 um of a cluster. Spare flops stand only where a register of their
-clock is near, in all 8 clusters of the engine and in 30 of the top. All of
-them are on the scan chains, so a change that takes one into use needs no new
-scan stitching. No row site lies farther than 289.1 um from a cluster in the
-engine, or 284.4 um at the top, within the reach of 310 um.
+placement then moved that block's registers, so the flow added 9 clusters
+without flops around it, after which each of the block's 334 registers, but for
+3 at the mouths of the channels, lies within 72.9 um of a cluster. Spare flops
+stand only where a register of their clock is near, in all 8 clusters of the
+engine and in 28 of the top. All of them are on the scan chains, so a change
+that takes one into use needs no new scan stitching. No row site lies farther
+than 289.1 um from a cluster in the engine, or 293.6 um at the top, within the
+reach of 310 um.
 
 The timing views of each corner are written in a session of their own, so
 that the fast view never carries the slow corner's clock to output delay. Each
@@ -137,7 +137,7 @@ The views are built for timing and assembly as listed below.
 - The parasitics and the timing views come from the layout flow's own
   extraction with the kit's RC rules of each corner. Sign-off extracts the
   same layout again with its own tool, which reads less wire capacitance
-  (engine 149.9 pF against 166.6 pF at ss, top 480.1 pF against 481.7 pF), so
+  (engine 149.9 pF against 166.6 pF at ss, top 470.9 pF against 473.5 pF), so
   the views and sign-off give somewhat different slack. The views' slack is
   listed below, and sign-off's follows the table.
 
@@ -146,7 +146,7 @@ The views of the release are listed below.
 .. views-table-begin
 
 This table is generated by ``tests/views/views_table.py`` from the build
-of the run ``5a3617d``.
+of the run ``2b13e03``.
 
 ================================ ============== ===================== ============== =========
 File                             Level          Kind                  Corner or mode Size (kB)
@@ -163,19 +163,19 @@ File                             Level          Kind                  Corner or 
 ``tse_engine_ff_n40C_1v95.spef`` ``tse_engine`` parasitics            ff_n40C_1v95      30,448
 ``tse_engine_func.sdc``          ``tse_engine`` constraints           func                  99
 ``tse_engine_shift.sdc``         ``tse_engine`` constraints           shift                 99
-``tse_top.gds``                  ``tse_top``    layout                                  94,665
-``tse_top.lef``                  ``tse_top``    abstract                                   188
-``tse_top.v``                    ``tse_top``    netlist                                  2,873
-``tse_top_powered.v``            ``tse_top``    netlist with supplies                   17,566
-``tse_top_ss_100C_1v60.lib``     ``tse_top``    timing                ss_100C_1v60         903
-``tse_top_tt_025C_1v80.lib``     ``tse_top``    timing                tt_025C_1v80       1,047
-``tse_top_ff_n40C_1v95.lib``     ``tse_top``    timing                ff_n40C_1v95       1,069
-``tse_top_ss_100C_1v60.spef``    ``tse_top``    parasitics            ss_100C_1v60      44,619
-``tse_top_tt_025C_1v80.spef``    ``tse_top``    parasitics            tt_025C_1v80      42,276
-``tse_top_ff_n40C_1v95.spef``    ``tse_top``    parasitics            ff_n40C_1v95      39,998
-``tse_top_func.sdc``             ``tse_top``    constraints           func                 176
-``tse_top_shift.sdc``            ``tse_top``    constraints           shift                176
-``tse_top_bist.sdc``             ``tse_top``    constraints           bist                 176
+``tse_top.gds``                  ``tse_top``    layout                                  95,039
+``tse_top.lef``                  ``tse_top``    abstract                                   171
+``tse_top.v``                    ``tse_top``    netlist                                  2,853
+``tse_top_powered.v``            ``tse_top``    netlist with supplies                   17,475
+``tse_top_ss_100C_1v60.lib``     ``tse_top``    timing                ss_100C_1v60         893
+``tse_top_tt_025C_1v80.lib``     ``tse_top``    timing                tt_025C_1v80       1,042
+``tse_top_ff_n40C_1v95.lib``     ``tse_top``    timing                ff_n40C_1v95       1,055
+``tse_top_ss_100C_1v60.spef``    ``tse_top``    parasitics            ss_100C_1v60      44,874
+``tse_top_tt_025C_1v80.spef``    ``tse_top``    parasitics            tt_025C_1v80      42,499
+``tse_top_ff_n40C_1v95.spef``    ``tse_top``    parasitics            ff_n40C_1v95      40,201
+``tse_top_func.sdc``             ``tse_top``    constraints           func                 170
+``tse_top_shift.sdc``            ``tse_top``    constraints           shift                170
+``tse_top_bist.sdc``             ``tse_top``    constraints           bist                 170
 ================================ ============== ===================== ============== =========
 
 Each mode's constraints, read with the level's netlist, its parasitics
@@ -187,15 +187,15 @@ Level          Mode  Setup, ss_100C_1v60 Hold, ss_100C_1v60 Setup, ff_n40C_1v95 
 ============== ===== =================== ================== =================== ==================
 ``tse_engine`` func                0.133              0.585               3.105              0.129
 ``tse_engine`` shift              15.325              0.581              18.166              0.129
-``tse_top``    func                0.142              0.483               3.156              0.137
-``tse_top``    shift               1.110              0.610               6.899              0.137
-``tse_top``    bist                0.142              0.483               3.156              0.137
+``tse_top``    func                0.284              0.636               3.086              0.137
+``tse_top``    shift               1.250              0.636               6.930              0.137
+``tse_top``    bist                0.284              0.636               3.086              0.137
 ============== ===== =================== ================== =================== ==================
 
 .. views-table-end
 
-Sign-off's own extraction of the same layout gives the top +0.087 ns of
-setup slack at ss and +0.132 ns of hold slack at ff, and the engine +0.349 ns
+Sign-off's own extraction of the same layout gives the top +0.141 ns of
+setup slack at ss and +0.140 ns of hold slack at ff, and the engine +0.349 ns
 and +0.130 ns, as the worst over every mode.
 
 The engine's views serve only inside ``tse_top``. A chip integrates
@@ -233,12 +233,12 @@ workload at 10 ns.
 Level              Limit       ``VPWR`` drop   ``VGND`` drop  Fed at
 ================== =========== =============== ============== ====================================
 ``tse_engine``     1.5%        0.0062%         0.0096%        every met4 supply pin (39 and 36)
-``tse_top``        1.5%        0.247%          0.265%         both ends of every met5 strap (134
+``tse_top``        1.5%        0.245%          0.265%         both ends of every met5 strap (134
                                                               and 142 points)
 ================== =========== =============== ============== ====================================
 
 The two levels together use 0.27% of the 3%. The top's worst drop is on
-``VGND`` at a clock buffer of the crossbar just north of ``u_engine1``.
+``VGND`` at a repeater of the ``clk`` trunk just north of ``u_engine1``.
 
 The top's analysis draws each engine's current at its pins, and the engine's
 own analysis feeds it at every met4 supply pin, which the top's met5 straps
@@ -255,13 +255,13 @@ on the workload, with ``clk`` at 10 ns.
 ================================= ============ ===================================================
 Part                              Power        Basis
 ================================= ============ ===================================================
-top standard cells                30.6 mW      extracted parasitics, workload activity
+top standard cells                29.9 mW      extracted parasitics, workload activity
 each engine                       8.8 mW       the engine's own sign-off run on its workload
 seven SRAMs                       39.3 mW      27 mW taken for active macros (4 mW for each
                                                512x32, 3 mW for the 256x32), added to 12.3 mW
                                                from their typical Liberty at the workload's
                                                activity
-total                             105.0 mW
+total                             104.2 mW
 ================================= ============ ===================================================
 
 The engine figure is the mean over its workload. In the full-load window of
@@ -283,28 +283,28 @@ clock-tree``, and are the same in every mode.
 Clock port     Period           Registers   Insertion delay, mean       Skew, late
                                             (earliest to latest)        arrivals
 ============== ================ =========== =========================== ==================
-``clk``        10 ns, 40 ns in  3,216 top   5.483 ns (5.031 to 6.241)   0.680 ns
-               shift            16,736 in   5.415 to 5.486 ns by        0.325 ns in each
-                                engines     engine (4.987 to 5.911)     engine
-                                14 SRAM     5.394 ns (4.993 to 5.760)   0.242 ns
+``clk``        10 ns, 40 ns in  3,221 top   5.516 ns (5.058 to 6.207)   0.617 ns
+               shift            16,736 in   5.458 to 5.521 ns by        0.325 ns in each
+                                engines     engine (5.028 to 5.948)     engine
+                                14 SRAM     5.487 ns (5.053 to 5.982)   0.397 ns
                                 clock pins
-``host_clk``   20 ns, 40 ns in  96 top      0.963 ns (0.910 to 1.015)   0.009 ns
+``host_clk``   20 ns, 40 ns in  94 top      0.976 ns (0.924 to 1.029)   0.007 ns
                shift
 ============== ================ =========== =========================== ==================
 
 Over every ``clk`` register and SRAM clock pin the late arrivals spread by
-0.729 ns, and the group means by 0.092 ns. At ff_n40C_1v95 the group means of
-``clk`` lie between 1.989 and 2.017 ns and their late arrivals spread by
-0.278 ns, and ``host_clk`` reaches its registers after 0.371 ns. Each
-engine's clock port is reached 2.059 to 2.359 ns after the top's ``clk``
-port, and the engine's own tree adds 3.126 to 3.140 ns to the mean of its
+0.650 ns, and the group means by 0.063 ns. At ff_n40C_1v95 the group means of
+``clk`` lie between 2.008 and 2.026 ns and their late arrivals spread by
+0.240 ns, and ``host_clk`` reaches its registers after 0.372 ns. Each
+engine's clock port is reached 2.098 to 2.396 ns after the top's ``clk``
+port, and the engine's own tree adds 3.125 to 3.139 ns to the mean of its
 registers. ``clk`` and ``host_clk`` are asynchronous, and every crossing
 between them is synchronized inside the top. A chip tree must therefore
 balance neither clock against the other, but must allow for the 5.5 ns of
 ``clk`` when it times the top's ports. Every clock network pin of both levels
 is held to 0.22 ns of slew (Wapiti-TSE design specification, section 8.5),
 and both levels meet that limit at all three corners. The worst pins, at
-ss_100C_1v60, reach 0.207 ns at the top and 0.217 ns in the engine.
+ss_100C_1v60, reach 0.208 ns at the top and 0.217 ns in the engine.
 
 The top's ``clk`` tree is a trunk of ``clkbuf_16`` cells and repeaters that
 the clock script places from the floorplan and fixes. A root buffer beside the ``clk`` pin
@@ -313,7 +313,7 @@ the dispatcher and crossbar channels, which ends in one tap for each group of
 top registers and in the bank clock gates. The tree builder works only below
 the taps and gates, and delay cells then bring every branch, the engine branch
 included, to one aim, so the top's registers, the SRAM clock pins and the
-engines' registers are clocked within 0.09 ns of one another in the mean. The Wapiti-TSE design
+engines' registers are clocked within 0.06 ns of one another in the mean. The Wapiti-TSE design
 specification, section 8.4, gives the structure.
 
 Every port budget of either level counts from the mean clock arrival at that
@@ -391,25 +391,25 @@ flat timing of both levels, are listed below.
 =========================== ============================ ========= ========== ========== ==========
 Port group                  Set by                       Floor     Budget     Used       Margin
 =========================== ============================ ========= ========== ========== ==========
-engine data inputs          ``config_data``              5.8 ns    5.800 ns   4.531 ns   1.269 ns
-engine data outputs         ``hit_data``                 4.9 ns    5.000 ns   3.113 ns   1.887 ns
-engine control inputs       ``engine_clock_enable``      4.3 ns    5.000 ns   3.497 ns   1.503 ns
-engine scan inputs          ``test_scan_in``             5.2 ns    5.200 ns   4.698 ns   0.502 ns
-engine scan outputs         ``test_scan_out``            5.8 ns    5.800 ns   5.112 ns   0.688 ns
-top link inputs             ``trace_valid``                        4.700 ns   4.602 ns   0.098 ns
-top link outputs            ``trace_request_beat[9]``              4.300 ns   3.839 ns   0.461 ns
-top register inputs         ``reg_request``                        11.500 ns  1.599 ns   9.901 ns
-top register outputs        ``reg_read_data[2]``                   11.500 ns  2.275 ns   9.225 ns
+engine data inputs          ``config_data``              5.8 ns    5.800 ns   4.318 ns   1.482 ns
+engine data outputs         ``hit_data``                 4.9 ns    5.000 ns   3.043 ns   1.957 ns
+engine control inputs       ``rst_n``                    4.3 ns    5.000 ns   3.984 ns   1.016 ns
+engine scan inputs          ``test_scan_in``             5.2 ns    5.200 ns   5.103 ns   0.097 ns
+engine scan outputs         ``test_scan_out``            5.8 ns    5.800 ns   4.936 ns   0.864 ns
+top link inputs             ``trace_valid``                        4.700 ns   4.227 ns   0.473 ns
+top link outputs            ``trace_request_beat[22]``             4.300 ns   3.981 ns   0.319 ns
+top register inputs         ``reg_write_data[11]``                 11.500 ns  1.625 ns   9.875 ns
+top register outputs        ``reg_read_data[15]``                  11.500 ns  2.252 ns   9.248 ns
 =========================== ============================ ========= ========== ========== ==========
 
 For the engine the budget is the time outside its ports, and for the top the
 time left inside its ports after the delay outside and the setup uncertainty.
 The top's figures are timed under its delivered constraints, whose port delays
-count from the register that they name. The smallest hold margins are 0.081 ns
-at the engine's data inputs and 0.133 ns at the top's ``host_clk`` scan input,
-both at ff_n40C_1v95. None of these worst paths runs through an SRAM. Timed
-flat across both levels, func has +0.098 ns of setup slack at ss_100C_1v60
-and +0.130 ns of hold slack at ff_n40C_1v95.
+count from the register that they name. The smallest hold margins are 0.094 ns
+at the engine's data inputs and 0.140 ns at the top's register inputs, both at
+ff_n40C_1v95. None of these worst paths runs through an SRAM. Timed flat
+across both levels, func has +0.140 ns of setup slack at ss_100C_1v60 and
++0.130 ns of hold slack at ff_n40C_1v95.
 
 6 Placement of the engines
 ==========================
@@ -441,9 +441,9 @@ its met4 straps would then run parallel to the met5 straps and never meet them.
 
 Scan is inserted by the flow in both levels. The design has 40 chains, eight
 of the top's own flops and eight through each engine, shifted at 40 ns on both
-clocks. The top's seven ``clk`` chains hold 458 to 460 flops and its
-``host_clk`` chain 96, and each engine's chains hold 523, so the
-longest chain has 523 flops. Every spare flop of both levels (60 at the top
+clocks. The top's seven ``clk`` chains hold 458 to 461 flops and its
+``host_clk`` chain 94, and each engine's chains hold 523, so the
+longest chain has 523 flops. Every spare flop of both levels (56 at the top
 and 16 in each engine) is on a chain, and none of them is in use. The memory
 BIST tests all seven macros in parallel when ``test_bist_mode`` is 1 at the
 release of ``rst_n``, and finished in 6,162 cycles in the release run. The
@@ -463,17 +463,17 @@ listed below.
 ========================================== ============================ ================================
 Figure                                     Value at the release         Rests on
 ========================================== ============================ ================================
-Worst half-cycle SRAM read, setup          2.837 ns slack, func, ss     typical Liberty, 10% derate
+Worst half-cycle SRAM read, setup          2.776 ns slack, func, ss     typical Liberty, 10% derate
 (``u_index_bank0``)
-Worst SRAM read, hold                      5.160 ns slack, func, ff     typical Liberty, 10% derate
+Worst SRAM read, hold                      5.244 ns slack, func, ff     typical Liberty, 10% derate
 (``u_segment_bank1``)
-Worst path into an SRAM, setup             3.337 ns slack, func, ss     typical Liberty, 10% derate
-(``addr1[7]`` of ``u_checkpoint_table``)
-Worst SRAM input slew                      0.138 ns at ss, bound 0.35   Liberty tables, which end at
-(``addr1[0]`` of ``u_segment_bank0``)                                   0.04 ns, so setup and hold of
+Worst path into an SRAM, setup             2.993 ns slack, func, ss     typical Liberty, 10% derate
+(``csb0`` of ``u_segment_bank1``)
+Worst SRAM input slew                      0.137 ns at ss, bound 0.35   Liberty tables, which end at
+(``din0[9]`` of ``u_index_bank0``)                                      0.04 ns, so setup and hold of
                                                                         the macro are extrapolated
-Top power on the workload                  105.0 mW, tt                 4 mW or 3 mW for each macro
-IR drop at the top                         0.265% ``VGND``, 0.247%      the same macro power
+Top power on the workload                  104.2 mW, tt                 4 mW or 3 mW for each macro
+IR drop at the top                         0.265% ``VGND``, 0.245%      the same macro power
                                            ``VPWR``
 Port budget figures that run through an    none of the worst paths      typical Liberty, 10% derate
 SRAM                                       (Wapiti-TSE port budgets)
@@ -490,6 +490,6 @@ clocks is also driven by a buffer on the nearest site outside the macro's halo
 and is held to 0.35 ns. The timer takes no slew limit on a single pin, so that
 bound is not in the delivered SDC. It is a value of the top's source
 constraints that ``make sram-slew`` checks on the routed design, where the 397
-SRAM input pins stay within it and the clock pins see at most 0.140 ns. A chip
+SRAM input pins stay within it and the clock pins see at most 0.138 ns. A chip
 that has characterized views of these macros at ss and ff should time the top
 again with them.
