@@ -608,12 +608,14 @@ records.
      - ``make mutant-proofs-bad-chains`` (an open comparator gate gives a
        counterexample, wrong nestings are refused) and ``make
        mutant-proofs``, which builds every survivor's proof. On the draw of
-       release 1.8 it proves 1 and 92 (the BIST gate's enable stuck on, in
-       883 s) of the top's four.
+       release 1.8 it proves 1 of the top's four, and 92 (the BIST gate's
+       enable stuck on) in 883 s in run top-idle-5, which the release run,
+       beside CI, left undecided at 1,200 s.
      - open: survivors 12 (index bank 0's output gate enable stuck on) and
        94 (the table write address loaded without a commit) end in
        counterexamples on scopes that leave the dispatcher's search inputs
-       or the host side free (run records, section 2.32)
+       or the host side free, and 92's proof does not finish within 1,200 s
+       in every run (run records, sections 2.32 and 2.33)
    * - R48
      - About 65% of the engine's flops move one gate level down. With the
        tree builder alone the group trees arrive up to 0.47 ns apart, so the

@@ -27,6 +27,7 @@ one of the project's own checks fails.
 ======= =========== ======= =============== ============ ============================== ==============
 Release Commit      ``clk`` Release run     tse_engine   tse_top                        Time, exit
 ======= =========== ======= =============== ============ ============================== ==============
+1.8     ``2b13e03`` 10 ns   release-2b13e03 PASS (29)    OPEN (31) on the die area      68 min, 2
 1.7     ``5a3617d`` 10 ns   release-5a3617d OPEN (28) on OPEN (29) on the bench item,   71 min, 2
                                             the bench    the die area and the engine
                                             item         report
@@ -45,7 +46,9 @@ Release Commit      ``clk`` Release run     tse_engine   tse_top                
 
 The engine passed the release bars of ``signoff run --release`` in releases
 1.0 to 1.6 (runs engine-release-5 to engine-release-11). In release 1.7 it
-fails them on the locked bench's binds alone (run engine-release-12). The ECOs of releases
+failed them on the locked bench's binds alone (run engine-release-12), and
+in release 1.8, whose bench has no binds, it passes them again (run
+engine-release-13). The ECOs of releases
 1.1 and 1.3 and their scripts stand at their commits. They were retired from
 the releases after them, whose RTL holds their changes. Release 1.3 is the
 last release at 12 ns and stays buildable at its commit.
@@ -53,8 +56,8 @@ last release at 12 ns and stays buildable at its commit.
 2 Release 1.8
 =============
 
-Release 1.8 takes the top's registers that load only with a read or a
-commit off the free-running clock, so that the idle power holds its limit
+Release 1.8 is commit ``2b13e03``. It takes the top's registers that load
+only with a read or a commit off the free-running clock, so that the idle power holds its limit
 with ``clk`` at 12 ns as well as at 10 ns, and lays out the top again in the
 same outline. The engine is that of release 1.7,
 and its layout repeats exactly. It takes in the findings R51 to R53 of the
@@ -80,6 +83,37 @@ Wapiti-TSE design review.
   their side's distribution like a tap, and every routing stage holds the
   trunk nets to met3-met5 and to 1.15 times the spanning tree of their pins
   plus 20 um (Wapiti-TSE run records, section 2.32).
+
+2.2 Release run
+---------------
+
+The figures of both levels in the release run are listed below against
+release 1.7. Power is the idle-power check's at tt on the workload windows
+and sign-off's on the whole workload.
+
+=============================== ================ ================
+Figure                          release-5a3617d  release-2b13e03
+=============================== ================ ================
+top, idle over full load, 10 ns 13.41%           10.87%
+top, idle over full load, 12 ns 15.56%           12.64%
+top, full load at 10 ns         105.213 mW       105.549 mW
+top, sign-off power             104.96 mW        104.19 mW
+engine, setup and hold          +0.349, +0.130   +0.349, +0.130
+top, setup and hold             +0.087, +0.132   +0.141, +0.140
+flat, setup at 10 and 12 ns     +0.098, +2.098   +0.140, +2.140
+worst clock pin slew, top       0.207 ns         0.208 ns
+top cells after synthesis       9,640            9,531
+=============================== ================ ================
+
+The release run of ``2b13e03`` took 68 minutes. ``tse_engine`` is SIGNOFF
+PASS with 29 checks passed and passes ``signoff run --release`` (run
+engine-release-13). ``tse_top`` is SIGNOFF OPEN with 31 checks passed, on
+the die area alone. The idle check passes at 10 and at 12 ns. Every own
+check passes but the proofs of the top's surviving mutants, which prove 1
+of the four: 12 and 94 end in counterexamples on their scopes, and 92,
+proved in 883 s on the same draw in run top-idle-5, stayed undecided at
+1,200 s while CI ran beside the release run. So make exits 2. CI passed on
+``2b13e03`` in 21 minutes.
 
 3 Release 1.7
 =============
